@@ -1,0 +1,475 @@
+Veldt-LSU specification
+=======================
+
+Veldt-LSU is the render-target load-store unit of a four-core shader cluster.
+It takes loads, stores and tile clears from four shader cores, holds open
+tiles uncompressed in eight slices, and writes them to the L2 in a lossless
+delta-compressed format. It is built in ASAP7 for 1.1 GHz at the SS corner
+(0.63 V, 100 C) and holds about 224,000 cells and 32 SRAM macros. The GPU
+has twelve such clusters.
+
+The ports, the registers and the outcome of every request that can meet
+another on one address or resource are given in the interface document
+(Veldt-LSU interface). This document gives the structure behind them, the
+cycle budgets and the sizes. The floorplan is derived in Veldt-LSU floorplan
+and the constraints in Veldt-LSU constraints.
+
+Levels
+------
+
+=====  ==============  =====================  =========================
+level  module          instances              planned size
+=====  ==============  =====================  =========================
+top    ``veldt_lsu``   1                      16,000 cells of its own
+slice  ``lsu_slice``   ``u_slice0`` to ``7``  26,000 cells and 4 SRAMs
+=====  ==============  =====================  =========================
+
+The slice is a hardened partition. One layout is placed eight times, slices
+0 to 3 in the north row in orientation R0 and slices 4 to 7 in the south row
+in orientation MX, so that every slice faces the spine with its pin edge. A
+slice learns its own number from the tied input ``slice_id``.
+
+Revision A is the base design. Revision B adds per-channel base selection
+(see Revision B) and changes neither the top nor any slice pin.
+
+Clocks and modes
+----------------
+
+=========  ==========================  =====================================
+clock      period                      drives
+=========  ==========================  =====================================
+``clk``    0.909 ns (func), 10 ns      every register but the register-port
+           (shift)                     front end
+``reg_clk`` 10 ns                      the register-port handshake, and is
+                                       asynchronous to ``clk``
+=========  ==========================  =====================================
+
+In mode ``shift`` the input ``scan_en`` is 1 and both clocks run at 10 ns.
+Each slice has four scan chains and the top has eight. Top chain ``k`` runs
+through its own segment of top registers and then through the four chains of
+slice ``k``. The scan flops have only an inverted output, so each chain
+inverts at every flop.
+
+Every register group with an enable is clock-gated by an integrated clock
+gate behind the wrapper ``clock_gate``. Its test enable is ``scan_en``, and
+it is held open while its domain is in reset, so that every synchronously
+reset register sees clock edges during reset.
+
+Resets
+------
+
+``rst_n`` (core domain) and ``reg_rst_n`` (register domain) are
+asynchronous active-low inputs. Each is synchronized in its own domain by
+``reset_sync`` and used synchronously after that, because no ASAP7 scan flop
+has an asynchronous reset. The top passes the synchronized core reset to the
+slices through one register stage, and each slice registers it once more.
+What each reset clears, its minimum length and the ports' behaviour during
+and after it are given in the interface document (Resets).
+
+Address map
+-----------
+
+A tile is 16x16 RGBA8 pixels, 1 KiB. A core address is the byte address bits
+39:4 of a 16-byte word.
+
+==============  ==========================================================
+address bits    meaning
+==============  ==========================================================
+39:13           tile tag inside the owning slice (27 bits)
+12:10           with bits 15:13 selects the slice, ``addr[12:10] ^ addr[15:13]``
+9:7             block of the tile (8x4 pixels, 128 bytes)
+6:4             word of the block (16 bytes, four pixels)
+==============  ==========================================================
+
+Pixel ``p`` (0 to 31) of a block occupies bytes ``4p`` to ``4p+3`` of the
+block, with channel 0 (R) in the lowest byte and channel 3 (A) in the
+highest. Word ``w`` holds pixels ``4w`` to ``4w+3``.
+
+Each block has a fixed 128-byte home in the L2 at its own address. Only its
+first one to four 32-byte sectors are written and read.
+
+Metadata
+--------
+
+Each block has a 4-bit metadata code.
+
+======  ===============================================================
+code    block state in memory
+======  ===============================================================
+0       fast-clear. Every pixel is CLEAR_COLOR. No sector is read.
+1 to 4  compressed in that many sectors
+8       raw, in four sectors
+other   reserved. A slice reads such a block as raw.
+======  ===============================================================
+
+A tile's 32 metadata bits hold block ``b`` at bits ``4b+3`` to ``4b``. A
+64-bit metadata word holds the two tiles of one slice whose tags differ
+only in bit 0. The tile with tag bit 0 clear is in bits 31:0. The word lies
+at byte address ``{META_BASE, 8'h00} + 8 * {tag[26:1], slice}``, so no
+metadata word is shared by two slices. A tile's metadata is written as a
+4-byte masked write, and a whole word as an 8-byte masked write.
+
+Compressed block format
+-----------------------
+
+A compressed block is a 64-bit header followed by four channel planes, one
+for each channel in order 0 to 3. Plane ``c`` holds 32 fields of ``W[c]``
+bits, field ``j`` for pixel ``j``. Bit ``k`` of the stream is bit ``k mod
+256`` of sector ``k / 256``, so the header is in bytes 0 to 7 of sector 0.
+
+==========  =============================================================
+bits        header field
+==========  =============================================================
+31:0        base, channel ``c`` in bits ``8c+7`` to ``8c``
+35:32       ``W[0]``
+39:36       ``W[1]``
+43:40       ``W[2]``
+47:44       ``W[3]``
+51:48       base select, bit ``48+c`` for channel ``c``
+63:52       reserved, written 0
+==========  =============================================================
+
+Plane ``c`` starts at bit ``64 + 32 * (W[0] + ... + W[c-1])``, so every
+plane starts on a 32-bit boundary. Field ``j`` of plane ``c`` sits at
+``j * W[c]`` bits from the plane's start, least significant bit first. Bits
+past the last plane in the last sector are written 0.
+
+In revision A the base of every channel is pixel 0's value, and the base
+select bits are 0. A difference is ``(pixel - base) mod 256`` read as a
+signed 8-bit number. ``W[c]`` is the smallest width in 0 to 8 whose signed
+field holds all 32 differences of channel ``c``. A width of 0 means that
+every pixel of the channel equals the base. A width of 1 holds -1 and 0.
+The decoder adds the sign-extended field to the base modulo 256.
+
+A block of width sum ``S`` needs ``ceil((64 + 32 * S) / 256)`` sectors,
+which is one sector for ``S`` up to 6, two up to 14, three up to 22 and four
+up to 30. A block with ``S`` of 31 or more is stored raw in four sectors,
+bytes in address order, with code 8.
+
+Revision B
+----------
+
+Revision B also tries the block minimum as each channel's base. For channel
+``c`` it takes the minimum ``m`` and the maximum ``M`` of the 32 values. The
+unsigned difference ``pixel - m`` needs ``Wm``, the number of bits of ``M -
+m`` (0 when ``M = m``). Where ``Wm`` is strictly narrower than revision A's
+signed width, the channel takes ``m`` as its base, ``Wm`` as its width, and
+sets its base select bit. The decoder adds an unsigned field to such a base.
+Ties keep revision A's encoding, so a block that gains nothing is encoded
+exactly as in revision A. CTRL bit 1 enables the choice. In revision A that
+bit is stored and read back at the top but has no effect in the slices.
+
+Top units
+---------
+
+===============  ==========================================================
+unit             function
+===============  ==========================================================
+``core_ingress`` one a core: port registers, a 2-entry skid buffer and the
+                 slice select
+``req_column``   one a column of two slices: a round-robin 4:1 arbiter over
+                 the cores for each slice, and its output register
+``rsp_column``   one a column: merges the responses of its two slices onto
+                 one bus
+``rsp_egress``   one a core: a round-robin 4:1 arbiter over the columns and
+                 the response port register
+``l2_arbiter``   merges the columns' read and write requests, arbitrates
+                 them round-robin over the slices, holds the credit
+                 counters, and sends read data and write completions to the
+                 slice in ``id[5:3]``
+``reg_port``     the 4-phase handshake from ``reg_clk`` into ``clk``, the
+                 shared registers, the flush sequence and the configuration
+                 bus to the slices
+``reset_sync``,  wrappers, one a kind
+``clock_gate``,
+``sync_2ff``
+===============  ==========================================================
+
+Every valid/ready hop across the spine or a partition edge is registered in
+both directions. A stage that registers ``ready`` holds a second entry so
+that it can absorb the transfer already under way.
+
+A slice's L2 identifiers are 3 bits wide. The top prefixes the slice number
+to form the 6-bit ``id`` of the L2 channels.
+
+Load-hit budget
+---------------
+
+A load that hits an open tile whose block is present in the banks passes
+seven registered stages from its request port to its response port.
+
+=====  ===================================================  ===========
+stage  registered at the end of the stage                   unit
+=====  ===================================================  ===========
+1      request port register                                ingress
+2      column arbiter output                                req_column
+3      slice input                                          slice
+4      lookup, with the bank address launched into the SRAM slice
+5      bank read with the bypass merge, response register   slice
+6      column merge                                         rsp_column
+7      response port register                               rsp_egress
+=====  ===================================================  ===========
+
+The limit is 8 cycles, so one cycle is held in reserve for wire pipelining
+that layout may call for. The derated SRAM read of 240 ps (218 ps at the
+typical view, with the 10% derate) leaves about 600 ps for the bank
+multiplexer and the bypass merge in stage 5.
+
+Slice structure
+---------------
+
+=====================  ======================================================
+unit                   function
+=====================  ======================================================
+``slice_lookup``       eight fully associative tile slots (tag, valid, LRU,
+                       the tile's 32 metadata bits, metadata dirty), a 2-bit
+                       state for each of the 64 blocks, and the hit and
+                       hazard checks
+``store_merge``        four open blocks in flops (1,024 data bits and a
+                       128-bit written mask each), found by slot and block,
+                       and one 1,024-bit write-back buffer that drains into
+                       the banks
+``tile_bank``          two, each a wrapper of ``fakeram_256x128``
+``delta_encoder``      per-channel differences and widths,
+                       ``PIXELS_PER_CYCLE`` pixels a cycle
+``block_packer``       packs from a 1,024-bit raw capture register into a
+                       1,024-bit packed register, and sends one to four
+                       sector beats from a 4-beat queue
+``block_unpacker``     unpacks from a 1,024-bit landing register
+``delta_decoder``      adds the fields to their bases
+``refill_sequencer``   misses, refills, cleaning, evictions, the write table
+                       and the read-merge-recompress loop
+``meta_cache``         2-way, 64 sets, one ``fakeram7_128x64`` for metadata
+                       words and a second for both ways' tags and line state
+                       in one row, each behind the wrapper ``meta_ram``
+``slice_regs``         the slice's copy of CTRL, CLEAR_COLOR and META_BASE,
+                       and the flush handshake
+=====================  ======================================================
+
+Tile banks
+~~~~~~~~~~
+
+The banks hold eight tiles uncompressed, 8 KiB. Word ``w`` of block ``b``
+in slot ``s`` lies in bank ``w[0] ^ w[1]`` at address ``{s, b, w[2:1]}``.
+The exclusive-or puts words 0, 2, 4 and 6 alternately in the two banks, so
+that partial stores to alternate words drain over both banks, and it keeps
+the encoder's word pairs (0 and 1, 2 and 3, 4 and 5, 6 and 7) in different
+banks.
+
+Each bank takes one access a cycle. The order of priority is drains, then
+refills, then loads, then the encoder. The banks have no write mask, so
+every write carries a whole word.
+
+========================================  ======================  ==========
+traffic                                   bank accesses           per
+========================================  ======================  ==========
+store stream, full words                  1 write a word          store
+drain of a partly written word            1 read and 1 write      word
+load                                      1 read                  load
+refill                                    8 writes                block
+encoder                                   8 reads                 block
+========================================  ======================  ==========
+
+A stream of fully written blocks at one store a cycle takes one access a
+cycle of the two, which leaves the encoder half the banks. Stores and
+encoding therefore reach their rates in separate phases of the workload,
+and the throughput figures are measured so (see Throughput figures).
+
+Block states
+~~~~~~~~~~~~
+
+======  =========================================================
+state   meaning
+======  =========================================================
+ABSENT  the banks hold nothing of the block
+FILL    a refill of the block is under way
+CLEAN   the banks hold the block as the L2 and the metadata give it
+DIRTY   the banks hold data newer than the L2
+======  =========================================================
+
+A slot that opens sets all its blocks ABSENT. A refill moves a block from
+ABSENT through FILL to CLEAN. A drain moves it to DIRTY. The encoder moves
+it from DIRTY to CLEAN at the cycle it reads the first word of the block,
+so a drain that follows makes it DIRTY again.
+
+Stores
+~~~~~~
+
+A store hits when its tile is open. It merges into the open block of its
+slot and block, or into a free open-block entry, and sets its bytes in the
+written mask. When all four entries are taken, the least recently written
+entry moves to the write-back buffer in one cycle, provided the buffer is
+free, and the store takes its place. Four interleaved streams therefore
+each keep one store a cycle, and back-to-back stores to one block never
+stall. A store to a block that is also in the write-back buffer opens a new
+entry, and the newer bytes win in every bypass.
+
+The write-back buffer writes every word that holds a written byte. A fully
+written word is written at once. A partly written word is read, merged and
+written back in the next cycle, and the two banks work in parallel, so the
+four partial words of an alternating store pattern drain in 4 cycles. A
+block that is ABSENT is refilled before the buffer drains into it, unless
+all 128 of its bytes are written, in which case all eight words are written
+and the block becomes DIRTY. A drain waits while its block is in FILL. The
+buffer is freed no earlier than the cycle after its last write.
+
+A store that misses waits in the lookup stage until its tile is open.
+
+Loads
+~~~~~
+
+A load to a CLEAN or DIRTY block reads its word from the bank and takes, in
+the same cycle, every byte that an open block or the write-back buffer
+holds, the open block winning. A load to an ABSENT block starts its refill
+and waits in the lookup stage, as does a load to a block in FILL. A load
+that misses waits until its tile is open and then proceeds in the same way.
+The slice pipeline is in order, so a waiting request holds the requests
+behind it.
+
+Misses and cleaning
+~~~~~~~~~~~~~~~~~~~
+
+A miss takes a free slot, or else the least recently used slot that is
+clean. A slot is clean when none of its blocks is DIRTY or in FILL, when
+the store merge holds no entry of its tile, and when its metadata is not
+dirty. The new tile's 32 metadata bits are copied into the slot from the
+metadata cache, which fetches the word from the L2 if it is not present.
+
+The slice cleans ahead. Once the eighth slot is taken, the least recently
+used slot that is not clean is cleaned in the background while it stays
+open. Cleaning pushes the tile's open blocks to the write-back buffer and
+drains them, encodes and writes every DIRTY block, and then, once every
+data write of the tile is complete, writes the tile's metadata back. A
+tile that is touched again while it is cleaned stays open, so eight tiles
+in rotation keep hitting. Only DIRTY blocks are encoded and written.
+
+Refills
+~~~~~~~
+
+One refill runs at a time in a slice. A refill waits while a write of the
+same 128-byte region is incomplete. It reads the block's sectors from the
+L2 with read identifiers 0 to 3, one sector each, into the landing
+register, unpacks and decodes it, and writes its eight words into the banks
+two a cycle. A fast-clear block is written with CLEAR_COLOR and reads
+nothing. A raw block is written as read.
+
+L2 identifiers and the write table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============  ==================================================
+read id       use
+============  ==================================================
+0 to 3        sector 0 to 3 of the refill under way
+4             the metadata fetch under way
+5 to 7        not used
+============  ==================================================
+
+The write table has eight entries, one for each write identifier. An entry
+holds the 128-byte region of a block write or a metadata write and the
+number of its beats still incomplete. Every beat of one block write carries
+the entry's identifier, and the entry is freed when the last completion
+returns. Every read and every write of a region waits while the table
+holds an entry for it. The metadata write of a tile waits until the table
+holds no entry inside the tile.
+
+Encoding
+~~~~~~~~
+
+The encoder reads a DIRTY block from the banks, ``PIXELS_PER_CYCLE / 4``
+words a cycle, into the packer's raw capture register, while the delta
+encoder gathers each channel's widths. The packer then builds the packed
+block in its packed register, and the send queue sends its one to four
+sector beats in sector order. The three registers let reading, packing and
+sending overlap, so the slice encodes one block every 4 cycles at 8 pixels
+a cycle, or every 8 at 4, whatever the sector count, while the L2 has
+credits and write identifiers are free.
+
+``PIXELS_PER_CYCLE`` is set in ``lsu_pkg`` to 4 or 8, whichever brings the
+slice nearest 26,000 cells at its first synthesis.
+
+Metadata cache
+~~~~~~~~~~~~~~
+
+The metadata cache has 64 sets of two ways. A word's set is ``tag[6:1]`` of
+its tiles and its cache tag is ``tag[26:7]``. The tag array holds in one
+row both ways' tag, valid and dirty bits and the set's LRU bit. The cache
+never pins a line.
+
+A tile that opens reads its word. A hit copies the tile's half into the
+slot. A miss chooses the invalid way, or else the LRU way, writes that line
+back if it is dirty, fetches the word with read identifier 4 and installs
+it.
+
+A tile's metadata that is written back goes into the line if it is
+present, which makes the line dirty. Otherwise it goes out as a 4-byte
+masked write. While a fetch of the same word is under way, the write-back
+is held and merged into the line after the fill, so that the fill cannot
+bring back the tile's old bits.
+
+After every ``rst_n`` the slice clears the 64 rows of the tag array, one a
+cycle, and holds ``req_ready`` low until the clear is done.
+
+Tile clear
+~~~~~~~~~~
+
+A CLEAR waits until the store merge holds no entry of its tile, no block of
+the tile is in FILL and no block of the tile is being encoded. It then sets
+the tile's eight metadata codes to fast-clear, marks the metadata dirty and
+sets every block ABSENT. A CLEAR that misses takes a slot without reading
+the metadata word, because it sets all of the tile's bits.
+
+Flush
+~~~~~
+
+A write of CTRL.FLUSH holds the core ports, lets the crossbar drain and then
+raises ``flush_req`` to every slice. Each slice finishes the requests it
+holds, cleans every tile, releases every slot, writes back every dirty
+metadata line, invalidates every metadata line, waits for all its write
+completions and raises ``flush_done``. When all eight slices are done, the
+top lowers ``flush_req``, STATUS.BUSY falls, STATUS.FLUSHED rises, and the
+core ports open again.
+
+Throughput figures
+------------------
+
+The top-level testbench's workload prints these figures. Each is measured
+at the top's ports.
+
+``FIGURE store_rate``
+   In the resident-store phase two and then four cores store back-to-back
+   to resident tiles of one slice, each core in its own stream of blocks.
+   For each part of the phase the rate is ``(N - 1) / (t_last - t_first)``,
+   where ``N`` stores were accepted over all core request ports and
+   ``t_first`` and ``t_last`` are the cycles of the first and last
+   acceptance. The figure is the lower of the two. Its limit is 1.0.
+
+``FIGURE encode_cycles``
+   In the encode phase one slice holds ``N`` dirty blocks and is flushed.
+   The figure is ``(t_last - t_first) / (N - 1)`` over the cycles at which
+   each block's sector 0 is written on the L2 write channel, with the L2
+   returning each credit within 4 cycles and each completion within 24.
+   Its limit is 8.
+
+``FIGURE load_hit_cycles``
+   For each uncontended load to a present block, the cycles from the
+   cycle in which its request is accepted to the first cycle in which its
+   response is valid. The figure is the largest over the phase. Its limit
+   is 8.
+
+Sizes and margins
+-----------------
+
+============================  ===========================================
+item                          value and derivation
+============================  ===========================================
+slice flops                   about 10,600: four open blocks (4 x 1,152),
+                              write-back buffer (1,152), raw capture,
+                              packed and send registers (3 x 1,024),
+                              landing register (1,024), slots and control
+slice macros                  2 x 1,404 um2 and 2 x 361 um2, 3,531 um2
+slice outline                 from the first synthesis at 43% utilization,
+                              given in Veldt-LSU floorplan
+spine                         about 90 um, set by the crossbar's wires
+SRAM read                     240 ps derated of the 909 ps period
+load hit                      7 of 8 cycles
+============================  ===========================================
