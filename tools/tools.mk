@@ -1,0 +1,183 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+THREADS ?= 4
+STAGE_TIME_LIMIT ?= 1800
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+
+.DELETE_ON_ERROR:
+
+comma := ,
+space := $() $()
+
+# libraries by corner
+corner_libs = $(filter-out %FAKE.lib,$(foreach vt,LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*)))
+MEMORY_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_128x64.lib
+SS_LIBS := $(call corner_libs,SS) $(MEMORY_LIBS)
+TT_LIBS := $(call corner_libs,TT) $(MEMORY_LIBS)
+FF_LIBS := $(call corner_libs,FF) $(MEMORY_LIBS)
+
+# Each stage depends on a list of its inputs' checksums, which is rewritten only
+# when a checksum changes, so that make reruns a stage for new contents alone.
+define inputs_stamp
+$(shell mkdir -p $(dir $(1)) && (md5sum $(2) 2>&1 || true) > $(1).new && \
+  if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi)
+endef
+list_sources = $(shell test -f $(1) && sed -e 's://.*::' -e 's:#.*::' $(1) | tr -s ' \t' '\n' | grep -v -e '^[-+]' -e '^$$')
+
+# A netlist is replaced only when its contents change, so that a synthesis run
+# that gives the same netlist leaves the layout as it is.
+keep_if_changed = cmp -s $(1) $(2) || cp $(1) $(2)
+
+run_gatesyn = env PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) timeout $(STAGE_TIME_LIMIT) $(GATESYN) $(2) $(3) $(1)/synth > $(1)/logs/synth.log 2>&1 \
+  || { tail -40 $(1)/logs/synth.log; echo "synthesis failed, see $(1)/logs/synth.log"; exit 1; }
+
+run_laypnr = env $(4) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports \
+  timeout $(STAGE_TIME_LIMIT) $(LAYPNR) -no_init -threads $(THREADS) -exit $(2) > $(1)/logs/$(3).log 2>&1 \
+  || { tail -40 $(1)/logs/$(3).log; echo "$(3) failed, see $(1)/logs/$(3).log"; exit 1; }
+
+# A constraint that matches nothing in the design fails the stage.
+check_matches = ! grep -H -E '^\[WARNING STA-[0-9]+\].* not found' $(1) || { echo "a constraint matches nothing"; exit 1; }
+
+run_picture = env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(1) IMAGE_FILE=$(2) ADDITIONAL_LEFS="$(3)" \
+  timeout 600 $(OPENROAD) -no_init -exit flow/picture.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+# slice
+SLICE_LIST := rtl/lsu_slice.f
+SLICE := build/lsu_slice
+SLICE_SDC := constraints/lsu_slice.func.sdc
+SLICE_SOURCES := $(call list_sources,$(SLICE_LIST))
+slice_env = LIB_FILES="$(SS_LIBS)" NETLIST=$(SLICE)/synth.v SDC_FILE=$(SLICE_SDC)
+
+_ := $(call inputs_stamp,$(SLICE)/synth.inputs,$(SLICE_LIST) $(SLICE_SOURCES) tools/synth_slice.tcl $(SLICE_SDC))
+_ := $(call inputs_stamp,$(SLICE)/floorplan.inputs,flow/settings.tcl flow/slice_floorplan.tcl flow/scan_swap.tcl $(SLICE_SDC))
+_ := $(call inputs_stamp,$(SLICE)/pdn.inputs,flow/settings.tcl flow/slice_pdn.tcl)
+_ := $(call inputs_stamp,$(SLICE)/place.inputs,flow/settings.tcl flow/slice_place.tcl flow/scan_stitch.tcl $(SLICE_SDC))
+_ := $(call inputs_stamp,$(SLICE)/views.inputs,flow/settings.tcl flow/write_views.tcl $(SLICE_SDC))
+
+$(SLICE)/synth.done: $(SLICE)/synth.inputs
+	mkdir -p $(SLICE)/logs $(SLICE)/synth
+	@$(call run_gatesyn,$(SLICE),tools/synth_slice.tcl,$(SLICE_LIST))
+	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(SLICE)/logs/synth.log | tee $(SLICE)/synth/results.txt
+	$(call keep_if_changed,$(SLICE)/synth/synth.v,$(SLICE)/synth.v)
+	touch $@
+$(SLICE)/synth.v: $(SLICE)/synth.done ;
+
+$(SLICE)/1_floorplan.odb: $(SLICE)/synth.v $(SLICE)/floorplan.inputs
+	mkdir -p $(SLICE)/logs $(SLICE)/reports
+	@$(call run_laypnr,$(SLICE),flow/slice_floorplan.tcl,1_floorplan,$(slice_env))
+	@$(call check_matches,$(SLICE)/logs/1_floorplan.log)
+
+$(SLICE)/2_pdn.odb: $(SLICE)/1_floorplan.odb $(SLICE)/pdn.inputs
+	@$(call run_laypnr,$(SLICE),flow/slice_pdn.tcl,2_pdn,$(slice_env))
+
+$(SLICE)/3_place.odb: $(SLICE)/2_pdn.odb $(SLICE)/place.inputs
+	@$(call run_laypnr,$(SLICE),flow/slice_place.tcl,3_place,$(slice_env))
+	@$(call check_matches,$(SLICE)/logs/3_place.log)
+	@grep -E '^(utilization|worst slack|tns|scan_stitch)' $(SLICE)/logs/3_place.log
+
+$(SLICE)/2_pdn.def: $(SLICE)/2_pdn.odb ;
+$(SLICE)/3_place.def $(SLICE)/3_place.v: $(SLICE)/3_place.odb ;
+
+# slice views, one corner a session
+$(SLICE)/views/lsu_slice_%.lib: $(SLICE)/3_place.odb $(SLICE)/views.inputs
+	@$(call run_laypnr,$(SLICE),flow/write_views.tcl,views_$*,DESIGN_NAME=lsu_slice CORNER=$* LIB_FILES="$($*_LIBS)" SDC_FILE=$(SLICE_SDC))
+$(SLICE)/views/lsu_slice.lef: $(SLICE)/views/lsu_slice_SS.lib ;
+
+$(SLICE)/3_place.png: $(SLICE)/3_place.def flow/picture.tcl
+	@$(call run_picture,$(SLICE)/3_place.def,$@,)
+
+# slice equivalence
+# The scan outputs are taken off both sides and scan_en is held at 0, so the
+# stitched chains are left out of the proof. The checker refuses a path through
+# a link and inputs in its working folder, so it runs in the real folder with
+# its inputs one folder below.
+SLICE_EQ := $(SLICE)/eqcheck
+$(SLICE_EQ)/report.json: $(SLICE)/3_place.v $(SLICE)/synth.done tools/remove_ports.tcl
+	rm -rf $(SLICE_EQ) && mkdir -p $(SLICE_EQ)/in
+	timeout $(STAGE_TIME_LIMIT) $(GATESYN) ref --top lsu_slice $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
+	  --findings $(SLICE_EQ)/in/findings.txt -o $(SLICE_EQ)/in/ref.v $(SLICE_SOURCES) > $(SLICE_EQ)/ref.log 2>&1 \
+	  || { tail -20 $(SLICE_EQ)/ref.log; exit 1; }
+	tclsh tools/remove_ports.tcl $(SLICE)/3_place.v $(SLICE_EQ)/in/net.v scan_out
+	cp -r $(SLICE)/synth/stages $(SLICE_EQ)/in/stages
+	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'lsu_slice'" "verilog_design2_top: 'lsu_slice'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SS_LIBS)))]" \
+	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: ['clk']" "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" "threads: $(THREADS)" "budget_wall_s: 1500" "report_json: report.json" "log_file: eqcheck.log" > $(SLICE_EQ)/job.yaml
+	cd $$(realpath $(SLICE_EQ)) && timeout 1800 $(EQCHECK) --config job.yaml > run.log 2>&1 \
+	  || { tail -20 run.log; echo "equivalence check failed"; rm -f report.json; exit 1; }
+	grep -h 'Verdict' $(SLICE_EQ)/run.log
+
+# top
+TOP_LIST := rtl/veldt_lsu.f
+TOP := build/veldt_lsu
+TOP_SDC := constraints/veldt_lsu.func.sdc
+TOP_SOURCES := $(call list_sources,$(TOP_LIST))
+SLICE_VIEWS := $(SLICE)/views/lsu_slice.lef $(SLICE)/views/lsu_slice_SS.lib
+top_env = LIB_FILES="$(call corner_libs,SS)" NETLIST=$(TOP)/synth.v SDC_FILE=$(TOP_SDC) \
+  SLICE_LEF=$(SLICE)/views/lsu_slice.lef SLICE_LIB=$(SLICE)/views/lsu_slice_SS.lib
+
+_ := $(call inputs_stamp,$(TOP)/synth.inputs,$(TOP_LIST) $(TOP_SOURCES) tools/synth_top.tcl $(TOP_SDC))
+_ := $(call inputs_stamp,$(TOP)/floorplan.inputs,flow/settings.tcl flow/top_floorplan.tcl flow/scan_swap.tcl $(TOP_SDC))
+_ := $(call inputs_stamp,$(TOP)/pdn.inputs,flow/settings.tcl flow/top_pdn.tcl)
+_ := $(call inputs_stamp,$(TOP)/place.inputs,flow/settings.tcl flow/top_place.tcl flow/scan_stitch.tcl $(TOP_SDC))
+
+$(TOP)/synth.done: $(TOP)/synth.inputs
+	mkdir -p $(TOP)/logs $(TOP)/synth
+	@$(call run_gatesyn,$(TOP),tools/synth_top.tcl,$(TOP_LIST))
+	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(TOP)/logs/synth.log | tee $(TOP)/synth/results.txt
+	$(call keep_if_changed,$(TOP)/synth/synth.v,$(TOP)/synth.v)
+	touch $@
+$(TOP)/synth.v: $(TOP)/synth.done ;
+
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(SLICE_VIEWS) $(TOP)/floorplan.inputs
+	mkdir -p $(TOP)/logs $(TOP)/reports
+	@$(call run_laypnr,$(TOP),flow/top_floorplan.tcl,1_floorplan,$(top_env))
+	@$(call check_matches,$(TOP)/logs/1_floorplan.log)
+	@grep -E '^floorplan' $(TOP)/logs/1_floorplan.log
+
+$(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb $(TOP)/pdn.inputs
+	@$(call run_laypnr,$(TOP),flow/top_pdn.tcl,2_pdn,$(top_env))
+
+$(TOP)/3_place.odb: $(TOP)/2_pdn.odb $(TOP)/place.inputs
+	@$(call run_laypnr,$(TOP),flow/top_place.tcl,3_place,$(top_env))
+	@$(call check_matches,$(TOP)/logs/3_place.log)
+	@grep -E '^(worst slack|tns|scan_stitch)' $(TOP)/logs/3_place.log
+
+$(TOP)/3_place.def $(TOP)/3_place.v: $(TOP)/3_place.odb ;
+
+$(TOP)/3_place.png: $(TOP)/3_place.def $(SLICE)/views/lsu_slice.lef flow/picture.tcl
+	@$(call run_picture,$(TOP)/3_place.def,$@,$(SLICE)/views/lsu_slice.lef)
+
+# floorplan and scan targets
+check_floorplan = env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) DEF_FILE=$(2) UNPLACED_DEF_FILE=$(4) ADDITIONAL_LEFS="$(3)" \
+  timeout 600 $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+.PHONY: slice-synth slice-floorplan slice-place slice-views top-synth top-place pictures
+.PHONY: ci-flow ci-eqcheck ci-check-floorplan check-floorplan-top check-floorplan-bad
+slice-synth: $(SLICE)/synth.v
+slice-floorplan: $(SLICE)/1_floorplan.odb
+slice-place: $(SLICE)/3_place.odb
+slice-views: $(SLICE)/views/lsu_slice_SS.lib $(SLICE)/views/lsu_slice_TT.lib $(SLICE)/views/lsu_slice_FF.lib
+top-synth: $(TOP)/synth.v
+top-place: $(TOP)/3_place.odb
+pictures: $(SLICE)/3_place.png $(TOP)/3_place.png
+
+ci-flow: $(SLICE)/3_place.odb
+ci-eqcheck: $(SLICE_EQ)/report.json
+ci-check-floorplan: $(SLICE)/3_place.def $(SLICE)/2_pdn.def
+	$(call check_floorplan,slice,$(SLICE)/3_place.def,,$(SLICE)/2_pdn.def)
+check-floorplan-top: $(TOP)/3_place.def $(SLICE)/views/lsu_slice.lef
+	$(call check_floorplan,top,$(TOP)/3_place.def,$(SLICE)/views/lsu_slice.lef)
+
+# The check must fail on a slice that breaks its targets.
+check-floorplan-bad:
+	mkdir -p build
+	! $(call check_floorplan,slice,tests/cases/floorplan_bad/lsu_slice.def,,tests/cases/floorplan_bad/lsu_slice.def) > build/check_floorplan_bad.log 2>&1
+	grep '^FAIL' build/check_floorplan_bad.log
+	grep -E '^check_floorplan: [1-9][0-9]* failed' build/check_floorplan_bad.log
