@@ -1,0 +1,133 @@
+Veldt-LSU constraints
+=====================
+
+The constraints time the slice and the top in the functional mode ``func``
+and the scan shift mode ``shift``. Each level and mode has one SDC file in
+``constraints/``, arranged by clock and then by interface. Times are in ps
+and loads in fF, the units of the ASAP7 libraries. Every port budget counts
+from the mean clock arrival at the registers, through ``at_mean_arrival``
+from the SDC procedures that the sign-off command installs.
+
+============================  ======  =====  ================================
+file                          level   mode   scan_en
+============================  ======  =====  ================================
+``lsu_slice.func.sdc``        slice   func   0 by case analysis
+``lsu_slice.shift.sdc``       slice   shift  1 by case analysis
+``veldt_lsu.func.sdc``        top     func   0 by case analysis
+``veldt_lsu.shift.sdc``       top     shift  1 by case analysis
+============================  ======  =====  ================================
+
+The layout flow reads the functional file of its level.
+
+Clocks
+------
+
+=============  =============  ======  =======  ==================  ==========
+clock          port           func    shift    uncertainty         levels
+=============  =============  ======  =======  ==================  ==========
+``clk``        ``clk``        909     10,000   25 setup, 8 hold    both
+``reg_clk``    ``reg_clk``    10,000  10,000   25 setup, 8 hold    top
+=============  =============  ======  =======  ==================  ==========
+
+In ``func`` the two clocks are asynchronous. In ``shift`` the tester runs
+both from one 100 MHz source, so they are timed as one synchronous pair
+and a chain may pass from one clock to the other without a lockup latch.
+
+On-chip variation is a derate of 0.95 early and 1.05 late on every cell and
+net. The SRAM macros have a typical view only, so their cell delays take
+0.90 early and 1.10 late. Timing through them is an estimate.
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives
+5 fF. The slice's timing views are written from a copy of its constraints
+without the driving cell, which would otherwise count into every arc of the
+view.
+
+Top port budgets
+----------------
+
+=================================  ===========  ==============  ==============
+interface                          clock        func in / out   shift in / out
+=================================  ===========  ==============  ==============
+core requests and responses        ``clk``      350 / 350       4,000 / 4,000
+L2 read and write channels         ``clk``      450 / 450       4,000 / 4,000
+register port                      ``reg_clk``  4,000 / 4,000   4,000 / 4,000
+scan inputs and outputs            ``clk``      bounded         4,000 / 4,000
+=================================  ===========  ==============  ==============
+
+Every minimum delay is 0. The scan pins carry nothing in ``func``, so there
+they are bounded by one ``clk`` period, like the resets, in place of a
+budget. The specification's limits give them a driver and a load in that
+mode and no delay.
+
+Slice port budgets
+------------------
+
+Every slice input is captured by a register inside the slice, and every
+output comes straight from one. The top registers each signal on its side
+too, in the column arbiter, the response merge, the L2 arbiter or the
+register port. A hop across the slice edge is therefore one clock period
+shared between two partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the hop
+     - budget
+   * - top register, clock to output
+     - top
+   * - spine wire, up to one slice width plus half the spine (about 200 um)
+     - top
+   * - slice pin to the port register through one buffer at most, with its
+       setup and the uncertainty
+     - slice
+
+The top's share holds the long wire, so it takes 60% of the period, 545 ps.
+The slice keeps the other 364 ps, of which 25 ps are uncertainty. Each
+slice port therefore has an input or output delay of 545 ps against
+``clk`` and a minimum of 0. Outputs are split the same way: the slice's
+register and its wire to the pin take 364 ps, and the spine wire and the
+top's register take 545 ps. The budget makes the slice keep its port
+registers beside its pin edge, and it leaves the top the time that its
+spine wires need. The top is timed with the slice's own views, so the
+split binds only the slice's layout.
+
+In ``shift`` every slice port has the tester's 4 ns, as at the top. The
+slice's sign-off configuration holds these budgets as its own port limits
+(545 ps in ``func`` and 4 ns in ``shift``, each with a minimum of 0, driver
+``BUFx4_ASAP7_75t_L`` and 5 fF).
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - reason
+   * - ``set_case_analysis`` on ``scan_en``
+     - each mode times only its own paths
+   * - ``set_max_delay -ignore_clock_latency 909`` and ``set_false_path
+       -hold`` from ``rst_n`` and ``reg_rst_n``
+     - both resets are asynchronous inputs into reset synchronizers, so they
+       are bounded by one ``clk`` period (one shift period in ``shift``) and
+       have no hold check
+   * - ``set_max_delay -ignore_clock_latency 4909`` from ``reg_rst_n`` to
+       ``reg_ack`` (14,000 in ``shift``)
+     - the register port drops ``reg_ack`` straight from ``reg_rst_n``, so
+       that path keeps one period inside the block on top of the port's 4 ns
+       output budget
+   * - ``set_max_delay -ignore_clock_latency 909`` and ``set_false_path
+       -hold`` from ``scan_in`` and to ``scan_out`` at the top, in ``func``
+       only
+     - the scan pins carry nothing in the functional mode, so they are
+       bounded by one ``clk`` period and have no hold check
+   * - ``set_max_delay -ignore_clock_latency 909`` and ``set_false_path
+       -hold`` between ``clk`` and ``reg_clk`` both ways, in ``func`` only
+     - the register handshake crosses through two-flop synchronizers, and its
+       data stand still for at least two ``clk`` periods before they are
+       read, so each crossing is bounded by one ``clk`` period
+
+The resets and, in ``func``, the scan inputs also carry an input delay of
+0. It sets no budget and only gives their bounds a start, because a path
+from an input without a delay is not timed at all. No path is declared false
+for setup, and no clock group removes a bound.

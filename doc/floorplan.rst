@@ -1,0 +1,212 @@
+Veldt-LSU floorplan
+===================
+
+Veldt-LSU is laid out as eight copies of one hardened slice in two rows of
+four, with the top's own logic in a horizontal spine between the rows. The
+north row holds slices 0 to 3 in orientation R0 and the south row slices 4
+to 7 in orientation MX, so that every slice has its pin edge on the spine.
+The numbers below are set in ``flow/settings.tcl`` and held by
+``scripts/check_floorplan.tcl``.
+
+Slice outline
+-------------
+
+The outline follows from the slice's first synthesis at the specification's
+utilization of 43%, counted as standard-cell area over the core area less
+the memories, at global placement before repair. The height is held at
+112.05 um (415 rows), which takes a bank and a 128x64 array stacked
+(105.6 um) with a band of rows above them. The rest of the area goes into
+the width, which also lengthens the pin edge.
+
+====================================================  ====================
+item                                                  value
+====================================================  ====================
+cells after synthesis (``PIXELS_PER_CYCLE`` = 8)      49,188
+registers                                             13,540
+area after synthesis, memories included               11,567.4 um2
+memories (2 x 1,404.5 and 2 x 361.2 um2)              3,531.1 um2
+standard cells after scan swap and taps, as placed    9,194 um2
+core area less memories                               21,349 um2
+core area                                             24,880 um2
+height                                                112.05 um
+width (4,112 sites)                                   222.048 um
+utilization                                           43.1%
+====================================================  ====================
+
+The scan swap adds 0.073 um2 to each flop (SDFHx1 against DFFHQNx1) and the
+taps another 80 um2. The slice has about 1.9 times the planned 26,000
+cells, so the outline is wider than the 160 um first estimated. The outline
+is fixed when the RTL is frozen, and later changes to the RTL move the
+utilization in the same outline.
+
+Slice memories
+--------------
+
+Both banks stand on the spine edge, one in each corner, and each 128x64
+array stands on top of its bank against the same side edge. The memories'
+pins are on one edge, so the west column is mirrored (MY) and the east
+column is not (R0), which turns every pin edge towards the logic between
+them.
+
+==================  ===================  ======  ===========================
+instance            master               orient  lower left (um)
+==================  ===================  ======  ===========================
+first bank          ``fakeram_256x128``  MY      (0, 0)
+second bank         ``fakeram_256x128``  R0      (205.328, 0)
+metadata array      ``fakeram7_128x64``  MY      (0, 84)
+tag array           ``fakeram7_128x64``  R0      (205.328, 84)
+==================  ===================  ======  ===========================
+
+The banks and arrays are found by master and taken in the order of their
+instance names. Rows keep a halo of 2 um from every memory.
+
+Slice pins
+----------
+
+Every signal pin lies on the spine edge (south in R0), on M3 or M5. The
+pins use the stretch between the two banks, from 18.72 um to 203.328 um,
+because the banks block M1 to M4 at the corners. The stretch is shared out
+among the interfaces in proportion to their pin counts and in the order of
+the top's spine, from west to east:
+
+#. configuration and flush
+#. reset and slice number
+#. request
+#. response
+#. clock
+#. L2 read request
+#. L2 read data
+#. L2 write completion
+#. L2 write
+#. scan
+
+Slice power and taps
+--------------------
+
+=========  ======  =========  =========  ==========  ==========================
+layer      use     width      pitch      offset      note
+=========  ======  =========  =========  ==========  ==========================
+M1, M2     rails   0.018      0.54       0           along the rows
+M5         straps  0.12       5.4        1.0         joins the memories' M4 bars
+M6         straps  0.288      5.4        0.513       the slice's supply pins
+=========  ======  =========  =========  ==========  ==========================
+
+Each M5 pair is 0.312 um wide. Its offset keeps every pair at least 0.4 um
+from the memories' side edges, where a strap that straddles the edge would
+lose its vias to the memory's M4 bars. A tap cell stands every 20 um along
+each row, and an end cap at each end, so every cell lies well within the
+kit's 30 um of a tap. The slice routes on M1 to M6 (signals from M2, clocks
+from M4).
+
+Top outline
+-----------
+
+===========================================  =================================
+item                                         value
+===========================================  =================================
+slice (width x height)                       222.048 x 112.05 um
+channel between slices                       10.08 um
+slice pitch                                  232.128 um
+spine                                        89.91 um (333 rows)
+die                                          918.432 x 314.01 um
+north row (slices 0 to 3), lower left y      201.96 um, R0
+south row (slices 4 to 7), lower left y      0, MX
+slice ``k`` lower left x                     232.128 x (k mod 4) um
+keep-out                                     20 x 20 um, lower left
+                                             (389.216, 147.005) um
+===========================================  =================================
+
+The die is four slice widths and three channels wide and two slice heights
+and the spine high. The channel is the least width over 10 um that makes
+the slice pitch a whole number of 0.576 um, the common multiple of the M3
+and M5 track pitches (0.144 um) and the M7 track pitch (0.064 um). Every
+slice's pins therefore land on the top's tracks, and the M7 straps can
+divide the pitch exactly.
+
+Rows exist in the spine alone, so the channels hold no short row that would
+lack a tap. The keep-out is centred 60 um west of the die's vertical centre
+line on the spine's centre line. It is a placement blockage with routing
+blockages on M1 to M4, and the rows that cross it are cut at its edges.
+
+Top power
+---------
+
+The spine has the slice's rails and straps on M1, M2, M5 and M6. M7 VDD and
+VSS straps, 0.544 um wide with 0.096 um between them, cross the whole die
+at a pitch of 7.488 um, which divides the slice pitch 31 times. Every slice
+therefore sees its M6 straps crossed by M7 at the same places, and the top
+joins them there with M6 to M7 vias at a cut pitch of 0.34 by 0.08 um. The
+M7 straps are the block's supply pins. The top routes on M1 to M7.
+
+Top pins
+--------
+
+=============================  =========  ==================================
+ports                          layer      place
+=============================  =========  ==================================
+``core<i>_*``                  M7         north edge, quarter ``i`` from west
+``l2_rd_*``                    M7         south edge, 150 um west of the
+                                          centre channel
+``clk``, ``rst_n``             M7         south edge, in the centre channel
+``l2_wr_*``                    M7         south edge, 150 um east of the
+                                          centre channel
+``reg_*``                      M4, M6     west edge, within the spine
+``scan_*``                     M4, M6     east edge, within the spine
+=============================  =========  ==================================
+
+North and south pins stand over the slices, where the pin placer sees no
+free slots, so the floorplan script spaces them out itself on M7 tracks and
+keeps them 0.2 um clear of the M7 straps.
+
+Scan chains
+-----------
+
+The floorplan swaps every DFFHQN flop for the SDFH flop of the same drive.
+The scan enable of each flop is ``scan_en``. After the first global
+placement the flops are stitched by location and placement runs once more.
+The slice's flops are cut into four strips by x, one a chain, and each
+strip is walked in 5 um bands, back and forth. The top's flops are cut into
+four columns by x and each column into a north and a south half. Top chain
+``k`` runs from ``scan_in[k]`` through the half in front of slice ``k``,
+then through slice ``k``'s chains 0 to 3 in order, and ends at
+``scan_out[k]``. No chain ends on the first stage of a synchronizer. Every
+SDFH flop has only an inverted output, so each chain inverts at every flop.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` reads the placed DEF and
+``flow/settings.tcl`` and reports each item below. ``make
+ci-check-floorplan`` runs it on the slice and ``make check-floorplan-top``
+on the top. ``make check-floorplan-bad`` runs it on a small slice in
+``tests/cases/floorplan_bad`` that breaks every slice target, and passes
+only if the check fails there.
+
+===================  =======  =================================================
+item                 level    target
+===================  =======  =================================================
+utilization          slice    43% within one point, counted before repair from
+                              the power grid stage's DEF
+pin side             slice    every signal pin on the spine edge, on M3 or M5
+pin order            slice    interfaces in the order above
+memories             slice    banks MY west and R0 east on the spine edge,
+                              arrays above them
+slice rows           top      slices 0 to 3 R0 north, 4 to 7 MX south
+channels             top      at most 12 um
+keep-out             top      a 20 x 20 um placement blockage in place, with
+                              M1 to M4 routing blockages, no cell centre and
+                              no supply shape on M1 to M4 inside
+pin sides            top      each port group on its edge and stretch
+scan chains          both     4 chains in the slice, 8 at the top through
+                              their slices, every scan flop on a chain
+routing layers       both     settings and pins up to M6 in the slice and M7
+                              at the top
+Vt mix               both     SLVT at most 28% of cells, no SLVT flop or clock
+                              gate
+settings             both     channel, keep-out and layers as above
+===================  =======  =================================================
+
+Cells are not legal after global placement, so the keep-out counts a cell
+as inside when its centre is. The placement stages legalize once at their
+end, because repair buffers of the timing-driven placer can otherwise land
+in a blockage.

@@ -1,0 +1,91 @@
+set platform_dir $::env(PLATFORM_DIR)
+
+# libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set memory_lefs [list \
+  $platform_dir/lef/fakeram_256x128.lef \
+  $platform_dir/lef/fakeram7_128x64.lef]
+set site asap7sc7p5t
+
+# cells left out
+# Scan flops come in after the floorplan and DFFHQx4 has no scan twin. Flops,
+# clock gates and buffers stay LVT, and SLVT serves only logic.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL*
+  *DFF*_SL *ICG*_SL *BUFx*_SL *INVx*_SL *CKINV*_SL *HB*_SL}
+set tap_master TAPCELL_ASAP7_75t_L
+
+# slice floorplan
+set slice_width 222.048
+set slice_height 112.05
+set slice_utilization 0.43
+set bank_master fakeram_256x128
+set meta_master fakeram7_128x64
+set macro_halo 2.0
+set pin_layers {M3 M5}
+set slice_pin_order {
+  configuration {cfg_valid cfg_addr* cfg_data* flush_req flush_done}
+  control {rst_n slice_id*}
+  request {req_valid req_ready req_op* req_core* req_tag* req_tile* req_block* req_word* req_mask* req_data*}
+  response {rsp_valid rsp_ready rsp_core* rsp_tag* rsp_data*}
+  clock {clk}
+  read_request {l2_rd_req_valid l2_rd_req_ready l2_rd_req_addr* l2_rd_req_id*}
+  read_data {l2_rd_rsp_valid l2_rd_rsp_id* l2_rd_rsp_data*}
+  write_completion {l2_wr_done_valid l2_wr_done_id*}
+  write {l2_wr_valid l2_wr_ready l2_wr_addr* l2_wr_mask* l2_wr_id* l2_wr_data*}
+  scan {scan_en scan_in* scan_out*}
+}
+
+# taps
+# Taps stand 20 um apart in a checkerboard, so that every cell has one within
+# the kit's 30 um along both of its wells.
+set tap_distance 20
+
+# slice power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 1.0
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.513
+
+# slice placement
+set slice_signal_layers M2-M6
+set slice_clock_layers M4-M6
+set slice_density 0.60
+set slice_scan_chains 4
+
+# top floorplan
+set channel 10.08
+set spine_height 89.91
+set keepout_size 20.0
+set keepout_offset -60.0
+set keepout_layers {M1 M2 M3 M4}
+
+# top pins
+set top_pin_layer M7
+set top_side_pin_layers {M4 M6}
+set l2_pin_stretch 150.0
+
+# top power grid
+# The slice pitch (slice width plus channel, 232.128 um) is exactly 31 M7 pitches,
+# so every slice sees its M6 straps crossed at the same places.
+set m7_strap_width 0.544
+set m7_strap_spacing 0.096
+set m7_strap_pitch 7.488
+set m7_strap_offset 4.0
+
+# top placement
+set top_signal_layers M2-M7
+set top_clock_layers M4-M7
+set top_density 0.55
+set top_scan_chains 8
+
+# scan
+set synchronizer_first_stages {*.stage1*}

@@ -1,0 +1,71 @@
+source flow/settings.tcl
+set results $::env(RESULTS_DIR)
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $memory_lefs] {
+  read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+set_dont_use $dont_use_cells
+read_verilog $::env(NETLIST)
+link_design lsu_slice
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+
+initialize_floorplan -die_area "0 0 $slice_width $slice_height" -core_area "0 0 $slice_width $slice_height" -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+
+# memories
+# Banks sit in the two corners of the spine edge with their pins facing the logic,
+# and each 128x64 array stands on top of a bank, flush with the same side edge.
+set block [ord::get_db_block]
+set banks {}
+set arrays {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $bank_master} { lappend banks [$inst getName] }
+  if {$master eq $meta_master} { lappend arrays [$inst getName] }
+}
+set banks [lsort $banks]
+set arrays [lsort $arrays]
+set bank_width [ord::dbu_to_microns [[[ord::get_db] findMaster $bank_master] getWidth]]
+set bank_height [ord::dbu_to_microns [[[ord::get_db] findMaster $bank_master] getHeight]]
+set array_width [ord::dbu_to_microns [[[ord::get_db] findMaster $meta_master] getWidth]]
+set core_right [ord::dbu_to_microns [[$block getCoreArea] xMax]]
+
+place_macro -macro_name [lindex $banks 0] -location "0 0" -orientation MY -exact
+place_macro -macro_name [lindex $banks 1] -location "[expr {$core_right - $bank_width}] 0" -orientation R0 -exact
+place_macro -macro_name [lindex $arrays 0] -location "0 $bank_height" -orientation MY -exact
+place_macro -macro_name [lindex $arrays 1] -location "[expr {$core_right - $array_width}] $bank_height" -orientation R0 -exact
+
+# pins
+# Interfaces follow each other along the spine edge in the order of the top's
+# spine, each on a stretch in proportion to its pin count, between the banks.
+set pin_start [expr {$bank_width + $macro_halo}]
+set pin_end [expr {$core_right - $bank_width - $macro_halo}]
+set groups {}
+set total 0
+foreach {interface patterns} $slice_pin_order {
+  set names [lsort -dictionary [lmap port [get_ports $patterns] { get_name $port }]]
+  lappend groups $interface $names
+  incr total [llength $names]
+}
+set position $pin_start
+foreach {interface names} $groups {
+  set length [expr {($pin_end - $pin_start) * [llength $names] / double($total)}]
+  set_io_pin_constraint -pin_names $names -region bottom:[format %.3f $position]-[format %.3f [expr {$position + $length}]]
+  set position [expr {$position + $length}]
+}
+place_pins -hor_layers M4 -ver_layers $pin_layers
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# scan flops
+source flow/scan_swap.tcl
+
+write_db $results/1_floorplan.odb
+write_def $results/1_floorplan.def

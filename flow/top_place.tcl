@@ -1,0 +1,62 @@
+source flow/settings.tcl
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $::env(SLICE_LEF)] {
+  read_lef $lef
+}
+foreach lib [concat $::env(LIB_FILES) $::env(SLICE_LIB)] {
+  read_liberty $lib
+}
+set_dont_use $dont_use_cells
+read_db $results/2_pdn.odb
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+
+# placement
+global_placement -timing_driven -density $top_density
+source flow/scan_stitch.tcl
+global_placement -incremental -density $top_density
+global_connect
+
+# legal places
+# Repair buffers that timing-driven placement adds can land in blockages, so the
+# cells are legalized before the database is written.
+detailed_placement
+check_placement
+
+write_db $results/3_place.odb
+write_def $results/3_place.def
+write_verilog -remove_cells [list $tap_master] $results/3_place.v
+
+# timing at ss
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/3_place_setup.txt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -format end -group_path_count 20
+
+# stage checks
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  error "$unconnected supply pins are unconnected"
+}
+
+with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
+if {[regexp {There (are|is) ([0-9]+) unconstrained} $text -> verb count]} {
+  puts $text
+  error "$count unconstrained endpoints"
+}
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
