@@ -256,14 +256,18 @@ them, and both credit counts start again at 16. A core reset loses the
 slices' dirty data, so render-target memory that was being written is
 undefined until it is written again.
 
-While ``rst_n`` is low every ``core<i>_req_ready`` and
+Both resets are synchronized before they act, so a reset takes hold two
+cycles of its clock after the pin falls. From the fourth ``clk`` cycle
+after ``rst_n`` falls until it rises, every ``core<i>_req_ready`` and
 ``core<i>_rsp_valid`` is 0 and no L2 request is sent. After ``rst_n``
 rises, each slice clears its metadata tag array in 64 cycles and the core
 ports stay not ready until every slice is done, about 70 cycles after the
 rise.
 
-While ``reg_rst_n`` is low, ``reg_ack`` is 0. While ``rst_n`` is low, no
-access is taken, and ``reg_ack`` falls within three ``reg_clk`` cycles. An access whose handshake ``rst_n`` interrupts is performed again
-once ``rst_n`` rises, with the values the master holds then. An access that
+From the fourth ``reg_clk`` cycle after ``reg_rst_n`` falls until it rises,
+``reg_ack`` is 0. While ``rst_n`` is low, no access is taken, and
+``reg_ack`` falls within three ``reg_clk`` cycles. An access whose
+handshake ``rst_n`` interrupts is performed again once ``rst_n`` rises,
+with the values the master holds then. An access that
 ``reg_rst_n`` interrupts is dropped, and the master, which shares that
 reset, starts again.
