@@ -1,0 +1,65 @@
+#!/bin/bash
+# Runs each CI step in turn, keeps going after a failure, and ends with the
+# plain count of passed and failed steps.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -25 "$log" | sed 's/^/    /'
+  fi
+}
+
+# a step that must fail on a bad input
+step_fails() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  if "$@" > "$log" 2>&1; then
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name: passed on a bad input"
+  else
+    passed=$((passed + 1))
+    echo "PASS $name (failed on the bad input as it must)"
+  fi
+}
+
+# sign-off functional checks
+step signoff_top_function signoff run signoff/veldt_lsu.toml --only lock,design,bench --out build/signoff/ci_top_function
+step signoff_slice_function signoff run signoff/lsu_slice.toml --only lock,design,bench --out build/signoff/ci_slice_function
+
+# slice flow through global placement, its proof and its floorplan
+step slice_flow make ci-flow
+step slice_equivalence make ci-eqcheck
+step slice_floorplan make ci-check-floorplan
+step_fails floorplan_bad_input make check-floorplan-bad
+
+# top flow through global placement and its floorplan
+step top_flow make top-place
+step top_floorplan make check-floorplan-top
+
+# constraints and taps before routing
+step signoff_slice_early signoff run signoff/lsu_slice.toml --early build/lsu_slice/3_place.def
+step signoff_top_early signoff run signoff/veldt_lsu.toml --early build/veldt_lsu/3_place.def
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
