@@ -5,14 +5,16 @@ module ICGx2_ASAP7_75t_L (
   input  logic CLK
 );
 
-  logic open_latch;
+  logic open_gate;
 
-  always_latch begin
-    if (!CLK) begin
-      open_latch = ENA | SE;
-    end
+  // The cell's latch is transparent while CLK is low. Verilator misses an
+  // always_latch opened by the falling clock edge, so the enable is taken at
+  // that edge instead, which is the same for enables that change only after a
+  // rising edge.
+  always_ff @(negedge CLK) begin
+    open_gate <= ENA | SE;
   end
 
-  assign GCLK = CLK & open_latch;
+  assign GCLK = CLK & open_gate;
 
 endmodule
