@@ -1,0 +1,40 @@
+MODEL_BUILD := build/murphi
+MODEL_NAMES := lsu_messages slice_pipeline
+MODEL_THREADS := 4
+MODEL_TIME_LIMIT := 300
+MODEL_CC := cc
+
+MODEL_CHECKS := $(addprefix model-,$(MODEL_NAMES))
+MODEL_VERIFIERS := $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
+
+.PHONY: model $(MODEL_CHECKS)
+.SECONDARY: $(addsuffix .c,$(MODEL_VERIFIERS))
+
+model: $(MODEL_CHECKS)
+
+# rumur puts the thread count and the checks into the generated verifier
+$(addsuffix .c,$(MODEL_VERIFIERS)): $(MODEL_BUILD)/%.c: model/murphi/%.m model/murphi/model.mk
+	@command -v rumur > /dev/null || { echo "rumur not found, install the Debian package rumur"; exit 1; }
+	@mkdir -p $(MODEL_BUILD)
+	rumur --threads $(MODEL_THREADS) --deadlock-detection stuttering \
+	  --symmetry-reduction heuristic --pack-state off --colour off --output $@ $<
+
+$(MODEL_VERIFIERS): $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
+	$(MODEL_CC) -std=c11 -O2 -mcx16 -o $@ $< -lpthread
+
+# a verifier that finds an error, crashes or runs out of time fails the target
+$(MODEL_CHECKS): model-%: $(MODEL_BUILD)/%
+	@echo "checking $*"
+	@start=$$(date +%s); \
+	timeout $(MODEL_TIME_LIMIT) ./$< > $(MODEL_BUILD)/$*.log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	summary=$$(grep -E '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' $(MODEL_BUILD)/$*.log | tail -n 1 | sed -e 's/^[[:space:]]*//' -e 's/ in [0-9]*s\.$$//'); \
+	if [ $$status -eq 124 ]; then \
+	  echo "$*: FAIL, not finished in $(MODEL_TIME_LIMIT) s"; exit 1; \
+	elif [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$*.log; then \
+	  grep -m 1 -A 2 'error trace for' $(MODEL_BUILD)/$*.log; \
+	  echo "$*: FAIL (exit $$status) after $${summary:-no summary}, see $(MODEL_BUILD)/$*.log"; exit 1; \
+	else \
+	  echo "$*: PASS, $$summary in $$seconds s"; \
+	fi
