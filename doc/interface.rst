@@ -169,8 +169,11 @@ Each write beat is visible to later reads only once its ``l2_wr_done``
 has returned, one completion for each beat, carrying the beat's
 identifier. Several beats may carry one identifier, and completions may
 return in any order. A slice never reads or writes a 128-byte region while
-a write to it is incomplete, so the L2 never sees two requests to one
-sector in flight together from this unit.
+a write of its own to it is incomplete, so the L2 never sees two block
+requests to one sector in flight together. The metadata words of four
+slices share one 32-byte sector, so masked metadata writes and reads of
+different slices to one sector can be in flight together, never on the same
+bytes. The L2 must apply each masked write to its own bytes alone.
 
 ``id[5:3]`` is the slice. The L2 returns every identifier unchanged.
 
@@ -254,7 +257,13 @@ accepts nothing, returns nothing and drops this cluster's outstanding
 transactions. It then returns no credit, data or completion for any of
 them, and both credit counts start again at 16. A core reset loses the
 slices' dirty data, so render-target memory that was being written is
-undefined until it is written again.
+undefined until it is written again. Precisely, a core reset leaves
+undefined the data and metadata of every tile that is open and not clean,
+that has a block or metadata write in flight, or whose metadata word is
+dirty in a slice's metadata cache. A tile that closed long before the reset
+can therefore be lost, so software that keeps render targets across a core
+reset flushes first. A LOAD accepted before the reset takes hold and not yet
+answered gets no response.
 
 Both resets are synchronized before they act, so a reset takes hold two
 cycles of its clock after the pin falls. From the fourth ``clk`` cycle

@@ -412,10 +412,10 @@ cycle, and holds ``req_ready`` low until the clear is done.
 Tile clear
 ~~~~~~~~~~
 
-A CLEAR waits until the store merge holds no entry of its tile, no block of
-the tile is in FILL and no block of the tile is being encoded. It then sets
-the tile's eight metadata codes to fast-clear, marks the metadata dirty and
-sets every block ABSENT. A CLEAR that misses takes a slot without reading
+A CLEAR waits while the write-back buffer holds a block of its tile, a
+block of the tile is in FILL or the encoder holds a block of the tile. It
+then discards the tile's open blocks, sets the tile's eight metadata codes
+to fast-clear, marks the metadata dirty and sets every block ABSENT. A CLEAR that misses takes a slot without reading
 the metadata word, because it sets all of the tile's bits.
 
 Flush
@@ -428,6 +428,44 @@ metadata line, invalidates every metadata line, waits for all its write
 completions and raises ``flush_done``. When all eight slices are done, the
 top lowers ``flush_req``, STATUS.BUSY falls, STATUS.FLUSHED rises, and the
 core ports open again.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+The protocol models (Veldt-LSU protocol model) checked the slice's
+ordering at the smallest sizes at which requests collide and fixed these
+rules, which the RTL follows.
+
+1. The encoder takes a free write identifier, and with it the write-table
+   entry for the block's region, before it reads the block's first word.
+2. A miss invalidates a clean victim line in the cycle in which it chooses
+   it. A dirty victim takes metadata write-backs until its 8-byte write is
+   sent. A later write-back to that word goes out as a 4-byte write and
+   waits in the write table behind the victim's write.
+3. A CLEAR discards the open blocks of its tile. It waits while the
+   write-back buffer holds a block of the tile, a block of the tile is in
+   FILL, or the encoder holds a block of the tile.
+4. A slot is not clean while the encoder holds one of its blocks, from the
+   first read until the block's code is in the slot.
+5. A CLEAR of a tile and the encoder's start on a block of that tile never
+   take effect in the same cycle.
+6. A metadata write-back into a line in the cycle in which a miss chooses
+   that line as its victim makes the victim dirty.
+7. A line's 8-byte write waits while a tile's metadata goes into that line.
+8. The packer's new code goes into the slot when the widths are known, and
+   marks the metadata dirty only when the code changes. A CLEAR also marks
+   it dirty.
+9. When the write-back buffer and a load both need a refill, the buffer's
+   block is refilled first.
+10. The slice sends one L2 read and one write beat a cycle. The metadata
+    fetch goes before refill sectors, and metadata writes before block
+    beats.
+11. A drain's write and the encoder's first read of one block in the same
+    cycle leave the block DIRTY.
+
+The metadata cache takes one operation at a time, so a fetch completes and
+installs its line before a write-back of the same word is taken. The held
+write-back of the architecture therefore never arises.
 
 Throughput figures
 ------------------
