@@ -1,0 +1,322 @@
+Veldt-LSU verification
+======================
+
+The top-level testbench ``veldt_lsu_tb`` drives the four core ports and the
+register port of ``veldt_lsu`` and stands in for the L2. It checks every
+response, every L2 request and, at the end of every run, the L2 image
+against a reference model written from the interface and the specification
+(Veldt-LSU interface, Veldt-LSU specification). The design is a black box
+to it. The bench reads nothing inside ``dut``, writes no file, uses no DPI
+and overrides no parameter. The slice is tested where it stands, as
+``dut.u_slice0`` and its seven copies, and the workload runs in slice 0.
+
+Structure
+---------
+
+===========================  ==================================================
+file                         contents
+===========================  ==================================================
+``model/lsu_ref_pkg.sv``     reference model, with the address map and slice
+                             hash, the metadata word address and layout, the
+                             encoder and decoder of both revisions, a sparse
+                             byte image of the L2 and the cores' view of
+                             memory (the last store of every byte, CLEAR with
+                             CLEAR_COLOR)
+``tb/lsu_bench_pkg.sv``      scoreboard, the request source and shared state
+``tb/core_port.sv``          one core's request and response port
+``tb/register_master.sv``    the 4-phase register master in ``reg_clk``
+``tb/l2_model.sv``           behavioural L2 with credits and protocol checks
+``tb/veldt_lsu_tb.sv``       clocks, resets, the design and the runs
+``tb/veldt_lsu.f``           the bench's file list, after the design's own
+``tb/runs.txt``              the runs, one set of plusargs a line
+===========================  ==================================================
+
+The SRAM models and the clock-gate model in ``tb/models`` are compiled with
+the bench. ``clk`` takes its period from ``+period_ns``, which sign-off
+appends to every run. ``reg_clk`` runs at 10 ns plus 0 to 40 ps, with a
+phase taken from the seed, so that its edges move across the phases of
+``clk``.
+
+Reference model
+---------------
+
+The model is a SystemVerilog package that the bench and its self-test
+share. The encoder picks each channel's width as the specification's
+Compressed block format defines it, packs the header and planes, and falls
+back to raw at a width sum of 31. With the minimum base enabled it takes
+the minimum only where the unsigned width is strictly narrower, so a tie
+keeps revision A's encoding. The decoder marks a header that the encoder
+cannot produce as undecodable, and the bench then checks none of its bytes.
+
+The self-test ``lsu_ref_selftest`` reads ``tests/cases/lsu_ref_vectors.txt``
+and round-trips 400 random blocks in both revisions. The vectors give each
+sector-count boundary (S of 6 and 7, 14 and 15, 22 and 23, 30 and 31), a
+tie of the two bases, narrower and wider minimum bases, two header and
+plane layouts bit for bit, three metadata word addresses and four slice
+hashes. It is compiled from the two model files with ``lsu_ref_selftest`` as
+top and ends with a fatal error on any mismatch.
+
+Checks
+------
+
+Every check that fails prints an error line with its cycle and the phase of
+the run. A run ends 2,000 cycles after its first error, or at the watchdog
+after 30,000 cycles, and its last line is ``BENCH PASS`` or ``BENCH FAIL``
+with the first error.
+
+Loads are judged against a history of versions of each word. A load of the
+core that stores a word must see exactly that core's latest store before
+it. A load of another core may see any version from the newest one that is
+known to have reached the slice (through a later load response of the
+storing core) to the newest one accepted before the response. Successive
+loads of one core never see an older version. Each word is written by one
+core at a time in random traffic, and a test that lets two cores store to
+one word settles its value from the outcomes that the interface allows.
+
+The L2 model returns each credit after 1 to 8 cycles, read data after 4 to
+30 cycles in any order, and one completion for each write beat after 2 to
+40 cycles. A read returns the image as it stood when the read arrived.
+Runs change these ranges, and can hold all completions, metadata
+completions or metadata reads. While ``rst_n`` is low it takes nothing,
+returns nothing and forgets every outstanding transaction. It checks the
+following.
+
+- No read or write beat is sent without a credit, and both counts restart
+  at 16 after ``rst_n``.
+- Read identifiers 0 to 3 carry sectors 0 to 3 of one refill at a time, 4
+  is the metadata fetch, and 5 to 7 are never used. No identifier is reused
+  while its read or write is outstanding.
+- No 128-byte region is read or written by a slice while that slice's
+  write to it is incomplete.
+- Block beats have all 32 mask bits set, go out in sector order at the
+  block's home in the slice's own address range, and metadata writes carry
+  a 4-byte or 8-byte mask at the slice's own metadata word.
+- No valid, address, identifier or mask bit is unknown out of reset.
+
+The core ports check that a response is held until the core takes it and
+that no response carries a tag that no load holds. The register master
+checks that ``reg_ack`` rises only for a request, that ``reg_rdata`` is
+stable while ``reg_ack`` is 1, and that ``reg_ack`` is 0 within three
+``reg_clk`` cycles of ``rst_n`` falling.
+
+The interface says that the core ports and the L2 requests are idle while
+``rst_n`` is low and that ``reg_ack`` is 0 while ``reg_rst_n`` is low, but
+it gives no time for the synchronized reset to act. The bench judges them
+from the eighth ``clk`` edge and the third ``reg_clk`` edge after the reset
+falls, and drops the requests under way at that point.
+
+After the flush that ends every run, the bench decodes each block of every
+tile that was preloaded or touched through the metadata words at META_BASE
+and compares it with the model. A block that was written since the last
+flush must carry the model's own code and sectors bit for bit, and a block
+that no request stored to must not be written.
+
+Runs
+----
+
+==========================  ======================================================
+run                         contents
+==========================  ======================================================
+``+test=workload``          the throughput figures and the activity for power
+``+test=random +seed=1``    four cores over 26 tiles in three slices, two epochs
+``+test=ordering``          the ordering cases of the interface
+``+test=tiles``             tile slots and metadata lines
+``+test=registers``         the register map, REJECTED, BUSY and FLUSHED
+``+test=codec``             every metadata code, the chosen blocks, MIN_BASE
+``+test=core_reset``        ``rst_n`` alone and the first requests after it
+``+test=register_reset``    both resets over register transfers and together
+==========================  ======================================================
+
+==================  =========================================================
+plusarg             effect
+==================  =========================================================
+``+test=NAME``      the run, ``workload`` when none is given
+``+seed=N``         traffic, L2 timing and the phase of ``reg_clk``
+``+revision_b``     revision B's encoder and decoder are expected
+``+requests=N``     requests a core in each epoch of the random run
+``+watchdog=N``     the watchdog's limit in ``clk`` cycles
+``+period_ns=T``    the ``clk`` period, which sign-off appends
+==================  =========================================================
+
+The workload runs five phases in slice 0. In the resident phase two and
+then four cores store whole words back to back, each into its own tile that
+a CLEAR has opened. In the alternate phase four cores store one pixel into
+words 0, 2, 4 and 6 of successive blocks of those tiles. Two cores then
+store through six new tiles while the resident tiles are evicted. The
+encode phase fills seven tiles, so that no background cleaning starts, with
+56 dirty blocks alternately raw and of four sectors, and flushes them with
+credits returned within 4 cycles and completions within 24. The last phase
+refills blocks of four tiles and loads them one at a time, 32 loads from the
+banks and 4 that take their bytes from an open block.
+
+The random run draws 45 requests a core in each of two epochs. 38% are
+loads anywhere, 8% loads of words another core stored recently, 34% stores
+with random masks (whole, empty, one pixel or random bytes), 4% whole
+blocks, 2% CLEARs, 1% reserved ops and the rest loads of the core's own
+tiles. Each tile's owner changes at the epoch, after a flush. Twelve tiles
+in one slice make tiles close and open again, and three of their metadata
+words share one set. Gaps, response back-pressure and L2 latencies are drawn
+for each epoch, MIN_BASE is set for even seeds, and 60% of the tiles are
+preloaded with blocks of every code.
+
+Coverage of the design review
+-----------------------------
+
+=====  ===============================================================
+case   covered by
+=====  ===============================================================
+DR-1   workload, resident phase with two and four cores
+DR-2   workload, new-tile phase and encode phase
+DR-3   the flush and image check that end every run, and registers with
+       META_BASE and CLEAR_COLOR written while busy
+DR-4   tiles, four render targets 8 MiB apart with two tiles each in one
+       metadata set
+DR-5   model self-test, and codec with the chosen blocks under MIN_BASE off
+       and on
+DR-6   core_reset, ``rst_n`` with reads, writes and completions
+       outstanding, then the same blocks refilled and read
+DR-7   core_reset and register_reset, ports not ready for 64 cycles after
+       ``rst_n`` and the first requests after it
+DR-8   four-state runs of every run
+DR-9   workload, encode phase of raw and four-sector blocks
+R2-1   tiles, tile B's fetch held while tile A is cleaned
+R2-2   tiles, whole words in half of a block in a reused slot
+R2-3   registers, META_BASE changed after a flush with other metadata at
+       the new base
+R2-4   registers, fast-clear blocks read a new CLEAR_COLOR
+R2-5   workload, alternate phase
+R2-6   tiles, eight tiles in rotation read nothing from the L2 after their
+       warm-up
+=====  ===============================================================
+
+DR-10 and DR-11 concern the power grid and the outline and have no bench
+case.
+
+Ordering cases
+--------------
+
+==============================================  ================================
+case of the interface (Ordering and outcomes)   covered by
+==============================================  ================================
+LOAD after STORE, STORE after LOAD, one core    ordering (one core) and
+                                                random
+LOAD and STORE of one word from two cores       ordering (load against store)
+                                                and random
+two STOREs of one word from two cores           ordering, store against store
+two STOREs of one word from one core            ordering, one core
+STORE or LOAD during a refill of its block      ordering, refill
+CLEAR after STOREs, STORE after CLEAR           ordering, clear
+LOAD of a block whose write is incomplete       tiles (metadata behind its
+                                                write) and ordering (held
+                                                completions)
+LOADs of one core in any order                  ordering, tags
+requests against a flush                        registers, rejected while busy
+==============================================  ================================
+
+A block's data write cannot be incomplete when a load of it misses, since a
+slot is released only once its tile's writes are complete. The bench
+therefore reaches this case through a metadata word that is fetched again
+while its write is held, and through evictions while every completion is
+held.
+
+Reset cases
+-----------
+
+The core reset is held low for 40 ``clk`` cycles or 3 ``reg_clk`` cycles,
+whichever is longer, and the register reset for 4 ``reg_clk`` cycles, both
+from any phase of the clocks.
+
+=====================================================  ========================
+case                                                   covered by
+=====================================================  ========================
+``rst_n`` alone in mid traffic                         core_reset
+first requests after ``rst_n``, held from inside it    core_reset, two phases
+``rst_n`` starting in each ``clk`` cycle of a          register_reset, 34 steps
+register transfer, alternately a write and a read
+``reg_rst_n`` at each quarter of ``reg_clk`` over an   register_reset, 8 steps
+access, the master starting again in the first cycle
+``reg_rst_n`` in mid traffic                           register_reset
+both resets together in both orders, with requests     register_reset
+held at the core ports
+=====================================================  ========================
+
+After ``rst_n`` the bench reads every register at its reset value, checks
+that no core port accepts a request for 64 cycles after the rise, and
+restarts the model from the L2 image as the reset left it. A write that
+``rst_n`` interrupts must take effect when the master still holds it at the
+rise and must be lost otherwise. A read must return the value before the
+reset, or 0 when it is performed again. An access whose request falls
+within one cycle before or eight after the rise may take either outcome.
+
+Figures
+-------
+
+The workload prints each figure as the specification defines it (Throughput
+figures), from cycles counted at the top's ports. ``store_rate`` is the
+lower of the two resident phases. ``store_rate_alternate`` is the alternate
+phase, which must reach 1.0 and is judged by the bench, because sign-off
+holds no goal for it. ``store_rate_new_tiles`` has no limit.
+``encode_cycles`` takes the cycles of the sector-0 beats of slice 0 during
+the encode phase's flush, and the bench checks that there are 56 of them.
+``load_hit_cycles`` is the largest latency of the 36 uncontended loads.
+
+Results
+-------
+
+The runs below were taken on the design as it stands, in Verilator through
+sign-off's bench check and in the four-state simulator. Both give the same
+outcome in every run. Sign-off measured 18.4 s for all eight runs in
+Verilator, against its limit of 40 s. The figures below are Verilator's,
+and the four-state simulator differs only in ``encode_cycles`` (4.982).
+
+===================  ======  ===========================================
+run                  cycles  result
+===================  ======  ===========================================
+workload             5,540   fails, alternate-word rate 0.690
+random, seed 1       5,452   passes
+ordering             5,870   passes
+tiles                6,498   passes
+registers            8,149   passes
+codec                6,046   passes
+core_reset           5,936   passes
+register_reset       5,130   fails at step 19 (8,356 cycles when it runs
+                             to its end, as with seed 2)
+===================  ======  ===========================================
+
+=========================  ======  ========
+figure                     value   limit
+=========================  ======  ========
+``store_rate``             1.016   1.0
+``store_rate_alternate``   0.690   1.0
+``store_rate_new_tiles``   0.490   none
+``encode_cycles``          4.764   8
+``load_hit_cycles``        7       8
+=========================  ======  ========
+
+Every block that the runs write to the L2 matches the model's encoding bit
+for bit. The two failures are the design's.
+
+- In the alternate phase a slice takes 0.69 stores a cycle against 1.0.
+- When ``rst_n`` starts about 19 ``clk`` cycles after ``reg_req`` rises for
+  a read of CLEAR_COLOR, ``reg_ack`` rises after ``rst_n`` has fallen and
+  ``reg_rdata`` is 0 with it, where CLEAR_COLOR held the value of the write
+  before. The read completes with a value that was never read, instead of
+  being performed again.
+
+In the four-state simulator an assertion in the slice's response queue also
+fails in the first cycles of every reset, while the design's state is still
+unknown.
+
+Not covered
+-----------
+
+- Scan shift, gate-level netlists and random start states, which sign-off's
+  own checks and the shift simulation cover.
+- Revision B on the design, which has not been run. Its runs are those of
+  revision A with ``+revision_b`` added. Against revision A the codec run
+  then fails, as it must.
+- An L2 that returns more credits than were spent, or identifiers it was
+  not given. The interface rules both out.
+- Cycle-exact timing of STATUS.BUSY and of responses under contention.
+- Which order the design takes between cores. The bench accepts every
+  outcome that the interface allows.

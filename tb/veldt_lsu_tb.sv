@@ -1,0 +1,1886 @@
+module veldt_lsu_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import lsu_ref_pkg::*;
+  import lsu_bench_pkg::*;
+
+  // clocks and resets
+
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+
+  real period_ns = 0.909;
+  real register_period_ns = 10.0;
+  realtime clock_high;
+  realtime clock_low;
+  realtime register_high;
+  realtime register_low;
+  realtime register_phase;
+  bit clocks_ready = 1'b0;
+
+  initial begin
+    int period_ps;
+    int register_ps;
+    int seed_value;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    seed_value = 1;
+    void'($value$plusargs("seed=%d", seed_value));
+    period_ps = int'(period_ns * 1000.0);
+    clock_high = (period_ps / 2) * 1ps;
+    clock_low = (period_ps - period_ps / 2) * 1ps;
+
+    // The register clock runs up to 0.4% slow and with a phase from the
+    // seed, so that its edges walk over every phase of clk.
+    register_ps = 10000 + (seed_value * 7) % 41;
+    register_period_ns = register_ps / 1000.0;
+    register_high = (register_ps / 2) * 1ps;
+    register_low = (register_ps - register_ps / 2) * 1ps;
+    register_phase = ((seed_value * 2371) % 9000 + 500) * 1ps;
+    clocks_ready = 1'b1;
+  end
+
+  initial begin
+    wait (clocks_ready);
+    forever begin
+      #(clock_low) clk = 1'b1;
+      #(clock_high) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    wait (clocks_ready);
+    #(register_phase);
+    forever begin
+      #(register_low) reg_clk = 1'b1;
+      #(register_high) reg_clk = 1'b0;
+    end
+  end
+
+  always @(negedge clk) begin
+    cycle++;
+  end
+
+  // ports of the design
+
+  logic         req_valid [4];
+  logic         req_ready [4];
+  logic [1:0]   req_op [4];
+  logic [35:0]  req_addr [4];
+  logic [15:0]  req_mask [4];
+  logic [127:0] req_data [4];
+  logic [5:0]   req_tag [4];
+  logic         rsp_valid [4];
+  logic         rsp_ready [4];
+  logic [5:0]   rsp_tag [4];
+  logic [127:0] rsp_data [4];
+
+  logic         l2_rd_req_valid;
+  logic [34:0]  l2_rd_req_addr;
+  logic [5:0]   l2_rd_req_id;
+  logic         l2_rd_req_credit;
+  logic         l2_rd_rsp_valid;
+  logic [5:0]   l2_rd_rsp_id;
+  logic [255:0] l2_rd_rsp_data;
+  logic         l2_wr_valid;
+  logic [34:0]  l2_wr_addr;
+  logic [31:0]  l2_wr_mask;
+  logic [5:0]   l2_wr_id;
+  logic [255:0] l2_wr_data;
+  logic         l2_wr_credit;
+  logic         l2_wr_done_valid;
+  logic [5:0]   l2_wr_done_id;
+
+  logic         reg_req;
+  logic         reg_write;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  veldt_lsu dut (
+    .core0_req_valid  (req_valid[0]),
+    .core0_req_ready  (req_ready[0]),
+    .core0_req_op     (req_op[0]),
+    .core0_req_addr   (req_addr[0]),
+    .core0_req_mask   (req_mask[0]),
+    .core0_req_data   (req_data[0]),
+    .core0_req_tag    (req_tag[0]),
+    .core0_rsp_valid  (rsp_valid[0]),
+    .core0_rsp_ready  (rsp_ready[0]),
+    .core0_rsp_tag    (rsp_tag[0]),
+    .core0_rsp_data   (rsp_data[0]),
+    .core1_req_valid  (req_valid[1]),
+    .core1_req_ready  (req_ready[1]),
+    .core1_req_op     (req_op[1]),
+    .core1_req_addr   (req_addr[1]),
+    .core1_req_mask   (req_mask[1]),
+    .core1_req_data   (req_data[1]),
+    .core1_req_tag    (req_tag[1]),
+    .core1_rsp_valid  (rsp_valid[1]),
+    .core1_rsp_ready  (rsp_ready[1]),
+    .core1_rsp_tag    (rsp_tag[1]),
+    .core1_rsp_data   (rsp_data[1]),
+    .core2_req_valid  (req_valid[2]),
+    .core2_req_ready  (req_ready[2]),
+    .core2_req_op     (req_op[2]),
+    .core2_req_addr   (req_addr[2]),
+    .core2_req_mask   (req_mask[2]),
+    .core2_req_data   (req_data[2]),
+    .core2_req_tag    (req_tag[2]),
+    .core2_rsp_valid  (rsp_valid[2]),
+    .core2_rsp_ready  (rsp_ready[2]),
+    .core2_rsp_tag    (rsp_tag[2]),
+    .core2_rsp_data   (rsp_data[2]),
+    .core3_req_valid  (req_valid[3]),
+    .core3_req_ready  (req_ready[3]),
+    .core3_req_op     (req_op[3]),
+    .core3_req_addr   (req_addr[3]),
+    .core3_req_mask   (req_mask[3]),
+    .core3_req_data   (req_data[3]),
+    .core3_req_tag    (req_tag[3]),
+    .core3_rsp_valid  (rsp_valid[3]),
+    .core3_rsp_ready  (rsp_ready[3]),
+    .core3_rsp_tag    (rsp_tag[3]),
+    .core3_rsp_data   (rsp_data[3]),
+    .l2_rd_req_valid  (l2_rd_req_valid),
+    .l2_rd_req_addr   (l2_rd_req_addr),
+    .l2_rd_req_id     (l2_rd_req_id),
+    .l2_rd_req_credit (l2_rd_req_credit),
+    .l2_rd_rsp_valid  (l2_rd_rsp_valid),
+    .l2_rd_rsp_id     (l2_rd_rsp_id),
+    .l2_rd_rsp_data   (l2_rd_rsp_data),
+    .l2_wr_valid      (l2_wr_valid),
+    .l2_wr_addr       (l2_wr_addr),
+    .l2_wr_mask       (l2_wr_mask),
+    .l2_wr_id         (l2_wr_id),
+    .l2_wr_data       (l2_wr_data),
+    .l2_wr_credit     (l2_wr_credit),
+    .l2_wr_done_valid (l2_wr_done_valid),
+    .l2_wr_done_id    (l2_wr_done_id),
+    .reg_req          (reg_req),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata),
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .reg_clk          (reg_clk),
+    .reg_rst_n        (reg_rst_n),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // bench models
+
+  l2_model u_l2 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .rd_req_valid  (l2_rd_req_valid),
+    .rd_req_addr   (l2_rd_req_addr),
+    .rd_req_id     (l2_rd_req_id),
+    .rd_req_credit (l2_rd_req_credit),
+    .rd_rsp_valid  (l2_rd_rsp_valid),
+    .rd_rsp_id     (l2_rd_rsp_id),
+    .rd_rsp_data   (l2_rd_rsp_data),
+    .wr_valid      (l2_wr_valid),
+    .wr_addr       (l2_wr_addr),
+    .wr_mask       (l2_wr_mask),
+    .wr_id         (l2_wr_id),
+    .wr_data       (l2_wr_data),
+    .wr_credit     (l2_wr_credit),
+    .wr_done_valid (l2_wr_done_valid),
+    .wr_done_id    (l2_wr_done_id)
+  );
+
+  core_port u_core0 (
+    .core      (0),
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .req_valid (req_valid[0]),
+    .req_ready (req_ready[0]),
+    .req_op    (req_op[0]),
+    .req_addr  (req_addr[0]),
+    .req_mask  (req_mask[0]),
+    .req_data  (req_data[0]),
+    .req_tag   (req_tag[0]),
+    .rsp_valid (rsp_valid[0]),
+    .rsp_ready (rsp_ready[0]),
+    .rsp_tag   (rsp_tag[0]),
+    .rsp_data  (rsp_data[0])
+  );
+
+  core_port u_core1 (
+    .core      (1),
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .req_valid (req_valid[1]),
+    .req_ready (req_ready[1]),
+    .req_op    (req_op[1]),
+    .req_addr  (req_addr[1]),
+    .req_mask  (req_mask[1]),
+    .req_data  (req_data[1]),
+    .req_tag   (req_tag[1]),
+    .rsp_valid (rsp_valid[1]),
+    .rsp_ready (rsp_ready[1]),
+    .rsp_tag   (rsp_tag[1]),
+    .rsp_data  (rsp_data[1])
+  );
+
+  core_port u_core2 (
+    .core      (2),
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .req_valid (req_valid[2]),
+    .req_ready (req_ready[2]),
+    .req_op    (req_op[2]),
+    .req_addr  (req_addr[2]),
+    .req_mask  (req_mask[2]),
+    .req_data  (req_data[2]),
+    .req_tag   (req_tag[2]),
+    .rsp_valid (rsp_valid[2]),
+    .rsp_ready (rsp_ready[2]),
+    .rsp_tag   (rsp_tag[2]),
+    .rsp_data  (rsp_data[2])
+  );
+
+  core_port u_core3 (
+    .core      (3),
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .req_valid (req_valid[3]),
+    .req_ready (req_ready[3]),
+    .req_op    (req_op[3]),
+    .req_addr  (req_addr[3]),
+    .req_mask  (req_mask[3]),
+    .req_data  (req_data[3]),
+    .req_tag   (req_tag[3]),
+    .rsp_valid (rsp_valid[3]),
+    .rsp_ready (rsp_ready[3]),
+    .rsp_tag   (rsp_tag[3]),
+    .rsp_data  (rsp_data[3])
+  );
+
+  register_master u_register (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .rst_n     (rst_n),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  // run settings
+
+  string test_name = "workload";
+  int seed = 1;
+  bit revision_b = 1'b0;
+  int watchdog_cycles = 0;
+  random_source source;
+  traffic_source traffic;
+  bit [31:0] meta_base = '0;
+  bit [31:0] clear_color = '0;
+  bit minimum_base = 1'b0;
+
+  // sector-0 writes of the encode phase
+  bit encode_window = 1'b0;
+  int encode_slice = 0;
+  longint encode_times [$];
+
+  always @(posedge clk) begin
+    if (encode_window && rst_n === 1'b1 && l2_wr_valid === 1'b1 && l2_wr_id[5:3] == 3'(encode_slice) &&
+        l2_wr_addr[1:0] == 2'd0 && l2_wr_mask == 32'hFFFF_FFFF) begin
+      encode_times.push_back(cycle);
+    end
+  end
+
+  // addresses
+
+  function automatic bit [29:0] tile_at(int slice, int tag);
+    return tile_from_tag(27'(tag), 3'(slice));
+  endfunction
+
+  function automatic bit [35:0] word_at(bit [29:0] tile, int block, int word);
+    return word_in_tile(tile, block, word);
+  endfunction
+
+  function automatic void port_settings(int gap, int ready);
+    for (int core = 0; core < 4; core++) begin
+      gap_percent[core] = gap;
+      ready_percent[core] = ready;
+    end
+  endfunction
+
+  function automatic int holding_ports();
+    return int'(u_core0.holding) + int'(u_core1.holding) + int'(u_core2.holding) + int'(u_core3.holding);
+  endfunction
+
+  function automatic int queued_requests();
+    return requests[0].size() + requests[1].size() + requests[2].size() + requests[3].size();
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // until every queued request is accepted and every load has its response
+  task automatic wait_idle(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (queued_requests() > 0 || holding_ports() > 0 || board.outstanding_loads() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("%0d requests queued, %0d presented and %0d loads outstanding after %0d cycles",
+                       queued_requests(), holding_ports(), board.outstanding_loads(), limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_result(int core, int order, output logic [127:0] data, input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!board.results[core].exists(order)) begin
+      @(posedge clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("core %0d load %0d gets no response in %0d cycles", core, order, limit));
+        data = 'x;
+        return;
+      end
+    end
+    data = board.results[core][order];
+  endtask
+
+  function automatic void drop_cores();
+    for (int core = 0; core < 4; core++) begin
+      requests[core].delete();
+    end
+    u_core0.drop_all();
+    u_core1.drop_all();
+    u_core2.drop_all();
+    u_core3.drop_all();
+    board.core_reset();
+  endfunction
+
+  // registers
+
+  localparam bit [31:0] STATUS_BUSY = 32'h1;
+  localparam bit [31:0] STATUS_FLUSHED = 32'h2;
+  localparam bit [31:0] STATUS_REJECTED = 32'h4;
+
+  task automatic write_register(bit [7:0] address, bit [31:0] data);
+    bit [31:0] ignored;
+    bit completed;
+    u_register.access(1'b1, address, data, ignored, completed);
+    if (!completed) begin
+      fail($sformatf("register write at %h did not complete", address));
+    end
+  endtask
+
+  task automatic read_register(bit [7:0] address, output bit [31:0] data);
+    bit completed;
+    u_register.access(1'b0, address, 32'h0, data, completed);
+    if (!completed) begin
+      fail($sformatf("register read at %h did not complete", address));
+    end
+  endtask
+
+  task automatic expect_register(bit [7:0] address, bit [31:0] expected, string what);
+    bit [31:0] value;
+    read_register(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+    end
+  endtask
+
+  task automatic set_meta_base(bit [31:0] value);
+    write_register(REGISTER_META_BASE, value);
+    meta_base = value;
+    u_l2.meta_base = value;
+  endtask
+
+  task automatic set_clear_color(bit [31:0] value);
+    write_register(REGISTER_CLEAR_COLOR, value);
+    clear_color = value;
+  endtask
+
+  task automatic set_minimum_base(bit value);
+    write_register(REGISTER_CTRL, {30'h0, value, 1'b0});
+    minimum_base = value;
+  endtask
+
+  // The model takes the L2 image as its new start. Stores that the design
+  // still holds would be lost from it, so this follows a flush, which has
+  // emptied the record of stored blocks, or a core reset, which loses them.
+  function automatic void resync();
+    if (board.stored_blocks.size() > 0) begin
+      fail("the model restarts from the L2 image while stores are not flushed, a bench fault");
+    end
+    u_l2.written_sectors.delete();
+    board.resync(u_l2.image, meta_base, clear_color, revision_b);
+  endfunction
+
+  // Writes CTRL.FLUSH and reads STATUS until BUSY is 0 and FLUSHED is 1.
+  task automatic flush(int limit = 10000);
+    bit [31:0] status;
+    longint started;
+    started = cycle;
+    write_register(REGISTER_CTRL, {30'h0, minimum_base, 1'b1});
+    do begin
+      read_register(REGISTER_STATUS, status);
+      if (cycle - started > limit) begin
+        fail($sformatf("flush not done after %0d cycles, STATUS %h", limit, status));
+        return;
+      end
+    end while ((status & (STATUS_BUSY | STATUS_FLUSHED)) != STATUS_FLUSHED);
+  endtask
+
+  // the flush and image check that end every run
+  task automatic flush_and_check();
+    string saved;
+    saved = phase;
+    wait_idle();
+    phase = {saved, ", flush"};
+    flush();
+    phase = {saved, ", image check"};
+    board.check_image(u_l2.image, u_l2.written_sectors, meta_base, revision_b, revision_b && minimum_base);
+    board.stored_blocks.delete();
+    resync();
+    phase = saved;
+  endtask
+
+  // resets
+
+  realtime core_reset_length;
+  realtime register_reset_length;
+
+  function automatic void reset_lengths();
+    realtime by_clock;
+    realtime by_register;
+    by_clock = 40 * (clock_high + clock_low);
+    by_register = 3 * (register_high + register_low);
+    core_reset_length = (by_clock > by_register ? by_clock : by_register) + 10ps;
+    register_reset_length = 4 * (register_high + register_low) + 10ps;
+  endfunction
+
+  // until the core ports take requests again after a core reset
+  task automatic wait_ready_after_reset(int limit = 400);
+    int waited;
+    waited = 0;
+    while (req_ready[0] !== 1'b1 || req_ready[1] !== 1'b1 || req_ready[2] !== 1'b1 || req_ready[3] !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("core ports not ready %0d cycles after rst_n rose", limit));
+        return;
+      end
+    end
+  endtask
+
+  // settings of a run and its start from power-on
+
+  task automatic start_run(bit [31:0] base, bit [31:0] colour);
+    reset_lengths();
+    port_settings(0, 100);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(core_reset_length + register_reset_length);
+    reg_rst_n = 1'b1;
+    #(register_period_ns * 1.3ns);
+    rst_n = 1'b1;
+    @(posedge clk);
+    wait_ready_after_reset();
+    if (base != 32'h0) begin
+      set_meta_base(base);
+    end
+    if (colour != 32'h0) begin
+      set_clear_color(colour);
+    end
+    resync();
+  endtask
+
+  // ending
+
+  task automatic finish_run();
+    $display("bench: %0d cycles, %0d requests accepted, %0d loads checked, %0d not checkable", cycle,
+             board.accepted_requests, board.loads_checked, board.loads_unchecked);
+    $display("bench: %0d register accesses, %0d dropped by reg_rst_n", u_register.accesses, u_register.dropped);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors, first at %s", errors, first_error);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    revision_b = $test$plusargs("revision_b");
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    source = new(64'(seed) ^ 64'h5EED_0000);
+    traffic = new(source, revision_b);
+    for (int core = 0; core < 4; core++) begin
+      port_random[core] = new(64'(seed) * 64'd131 + 64'(core));
+      next_order[core] = 0;
+      present_in_reset[core] = 1'b0;
+    end
+    board = new();
+    u_l2.seed(64'(seed));
+    wait (clocks_ready);
+    if (watchdog_cycles == 0) begin
+      watchdog_cycles = 30000;
+    end
+    $display("bench: test %s, seed %0d, revision %s, clk %0.3f ns, reg_clk %0.3f ns", test_name, seed,
+             revision_b ? "B" : "A", period_ns, register_period_ns);
+
+    run_test();
+    finish_run();
+  end
+
+  // A run ends at the watchdog, or 2000 cycles after its first error, which
+  // is enough to show what followed from it.
+  longint first_error_cycle = -1;
+
+  always @(posedge clk) begin
+    if (errors > 0 && first_error_cycle < 0) begin
+      first_error_cycle = cycle;
+    end
+    if (watchdog_cycles > 0 && cycle >= watchdog_cycles) begin
+      fail($sformatf("watchdog: the run is still going after %0d cycles", watchdog_cycles));
+      finish_run();
+    end else if (first_error_cycle >= 0 && cycle - first_error_cycle >= 2000) begin
+      finish_run();
+    end
+  end
+
+  function automatic real lower(real first, real second);
+    return first < second ? first : second;
+  endfunction
+
+  // workload
+
+  task automatic resident_stores(bit [29:0] tiles [4], int cores, output real rate);
+    board.start_rate();
+    for (int block = 0; block < 8; block++) begin
+      for (int word = 0; word < 8; word++) begin
+        for (int core = 0; core < cores; core++) begin
+          void'(traffic.store(core, word_at(tiles[core], block, word), 16'hFFFF, traffic.themed_word(tiles[core])));
+        end
+      end
+    end
+    wait_idle();
+    rate = board.stop_rate();
+    cycles(40);
+  endtask
+
+  task automatic run_workload();
+    bit [29:0] resident [4];
+    bit [29:0] encoded [7];
+    real two_cores;
+    real four_cores;
+    real alternate;
+    real new_tiles;
+    real encode;
+    int slice;
+    int count;
+    logic [127:0] data;
+
+    slice = 0;
+    phase = "workload, start";
+    start_run(32'h8000_0000, 32'h40C0_2080);
+
+    // resident stores, two and then four cores, one tile each
+    phase = "workload, resident stores";
+    for (int core = 0; core < 4; core++) begin
+      resident[core] = tile_at(slice, 'h40 + core);
+      void'(traffic.clear(core, resident[core]));
+    end
+    wait_idle();
+    cycles(100);
+    resident_stores(resident, 2, two_cores);
+    resident_stores(resident, 4, four_cores);
+    $display("workload: resident stores at %0.3f with two cores and %0.3f with four", two_cores, four_cores);
+    $display("FIGURE store_rate %0.3f", lower(two_cores, four_cores));
+
+    // one pixel in words 0, 2, 4 and 6 of successive present blocks
+    phase = "workload, alternate words";
+    board.start_rate();
+    for (int block = 0; block < 8; block++) begin
+      for (int word = 0; word < 8; word += 2) begin
+        for (int core = 0; core < 4; core++) begin
+          void'(traffic.store(core, word_at(resident[core], block, word), 16'h000F << (4 * source.below(4)),
+                              traffic.themed_word(resident[core])));
+        end
+      end
+    end
+    wait_idle();
+    alternate = board.stop_rate();
+    $display("FIGURE store_rate_alternate %0.3f", alternate);
+
+    // two streams through new tiles while evictions run
+    phase = "workload, new tiles";
+    board.start_rate();
+    for (int core = 0; core < 2; core++) begin
+      for (int index = 0; index < 3; index++) begin
+        bit [29:0] tile;
+        tile = tile_at(slice, 'h80 + 8 * core + index);
+        for (int word = 0; word < 64; word++) begin
+          void'(traffic.store(core, {tile, 6'(word)}, 16'hFFFF, traffic.themed_word(tile)));
+        end
+      end
+    end
+    wait_idle();
+    new_tiles = board.stop_rate();
+    $display("FIGURE store_rate_new_tiles %0.3f", new_tiles);
+    flush_and_check();
+
+    // encode phase, seven tiles of dirty raw and four-sector blocks
+    phase = "workload, encode";
+    for (int index = 0; index < 7; index++) begin
+      encoded[index] = tile_at(slice, 'hC0 + index);
+      for (int block = 0; block < 8; block++) begin
+        traffic.store_block(index % 4, block_in_tile(encoded[index], block),
+                            (block + index) % 2 == 0 ? traffic.raw_block() : traffic.four_sector_block());
+      end
+    end
+    wait_idle();
+    cycles(100);
+    u_l2.credit_delay_min = 1;
+    u_l2.credit_delay_max = 4;
+    u_l2.done_delay_min = 2;
+    u_l2.done_delay_max = 24;
+    encode_times.delete();
+    encode_slice = slice;
+    encode_window = 1'b1;
+    flush();
+    encode_window = 1'b0;
+    count = encode_times.size();
+    if (count != 56) begin
+      fail($sformatf("the flush writes sector 0 of %0d blocks, expected the 56 dirty ones", count));
+    end
+    if (count > 1) begin
+      encode = real'(encode_times[count - 1] - encode_times[0]) / real'(count - 1);
+      $display("FIGURE encode_cycles %0.3f", encode);
+    end
+    board.check_image(u_l2.image, u_l2.written_sectors, meta_base, revision_b, revision_b && minimum_base);
+    board.stored_blocks.delete();
+    resync();
+    u_l2.credit_delay_max = 8;
+    u_l2.done_delay_max = 40;
+
+    // uncontended loads to present blocks, refilled first
+    phase = "workload, load hits";
+    for (int index = 0; index < 4; index++) begin
+      for (int word = 0; word < 16; word++) begin
+        void'(traffic.load(index, word_at(encoded[index], word / 8, word % 8)));
+      end
+    end
+    wait_idle();
+    cycles(50);
+    board.start_latency();
+    for (int index = 0; index < 32; index++) begin
+      int core;
+      int order;
+      core = index % 4;
+      order = traffic.load(core, word_at(encoded[source.below(4)], source.below(2), source.below(8)));
+      wait_result(core, order, data);
+    end
+
+    // loads that take their bytes from an open block
+    for (int index = 0; index < 4; index++) begin
+      bit [35:0] address;
+      int order;
+      address = word_at(encoded[index % 4], index % 2, source.below(8));
+      void'(traffic.store(0, address, traffic.random_mask(), source.word()));
+      wait_idle();
+      cycles(30);
+      order = traffic.load(1, address);
+      wait_result(1, order, data);
+    end
+    board.latency_window = 1'b0;
+    $display("FIGURE load_hit_cycles %0d", board.latency_largest);
+    if (board.latency_count != 36) begin
+      fail($sformatf("%0d load latencies measured, expected 36", board.latency_count));
+    end
+
+    phase = "workload, end";
+    flush_and_check();
+
+    // Sign-off judges the other figures. This one has no goal there, and is
+    // judged last so that a miss does not cut the figures short.
+    if (alternate < 1.0) begin
+      fail($sformatf("alternate-word stores at %0.3f a cycle, below 1.0", alternate));
+    end
+  endtask
+
+  // random traffic
+
+  // Random requests of every core over the tiles, each tile written only by
+  // the core that owns it in this epoch and read by every core.
+  function automatic void random_requests(bit [29:0] tiles [$], int epoch, int count);
+    bit [35:0] recent [4][$];
+    for (int core = 0; core < 4; core++) begin
+      bit [29:0] own [$];
+      foreach (tiles[index]) begin
+        if ((index + epoch) % 4 == core) begin
+          own.push_back(tiles[index]);
+        end
+      end
+      for (int request = 0; request < count; request++) begin
+        int draw;
+        bit [29:0] tile;
+        bit [35:0] address;
+        draw = source.below(100);
+        tile = own[source.below(own.size())];
+        address = word_at(tile, source.chance(60) ? source.below(4) : source.below(8), source.below(8));
+        if (draw < 38) begin
+          bit [29:0] any;
+          any = tiles[source.below(tiles.size())];
+          void'(traffic.load(core, word_at(any, source.chance(60) ? source.below(4) : source.below(8),
+                                           source.below(8))));
+        end else if (draw < 46) begin
+          int other;
+          other = source.below(4);
+          if (recent[other].size() > 0) begin
+            void'(traffic.load(core, recent[other][source.below(recent[other].size())]));
+          end
+        end else if (draw < 80) begin
+          void'(traffic.store(core, address, traffic.random_mask(),
+                              source.chance(70) ? traffic.themed_word(tile) : source.word()));
+          recent[core].push_back(address);
+          if (recent[core].size() > 8) begin
+            void'(recent[core].pop_front());
+          end
+        end else if (draw < 84) begin
+          block_t block;
+          for (int word = 0; word < 8; word++) begin
+            block[128 * word +: 128] = traffic.themed_word(tile);
+          end
+          traffic.store_block(core, address[35:3], block);
+        end else if (draw < 86) begin
+          void'(traffic.clear(core, tile));
+        end else if (draw < 87) begin
+          void'(traffic.send(core, OP_RESERVED, address, source.next()[15:0], source.word(), 1'b0));
+        end else begin
+          void'(traffic.load(core, address));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void random_settings();
+    u_l2.read_latency_min = source.between(2, 8);
+    u_l2.read_latency_max = u_l2.read_latency_min + source.between(4, 30);
+    u_l2.credit_delay_min = 1;
+    u_l2.credit_delay_max = source.between(1, 12);
+    u_l2.done_delay_min = source.between(1, 5);
+    u_l2.done_delay_max = u_l2.done_delay_min + source.between(2, 60);
+    for (int core = 0; core < 4; core++) begin
+      gap_percent[core] = source.below(25);
+      ready_percent[core] = source.between(70, 100);
+    end
+  endfunction
+
+  task automatic run_random();
+    bit [29:0] tiles [$];
+    int slices [3];
+    int epochs;
+    int count;
+    phase = "random, start";
+    start_run(32'h8000_0000 | (source.next() & 32'h7EFF_FFFF), source.next());
+    set_minimum_base(seed % 2 == 0);
+    slices[0] = seed % 8;
+    slices[1] = (seed + 3) % 8;
+    slices[2] = (seed + 5) % 8;
+
+    // twelve tiles in one slice, two metadata words of them in one set
+    tiles.push_back(tile_at(slices[0], 'h10));
+    tiles.push_back(tile_at(slices[0], 'h11));
+    tiles.push_back(tile_at(slices[0], 'h12));
+    tiles.push_back(tile_at(slices[0], 'h13));
+    tiles.push_back(tile_at(slices[0], 'h90));
+    tiles.push_back(tile_at(slices[0], 'h91));
+    tiles.push_back(tile_at(slices[0], 'h110));
+    tiles.push_back(tile_at(slices[0], 'h111));
+    tiles.push_back(tile_at(slices[0], 'h20));
+    tiles.push_back(tile_at(slices[0], 'h21));
+    tiles.push_back(tile_at(slices[0], 'h22));
+    tiles.push_back(tile_at(slices[0], 'h23));
+    for (int index = 0; index < 10; index++) begin
+      tiles.push_back(tile_at(slices[1], 'h30 + index));
+    end
+    for (int index = 0; index < 4; index++) begin
+      tiles.push_back(tile_at(slices[2], 'h50 + index));
+    end
+    foreach (tiles[index]) begin
+      if (source.chance(60)) begin
+        traffic.preload_tile(u_l2.image, meta_base, tiles[index]);
+      end
+    end
+    resync();
+
+    epochs = 2;
+    count = 45;
+    void'($value$plusargs("requests=%d", count));
+    for (int epoch = 0; epoch < epochs; epoch++) begin
+      phase = $sformatf("random, epoch %0d", epoch);
+      random_settings();
+      random_requests(tiles, epoch, count);
+      wait_idle(count * 200);
+      flush_and_check();
+    end
+    phase = "random, end";
+    if (board.loads_checked < count) begin
+      fail($sformatf("only %0d loads were checked", board.loads_checked));
+    end
+  endtask
+
+  // directed ordering and hazards
+
+  task automatic run_ordering();
+    bit [29:0] warm;
+    bit [29:0] cold;
+    bit [29:0] refilled;
+    bit [29:0] cleared;
+    bit [29:0] evicted [12];
+    int earlier;
+
+    phase = "ordering, start";
+    start_run(32'h9000_0100, 32'h1122_3344);
+    warm = tile_at(2, 'h200);
+    cold = tile_at(2, 'h201);
+    refilled = tile_at(5, 'h210);
+    cleared = tile_at(2, 'h202);
+    traffic.preload_tile(u_l2.image, meta_base, warm);
+    traffic.preload_tile(u_l2.image, meta_base, cold);
+    traffic.preload_tile(u_l2.image, meta_base, refilled);
+    traffic.preload_tile(u_l2.image, meta_base, cleared);
+    resync();
+    for (int word = 0; word < 64; word++) begin
+      void'(traffic.load(word % 4, {warm, 6'(word)}));
+    end
+    wait_idle();
+
+    // one core, one word, on a hit and on a miss
+    phase = "ordering, one core";
+    for (int index = 0; index < 4; index++) begin
+      bit [35:0] address;
+      address = word_at(index < 2 ? warm : cold, index, source.below(8));
+      void'(traffic.store(0, address, traffic.random_mask(), source.word()));
+      void'(traffic.load(0, address));
+      void'(traffic.store(0, address, traffic.random_mask(), source.word()));
+      void'(traffic.store(0, address, traffic.random_mask(), source.word()));
+      void'(traffic.load(0, address));
+      void'(traffic.load(0, address));
+      void'(traffic.store(0, address, 16'hFFFF, source.word()));
+      void'(traffic.load(0, address ^ 36'h1));
+      void'(traffic.store(0, address ^ 36'h1, traffic.random_mask(), source.word()));
+      void'(traffic.load(0, address));
+      void'(traffic.load(0, address ^ 36'h1));
+    end
+    wait_idle();
+
+    // a load and a store of one word from two cores in the same cycle
+    phase = "ordering, load against store";
+    for (int index = 0; index < 10; index++) begin
+      bit [35:0] address;
+      int writer;
+      address = word_at(index % 2 == 0 ? warm : cold, index % 8, 4 + index % 4);
+      writer = 1 + index % 3;
+      void'(traffic.store(writer, address, source.chance(50) ? 16'h0FF0 : traffic.random_mask(), source.word()));
+      void'(traffic.load((writer + 1 + index % 2) % 4, address));
+      if (index % 3 == 0) begin
+        void'(traffic.load((writer + 2) % 4, address));
+      end
+      wait_idle();
+    end
+
+    // two stores of one word from two cores in the same cycle
+    phase = "ordering, store against store";
+    for (int index = 0; index < 6; index++) begin
+      bit [35:0] address;
+      word_t base;
+      word_t first;
+      word_t second;
+      word_t after_first;
+      word_t after_second;
+      bit [15:0] mask_one;
+      bit [15:0] mask_three;
+      word_t data_one;
+      word_t data_three;
+      int order_one;
+      int order_three;
+      int order_zero;
+      logic [127:0] seen;
+      address = word_at(refilled, index % 8, index / 8);
+      base = board.view.read(address);
+      mask_one = index % 2 == 0 ? 16'h00FF : source.next()[15:0];
+      mask_three = index % 2 == 0 ? 16'h0FF0 : source.next()[15:0];
+      data_one = source.word();
+      data_three = source.word();
+      after_first = merge_bytes(base, mask_one, data_one);
+      after_second = merge_bytes(base, mask_three, data_three);
+      first = merge_bytes(after_first, mask_three, data_three);
+      second = merge_bytes(after_second, mask_one, data_one);
+      void'(traffic.store(1, address, mask_one, data_one));
+      void'(traffic.store(3, address, mask_three, data_three));
+      order_one = traffic.probe(1, address);
+      order_three = traffic.probe(3, address);
+      wait_result(1, order_one, seen);
+      if (seen !== after_first && seen !== first && seen !== second) begin
+        fail($sformatf("core 1 reads %h after its store to %h, which is no order of the two stores", seen, address));
+      end
+      wait_result(3, order_three, seen);
+      if (seen !== after_second && seen !== first && seen !== second) begin
+        fail($sformatf("core 3 reads %h after its store to %h, which is no order of the two stores", seen, address));
+      end
+      order_zero = traffic.probe(0, address);
+      wait_result(0, order_zero, seen);
+      if (seen !== first && seen !== second) begin
+        fail($sformatf("word %h holds %h after stores from cores 1 and 3, expected %h or %h", address, seen, first,
+                       second));
+      end else begin
+        board.settle(address, seen);
+      end
+    end
+    wait_idle();
+
+    // stores and loads while their block is refilled
+    phase = "ordering, refill";
+    flush_and_check();
+    u_l2.read_latency_min = 60;
+    u_l2.read_latency_max = 90;
+    earlier = u_l2.block_reads[5];
+    for (int block = 0; block < 4; block++) begin
+      void'(traffic.load(0, word_at(refilled, block, 0)));
+      void'(traffic.store(0, word_at(refilled, block, 1), traffic.random_mask(), source.word()));
+      void'(traffic.load(0, word_at(refilled, block, 1)));
+      void'(traffic.store(1, word_at(refilled, block, 2), traffic.random_mask(), source.word()));
+      void'(traffic.load(1, word_at(refilled, block, 2)));
+      void'(traffic.load(2, word_at(refilled, block, 5)));
+      void'(traffic.store(0, word_at(refilled, block, 0), traffic.random_mask(), source.word()));
+      void'(traffic.load(0, word_at(refilled, block, 0)));
+      void'(traffic.load(3, word_at(refilled, block, 1)));
+    end
+    wait_idle();
+    if (u_l2.block_reads[5] == earlier) begin
+      fail("the refill case read no sector from the L2");
+    end
+    u_l2.read_latency_min = 4;
+    u_l2.read_latency_max = 30;
+
+    // evictions while the L2 holds every completion back
+    phase = "ordering, held completions";
+    for (int index = 0; index < 12; index++) begin
+      evicted[index] = tile_at(6, 'h240 + index);
+    end
+    u_l2.hold_done = 1'b1;
+    for (int index = 0; index < 12; index++) begin
+      block_t block;
+      for (int word = 0; word < 8; word++) begin
+        block[128 * word +: 128] = traffic.themed_word(evicted[index]);
+      end
+      traffic.store_block(index % 4, block_in_tile(evicted[index], index % 8), block);
+      void'(traffic.store(index % 4, word_at(evicted[index], (index + 1) % 8, 3), traffic.random_mask(),
+                          source.word()));
+    end
+    cycles(300);
+    if (u_l2.outstanding_writes() == 0) begin
+      fail("no write is outstanding while the L2 holds its completions");
+    end
+    $display("ordering: %0d write beats held back, %0d requests still queued", u_l2.outstanding_writes(),
+             queued_requests() + holding_ports());
+    u_l2.hold_done = 1'b0;
+    wait_idle();
+    for (int index = 0; index < 12; index++) begin
+      void'(traffic.load((index + 1) % 4, word_at(evicted[index], index % 8, index % 8)));
+      void'(traffic.load((index + 2) % 4, word_at(evicted[index], (index + 1) % 8, 3)));
+    end
+    wait_idle();
+
+    // responses out of order by tag
+    phase = "ordering, tags";
+    earlier = board.out_of_order;
+    u_l2.read_latency_min = 40;
+    u_l2.read_latency_max = 60;
+    for (int index = 0; index < 2; index++) begin
+      void'(traffic.load(2, word_at(tile_at(7, 'h220 + index), index, 0)));
+      for (int word = 0; word < 6; word++) begin
+        void'(traffic.load(2, word_at(warm, word, index)));
+      end
+    end
+    wait_idle();
+    u_l2.read_latency_min = 4;
+    u_l2.read_latency_max = 30;
+    $display("ordering: %0d responses returned ahead of an older load", board.out_of_order - earlier);
+
+    // fast clear, stores over it and clears over stores
+    phase = "ordering, clear";
+    for (int word = 0; word < 64; word += 5) begin
+      void'(traffic.store(3, {cleared, 6'(word)}, traffic.random_mask(), source.word()));
+    end
+    void'(traffic.clear(3, cleared));
+    for (int word = 0; word < 64; word += 7) begin
+      void'(traffic.load(3, {cleared, 6'(word)}));
+    end
+    for (int word = 0; word < 64; word += 3) begin
+      void'(traffic.store(3, {cleared, 6'(word)}, traffic.random_mask(), source.word()));
+      void'(traffic.load(3, {cleared, 6'(word)}));
+    end
+    traffic.store_block(3, block_in_tile(cleared, 6), traffic.four_sector_block());
+    for (int word = 0; word < 64; word += 4) begin
+      void'(traffic.load(3, {cleared, 6'(word)}));
+    end
+    wait_idle();
+    for (int word = 0; word < 64; word++) begin
+      void'(traffic.load(word % 4, {cleared, 6'(word)}));
+    end
+    void'(traffic.clear(1, tile_at(4, 'h230)));
+    void'(traffic.store(1, word_at(tile_at(4, 'h230), 2, 2), 16'hF00F, source.word()));
+    void'(traffic.load(1, word_at(tile_at(4, 'h230), 2, 2)));
+    void'(traffic.load(1, word_at(tile_at(4, 'h230), 3, 2)));
+    wait_idle();
+
+    phase = "ordering, end";
+    flush_and_check();
+  endtask
+
+  // tile slots and metadata lines
+
+  task automatic run_tiles();
+    bit [29:0] filler [8];
+    bit [29:0] reused;
+    bit [29:0] rotation [8];
+    bit [29:0] aliased [8];
+    bit [29:0] first;
+    bit [29:0] neighbour;
+    bit [29:0] others [6];
+    bit [29:0] pushers [7];
+    bit [29:0] held;
+    int block_reads;
+    int metadata_reads;
+    int outstanding;
+
+    // Every phase's tiles are placed in the L2 before the first request,
+    // because the model can take a new starting image only after a flush.
+    phase = "tiles, start";
+    start_run(32'hA000_0000, 32'h0A0B_0C0D);
+    reused = tile_at(1, 'h308);
+    traffic.preload_tile(u_l2.image, meta_base, reused);
+    for (int index = 0; index < 8; index++) begin
+      rotation[index] = tile_at(3, 'h400 + index);
+      traffic.preload_tile(u_l2.image, meta_base, rotation[index]);
+    end
+    for (int target = 0; target < 4; target++) begin
+      aliased[2 * target] = tile_at(4, 'h500 + 'h400 * target);
+      aliased[2 * target + 1] = tile_at(4, 'h501 + 'h400 * target);
+      traffic.preload_tile(u_l2.image, meta_base, aliased[2 * target]);
+    end
+    first = tile_at(6, 'h600);
+    neighbour = tile_at(6, 'h601);
+    traffic.preload_tile(u_l2.image, meta_base, first);
+    traffic.preload_tile(u_l2.image, meta_base, neighbour);
+    for (int index = 0; index < 6; index++) begin
+      others[index] = tile_at(6, index < 2 ? 'h680 + 'h80 * index : 'h610 + 2 * index);
+      traffic.preload_tile(u_l2.image, meta_base, others[index]);
+    end
+    held = tile_at(7, 'h780);
+    traffic.preload_tile(u_l2.image, meta_base, held);
+    for (int index = 0; index < 7; index++) begin
+      pushers[index] = tile_at(7, index < 2 ? 'h800 + 'h80 * index : 'h790 + 2 * index);
+      traffic.preload_tile(u_l2.image, meta_base, pushers[index]);
+    end
+    resync();
+
+    // The other words of a block partly covered by whole words, in a slot
+    // that last held another tile, must come from the L2 and not from it.
+    phase = "tiles, reused slot";
+    for (int index = 0; index < 8; index++) begin
+      filler[index] = tile_at(1, 'h300 + index);
+      for (int block = 4; block < 7; block++) begin
+        traffic.store_block(index % 4, block_in_tile(filler[index], block), traffic.four_sector_block());
+      end
+    end
+    wait_idle();
+    for (int word = 0; word < 8; word += 2) begin
+      void'(traffic.store(0, word_at(reused, 4, word), 16'hFFFF, source.word()));
+    end
+    for (int word = 1; word < 8; word += 2) begin
+      void'(traffic.load(0, word_at(reused, 4, word)));
+    end
+    for (int word = 0; word < 4; word++) begin
+      void'(traffic.store(1, word_at(reused, 5, word), 16'hFFFF, source.word()));
+    end
+    for (int word = 4; word < 8; word++) begin
+      void'(traffic.store(2, word_at(reused, 6, word), 16'hFFFF, source.word()));
+    end
+    wait_idle();
+    flush_and_check();
+
+    // eight tiles in rotation hit after their warm-up
+    phase = "tiles, rotation";
+    for (int index = 0; index < 8; index++) begin
+      for (int block = 0; block < 2; block++) begin
+        void'(traffic.load(index % 4, word_at(rotation[index], block, index)));
+      end
+      void'(traffic.store(index % 4, word_at(rotation[index], 0, index), traffic.random_mask(), source.word()));
+    end
+    wait_idle();
+    cycles(200);
+    block_reads = u_l2.block_reads[3];
+    metadata_reads = u_l2.metadata_reads[3];
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < 8; index++) begin
+        void'(traffic.load((index + round) % 4, {rotation[index], 6'(source.below(16))}));
+        void'(traffic.store(index % 4, {rotation[index], 6'(source.below(16))}, traffic.random_mask(),
+                            source.word()));
+      end
+      wait_idle();
+      cycles(50);
+    end
+    if (u_l2.block_reads[3] != block_reads || u_l2.metadata_reads[3] != metadata_reads) begin
+      fail($sformatf("eight tiles in rotation read %0d sectors and %0d metadata words after their warm-up",
+                     u_l2.block_reads[3] - block_reads, u_l2.metadata_reads[3] - metadata_reads));
+    end
+
+    // four render targets 8 MiB apart, two tiles of each, in one metadata set
+    phase = "tiles, aliasing";
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < 8; index++) begin
+        int core;
+        core = index / 2;
+        void'(traffic.store(core, {aliased[index], 6'(source.below(64))}, traffic.random_mask(),
+                            traffic.themed_word(aliased[index])));
+        void'(traffic.load(core, {aliased[index], 6'(source.below(64))}));
+        void'(traffic.load((core + 1) % 4, {aliased[(index + 3) % 8], 6'(source.below(64))}));
+      end
+    end
+    for (int index = 0; index < 4; index++) begin
+      void'(traffic.load(index, {tile_at(4, 'h100 + 'h80 * index), 6'(index)}));
+    end
+    wait_idle();
+
+    // Tiles A and B share a metadata word. Two other words of its set push
+    // it out of the cache, and B then takes the eighth slot, so that B's
+    // fetch of the word is under way while A is cleaned and writes its half.
+    phase = "tiles, neighbour write-back";
+    for (int block = 0; block < 8; block++) begin
+      void'(traffic.store(0, word_at(first, block, block), traffic.random_mask(), traffic.themed_word(first)));
+    end
+    traffic.store_block(0, block_in_tile(first, 3), traffic.four_sector_block());
+    wait_idle();
+    for (int index = 0; index < 6; index++) begin
+      void'(traffic.load(1, word_at(others[index], 0, index)));
+      wait_idle();
+    end
+    cycles(50);
+    u_l2.hold_metadata_reads = 1'b1;
+    void'(traffic.load(2, word_at(neighbour, 1, 1)));
+    void'(traffic.store(2, word_at(neighbour, 2, 2), traffic.random_mask(), source.word()));
+    cycles(200);
+    outstanding = 0;
+    foreach (u_l2.reads[index]) begin
+      if (u_l2.reads[index].id[2:0] == 3'd4) begin
+        outstanding++;
+      end
+    end
+    $display("tiles: %0d metadata fetches held while %0d metadata words were written", outstanding,
+             u_l2.metadata_writes[6]);
+    u_l2.hold_metadata_reads = 1'b0;
+    wait_idle();
+    for (int block = 0; block < 8; block++) begin
+      void'(traffic.load(3, word_at(first, block, block)));
+    end
+    wait_idle();
+
+    // a metadata word fetched again while its write is incomplete
+    phase = "tiles, metadata behind its write";
+
+    // While metadata completions are held, waits are fixed so that a design
+    // which stalls here still reaches the release.
+    u_l2.hold_metadata_done = 1'b1;
+    for (int block = 0; block < 8; block++) begin
+      void'(traffic.store(0, word_at(held, block, 7 - block), traffic.random_mask(), traffic.themed_word(held)));
+    end
+    cycles(100);
+    for (int index = 0; index < 7; index++) begin
+      void'(traffic.load(1, word_at(pushers[index], 1, index)));
+      cycles(80);
+    end
+    void'(traffic.load(1, word_at(tile_at(7, 'h7A0), 0, 0)));
+    cycles(150);
+    for (int block = 0; block < 8; block++) begin
+      void'(traffic.load(0, word_at(held, block, 7 - block)));
+    end
+    cycles(200);
+    $display("tiles: %0d metadata writes incomplete while their words were wanted again",
+             u_l2.outstanding_writes());
+    u_l2.hold_metadata_done = 1'b0;
+    wait_idle();
+
+    phase = "tiles, end";
+    flush_and_check();
+  endtask
+
+  // register port
+
+  task automatic run_registers();
+    bit [29:0] target;
+    bit [29:0] cleared;
+    bit [31:0] status;
+    bit [31:0] first_base;
+    bit [31:0] second_base;
+    int order;
+    longint released;
+    logic [127:0] data;
+    bit [7:0] unused [2] = '{8'h0D, 8'hFC};
+
+    phase = "registers, reset values";
+    start_run(32'h0, 32'h0);
+    expect_register(REGISTER_CTRL, 32'h0, "after reset");
+    expect_register(REGISTER_STATUS, STATUS_FLUSHED, "after reset");
+    expect_register(REGISTER_CLEAR_COLOR, 32'h0, "after reset");
+    expect_register(REGISTER_META_BASE, 32'h0, "after reset");
+    foreach (unused[index]) begin
+      expect_register(unused[index], 32'h0, "an unused address");
+    end
+
+    // read back, and writes that must change nothing
+    phase = "registers, read back";
+    set_clear_color(32'hDEAD_BEEF);
+    expect_register(REGISTER_CLEAR_COLOR, 32'hDEAD_BEEF, "CLEAR_COLOR");
+    set_meta_base(32'hC0FF_EE00);
+    expect_register(REGISTER_META_BASE, 32'hC0FF_EE00, "META_BASE");
+    write_register(REGISTER_CTRL, 32'hFFFF_FFFE);
+    expect_register(REGISTER_CTRL, 32'h2, "CTRL with every bit but FLUSH written");
+    write_register(REGISTER_CTRL, 32'h0);
+    write_register(REGISTER_STATUS, 32'hFFFF_FFFF);
+    expect_register(REGISTER_STATUS, STATUS_FLUSHED, "STATUS after a write to it");
+    foreach (unused[index]) begin
+      write_register(unused[index], 32'h5A5A_A5A5);
+      expect_register(unused[index], 32'h0, "an unused address after a write");
+    end
+    expect_register(REGISTER_CLEAR_COLOR, 32'hDEAD_BEEF, "CLEAR_COLOR after writes elsewhere");
+
+    // REJECTED once a core request has taken FLUSHED away
+    phase = "registers, rejected while not flushed";
+    first_base = 32'hB000_0000;
+    set_meta_base(first_base);
+    set_clear_color(32'h8040_2010);
+    target = tile_at(0, 'h60);
+    cleared = tile_at(3, 'h61);
+    traffic.preload_tile(u_l2.image, meta_base, target);
+    traffic.preload_tile(u_l2.image, meta_base, cleared);
+    resync();
+    order = traffic.load(0, word_at(target, 0, 0));
+    wait_result(0, order, data);
+    expect_register(REGISTER_STATUS, 32'h0, "after a core request");
+    write_register(REGISTER_CLEAR_COLOR, 32'h1234_5678);
+    expect_register(REGISTER_CLEAR_COLOR, 32'h8040_2010, "CLEAR_COLOR written while not flushed");
+    expect_register(REGISTER_STATUS, STATUS_REJECTED, "after a rejected CLEAR_COLOR write");
+    write_register(REGISTER_META_BASE, 32'hB100_0000);
+    expect_register(REGISTER_META_BASE, first_base, "META_BASE written while not flushed");
+    expect_register(REGISTER_STATUS, STATUS_REJECTED, "after a rejected META_BASE write");
+
+    // REJECTED while a flush is under way, and requests held against it
+    phase = "registers, rejected while busy";
+    for (int block = 0; block < 8; block++) begin
+      void'(traffic.store(block % 4, word_at(target, block, block), traffic.random_mask(), source.word()));
+    end
+    void'(traffic.clear(1, cleared));
+    wait_idle();
+    u_l2.hold_done = 1'b1;
+    write_register(REGISTER_CTRL, 32'h1);
+    expect_register(REGISTER_STATUS, STATUS_BUSY | STATUS_REJECTED, "while the flush waits for completions");
+    write_register(REGISTER_CLEAR_COLOR, 32'h1111_1111);
+    write_register(REGISTER_META_BASE, 32'h2222_2222);
+    write_register(REGISTER_CTRL, 32'h1);
+    expect_register(REGISTER_CTRL, 32'h0, "CTRL while busy");
+    expect_register(REGISTER_STATUS, STATUS_BUSY | STATUS_REJECTED, "after writes while busy");
+    expect_register(REGISTER_CLEAR_COLOR, 32'h8040_2010, "CLEAR_COLOR written while busy");
+    order = traffic.load(2, word_at(target, 3, 3));
+    cycles(150);
+    if (board.accepted_at[2].exists(order)) begin
+      fail("a core request is accepted while the flush waits for completions");
+    end
+    released = cycle;
+    u_l2.hold_done = 1'b0;
+    do begin
+      read_register(REGISTER_STATUS, status);
+    end while ((status & STATUS_BUSY) != 0 && cycle - released < 20000);
+    wait_result(2, order, data);
+    if (board.accepted_at[2][order] <= released) begin
+      fail("the held request is accepted before the flush could complete");
+    end
+    expect_register(REGISTER_STATUS, STATUS_REJECTED, "after the flush and the held request");
+    flush();
+    expect_register(REGISTER_STATUS, STATUS_FLUSHED | STATUS_REJECTED, "after a flush");
+    board.check_image(u_l2.image, u_l2.written_sectors, meta_base, revision_b, revision_b && minimum_base);
+    board.stored_blocks.delete();
+    resync();
+
+    // Every fast-clear block reads a new CLEAR_COLOR, cleared before the
+    // flush or after it.
+    phase = "registers, new colour";
+    set_clear_color(32'h0F1E_2D3C);
+    expect_register(REGISTER_STATUS, STATUS_FLUSHED, "after an accepted CLEAR_COLOR write");
+    resync();
+    for (int word = 0; word < 64; word += 3) begin
+      void'(traffic.load(word % 4, {cleared, 6'(word)}));
+    end
+    wait_idle();
+    flush_and_check();
+
+    // Metadata lines of the old META_BASE must not hit after a flush and a
+    // new base.
+    phase = "registers, new base";
+    second_base = 32'hB100_0040;
+    for (int word = 0; word < 64; word += 4) begin
+      void'(traffic.load(word % 4, {target, 6'(word)}));
+    end
+    wait_idle();
+    flush();
+    set_meta_base(second_base);
+    expect_register(REGISTER_META_BASE, second_base, "META_BASE after a flush");
+    u_l2.image.write_metadata(metadata_address_of_tile(second_base, target), {16{CODE_RAW}}, 8'hFF);
+    resync();
+    for (int word = 0; word < 64; word += 4) begin
+      void'(traffic.load(word % 4, {target, 6'(word + word / 16)}));
+    end
+    wait_idle();
+
+    // FLUSHED falls at the reserved op too
+    phase = "registers, reserved op";
+    flush_and_check();
+    void'(traffic.send(3, OP_RESERVED, word_at(target, 1, 1), 16'hFFFF, source.word(), 1'b0));
+    wait_idle();
+    cycles(20);
+    expect_register(REGISTER_STATUS, 32'h0, "after a reserved op");
+
+    phase = "registers, end";
+    flush_and_check();
+  endtask
+
+  // encoder and decoder
+
+  // The blocks of the model's vectors, which are a tie of the two bases,
+  // narrower and wider minimum bases and each sector-count boundary S = 6/7,
+  // 14/15, 22/23 and 30/31, then a full range of 100 to 116 with pixel 0 at
+  // 116 and a block that revision B narrows in every channel.
+  function automatic void chosen_blocks(ref block_t blocks [$]);
+    int values [16][12] = '{
+      '{116, 100, 116, 7, 7, 7, 7, 7, 7, 7, 7, 7},
+      '{115, 100, 115, 7, 7, 7, 7, 7, 7, 7, 7, 7},
+      '{100, 100, 200, 7, 7, 7, 7, 7, 7, 7, 7, 7},
+      '{0, 255, 1, 7, 7, 7, 7, 7, 7, 7, 7, 7},
+      '{128, 128, 128, 128, 128, 128, 128, 128, 128, 128, 128, 128},
+      '{128, 126, 128, 128, 126, 128, 128, 127, 128, 128, 127, 128},
+      '{128, 126, 128, 128, 126, 128, 128, 126, 128, 128, 127, 128},
+      '{128, 120, 128, 128, 120, 128, 128, 124, 128, 128, 124, 128},
+      '{128, 120, 128, 128, 120, 128, 128, 120, 128, 128, 124, 128},
+      '{128, 96, 128, 128, 96, 128, 128, 112, 128, 128, 112, 128},
+      '{128, 96, 128, 128, 96, 128, 128, 96, 128, 128, 112, 128},
+      '{128, 0, 128, 128, 0, 128, 128, 64, 128, 128, 64, 128},
+      '{128, 0, 128, 128, 0, 128, 128, 0, 128, 128, 64, 128},
+      '{5, 4, 5, 32, 32, 33, 51, 51, 51, 68, 68, 68},
+      '{10, 3, 10, 0, 0, 0, 0, 0, 0, 0, 0, 0},
+      '{140, 130, 135, 90, 80, 85, 250, 240, 245, 33, 23, 28}
+    };
+    block_t block;
+    blocks.delete();
+    foreach (values[index]) begin
+      blocks.push_back(traffic.three_value_block(values[index]));
+    end
+    block = blocks[0];
+    for (int pixel = 1; pixel < 32; pixel++) begin
+      block[32 * pixel +: 8] = 8'(100 + pixel % 17);
+    end
+    blocks[15] = block;
+  endfunction
+
+  task automatic run_codec();
+    bit [29:0] decoded [2];
+    bit [29:0] encoded [4];
+    block_t blocks [$];
+
+    phase = "codec, start";
+    start_run(32'hC000_0000, 32'h5566_7788);
+    chosen_blocks(blocks);
+
+    // every code in the L2, read back through refills
+    phase = "codec, decode";
+    for (int index = 0; index < 2; index++) begin
+      decoded[index] = tile_at(5, 'h700 + index);
+      for (int block = 0; block < 8; block++) begin
+        bit [32:0] block_address;
+        int kind;
+        block_address = block_in_tile(decoded[index], block);
+        kind = (8 * index + block) % 5;
+        if (kind < 4) begin
+          traffic.preload_block(u_l2.image, meta_base, block_address, kind);
+        end else begin
+          encoding_t encoding;
+          encoding = codec::encode_block(blocks[(8 * index + block) % 16], revision_b && block % 2 == 1);
+          u_l2.image.place_block(meta_base, block_address, encoding.code, encoding.stream);
+        end
+      end
+      board.checked_tiles[decoded[index]] = 1'b1;
+    end
+    resync();
+    for (int index = 0; index < 2; index++) begin
+      for (int word = index; word < 64; word += 2) begin
+        void'(traffic.load(word % 4, {decoded[index], 6'(word)}));
+      end
+    end
+    wait_idle();
+
+    // The chosen blocks stored whole, with MIN_BASE off and then on. Only
+    // loads precede each change of MIN_BASE, so no dirty block straddles it.
+    for (int pass = 0; pass < 2; pass++) begin
+      phase = pass == 0 ? "codec, encode" : "codec, encode with MIN_BASE";
+      set_minimum_base(pass == 1);
+      for (int index = 0; index < 16; index++) begin
+        traffic.store_block(index % 4, block_in_tile(tile_at(6, 'h710 + 2 * pass + index / 8), index % 8),
+                            blocks[index]);
+      end
+      for (int index = 0; index < 8; index++) begin
+        int spread [4];
+        for (int channel = 0; channel < 4; channel++) begin
+          spread[channel] = source.below(9);
+        end
+        traffic.store_block(index % 4, block_in_tile(tile_at(7, 'h720 + 2 * pass + index / 8), index % 8),
+                            source.spread_block(spread));
+      end
+      flush_and_check();
+      for (int index = 0; index < 2; index++) begin
+        for (int word = pass; word < 64; word += 4) begin
+          void'(traffic.load(word % 4, {tile_at(6, 'h710 + 2 * pass + index), 6'(word)}));
+          void'(traffic.load((word + 1) % 4, {tile_at(7, 'h720 + 2 * pass + index), 6'(word)}));
+        end
+      end
+      wait_idle();
+    end
+    set_minimum_base(1'b0);
+
+    // Partial stores into compressed blocks that the first flush closed, which
+    // must be refilled, merged and encoded again.
+    phase = "codec, merge";
+    for (int index = 0; index < 1; index++) begin
+      for (int block = 0; block < 8; block++) begin
+        for (int count = 0; count < 3; count++) begin
+          void'(traffic.store(block % 4, word_at(decoded[index], block, source.below(8)), traffic.random_mask(),
+                              traffic.themed_word(decoded[index])));
+        end
+      end
+    end
+    traffic.store_block(0, block_in_tile(decoded[1], 1), traffic.raw_block());
+    traffic.store_block(1, block_in_tile(decoded[1], 2), blocks[4]);
+    traffic.store_block(2, block_in_tile(decoded[1], 3), traffic.four_sector_block());
+    wait_idle();
+    flush_and_check();
+    for (int index = 0; index < 2; index++) begin
+      for (int word = index; word < 64; word += 5) begin
+        void'(traffic.load(word % 4, {decoded[index], 6'(word)}));
+      end
+    end
+    wait_idle();
+
+    phase = "codec, end";
+    flush_and_check();
+  endtask
+
+  // resets
+
+  event core_reset_start;
+  event register_reset_start;
+  realtime core_reset_after;
+  realtime register_reset_after;
+  bit core_pulse_done = 1'b1;
+  bit register_pulse_done = 1'b1;
+  bit request_at_rise;
+  realtime core_rise_time;
+  longint core_rise_cycle;
+  realtime request_changed;
+
+  always @(reg_req) begin
+    request_changed = $realtime;
+  end
+
+  always begin
+    @(core_reset_start);
+    core_pulse_done = 1'b0;
+    #(core_reset_after);
+    rst_n = 1'b0;
+    #(core_reset_length);
+    request_at_rise = reg_req;
+    core_rise_time = $realtime;
+    core_rise_cycle = cycle;
+    rst_n = 1'b1;
+    core_pulse_done = 1'b1;
+  end
+
+  always begin
+    @(register_reset_start);
+    register_pulse_done = 1'b0;
+    #(register_reset_after);
+    reg_rst_n = 1'b0;
+    #(register_reset_length);
+    reg_rst_n = 1'b1;
+    register_pulse_done = 1'b1;
+  end
+
+  // the registers as rst_n leaves them
+  function automatic void registers_reset();
+    meta_base = '0;
+    clear_color = '0;
+    minimum_base = 1'b0;
+    u_l2.meta_base = '0;
+  endfunction
+
+  // Requests and loads under way when rst_n falls are lost once the
+  // design's synchronized reset acts, eight cycles later. The model then
+  // starts again from what the L2 holds.
+  task automatic settle_and_drop();
+    cycles(8);
+    drop_cores();
+    registers_reset();
+    board.stored_blocks.delete();
+    resync();
+  endtask
+
+  task automatic wait_pulses();
+    while (!core_pulse_done || !register_pulse_done) begin
+      @(posedge clk);
+    end
+    @(posedge clk);
+  endtask
+
+  // ports that hold requests through a reset, and their first acceptance
+  task automatic check_first_acceptance(longint risen);
+    longint accepted [4];
+    accepted[0] = u_core0.first_accept_after_reset;
+    accepted[1] = u_core1.first_accept_after_reset;
+    accepted[2] = u_core2.first_accept_after_reset;
+    accepted[3] = u_core3.first_accept_after_reset;
+    for (int core = 0; core < 4; core++) begin
+      if (accepted[core] < 0) begin
+        fail($sformatf("core %0d holds a request but none is accepted after rst_n rose", core));
+      end else if (accepted[core] - risen < 64) begin
+        fail($sformatf("core %0d request accepted %0d cycles after rst_n rose, inside the 64-cycle tag clear", core,
+                       accepted[core] - risen));
+      end
+    end
+    $display("resets: first requests accepted %0d, %0d, %0d and %0d cycles after rst_n rose", accepted[0] - risen,
+             accepted[1] - risen, accepted[2] - risen, accepted[3] - risen);
+  endtask
+
+  function automatic void reset_first_acceptance();
+    u_core0.first_accept_after_reset = -1;
+    u_core1.first_accept_after_reset = -1;
+    u_core2.first_accept_after_reset = -1;
+    u_core3.first_accept_after_reset = -1;
+  endfunction
+
+  // one request a core, held at its port from inside the reset
+  function automatic void first_requests(int trial);
+    for (int core = 0; core < 4; core++) begin
+      bit [29:0] tile;
+      bit [35:0] address;
+      present_in_reset[core] = 1'b1;
+      tile = tile_at(core + 2 * trial, 'hA00 + core);
+      address = word_at(tile, trial, core);
+      if ((core + trial) % 2 == 0) begin
+        void'(traffic.store(core, address, 16'hFFFF, source.word()));
+        void'(traffic.load(core, address));
+      end else begin
+        void'(traffic.load(core, address));
+        void'(traffic.store(core, address, traffic.random_mask(), source.word()));
+        void'(traffic.load(core, address));
+      end
+    end
+  endfunction
+
+  task automatic run_core_reset();
+    bit [29:0] tiles [$];
+    bit [31:0] base;
+    bit [31:0] colour;
+    longint risen;
+    int waited;
+
+    phase = "core reset, start";
+    base = 32'h8800_0000;
+    colour = 32'h0102_0304;
+    start_run(base, colour);
+    for (int index = 0; index < 12; index++) begin
+      tiles.push_back(tile_at(1, 'h900 + index));
+    end
+    for (int index = 0; index < 10; index++) begin
+      tiles.push_back(tile_at(2, 'h920 + index));
+    end
+    foreach (tiles[index]) begin
+      if (index % 2 == 0) begin
+        traffic.preload_tile(u_l2.image, meta_base, tiles[index]);
+      end
+    end
+    resync();
+
+    // rst_n alone with reads, writes and completions outstanding
+    phase = "core reset, in mid traffic";
+    random_settings();
+    u_l2.read_latency_min = 20;
+    u_l2.read_latency_max = 80;
+    u_l2.done_delay_min = 20;
+    u_l2.done_delay_max = 80;
+    random_requests(tiles, 0, 45);
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (waited < 20000 && (u_l2.outstanding_reads() == 0 || u_l2.outstanding_writes() == 0 ||
+                                  board.outstanding_loads() == 0 || waited < 600));
+    $display("core reset: rst_n falls with %0d reads, %0d write beats and %0d loads outstanding",
+             u_l2.outstanding_reads(), u_l2.outstanding_writes(), board.outstanding_loads());
+    if (u_l2.outstanding_reads() == 0 || u_l2.outstanding_writes() == 0) begin
+      fail("the traffic never had reads and writes outstanding together");
+    end
+    #(source.below(900) * 1ps);
+    core_reset_after = 0;
+    -> core_reset_start;
+    wait (rst_n === 1'b0);
+    $display("core reset: rst_n falls at cycle %0d", cycle);
+    settle_and_drop();
+    wait_pulses();
+    risen = core_rise_cycle;
+    wait_ready_after_reset();
+    if (cycle - risen < 64) begin
+      fail($sformatf("core ports ready %0d cycles after rst_n rose, inside the 64-cycle tag clear", cycle - risen));
+    end
+    expect_register(REGISTER_CTRL, 32'h0, "after rst_n");
+    expect_register(REGISTER_STATUS, STATUS_FLUSHED, "after rst_n");
+    expect_register(REGISTER_CLEAR_COLOR, 32'h0, "after rst_n");
+    expect_register(REGISTER_META_BASE, 32'h0, "after rst_n");
+    set_meta_base(base);
+    set_clear_color(colour);
+    random_settings();
+    u_l2.read_latency_min = 2;
+    u_l2.read_latency_max = 12;
+    resync();
+
+    // the same blocks refilled from what the L2 kept
+    phase = "core reset, refill after it";
+    foreach (tiles[index]) begin
+      for (int block = index % 4; block < 8; block += 4) begin
+        void'(traffic.load((index + block) % 4, word_at(tiles[index], block, (index + block) % 8)));
+      end
+    end
+    wait_idle();
+    random_requests(tiles, 1, 12);
+    wait_idle();
+    flush_and_check();
+
+    // requests held at the ports from inside the reset
+    for (int trial = 0; trial < 2; trial++) begin
+      phase = $sformatf("core reset, first access %0d", trial);
+      #(source.below(900) * 1ps);
+      core_reset_after = 0;
+      -> core_reset_start;
+      wait (rst_n === 1'b0);
+      settle_and_drop();
+      reset_first_acceptance();
+      first_requests(trial);
+      wait_pulses();
+      wait_idle();
+      risen = core_rise_cycle;
+      check_first_acceptance(risen);
+      for (int core = 0; core < 4; core++) begin
+        present_in_reset[core] = 1'b0;
+      end
+      flush_and_check();
+    end
+
+    phase = "core reset, end";
+    set_meta_base(base);
+    resync();
+    random_requests(tiles, 2, 8);
+    wait_idle();
+    flush_and_check();
+  endtask
+
+  // the outcome of a register access that rst_n may have interrupted
+  function automatic bit near_rise();
+    realtime period;
+    period = clock_high + clock_low;
+    return request_changed > core_rise_time - period && request_changed < core_rise_time + 8 * period;
+  endfunction
+
+  task automatic run_register_reset();
+    bit [31:0] value;
+    bit [31:0] seen;
+    bit completed;
+    bit [31:0] outcomes [$];
+
+    phase = "register reset, start";
+    start_run(32'h8000_0000, 32'h0);
+
+    // Reset starts in each clk cycle of the request's and the acknowledge's
+    // crossing, counted from the reg_clk edge at which reg_req rises. Even
+    // steps write CLEAR_COLOR, odd steps read it back, and each read expects
+    // the outcome of the write before it.
+    phase = "register reset, rst_n over a transfer";
+    outcomes = '{32'h0};
+    for (int step = 0; step < 34; step++) begin
+      bit write;
+      write = step % 2 == 0;
+      value = 32'hC0DE_0000 | step;
+      @(posedge reg_clk);
+      core_reset_after = register_high + register_low + step * (clock_high + clock_low) +
+                         (source.below(800) + 50) * 1ps;
+      -> core_reset_start;
+      u_register.access(write, REGISTER_CLEAR_COLOR, value, seen, completed);
+      wait_pulses();
+      registers_reset();
+      if (!completed) begin
+        fail($sformatf("step %0d: the access that rst_n interrupts never completes", step));
+      end else if (write) begin
+        if (near_rise()) begin
+          outcomes = '{value, 32'h0};
+        end else begin
+          outcomes = '{request_at_rise ? value : 32'h0};
+        end
+      end else begin
+        bit allowed;
+        if (near_rise()) begin
+          outcomes.push_back(32'h0);
+        end else if (request_at_rise) begin
+          outcomes = '{32'h0};
+        end
+        allowed = 1'b0;
+        foreach (outcomes[index]) begin
+          allowed |= seen === outcomes[index];
+        end
+        if (!allowed) begin
+          fail($sformatf("step %0d: CLEAR_COLOR reads %h over the reset, expected %h", step, seen, outcomes[0]));
+        end
+        outcomes = '{32'h0};
+      end
+    end
+    expect_register(REGISTER_STATUS, STATUS_FLUSHED, "after the rst_n steps");
+
+    // reg_rst_n starting at each quarter of reg_clk, the master starting
+    // again in the first cycle after it
+    phase = "register reset, reg_rst_n over a transfer";
+    for (int step = 0; step < 8; step++) begin
+      bit write;
+      write = step % 2 == 0;
+      if (write) begin
+        value = 32'h5EED_0000 | step;
+      end
+      @(posedge reg_clk);
+      register_reset_after = (register_high + register_low) * (1.0 + step / 4.0) + (source.below(500) + 20) * 1ps;
+      -> register_reset_start;
+      u_register.access(write, REGISTER_CLEAR_COLOR, value, seen, completed);
+      if (!completed) begin
+        u_register.access(write, REGISTER_CLEAR_COLOR, value, seen, completed);
+        if (!completed) begin
+          fail($sformatf("step %0d: the access after reg_rst_n does not complete", step));
+        end
+      end
+      if (!write && seen !== value) begin
+        fail($sformatf("step %0d: CLEAR_COLOR reads %h over reg_rst_n, expected %h", step, seen, value));
+      end
+      wait_pulses();
+    end
+    clear_color = value;
+    expect_register(REGISTER_STATUS, STATUS_FLUSHED, "after the reg_rst_n steps");
+
+    // reg_rst_n while the cores work, which must not disturb them
+    phase = "register reset, reg_rst_n in mid traffic";
+    for (int index = 0; index < 4; index++) begin
+      traffic.preload_tile(u_l2.image, meta_base, tile_at(index, 'hB00 + index));
+    end
+    resync();
+    for (int round = 0; round < 2; round++) begin
+      for (int core = 0; core < 4; core++) begin
+        for (int count = 0; count < 6; count++) begin
+          bit [35:0] address;
+          address = word_at(tile_at(core, 'hB00 + core), source.below(8), source.below(8));
+          void'(traffic.store(core, address, traffic.random_mask(), source.word()));
+          void'(traffic.load((core + 1) % 4, word_at(tile_at((core + 1) % 4, 'hB00 + (core + 1) % 4),
+                                                      source.below(8), source.below(8))));
+        end
+      end
+      register_reset_after = (source.below(4000) + 100) * 1ps;
+      -> register_reset_start;
+      u_register.access(1'b0, REGISTER_STATUS, 32'h0, seen, completed);
+      wait_pulses();
+    end
+    wait_idle();
+    flush_and_check();
+
+    // Both resets together at their minimum lengths, in both orders, with
+    // a register write under way and requests held at the core ports. The
+    // write goes to CTRL.MIN_BASE, which FLUSHED does not guard, because the
+    // held requests take FLUSHED away at about the time the write lands.
+    for (int trial = 0; trial < 2; trial++) begin
+      phase = $sformatf("register reset, both resets %0d", trial);
+      value = 32'h2;
+      core_reset_after = trial == 0 ? 3ns : 20ns;
+      register_reset_after = trial == 0 ? 25ns : 3ns;
+      drop_cores();
+      reset_first_acceptance();
+      -> core_reset_start;
+      -> register_reset_start;
+      wait (rst_n === 1'b0);
+      settle_and_drop();
+      first_requests(trial);
+      u_register.access(1'b1, REGISTER_CTRL, value, seen, completed);
+      u_register.access(1'b1, REGISTER_CTRL, value, seen, completed);
+      minimum_base = 1'b1;
+      if (!completed) begin
+        fail("the register write after both resets does not complete");
+      end
+      wait_pulses();
+      wait_idle();
+      check_first_acceptance(core_rise_cycle);
+      for (int core = 0; core < 4; core++) begin
+        present_in_reset[core] = 1'b0;
+      end
+      expect_register(REGISTER_CTRL, 32'h2, "after both resets");
+      set_minimum_base(1'b0);
+    end
+    expect_register(REGISTER_META_BASE, 32'h0, "after both resets");
+
+    phase = "register reset, end";
+    flush_and_check();
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random();
+      "ordering": run_ordering();
+      "tiles": run_tiles();
+      "registers": run_registers();
+      "codec": run_codec();
+      "core_reset": run_core_reset();
+      "register_reset": run_register_reset();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+endmodule
