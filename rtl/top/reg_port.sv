@@ -125,7 +125,7 @@ module reg_port
   );
 
   // A request still raised when rst_n ends finds the acknowledge low and is taken again.
-  assign take = request_seen && !ack_level;
+  assign take = request_seen && !ack_level && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -205,10 +205,13 @@ module reg_port
     endcase
   end
 
+  // The read value has no reset and is not loaded in reset, so that an
+  // acknowledge already on its way to reg_clk when rst_n falls carries the
+  // value that the read found.
   clock_gate u_read_value_gate (
     .clk(clk),
     .enable(take && !request_write),
-    .in_reset(!rst_n),
+    .in_reset(1'b0),
     .test_enable(scan_en),
     .gated_clk(read_value_clk)
   );
