@@ -1,7 +1,7 @@
 package lsu_pkg;
 
   // encoder sizing, 4 or 8
-  localparam int PIXELS_PER_CYCLE = 8;
+  localparam int PIXELS_PER_CYCLE = 4;
 
   // core ops
   localparam logic [1:0] OP_LOAD = 2'd0;
