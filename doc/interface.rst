@@ -276,7 +276,9 @@ rise.
 From the fourth ``reg_clk`` cycle after ``reg_rst_n`` falls until it rises,
 ``reg_ack`` is 0. While ``rst_n`` is low, no access is taken, and
 ``reg_ack`` falls within three ``reg_clk`` cycles. An access whose
-handshake ``rst_n`` interrupts is performed again once ``rst_n`` rises,
-with the values the master holds then. An access that
+handshake ``rst_n`` interrupts and that has not been acknowledged is
+performed again after ``rst_n`` rises, with the values the master holds
+then. After ``rst_n`` no access is taken until every slice has cleared its
+tag array, so that every slice takes a configuration write. An access that
 ``reg_rst_n`` interrupts is dropped, and the master, which shares that
 reset, starts again.

@@ -124,14 +124,16 @@ module reg_port
     .sync_out(request_seen)
   );
 
-  // A request still raised when rst_n ends finds the acknowledge low and is taken again.
-  assign take = request_seen && !ack_level && rst_n;
+  // A request still raised when rst_n ends finds the acknowledge low and is
+  // taken again, but only once every slice is out of reset and has cleared
+  // its tag array, so that the slices see the configuration write too.
+  assign take = request_seen && !ack_level && rst_n && slices_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_level <= 1'b0;
     end else begin
-      ack_level <= request_seen;
+      ack_level <= take || (ack_level && request_seen);
     end
   end
 
