@@ -5,17 +5,22 @@ SIGNOFF ?= signoff
 VERILATOR ?= verilator
 
 include tools/tools.mk
--include model/murphi/model.mk
+include model/murphi/model.mk
 
-.PHONY: help lint unit bench ci signoff
+.PHONY: help designs lint unit bench stress ci signoff
 
 help:
 	@echo "make lint       lint both levels"
 	@echo "make unit       unit benches"
 	@echo "make bench      top-level testbench through the sign-off command"
+	@echo "make stress     stress runs beyond the specification's figures"
 	@echo "make ci         what CI runs on every landing"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make signoff    every level from a clean checkout to GDS and sign-off"
+
+# design descriptions for the sign-off command, generated from the file lists
+designs:
+	python3 scripts/design_json.py
 
 # lint
 lint:
@@ -25,6 +30,10 @@ lint:
 bench:
 	$(SIGNOFF) run signoff/veldt_lsu.toml --only lock,design,bench --out build/signoff/bench_top
 	$(SIGNOFF) run signoff/lsu_slice.toml --only lock,design,bench --out build/signoff/bench_slice
+
+# stress runs beyond the specification's figures, outside sign-off
+stress:
+	scripts/stress.sh
 
 # every check that CI runs on a landing
 ci:
