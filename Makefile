@@ -11,7 +11,6 @@ include model/murphi/model.mk
 
 help:
 	@echo "make lint       lint both levels"
-	@echo "make unit       unit benches"
 	@echo "make bench      top-level testbench through the sign-off command"
 	@echo "make stress     stress runs beyond the specification's figures"
 	@echo "make ci         what CI runs on every landing"

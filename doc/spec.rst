@@ -497,17 +497,59 @@ at the top's ports.
 Sizes and margins
 -----------------
 
+The statement of work plans 26,000 cells a slice and 16,000 at the top. The
+first synthesis gave 49,814 cells a slice at 8 pixels a cycle and 49,628 at
+4, so ``PIXELS_PER_CYCLE`` is 4. At 4 the encode phase measures 8.000 cycles
+a block, within its limit of 8. The corrected planned size is 50,000 cells
+a slice (13,500 registers) and 28,000 at the top (8,900 registers). The
+slice is larger than planned because it holds about 13,500 flops, where the
+estimate allowed for little more than the 10,600 of its wide registers, and
+because every ASAP7 flop has an inverted output, which costs an inverter
+for most registers. The codec alone is 19,400 cells (four 1,024-bit
+registers and the plane datapath) and the store merge 16,200 (five
+1,152-bit entries and the bypass). The top's registered hops in both
+directions account for its 8,900 flops. Neither level is padded or cut.
+
 ============================  ===========================================
 item                          value and derivation
 ============================  ===========================================
-slice flops                   about 10,600: four open blocks (4 x 1,152),
-                              write-back buffer (1,152), raw capture,
-                              packed and send registers (3 x 1,024),
-                              landing register (1,024), slots and control
+slice flops                   13,500: four open blocks and the write-back
+                              buffer (5 x 1,152), raw capture, packed and
+                              send registers (3 x 1,024), landing register
+                              (1,024), slots, queues and control
 slice macros                  2 x 1,404 um2 and 2 x 361 um2, 3,531 um2
-slice outline                 from the first synthesis at 43% utilization,
-                              given in Veldt-LSU floorplan
-spine                         about 90 um, set by the crossbar's wires
+slice outline                 from the synthesized cell area at 43%
+                              utilization, given in Veldt-LSU floorplan
 SRAM read                     240 ps derated of the 909 ps period
 load hit                      7 of 8 cycles
 ============================  ===========================================
+
+Departures from the plan
+------------------------
+
+These choices were made where the plan left room, or where it could not be
+met as written, and each is covered by the testbench.
+
+* A store whose mask covers all 16 bytes writes its word straight into the
+  bank in the lookup cycle when the bank is free and the block is neither in
+  FILL nor held by the write-back buffer. An open block whose written words
+  are all in the bank is then dropped without the buffer. Without this, four
+  cores whose block changes fall in four consecutive cycles cannot keep one
+  store a cycle.
+* Bank priority is a drain's merge write, then a refill pair, then new drain
+  work, then the lookup's request, then the encoder.
+* The slice's response side is a 3-entry queue with a count of loads in
+  flight, so that loads keep the full rate behind a registered ready.
+* The grant back from a column arbiter to a core ingress, and from a core
+  egress to a response column, is combinational, a register-to-register path
+  across the spine. A registered return would need a 2-entry buffer for each
+  of the 32 core-slice pairs.
+* At the L2 edge the top sends each slice a registered one-cycle grant,
+  backed by a credit reserved when the grant is made, in place of a 2-entry
+  buffer per slice. The buffers would have taken the top to about 39,500
+  cells, over its limit of 32,000.
+* Interleaved alternate-word stores of four cores, which finish four blocks
+  within four cycles of each other, run at 0.69 stores a cycle. One
+  write-back buffer and banks that are fully busy with partial words leave
+  no room for such bursts. The specification's pattern, in which the four
+  stores of a block follow each other, runs at one a cycle.
