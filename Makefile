@@ -5,6 +5,7 @@ SIGNOFF ?= signoff
 VERILATOR ?= verilator
 
 include tools/tools.mk
+include tools/sim.mk
 include model/murphi/model.mk
 
 .PHONY: help designs lint unit bench stress ci signoff
