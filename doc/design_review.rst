@@ -42,13 +42,12 @@ DR-6    rst_n alone in mid-traffic with reads and     high      rst_n also reset
         counters and stale responses land in reused             transactions. Credits restart at
         identifiers.                                            16.
 DR-7    The metadata tag array powers up with random  high      Each slice clears its 64 tag rows   core_reset and register_reset,
-        valid and dirty bits, and the first                     after every rst_n and holds ready   first access after reset;
-        replacement writes random metadata.                     low until done.                     gate-level runs from random
-                                                                                                    starts
-DR-8    A clock-gated group with a synchronous reset  medium    clock_gate opens its gate while     gate-level runs from random
-        gets no edge while idle in reset and keeps              its domain is in reset.             starts and all ones; open: the
-        its power-up value.                                                                         four-state reset script is not
-                                                                                                    written
+        valid and dirty bits, and the first                     after every rst_n and holds ready   first access after reset; make
+        replacement writes random metadata.                     low until done.                     fourstate
+DR-8    A clock-gated group with a synchronous reset  medium    clock_gate opens its gate while     make fourstate (core_reset and
+        gets no edge while idle in reset and keeps              its domain is in reset.             register_reset in four
+        its power-up value.                                                                         states); gate-level runs from
+                                                                                                    random starts
 DR-9    At 4 pixels a cycle one staging register      high      Raw capture, packed register and a  workload, encode phase with
         needs 10 to 13 cycles a block, against 8.               4-beat send queue overlap.          raw and 4-sector blocks,
                                                                                                     encode_cycles 8.000
