@@ -8,6 +8,7 @@ GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 
 .DELETE_ON_ERROR:
 
@@ -17,6 +18,11 @@ space := $() $()
 # libraries by corner
 corner_libs = $(filter-out %FAKE.lib,$(foreach vt,LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*)))
 MEMORY_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_128x64.lib
+MEMORY_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+SLICE_LEFS := $(CELL_LEFS) $(MEMORY_LEFS)
 SS_LIBS := $(call corner_libs,SS) $(MEMORY_LIBS)
 TT_LIBS := $(call corner_libs,TT) $(MEMORY_LIBS)
 FF_LIBS := $(call corner_libs,FF) $(MEMORY_LIBS)
@@ -40,6 +46,12 @@ run_laypnr = env $(4) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(1) REPORTS_DIR=
   timeout $(STAGE_TIME_LIMIT) $(LAYPNR) -no_init -threads $(THREADS) -exit $(2) > $(1)/logs/$(3).log 2>&1 \
   || { tail -40 $(1)/logs/$(3).log; echo "$(3) failed, see $(1)/logs/$(3).log"; exit 1; }
 
+# The GDS is merged by KLayout from the DEF, the LEF views and the cells' own
+# layouts.
+run_gds_merge = timeout 1200 $(KLAYOUT) -zz -r flow/gds_merge.py -rd def_file=$(1) -rd out_file=$(2) \
+  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(3)" -rd gds_files="$(4)" > $(2).log 2>&1 \
+  || { tail -20 $(2).log; exit 1; }
+
 # A constraint that matches nothing in the design fails the stage.
 check_matches = ! grep -H -E '^\[WARNING STA-[0-9]+\].* not found' $(1) || { echo "a constraint matches nothing"; exit 1; }
 
@@ -52,11 +64,16 @@ SLICE := build/lsu_slice
 SLICE_SDC := constraints/lsu_slice.func.sdc
 SLICE_SOURCES := $(call list_sources,$(SLICE_LIST))
 slice_env = LIB_FILES="$(SS_LIBS)" NETLIST=$(SLICE)/synth.v SDC_FILE=$(SLICE_SDC)
+slice_layout_env = $(slice_env) LEVEL=slice DESIGN_NAME=lsu_slice HOOKS=tools/hooks \
+  SLOW_LIB_FILES="$(SS_LIBS)" FAST_LIB_FILES="$(FF_LIBS)" BLOCK_LEFS="$(MEMORY_LEFS)"
 
 _ := $(call inputs_stamp,$(SLICE)/synth.inputs,$(SLICE_LIST) $(SLICE_SOURCES) tools/synth_slice.tcl $(SLICE_SDC))
 _ := $(call inputs_stamp,$(SLICE)/floorplan.inputs,flow/settings.tcl flow/slice_floorplan.tcl flow/scan_swap.tcl $(SLICE_SDC))
 _ := $(call inputs_stamp,$(SLICE)/pdn.inputs,flow/settings.tcl flow/slice_pdn.tcl)
-_ := $(call inputs_stamp,$(SLICE)/place.inputs,flow/settings.tcl flow/slice_place.tcl flow/scan_stitch.tcl $(SLICE_SDC))
+_ := $(call inputs_stamp,$(SLICE)/place.inputs,flow/settings.tcl flow/slice_place.tcl flow/scan_stitch.tcl flow/vt_mix.tcl $(SLICE_SDC))
+_ := $(call inputs_stamp,$(SLICE)/cts.inputs,flow/settings.tcl flow/slice_cts.tcl flow/scan_stitch.tcl flow/vt_mix.tcl tools/hooks/slice_tree.tcl $(SLICE_SDC))
+_ := $(call inputs_stamp,$(SLICE)/route.inputs,flow/settings.tcl flow/route.tcl flow/vt_mix.tcl tools/hooks/routed_repair.tcl $(SLICE_SDC))
+_ := $(call inputs_stamp,$(SLICE)/finish.inputs,flow/settings.tcl flow/finish.tcl flow/vt_mix.tcl $(SLICE_SDC))
 _ := $(call inputs_stamp,$(SLICE)/views.inputs,flow/settings.tcl flow/write_views.tcl $(SLICE_SDC))
 
 $(SLICE)/synth.done: $(SLICE)/synth.inputs
@@ -78,14 +95,36 @@ $(SLICE)/2_pdn.odb: $(SLICE)/1_floorplan.odb $(SLICE)/pdn.inputs
 $(SLICE)/3_place.odb: $(SLICE)/2_pdn.odb $(SLICE)/place.inputs
 	@$(call run_laypnr,$(SLICE),flow/slice_place.tcl,3_place,$(slice_env))
 	@$(call check_matches,$(SLICE)/logs/3_place.log)
-	@grep -E '^(utilization|worst slack|tns|scan_stitch)' $(SLICE)/logs/3_place.log
+	@grep -E '^(utilization|worst slack|tns|scan_stitch|vt_mix)' $(SLICE)/logs/3_place.log
 
 $(SLICE)/2_pdn.def: $(SLICE)/2_pdn.odb ;
 $(SLICE)/3_place.def $(SLICE)/3_place.v: $(SLICE)/3_place.odb ;
 
+$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb $(SLICE)/cts.inputs
+	@$(call run_laypnr,$(SLICE),flow/slice_cts.tcl,4_cts,$(slice_layout_env))
+	@grep -E '^(memory_clock|scan_stitch|vt_mix|worst slack|tns)' $(SLICE)/logs/4_cts.log
+
+$(SLICE)/5_2_route.odb: $(SLICE)/4_cts.odb $(SLICE)/route.inputs
+	@$(call run_laypnr,$(SLICE),flow/route.tcl,5_route,$(slice_layout_env))
+	@grep -E '^(vt_mix|worst slack|tns)|GRT-9010|DRT-9910' $(SLICE)/logs/5_route.log
+
+$(SLICE)/6_final.odb: $(SLICE)/5_2_route.odb $(SLICE)/finish.inputs
+	@$(call run_laypnr,$(SLICE),flow/finish.tcl,6_final,$(slice_layout_env))
+	@grep -E '^(vt_mix|worst slack|tns)' $(SLICE)/logs/6_final.log
+
+$(SLICE)/4_cts.def: $(SLICE)/4_cts.odb ;
+$(SLICE)/5_2_route.def: $(SLICE)/5_2_route.odb ;
+$(SLICE)/6_final.def $(SLICE)/6_final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.odb ;
+
+$(SLICE)/final.def: $(SLICE)/6_final.def
+	cp $< $@
+$(SLICE)/final.gds: $(SLICE)/6_final.def flow/gds_merge.py
+	@$(call run_gds_merge,$<,$@,$(SLICE_LEFS),$(CELL_GDS))
+
 # slice views, one corner a session
-$(SLICE)/views/lsu_slice_%.lib: $(SLICE)/3_place.odb $(SLICE)/views.inputs
+$(SLICE)/views/lsu_slice_%.lib: $(SLICE)/6_final.odb $(SLICE)/views.inputs
 	@$(call run_laypnr,$(SLICE),flow/write_views.tcl,views_$*,DESIGN_NAME=lsu_slice CORNER=$* LIB_FILES="$($*_LIBS)" SDC_FILE=$(SLICE_SDC))
+	@grep -E '^worst slack' $(SLICE)/logs/views_$*.log
 $(SLICE)/views/lsu_slice.lef: $(SLICE)/views/lsu_slice_SS.lib ;
 
 $(SLICE)/3_place.png: $(SLICE)/3_place.def flow/picture.tcl
@@ -121,11 +160,18 @@ TOP_SOURCES := $(call list_sources,$(TOP_LIST))
 SLICE_VIEWS := $(SLICE)/views/lsu_slice.lef $(SLICE)/views/lsu_slice_SS.lib
 top_env = LIB_FILES="$(call corner_libs,SS)" NETLIST=$(TOP)/synth.v SDC_FILE=$(TOP_SDC) \
   SLICE_LEF=$(SLICE)/views/lsu_slice.lef SLICE_LIB=$(SLICE)/views/lsu_slice_SS.lib
+top_layout_env = NETLIST=$(TOP)/synth.v SDC_FILE=$(TOP_SDC) LEVEL=top DESIGN_NAME=veldt_lsu HOOKS=tools/hooks \
+  LIB_FILES="$(call corner_libs,SS) $(SLICE)/views/lsu_slice_SS.lib" \
+  SLOW_LIB_FILES="$(call corner_libs,SS) $(SLICE)/views/lsu_slice_SS.lib" \
+  FAST_LIB_FILES="$(call corner_libs,FF) $(SLICE)/views/lsu_slice_FF.lib" BLOCK_LEFS=$(SLICE)/views/lsu_slice.lef
 
 _ := $(call inputs_stamp,$(TOP)/synth.inputs,$(TOP_LIST) $(TOP_SOURCES) tools/synth_top.tcl $(TOP_SDC))
 _ := $(call inputs_stamp,$(TOP)/floorplan.inputs,flow/settings.tcl flow/top_floorplan.tcl flow/scan_swap.tcl $(TOP_SDC))
 _ := $(call inputs_stamp,$(TOP)/pdn.inputs,flow/settings.tcl flow/top_pdn.tcl)
-_ := $(call inputs_stamp,$(TOP)/place.inputs,flow/settings.tcl flow/top_place.tcl flow/scan_stitch.tcl $(TOP_SDC))
+_ := $(call inputs_stamp,$(TOP)/place.inputs,flow/settings.tcl flow/top_place.tcl flow/scan_stitch.tcl flow/vt_mix.tcl $(TOP_SDC))
+_ := $(call inputs_stamp,$(TOP)/cts.inputs,flow/settings.tcl flow/top_cts.tcl flow/scan_stitch.tcl flow/vt_mix.tcl tools/hooks/top_tree.tcl $(TOP_SDC))
+_ := $(call inputs_stamp,$(TOP)/route.inputs,flow/settings.tcl flow/route.tcl flow/vt_mix.tcl tools/hooks/routed_repair.tcl $(TOP_SDC))
+_ := $(call inputs_stamp,$(TOP)/finish.inputs,flow/settings.tcl flow/finish.tcl flow/vt_mix.tcl $(TOP_SDC))
 
 $(TOP)/synth.done: $(TOP)/synth.inputs
 	mkdir -p $(TOP)/logs $(TOP)/synth
@@ -147,9 +193,30 @@ $(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb $(TOP)/pdn.inputs
 $(TOP)/3_place.odb: $(TOP)/2_pdn.odb $(TOP)/place.inputs
 	@$(call run_laypnr,$(TOP),flow/top_place.tcl,3_place,$(top_env))
 	@$(call check_matches,$(TOP)/logs/3_place.log)
-	@grep -E '^(worst slack|tns|scan_stitch)' $(TOP)/logs/3_place.log
+	@grep -E '^(worst slack|tns|scan_stitch|vt_mix)' $(TOP)/logs/3_place.log
 
 $(TOP)/3_place.def $(TOP)/3_place.v: $(TOP)/3_place.odb ;
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(SLICE)/views/lsu_slice_FF.lib $(TOP)/cts.inputs
+	@$(call run_laypnr,$(TOP),flow/top_cts.tcl,4_cts,$(top_layout_env))
+	@grep -E '^(scan_stitch|vt_mix|worst slack|tns)' $(TOP)/logs/4_cts.log
+
+$(TOP)/5_2_route.odb: $(TOP)/4_cts.odb $(TOP)/route.inputs
+	@$(call run_laypnr,$(TOP),flow/route.tcl,5_route,$(top_layout_env))
+	@grep -E '^(vt_mix|worst slack|tns)|GRT-9010|DRT-9910' $(TOP)/logs/5_route.log
+
+$(TOP)/6_final.odb: $(TOP)/5_2_route.odb $(TOP)/finish.inputs
+	@$(call run_laypnr,$(TOP),flow/finish.tcl,6_final,$(top_layout_env))
+	@grep -E '^(vt_mix|worst slack|tns)' $(TOP)/logs/6_final.log
+
+$(TOP)/4_cts.def: $(TOP)/4_cts.odb ;
+$(TOP)/5_2_route.def: $(TOP)/5_2_route.odb ;
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb ;
+
+$(TOP)/final.def: $(TOP)/6_final.def
+	cp $< $@
+$(TOP)/final.gds: $(TOP)/6_final.def $(SLICE)/final.gds flow/gds_merge.py
+	@$(call run_gds_merge,$<,$@,$(CELL_LEFS) $(SLICE)/views/lsu_slice.lef,$(CELL_GDS) $(SLICE)/final.gds)
 
 $(TOP)/3_place.png: $(TOP)/3_place.def $(SLICE)/views/lsu_slice.lef flow/picture.tcl
 	@$(call run_picture,$(TOP)/3_place.def,$@,$(SLICE)/views/lsu_slice.lef)
@@ -158,14 +225,21 @@ $(TOP)/3_place.png: $(TOP)/3_place.def $(SLICE)/views/lsu_slice.lef flow/picture
 check_floorplan = env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) DEF_FILE=$(2) UNPLACED_DEF_FILE=$(4) ADDITIONAL_LEFS="$(3)" \
   timeout 600 $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-.PHONY: slice-synth slice-floorplan slice-place slice-views top-synth top-place pictures
-.PHONY: ci-flow ci-eqcheck ci-check-floorplan check-floorplan-top check-floorplan-bad
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views
+.PHONY: top-synth top-place top-cts top-route top-final pictures
+.PHONY: ci-flow ci-equivalence ci-eqcheck ci-check-floorplan check-floorplan-top check-floorplan-bad
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/1_floorplan.odb
 slice-place: $(SLICE)/3_place.odb
+slice-cts: $(SLICE)/4_cts.odb
+slice-route: $(SLICE)/5_2_route.odb
+slice-final: $(SLICE)/final.def $(SLICE)/final.gds slice-views
 slice-views: $(SLICE)/views/lsu_slice_SS.lib $(SLICE)/views/lsu_slice_TT.lib $(SLICE)/views/lsu_slice_FF.lib
 top-synth: $(TOP)/synth.v
 top-place: $(TOP)/3_place.odb
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/final.def $(TOP)/final.gds
 pictures: $(SLICE)/3_place.png $(TOP)/3_place.png
 
 ci-flow: $(SLICE)/3_place.odb
@@ -181,3 +255,6 @@ check-floorplan-bad:
 	! $(call check_floorplan,slice,tests/cases/floorplan_bad/lsu_slice.def,,tests/cases/floorplan_bad/lsu_slice.def) > build/check_floorplan_bad.log 2>&1
 	grep '^FAIL' build/check_floorplan_bad.log
 	grep -E '^check_floorplan: [1-9][0-9]* failed' build/check_floorplan_bad.log
+
+# the name by which CI asks for the proof
+ci-equivalence: ci-eqcheck
