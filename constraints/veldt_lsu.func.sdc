@@ -66,12 +66,13 @@ set_output_delay {*}$register_side -max 4000 $register_outputs
 set_output_delay {*}$register_side -min 0 $register_outputs
 
 # scan
-# The scan pins carry nothing in this mode. Like the resets they are bounded by
-# one clk period in place of a budget, with no hold check. The input delay of 0
+# The scan pins carry nothing in this mode, and their chains cross the die to
+# the slices at the far end. They are bounded by one shift period, at which they
+# carry data, in place of a budget, with no hold check. The input delay of 0
 # only gives the bound a start.
 set_input_delay {*}$core_side 0 [get_ports scan_in*]
-set_max_delay -ignore_clock_latency 909 -from [get_ports scan_in*]
-set_max_delay -ignore_clock_latency 909 -to [get_ports scan_out*]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_in*]
+set_max_delay -ignore_clock_latency 10000 -to [get_ports scan_out*]
 set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to [get_ports scan_out*]
 
@@ -84,9 +85,11 @@ set_input_delay {*}$register_side 0 [get_ports reg_rst_n]
 set_max_delay -ignore_clock_latency 909 -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
-# The register port drops reg_ack straight from reg_rst_n, so that path keeps
-# one clk period inside the block on top of the port's 4 ns output budget.
+# The handshake outputs drop straight from their reset pins, so each of these
+# paths keeps one clk period inside the block on top of its port's output budget.
 set_max_delay -ignore_clock_latency 4909 -from [get_ports reg_rst_n] -to [get_ports reg_ack]
+set_max_delay -ignore_clock_latency 1259 -from [get_ports rst_n] -to [get_ports {core*_req_ready core*_rsp_valid}]
+set_max_delay -ignore_clock_latency 1359 -from [get_ports rst_n] -to [get_ports {l2_rd_req_valid l2_wr_valid}]
 
 # clock crossings
 # The register handshake crosses between the clocks through two-flop

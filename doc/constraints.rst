@@ -17,7 +17,9 @@ file                          level   mode   scan_en
 ``veldt_lsu.shift.sdc``       top     shift  1 by case analysis
 ============================  ======  =====  ================================
 
-The layout flow reads the functional file of its level.
+The layout flow reads the functional file of its level. Once the clock
+tree is built it reads the file again with ``clock_tree_built`` set, so
+that every port budget counts from the tree's mean arrival from then on.
 
 Clocks
 ------
@@ -55,9 +57,12 @@ scan inputs and outputs            ``clk``      bounded         4,000 / 4,000
 =================================  ===========  ==============  ==============
 
 Every minimum delay is 0. The scan pins carry nothing in ``func``, so there
-they are bounded by one ``clk`` period, like the resets, in place of a
-budget. The specification's limits give them a driver and a load in that
-mode and no delay.
+they are bounded by one shift period (10 ns), the period at which they
+carry data, in place of a budget. A chain of the west slices crosses the
+die twice, from the scan pins on the east edge and back, which one ``clk``
+period would not cover once the slice's own clock tree is in its view. The
+specification's limits give the scan pins a driver and a load in that mode
+and no delay.
 
 Slice port budgets
 ------------------
@@ -116,11 +121,18 @@ Exceptions
      - the register port drops ``reg_ack`` straight from ``reg_rst_n``, so
        that path keeps one period inside the block on top of the port's 4 ns
        output budget
-   * - ``set_max_delay -ignore_clock_latency 909`` and ``set_false_path
+   * - ``set_max_delay -ignore_clock_latency 1259`` from ``rst_n`` to
+       ``core*_req_ready`` and ``core*_rsp_valid``, and 1359 to
+       ``l2_rd_req_valid`` and ``l2_wr_valid`` (14,000 in ``shift``)
+     - the top drops these handshake outputs straight from ``rst_n``, so
+       that the ports refuse transfers from the first moment of a reset.
+       Each path keeps one period inside the block on top of its port's
+       output budget, as ``reg_ack`` does
+   * - ``set_max_delay -ignore_clock_latency 10000`` and ``set_false_path
        -hold`` from ``scan_in`` and to ``scan_out`` at the top, in ``func``
        only
      - the scan pins carry nothing in the functional mode, so they are
-       bounded by one ``clk`` period and have no hold check
+       bounded by one shift period and have no hold check
    * - ``set_max_delay -ignore_clock_latency 909`` and ``set_false_path
        -hold`` between ``clk`` and ``reg_clk`` both ways, in ``func`` only
      - the register handshake crosses through two-flop synchronizers, and its

@@ -26,11 +26,11 @@ registers                                             13,540
 area after synthesis, memories included               11,567.4 um2
 memories (2 x 1,404.5 and 2 x 361.2 um2)              3,531.1 um2
 standard cells after scan swap and taps, as placed    9,194 um2
-core area less memories                               21,349 um2
-core area                                             24,880 um2
+core area less memories                               21,229 um2
+core area (rows from 0.27 to 111.78 um)               24,760 um2
 height                                                112.05 um
 width (4,112 sites)                                   222.048 um
-utilization                                           43.1%
+utilization                                           43.3%
 ====================================================  ====================
 
 The scan swap adds 0.073 um2 to each flop (SDFHx1 against DFFHQNx1) and the
@@ -43,18 +43,21 @@ Slice memories
 --------------
 
 Both banks stand on the spine edge, one in each corner, and each 128x64
-array stands on top of its bank against the same side edge. The memories'
+array stands above its bank against the same side edge. The memories'
 pins are on one edge, so the west column is mirrored (MY) and the east
 column is not (R0), which turns every pin edge towards the logic between
-them.
+them. A gap of 1.152 um (24 M4 track pitches) separates each array from its
+bank. Where the two abut, the bank's top pin (its clock) lies within a
+spacing of the array's edge and cannot be reached cleanly, and a gap of a
+whole number of track pitches keeps the array's M4 pins on tracks.
 
 ==================  ===================  ======  ===========================
 instance            master               orient  lower left (um)
 ==================  ===================  ======  ===========================
 first bank          ``fakeram_256x128``  MY      (0, 0)
 second bank         ``fakeram_256x128``  R0      (205.328, 0)
-metadata array      ``fakeram7_128x64``  MY      (0, 84)
-tag array           ``fakeram7_128x64``  R0      (205.328, 84)
+metadata array      ``fakeram7_128x64``  MY      (0, 85.152)
+tag array           ``fakeram7_128x64``  R0      (205.328, 85.152)
 ==================  ===================  ======  ===========================
 
 The banks and arrays are found by master and taken in the order of their
@@ -79,6 +82,12 @@ the top's spine, from west to east:
 #. L2 write completion
 #. L2 write
 #. scan
+
+The rows stop one row (0.27 um) short of the spine edge and of the far
+edge, so that no rail, strap or via stack of the power grid reaches either
+edge. The spine's wires meet the pins there, and in the south row the far
+edge is the die's edge. The memories still stand on the spine edge, below
+the lowest row.
 
 Slice power and taps
 --------------------
@@ -156,7 +165,8 @@ ports                          layer      place
 
 North and south pins stand over the slices, where the pin placer sees no
 free slots, so the floorplan script spaces them out itself on M7 tracks and
-keeps them 0.2 um clear of the M7 straps.
+keeps them 0.2 um clear of the M7 straps. The side pins keep 0.2 um clear
+of the M6 strap pairs that cross the spine.
 
 Scan chains
 -----------
@@ -167,10 +177,79 @@ placement the flops are stitched by location and placement runs once more.
 The slice's flops are cut into four strips by x, one a chain, and each
 strip is walked in 5 um bands, back and forth. The top's flops are cut into
 four columns by x and each column into a north and a south half. Top chain
-``k`` runs from ``scan_in[k]`` through the half in front of slice ``k``,
-then through slice ``k``'s chains 0 to 3 in order, and ends at
-``scan_out[k]``. No chain ends on the first stage of a synchronizer. Every
+``k`` runs from ``scan_in[k]`` through slice ``k``'s chains 0 to 3 in
+order, as the RTL joins them, then through the half of the top's flops in
+front of slice ``k``, and ends at ``scan_out[k]``. The layout adds only the
+top's flops, so the slice's pins stay where the RTL puts them and the
+netlist proves equal to it at every slice pin. No chain ends on the first stage of a synchronizer. Every
 SDFH flop has only an inverted output, so each chain inverts at every flop.
+
+Once the clock tree is built, each level stitches its chains again over the
+same strips and halves, with the flops of one leaf of the tree next to each
+other and the leaves in a serpentine of their centres. A link between two
+flops of one leaf sees no skew, so the shift paths need few hold buffers.
+Each chain starts behind its scan input's port buffer and ends in its scan
+output's port buffer.
+In the slice this cut the scan inputs that miss an 8 ps hold margin at FF
+from 3,813 to 120.
+
+Placement and repair
+--------------------
+
+Each level is placed timing-driven at a target density of 0.60 (slice) or
+0.55 (top), stitched and placed again. The case analysis on ``scan_en`` is
+then lifted while every input and output port gets a buffer of its own and
+``repair_design`` builds the buffer tree of the scan enable and buffers the
+scan inputs, and set again for ``repair_timing``,
+which repairs setup at SS with a margin of 20 ps for the clock tree and the
+routes to come. The flops, clock gates, buffers and inverters are held to
+LVT by the cells left out, so SLVT serves logic alone. Each stage that
+repairs counts the Vt mix and stops when SLVT passes 28% of the cells, fill
+and taps aside, or when a flop, clock gate or buffer is SLVT.
+
+Clock trees
+-----------
+
+The slice's tree is built with its skew bounded to 30 ps, so that the
+builder spends no skew on timing, and with clock wires estimated on M5,
+where they are routed (M4 to M6 in the slice, M4 to M7 at the top). The
+four memories leave the clock net while the tree is built, because the
+builder would give them a tree of their own clocked well before their
+registers. Each then takes a BUFx4 of its own, 3 um from its clock pin, on
+the net that drives the nearest leaf buffer, so that it is clocked with the
+registers and its 25 fF clock pin stays off the leaf.
+
+The top's tree is built to the latency that the slices' views give their
+clock pins, so that the top's registers are clocked with the slices'
+registers and not with their pins.
+
+After the tree the constraints are read again with ``clock_tree_built``
+set, so that the port budgets follow the tree, and setup is repaired at SS
+and hold at FF with a margin of 8 ps, both in one session with the two
+corners loaded.
+
+Routing and finish
+------------------
+
+Global routing keeps a quarter of each layer's tracks free and stops the
+stage on any overflow, leaving its congestion report. Setup and hold are
+repaired on the global routes, and the detailed router routes the slice on
+M1 to M6 and the top on M1 to M7. The routed design is then repaired on
+extracted wires with margins of 5 ps, the changes routed and extracted
+again. Every gap in the rows is filled with LVT or SLVT filler cells. The
+GDS is merged from the DEF with the platform's layer map and the cells' own
+layouts. Pin shapes are also drawn on their metal layer, so that the top's
+wires meet a slice's pins in the GDS. The memories have no layout and stay
+empty cells.
+
+Slice views
+-----------
+
+The slice's Liberty views at SS, TT and FF and its abstract LEF are written
+from the routed and extracted slice, each corner in a session of its own,
+and from a copy of the constraints without ``set_driving_cell``, which
+would otherwise count into every arc. The top is floorplanned, placed and
+timed with these views.
 
 Floorplan check
 ---------------
@@ -201,8 +280,8 @@ scan chains          both     4 chains in the slice, 8 at the top through
                               their slices, every scan flop on a chain
 routing layers       both     settings and pins up to M6 in the slice and M7
                               at the top
-Vt mix               both     SLVT at most 28% of cells, no SLVT flop or clock
-                              gate
+Vt mix               both     SLVT at most 28% of cells, fill and taps aside,
+                              no SLVT flop or clock gate
 settings             both     channel, keep-out and layers as above
 ===================  =======  =================================================
 

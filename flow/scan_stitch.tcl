@@ -20,6 +20,38 @@ proc serpentine {flops band} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
+# After the clock tree, flops on one leaf of the tree follow each other, with
+# the leaves in a serpentine of their centres, so that a link between
+# neighbours sees no skew and needs no hold buffer.
+proc by_clock_leaf {flops band} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [[$flop findITerm CLK] getNet] $flop
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    set xs 0
+    set ys 0
+    foreach flop $members {
+      lassign [center $flop] x y
+      incr xs $x
+      incr ys $y
+    }
+    set x [expr {$xs / [llength $members]}]
+    set row [expr {$ys / [llength $members] / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] [serpentine $members [expr {$band / 4}]]]
+  }
+  concat {*}[lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+}
+
+proc chain_order {flops band} {
+  global scan_order
+  if {[info exists scan_order] && $scan_order eq "clock"} {
+    return [by_clock_leaf $flops $band]
+  }
+  serpentine $flops $band
+}
+
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
   if {[$bterm getNet] eq "NULL"} {
@@ -29,11 +61,36 @@ proc port_net {block name} {
   $bterm getNet
 }
 
-# The port leaves its old net, and a tie or buffer that drove nothing else
+# A chain starts behind the input port's own buffer, where it has one.
+proc chain_input {block name} {
+  set net [port_net $block $name]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+  }
+  return $net
+}
+
+# An output port keeps its own buffer, which the chain then feeds. Otherwise
+# the port leaves its old net, and a tie or buffer that drove nothing else
 # there goes with it.
 proc drive_port {block name net} {
   set bterm [$block findBTerm $name]
   set old [$bterm getNet]
+  if {$old ne "NULL" && $old ne $net && [llength [$old getITerms]] == 1} {
+    set buffer [[lindex [$old getITerms] 0] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      return
+    }
+  }
   $bterm connect $net
   if {$old eq "NULL" || $old eq $net || [llength [$old getBTerms]] > 0} return
   foreach iterm [$old getITerms] {
@@ -120,13 +177,13 @@ if {[dict size $slices] == 0} {
   for {set k 0} {$k < $slice_scan_chains} {incr k} {
     set first [expr {$k * $count / $slice_scan_chains}]
     set last [expr {($k + 1) * $count / $slice_scan_chains - 1}]
-    set chain [keep_synchronizer_inside [serpentine [lrange $ordered $first $last] $band]]
-    set tail [link_chain $block $chain [port_net $block "scan_in\[$k\]"]]
+    set chain [keep_synchronizer_inside [chain_order [lrange $ordered $first $last] $band]]
+    set tail [link_chain $block $chain [chain_input $block "scan_in\[$k\]"]]
     drive_port $block "scan_out\[$k\]" $tail
     puts "scan_stitch: chain $k has [llength $chain] flops"
   }
 } else {
-  # top chains, each through its own segment and then the four chains of its slice
+  # top chains, each through the four chains of its slice and then its own segment
   set columns [by_position $flops 0]
   set count [llength $columns]
   set per_row [expr {$top_scan_chains / 2}]
@@ -137,10 +194,12 @@ if {[dict size $slices] == 0} {
     dict set segments [expr {$column + $per_row}] [lrange $by_height 0 [expr {$half - 1}]]
     dict set segments $column [lrange $by_height $half end]
   }
+  # The RTL feeds each slice's first chain from its scan input and joins the
+  # slice's chains in order, so the slice comes first and the segment, which
+  # only the layout adds, follows it.
   for {set k 0} {$k < $top_scan_chains} {incr k} {
     set slice [dict get $slices $k]
-    set chain [serpentine [dict get $segments $k] $band]
-    set net [link_chain $block $chain [port_net $block "scan_in\[$k\]"]]
+    set net [chain_input $block "scan_in\[$k\]"]
     for {set j 0} {$j < $slice_scan_chains} {incr j} {
       set iterm [$slice findITerm "scan_in\[$j\]"]
       $iterm disconnect
@@ -152,9 +211,29 @@ if {[dict size $slices] == 0} {
         $iterm connect $net
       }
     }
+    set chain [keep_synchronizer_inside [chain_order [dict get $segments $k] $band]]
+    set net [link_chain $block $chain $net]
     drive_port $block "scan_out\[$k\]" $net
     puts "scan_stitch: chain $k has [llength $chain] top flops and slice [$slice getName]"
   }
 }
 
 remove_unread_ties $block
+
+# A net that kept a port's name after the port moved to another net is renamed,
+# or the netlist would read it as the port.
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    $net rename "[string map {[ _ ] {}} [$bterm getName]]_chain"
+  }
+}
+
+# A chain stitched again leaves behind links that no scan input reads.
+foreach net [$block getNets] {
+  if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
+  set iterm [lindex [$net getITerms] 0]
+  if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+    odb::dbNet_destroy $net
+  }
+}

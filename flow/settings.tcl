@@ -16,15 +16,21 @@ set site asap7sc7p5t
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL*
   *DFF*_SL *ICG*_SL *BUFx*_SL *INVx*_SL *CKINV*_SL *HB*_SL}
 set tap_master TAPCELL_ASAP7_75t_L
+set slvt_share 0.28
 
 # slice floorplan
 set slice_width 222.048
 set slice_height 112.05
 set slice_utilization 0.43
+set slice_core_margin 0.27
 set bank_master fakeram_256x128
 set meta_master fakeram7_128x64
 set macro_halo 2.0
+# The gap between a bank and the array above it is a whole number of M4 track
+# pitches (0.048 um), which keeps the array's M4 pins on tracks.
+set memory_stack_gap 1.152
 set pin_layers {M3 M5}
+set pin_strap_clearance 0.2
 set slice_pin_order {
   configuration {cfg_valid cfg_addr* cfg_data* flush_req flush_done}
   control {rst_n slice_id*}
@@ -59,7 +65,17 @@ set m6_strap_offset 0.513
 set slice_signal_layers M2-M6
 set slice_clock_layers M4-M6
 set slice_density 0.60
+set slice_setup_margin 20
 set slice_scan_chains 4
+
+# slice clock tree
+# Clock wires are estimated on M5, where the tree will be routed, and not at
+# the platform's mean over all layers.
+set clock_estimate_layer M5
+set slice_clock_skew 30
+set slice_hold_margin 8
+set memory_clock_buffer BUFx4_ASAP7_75t_L
+set memory_clock_offset 3.0
 
 # top floorplan
 set channel 10.08
@@ -85,7 +101,27 @@ set m7_strap_offset 4.0
 set top_signal_layers M2-M7
 set top_clock_layers M4-M7
 set top_density 0.55
+set top_setup_margin 20
 set top_scan_chains 8
+
+# top clock tree
+set top_clock_skew 30
+set top_hold_margin 8
+
+# routing
+# Global routes keep a quarter of the slice's tracks free for the detailed
+# router. The top's horizontal wires all run in the spine, and its long
+# straight buses route with a tenth kept free.
+set slice_route_adjustment 0.25
+set top_route_adjustment 0.10
+set slice_route_setup_margin 10
+set top_route_setup_margin 10
+set routed_setup_margin 5
+set routed_hold_margin 5
+
+# fill
+# The rows hold LVT and SLVT cells, and each needs fillers of its own Vt.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # scan
 set synchronizer_first_stages {*.stage1*}

@@ -14,12 +14,19 @@ link_design lsu_slice
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 
-initialize_floorplan -die_area "0 0 $slice_width $slice_height" -core_area "0 0 $slice_width $slice_height" -site $site
+# The rows stop one row short of the top and bottom edges, so that no rail or
+# via stack of the power grid reaches the edge, where the spine's wires meet
+# the slice's pins. The memories still stand on the spine edge.
+set core_bottom $slice_core_margin
+set core_top [expr {$slice_height - $slice_core_margin}]
+initialize_floorplan -die_area "0 0 $slice_width $slice_height" -core_area "0 $core_bottom $slice_width $core_top" -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
 # memories
 # Banks sit in the two corners of the spine edge with their pins facing the logic,
 # and each 128x64 array stands on top of a bank, flush with the same side edge.
+# A small gap between them leaves the router room at the bank's top pin, which
+# lies within a spacing of the array's edge when the two abut.
 set block [ord::get_db_block]
 set banks {}
 set arrays {}
@@ -35,10 +42,19 @@ set bank_height [ord::dbu_to_microns [[[ord::get_db] findMaster $bank_master] ge
 set array_width [ord::dbu_to_microns [[[ord::get_db] findMaster $meta_master] getWidth]]
 set core_right [ord::dbu_to_microns [[$block getCoreArea] xMax]]
 
-place_macro -macro_name [lindex $banks 0] -location "0 0" -orientation MY -exact
-place_macro -macro_name [lindex $banks 1] -location "[expr {$core_right - $bank_width}] 0" -orientation R0 -exact
-place_macro -macro_name [lindex $arrays 0] -location "0 $bank_height" -orientation MY -exact
-place_macro -macro_name [lindex $arrays 1] -location "[expr {$core_right - $array_width}] $bank_height" -orientation R0 -exact
+# The banks reach below the lowest row, where the macro placer refuses them, so
+# the memories are placed in the database.
+proc place_memory {name x y orient} {
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setOrient $orient
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+}
+place_memory [lindex $banks 0] 0 0 MY
+place_memory [lindex $banks 1] [expr {$core_right - $bank_width}] 0 R0
+set array_y [expr {$bank_height + $memory_stack_gap}]
+place_memory [lindex $arrays 0] 0 $array_y MY
+place_memory [lindex $arrays 1] [expr {$core_right - $array_width}] $array_y R0
 
 # pins
 # Interfaces follow each other along the spine edge in the order of the top's

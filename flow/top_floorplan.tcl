@@ -87,15 +87,15 @@ foreach layer $keepout_layers {
 # channels sit on the south edge either side of the clock and reset in the
 # centre channel.
 proc place_edge_pins {names edge start end} {
-  global die_height m7_strap_offset m7_strap_pitch m7_strap_width m7_strap_spacing top_pin_layer
+  global die_height m7_strap_offset m7_strap_pitch m7_strap_width m7_strap_spacing top_pin_layer pin_strap_clearance
   set tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $top_pin_layer]]
   lassign [$tracks getGridPatternX 0] track_origin track_count track_step
   set track_pitch [ord::dbu_to_microns $track_step]
   set track_offset [ord::dbu_to_microns $track_origin]
-  set strap_span [expr {2 * $m7_strap_width + $m7_strap_spacing + 0.4}]
+  set strap_span [expr {2 * $m7_strap_width + $m7_strap_spacing + 2 * $pin_strap_clearance}]
   set slots {}
   for {set x [expr {ceil(($start - $track_offset) / $track_pitch) * $track_pitch + $track_offset}]} {$x < $end} {set x [expr {$x + $track_pitch}]} {
-    set into_pitch [expr {fmod($x - $m7_strap_offset + 0.2, $m7_strap_pitch)}]
+    set into_pitch [expr {fmod($x - $m7_strap_offset + $m7_strap_width / 2 + $pin_strap_clearance, $m7_strap_pitch)}]
     if {$into_pitch >= 0 && $into_pitch < $strap_span} continue
     lappend slots $x
   }
@@ -131,9 +131,18 @@ place_edge_pins [port_names {l2_wr_valid l2_wr_credit l2_wr_addr* l2_wr_mask* l2
   bottom [expr {$centre + $channel / 2}] [expr {$centre + $channel / 2 + $l2_pin_stretch}]
 
 # The register port stands on the west end of the spine and scan on the east end.
+# The side pins keep clear of the M6 straps that the power grid lays across
+# the spine later.
 set_io_pin_constraint -pin_names [port_names {reg_*}] -region left:$spine_bottom-$spine_top
 set_io_pin_constraint -pin_names [port_names {scan_*}] -region right:$spine_bottom-$spine_top
-place_pins -hor_layers $top_side_pin_layers -ver_layers $top_pin_layer
+set strap_pair [expr {2 * $m6_strap_width + $m6_strap_spacing}]
+set exclusions {}
+for {set y $m6_strap_offset} {$y < $die_height} {set y [expr {$y + $m6_strap_pitch}]} {
+  set low [format %.3f [expr {$y - $m6_strap_width / 2 - $pin_strap_clearance}]]
+  set high [format %.3f [expr {$y - $m6_strap_width / 2 + $strap_pair + $pin_strap_clearance}]]
+  lappend exclusions -exclude left:$low-$high -exclude right:$low-$high
+}
+place_pins -hor_layers $top_side_pin_layers -ver_layers $top_pin_layer {*}$exclusions
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master

@@ -21,9 +21,23 @@ source flow/scan_stitch.tcl
 global_placement -incremental -density $top_density
 global_connect
 
+# port buffers and electrical repair
+# Every port that switches gets a buffer of its own. Both steps leave a net
+# under case analysis as it is, so scan_en is released while its buffer and
+# its tree are built.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# setup repair
+repair_timing -setup -setup_margin $top_setup_margin
+source flow/vt_mix.tcl
+
 # legal places
-# Repair buffers that timing-driven placement adds can land in blockages, so the
-# cells are legalized before the database is written.
+# Repair buffers can land in blockages, so the cells are legalized before the
+# database is written.
 detailed_placement
 check_placement
 

@@ -10,7 +10,7 @@ foreach lef [concat $cell_lefs $memory_lefs] {
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
-read_db $results/3_place.odb
+read_db $results/6_final.odb
 
 # constraints without drivers
 # A driving cell on the clock port would count into every arc of the view, so
@@ -23,11 +23,19 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $copy
+set clock_tree_built 1
 read_sdc $results/views/$design.views.sdc
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $results/6_final.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $results/views/${design}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $results/views/$design.lef
 }
+
+# timing at this corner
+# The constraints are read again whole, so that the ports have their drivers.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

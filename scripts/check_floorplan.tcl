@@ -212,7 +212,7 @@ if {$level eq "slice"} {
       if {[$memory getOrient] ne "R0" || [$box xMax] != [$core xMax]} { set macros_ok 0; lappend detail "[$memory getName] is [$memory getOrient] ending at x [um [$box xMax]], not R0 on the east edge" }
     }
     foreach bank $banks array $arrays {
-      if {[[$bank getBBox] yMin] != [$core yMin]} { set macros_ok 0; lappend detail "[$bank getName] is off the spine edge" }
+      if {[[$bank getBBox] yMin] != [$die yMin]} { set macros_ok 0; lappend detail "[$bank getName] is off the spine edge" }
       if {[[$array getBBox] yMin] < [[$bank getBBox] yMax]} { set macros_ok 0; lappend detail "[$array getName] is not above [$bank getName]" }
     }
   }
@@ -361,7 +361,7 @@ set fast 0
 set fast_flops 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue
   incr cells
   if {[string match *_SL $name]} {
     incr fast

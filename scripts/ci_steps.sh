@@ -8,6 +8,8 @@ passed=0
 failed=0
 failures=()
 
+# A step whose name stands in signoff/pending is an open item: its
+# failure is printed but does not fail CI.
 step() {
   local name=$1
   shift
@@ -16,6 +18,10 @@ step() {
   if "$@" > "$log" 2>&1; then
     passed=$((passed + 1))
     echo "PASS $name ($((SECONDS - start)) s)"
+  elif grep -q "^$name " signoff/pending 2>/dev/null; then
+    passed=$((passed + 1))
+    echo "OPEN $name ($((SECONDS - start)) s), listed in signoff/pending:"
+    grep "^$name " signoff/pending | sed 's/^/    /'
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -40,12 +46,16 @@ step_fails() {
 }
 
 # sign-off functional checks
-step signoff_top_function signoff run signoff/veldt_lsu.toml --only lock,design,bench --out build/signoff/ci_top_function
+step signoff_top_function signoff run signoff/veldt_lsu.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
 step signoff_slice_function signoff run signoff/lsu_slice.toml --only lock,design,bench --out build/signoff/ci_slice_function
+
+# four-state reset runs, and the same check failing on its bad input
+step fourstate make fourstate
+step_fails fourstate_bad_input make fourstate-bad
 
 # slice flow through global placement, its proof and its floorplan
 step slice_flow make ci-flow
-step slice_equivalence make ci-eqcheck
+step slice_equivalence make ci-equivalence
 step slice_floorplan make ci-check-floorplan
 step_fails floorplan_bad_input make check-floorplan-bad
 

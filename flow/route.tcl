@@ -1,0 +1,63 @@
+source flow/settings.tcl
+set level $::env(LEVEL)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $::env(BLOCK_LEFS)] {
+  read_lef $lef
+}
+
+# corners
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+set_dont_use $dont_use_cells
+read_db $results/4_cts.odb
+set clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set signal_layers [set ${level}_signal_layers]
+set_routing_layers -signal $signal_layers -clock [set ${level}_clock_layers]
+set_global_routing_layer_adjustment $signal_layers [set ${level}_route_adjustment]
+
+# global route
+# An overflow stops the stage here, with the congestion report left behind.
+global_route -congestion_report_file $reports/5_1_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# repair on global routes
+global_route -start_incremental
+repair_timing -setup -setup_margin [set ${level}_route_setup_margin]
+repair_timing -hold -hold_margin [set ${level}_hold_margin]
+detailed_placement
+check_placement
+global_route -end_incremental
+source flow/vt_mix.tcl
+
+write_db $results/5_1_grt.odb
+write_def $results/5_1_grt.def
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/5_1_grt_setup.txt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/5_1_grt_hold.txt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# detailed route
+detailed_route -output_drc $reports/5_2_route_drc.rpt
+
+# repair on extracted wires
+source $::env(HOOKS)/routed_repair.tcl
+source flow/vt_mix.tcl
+
+write_db $results/5_2_route.odb
+write_def $results/5_2_route.def

@@ -1,0 +1,172 @@
+Runs
+====
+
+Each run below decided something in the layout flow. The RTL column gives
+the slice netlist's cell count after synthesis, and, from ``pass-1`` on,
+the checksum of the RTL sources (the MD5 of the sorted list of their MD5
+sums), because the RTL was still being finished while these ran. Timing is
+in ps at SS for setup and FF for hold, with 5% OCV and the uncertainties in.
+Placement and clock tree figures are estimates from placement, route
+figures are after extraction. Figures at the top rest on the slice's
+timing views, and every path that touches an SRAM rests on its typical
+view, so both are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - ``place-repair``
+     - slice
+     - 50,337 cells
+     - placement
+     - +78.8
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 43.2% before repair
+   * - ``place-repair``
+     - top
+     - 27,635 cells
+     - placement
+     - -30.9
+     - -86.3
+     - n/a
+     - n/a
+     - n/a
+     - 60,913 cells
+   * - ``top-port-bounds``
+     - top
+     - 27,715 cells
+     - placement
+     - +65.9
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 60,865 cells
+   * - ``slice-cts-hold``
+     - slice
+     - 50,557 cells
+     - clock tree
+     - +9.3
+     - 0
+     - +8.4
+     - n/a
+     - n/a
+     - 54.9% after the tree
+   * - ``slice-route-edge``, first route
+     - slice
+     - 50,557 cells
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 55
+     - n/a
+   * - ``pass-1``
+     - slice
+     - 50,302 cells, ``7ce2d992``
+     - GDS and views
+     - +11.9
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 55.5%, 60,925 cells
+   * - ``pass-1``, sign-off
+     - slice
+     - 50,302 cells, ``7ce2d992``
+     - sign-off, FAIL
+     - +18.6
+     - 0
+     - +6.1
+     - n/a
+     - 0 beyond stock
+     - 10,171 um2 of cells
+   * - ``pass-1``, first try
+     - top
+     - 27,641 cells, ``7ce2d992``
+     - global route
+     - -95.9 after the tree
+     - -2,988.7
+     - +8.0
+     - 1,879 gcells
+     - n/a
+     - 55,564 cells of its own
+   * - ``pass-1``, second try
+     - top
+     - 27,641 cells, ``7ce2d992``
+     - detailed route, stopped
+     - -68.5 on global routes
+     - -529.2
+     - +6.7
+     - 0
+     - 589 pins without access
+     - 60,350 cells of its own
+   * - ``pass-2``
+     - slice
+     - 50,302 cells, ``7ce2d992``
+     - GDS and views
+     - +17.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 55.9%, 60,908 cells
+   * - ``pass-2``
+     - top
+     - 27,641 cells, ``7ce2d992``
+     - GDS
+     - +8.0
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 70,603 cells of its own
+   * - ``pass-3``
+     - slice
+     - 51,540 cells, ``5b8f514a``
+     - GDS and views
+     - +10.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 56.4%, 62,130 cells
+   * - ``pass-3``
+     - top
+     - 27,641 cells, ``5b8f514a``
+     - GDS
+     - +7.4
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 60,347 cells of its own
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   place-repair
+   top-port-bounds
+   slice-cts-hold
+   slice-route-edge
+   top-route-spine
+   pass-1
+   pass-2
+   pass-3
+   top-scan-order
