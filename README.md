@@ -4,41 +4,73 @@ Veldt-LSU is the compressed render-target load-store unit of a four-core
 shader cluster. It sits between the cluster's four shader cores and the L2,
 holds open 16x16 RGBA8 tiles uncompressed in eight slices, and writes them
 to the L2 in a lossless delta-compressed format. It is built in ASAP7 for
-1.1 GHz at the SS corner as eight hardened `lsu_slice` partitions, in two
+1.1 GHz at the SS corner as eight hardened `lsu_slice` partitions in two
 rows of four around a horizontal spine that holds the top logic
-(`veldt_lsu`).
+(`veldt_lsu`), with 32 SRAM macros.
 
-![Placed slice](runs/lsu_slice_place.png)
+![The placed top: eight slices around the spine](runs/veldt_lsu_place.png)
 
-The design is not signed off. The table gives each target against the
-latest measured figure and the run that made it.
+**The design is not signed off.** Both levels have reached GDS with
+positive setup and hold slack in the layout flow, and the sign-off command
+has been run on them, but no run has given SIGNOFF PASS. The open items
+and their figures stand in `signoff/pending`, and the runs are recorded in
+`runs/`.
 
-| target | limit | measured | run |
+## Targets
+
+Figures are from the commit named in the last column, or from the run
+record named there (`runs/`).
+
+| target | limit | measured | source |
 |---|---|---|---|
-| to be filled | | | |
+| core clock, setup at SS with 5% OCV | 0.909 ns, slack >= 0 | slice +10.7 ps, top +7.4 ps (layout flow, extracted) | `runs/pass-3.rst` |
+| hold at FF | slack >= 0 | slice +9.0 ps, top +10.0 ps (layout flow) | `runs/pass-3.rst` |
+| setup and hold, sign-off, every mode and corner | slack >= 0 | slice +18.6 ps setup, +6.1 ps hold | `runs/pass-1.rst` |
+| store rate, resident stores, 2 and 4 cores | >= 1.0 a cycle | 1.016 | bench `workload`, this commit |
+| store rate, alternate words of successive blocks | 1.0 a cycle | 1.050 | bench `workload` |
+| store rate, four interleaved alternate-word streams | 1.0 a cycle | 0.690, open | `make stress` |
+| encode cycles a block | <= 8 | 8.000 (4 pixels a cycle) | bench `workload` |
+| load hit, request to response | <= 8 cycles | 7 | bench `workload` |
+| slice cells | planned 26,000, ceiling 52,000 | 50,909 after synthesis | this commit |
+| top cells of its own | planned 16,000, ceiling 32,000 | 27,641 after synthesis | `runs/pass-3.rst` |
+| SLVT share | <= 28% | slice 8.5%, top 6.2% | `runs/pass-3.rst` |
+| slice utilization at RTL freeze | 43% | 43.4% at placement | `doc/floorplan.rst` |
+| channels between slices | <= 12 um | 10.08 um | `doc/floorplan.rst` |
+| keep-out 20 x 20 um, no cells, no M1 to M4 | held | held by the floorplan check | `make check-floorplan-top` |
+| layers | slice M1 to M6, top M1 to M7 | held | floorplan check |
+| static IR drop | slice 1.0%, top 2.0% | see `signoff/pending` | sign-off `ir` |
+| sign-off, both levels, both revisions | SIGNOFF PASS | not reached | `signoff/pending` |
+
+Revision B (per-channel base selection) is specified and modelled in the
+reference model, but its RTL patch is not written yet.
 
 ## Documents
 
-- `doc/spec.rst`: the specification, with the structure, formats, budgets and sizes
+- `doc/spec.rst`: the specification, with the structure, formats, budgets, sizes and departures from the plan
 - `doc/interface.rst`: ports, registers, ordering outcomes and resets
 - `doc/floorplan.rst` and `doc/constraints.rst`: floorplan, clocking and constraints, derived
+- `doc/protocol_model.rst`: the protocol models and the rules they fixed
 - `doc/design_review.rst`: the review table
 - `doc/verification.rst`: the test plan
-- `runs/`: the run table and records
-- `tools/README.rst`: the tools, their versions and which runs each step
+- `runs/runs.rst`: the run table and the records
+- `tools/README.rst`: the tools, their versions and which tool runs each step
 
 ## Tools
 
 The flow needs the synthesis, layout, simulation and equivalence tools
-named in `tools/README.rst`, OpenROAD, KLayout, Verilator, and the
-`signoff` command, which is the project's sign-off. Only SIGNOFF PASS
-counts as signed off.
+named in `tools/README.rst`, OpenROAD, KLayout, Verilator and rumur (for
+`make model`), and the `signoff` command, which is the project's sign-off.
+Only SIGNOFF PASS counts as signed off.
 
 ## Test
 
     make ci
 
-runs what CI runs on every landing (`.ci/run` installs what it needs and
-then runs it). `make signoff` rebuilds every level from a clean checkout to
-GDS and runs the sign-off command and the project's own checks. `make
-model` runs the protocol models, outside CI.
+runs what CI runs on every landing: the sign-off command's lock, design,
+bench and mutation checks at both levels, the slice and top flows through
+global placement with their equivalence proof, floorplan checks and early
+sign-off, and the four-state reset runs. `.ci/run` installs what it needs
+and then runs it. `make signoff` rebuilds every level from a clean checkout
+to GDS and runs the sign-off command and the project's own checks. `make
+model` runs the protocol models and `make stress` the stress runs, both
+outside CI.
