@@ -6,4 +6,9 @@ foreach lef [concat $cell_lefs $memory_lefs $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(DEF_FILE)
 
-save_image -resolution 0.1 $::env(IMAGE_FILE)
+# microns a pixel
+set resolution 0.1
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_FILE)

@@ -8,7 +8,7 @@ to the L2 in a lossless delta-compressed format. It is built in ASAP7 for
 rows of four around a horizontal spine that holds the top logic
 (`veldt_lsu`), with 32 SRAM macros.
 
-![The placed top: eight slices around the spine](runs/veldt_lsu_place.png)
+![The routed top: eight slices around the spine, with the port wires crossing the rows on M7](runs/veldt_lsu_final.png)
 
 **The design is not signed off.** Both levels have reached GDS with
 positive setup and hold slack in the layout flow, and the sign-off command
