@@ -35,6 +35,10 @@ bench:
 stress:
 	scripts/stress.sh
 
+# every level from a clean checkout to GDS, the sign-off command and the own checks
+signoff:
+	scripts/signoff_all.sh
+
 # every check that CI runs on a landing
 ci:
 	scripts/ci_steps.sh
