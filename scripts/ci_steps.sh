@@ -30,34 +30,19 @@ step() {
   fi
 }
 
-# a step that must fail on a bad input
-step_fails() {
-  local name=$1
-  shift
-  local log=build/ci/$name.log
-  if "$@" > "$log" 2>&1; then
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name: passed on a bad input"
-  else
-    passed=$((passed + 1))
-    echo "PASS $name (failed on the bad input as it must)"
-  fi
-}
-
 # sign-off functional checks
 step signoff_top_function signoff run signoff/veldt_lsu.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
 step signoff_slice_function signoff run signoff/lsu_slice.toml --only lock,design,bench --out build/signoff/ci_slice_function
 
-# four-state reset runs, and the same check failing on its bad input
+# four-state reset runs; the bad-input targets pass only when their check fails
 step fourstate make fourstate
-step_fails fourstate_bad_input make fourstate-bad
+step fourstate_bad_input make fourstate-bad
 
 # slice flow through global placement, its proof and its floorplan
 step slice_flow make ci-flow
 step slice_equivalence make ci-equivalence
 step slice_floorplan make ci-check-floorplan
-step_fails floorplan_bad_input make check-floorplan-bad
+step floorplan_bad_input make check-floorplan-bad
 
 # top flow through global placement and its floorplan
 step top_flow make top-place
