@@ -45,6 +45,7 @@ step slice_floorplan make ci-check-floorplan
 step floorplan_bad_input make check-floorplan-bad
 
 # top flow through global placement and its floorplan
+step slice_views make slice-views
 step top_flow make top-place
 step top_floorplan make check-floorplan-top
 
