@@ -85,12 +85,6 @@ set_input_delay {*}$register_side 0 [get_ports reg_rst_n]
 set_max_delay -ignore_clock_latency 909 -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
-# The handshake outputs drop straight from their reset pins, so each of these
-# paths keeps one clk period inside the block on top of its port's output budget.
-set_max_delay -ignore_clock_latency 4909 -from [get_ports reg_rst_n] -to [get_ports reg_ack]
-set_max_delay -ignore_clock_latency 1259 -from [get_ports rst_n] -to [get_ports {core*_req_ready core*_rsp_valid}]
-set_max_delay -ignore_clock_latency 1359 -from [get_ports rst_n] -to [get_ports {l2_rd_req_valid l2_wr_valid}]
-
 # clock crossings
 # The register handshake crosses between the clocks through two-flop
 # synchronizers, and its data stand still for at least two clk periods before

@@ -51,8 +51,3 @@ set_input_delay {*}$register_side 0 [get_ports reg_rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
-# The handshake outputs drop straight from their reset pins, so each of these
-# paths keeps one shift period inside the block on top of the port's 4 ns output
-# budget.
-set_max_delay -ignore_clock_latency 14000 -from [get_ports reg_rst_n] -to [get_ports reg_ack]
-set_max_delay -ignore_clock_latency 14000 -from [get_ports rst_n] -to [get_ports {core*_req_ready core*_rsp_valid l2_rd_req_valid l2_wr_valid}]

@@ -116,18 +116,6 @@ Exceptions
      - both resets are asynchronous inputs into reset synchronizers, so they
        are bounded by one ``clk`` period (one shift period in ``shift``) and
        have no hold check
-   * - ``set_max_delay -ignore_clock_latency 4909`` from ``reg_rst_n`` to
-       ``reg_ack`` (14,000 in ``shift``)
-     - the register port drops ``reg_ack`` straight from ``reg_rst_n``, so
-       that path keeps one period inside the block on top of the port's 4 ns
-       output budget
-   * - ``set_max_delay -ignore_clock_latency 1259`` from ``rst_n`` to
-       ``core*_req_ready`` and ``core*_rsp_valid``, and 1359 to
-       ``l2_rd_req_valid`` and ``l2_wr_valid`` (14,000 in ``shift``)
-     - the top drops these handshake outputs straight from ``rst_n``, so
-       that the ports refuse transfers from the first moment of a reset.
-       Each path keeps one period inside the block on top of its port's
-       output budget, as ``reg_ack`` does
    * - ``set_max_delay -ignore_clock_latency 10000`` and ``set_false_path
        -hold`` from ``scan_in`` and to ``scan_out`` at the top, in ``func``
        only
