@@ -1249,6 +1249,7 @@ module veldt_lsu_tb;
 
     phase = "tiles, end";
     flush_and_check();
+    tiles_every_slice();
   endtask
 
   // register port
@@ -1516,6 +1517,218 @@ module veldt_lsu_tb;
 
     phase = "codec, end";
     flush_and_check();
+    codec_every_slice();
+  endtask
+
+  // every slice
+
+  // Pixel 0 is the base. Pixels 1 and 2 take the two ends of the channel's
+  // signed width and the rest fall between, so that the width is exact.
+  function automatic block_t width_block(int widths [4]);
+    block_t block;
+    for (int channel = 0; channel < 4; channel++) begin
+      bit [7:0] base;
+      int width;
+      width = widths[channel];
+      base = 8'(source.next());
+      for (int pixel = 0; pixel < 32; pixel++) begin
+        int difference;
+        if (width == 0 || pixel == 0) begin
+          difference = 0;
+        end else if (pixel == 1) begin
+          difference = -(1 << (width - 1));
+        end else if (pixel == 2) begin
+          difference = (1 << (width - 1)) - 1;
+        end else begin
+          difference = source.between(-(1 << (width - 1)), (1 << (width - 1)) - 1);
+        end
+        block[8 * (4 * pixel + channel) +: 8] = base + 8'(difference);
+      end
+    end
+    return block;
+  endfunction
+
+  // Each channel takes one difference besides 0: +1, -1, -2 or +2, which
+  // need widths 2, 1, 2 and 3.
+  function automatic block_t step_block(int first);
+    int steps [4] = '{1, -1, -2, 2};
+    block_t block;
+    for (int channel = 0; channel < 4; channel++) begin
+      bit [7:0] base;
+      int step;
+      step = steps[(first + channel) % 4];
+      base = 8'(source.next());
+      for (int pixel = 0; pixel < 32; pixel++) begin
+        bit [7:0] value;
+        value = base;
+        if (pixel == 1 || (pixel > 1 && source.chance(50))) begin
+          value = base + 8'(step);
+        end
+        block[8 * (4 * pixel + channel) +: 8] = value;
+      end
+    end
+    return block;
+  endfunction
+
+  function automatic void expect_widths(block_t block, int widths [4]);
+    encoding_t encoding;
+    encoding = codec::encode_block(block, 1'b0);
+    for (int channel = 0; channel < 4; channel++) begin
+      if (int'(encoding.width[channel]) != widths[channel]) begin
+        fail($sformatf("a chosen block has width %0d in channel %0d, meant %0d, a bench fault",
+                       encoding.width[channel], channel, widths[channel]));
+      end
+    end
+  endfunction
+
+  // The codec run ends with these cases in every slice. The tiles are
+  // placed after the run's last flush.
+  task automatic codec_every_slice();
+    bit [29:0] first [8];
+    bit [29:0] widths [8];
+    bit [29:0] steps [8];
+    // widths of blocks 1 to 7, -1 for a fast-clear block
+    int kept [7][4] = '{
+      '{-1, -1, -1, -1},
+      '{1, 1, 1, 1},
+      '{3, 3, 3, 3},
+      '{-1, -1, -1, -1},
+      '{5, 5, 4, 4},
+      '{7, 7, 7, 7},
+      '{2, 2, 2, 0}
+    };
+    int zero [4] = '{0, 0, 0, 0};
+
+    phase = "codec, every slice";
+    for (int slice = 0; slice < 8; slice++) begin
+      first[slice] = tile_at(slice, 'hB00 + 8 * slice);
+      widths[slice] = tile_at(slice, 'hB40 + 8 * slice);
+      steps[slice] = tile_at(slice, 'hB80 + 8 * slice);
+      for (int block = 0; block < 8; block++) begin
+        encoding_t encoding;
+        int spread [4];
+        if (block == 0) begin
+          spread = '{3, 4, 2, 1};
+        end else begin
+          spread = kept[block - 1];
+        end
+        if (spread[0] < 0) begin
+          u_l2.image.place_block(meta_base, block_in_tile(first[slice], block), CODE_FAST_CLEAR, '0);
+        end else begin
+          encoding = codec::encode_block(width_block(spread), 1'b0);
+          u_l2.image.place_block(meta_base, block_in_tile(first[slice], block), encoding.code, encoding.stream);
+        end
+      end
+      board.checked_tiles[first[slice]] = 1'b1;
+    end
+    resync();
+
+    // A tile that takes slot 0 after a flush has one block encoded raw, and
+    // then another block encoded to one sector. The codes of its other
+    // blocks, none of them raw, must stay as they were.
+    phase = "codec, first slot";
+    for (int slice = 0; slice < 8; slice++) begin
+      traffic.store_block(slice % 4, block_in_tile(first[slice], 0), traffic.raw_block());
+    end
+    wait_idle();
+    flush_and_check();
+    for (int slice = 0; slice < 8; slice++) begin
+      traffic.store_block(slice % 4, block_in_tile(first[slice], 7), width_block(zero));
+    end
+    wait_idle();
+
+    // Every width in every channel, and the single steps, stored whole in
+    // every slice. The flush checks their encoding bit for bit.
+    phase = "codec, every width";
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int index = 0; index < 13; index++) begin
+        block_t block;
+        int spread [4];
+        int step_widths [4] = '{2, 1, 2, 3};
+        bit [32:0] block_address;
+        if (index < 9) begin
+          for (int channel = 0; channel < 4; channel++) begin
+            spread[channel] = (slice + index + channel) % 9;
+          end
+          block = width_block(spread);
+        end else begin
+          for (int channel = 0; channel < 4; channel++) begin
+            spread[channel] = step_widths[(index - 9 + channel) % 4];
+          end
+          block = step_block(index - 9);
+        end
+        expect_widths(block, spread);
+        block_address = index < 8 ? block_in_tile(widths[slice], index) : block_in_tile(steps[slice], index - 8);
+        traffic.store_block((slice + index) % 4, block_address, block);
+      end
+    end
+    wait_idle();
+    flush_and_check();
+
+    // the same blocks refilled through every slice's decoder
+    phase = "codec, refill in every slice";
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int index = 0; index < 13; index++) begin
+        bit [29:0] tile;
+        tile = index < 8 ? widths[slice] : steps[slice];
+        for (int word = index % 4; word < 8; word += 4) begin
+          void'(traffic.load((slice + index + word) % 4, word_at(tile, index % 8, word)));
+        end
+      end
+      void'(traffic.load(slice % 4, word_at(first[slice], slice % 8, 7 - slice % 8)));
+    end
+    wait_idle();
+
+    // uncontended load hits in every slice
+    phase = "codec, load hits in every slice";
+    cycles(50);
+    for (int slice = 0; slice < 8; slice++) begin
+      board.start_latency();
+      for (int index = 0; index < 2; index++) begin
+        int order;
+        logic [127:0] data;
+        order = traffic.load((slice + index) % 4, word_at(widths[slice], index, 2 * index + 1));
+        wait_result((slice + index) % 4, order, data);
+      end
+      board.latency_window = 1'b0;
+      if (board.latency_largest > 8) begin
+        fail($sformatf("a load hit in slice %0d takes %0d cycles", slice, board.latency_largest));
+      end
+    end
+
+    flush_and_check();
+  endtask
+
+  // The tiles run ends with eight tiles in each slice, cleared and then
+  // given one pixel near CLEAR_COLOR in every block, so that most blocks
+  // take one sector. All of them are cleaned together in the flush, and the
+  // encoders wait for the write channel.
+  task automatic tiles_every_slice();
+    bit [29:0] slots [8][8];
+
+    phase = "tiles, eight slots in every slice";
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        slots[slice][slot] = tile_at(slice, 'hC00 + 'h40 * slot + 8 * slice);
+        void'(traffic.clear(slice % 4, slots[slice][slot]));
+      end
+    end
+    for (int block = 0; block < 8; block++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        for (int slice = 0; slice < 8; slice++) begin
+          bit [31:0] pixel;
+          int position;
+          for (int channel = 0; channel < 4; channel++) begin
+            pixel[8 * channel +: 8] = clear_color[8 * channel +: 8] + 8'(source.between(-2, 1));
+          end
+          position = source.below(4);
+          void'(traffic.store(slice % 4, word_at(slots[slice][slot], block, source.below(8)), 16'h000F << (4 * position),
+                              {4{pixel}}));
+        end
+      end
+    end
+    wait_idle();
+    flush_and_check();
   endtask
 
   // resets
@@ -1724,6 +1937,47 @@ module veldt_lsu_tb;
       for (int core = 0; core < 4; core++) begin
         present_in_reset[core] = 1'b0;
       end
+      flush_and_check();
+    end
+
+    // A CLEAR_COLOR write held from inside the reset is taken in the first
+    // cycle that the port allows, and a META_BASE write follows before any
+    // core request. Every slice must use both.
+    begin
+      bit [29:0] cleared [8];
+      bit [29:0] fetched [8];
+      bit written;
+      phase = "core reset, first configuration";
+      #(source.below(900) * 1ps);
+      core_reset_after = 0;
+      -> core_reset_start;
+      wait (rst_n === 1'b0);
+      settle_and_drop();
+      written = 1'b0;
+      fork
+        begin
+          write_register(REGISTER_CLEAR_COLOR, 32'h6C5D_4E3F);
+          written = 1'b1;
+        end
+      join_none
+      wait_pulses();
+      while (!written) begin
+        @(posedge clk);
+      end
+      clear_color = 32'h6C5D_4E3F;
+      set_meta_base(32'h8840_0000);
+      for (int slice = 0; slice < 8; slice++) begin
+        cleared[slice] = tile_at(slice, 'hA40 + 8 * slice);
+        fetched[slice] = tile_at(slice, 'hA80 + 8 * slice);
+        traffic.preload_tile(u_l2.image, meta_base, fetched[slice]);
+      end
+      resync();
+      for (int slice = 0; slice < 8; slice++) begin
+        void'(traffic.clear(slice % 4, cleared[slice]));
+        void'(traffic.load(slice % 4, word_at(cleared[slice], slice, 7 - slice)));
+        void'(traffic.load((slice + 1) % 4, word_at(fetched[slice], slice, slice)));
+      end
+      wait_idle();
       flush_and_check();
     end
 
