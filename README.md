@@ -28,6 +28,7 @@ record named there (`runs/`).
 | setup and hold, sign-off, every mode and corner | slack >= 0 | slice +18.6 ps setup, +6.1 ps hold | `runs/pass-1.rst` |
 | store rate, resident stores, 2 and 4 cores | >= 1.0 a cycle | 1.016 | bench `workload`, this commit |
 | store rate, alternate words of successive blocks | 1.0 a cycle | 1.050 | bench `workload` |
+| mutants caught, general and control | 85% and 70% | 27 of 30 and 15 of 20 | sign-off `mutants` at the top |
 | store rate, four interleaved alternate-word streams | 1.0 a cycle | 0.690, open | `make stress` |
 | encode cycles a block | <= 8 | 8.000 (4 pixels a cycle) | bench `workload` |
 | load hit, request to response | <= 8 cycles | 7 | bench `workload` |
