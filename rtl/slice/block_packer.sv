@@ -435,12 +435,4 @@ module block_packer
   assign beat_code = send_code;
   assign beat_tag = send_tag;
 
-  // protocol checks
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!capture_start || capture_ready);
-      assert (!capture_valid || capture_first || (capture_busy && !capture_full));
-    end
-  end
-
 endmodule

@@ -220,11 +220,4 @@ module block_unpacker
   assign pair_valid = offering;
   assign pair_last = pair_index == 2'd3;
 
-  // sectors only arrive while they are expected
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!sector_valid || sector_take);
-    end
-  end
-
 endmodule

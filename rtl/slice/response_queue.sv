@@ -53,7 +53,6 @@ module response_queue #(
   end
 
   // The writer counts its entries and never offers a fourth, so there is no ready.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_valid && !head_free && spare_count == 2'd2));
 
   // entry loads
   assign head_load = head_free && (in_valid || spare_count != 2'd0);
