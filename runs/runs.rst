@@ -154,6 +154,26 @@ view, so both are estimates.
      - 0
      - 0
      - 60,347 cells of its own
+   * - ``pass-4``
+     - slice
+     - 51,540 cells, ``5b8f514a``
+     - sign-off, FAIL
+     - +6.0
+     - 0
+     - +11.6
+     - 0
+     - 0 beyond stock
+     - 10,425 um2 of cells, 63,048 cells
+   * - ``pass-4``
+     - top
+     - 27,641 cells, ``5b8f514a``
+     - GDS
+     - +7.5
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 73,028 cells of its own
 
 Records
 -------
@@ -170,3 +190,4 @@ Records
    pass-2
    pass-3
    top-scan-order
+   pass-4
