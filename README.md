@@ -18,28 +18,32 @@ and their figures stand in `signoff/pending`, and the runs are recorded in
 
 ## Targets
 
-Figures are from the commit named in the last column, or from the run
-record named there (`runs/`).
+Layout and sign-off figures come from the fourth full pass
+(`runs/pass-4.rst`), which ran the RTL as it stood before the last changes
+of this commit (`PIXELS_PER_CYCLE` = 8, RTL checksum `5b8f514a`). The
+layout of this commit's RTL has not been run yet. Bench and synthesis
+figures come from this commit.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 0.909 ns, slack >= 0 | slice +10.7 ps, top +7.4 ps (layout flow, extracted) | `runs/pass-3.rst` |
-| hold at FF | slack >= 0 | slice +9.0 ps, top +10.0 ps (layout flow) | `runs/pass-3.rst` |
-| setup and hold, sign-off, every mode and corner | slack >= 0 | slice +18.6 ps setup, +6.1 ps hold | `runs/pass-1.rst` |
-| store rate, resident stores, 2 and 4 cores | >= 1.0 a cycle | 1.016 | bench `workload`, this commit |
+| core clock, setup at SS with 5% OCV, sign-off | 0.909 ns, slack >= 0 | slice +6.0 ps over every mode and corner | `runs/pass-4.rst` |
+| hold at FF, sign-off | slack >= 0 | slice +11.6 ps | `runs/pass-4.rst` |
+| setup and hold of the top, layout flow | slack >= 0 | +7.5 ps setup, +9.0 ps hold | `runs/pass-4.rst` |
+| store rate, resident stores, 2 and 4 cores | >= 1.0 a cycle | 1.016 | bench `workload` |
 | store rate, alternate words of successive blocks | 1.0 a cycle | 1.050 | bench `workload` |
-| mutants caught, general and control | 85% and 70% | 27 of 30 and 15 of 20 | sign-off `mutants` at the top |
 | store rate, four interleaved alternate-word streams | 1.0 a cycle | 0.690, open | `make stress` |
-| encode cycles a block | <= 8 | 8.000 (4 pixels a cycle) | bench `workload` |
+| encode cycles a block | <= 8 | 8.000 at 4 pixels a cycle | bench `workload` |
 | load hit, request to response | <= 8 cycles | 7 | bench `workload` |
-| slice cells | planned 26,000, ceiling 52,000 | 50,909 after synthesis | this commit |
-| top cells of its own | planned 16,000, ceiling 32,000 | 27,641 after synthesis | `runs/pass-3.rst` |
-| SLVT share | <= 28% | slice 8.5%, top 6.2% | `runs/pass-3.rst` |
-| slice utilization at RTL freeze | 43% | 43.4% at placement | `doc/floorplan.rst` |
+| mutants caught, general and control | 85% and 70% | 27 of 30 and 15 of 20 | sign-off `mutants` at the top |
+| slice cells after synthesis | planned 26,000, ceiling 52,000 | 50,909 | this commit |
+| top cells of its own after synthesis | planned 16,000, ceiling 32,000 | 27,641 | `runs/pass-4.rst` |
+| SLVT share | <= 28% | slice 7.7%, top 5.7% | `runs/pass-4.rst` |
+| slice utilization at RTL freeze | 43% | 43.4% at placement on this commit's RTL; 44.4% in the fourth pass | `make ci-check-floorplan` |
 | channels between slices | <= 12 um | 10.08 um | `doc/floorplan.rst` |
-| keep-out 20 x 20 um, no cells, no M1 to M4 | held | held by the floorplan check | `make check-floorplan-top` |
-| layers | slice M1 to M6, top M1 to M7 | held | floorplan check |
-| static IR drop | slice 1.0%, top 2.0% | see `signoff/pending` | sign-off `ir` |
+| keep-out 20 x 20 um, no cells, no M1 to M4 | held | held | `make check-floorplan-top` |
+| layers | slice M1 to M6, top M1 to M7 | held | floorplan checks |
+| DRC | no class beyond a stock block's | none beyond the 12 stock rules (slice) | `runs/pass-4.rst` |
+| static IR drop | slice 1.0%, top 2.0% | not measured | `signoff/pending` |
 | sign-off, both levels, both revisions | SIGNOFF PASS | not reached | `signoff/pending` |
 
 Revision B (per-channel base selection) is specified and modelled in the
