@@ -174,6 +174,16 @@ view, so both are estimates.
      - 0
      - 0
      - 73,028 cells of its own
+   * - ``pass-5``, sign-off
+     - slice
+     - 50,909 cells, final RTL
+     - sign-off, FAIL (mutants, gatesim open)
+     - +29.5
+     - 0
+     - +8.8
+     - 0
+     - 0 beyond stock
+     - 10,274 um2 of cells
 
 Records
 -------
@@ -191,3 +201,4 @@ Records
    pass-3
    top-scan-order
    pass-4
+   pass-5

@@ -110,8 +110,12 @@ module core_port (
     if (response_waiting && rsp_valid !== 1'b1 && !in_reset) begin
       fail($sformatf("core %0d response with tag %0d withdrawn before the core takes it", core, waiting_tag));
     end
+    // Nothing is taken in reset: from a random start the response register
+    // holds anything until the reset reaches it.
     response_waiting = 1'b0;
-    if (rsp_valid === 1'b1 && rsp_ready === 1'b1) begin
+    if (in_reset) begin
+      response_waiting = 1'b0;
+    end else if (rsp_valid === 1'b1 && rsp_ready === 1'b1) begin
       if ($isunknown(rsp_tag)) begin
         fail($sformatf("core %0d response tag is unknown", core));
       end else begin

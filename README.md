@@ -18,16 +18,16 @@ and their figures stand in `signoff/pending`, and the runs are recorded in
 
 ## Targets
 
-Layout and sign-off figures come from the fourth full pass
-(`runs/pass-4.rst`), which ran the RTL as it stood before the last changes
-of this commit (`PIXELS_PER_CYCLE` = 8, RTL checksum `5b8f514a`). The
-layout of this commit's RTL has not been run yet. Bench and synthesis
-figures come from this commit.
+The slice's figures come from the fifth pass (`runs/pass-5.rst`), a whole
+sign-off run of this commit's RTL. The top's layout figures come from the
+fourth pass (`runs/pass-4.rst`), which ran the RTL before the last changes
+(`PIXELS_PER_CYCLE` = 8, RTL checksum `5b8f514a`); the top has not been run
+again. Bench and synthesis figures come from this commit.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, sign-off | 0.909 ns, slack >= 0 | slice +6.0 ps over every mode and corner | `runs/pass-4.rst` |
-| hold at FF, sign-off | slack >= 0 | slice +11.6 ps | `runs/pass-4.rst` |
+| core clock, setup at SS with 5% OCV, sign-off | 0.909 ns, slack >= 0 | slice +29.5 ps over every mode and corner | `runs/pass-5.rst` |
+| hold at FF, sign-off | slack >= 0 | slice +8.8 ps | `runs/pass-5.rst` |
 | setup and hold of the top, layout flow | slack >= 0 | +7.5 ps setup, +9.0 ps hold | `runs/pass-4.rst` |
 | store rate, resident stores, 2 and 4 cores | >= 1.0 a cycle | 1.016 | bench `workload` |
 | store rate, alternate words of successive blocks | 1.0 a cycle | 1.050 | bench `workload` |
@@ -38,13 +38,14 @@ figures come from this commit.
 | slice cells after synthesis | planned 26,000, ceiling 52,000 | 50,909 | this commit |
 | top cells of its own after synthesis | planned 16,000, ceiling 32,000 | 27,641 | `runs/pass-4.rst` |
 | SLVT share | <= 28% | slice 7.7%, top 5.7% | `runs/pass-4.rst` |
-| slice utilization at RTL freeze | 43% | 43.4% at placement on this commit's RTL; 44.4% in the fourth pass | `make ci-check-floorplan` |
+| slice utilization at placement, before repair | 43% | within one point on this commit's RTL | `make ci-check-floorplan` |
 | channels between slices | <= 12 um | 10.08 um | `doc/floorplan.rst` |
 | keep-out 20 x 20 um, no cells, no M1 to M4 | held | held | `make check-floorplan-top` |
 | layers | slice M1 to M6, top M1 to M7 | held | floorplan checks |
-| DRC | no class beyond a stock block's | none beyond the 12 stock rules (slice) | `runs/pass-4.rst` |
-| static IR drop | slice 1.0%, top 2.0% | not measured | `signoff/pending` |
-| sign-off, both levels, both revisions | SIGNOFF PASS | not reached | `signoff/pending` |
+| DRC and LVS | no class beyond a stock block's | slice passes both | `runs/pass-5.rst` |
+| static IR drop | slice 1.0%, top 2.0% | slice 0.56% with every M6 pin fed; top not measured | `runs/pass-5.rst` |
+| slice power on the workload | none | 36.5 mW | `runs/pass-5.rst` |
+| sign-off, both levels, both revisions | SIGNOFF PASS | not reached: the slice passes 22 checks and fails mutants (25 of 30 in its own draw) and gate-level runs | `signoff/pending` |
 
 Revision B (per-channel base selection) is specified and modelled in the
 reference model, but its RTL patch is not written yet.
