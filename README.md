@@ -18,33 +18,33 @@ and their figures stand in `signoff/pending`, and the runs are recorded in
 
 ## Targets
 
-The slice's figures come from the fifth pass (`runs/pass-5.rst`), a whole
-sign-off run of this commit's RTL. The top's layout figures come from the
-fourth pass (`runs/pass-4.rst`), which ran the RTL before the last changes
-(`PIXELS_PER_CYCLE` = 8, RTL checksum `5b8f514a`); the top has not been run
-again. Bench and synthesis figures come from this commit.
+The slice's figures, the bench figures and the cell counts come from the
+run record Fifth pass in `runs/`, a whole sign-off run of commit `8e11e07`.
+The top's layout figures come from the record Fourth pass, which ran the RTL
+before the last RTL changes (`PIXELS_PER_CYCLE` = 8, RTL checksum
+`5b8f514a`); the top has not been run again since.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, sign-off | 0.909 ns, slack >= 0 | slice +29.5 ps over every mode and corner | `runs/pass-5.rst` |
-| hold at FF, sign-off | slack >= 0 | slice +8.8 ps | `runs/pass-5.rst` |
-| setup and hold of the top, layout flow | slack >= 0 | +7.5 ps setup, +9.0 ps hold | `runs/pass-4.rst` |
-| store rate, resident stores, 2 and 4 cores | >= 1.0 a cycle | 1.016 | bench `workload` |
-| store rate, alternate words of successive blocks | 1.0 a cycle | 1.050 | bench `workload` |
+| core clock, setup at SS with 5% OCV, sign-off | 0.909 ns, slack >= 0 | slice +29.5 ps over every mode and corner | Fifth pass |
+| hold at FF, sign-off | slack >= 0 | slice +8.8 ps | Fifth pass |
+| setup and hold of the top, layout flow | slack >= 0 | +7.5 ps setup, +9.0 ps hold | Fourth pass |
+| store rate, resident stores, 2 and 4 cores | >= 1.0 a cycle | 1.016 | Fifth pass, bench `workload` |
+| store rate, alternate words of successive blocks | 1.0 a cycle | 1.050 | Fifth pass, bench `workload` |
 | store rate, four interleaved alternate-word streams | 1.0 a cycle | 0.690, open | `make stress` |
-| encode cycles a block | <= 8 | 8.000 at 4 pixels a cycle | bench `workload` |
-| load hit, request to response | <= 8 cycles | 7 | bench `workload` |
+| encode cycles a block | <= 8 | 8.000 at 4 pixels a cycle | Fifth pass, bench `workload` |
+| load hit, request to response | <= 8 cycles | 7 | Fifth pass, bench `workload` |
 | mutants caught, general and control | 85% and 70% | 27 of 30 and 15 of 20 | sign-off `mutants` at the top |
-| slice cells after synthesis | planned 26,000, ceiling 52,000 | 50,909 | this commit |
-| top cells of its own after synthesis | planned 16,000, ceiling 32,000 | 27,641 | `runs/pass-4.rst` |
-| SLVT share | <= 28% | slice 7.7%, top 5.7% | `runs/pass-4.rst` |
+| slice cells after synthesis | planned 26,000, ceiling 52,000 | 50,909 | Fifth pass |
+| top cells of its own after synthesis | planned 16,000, ceiling 32,000 | 27,641 | Fourth pass |
+| SLVT share | <= 28% | slice 9.5% (Fifth pass), top 5.7% (Fourth pass) | run records |
 | slice utilization at placement, before repair | 43% | within one point on this commit's RTL | `make ci-check-floorplan` |
-| channels between slices | <= 12 um | 10.08 um | `doc/floorplan.rst` |
+| channels between slices | <= 12 um | 10.08 um | Veldt-LSU floorplan |
 | keep-out 20 x 20 um, no cells, no M1 to M4 | held | held | `make check-floorplan-top` |
 | layers | slice M1 to M6, top M1 to M7 | held | floorplan checks |
-| DRC and LVS | no class beyond a stock block's | slice passes both | `runs/pass-5.rst` |
-| static IR drop | slice 1.0%, top 2.0% | slice 0.56% with every M6 pin fed; top not measured | `runs/pass-5.rst` |
-| slice power on the workload | none | 36.5 mW | `runs/pass-5.rst` |
+| DRC and LVS | no class beyond a stock block's | slice passes both | Fifth pass |
+| static IR drop | slice 1.0%, top 2.0% | slice 0.56% with every M6 pin fed; top not measured | Fifth pass |
+| slice power on the workload | none | 36.5 mW | Fifth pass |
 | sign-off, both levels, both revisions | SIGNOFF PASS | not reached: the slice passes 22 checks and fails mutants (25 of 30 in its own draw) and gate-level runs | `signoff/pending` |
 
 Revision B (per-channel base selection) is specified and modelled in the
@@ -52,19 +52,18 @@ reference model, but its RTL patch is not written yet.
 
 ## Documents
 
-- `doc/spec.rst`: the specification, with the structure, formats, budgets, sizes and departures from the plan
-- `doc/interface.rst`: ports, registers, ordering outcomes and resets
-- `doc/floorplan.rst` and `doc/constraints.rst`: floorplan, clocking and constraints, derived
-- `doc/protocol_model.rst`: the protocol models and the rules they fixed
-- `doc/design_review.rst`: the review table
-- `doc/verification.rst`: the test plan
-- `runs/runs.rst`: the run table and the records
-- `tools/README.rst`: the tools, their versions and which tool runs each step
+The documents are in `doc/`, in reStructuredText: Veldt-LSU specification
+(structure, formats, budgets, sizes and departures from the plan), Veldt-LSU
+interface (ports, registers, ordering outcomes and resets), Veldt-LSU
+floorplan, Veldt-LSU constraints, Veldt-LSU protocol model, Veldt-LSU
+design review and Veldt-LSU verification (the test plan). The run table and
+the run records are in `runs/`, and the tools, their versions and which tool
+runs each step in `tools/`.
 
 ## Tools
 
 The flow needs the synthesis, layout, simulation and equivalence tools
-named in `tools/README.rst`, OpenROAD, KLayout, Verilator and rumur (for
+named in the tools README (`tools/`), OpenROAD, KLayout, Verilator and rumur (for
 `make model`), and the `signoff` command, which is the project's sign-off.
 Only SIGNOFF PASS counts as signed off.
 
