@@ -189,7 +189,11 @@ same strips and halves, with the flops of one leaf of the tree next to each
 other and the leaves in a serpentine of their centres. A link between two
 flops of one leaf sees no skew, so the shift paths need few hold buffers.
 Each chain starts behind its scan input's port buffer and ends in its scan
-output's port buffer.
+output's port buffer. At the top the flops of ``clk`` come first and those
+of ``reg_clk`` last. In ``shift`` both clocks run from one source, but
+``reg_clk``'s tree is about 500 ps shorter, so a link from a ``reg_clk``
+flop to a ``clk`` flop would miss hold by that much, and one from ``clk``
+to ``reg_clk`` keeps it.
 In the slice this cut the scan inputs that miss an 8 ps hold margin at FF
 from 3,813 to 120.
 
@@ -235,8 +239,9 @@ Global routing keeps a quarter of each layer's tracks free and stops the
 stage on any overflow, leaving its congestion report. Setup and hold are
 repaired on the global routes, and the detailed router routes the slice on
 M1 to M6 and the top on M1 to M7. The routed design is then repaired on
-extracted wires with margins of 5 ps, the changes routed and extracted
-again. Every gap in the rows is filled with LVT or SLVT filler cells. The
+extracted wires with margins of 5 ps (25 ps of setup at the top, whose
+port paths sign-off read 22 ps worse than the repair did), the changes
+routed and extracted again. Every gap in the rows is filled with LVT or SLVT filler cells. The
 GDS is merged from the DEF with the platform's layer map and the cells' own
 layouts. Pin shapes are also drawn on their metal layer, so that the top's
 wires meet a slice's pins in the GDS. The memories have no layout and stay

@@ -56,6 +56,7 @@ report_tns -digits 1
 detailed_route -output_drc $reports/5_2_route_drc.rpt
 
 # repair on extracted wires
+set routed_setup_margin [set ${level}_routed_setup_margin]
 source $::env(HOOKS)/routed_repair.tcl
 source flow/vt_mix.tcl
 

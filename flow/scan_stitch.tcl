@@ -20,16 +20,37 @@ proc serpentine {flops band} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
+# The clock port at the root of a clock net, through the tree's buffers,
+# inverters and clock gates.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set next ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} && [$iterm getNet] ne "NULL"} { set next [$iterm getNet] }
+    }
+    if {$next eq ""} break
+    set net $next
+  }
+  return ""
+}
+
 # After the clock tree, flops on one leaf of the tree follow each other, with
 # the leaves in a serpentine of their centres, so that a link between
-# neighbours sees no skew and needs no hold buffer.
+# neighbours sees no skew and needs no hold buffer. The clock domains follow
+# each other in the order of scan_clock_order, so that a chain changes clock
+# once, from the later clocked domain to the earlier one, where hold is safe.
 proc by_clock_leaf {flops band} {
+  global scan_clock_order
   set groups {}
   foreach flop $flops {
     dict lappend groups [[$flop findITerm CLK] getNet] $flop
   }
   set keyed {}
   dict for {net members} $groups {
+    set domain [lsearch -exact $scan_clock_order [clock_root $net]]
     set xs 0
     set ys 0
     foreach flop $members {
@@ -39,9 +60,10 @@ proc by_clock_leaf {flops band} {
     }
     set x [expr {$xs / [llength $members]}]
     set row [expr {$ys / [llength $members] / $band}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] [serpentine $members [expr {$band / 4}]]]
+    lappend keyed [list $domain $row [expr {$row % 2 ? -$x : $x}] [serpentine $members [expr {$band / 4}]]]
   }
-  concat {*}[lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+  set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]]
+  concat {*}[lmap entry $ordered { lindex $entry 3 }]
 }
 
 proc chain_order {flops band} {

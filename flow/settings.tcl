@@ -116,7 +116,10 @@ set slice_route_adjustment 0.25
 set top_route_adjustment 0.10
 set slice_route_setup_margin 10
 set top_route_setup_margin 10
-set routed_setup_margin 5
+# Sign-off read the top's port paths 22 ps worse than the routed repair did,
+# so the top keeps more setup margin on extracted wires.
+set slice_routed_setup_margin 5
+set top_routed_setup_margin 25
 set routed_hold_margin 5
 
 # fill
@@ -125,3 +128,6 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 
 # scan
 set synchronizer_first_stages {*.stage1*}
+# The register clock's tree is far shorter than the core clock's, so a chain
+# passes from clk to reg_clk and never back.
+set scan_clock_order {clk reg_clk}

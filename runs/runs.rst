@@ -167,13 +167,33 @@ view, so both are estimates.
    * - ``pass-4``
      - top
      - 27,641 cells, ``5b8f514a``
-     - GDS
-     - +7.5
+     - sign-off, FAIL
+     - -14.1
+     - -41.4
+     - -520.6 in shift
      - 0
+     - 0 beyond stock
+     - 10,263 um2 of cells, 73,028 cells
+   * - ``pass-5``
+     - top
+     - 27,641 cells, ``5b8f514a``
+     - GDS, taken back
+     - -29.3
+     - -1,243.2
      - +9.0
      - 0
+     - n/a
+     - 91,797 cells of its own
+   * - ``pass-6``
+     - top
+     - 27,641 cells, ``5b8f514a``
+     - GDS
+     - +39.9
      - 0
-     - 73,028 cells of its own
+     - +9.1
+     - 0
+     - n/a
+     - 73,764 cells of its own
    * - ``pass-5``, sign-off
      - slice
      - 50,909 cells, final RTL
