@@ -29,9 +29,11 @@ FF_LIBS := $(call corner_libs,FF) $(MEMORY_LIBS)
 
 # Each stage depends on a list of its inputs' checksums, which is rewritten only
 # when a checksum changes, so that make reruns a stage for new contents alone.
+# The list is first written under the shell's process id, since CI runs two
+# make calls side by side.
 define inputs_stamp
-$(shell mkdir -p $(dir $(1)) && (md5sum $(2) 2>&1 || true) > $(1).new && \
-  if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi)
+$(shell mkdir -p $(dir $(1)) && (md5sum $(2) 2>&1 || true) > $(1).new.$$$$ && \
+  if cmp -s $(1).new.$$$$ $(1); then rm -f $(1).new.$$$$; else mv -f $(1).new.$$$$ $(1); fi)
 endef
 list_sources = $(shell test -f $(1) && sed -e 's://.*::' -e 's:#.*::' $(1) | tr -s ' \t' '\n' | grep -v -e '^[-+]' -e '^$$')
 
