@@ -1,12 +1,10 @@
 #!/bin/bash
-# Runs each CI step in turn, keeps going after a failure, and ends with the
-# plain count of passed and failed steps.
+# Runs the CI steps in two groups side by side, keeps going after a failure,
+# and ends with the plain count of passed and failed steps.
 set -u
 cd "$(dirname "$0")/.."
+rm -rf build/ci
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
 
 # A step whose name stands in signoff/pending is an open item: its
 # failure is printed but does not fail CI.
@@ -16,46 +14,65 @@ step() {
   local log=build/ci/$name.log
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" > build/ci/$name.result
   elif grep -q "^$name " signoff/pending 2>/dev/null; then
-    passed=$((passed + 1))
-    echo "OPEN $name ($((SECONDS - start)) s), listed in signoff/pending:"
-    grep "^$name " signoff/pending | sed 's/^/    /'
+    {
+      echo "OPEN $name ($((SECONDS - start)) s), listed in signoff/pending:"
+      grep "^$name " signoff/pending | sed 's/^/    /'
+    } > build/ci/$name.result
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -25 "$log" | sed 's/^/    /'
+    {
+      echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+      tail -25 "$log" | sed 's/^/    /'
+    } > build/ci/$name.result
   fi
+  cat build/ci/$name.result
 }
 
-# sign-off functional checks
-step signoff_top_function signoff run signoff/veldt_lsu.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
-step signoff_slice_function signoff run signoff/lsu_slice.toml --only lock,design,bench --out build/signoff/ci_slice_function
+# sign-off functional checks and the four-state reset runs
+# The bad-input targets pass only when their check fails.
+function_steps() {
+  step signoff_top_function signoff run signoff/veldt_lsu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
+  step signoff_slice_function signoff run signoff/lsu_slice.toml --only lock,design,bench,coverage --out build/signoff/ci_slice_function
+  step fourstate make fourstate
+  step fourstate_bad_input make fourstate-bad
+}
 
-# four-state reset runs; the bad-input targets pass only when their check fails
-step fourstate make fourstate
-step fourstate_bad_input make fourstate-bad
+# layout steps
+layout_steps() {
+  # slice flow through global placement, its proof and its floorplan
+  step slice_flow make ci-flow
+  step slice_equivalence make ci-equivalence
+  step slice_floorplan make ci-check-floorplan
+  step floorplan_bad_input make check-floorplan-bad
 
-# slice flow through global placement, its proof and its floorplan
-step slice_flow make ci-flow
-step slice_equivalence make ci-equivalence
-step slice_floorplan make ci-check-floorplan
-step floorplan_bad_input make check-floorplan-bad
+  # top flow through global placement and its floorplan
+  step slice_views make slice-views
+  step top_flow make top-place
+  step top_floorplan make check-floorplan-top
 
-# top flow through global placement and its floorplan
-step slice_views make slice-views
-step top_flow make top-place
-step top_floorplan make check-floorplan-top
+  # constraints and taps before routing
+  step signoff_slice_early signoff run signoff/lsu_slice.toml --early build/lsu_slice/3_place.def
+  step signoff_top_early signoff run signoff/veldt_lsu.toml --early build/veldt_lsu/3_place.def
+}
 
-# constraints and taps before routing
-step signoff_slice_early signoff run signoff/lsu_slice.toml --early build/lsu_slice/3_place.def
-step signoff_top_early signoff run signoff/veldt_lsu.toml --early build/veldt_lsu/3_place.def
+function_steps &
+layout_steps &
+wait
 
 echo
+passed=$(grep -l -E '^(PASS|OPEN) ' build/ci/*.result | wc -l)
+failures=$(grep -l '^FAIL ' build/ci/*.result | xargs -r -n1 basename | sed 's/\.result$//')
+failed=$(echo -n "$failures" | grep -c . || true)
 if [ "$failed" -gt 0 ]; then
-  echo "failed steps: ${failures[*]}"
+  echo "failed steps:" $failures
 fi
 echo "$passed passed, $failed failed"
+
+# a step that left no result failed
+expected=$(grep -c '^ *step [a-z_]* ' "$0")
+if [ $((passed + failed)) -ne "$expected" ]; then
+  echo "$((expected - passed - failed)) of $expected steps left no result"
+  exit 1
+fi
 [ "$failed" -eq 0 ]
