@@ -46,9 +46,10 @@ clock      period                      drives
 
 In mode ``shift`` the input ``scan_en`` is 1 and both clocks run at 10 ns.
 Each slice has four scan chains and the top has eight. Top chain ``k`` runs
-through its own segment of top registers and then through the four chains of
-slice ``k``. The scan flops have only an inverted output, so each chain
-inverts at every flop.
+from ``scan_in[k]`` through the four chains of slice ``k`` in order and then
+through its own segment of top registers to ``scan_out[k]``, since the RTL
+joins each slice's chains to the top's scan input. The scan flops have only
+an inverted output, so each chain inverts at every flop.
 
 Every register group with an enable is clock-gated by an integrated clock
 gate behind the wrapper ``clock_gate``. Its test enable is ``scan_en``, and

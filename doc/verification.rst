@@ -326,6 +326,78 @@ a configuration valid bit out of reset that decodes to nothing, and a
 redundant write-back check), and three are not reached yet (a restarted
 encoder group, a parked load hit, and one slot's encode count).
 
+Scan shift
+----------
+
+The shift simulation runs the routed netlists of both levels, the top with
+the slice's netlist in each of its eight slices. It uses the kit's cell
+models without timing and the SRAM models in ``tb/models``, and every
+register starts unknown. The kit models only its RVT cells, so the run
+compiles a copy of them renamed for each threshold voltage that the
+netlists use. The cell functions are the same at every threshold voltage.
+
+``scripts/scan_chains.tcl`` first traces each chain in the netlist, from
+``scan_in[k]`` through the scan flops and the buffers and inverters of each
+link to ``scan_out[k]``, and at the top through the four chains of the
+slice that the chain passes. It fails where a link forks or stops, where a
+chain ends at another output, and where a register is not a scan flop or
+lies on no chain. It gives the bench each chain's length in flops and its
+polarity, which is inverting when the scan flops and inverters on the chain
+are odd in number.
+
+The testbench ``tb/scan/scan_shift_tb.sv`` (with ``SCAN_TOP`` defined for
+the top) runs ``clk`` and ``reg_clk`` from one 10 ns source and holds
+``scan_en`` at 1 from the start. Both resets are held low for 40 cycles,
+the minimum length of ``rst_n``, and then released. The shift needs
+neither, because no scan flop has an asynchronous reset and every clock
+gate is open while ``scan_en`` is 1. Every scan input then takes the same
+sequence of phases, with a burst of its own:
+
+==========  ==========================  ==================
+phase       cycles                      scan input
+==========  ==========================  ==================
+fill        longest chain + 8           0
+marker      1                           1
+gap         8                           0
+burst       longest chain               random
+tail        longest chain + 8           0
+==========  ==========================  ==================
+
+Inputs change and outputs are sampled at the falling edge. For each chain
+the bench takes the polarity from the output during the fill and the
+length from the cycle at which the marker arrives. It then compares every
+later output with the input one length earlier, inverted where the chain
+inverts. A chain fails on an unknown output from its length on, on an
+output that leaves the fill before the marker, on a length or polarity
+other than the netlist's, and on any wrong bit.
+
+``make scan-shift`` runs both levels on ``build/lsu_slice`` and
+``build/veldt_lsu``, and ``SCAN_SLICE_NETLIST`` and ``SCAN_TOP_NETLIST``
+choose other netlists. The two runs take about 35 s. ``make scan-shift-bad``
+writes four faulty copies of the slice's netlist with
+``scripts/scan_bad_netlist.tcl``. It passes only if each copy fails the
+whole check, and also fails the bench when the bench is given the chains
+of the sound netlist.
+
+==========  ================================================  ====================
+fault       change                                            fails in
+==========  ================================================  ====================
+``swap``    two flops three links apart exchange their scan   trace (3 flops off
+            inputs, so the chain skips three flops that then  the chains), bench
+            shift in a loop                                   (length, polarity)
+``cut``     one flop's scan input is left open                trace, bench
+                                                              (unknown output)
+``enable``  one flop's scan enable is tied low                bench (unknown
+                                                              output)
+``gate``    one clock gate's test enable is tied low          bench (unknown
+                                                              output)
+==========  ================================================  ====================
+
+The chain lengths and results are in the run record Scan shift. The run
+checks the chains' connection and polarity at zero delay. Hold on the
+shift paths is left to the timing of mode ``shift``, and the capture cycle
+with ``scan_en`` at 0 is not simulated.
+
 Not covered
 -----------
 
