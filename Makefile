@@ -8,7 +8,7 @@ include tools/tools.mk
 include tools/sim.mk
 include model/murphi/model.mk
 
-.PHONY: help designs lint unit bench stress ci signoff
+.PHONY: help designs lint unit bench stress ci signoff slice-sources
 
 help:
 	@echo "make lint       lint both levels"
@@ -25,6 +25,10 @@ designs:
 # lint
 lint:
 	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -f rtl/veldt_lsu.f tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv tb/models/icg_model.sv --top-module veldt_lsu
+
+# the slice's supply feed points at the top's M7 crossings
+slice-sources: build/veldt_lsu/2_pdn.def build/lsu_slice/views/lsu_slice.lef
+	python3 scripts/slice_sources.py $^ signoff/lsu_slice.sources.toml
 
 # testbench through the sign-off command
 bench:

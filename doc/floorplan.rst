@@ -11,33 +11,33 @@ The numbers below are set in ``flow/settings.tcl`` and held by
 Slice outline
 -------------
 
-The outline follows from the slice's first synthesis at the specification's
+The outline follows from the slice's synthesis at the specification's
 utilization of 43%, counted as standard-cell area over the core area less
 the memories, at global placement before repair. The height is held at
 112.05 um (415 rows), which takes a bank and a 128x64 array stacked
 (105.6 um) with a band of rows above them. The rest of the area goes into
-the width, which also lengthens the pin edge.
+the width, which also lengthens the pin edge. The outline below was set
+from the frozen RTL (``PIXELS_PER_CYCLE`` = 4) and stays fixed from the
+RTL freeze on.
 
 ====================================================  ====================
 item                                                  value
 ====================================================  ====================
-cells after synthesis (``PIXELS_PER_CYCLE`` = 8)      49,188
-registers                                             13,540
-area after synthesis, memories included               11,567.4 um2
+cells after synthesis (``PIXELS_PER_CYCLE`` = 4)      50,909
+area after synthesis, memories included               11,689.9 um2
 memories (2 x 1,404.5 and 2 x 361.2 um2)              3,531.1 um2
-standard cells after scan swap and taps, as placed    9,194 um2
-core area less memories                               21,229 um2
-core area (rows from 0.27 to 111.78 um)               24,760 um2
+standard cells after scan swap and taps, as placed    9,335 um2
+core area less memories                               21,711 um2
+core area (rows from 0.27 to 111.78 um)               25,242 um2
 height                                                112.05 um
-width (4,112 sites)                                   222.048 um
-utilization                                           43.3%
+width (4,192 sites)                                   226.368 um
+utilization                                           43.0%
 ====================================================  ====================
 
 The scan swap adds 0.073 um2 to each flop (SDFHx1 against DFFHQNx1) and the
 taps another 80 um2. The slice has about 1.9 times the planned 26,000
-cells, so the outline is wider than the 160 um first estimated. The outline
-is fixed when the RTL is frozen, and later changes to the RTL move the
-utilization in the same outline.
+cells, so the outline is wider than the 160 um first estimated. Later
+changes to the RTL move the utilization in the same outline.
 
 Slice memories
 --------------
@@ -55,9 +55,9 @@ whole number of track pitches keeps the array's M4 pins on tracks.
 instance            master               orient  lower left (um)
 ==================  ===================  ======  ===========================
 first bank          ``fakeram_256x128``  MY      (0, 0)
-second bank         ``fakeram_256x128``  R0      (205.328, 0)
+second bank         ``fakeram_256x128``  R0      (209.648, 0)
 metadata array      ``fakeram7_128x64``  MY      (0, 85.152)
-tag array           ``fakeram7_128x64``  R0      (205.328, 85.152)
+tag array           ``fakeram7_128x64``  R0      (209.648, 85.152)
 ==================  ===================  ======  ===========================
 
 The banks and arrays are found by master and taken in the order of their
@@ -67,7 +67,7 @@ Slice pins
 ----------
 
 Every signal pin lies on the spine edge (south in R0), on M3 or M5. The
-pins use the stretch between the two banks, from 18.72 um to 203.328 um,
+pins use the stretch between the two banks, from 18.72 um to 207.648 um,
 because the banks block M1 to M4 at the corners. The stretch is shared out
 among the interfaces in proportion to their pin counts and in the order of
 the top's spine, from west to east:
@@ -113,16 +113,16 @@ Top outline
 ===========================================  =================================
 item                                         value
 ===========================================  =================================
-slice (width x height)                       222.048 x 112.05 um
-channel between slices                       10.08 um
-slice pitch                                  232.128 um
+slice (width x height)                       226.368 x 112.05 um
+channel between slices                       10.368 um
+slice pitch                                  236.736 um
 spine                                        89.91 um (333 rows)
-die                                          918.432 x 314.01 um
+die                                          936.576 x 314.01 um
 north row (slices 0 to 3), lower left y      201.96 um, R0
 south row (slices 4 to 7), lower left y      0, MX
-slice ``k`` lower left x                     232.128 x (k mod 4) um
+slice ``k`` lower left x                     236.736 x (k mod 4) um
 keep-out                                     20 x 20 um, lower left
-                                             (389.216, 147.005) um
+                                             (398.288, 147.005) um
 ===========================================  =================================
 
 The die is four slice widths and three channels wide and two slice heights
@@ -142,10 +142,17 @@ Top power
 
 The spine has the slice's rails and straps on M1, M2, M5 and M6. M7 VDD and
 VSS straps, 0.544 um wide with 0.096 um between them, cross the whole die
-at a pitch of 7.488 um, which divides the slice pitch 31 times. Every slice
+at a pitch of 8.768 um, which divides the slice pitch 27 times. Every slice
 therefore sees its M6 straps crossed by M7 at the same places, and the top
 joins them there with M6 to M7 vias at a cut pitch of 0.34 by 0.08 um. The
 M7 straps are the block's supply pins. The top routes on M1 to M7.
+
+The slice's own sign-off run feeds its supplies at these crossings alone,
+26 straps of each net over 21 VDD and 22 VSS M6 pins, so that its IR drop
+includes the drop along M6 between them. ``make slice-sources`` writes the
+points into ``signoff/lsu_slice.sources.toml`` with
+``scripts/slice_sources.py``, from the top's power grid and the slice's
+LEF, and stops if two slices see different crossings.
 
 Top pins
 --------
@@ -264,7 +271,11 @@ Floorplan check
 ci-check-floorplan`` runs it on the slice and ``make check-floorplan-top``
 on the top. ``make check-floorplan-bad`` runs it on a small slice in
 ``tests/cases/floorplan_bad`` that breaks every slice target, and passes
-only if the check fails there.
+only if the check fails there. ``make check-floorplan-routed`` runs it on
+the routed DEFs of both levels, where it also follows every signal wire.
+``make check-floorplan-routed-bad`` adds an M7 wire to a copy of the
+routed slice and an M2 wire across the keep-out to a copy of the routed
+top (``scripts/routed_bad_def.py``), and passes only if both fail.
 
 ===================  =======  =================================================
 item                 level    target
@@ -287,6 +298,10 @@ routing layers       both     settings and pins up to M6 in the slice and M7
                               at the top
 Vt mix               both     SLVT at most 28% of cells, fill and taps aside,
                               no SLVT flop or clock gate
+routed layers        both     on a routed DEF, no signal wire above M6 in the
+                              slice or above M7 at the top
+routed keep-out      top      on a routed DEF, no wire segment on M1 to M4
+                              across the keep-out and no cell overlapping it
 settings             both     channel, keep-out and layers as above
 ===================  =======  =================================================
 

@@ -19,7 +19,7 @@ set tap_master TAPCELL_ASAP7_75t_L
 set slvt_share 0.28
 
 # slice floorplan
-set slice_width 222.048
+set slice_width 226.368
 set slice_height 112.05
 set slice_utilization 0.43
 set slice_core_margin 0.27
@@ -78,7 +78,7 @@ set memory_clock_buffer BUFx4_ASAP7_75t_L
 set memory_clock_offset 3.0
 
 # top floorplan
-set channel 10.08
+set channel 10.368
 set spine_height 89.91
 set keepout_size 20.0
 set keepout_offset -60.0
@@ -90,11 +90,11 @@ set top_side_pin_layers {M4 M6}
 set l2_pin_stretch 150.0
 
 # top power grid
-# The slice pitch (slice width plus channel, 232.128 um) is exactly 31 M7 pitches,
+# The slice pitch (slice width plus channel, 236.736 um) is exactly 27 M7 pitches,
 # so every slice sees its M6 straps crossed at the same places.
 set m7_strap_width 0.544
 set m7_strap_spacing 0.096
-set m7_strap_pitch 7.488
+set m7_strap_pitch 8.768
 set m7_strap_offset 4.0
 
 # top placement

@@ -309,6 +309,7 @@ if {$level eq "slice"} {
     if {$wires} { set keepout_ok 0; lappend detail "$wires supply shapes on [join $keepout_layers {, }] inside it" }
   }
   report keepout $keepout_ok [join $detail {; }]
+  set keepout_box $found
 
   # pin sides
   set quarter [expr {[um [$die dx]] / 4}]
@@ -370,6 +371,58 @@ foreach inst [$block getInsts] {
 }
 report vt_mix [expr {$fast <= 0.28 * $cells && $fast_flops == 0}] \
   [format "SLVT %.1f%% of %d cells, at most 28%%, and %d SLVT flops or clock gates" [expr {100.0 * $fast / max($cells, 1)}] $cells $fast_flops]
+
+# routed wires
+# A routed database must keep every signal wire within its level's layers, and
+# at the top no wire on M1 to M4 may cross the keep-out. A path is decoded point
+# by point, and each pair of points on one layer is a segment.
+proc segment_crosses {box x0 y0 x1 y1} {
+  expr {min($x0, $x1) < [$box xMax] && max($x0, $x1) > [$box xMin] && min($y0, $y1) < [$box yMax] && max($y0, $y1) > [$box yMin]}
+}
+
+set routed_nets 0
+set high_wires 0
+set keepout_wires 0
+set top_level [expr {$level eq "slice" ? [layer_level M6] : [layer_level M7]}]
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  incr routed_nets
+  $decoder begin $wire
+  set previous {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+      continue
+    }
+    if {$op ni [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} continue
+    set layer [$decoder getLayer]
+    set point [lrange [$decoder getPoint] 0 1]
+    if {[$layer getRoutingLevel] > $top_level} { incr high_wires }
+    if {$level eq "top" && $keepout_box ne "" && [$layer getName] in $keepout_layers && [llength $previous] && [lindex $previous 0] eq $layer
+        && [segment_crosses $keepout_box {*}[lindex $previous 1] {*}$point]} {
+      incr keepout_wires
+    }
+    set previous [list $layer $point]
+  }
+}
+if {$routed_nets} {
+  report routed_layers [expr {!$high_wires}] "$high_wires wire points above [expr {$level eq "slice" ? "M6" : "M7"}] on $routed_nets routed nets"
+  if {$level eq "top"} {
+    set overlaps 0
+    if {$keepout_box ne ""} {
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMin] < [$keepout_box xMax] && [$box xMax] > [$keepout_box xMin] && [$box yMin] < [$keepout_box yMax] && [$box yMax] > [$keepout_box yMin]} { incr overlaps }
+      }
+    }
+    report keepout_routed [expr {$keepout_box ne "" && !$keepout_wires && !$overlaps}] \
+      "$keepout_wires wire segments on [join $keepout_layers {, }] and $overlaps cells overlap the keep-out"
+  }
+}
 
 # flow settings
 report settings [expr {$channel <= 12.0 && $keepout_size == 20.0 && $keepout_offset == -60.0 && $keepout_layers eq {M1 M2 M3 M4}

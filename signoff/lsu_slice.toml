@@ -1,4 +1,4 @@
-include = "signoff/lsu_slice.limits.toml"
+include = ["signoff/lsu_slice.limits.toml", "signoff/lsu_slice.sources.toml"]
 design = "designs/lsu_slice.json"
 
 [files]
