@@ -230,6 +230,7 @@ check_floorplan = env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) DEF_FILE=$(2) UNPL
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views
 .PHONY: top-synth top-place top-cts top-route top-final pictures
 .PHONY: ci-flow ci-equivalence ci-eqcheck ci-check-floorplan check-floorplan-top check-floorplan-bad
+.PHONY: check-floorplan-routed check-floorplan-routed-bad
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/1_floorplan.odb
 slice-place: $(SLICE)/3_place.odb
@@ -260,3 +261,20 @@ check-floorplan-bad:
 
 # the name by which CI asks for the proof
 ci-equivalence: ci-eqcheck
+
+# the same checks on the routed databases, with the wires' layers and the keep-out
+check-floorplan-routed: $(SLICE)/final.def $(SLICE)/2_pdn.def $(TOP)/final.def $(SLICE)/views/lsu_slice.lef
+	$(call check_floorplan,slice,$(SLICE)/final.def,,$(SLICE)/2_pdn.def)
+	$(call check_floorplan,top,$(TOP)/final.def,$(SLICE)/views/lsu_slice.lef)
+
+# The routed checks must fail on a slice with a wire on M7 and a top with an
+# M2 wire across the keep-out.
+check-floorplan-routed-bad: $(SLICE)/final.def $(SLICE)/2_pdn.def $(TOP)/final.def $(SLICE)/views/lsu_slice.lef
+	mkdir -p build/floorplan_bad
+	python3 scripts/routed_bad_def.py slice $(SLICE)/final.def build/floorplan_bad/lsu_slice.def
+	python3 scripts/routed_bad_def.py top $(TOP)/final.def build/floorplan_bad/veldt_lsu.def
+	! $(call check_floorplan,slice,build/floorplan_bad/lsu_slice.def,,$(SLICE)/2_pdn.def) > build/floorplan_bad/slice.log 2>&1
+	! $(call check_floorplan,top,build/floorplan_bad/veldt_lsu.def,$(SLICE)/views/lsu_slice.lef) > build/floorplan_bad/top.log 2>&1
+	grep -H '^FAIL routed_layers' build/floorplan_bad/slice.log
+	grep -H '^FAIL keepout_routed' build/floorplan_bad/top.log
+	rm -f build/floorplan_bad/lsu_slice.def build/floorplan_bad/veldt_lsu.def
