@@ -148,7 +148,7 @@ joins them there with M6 to M7 vias at a cut pitch of 0.34 by 0.08 um. The
 M7 straps are the block's supply pins. The top routes on M1 to M7.
 
 The slice's own sign-off run feeds its supplies at these crossings alone,
-26 straps of each net over 21 VDD and 22 VSS M6 pins, so that its IR drop
+26 straps of each net over the 21 M6 pins of each net, so that its IR drop
 includes the drop along M6 between them. ``make slice-sources`` writes the
 points into ``signoff/lsu_slice.sources.toml`` with
 ``scripts/slice_sources.py``, from the top's power grid and the slice's

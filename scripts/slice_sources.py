@@ -55,6 +55,8 @@ def slice_pins(lef_file):
         match = re.match(r'\s*PIN (\S+)', line)
         if match:
             net = match.group(1)
+        if re.match(r'\s*(END \S+|OBS)\s*$', line):
+            net = None
         match = re.match(r'\s*LAYER (\S+)', line)
         if match:
             layer = match.group(1)
