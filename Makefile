@@ -6,6 +6,7 @@ VERILATOR ?= verilator
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/flat_timing.mk
 include model/murphi/model.mk
 
 .PHONY: help designs lint unit bench stress ci signoff slice-sources

@@ -131,3 +131,66 @@ The resets and, in ``func``, the scan inputs also carry an input delay of
 0. It sets no budget and only gives their bounds a start, because a path
 from an input without a delay is not timed at all. No path is declared false
 for setup, and no clock group removes a bound.
+
+Flat timing
+-----------
+
+Sign-off times the top against the slice's timing views, so it leaves out
+the paths inside the slices and cannot show an error in the views. ``make
+flat-timing`` times the routed top and its eight routed slices as one
+design. The two netlists are linked with the hierarchy kept, the slice's
+SPEF is read into each of ``u_slice0`` to ``u_slice7`` by instance path,
+and the top's SPEF covers the rest. Four sessions run, one for each mode
+at SS and at FF, and each loads the libraries of its corner alone. Each
+reads the top's SDC of its mode with propagated clocks, as sign-off does,
+and repeats the slice's 10% derate on the memories, which the top's
+constraints do not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - sign-off, top
+     - flat timing
+   * - top register to top register, and the top's ports
+     - timed
+     - timed
+   * - top register to slice register, and back
+     - up to the view's arcs at the slice pins
+     - through the wires and cells on both sides of the edge
+   * - inside a slice
+     - not timed (the slice's own run times them against its port budgets)
+     - timed, with the top's clock tree ahead of the slice's
+   * - reference of the port budgets
+     - mean clock arrival at the top's own registers
+     - mean clock arrival at every register, the slices' included
+
+The port budgets explain most of the difference between the two runs'
+figures. The slices hold about 110,000 of the 119,000 registers, and
+their clock arrives earlier than at the top's own registers, by 37 ps at
+SS and 22 ps at FF on the routed final RTL. Flat timing therefore reads
+output setup and input hold tighter than sign-off's top run by that much,
+and input setup and output hold looser. Paths between registers do not
+depend on the reference, so flat timing judges those alone and reports the
+port paths, which the top's sign-off run judges.
+
+The layout flow extracts the wires once, with the platform's only set of
+extraction rules, and writes one SPEF for every corner. The FF run thus
+differs from the SS run in its cells alone, and its hold figures leave out
+the shorter wire delays of a fast process corner.
+
+A run fails on negative setup or hold slack between registers in either
+mode at either corner, on an input file that it cannot read, on a slice instance without
+the slice's module, on more than 10 nets that have loads and no
+parasitics, and on a constraint that matches nothing. Unused adder
+outputs drive nets without loads, which extraction leaves out, so those
+nets are not counted. ``make flat-timing-bad`` gives the
+check five faulty inputs and passes only if each of them fails: a clock
+period of 700 ps, a missing slice SPEF, a slice SPEF cut short, an empty
+slice netlist and a constraint on a port that does not exist.
+
+Each session writes ``build/flat_timing/MODE_CORNER.rpt``. It gives the
+worst slack of every path, of paths between registers, of paths across
+the slice edge, from inputs and to outputs, the total negative slack, and
+the worst setup and hold paths, of all paths and of those across the edge.
+``FLAT_TOP`` and ``FLAT_BLOCK`` name the folders of other databases.
