@@ -51,3 +51,10 @@ set_input_delay {*}$register_side 0 [get_ports reg_rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
+
+# clock crossings
+# While scan_en is 1 every flop takes its scan input, and no chain links a
+# reg_clk flop to a clk flop (the floorplan check holds the chains to that
+# order), so the functional paths from reg_clk to clk capture nothing here.
+# They are not held. The scan links from clk to reg_clk keep their hold check.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

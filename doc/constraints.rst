@@ -126,6 +126,14 @@ Exceptions
      - the register handshake crosses through two-flop synchronizers, and its
        data stand still for at least two ``clk`` periods before they are
        read, so each crossing is bounded by one ``clk`` period
+   * - ``set_false_path -hold`` from ``reg_clk`` to ``clk`` at the top, in
+       ``shift`` only
+     - while ``scan_en`` is 1 every flop takes its scan input, so a
+       functional path captures nothing, and no chain links a ``reg_clk``
+       flop to a ``clk`` flop, which the floorplan check holds. The
+       ``reg_clk`` tree is about 480 ps shorter, so these paths would
+       otherwise miss hold by up to 427 ps. Links from ``clk`` to
+       ``reg_clk`` keep their hold check.
 
 The resets and, in ``func``, the scan inputs also carry an input delay of
 0. It sets no budget and only gives their bounds a start, because a path

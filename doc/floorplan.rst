@@ -275,7 +275,8 @@ only if the check fails there. ``make check-floorplan-routed`` runs it on
 the routed DEFs of both levels, where it also follows every signal wire.
 ``make check-floorplan-routed-bad`` adds an M7 wire to a copy of the
 routed slice and an M2 wire across the keep-out to a copy of the routed
-top (``scripts/routed_bad_def.py``), and passes only if both fail.
+top (``scripts/routed_bad_def.py``), judges the routed top against the
+reverse clock order of its chains, and passes only if all three fail.
 
 ===================  =======  =================================================
 item                 level    target
@@ -293,7 +294,9 @@ keep-out             top      a 20 x 20 um placement blockage in place, with
                               no supply shape on M1 to M4 inside
 pin sides            top      each port group on its edge and stretch
 scan chains          both     4 chains in the slice, 8 at the top through
-                              their slices, every scan flop on a chain
+                              their slices, every scan flop on a chain, and
+                              no chain passing from a ``reg_clk`` flop to a
+                              ``clk`` flop
 routing layers       both     settings and pins up to M6 in the slice and M7
                               at the top
 Vt mix               both     SLVT at most 28% of cells, fill and taps aside,

@@ -22,6 +22,16 @@ set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+
+# scan enable
+# Repair leaves a net under case analysis alone, and at the top detailed
+# routing took the scan enable's tree past the slew limit. There scan_en is
+# released for the whole stage, so that its tree is repaired with the routes and
+# the scan links get hold repair. It has no input delay, so it starts no path.
+if {$level eq "top"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 set signal_layers [set ${level}_signal_layers]
 set_routing_layers -signal $signal_layers -clock [set ${level}_clock_layers]
 set_global_routing_layer_adjustment $signal_layers [set ${level}_route_adjustment]
@@ -57,6 +67,7 @@ detailed_route -output_drc $reports/5_2_route_drc.rpt
 
 # repair on extracted wires
 set routed_setup_margin [set ${level}_routed_setup_margin]
+set routed_hold_margin [set ${level}_routed_hold_margin]
 source $::env(HOOKS)/routed_repair.tcl
 source flow/vt_mix.tcl
 

@@ -120,7 +120,10 @@ set top_route_setup_margin 10
 # so the top keeps more setup margin on extracted wires.
 set slice_routed_setup_margin 5
 set top_routed_setup_margin 25
-set routed_hold_margin 5
+# Sign-off read an input of the top 6 ps worse for hold at FF than the routed
+# repair did.
+set slice_routed_hold_margin 5
+set top_routed_hold_margin 10
 
 # fill
 # The rows hold LVT and SLVT cells, and each needs fillers of its own Vt.

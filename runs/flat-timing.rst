@@ -166,3 +166,24 @@ limits, which sign-off checks at each level. Wires have one RC set at
 every corner, so the FF hold figures leave out the faster wires of a fast
 process. Sign-off's own extraction gives one RC set too, the same SPEF
 for SS, TT and FF.
+
+Second run
+----------
+
+After the slice was widened to 43% and the top routed again with scan_en
+released in the route stage, a routed hold margin of 10 ps and more rounds
+of the routed repair, ``make flat-timing`` judged the paths between
+registers alone, and the shift constraints no longer hold the functional
+paths from ``reg_clk`` to ``clk`` (Veldt-LSU constraints). All four
+sessions passed:
+
+.. code-block:: text
+
+   flat_timing func SS: judged between registers: setup +23.1 ps, hold +20.5 ps
+   flat_timing func FF: judged between registers: setup +280.1 ps, hold +8.9 ps
+   flat_timing shift SS: judged between registers: setup +9114.1 ps, hold +20.5 ps
+   flat_timing shift FF: judged between registers: setup +9371.1 ps, hold +8.9 ps
+
+Across the slice edge the worst was +29.9 ps setup at SS and +24.3 ps hold
+at FF. The port paths, reported only, read -8.6 ps setup and -26.5 ps hold
+at SS and -12.8 ps hold at FF against the flat mean of the clock arrival.

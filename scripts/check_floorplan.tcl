@@ -1,5 +1,7 @@
 source flow/settings.tcl
 set level $::env(LEVEL)
+# the bad-input run judges a layout against the reverse order
+if {[info exists ::env(SCAN_CLOCK_ORDER)]} { set scan_clock_order $::env(SCAN_CLOCK_ORDER) }
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $memory_lefs $::env(ADDITIONAL_LEFS)] {
@@ -84,8 +86,31 @@ proc scan_load {net} {
   return $found
 }
 
+# The clock port behind a flop, found back through the tree's buffers,
+# inverters and clock gates. Nets already traced are kept.
+proc clock_port {inst} {
+  global clock_ports
+  set net [[$inst findITerm CLK] getNet]
+  set path {}
+  set port ""
+  while {$net ne "NULL" && [llength $path] < 100} {
+    if {[info exists clock_ports($net)]} { set port $clock_ports($net); break }
+    lappend path $net
+    if {[llength [$net getBTerms]]} { set port [[lindex [$net getBTerms] 0] getName]; break }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set next "NULL"
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set next [$iterm getNet] }
+    }
+    set net $next
+  }
+  foreach traced $path { set clock_ports($traced) $port }
+  return $port
+}
+
 proc trace_chains {block count slice_chains} {
-  global synchronizer_first_stages
+  global synchronizer_first_stages scan_clock_order
   set complete 0
   set visited {}
   set faults {}
@@ -96,6 +121,7 @@ proc trace_chains {block count slice_chains} {
     set last ""
     set slices {}
     set ended 0
+    set domain 0
     for {set step 0} {$step < 1000000} {incr step} {
       set loads [scan_load $net]
       if {[llength $loads] != 1} { lappend faults "chain $k forks or stops at net [$net getName]"; break }
@@ -105,6 +131,13 @@ proc trace_chains {block count slice_chains} {
         break
       }
       set inst [$load getInst]
+      # A chain may pass from one clock to a later one in scan_clock_order, never
+      # back, since the earlier clock's tree is the longer one in shift.
+      set port [expr {[[$inst getMaster] isBlock] ? [lindex $scan_clock_order 0] : [clock_port $inst]}]
+      set order [lsearch -exact $scan_clock_order $port]
+      if {$order < 0} { lappend faults "chain $k reaches [$inst getName], whose clock comes from no port of scan_clock_order" }
+      if {$order >= 0 && $order < $domain} { lappend faults "chain $k passes back from [lindex $scan_clock_order $domain] to $port at [$inst getName]" }
+      if {$order > $domain} { set domain $order }
       if {[[$inst getMaster] isBlock]} {
         regexp {\[([0-9]+)\]} [[$load getMTerm] getName] -> index
         lappend slices "[$inst getName]:$index"

@@ -29,6 +29,10 @@ step() {
 step slice_layout make slice-final
 step top_layout make top-final
 
+# The slice's feed points follow the top's grid, and must match the
+# committed list that its sign-off run reads.
+step slice_sources bash -c 'make slice-sources && git diff --exit-code signoff/lsu_slice.sources.toml'
+
 # the sign-off command, slice before top, since the top's levels check reads the slice's run
 step signoff_slice signoff run signoff/lsu_slice.toml
 step signoff_top signoff run signoff/veldt_lsu.toml
@@ -36,6 +40,9 @@ step signoff_top signoff run signoff/veldt_lsu.toml
 # the project's own checks
 step floorplan_slice make ci-check-floorplan
 step floorplan_top make check-floorplan-top
+step floorplan_routed make check-floorplan-routed
+step flat_timing make flat-timing
+step scan_shift make scan-shift
 step fourstate make fourstate
 step stress make stress
 
