@@ -267,8 +267,9 @@ check-floorplan-routed: $(SLICE)/final.def $(SLICE)/2_pdn.def $(TOP)/final.def $
 	$(call check_floorplan,slice,$(SLICE)/final.def,,$(SLICE)/2_pdn.def)
 	$(call check_floorplan,top,$(TOP)/final.def,$(SLICE)/views/lsu_slice.lef)
 
-# The routed checks must fail on a slice with a wire on M7 and a top with an
-# M2 wire across the keep-out.
+# The routed checks must fail on a slice with a wire on M7, on a top with an
+# M2 wire across the keep-out, and on the top judged against the reverse
+# clock order of its chains.
 check-floorplan-routed-bad: $(SLICE)/final.def $(SLICE)/2_pdn.def $(TOP)/final.def $(SLICE)/views/lsu_slice.lef
 	mkdir -p build/floorplan_bad
 	python3 scripts/routed_bad_def.py slice $(SLICE)/final.def build/floorplan_bad/lsu_slice.def
@@ -277,4 +278,6 @@ check-floorplan-routed-bad: $(SLICE)/final.def $(SLICE)/2_pdn.def $(TOP)/final.d
 	! $(call check_floorplan,top,build/floorplan_bad/veldt_lsu.def,$(SLICE)/views/lsu_slice.lef) > build/floorplan_bad/top.log 2>&1
 	grep -H '^FAIL routed_layers' build/floorplan_bad/slice.log
 	grep -H '^FAIL keepout_routed' build/floorplan_bad/top.log
+	! env SCAN_CLOCK_ORDER="reg_clk clk" $(call check_floorplan,top,$(TOP)/final.def,$(SLICE)/views/lsu_slice.lef) > build/floorplan_bad/order.log 2>&1
+	grep -H '^FAIL scan_chains: .*passes back from clk to reg_clk' build/floorplan_bad/order.log
 	rm -f build/floorplan_bad/lsu_slice.def build/floorplan_bad/veldt_lsu.def
