@@ -160,6 +160,24 @@ words share one set. Gaps, response back-pressure and L2 latencies are drawn
 for each epoch, MIN_BASE is set for even seeds, and 60% of the tiles are
 preloaded with blocks of every code.
 
+The ordering run also holds the slice's own queues and tables at their
+limits in slice 0. A core that takes no response while it sends eight loads
+to one block fills the egress, the response column and the slice's 3-entry
+response queue, which then drains with no load behind it. This is done in
+every slice in turn. A flush while the L2 holds every completion must stop
+at eight outstanding write identifiers, and the bench fails the run when
+slice 0 holds any other number then. With only identifier 3 held, one tile
+writes four blocks and a later tile writes one more, and the first tile is
+then left least recently used while new tiles take slots. The tile must
+stay open, since one of its writes is incomplete, so the loads of its blocks
+that follow read nothing from the L2. Four whole blocks are stored in
+consecutive cycles, three in one tile and the last in the tile of slot 6,
+and a load then leaves that tile least recently used, so that cleaning
+pushes its open block before the block has been marked dirty. The block
+must still be written by the flush and read back. Last, a block stored
+again while its first write is held must not be written again before that
+write completes.
+
 Most directed cases place their tiles in one or two slices, so the codec
 and tiles runs end with the cases that depend on a slice's own state in all
 eight. In the codec run a tile that takes slot 0 after a flush has one
@@ -224,7 +242,8 @@ STORE or LOAD during a refill of its block      ordering, refill
 CLEAR after STOREs, STORE after CLEAR           ordering, clear
 LOAD of a block whose write is incomplete       tiles (metadata behind its
                                                 write) and ordering (held
-                                                completions)
+                                                completions, one completion
+                                                held)
 LOADs of one core in any order                  ordering, tags
 requests against a flush                        registers, rejected while busy
 ==============================================  ================================
@@ -292,7 +311,7 @@ run                  cycles  result
 ===================  ======  ===========================================
 workload             6,916   passes
 random, seed 1       5,452   passes
-ordering             5,870   passes
+ordering             10,934  passes
 tiles                8,468   passes
 registers            8,149   passes
 codec                11,584  passes
@@ -319,12 +338,34 @@ alternate-word streams finish four blocks within four cycles, and one
 write-back buffer with banks fully busy with partial words cannot absorb
 the burst.
 
-The mutation check caught 27 of 30 general mutants and 15 of 20 in control
-logic. Of the survivors, five change nothing that a port can show (two
-store-merge byte gates held open in reset, the slice's configuration gate,
-a configuration valid bit out of reset that decodes to nothing, and a
-redundant write-back check), and three are not reached yet (a restarted
-encoder group, a parked load hit, and one slot's encode count).
+The mutation check passes at both levels with the runs as they stand.
+
+=====  ==================  ==================  ===========================
+level  general, caught     control, caught     bar
+=====  ==================  ==================  ===========================
+slice  29 of 30            19 of 20            26 of 30 and 14 of 20
+top    27 of 30            15 of 20            26 of 30 and 14 of 20
+=====  ==================  ==================  ===========================
+
+The slice's draw lands in slice 0 alone. The ordering run's held responses
+catch the response queue's two count mutants, the full write table catches
+an allocation past the last free entry, the single held completion catches
+a write-table entry whose region follows every new allocation, and the
+whole-block case catches a dropped block that is never marked dirty.
+
+One general survivor of the slice's draw changes nothing that a port can
+show. It lets a whole word go straight to the bank while its block is in
+FILL, or is absent in the cycle in which a refill starts. A block is in FILL
+only while a load waits for it in the lookup stage, which holds every
+request behind it, or while the write-back buffer holds it, which already
+stops the store from going through. The control survivor (an empty store
+mask taken as a store) has not been given a case yet.
+
+The top's draw puts its mutants in any of the eight slices. Its survivors
+are a redundant write-back check, a restarted encoder group, two
+store-merge byte gates held open in reset, a parked load hit, one slot's
+encode count, the slice's configuration gate and a configuration valid bit
+out of reset that decodes to nothing.
 
 Scan shift
 ----------

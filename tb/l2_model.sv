@@ -58,6 +58,7 @@ module l2_model (
   int done_delay_max = 40;
   bit hold_done = 1'b0;
   bit hold_metadata_done = 1'b0;
+  int hold_done_id = -1;
   bit hold_metadata_reads = 1'b0;
   bit [31:0] meta_base = '0;
 
@@ -125,6 +126,15 @@ module l2_model (
 
   function automatic int outstanding_writes();
     return beats.size();
+  endfunction
+
+  function automatic int writes_outstanding(bit [2:0] slice);
+    int count;
+    count = 0;
+    for (int local_id = 0; local_id < 8; local_id++) begin
+      count += int'(write_ids[{slice, 3'(local_id)}].incomplete > 0);
+    end
+    return count;
   endfunction
 
   function automatic bit region_written(bit [2:0] slice, bit [32:0] region, int except);
@@ -284,7 +294,8 @@ module l2_model (
       return -1;
     end
     foreach (beats[index]) begin
-      if (beats[index].due <= cycle && !(hold_metadata_done && beats[index].metadata)) begin
+      if (beats[index].due <= cycle && !(hold_metadata_done && beats[index].metadata) &&
+          int'(beats[index].id) != hold_done_id) begin
         eligible.push_back(index);
       end
     end

@@ -871,7 +871,11 @@ module veldt_lsu_tb;
     bit [29:0] cold;
     bit [29:0] refilled;
     bit [29:0] cleared;
+    bit [29:0] rewritten [8];
+    bit [29:0] kept [10];
+    bit [29:0] whole_tiles [8];
     bit [29:0] evicted [12];
+    bit [29:0] held [8];
     int earlier;
 
     phase = "ordering, start";
@@ -884,6 +888,10 @@ module veldt_lsu_tb;
     traffic.preload_tile(u_l2.image, meta_base, cold);
     traffic.preload_tile(u_l2.image, meta_base, refilled);
     traffic.preload_tile(u_l2.image, meta_base, cleared);
+    for (int slice = 0; slice < 8; slice++) begin
+      held[slice] = tile_at(slice, 'h238);
+      traffic.preload_tile(u_l2.image, meta_base, held[slice]);
+    end
     resync();
     for (int word = 0; word < 64; word++) begin
       void'(traffic.load(word % 4, {warm, 6'(word)}));
@@ -995,13 +1003,14 @@ module veldt_lsu_tb;
     if (u_l2.block_reads[5] == earlier) begin
       fail("the refill case read no sector from the L2");
     end
+
     u_l2.read_latency_min = 4;
     u_l2.read_latency_max = 30;
 
     // evictions while the L2 holds every completion back
     phase = "ordering, held completions";
     for (int index = 0; index < 12; index++) begin
-      evicted[index] = tile_at(6, 'h240 + index);
+      evicted[index] = tile_at(0, 'h240 + index);
     end
     u_l2.hold_done = 1'b1;
     for (int index = 0; index < 12; index++) begin
@@ -1019,13 +1028,125 @@ module veldt_lsu_tb;
     end
     $display("ordering: %0d write beats held back, %0d requests still queued", u_l2.outstanding_writes(),
              queued_requests() + holding_ports());
-    u_l2.hold_done = 1'b0;
-    wait_idle();
+
+    // loads of the written blocks wait for their completions
     for (int index = 0; index < 12; index++) begin
       void'(traffic.load((index + 1) % 4, word_at(evicted[index], index % 8, index % 8)));
       void'(traffic.load((index + 2) % 4, word_at(evicted[index], (index + 1) % 8, 3)));
     end
+    cycles(200);
+    u_l2.hold_done = 1'b0;
     wait_idle();
+
+    // a flush while every completion is held fills the write table
+    for (int index = 4; index < 12; index++) begin
+      for (int block = 4; block < 6; block++) begin
+        traffic.store_block(index % 4, block_in_tile(evicted[index], block), traffic.four_sector_block());
+      end
+    end
+    wait_idle();
+    u_l2.hold_done = 1'b1;
+    write_register(REGISTER_CTRL, {30'h0, minimum_base, 1'b1});
+    cycles(300);
+    earlier = u_l2.writes_outstanding(0);
+    if (earlier != 8) begin
+      fail($sformatf("slice 0 has %0d writes outstanding while every completion is held, expected 8", earlier));
+    end
+    u_l2.hold_done = 1'b0;
+    flush();
+
+    // One block write held while the rest of its tile completes keeps the
+    // tile from being evicted, so a later load of that block hits.
+    phase = "ordering, one completion held";
+    for (int index = 0; index < 10; index++) begin
+      kept[index] = tile_at(0, 'h260 + index);
+    end
+    u_l2.hold_done_id = 3;
+    for (int block = 0; block < 4; block++) begin
+      traffic.store_block(0, block_in_tile(kept[0], block), traffic.four_sector_block());
+    end
+    traffic.store_block(1, block_in_tile(kept[1], 0), traffic.four_sector_block());
+    wait_idle();
+    for (int index = 2; index < 8; index++) begin
+      void'(traffic.load(index % 4, word_at(kept[index], 0, 0)));
+    end
+    wait_idle();
+    cycles(150);
+    if (!(u_l2.write_ids[6'd3].incomplete > 0 && u_l2.write_ids[6'd3].region[32:3] == kept[0])) begin
+      $display("ordering: write identifier 3 of slice 0 holds no block of the kept tile");
+    end
+    traffic.store_block(2, block_in_tile(kept[2], 1), traffic.four_sector_block());
+    void'(traffic.load(2, word_at(kept[0], 7, 0)));
+    wait_idle();
+    cycles(150);
+    for (int index = 1; index < 10; index++) begin
+      void'(traffic.load(index % 4, word_at(kept[index], 0, 0)));
+    end
+    wait_idle();
+    for (int block = 0; block < 4; block++) begin
+      void'(traffic.load(3, word_at(kept[0], block, 1)));
+    end
+    wait_idle();
+    u_l2.hold_done_id = -1;
+    flush();
+
+    // Four whole blocks finish in consecutive cycles, the last one in a tile
+    // that a load then leaves least recently used, so that cleaning pushes
+    // its open block before the block has been marked dirty.
+    phase = "ordering, whole blocks";
+    for (int index = 0; index < 8; index++) begin
+      whole_tiles[index] = tile_at(0, 'h270 + index);
+      void'(traffic.load(0, word_at(whole_tiles[index], 7, 0)));
+    end
+    wait_idle();
+    cycles(20);
+    for (int block = 0; block < 4; block++) begin
+      for (int word = 0; word < 7; word++) begin
+        void'(traffic.store(0, word_at(whole_tiles[block < 3 ? 0 : 6], block < 3 ? block : 1, word), 16'hFFFF,
+                            traffic.themed_word(whole_tiles[0])));
+      end
+    end
+    for (int block = 0; block < 4; block++) begin
+      void'(traffic.store(0, word_at(whole_tiles[block < 3 ? 0 : 6], block < 3 ? block : 1, 7), 16'hFFFF,
+                          traffic.themed_word(whole_tiles[0])));
+    end
+    void'(traffic.load(0, word_at(whole_tiles[0], 7, 1)));
+    wait_idle();
+    cycles(20);
+    for (int word = 0; word < 8; word++) begin
+      void'(traffic.load(1, word_at(whole_tiles[6], 1, word)));
+    end
+    wait_idle();
+
+    // A block stored again while its first write is incomplete is written
+    // again only after that write's completion.
+    phase = "ordering, rewrite";
+    for (int index = 0; index < 8; index++) begin
+      rewritten[index] = tile_at(0, 'h250 + index);
+    end
+    u_l2.hold_done = 1'b1;
+    for (int block = 0; block < 6; block++) begin
+      traffic.store_block(0, block_in_tile(rewritten[0], block), traffic.four_sector_block());
+    end
+    wait_idle();
+    for (int index = 1; index < 8; index++) begin
+      void'(traffic.clear(index % 4, rewritten[index]));
+    end
+    wait_idle();
+    cycles(200);
+    begin
+      bit [32:0] region;
+      region = block_in_tile(rewritten[0], 3);
+      if (u_l2.write_ids[6'd3].incomplete > 0 && u_l2.write_ids[6'd3].region[32:3] == rewritten[0]) begin
+        region = u_l2.write_ids[6'd3].region;
+      end
+      void'(traffic.store(0, {region, 3'd2}, 16'hFFFF, source.word()));
+    end
+    wait_idle();
+    write_register(REGISTER_CTRL, {30'h0, minimum_base, 1'b1});
+    cycles(200);
+    u_l2.hold_done = 1'b0;
+    flush();
 
     // responses out of order by tag
     phase = "ordering, tags";
@@ -1042,6 +1163,23 @@ module veldt_lsu_tb;
     u_l2.read_latency_min = 4;
     u_l2.read_latency_max = 30;
     $display("ordering: %0d responses returned ahead of an older load", board.out_of_order - earlier);
+
+    // A core that holds its responses fills the egress, the column and the
+    // slice's response queue, which then drains with no load behind it.
+    phase = "ordering, held responses";
+    for (int slice = 0; slice < 8; slice++) begin
+      int core;
+      core = slice % 4;
+      void'(traffic.load(core, word_at(held[slice], 0, 0)));
+      wait_idle();
+      ready_percent[core] = 0;
+      for (int word = 0; word < 8; word++) begin
+        void'(traffic.load(core, word_at(held[slice], 0, word)));
+      end
+      cycles(60);
+      ready_percent[core] = 100;
+      wait_idle();
+    end
 
     // fast clear, stores over it and clears over stores
     phase = "ordering, clear";
