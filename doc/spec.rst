@@ -525,6 +525,31 @@ SRAM read                     240 ps derated of the 909 ps period
 load hit                      7 of 8 cycles
 ============================  ===========================================
 
+RTL freeze
+----------
+
+The RTL of revision A is frozen as it stands in commit ``e065140`` (RTL
+checksum ``0abc9aac``, the MD5 of the sorted MD5 sums of the files under
+``rtl/``). The slice outline is fixed from the freeze on:
+
+==============================  ==========================================
+item                            value
+==============================  ==========================================
+slice outline                   226.368 x 112.05 um (4,192 sites, 415 rows)
+standard cells, as placed       9,335 um2 after scan swap and taps
+core area less memories         21,711 um2
+utilization                     43.0%
+channel between slices          10.368 um
+die                             936.576 x 314.01 um: four slices and three
+                                channels across, two slices and the
+                                89.91 um spine high
+==============================  ==========================================
+
+A later change to the frozen RTL needs a reason from a sign-off report, a
+review case or a failing test, named in its commit. Revision B is applied
+as a patch to a copy, and the frozen RTL stays as it is, so that its
+layout can be rebuilt.
+
 Departures from the plan
 ------------------------
 
