@@ -281,3 +281,11 @@ check-floorplan-routed-bad: $(SLICE)/final.def $(SLICE)/2_pdn.def $(TOP)/final.d
 	! env SCAN_CLOCK_ORDER="reg_clk clk" $(call check_floorplan,top,$(TOP)/final.def,$(SLICE)/views/lsu_slice.lef) > build/floorplan_bad/order.log 2>&1
 	grep -H '^FAIL scan_chains: .*passes back from clk to reg_clk' build/floorplan_bad/order.log
 	rm -f build/floorplan_bad/lsu_slice.def build/floorplan_bad/veldt_lsu.def
+
+# pictures of the routed levels for the run records and the README
+.PHONY: final-pictures
+final-pictures: $(SLICE)/final.def $(TOP)/final.def $(SLICE)/views/lsu_slice.lef flow/picture.tcl
+	mkdir -p build/pictures
+	IMAGE_RESOLUTION=0.25 $(call run_picture,$(SLICE)/final.def,build/pictures/lsu_slice_final.png,)
+	IMAGE_RESOLUTION=1.0 $(call run_picture,$(TOP)/final.def,build/pictures/veldt_lsu_final.png,$(SLICE)/views/lsu_slice.lef)
+	cp build/pictures/lsu_slice_final.png build/pictures/veldt_lsu_final.png runs/
