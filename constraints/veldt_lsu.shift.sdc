@@ -56,5 +56,6 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # While scan_en is 1 every flop takes its scan input, and no chain links a
 # reg_clk flop to a clk flop (the floorplan check holds the chains to that
 # order), so the functional paths from reg_clk to clk capture nothing here.
-# They are not held. The scan links from clk to reg_clk keep their hold check.
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# They are not held at the clk registers. The scan links from clk to reg_clk,
+# and the scan outputs that reg_clk flops drive, keep their hold check.
+set_false_path -hold -from [get_clocks reg_clk] -to [all_registers -clock clk -data_pins]

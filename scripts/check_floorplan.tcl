@@ -110,7 +110,8 @@ proc clock_port {inst} {
 }
 
 proc trace_chains {block count slice_chains} {
-  global synchronizer_first_stages scan_clock_order
+  global synchronizer_first_stages scan_clock_order order_faults
+  set order_faults {}
   set complete 0
   set visited {}
   set faults {}
@@ -135,8 +136,8 @@ proc trace_chains {block count slice_chains} {
       # back, since the earlier clock's tree is the longer one in shift.
       set port [expr {[[$inst getMaster] isBlock] ? [lindex $scan_clock_order 0] : [clock_port $inst]}]
       set order [lsearch -exact $scan_clock_order $port]
-      if {$order < 0} { lappend faults "chain $k reaches [$inst getName], whose clock comes from no port of scan_clock_order" }
-      if {$order >= 0 && $order < $domain} { lappend faults "chain $k passes back from [lindex $scan_clock_order $domain] to $port at [$inst getName]" }
+      if {$order < 0} { lappend order_faults "chain $k reaches [$inst getName], whose clock comes from no port of scan_clock_order" }
+      if {$order >= 0 && $order < $domain} { lappend order_faults "chain $k passes back from [lindex $scan_clock_order $domain] to $port at [$inst getName]" }
       if {$order > $domain} { set domain $order }
       if {[[$inst getMaster] isBlock]} {
         regexp {\[([0-9]+)\]} [[$load getMTerm] getName] -> index
@@ -171,6 +172,22 @@ proc trace_chains {block count slice_chains} {
     incr complete
   }
   list $complete [dict size $visited] $faults
+}
+
+# The chains are stitched again by clock leaf after the tree, so their clock
+# order is judged on the routed database alone.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+proc report_clock_order {} {
+  global routed order_faults scan_clock_order
+  if {!$routed} {
+    puts "SKIP scan_clock_order: judged on the routed database, since the chains are stitched again by clock leaf after the tree"
+    return
+  }
+  report scan_clock_order [expr {![llength $order_faults]}] \
+    "chains pass [join $scan_clock_order { to }] and never back[expr {[llength $order_faults] ? ", but [join [lrange $order_faults 0 3] {; }]" : ""}]"
 }
 
 if {$level eq "slice"} {
@@ -256,6 +273,7 @@ if {$level eq "slice"} {
   set total [llength [insts_of $block SDFH*]]
   report scan_chains [expr {$complete == $slice_scan_chains && $flops == $total && ![llength $faults]}] \
     "$complete of $slice_scan_chains chains complete, $flops of $total scan flops on them[expr {[llength $faults] ? ", [join [lrange $faults 0 3] {; }]" : ""}]"
+  report_clock_order
 
   # layers
   set top [expr {[layer_level M6]}]
@@ -381,6 +399,7 @@ if {$level eq "slice"} {
   set total [llength [insts_of $block SDFH*]]
   report scan_chains [expr {$complete == $top_scan_chains && $flops == $total && ![llength $faults]}] \
     "$complete of $top_scan_chains chains complete through their slices, $flops of $total top scan flops on them[expr {[llength $faults] ? ", [join [lrange $faults 0 3] {; }]" : ""}]"
+  report_clock_order
 
   # layers
   set top [layer_level M7]
