@@ -279,7 +279,7 @@ check-floorplan-routed-bad: $(SLICE)/final.def $(SLICE)/2_pdn.def $(TOP)/final.d
 	grep -H '^FAIL routed_layers' build/floorplan_bad/slice.log
 	grep -H '^FAIL keepout_routed' build/floorplan_bad/top.log
 	! env SCAN_CLOCK_ORDER="reg_clk clk" $(call check_floorplan,top,$(TOP)/final.def,$(SLICE)/views/lsu_slice.lef) > build/floorplan_bad/order.log 2>&1
-	grep -H '^FAIL scan_chains: .*passes back from clk to reg_clk' build/floorplan_bad/order.log
+	grep -H '^FAIL scan_clock_order: .*passes back from clk to reg_clk' build/floorplan_bad/order.log
 	rm -f build/floorplan_bad/lsu_slice.def build/floorplan_bad/veldt_lsu.def
 
 # pictures of the routed levels for the run records and the README
