@@ -35,14 +35,14 @@ Revision A is the base design. Revision B adds per-channel base selection
 Clocks and modes
 ----------------
 
-=========  ==========================  =====================================
-clock      period                      drives
-=========  ==========================  =====================================
-``clk``    0.909 ns (func), 10 ns      every register but the register-port
-           (shift)                     front end
-``reg_clk`` 10 ns                      the register-port handshake, and is
-                                       asynchronous to ``clk``
-=========  ==========================  =====================================
+===========  ==========================  =====================================
+clock        period                      drives
+===========  ==========================  =====================================
+``clk``      0.909 ns (func), 10 ns      every register but the register-port
+             (shift)                     front end
+``reg_clk``  10 ns                       the register-port handshake, and is
+                                         asynchronous to ``clk``
+===========  ==========================  =====================================
 
 In mode ``shift`` the input ``scan_en`` is 1 and both clocks run at 10 ns.
 Each slice has four scan chains and the top has eight. Top chain ``k`` runs
@@ -163,28 +163,28 @@ bit is stored and read back at the top but has no effect in the slices.
 Top units
 ---------
 
-===============  ==========================================================
-unit             function
-===============  ==========================================================
-``core_ingress`` one a core: port registers, a 2-entry skid buffer and the
-                 slice select
-``req_column``   one a column of two slices: a round-robin 4:1 arbiter over
-                 the cores for each slice, and its output register
-``rsp_column``   one a column: merges the responses of its two slices onto
-                 one bus
-``rsp_egress``   one a core: a round-robin 4:1 arbiter over the columns and
-                 the response port register
-``l2_arbiter``   merges the columns' read and write requests, arbitrates
-                 them round-robin over the slices, holds the credit
-                 counters, and sends read data and write completions to the
-                 slice in ``id[5:3]``
-``reg_port``     the 4-phase handshake from ``reg_clk`` into ``clk``, the
-                 shared registers, the flush sequence and the configuration
-                 bus to the slices
-``reset_sync``,  wrappers, one a kind
+================  ==========================================================
+unit              function
+================  ==========================================================
+``core_ingress``  one a core: port registers, a 2-entry skid buffer and the
+                  slice select
+``req_column``    one a column of two slices: a round-robin 4:1 arbiter over
+                  the cores for each slice, and its output register
+``rsp_column``    one a column: merges the responses of its two slices onto
+                  one bus
+``rsp_egress``    one a core: a round-robin 4:1 arbiter over the columns and
+                  the response port register
+``l2_arbiter``    merges the columns' read and write requests, arbitrates
+                  them round-robin over the slices, holds the credit
+                  counters, and sends read data and write completions to the
+                  slice in ``id[5:3]``
+``reg_port``      the 4-phase handshake from ``reg_clk`` into ``clk``, the
+                  shared registers, the flush sequence and the configuration
+                  bus to the slices
+``reset_sync``,   wrappers, one a kind
 ``clock_gate``,
 ``sync_2ff``
-===============  ==========================================================
+================  ==========================================================
 
 Every valid/ready hop across the spine or a partition edge is registered in
 both directions. A stage that registers ``ready`` holds a second entry so
@@ -205,7 +205,8 @@ stage  registered at the end of the stage                   unit
 1      request port register                                ingress
 2      column arbiter output                                req_column
 3      slice input                                          slice
-4      lookup, with the bank address launched into the SRAM slice
+4      lookup, with the bank address launched into the      slice
+       SRAM
 5      bank read with the bypass merge, response register   slice
 6      column merge                                         rsp_column
 7      response port register                               rsp_egress

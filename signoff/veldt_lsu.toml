@@ -38,3 +38,25 @@ reason = "the layout flow swaps in scan flops and stitches the chains"
 scheme = "synchroniser"
 from = ["rst_n", "reg_rst_n"]
 reason = "both resets are asynchronous inputs, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level", "u_reg_port.ack_level"]
+reason = "the register port's four-phase handshake: each level crosses through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_addr", "u_reg_port.request_write", "u_reg_port.request_wdata"]
+reason = "request fields held from the request level's rise until its acknowledge, read in clk once the synchronized request level rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_value"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data held in clk from the acknowledge level's rise, captured in reg_clk once the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_en is held at 0 in func, so a scan input reaches no register's data there; in shift it is timed against clk"
