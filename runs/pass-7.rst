@@ -100,3 +100,32 @@ cells' pins without device extraction; the DRC deck ran on 56 of 276
 windows; glitch power is not counted. The mutant survivors are 20 (no
 effect at the ports, argued in Veldt-LSU verification) and 109 (an
 empty-mask store, the next directed test).
+
+Top sign-off
+------------
+
+The top's first whole run of the frozen RTL failed crossings: 767
+crossings of the register port's handshake and of the scan inputs had no
+``[[crossing]]`` entry. With the entries added (commit ``11051a1``), the
+whole run passed lock, size, structure, design, equiv, rtl, bench,
+gatesim, placement, coverage, mutants, lvs, grid, power, crossings,
+macros, parasitics, electrical, corners, drc and ir (0.55% on VDD and 0.57% on
+VSS, fed over the 107 M7 pin shapes of each net), and failed slack:
+
+.. code-block:: text
+
+   fail hold/shift/SS: -0.32234 ns (at least 0), u_reg_port.request_write$_DFF_P_/QN to u_reg_port.u_read_value_gate.u_icg/ENA; 4 of 21735 endpoints miss, by 1.066 ns in all
+   fail hold/shift/FF: -0.21796 ns (at least 0), u_reg_port.request_write$_DFF_P_/QN to u_reg_port.u_read_value_gate.u_icg/ENA; 4 of 21735 endpoints miss
+
+These are the same functional ``reg_clk`` to ``clk`` paths as before, ending
+at the enables of the register port's clock gates, which the exception on
+the data pins of ``clk`` registers does not reach. ``scan_en`` holds every
+gate open while shifting, so the enables capture nothing. The shift
+constraints now exclude them as well, through the gates' ``ENA`` pins and
+to ``clk``. That change has not been judged by a slack run yet. In
+``func`` the slack run before this one, on the same layout, gave +5.0 ps
+of setup and +6.3 ps of hold over every corner.
+
+The run's routing, clocks, sdc, constrained, exceptions, levels and
+record checks had not ended when this record was written, so the top has
+no verdict from it, and no top figures are in ``runs/signoff.csv``.

@@ -205,6 +205,27 @@ view, so both are estimates.
      - 0 beyond stock
      - 10,274 um2 of cells
 
+   * - ``pass-7``, sign-off
+     - slice
+     - 50,909 cells, ``0abc9aac`` (frozen)
+     - sign-off, PASS
+     - +10.2
+     - 0
+     - +7.8
+     - 0
+     - 0 beyond stock
+     - 10,235 um2 of cells, 43.0% placed
+   * - ``pass-7``, sign-off
+     - top
+     - 27,641 cells, ``0abc9aac`` (frozen)
+     - sign-off, FAIL (shift hold at 4 gate enables)
+     - +5.0
+     - 0
+     - +6.3 in func, -322 in shift
+     - 0
+     - 0 beyond stock
+     - 27,652 cells after synthesis, 66,626 placed
+
 Records
 -------
 
@@ -222,3 +243,6 @@ Records
    top-scan-order
    pass-4
    pass-5
+   pass-7
+   flat-timing
+   scan-shift

@@ -10,54 +10,68 @@ rows of four around a horizontal spine that holds the top logic
 
 ![The routed top: eight slices around the spine, with the port wires crossing the rows on M7](runs/veldt_lsu_final.png)
 
-**The design is not signed off.** Both levels have reached GDS with
-positive setup and hold slack in the layout flow, and the sign-off command
-has been run on them, but no run has given SIGNOFF PASS. The open items
-and their figures stand in `signoff/pending`, and the runs are recorded in
-`runs/`.
+**The design is not signed off.** The slice gives SIGNOFF PASS in a whole
+sign-off run. The top's whole run on the same RTL passed every check that
+had ended when this was written, but for hold in `shift` at four clock-gate
+enables (-322 ps at SS), whose constraint fix is committed and not yet
+re-run; its routing, levels and record checks were still running. The
+open items and their figures stand in `signoff/pending`, and the runs are
+recorded in `runs/`.
+
+The RTL of revision A is frozen (Veldt-LSU specification, RTL freeze). The
+slice outline is 226.368 x 112.05 um, which places the frozen RTL at 43.0%,
+and the die is 936.576 x 314.01 um.
 
 ## Targets
 
-The slice's figures, the bench figures and the cell counts come from the
-run record Fifth pass in `runs/`, a whole sign-off run of commit `8e11e07`.
-The top's layout figures come from the record Fourth pass, which ran the RTL
-before the last RTL changes (`PIXELS_PER_CYCLE` = 8, RTL checksum
-`5b8f514a`); the top has not been run again since.
+Every figure below comes from the run record Seventh pass in `runs/`, on
+the frozen RTL (checksum `0abc9aac`): the slice's whole sign-off run of
+commit `dd9ba96` and the top's whole sign-off run of commit `11051a1` (its slack and
+electrical figures in func from the slack run before it, on the same
+layout).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, sign-off | 0.909 ns, slack >= 0 | slice +29.5 ps over every mode and corner | Fifth pass |
-| hold at FF, sign-off | slack >= 0 | slice +8.8 ps | Fifth pass |
-| setup and hold of the top, layout flow | slack >= 0 | +7.5 ps setup, +9.0 ps hold | Fourth pass |
-| store rate, resident stores, 2 and 4 cores | >= 1.0 a cycle | 1.016 | Fifth pass, bench `workload` |
-| store rate, alternate words of successive blocks | 1.0 a cycle | 1.050 | Fifth pass, bench `workload` |
+| core clock, setup at SS with 5% OCV | 0.909 ns, slack >= 0 | slice +10.2 ps, top +5.0 ps, over both modes and every corner | sign-off `slack` |
+| hold, every corner | slack >= 0 | slice +7.8 ps, top +6.3 ps in func, -322 ps in shift at 4 clock-gate enables (open) | sign-off `slack` |
+| flat timing across the hierarchy, paths between registers | slack >= 0 | +23.1 ps setup at SS, +8.9 ps hold at FF | `make flat-timing` |
+| store rate, resident stores, 2 and 4 cores | >= 1.0 a cycle | 1.016 | bench `workload` |
+| store rate, alternate words of successive blocks | 1.0 a cycle | 1.050 | bench `workload` |
 | store rate, four interleaved alternate-word streams | 1.0 a cycle | 0.690, open | `make stress` |
-| encode cycles a block | <= 8 | 8.000 at 4 pixels a cycle | Fifth pass, bench `workload` |
-| load hit, request to response | <= 8 cycles | 7 | Fifth pass, bench `workload` |
-| mutants caught, general and control | 85% and 70% | 27 of 30 and 15 of 20 | sign-off `mutants` at the top |
-| slice cells after synthesis | planned 26,000, ceiling 52,000 | 50,909 | Fifth pass |
-| top cells of its own after synthesis | planned 16,000, ceiling 32,000 | 27,641 | Fourth pass |
-| SLVT share | <= 28% | slice 9.5% (Fifth pass), top 5.7% (Fourth pass) | run records |
-| slice utilization at placement, before repair | 43% | within one point on this commit's RTL | `make ci-check-floorplan` |
-| channels between slices | <= 12 um | 10.08 um | Veldt-LSU floorplan |
-| keep-out 20 x 20 um, no cells, no M1 to M4 | held | held | `make check-floorplan-top` |
-| layers | slice M1 to M6, top M1 to M7 | held | floorplan checks |
-| DRC and LVS | no class beyond a stock block's | slice passes both | Fifth pass |
-| static IR drop | slice 1.0%, top 2.0% | slice 0.56% with every M6 pin fed; top not measured | Fifth pass |
-| slice power on the workload | none | 36.5 mW | Fifth pass |
-| sign-off, both levels, both revisions | SIGNOFF PASS | not reached: the slice passes 22 checks and fails mutants (25 of 30 in its own draw) and gate-level runs | `signoff/pending` |
+| encode cycles a block | <= 8 | 8.000 at 4 pixels a cycle | bench `workload` |
+| load hit, request to response | <= 8 cycles | 7 | bench `workload` |
+| mutants caught, general and control | 26 of 30 and 14 of 20 | slice 29 and 19, top 27 and 15 | sign-off `mutants` |
+| coverage, lines and branches | 90% | slice 99.8% and 99.6%, top passes (99.6% and 99.1% in the run before the last bench changes) | sign-off `coverage` |
+| slice cells after synthesis | planned 26,000, ceiling 52,000 | 50,909 | sign-off `size` |
+| top cells of its own after synthesis | planned 16,000, ceiling 32,000 | 27,652 | sign-off `size` |
+| SLVT share | <= 28% | slice 8.0%, top 5.8% | floorplan checks |
+| slice utilization at placement, before repair | 43% | 43.0% | `make ci-check-floorplan` |
+| channels between slices | <= 12 um | 10.368 um | `make check-floorplan-routed` |
+| keep-out 20 x 20 um, no cells, no M1 to M4 | held | held, with no wire in it | `make check-floorplan-routed` |
+| layers | slice M1 to M6, top M1 to M7 | held on the routed wires | `make check-floorplan-routed` |
+| scan chains shift | every chain | 4 slice and 8 top chains | `make scan-shift` |
+| DRC and LVS | no class beyond a stock block's | both levels pass both | sign-off `drc`, `lvs` |
+| static IR drop | slice 1.0%, top 2.0% | slice 0.74% fed at the M7 crossings, top 0.57% fed over its M7 pins | sign-off `ir` |
+| power on the workload | none | slice 36.8 mW, top measured, within its check | sign-off `power` |
+| sign-off, both levels, both revisions | SIGNOFF PASS | slice PASS; top FAIL on shift hold at 4 endpoints, fix not yet re-run; revision B not built | `signoff/pending` |
 
-Revision B (per-channel base selection) is specified and modelled in the
-reference model, but its RTL patch is not written yet.
+Figures through the SRAMs rest on their typical-only timing views and
+their stated power, so they are estimates. The top's IR drop is fed over
+all of its M7 supply pins, since the chip's grid above M7 is not part of
+this block. Revision B (per-channel base selection) is specified and
+modelled in the reference model, but its RTL patch is not written yet, so
+neither its sign-off nor the pin-for-pin comparison of the two slice
+abstracts exists.
 
 ## Documents
 
 The documents are in `doc/`, in reStructuredText: Veldt-LSU specification
-(structure, formats, budgets, sizes and departures from the plan), Veldt-LSU
-interface (ports, registers, ordering outcomes and resets), Veldt-LSU
-floorplan, Veldt-LSU constraints, Veldt-LSU protocol model, Veldt-LSU
-design review and Veldt-LSU verification (the test plan). The run table and
-the run records are in `runs/`, and the tools, their versions and which tool
+(structure, formats, budgets, sizes, RTL freeze and departures from the
+plan), Veldt-LSU interface (ports, registers, ordering outcomes and
+resets), Veldt-LSU floorplan, Veldt-LSU constraints (with flat timing),
+Veldt-LSU protocol model, Veldt-LSU design review and Veldt-LSU
+verification (the test plan, scan shift included). The run table and the
+run records are in `runs/`, and the tools, their versions and which tool
 runs each step in `tools/`.
 
 ## Tools
@@ -72,10 +86,11 @@ Only SIGNOFF PASS counts as signed off.
     make ci
 
 runs what CI runs on every landing: the sign-off command's lock, design,
-bench and mutation checks at both levels, the slice and top flows through
-global placement with their equivalence proof, floorplan checks and early
-sign-off, and the four-state reset runs. `.ci/run` installs what it needs
-and then runs it. `make signoff` rebuilds every level from a clean checkout
-to GDS and runs the sign-off command and the project's own checks. `make
-model` runs the protocol models and `make stress` the stress runs, both
-outside CI.
+bench, coverage and mutation checks at both levels, the slice and top flows
+through global placement with their equivalence proof, floorplan checks
+and early sign-off, and the four-state reset runs. `.ci/run` installs what
+it needs and then runs it. `make signoff` rebuilds every level from a clean
+checkout to GDS and runs the sign-off command and the project's own checks
+(routed floorplan checks, flat timing, scan shift, four-state and stress
+runs). `make model` runs the protocol models and `make stress` the stress
+runs, both outside CI.
