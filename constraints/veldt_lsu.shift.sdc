@@ -59,7 +59,3 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # They are not held at the clk registers. The scan links from clk to reg_clk,
 # and the scan outputs that reg_clk flops drive, keep their hold check.
 set_false_path -hold -from [get_clocks reg_clk] -to [all_registers -clock clk -data_pins]
-
-# The same holds at the enables of the clk clock gates, which scan_en holds
-# open while shifting.
-set_false_path -hold -from [get_clocks reg_clk] -through [get_pins -hierarchical */ENA] -to [get_clocks clk]

@@ -120,12 +120,18 @@ VSS, fed over the 107 M7 pin shapes of each net), and failed slack:
 These are the same functional ``reg_clk`` to ``clk`` paths as before, ending
 at the enables of the register port's clock gates, which the exception on
 the data pins of ``clk`` registers does not reach. ``scan_en`` holds every
-gate open while shifting, so the enables capture nothing. The shift
-constraints now exclude them as well, through the gates' ``ENA`` pins and
-to ``clk``. That change has not been judged by a slack run yet. In
+gate open while shifting, so the enables capture nothing. An exception
+through the gates' ``ENA`` pins to ``clk`` was tried, and the same run's
+exceptions check, which read it, found that it matched no path:
+
+.. code-block:: text
+
+   fail paths: 1 of 16 exceptions match no path in any mode: set_false_path at constraints/veldt_lsu.shift.sdc:65
+
+It was taken back, and the miss stays open. In
 ``func`` the slack run before this one, on the same layout, gave +5.0 ps
 of setup and +6.3 ps of hold over every corner.
 
-The run's routing, clocks, sdc, constrained, exceptions, levels and
-record checks had not ended when this record was written, so the top has
+The run's clocks, sdc and constrained checks passed. Its routing, levels
+and record checks had not ended when this record was written, so the top has
 no verdict from it, and no top figures are in ``runs/signoff.csv``.

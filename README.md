@@ -13,8 +13,8 @@ rows of four around a horizontal spine that holds the top logic
 **The design is not signed off.** The slice gives SIGNOFF PASS in a whole
 sign-off run. The top's whole run on the same RTL passed every check that
 had ended when this was written, but for hold in `shift` at four clock-gate
-enables (-322 ps at SS), whose constraint fix is committed and not yet
-re-run; its routing, levels and record checks were still running. The
+enables (-322 ps at SS), which are still open; its routing, levels and
+record checks were still running. The
 open items and their figures stand in `signoff/pending`, and the runs are
 recorded in `runs/`.
 
@@ -53,7 +53,7 @@ layout).
 | DRC and LVS | no class beyond a stock block's | both levels pass both | sign-off `drc`, `lvs` |
 | static IR drop | slice 1.0%, top 2.0% | slice 0.74% fed at the M7 crossings, top 0.57% fed over its M7 pins | sign-off `ir` |
 | power on the workload | none | slice 36.8 mW, top measured, within its check | sign-off `power` |
-| sign-off, both levels, both revisions | SIGNOFF PASS | slice PASS; top FAIL on shift hold at 4 endpoints, fix not yet re-run; revision B not built | `signoff/pending` |
+| sign-off, both levels, both revisions | SIGNOFF PASS | slice PASS; top FAIL on shift hold at 4 endpoints; revision B not built | `signoff/pending` |
 
 Figures through the SRAMs rest on their typical-only timing views and
 their stated power, so they are estimates. The top's IR drop is fed over
