@@ -59,3 +59,15 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # They are not held at the clk registers. The scan links from clk to reg_clk,
 # and the scan outputs that reg_clk flops drive, keep their hold check.
 set_false_path -hold -from [get_clocks reg_clk] -to [all_registers -clock clk -data_pins]
+
+# The same holds at the enables of the register port's four clk clock gates,
+# which reg_clk flops drive: the gates' SE pins take scan_en, which holds them
+# open while shifting, so the enables gate no clock edge here. These are
+# clock-gating checks, whose endpoint is the ENA pin itself.
+set clk_gate_enables [get_pins {
+  u_reg_port.u_clear_color_gate.u_icg/ENA
+  u_reg_port.u_meta_base_gate.u_icg/ENA
+  u_reg_port.u_read_value_gate.u_icg/ENA
+  u_reg_port.u_config_gate.u_icg/ENA
+}]
+set_false_path -hold -from [get_clocks reg_clk] -to $clk_gate_enables

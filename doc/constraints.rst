@@ -133,7 +133,14 @@ Exceptions
        flop to a ``clk`` flop, which the floorplan check holds. The
        ``reg_clk`` tree is about 480 ps shorter, so these paths would
        otherwise miss hold by up to 427 ps. Links from ``clk`` to
-       ``reg_clk`` keep their hold check.
+       ``reg_clk`` keep their hold check. The exception names the ``clk``
+       flops' data pins and, apart, the enables (``ENA``) of the register
+       port's four ``clk`` clock gates (``u_clear_color_gate``,
+       ``u_meta_base_gate``, ``u_read_value_gate``, ``u_config_gate``),
+       whose clock-gating checks end at that pin: each gate's test enable
+       takes ``scan_en``, which holds the gate open while shifting, so the
+       enable gates no edge. Without it the top missed hold there by 322 ps
+       at SS.
 
 The resets and, in ``func``, the scan inputs also carry an input delay of
 0. It sets no budget and only gives their bounds a start, because a path
