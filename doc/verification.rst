@@ -109,7 +109,8 @@ After the flush that ends every run, the bench decodes each block of every
 tile that was preloaded or touched through the metadata words at META_BASE
 and compares it with the model. A block that was written since the last
 flush must carry the model's own code and sectors bit for bit, and a block
-that no request stored to must not be written.
+that no request stored to must not be written. A store with an empty mask
+does not count as storing to its block.
 
 Runs
 ----
@@ -121,7 +122,8 @@ run                         contents
 ``+test=random +seed=1``    four cores over 26 tiles in three slices, two epochs
 ``+test=ordering``          the ordering cases of the interface
 ``+test=tiles``             tile slots and metadata lines, eight tiles a slice
-``+test=registers``         the register map, REJECTED, BUSY and FLUSHED
+``+test=registers``         the register map, REJECTED, BUSY and FLUSHED,
+                            stores with an empty mask
 ``+test=codec``             every metadata code, the chosen blocks, MIN_BASE,
                             every width in every slice
 ``+test=core_reset``        ``rst_n`` alone and the first requests after it
@@ -192,6 +194,20 @@ hit within 8 cycles. In the tiles run eight tiles in each slice are
 cleared, given one pixel near CLEAR_COLOR in every block and flushed
 together, so that every slot is dirty and the encoders wait for the write
 channel.
+
+The registers run ends with stores whose mask is empty, all in slice 0.
+They go to a resident tile whose blocks 0 to 3 are present and 4 to 7
+absent, to a tile that a CLEAR has just fast-cleared, to a fast-clear tile
+of an earlier frame and to a tile that is not open. Ordinary stores, whole
+words among them, go between them to present blocks of a fifth tile. A
+store with an empty mask changes nothing and writes no word that a refill
+would have to merge under, so the slice must read no sector while these
+stores run. The metadata fetch is printed and not judged, because the
+specification opens the tile of every store that misses. After the flush
+none of the blocks that took only empty masks may be written, and each must
+keep its code. CLEAR_COLOR is then changed, and every fast-clear block must
+read the new colour. That colour is compared with CLEAR_COLOR itself and not
+with the model, which restarts from the image.
 
 Coverage of the design review
 -----------------------------
@@ -313,7 +329,7 @@ workload             6,916   passes
 random, seed 1       5,452   passes
 ordering             10,934  passes
 tiles                8,468   passes
-registers            8,149   passes
+registers            11,100  passes
 codec                11,584  passes
 core_reset           6,828   passes
 register_reset       8,356   passes
@@ -358,8 +374,16 @@ show. It lets a whole word go straight to the bank while its block is in
 FILL, or is absent in the cycle in which a refill starts. A block is in FILL
 only while a load waits for it in the lookup stage, which holds every
 request behind it, or while the write-back buffer holds it, which already
-stops the store from going through. The control survivor (an empty store
-mask taken as a store) has not been given a case yet.
+stops the store from going through.
+
+The control survivor, in which the slice takes a store with an empty mask
+as a store, is answered by the empty-mask case of the registers run. With
+the mutation made by hand in every slice, that run fails on the 4 sectors
+that the empty masks read in slice 0, and the other seven runs pass. The
+mutant writes nothing, so neither the image check nor the codes catch it. A copy of the bench that sends two of the empty
+stores with a full mask fails the image check, the codes and the new colour.
+The mutation check has not been run again since the case was added, so the
+table above gives the draw before it.
 
 The top's draw puts its mutants in any of the eight slices. Its survivors
 are a redundant write-back check, a restarted encoder group, two

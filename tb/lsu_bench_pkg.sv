@@ -183,7 +183,12 @@ package lsu_bench_pkg;
       end
       state.versions.push_back('{value: merge_bytes(last.value, mask, data), defined: last.defined | mask,
                                  core: core, order: order});
-      stored_blocks[block_of_word(address)] = 1'b1;
+
+      // An empty mask changes nothing, so it gives the flush no reason to
+      // write the block.
+      if (mask != 16'h0000) begin
+        stored_blocks[block_of_word(address)] = 1'b1;
+      end
     endfunction
 
     function void accept(int core, request_t request, bit [5:0] tag);

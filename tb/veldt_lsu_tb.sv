@@ -1525,8 +1525,147 @@ module veldt_lsu_tb;
     cycles(20);
     expect_register(REGISTER_STATUS, 32'h0, "after a reserved op");
 
+    empty_masks();
+
     phase = "registers, end";
     flush_and_check();
+  endtask
+
+  // Stores with an empty mask go to a resident tile, in present and absent
+  // blocks, to a tile that a CLEAR has just fast-cleared, to a fast-clear
+  // tile of an earlier frame and to a tile that is not open, all in slice 0
+  // and between ordinary stores to a fifth tile. Such a store changes
+  // nothing, so none of those blocks may be written, every one keeps its
+  // code through the flush, and the fast-clear blocks then read a new
+  // CLEAR_COLOR.
+  task automatic empty_masks();
+    bit [29:0] quiet [4];
+    bit [29:0] mixed;
+    bit [3:0] codes [4][8];
+    int kinds [8] = '{1, 2, 3, 0, 1, 2, 1, 3};
+    int cleared_orders [4][$];
+    int block_reads;
+    int metadata_reads;
+
+    phase = "registers, empty masks";
+    flush_and_check();
+
+    // resident, cleared, earlier frame, closed
+    for (int index = 0; index < 4; index++) begin
+      quiet[index] = tile_at(0, 'h68 + 2 * index);
+    end
+    mixed = tile_at(0, 'h70);
+    for (int block = 0; block < 8; block++) begin
+      traffic.preload_block(u_l2.image, meta_base, block_in_tile(quiet[0], block), kinds[block]);
+      traffic.preload_block(u_l2.image, meta_base, block_in_tile(quiet[1], block), kinds[7 - block]);
+      traffic.preload_block(u_l2.image, meta_base, block_in_tile(quiet[2], block), 0);
+      traffic.preload_block(u_l2.image, meta_base, block_in_tile(quiet[3], block), kinds[(block + 3) % 8]);
+    end
+    foreach (quiet[index]) begin
+      board.checked_tiles[quiet[index]] = 1'b1;
+    end
+    traffic.preload_tile(u_l2.image, meta_base, mixed);
+    resync();
+    for (int index = 0; index < 4; index++) begin
+      for (int block = 0; block < 8; block++) begin
+        codes[index][block] = index == 1 ? CODE_FAST_CLEAR :
+                              code_in_image(u_l2.image, meta_base, block_in_tile(quiet[index], block));
+      end
+    end
+
+    // Blocks 0 to 3 of the resident and earlier tiles and every block of the
+    // mixed tile are made present, and the cleared tile takes a pixel in block 0.
+    for (int block = 0; block < 8; block++) begin
+      void'(traffic.load(0, word_at(mixed, block, 0)));
+      if (block < 4) begin
+        void'(traffic.load(0, word_at(quiet[0], block, 0)));
+        void'(traffic.load(2, word_at(quiet[2], block, 0)));
+      end
+    end
+    void'(traffic.clear(1, quiet[1]));
+    void'(traffic.store(1, word_at(quiet[1], 0, 5), 16'h00F0, source.word()));
+    void'(traffic.load(1, word_at(quiet[1], 0, 5)));
+    wait_idle();
+    cycles(50);
+    block_reads = u_l2.block_reads[0];
+    metadata_reads = u_l2.metadata_reads[0];
+
+    // empty masks between ordinary stores
+    for (int block = 0; block < 8; block++) begin
+      void'(traffic.store(0, word_at(mixed, block, 1), 16'hFFFF >> block, source.word()));
+      void'(traffic.store(0, word_at(quiet[0], block, block), 16'h0000, source.word()));
+      void'(traffic.store(0, word_at(mixed, block, 1), 16'h0000, source.word()));
+      void'(traffic.store(1, word_at(quiet[1], block, 5), 16'h0000, source.word()));
+      void'(traffic.store(2, word_at(quiet[2], block, 7 - block), 16'h0000, source.word()));
+      void'(traffic.store(3, word_at(quiet[3], block, block), 16'h0000, source.word()));
+      void'(traffic.store(0, word_at(mixed, block, 2), 16'hFFFF, source.word()));
+    end
+    for (int word = 0; word < 8; word++) begin
+      void'(traffic.store(0, word_at(quiet[0], 6, word), 16'h0000, source.word()));
+      void'(traffic.store(2, word_at(quiet[2], 5, word), 16'h0000, source.word()));
+      void'(traffic.store(1, word_at(quiet[1], 0, word), word == 3 ? 16'h0F00 : 16'h0000, source.word()));
+    end
+    for (int block = 0; block < 8; block++) begin
+      void'(traffic.load(0, word_at(mixed, block, 1)));
+      void'(traffic.load(0, word_at(mixed, block, 2)));
+    end
+    void'(traffic.load(1, word_at(quiet[1], 0, 3)));
+    void'(traffic.load(1, word_at(quiet[1], 0, 5)));
+    wait_idle();
+    cycles(50);
+
+    // Every block that takes ordinary stores here is present, and a store
+    // with an empty mask writes no word that a refill would have to merge
+    // under, so the slice reads no sector. The specification opens the
+    // tile of a store that misses, so the metadata fetch is not judged.
+    $display("registers: empty-mask stores read %0d sectors and %0d metadata words in slice 0",
+             u_l2.block_reads[0] - block_reads, u_l2.metadata_reads[0] - metadata_reads);
+    if (u_l2.block_reads[0] != block_reads) begin
+      fail($sformatf("stores with an empty mask read %0d sectors of absent blocks in slice 0",
+                     u_l2.block_reads[0] - block_reads));
+    end
+
+    // Block 0 of the cleared tile holds a pixel and is written. Every
+    // other block took only empty masks.
+    flush_and_check();
+    for (int index = 0; index < 4; index++) begin
+      for (int block = index == 1 ? 1 : 0; block < 8; block++) begin
+        bit [32:0] block_address;
+        bit [3:0] code;
+        block_address = block_in_tile(quiet[index], block);
+        code = code_in_image(u_l2.image, meta_base, block_address);
+        if (code != codes[index][block]) begin
+          fail($sformatf("block %h has code %0d after empty-mask stores, expected %0d", block_address, code,
+                         codes[index][block]));
+        end
+      end
+    end
+
+    // The fast-clear blocks must read the new colour whatever the image
+    // holds, so they are judged against CLEAR_COLOR and not the model.
+    set_clear_color(32'h7755_3311);
+    resync();
+    for (int index = 0; index < 4; index++) begin
+      for (int block = 0; block < 8; block++) begin
+        if (index == 2 || (index == 1 && block > 0)) begin
+          cleared_orders[index].push_back(traffic.probe(index, word_at(quiet[index], block, block)));
+        end else begin
+          void'(traffic.load(index, word_at(quiet[index], block, block)));
+        end
+        void'(traffic.load(index, word_at(quiet[index], block, 5)));
+      end
+    end
+    for (int index = 1; index < 3; index++) begin
+      foreach (cleared_orders[index][position]) begin
+        logic [127:0] seen;
+        wait_result(index, cleared_orders[index][position], seen);
+        if (seen !== {4{clear_color}}) begin
+          fail($sformatf("a fast-clear block of tile %h reads %h after CLEAR_COLOR changed, expected %h",
+                         quiet[index], seen, {4{clear_color}}));
+        end
+      end
+    end
+    wait_idle();
   endtask
 
   // encoder and decoder
