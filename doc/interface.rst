@@ -96,7 +96,9 @@ LSU holds a response stable until the core takes it.
 
 LOAD returns the 16 bytes of the addressed word with the request's tag.
 STORE writes the bytes whose mask bits are 1 and has no response. A store
-with an all-zero mask changes nothing. CLEAR sets every pixel of the
+with an all-zero mask changes nothing and is taken like the reserved op: it
+opens no tile, refills no block, reads and writes nothing in the L2, and
+leaves every block's metadata code as it was. CLEAR sets every pixel of the
 addressed tile (address bits 39:10) to CLEAR_COLOR and has no response.
 The reserved op is accepted and ignored.
 
