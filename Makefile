@@ -9,7 +9,7 @@ include tools/sim.mk
 include tools/flat_timing.mk
 include model/murphi/model.mk
 
-.PHONY: help designs lint unit bench stress ci signoff slice-sources
+.PHONY: help designs lint unit bench stress ci signoff slice-sources top-sources
 
 help:
 	@echo "make lint       lint both levels"
@@ -30,6 +30,10 @@ lint:
 # the slice's supply feed points at the top's M7 crossings
 slice-sources: build/veldt_lsu/2_pdn.def build/lsu_slice/views/lsu_slice.lef
 	python3 scripts/slice_sources.py $^ signoff/lsu_slice.sources.toml
+
+# the top's supply feed points where the chip's M8 straps cross its M7 straps
+top-sources: build/veldt_lsu/2_pdn.def
+	python3 scripts/top_sources.py $^ signoff/veldt_lsu.sources.toml
 
 # testbench through the sign-off command
 bench:

@@ -154,6 +154,15 @@ points into ``signoff/lsu_slice.sources.toml`` with
 ``scripts/slice_sources.py``, from the top's power grid and the slice's
 LEF, and stops if two slices see different crossings.
 
+The chip feeds the block from M8 straps at a 20 um pitch for each net, so
+the top's own sign-off run feeds its supplies only where those would cross
+its M7 straps. The block has no M8, and the chip's straps are placed by
+assumption: horizontal, VDD 5 um above each multiple of 20 um from the
+die's lower edge and VSS 10 um above VDD. That gives 16 VDD and 15 VSS
+heights over each of the 107 M7 straps of a net (1,712 and 1,605 points).
+``make top-sources`` writes them into ``signoff/veldt_lsu.sources.toml``
+with ``scripts/top_sources.py``, from the top's power grid.
+
 Top pins
 --------
 

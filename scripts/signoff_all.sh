@@ -32,6 +32,7 @@ step top_layout make top-final
 # The slice's feed points follow the top's grid, and must match the
 # committed list that its sign-off run reads.
 step slice_sources bash -c 'make slice-sources && git diff --exit-code signoff/lsu_slice.sources.toml'
+step top_sources bash -c 'make top-sources && git diff --exit-code signoff/veldt_lsu.sources.toml'
 
 # the sign-off command, slice before top, since the top's levels check reads the slice's run
 step signoff_slice signoff run signoff/lsu_slice.toml

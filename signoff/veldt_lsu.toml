@@ -1,4 +1,4 @@
-include = "signoff/veldt_lsu.limits.toml"
+include = ["signoff/veldt_lsu.limits.toml", "signoff/veldt_lsu.sources.toml"]
 design = "designs/veldt_lsu.json"
 
 [files]
