@@ -187,3 +187,12 @@ sessions passed:
 Across the slice edge the worst was +29.9 ps setup at SS and +24.3 ps hold
 at FF. The port paths, reported only, read -8.6 ps setup and -26.5 ps hold
 at SS and -12.8 ps hold at FF against the flat mean of the clock arrival.
+
+Third run
+---------
+
+After the shift constraints gained the exception to the register port's
+``clk`` clock-gate enables (commit ``7c2ce10``), ``make flat-timing`` on
+the same databases gave the second run's figures again in all four
+sessions. The exception removes clock-gating checks, which the judged
+paths between registers do not include.
