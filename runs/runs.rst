@@ -225,6 +225,26 @@ view, so both are estimates.
      - 0
      - 0 beyond stock
      - 27,652 cells after synthesis, 66,626 placed
+   * - ``pass-8``, sign-off
+     - slice
+     - 50,905 cells, ``0abc9aac`` (frozen)
+     - sign-off, PASS
+     - +10.2
+     - 0
+     - +7.8
+     - 0
+     - 0 beyond stock
+     - 10,235 um2 of cells, 43.0% placed
+   * - ``pass-8``, sign-off
+     - top
+     - 27,644 cells, ``0abc9aac`` (frozen)
+     - sign-off, PASS
+     - +5.0
+     - 0
+     - +6.3
+     - 0
+     - 0 beyond stock
+     - 27,644 cells after synthesis, 66,626 placed
 
 Records
 -------
@@ -244,5 +264,6 @@ Records
    pass-4
    pass-5
    pass-7
+   pass-8
    flat-timing
    scan-shift

@@ -16,3 +16,21 @@ lsu_slice,setup_slack_ns,0.010229
 lsu_slice,synth_cells,50905
 lsu_slice,timed_endpoints,58294
 lsu_slice,wire_length_um,629867
+veldt_lsu,bench_encode_cycles,8
+veldt_lsu,bench_load_hit_cycles,7
+veldt_lsu,bench_store_rate,1.016
+veldt_lsu,bench_store_rate_alternate,1.05
+veldt_lsu,bench_store_rate_new_tiles,0.355
+veldt_lsu,cell_area_um2,9556.81
+veldt_lsu,core_area_um2,84207.5
+veldt_lsu,die_area_um2,294094
+veldt_lsu,excepted_endpoints,530
+veldt_lsu,exceptions,16
+veldt_lsu,hold_slack_ns,0.006297
+veldt_lsu,max_delays_ns,10.909
+veldt_lsu,period_ns,0.909
+veldt_lsu,power_mw,299.204
+veldt_lsu,setup_slack_ns,0.005005
+veldt_lsu,synth_cells,27644
+veldt_lsu,timed_endpoints,45392
+veldt_lsu,wire_length_um,2.4062e+06
