@@ -732,6 +732,9 @@ module veldt_lsu_tb;
       fail($sformatf("%0d load latencies measured, expected 36", board.latency_count));
     end
 
+    phase = "workload, encode after a stall";
+    encode_after_stall(5);
+
     phase = "workload, end";
     flush_and_check();
 
@@ -740,6 +743,76 @@ module veldt_lsu_tb;
     if (alternate < 1.0) begin
       fail($sformatf("alternate-word stores at %0.3f a cycle, below 1.0", alternate));
     end
+  endtask
+
+  // A flush of sixteen one-sector blocks while the L2 holds every
+  // completion stops at eight write identifiers, with more blocks in the
+  // packer and the encoder waiting for it. Once the completions return, the
+  // slice must go on at its encode rate of one block every 8 cycles. The
+  // first block read after the stall also needs its own read, so two
+  // blocks may be up to 16 cycles apart, and no more.
+  task automatic encode_after_stall(int slice);
+    int one_bit [4] = '{1, 1, 1, 1};
+    longint released;
+    longint previous;
+    longint largest;
+    int waited;
+
+    for (int index = 0; index < 16; index++) begin
+      traffic.store_block(index % 4, block_in_tile(tile_at(slice, 'hD00 + 2 * (index / 8)), index % 8),
+                          width_block(one_bit));
+    end
+    wait_idle();
+    cycles(50);
+    u_l2.credit_delay_min = 1;
+    u_l2.credit_delay_max = 1;
+    u_l2.done_delay_min = 1;
+    u_l2.done_delay_max = 1;
+    u_l2.hold_done = 1'b1;
+    encode_times.delete();
+    encode_slice = slice;
+    encode_window = 1'b1;
+    write_register(REGISTER_CTRL, {30'h0, minimum_base, 1'b1});
+    waited = 0;
+    while (u_l2.writes_outstanding(3'(slice)) < 8 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    cycles(60);
+    $display("workload: slice %0d holds %0d write identifiers and has written %0d blocks when completions return",
+             slice, u_l2.writes_outstanding(3'(slice)), encode_times.size());
+    if (u_l2.writes_outstanding(3'(slice)) != 8) begin
+      fail($sformatf("slice %0d has %0d writes outstanding while every completion is held, expected 8", slice,
+                     u_l2.writes_outstanding(3'(slice))));
+    end
+    released = cycle;
+    u_l2.hold_done = 1'b0;
+    flush();
+    encode_window = 1'b0;
+
+    previous = -1;
+    largest = 0;
+    foreach (encode_times[index]) begin
+      if (encode_times[index] > released) begin
+        if (previous >= 0 && encode_times[index] - previous > largest) begin
+          largest = encode_times[index] - previous;
+        end
+        previous = encode_times[index];
+      end
+    end
+    $display("workload: after the stall slice %0d writes blocks at most %0d cycles apart", slice, largest);
+    if (encode_times.size() != 16) begin
+      fail($sformatf("the flush writes sector 0 of %0d blocks in slice %0d, expected 16", encode_times.size(), slice));
+    end
+    if (largest > 16) begin
+      fail($sformatf("after the stall slice %0d writes two blocks %0d cycles apart, above 16", slice, largest));
+    end
+    board.check_image(u_l2.image, u_l2.written_sectors, meta_base, revision_b, revision_b && minimum_base);
+    board.stored_blocks.delete();
+    resync();
+    u_l2.credit_delay_max = 8;
+    u_l2.done_delay_min = 2;
+    u_l2.done_delay_max = 40;
   endtask
 
   // random traffic
@@ -1387,7 +1460,78 @@ module veldt_lsu_tb;
 
     phase = "tiles, end";
     flush_and_check();
+    background_cleaning(1);
+    background_cleaning(2);
     tiles_every_slice();
+  endtask
+
+  // Taking the eighth slot of a slice starts the cleaning of its least
+  // recently used dirty tile, whose raw blocks then wait in the packer for
+  // write credits. Loads of a present tile go back to back while the
+  // encoder reads, and a CLEAR of the cleaned tile follows. The slice's
+  // slots are all free after the flush before it.
+  task automatic background_cleaning(int slice);
+    bit [29:0] dirty;
+    bit [29:0] present;
+    int written;
+
+    phase = $sformatf("tiles, background cleaning in slice %0d", slice);
+    dirty = tile_at(slice, 'hE00);
+    present = tile_at(slice, 'hE02);
+    for (int block = 0; block < 8; block++) begin
+      traffic.store_block(0, block_in_tile(dirty, block), traffic.raw_block());
+    end
+    wait_idle();
+    for (int block = 0; block < 8; block++) begin
+      void'(traffic.load(1, word_at(present, block, block)));
+    end
+    wait_idle();
+    for (int index = 0; index < 5; index++) begin
+      void'(traffic.load(1, word_at(tile_at(slice, 'hE04 + 2 * index), 0, 0)));
+    end
+    wait_idle();
+    cycles(50);
+
+    // Credits return late, so the encoder sends four blocks and then holds
+    // the rest until about 90 cycles after the first beats.
+    u_l2.credit_delay_min = 90;
+    u_l2.credit_delay_max = 100;
+    void'(traffic.load(1, word_at(tile_at(slice, 'hE0E), 0, 0)));
+    wait_idle();
+
+    // Loads go before the encoder at the banks, so with nothing else in
+    // the slice each one takes the uncontended 7 cycles.
+    board.start_latency();
+    for (int index = 0; index < 24; index++) begin
+      void'(traffic.load(2, word_at(present, index % 8, (index * 3) % 8)));
+    end
+    wait_idle();
+    board.latency_window = 1'b0;
+    $display("tiles: %0d loads beside the encoder in slice %0d, the slowest in %0d cycles", board.latency_count,
+             slice, board.latency_largest);
+    if (board.latency_largest != 7) begin
+      fail($sformatf("a load beside the encoder in slice %0d takes %0d cycles, expected 7", slice,
+                     board.latency_largest));
+    end
+
+    // The CLEAR waits until the encoder has put the code of every block
+    // that it holds into the slot, so every word reads CLEAR_COLOR.
+    written = 0;
+    for (int block = 0; block < 8; block++) begin
+      written += int'(u_l2.written_sectors.exists(block_in_tile(dirty, block)));
+    end
+    $display("tiles: CLEAR of the cleaned tile in slice %0d with %0d of its 8 blocks written", slice, written);
+    if (written == 8) begin
+      fail($sformatf("the cleaned tile of slice %0d is written before its CLEAR, a bench fault", slice));
+    end
+    void'(traffic.clear(0, dirty));
+    for (int block = 0; block < 8; block++) begin
+      void'(traffic.load(0, word_at(dirty, block, 7 - block)));
+    end
+    wait_idle();
+    u_l2.credit_delay_min = 1;
+    u_l2.credit_delay_max = 8;
+    flush_and_check();
   endtask
 
   // register port
