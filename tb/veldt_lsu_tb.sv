@@ -1460,8 +1460,8 @@ module veldt_lsu_tb;
 
     phase = "tiles, end";
     flush_and_check();
-    background_cleaning(1);
-    background_cleaning(2);
+    background_cleaning(1, 3);
+    background_cleaning(2, 5);
     tiles_every_slice();
   endtask
 
@@ -1469,35 +1469,42 @@ module veldt_lsu_tb;
   // recently used dirty tile, whose raw blocks then wait in the packer for
   // write credits. Loads of a present tile go back to back while the
   // encoder reads, and a CLEAR of the cleaned tile follows. The slice's
-  // slots are all free after the flush before it.
-  task automatic background_cleaning(int slice);
+  // slots are all free after the flush before it, so its tiles take slots
+  // 0 to 7 in order and the dirty one takes the slot given.
+  task automatic background_cleaning(int slice, int dirty_slot);
     bit [29:0] dirty;
     bit [29:0] present;
+    int present_slot;
     int written;
 
     phase = $sformatf("tiles, background cleaning in slice %0d", slice);
-    dirty = tile_at(slice, 'hE00);
-    present = tile_at(slice, 'hE02);
-    for (int block = 0; block < 8; block++) begin
-      traffic.store_block(0, block_in_tile(dirty, block), traffic.raw_block());
-    end
-    wait_idle();
-    for (int block = 0; block < 8; block++) begin
-      void'(traffic.load(1, word_at(present, block, block)));
-    end
-    wait_idle();
-    for (int index = 0; index < 5; index++) begin
-      void'(traffic.load(1, word_at(tile_at(slice, 'hE04 + 2 * index), 0, 0)));
-    end
-    wait_idle();
-    cycles(50);
+    present_slot = (dirty_slot + 1) % 7;
+    for (int slot = 0; slot < 8; slot++) begin
+      bit [29:0] tile;
+      tile = tile_at(slice, 'hE00 + 2 * slot);
 
-    // Credits return late, so the encoder sends four blocks and then holds
-    // the rest until about 90 cycles after the first beats.
-    u_l2.credit_delay_min = 90;
-    u_l2.credit_delay_max = 100;
-    void'(traffic.load(1, word_at(tile_at(slice, 'hE0E), 0, 0)));
-    wait_idle();
+      // Credits return late from here on, so the encoder sends four blocks
+      // and then holds the rest until about 90 cycles after the first beats.
+      if (slot == 7) begin
+        cycles(50);
+        u_l2.credit_delay_min = 90;
+        u_l2.credit_delay_max = 100;
+      end
+      if (slot == dirty_slot) begin
+        dirty = tile;
+        for (int block = 0; block < 8; block++) begin
+          traffic.store_block(0, block_in_tile(dirty, block), traffic.raw_block());
+        end
+      end else if (slot == present_slot) begin
+        present = tile;
+        for (int block = 0; block < 8; block++) begin
+          void'(traffic.load(1, word_at(present, block, block)));
+        end
+      end else begin
+        void'(traffic.load(1, word_at(tile, 0, 0)));
+      end
+      wait_idle();
+    end
 
     // Loads go before the encoder at the banks, so with nothing else in
     // the slice each one takes the uncontended 7 cycles.
