@@ -118,10 +118,12 @@ Runs
 ==========================  ======================================================
 run                         contents
 ==========================  ======================================================
-``+test=workload``          the throughput figures and the activity for power
+``+test=workload``          the throughput figures, the activity for power and
+                            the encode rate after a stall
 ``+test=random +seed=1``    four cores over 26 tiles in three slices, two epochs
 ``+test=ordering``          the ordering cases of the interface
-``+test=tiles``             tile slots and metadata lines, eight tiles a slice
+``+test=tiles``             tile slots and metadata lines, eight tiles a slice,
+                            loads and a CLEAR beside background cleaning
 ``+test=registers``         the register map, REJECTED, BUSY and FLUSHED,
                             stores with an empty mask
 ``+test=codec``             every metadata code, the chosen blocks, MIN_BASE,
@@ -141,16 +143,28 @@ plusarg             effect
 ``+period_ns=T``    the ``clk`` period, which sign-off appends
 ==================  =========================================================
 
-The workload runs five phases in slice 0. In the resident phase two and
-then four cores store whole words back to back, each into its own tile that
-a CLEAR has opened. In the alternate phase four cores store one pixel into
-words 0, 2, 4 and 6 of successive blocks of those tiles. Two cores then
-store through six new tiles while the resident tiles are evicted. The
-encode phase fills seven tiles, so that no background cleaning starts, with
-56 dirty blocks alternately raw and of four sectors, and flushes them with
-credits returned within 4 cycles and completions within 24. The last phase
-refills blocks of four tiles and loads them one at a time, 32 loads from the
-banks and 4 that take their bytes from an open block.
+The workload runs five phases in slice 0 and a sixth in slice 5. In the
+resident phase two and then four cores store whole words back to back, each
+into its own tile that a CLEAR has opened. In the alternate phase four
+cores store one pixel into words 0, 2, 4 and 6 of successive blocks of
+those tiles. Two cores then store through six new tiles while the resident
+tiles are evicted. The encode phase fills seven tiles, so that no
+background cleaning starts, with 56 dirty blocks alternately raw and of
+four sectors, and flushes them with credits returned within 4 cycles and
+completions within 24. The last phase refills blocks of four tiles and
+loads them one at a time, 32 loads from the banks and 4 that take their
+bytes from an open block.
+
+The sixth phase stores 16 whole blocks of one sector into two tiles of
+slice 5 and flushes them while the L2 holds every completion. The flush
+must stop at eight outstanding write identifiers, with more blocks waiting
+in the packer. The L2 then returns the completions, and from then on every
+credit and completion, after one cycle. The remaining blocks must follow
+at the encode rate. The first block that the encoder reads after the stall
+needs its own read of 8 cycles behind the block before it, so two
+consecutive sector-0 beats after the release may be up to 16 cycles apart,
+and the run fails above that. The design writes them at most 10 cycles
+apart.
 
 The random run draws 45 requests a core in each of two epochs. 38% are
 loads anywhere, 8% loads of words another core stored recently, 34% stores
@@ -194,6 +208,22 @@ hit within 8 cycles. In the tiles run eight tiles in each slice are
 cleared, given one pixel near CLEAR_COLOR in every block and flushed
 together, so that every slot is dirty and the encoders wait for the write
 channel.
+
+Before that, the tiles run cleans a tile in the background, first in slice
+1 and then in slice 2, each time after a flush has freed every slot, so
+that the slice's eight tiles take slots 0 to 7 in order. Eight raw blocks
+are stored whole into one tile, which takes slot 3 in slice 1 and slot 5 in
+slice 2, the eight blocks of the next tile are refilled, and the six others
+are opened with one load each. The L2 returns credits 90 to 100 cycles late
+from the last of them on, so when the eighth slot starts the cleaning, the
+encoder sends four blocks and then holds the next ones for credits. Then 24
+back-to-back loads of the refilled tile run beside the encoder, and each
+must take the uncontended 7 cycles, because loads go before the encoder at
+the banks. A CLEAR of the cleaned tile follows while at least one of its
+blocks is unwritten, which the bench checks, and loads of every block after
+it must return CLEAR_COLOR. A slice that let the CLEAR fire while the
+encoder still held a block would take that block's code into the slot after
+the CLEAR and read the old data back.
 
 The registers run ends with stores whose mask is empty, all in slice 0.
 They go to a resident tile whose blocks 0 to 3 are present and 4 to 7
@@ -317,22 +347,22 @@ Results
 -------
 
 The runs below were taken on the design as it stands, in Verilator, and the
-eight sign-off runs also through sign-off's bench check. Each passes in the
-four-state simulator too. The eight runs take about 46 s one after another
-on a loaded machine, above the 40 s that the bench aims for, and are the
-next thing to trim.
+eight sign-off runs also through sign-off's bench check, where they took
+20.0 s of simulation together. The four-state simulator has not been
+run on the tiles run and the workload since their background-cleaning and
+stall cases were added.
 
 ===================  ======  ===========================================
 run                  cycles  result
 ===================  ======  ===========================================
-workload             6,916   passes
-random, seed 1       5,452   passes
+workload             7,610   passes
+random, seed 1       5,529   passes
 ordering             10,934  passes
-tiles                8,468   passes
+tiles                10,868  passes
 registers            11,100  passes
 codec                11,584  passes
 core_reset           6,828   passes
-register_reset       8,356   passes
+register_reset       10,670  passes
 alternate_streams    1,643   fails, 0.690 stores a cycle against 1.0; run
                              by ``make stress`` outside sign-off
 ===================  ======  ===========================================
@@ -354,13 +384,15 @@ alternate-word streams finish four blocks within four cycles, and one
 write-back buffer with banks fully busy with partial words cannot absorb
 the burst.
 
-The mutation check passes at both levels with the runs as they stand.
+The mutation check passes at both levels with the runs as they stand. The
+figures below are those of sign-off's mutation check on this bench, at its
+default seed.
 
 =====  ==================  ==================  ===========================
 level  general, caught     control, caught     bar
 =====  ==================  ==================  ===========================
-slice  29 of 30            19 of 20            26 of 30 and 14 of 20
-top    27 of 30            15 of 20            26 of 30 and 14 of 20
+slice  29 of 30            20 of 20            26 of 30 and 14 of 20
+top    28 of 30            17 of 20            26 of 30 and 14 of 20
 =====  ==================  ==================  ===========================
 
 The slice's draw lands in slice 0 alone. The ordering run's held responses
@@ -376,20 +408,66 @@ only while a load waits for it in the lookup stage, which holds every
 request behind it, or while the write-back buffer holds it, which already
 stops the store from going through.
 
-The control survivor, in which the slice takes a store with an empty mask
-as a store, is answered by the empty-mask case of the registers run. With
-the mutation made by hand in every slice, that run fails on the 4 sectors
-that the empty masks read in slice 0, and the other seven runs pass. The
-mutant writes nothing, so neither the image check nor the codes catch it. A copy of the bench that sends two of the empty
-stores with a full mask fails the image check, the codes and the new colour.
-The mutation check has not been run again since the case was added, so the
-table above gives the draw before it.
+The slice's control mutant in which the slice takes a store with an empty
+mask as a store is caught by the empty-mask case of the registers run, on
+the 4 sectors that the empty masks read in slice 0. The mutant writes
+nothing, so neither the image check nor the codes catch it. A copy of the
+bench that sends two of the empty stores with a full mask fails the image
+check, the codes and the new colour.
 
-The top's draw puts its mutants in any of the eight slices. Its survivors
-are a redundant write-back check, a restarted encoder group, two
-store-merge byte gates held open in reset, a parked load hit, one slot's
-encode count, the slice's configuration gate and a configuration valid bit
-out of reset that decodes to nothing.
+The top's draw puts its mutants in any of the eight slices, so a case
+catches a mutant only with traffic in that mutant's slice. Eight of its
+mutants survived the runs before the background-cleaning and stall cases.
+Three of them are caught now. Each was also made by hand in a copy of the
+RTL, in its own slice, and fails the run named below.
+
+======  =====================================  ==============================
+mutant  change                                 caught by
+======  =====================================  ==============================
+14      slice 5's encoder starts a block       workload, encode after a
+        again at its second group after an     stall: two blocks 18 cycles
+        abort, which wastes one pass of reads  apart
+96      slice 2 takes every load at the        tiles, background cleaning in
+        lookup as waiting, so the encoder may  slice 2: a load takes 10
+        take the bank of the load behind it    cycles
+100     slot 3 of slice 1 no longer counts     tiles, background cleaning in
+        the blocks that its packer holds as    slice 1: the CLEAR fires
+        encoding                               early, and loads and the image
+                                               return old data
+======  =====================================  ==============================
+
+The other five change nothing that a port can show under any legal input.
+
+* Mutant 8 drops the middle one of the three cycles for which slice 6's
+  refill sequencer must have chosen a slot before that slot's metadata
+  write-back begins. The choice must still match the slot that the write
+  table was checked for two cycles earlier, and that slot keeps its tile
+  meanwhile, because a slot with dirty metadata is never a victim. The
+  mutant differs only when the choice leaves the slot for one cycle and
+  comes back. It then begins the same write-back two cycles earlier, for
+  the same tile and with the slot's current bits. The interface fixes no
+  cycle for a metadata write, so no check at the ports can tell the two
+  apart.
+* Mutants 18 and 91 each stop holding one byte gate of a store-merge entry
+  in slice 3 open during reset. The byte register has no reset. A store
+  that writes the byte opens its gate and sets the byte's written-mask bit
+  in the same cycle, the first store into a free entry replaces the whole
+  mask, and every reader of the entry (the load bypass, the drain's merge and the
+  drain of a whole word) takes a byte only where its mask bit is set. A
+  byte loaded during reset is therefore never read.
+* Mutant 98 inverts the reset term of slice 5's configuration gate, which
+  is then open in every cycle out of reset and only on ``cfg_valid`` in
+  reset. The address and data registers behind it have no reset and are
+  read only in the cycle after ``cfg_valid``, together with the registered
+  valid bit, which is reset. In that cycle they hold the same values with
+  either gate, and in reset the valid bit is 0.
+* Mutant 101 brings slice 7's registered configuration valid out of reset
+  as 1 for one cycle. The address register behind it is loaded in every
+  cycle of the reset from the top's configuration bus, which the top holds
+  at the CTRL address through its own reset. The top's reset starts and
+  ends two cycles ahead of the slice's, and the top takes no register
+  access until every slice has cleared its tag array. CTRL matches neither
+  of the slice's decodes, so the extra cycle loads nothing.
 
 Scan shift
 ----------
