@@ -465,6 +465,21 @@ rules, which the RTL follows.
 11. A drain's write and the encoder's first read of one block in the same
     cycle leave the block DIRTY.
 
+The frozen RTL departs from two of these rules, as found after the RTL
+freeze while tests were written for the top's mutant survivors; neither
+makes any check of the bench fail, and the protocol models have not been
+run again in the RTL's form:
+
+* Rule 1: the encoder takes its write identifier and write-table entry
+  when the block's first beat is sent, not before it reads the block's
+  first word.
+* Rule 8: every new code from the packer marks the metadata dirty, whether
+  or not the code changed, so a tile can take metadata write-backs of
+  unchanged words. This costs L2 write traffic, not correctness.
+
+Both stand as weaknesses of revision A; a change to the RTL needs a
+failing test or a report first (RTL freeze).
+
 The metadata cache takes one operation at a time, so a fetch completes and
 installs its line before a write-back of the same word is taken. The held
 write-back of the architecture therefore never arises.
