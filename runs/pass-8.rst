@@ -119,3 +119,28 @@ serves SS and FF; glitch power is not counted. The top's mutant survivors
 are the eight of the seventh pass (Veldt-LSU verification).
 
 Both levels of revision A now give SIGNOFF PASS. Revision B is not built.
+
+Bench after the sign-off runs
+-----------------------------
+
+After both whole runs, the bench gained the background-cleaning and stall
+cases for the top's mutant survivors (commit ``94d133f``; Veldt-LSU
+verification). The checks that read the bench were run again on that
+commit at both levels (``signoff run --only
+bench,coverage,mutants,gatesim,power,goals``), and all passed:
+
+=====================================  ==================  ==================
+figure                                 whole runs above    ``94d133f``
+=====================================  ==================  ==================
+top mutants, general and control       27 of 30, 15 of 20  28 of 30, 17 of 20
+slice mutants, general and control     29 of 30, 20 of 20  29 of 30, 20 of 20
+top coverage, lines and branches       99.9%, 99.6%        99.9%, 99.6%
+top power on the workload              299.2 mW            299.1 mW
+slice power on the workload            36.84 mW            36.48 mW
+bench figures (store rate, encode,     1.016, 8, 7         1.016, 8, 7
+load hit)
+=====================================  ==================  ==================
+
+The layouts, constraints and RTL did not change, so the layout and timing
+checks of the whole runs stand for this commit; the whole runs themselves
+were not repeated on it.

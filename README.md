@@ -37,7 +37,7 @@ the layouts of the seventh pass, unless the row names another source.
 | store rate, four interleaved alternate-word streams | 1.0 a cycle | 0.690, open | `make stress` |
 | encode cycles a block | <= 8 | 8.000 at 4 pixels a cycle | bench `workload` |
 | load hit, request to response | <= 8 cycles | 7 | bench `workload` |
-| mutants caught, general and control | 26 of 30 and 14 of 20 | slice 29 and 20, top 27 and 15 | sign-off `mutants` |
+| mutants caught, general and control | 26 of 30 and 14 of 20 | slice 29 and 20, top 28 and 17 | sign-off `mutants` on commit `94d133f` (Eighth pass, Bench after the sign-off runs) |
 | coverage, lines and branches | 90% | slice 99.8% and 99.6%, top 99.9% and 99.6% | sign-off `coverage` |
 | slice cells after synthesis | planned 26,000, ceiling 52,000 | 50,905 | sign-off `size` |
 | top cells of its own after synthesis | planned 16,000, ceiling 32,000 | 27,644 | sign-off `size` |
