@@ -144,3 +144,25 @@ load hit)
 The layouts, constraints and RTL did not change, so the layout and timing
 checks of the whole runs stand for this commit; the whole runs themselves
 were not repeated on it.
+
+Clean rebuild
+-------------
+
+A fresh clone of commit ``94d133f``, with an empty build folder, rebuilt
+both levels to GDS with ``make slice-final top-final`` in 606 s. Every
+result that sign-off reads matched the signed-off build: the synthesized
+netlists, ``final.def`` of both levels, the slice's LEF and its three
+Liberty views and the top's SPEF had the same MD5 sums, and
+``scripts/gds_compare.py`` found both GDS files the same record by record
+apart from their write dates:
+
+.. code-block:: text
+
+   gds_compare: 13696234 and 13696234 records, same apart from dates
+   gds_compare: 46048399 and 46048399 records, same apart from dates
+
+The script fails on the slice's GDS against the top's and on a copy of
+the slice's GDS with one bit flipped. ``make signoff`` itself, which adds
+both sign-off runs and the project's checks to this rebuild, was not run
+whole in one command; its sign-off steps are the two whole runs above,
+made on the same inputs.
