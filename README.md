@@ -14,7 +14,9 @@ rows of four around a horizontal spine that holds the top logic
 give SIGNOFF PASS in a whole, recorded sign-off run (run record Eighth pass
 in `runs/`). Revision B, the late change, is not built, so the hand-off
 that needs both revisions is not complete. The open items and their
-figures stand in `signoff/pending`.
+figures stand in `signoff/pending`. A clean checkout rebuilds both layouts
+identical to the signed-off ones (Eighth pass, Clean rebuild); `make
+signoff` has not been run whole in one command.
 
 The RTL of revision A is frozen (Veldt-LSU specification, RTL freeze). The
 slice outline is 226.368 x 112.05 um, which places the frozen RTL at 43.0%,
