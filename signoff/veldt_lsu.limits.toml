@@ -77,3 +77,7 @@ max = 8.0
 [[goal]]
 figure = "bench_load_hit_cycles"   # request port to response port, uncontended load hit
 max = 8.0
+
+[[goal]]
+figure = "die_area_um2"            # the die fixed at RTL freeze, 936.576 x 314.01 um
+max = 294095.0
