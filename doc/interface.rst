@@ -240,6 +240,12 @@ that is read. The metadata word of tiles ``T`` and ``T ^ 1`` of slice
 flush that follows the last request, decoding every block through its
 metadata code gives the image that the requests wrote.
 
+A metadata word is written to the L2 only after one of its blocks took a
+code other than the one it held, or after a CLEAR of one of its tiles. A
+block that is stored again and encodes to the code
+it already has is written to the L2, and its metadata word is not. A flush
+after such stores therefore sends block sectors and no metadata write.
+
 Resets
 ------
 
