@@ -1,55 +1,78 @@
 #!/bin/bash
 # Rebuilds every level from the committed files to GDS, runs the sign-off
 # command on each level and the project's own checks, and ends with the
-# count of passed and failed steps.
+# count of passed and failed steps. Steps that do not read each other's
+# results run side by side.
 set -u
 cd "$(dirname "$0")/.."
+rm -rf build/signoff_all
 mkdir -p build/signoff_all
-passed=0
-failed=0
-failures=()
+SIGNOFF_CORES=${SIGNOFF_CORES:-6}
 
 step() {
   local name=$1
   shift
   local log=build/signoff_all/$name.log
   local start=$SECONDS
+  echo "start $name at $(date -u +%H:%M:%S)" > build/signoff_all/$name.started
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" > build/signoff_all/$name.result
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -25 "$log" | sed 's/^/    /'
+    {
+      echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+      tail -25 "$log" | sed 's/^/    /'
+    } > build/signoff_all/$name.result
   fi
+  cat build/signoff_all/$name.result
 }
 
-# both levels to GDS, the slice first since the top places its views
+# the slice's sign-off run, which the top's levels check reads
+slice_signoff() {
+  step signoff_slice signoff run signoff/lsu_slice.toml -j "$SIGNOFF_CORES"
+}
+
+# the top to GDS, and the feed points that follow both grids
+top_layout() {
+  step top_layout make top-final
+  step slice_sources bash -c 'make slice-sources && git diff --exit-code signoff/lsu_slice.sources.toml'
+  step top_sources bash -c 'make top-sources && git diff --exit-code signoff/veldt_lsu.sources.toml'
+}
+
+# the project's own checks on the routed databases and the RTL
+own_checks() {
+  step floorplan_slice make ci-check-floorplan
+  step floorplan_top make check-floorplan-top
+  step floorplan_routed make check-floorplan-routed
+  step flat_timing make flat-timing
+  step scan_shift make scan-shift
+  step fourstate make fourstate
+  step stress make stress
+}
+
+# the slice to GDS and its views, which the top places
 step slice_layout make slice-final
-step top_layout make top-final
 
-# The slice's feed points follow the top's grid, and must match the
-# committed list that its sign-off run reads.
-step slice_sources bash -c 'make slice-sources && git diff --exit-code signoff/lsu_slice.sources.toml'
-step top_sources bash -c 'make top-sources && git diff --exit-code signoff/veldt_lsu.sources.toml'
+slice_signoff &
+top_layout &
+wait
 
-# the sign-off command, slice before top, since the top's levels check reads the slice's run
-step signoff_slice signoff run signoff/lsu_slice.toml
-step signoff_top signoff run signoff/veldt_lsu.toml
-
-# the project's own checks
-step floorplan_slice make ci-check-floorplan
-step floorplan_top make check-floorplan-top
-step floorplan_routed make check-floorplan-routed
-step flat_timing make flat-timing
-step scan_shift make scan-shift
-step fourstate make fourstate
-step stress make stress
+step signoff_top signoff run signoff/veldt_lsu.toml -j "$SIGNOFF_CORES" &
+own_checks &
+wait
 
 echo
+passed=$(grep -l '^PASS ' build/signoff_all/*.result | wc -l)
+failures=$(grep -l '^FAIL ' build/signoff_all/*.result | xargs -r -n1 basename | sed 's/\.result$//')
+failed=$(echo -n "$failures" | grep -c . || true)
 if [ "$failed" -gt 0 ]; then
-  echo "failed steps: ${failures[*]}"
+  echo "failed steps:" $failures
 fi
 echo "$passed passed, $failed failed"
+
+# a step that left no result failed
+expected=$(grep -c -E '^ *step [a-z_]+ ' "$0")
+if [ $((passed + failed)) -ne "$expected" ]; then
+  echo "$((expected - passed - failed)) of $expected steps left no result"
+  exit 1
+fi
 [ "$failed" -eq 0 ]
