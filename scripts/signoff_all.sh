@@ -9,6 +9,13 @@ rm -rf build/signoff_all
 mkdir -p build/signoff_all
 SIGNOFF_CORES=${SIGNOFF_CORES:-6}
 
+# SIGNOFF_RECORD=1 writes the runs' figures to runs/signoff.csv, for a run
+# that is to be recorded and committed.
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+
 step() {
   local name=$1
   shift
@@ -28,7 +35,7 @@ step() {
 
 # the slice's sign-off run, which the top's levels check reads
 slice_signoff() {
-  step signoff_slice signoff run signoff/lsu_slice.toml -j "$SIGNOFF_CORES"
+  step signoff_slice signoff run signoff/lsu_slice.toml -j "$SIGNOFF_CORES" "${record[@]}"
 }
 
 # the top to GDS, and the feed points that follow both grids
@@ -56,7 +63,7 @@ slice_signoff &
 top_layout &
 wait
 
-step signoff_top signoff run signoff/veldt_lsu.toml -j "$SIGNOFF_CORES" &
+step signoff_top signoff run signoff/veldt_lsu.toml -j "$SIGNOFF_CORES" "${record[@]}" &
 own_checks &
 wait
 
