@@ -17,6 +17,7 @@ help:
 	@echo "make stress     stress runs beyond the specification's figures"
 	@echo "make ci         what CI runs on every landing"
 	@echo "make model      protocol models (outside CI)"
+	@echo "make compare-abstracts  the two revisions' slice abstracts, pin for pin"
 	@echo "make signoff    every level from a clean checkout to GDS and sign-off"
 
 # design descriptions for the sign-off command, generated from the file lists
@@ -51,3 +52,33 @@ signoff:
 # every check that CI runs on a landing
 ci:
 	scripts/ci_steps.sh
+
+# pin-for-pin comparison of the two revisions' slice abstracts
+ABSTRACT_BASE ?= $(SLICE)/views
+ABSTRACT_NEW ?= build/revb/lsu_slice/views
+ABSTRACT_FILES := lsu_slice.lef lsu_slice_SS.lib lsu_slice_TT.lib lsu_slice_FF.lib
+COMPARE := build/compare_abstracts
+
+.PHONY: compare-abstracts compare-abstracts-bad
+compare-abstracts: $(addprefix $(ABSTRACT_BASE)/,$(ABSTRACT_FILES)) $(addprefix $(ABSTRACT_NEW)/,$(ABSTRACT_FILES))
+	python3 scripts/compare_abstracts.py --report $(COMPARE)/lsu_slice.txt $(ABSTRACT_BASE) $(ABSTRACT_NEW)
+
+# The comparison must pass on revision A against itself, and fail on a copy
+# with one pin moved by 0.576 um along the edge and on a copy with one pin
+# renamed.
+compare-abstracts-bad: $(addprefix $(SLICE)/views/,$(ABSTRACT_FILES))
+	rm -rf $(COMPARE)/moved $(COMPARE)/renamed && mkdir -p $(COMPARE)/moved $(COMPARE)/renamed
+	python3 scripts/compare_abstracts.py --report $(COMPARE)/self.txt $(SLICE)/views $(SLICE)/views
+	awk '/^  PIN req_valid$$/ { inside = 1 } inside && $$1 == "RECT" { $$2 += 0.576; $$4 += 0.576 } \
+	  /^  END req_valid$$/ { inside = 0 } { print }' $(SLICE)/views/lsu_slice.lef > $(COMPARE)/moved/lsu_slice.lef
+	sed -e 's/^  PIN rsp_ready$$/  PIN rsp_ready_n/' -e 's/^  END rsp_ready$$/  END rsp_ready_n/' \
+	  $(SLICE)/views/lsu_slice.lef > $(COMPARE)/renamed/lsu_slice.lef
+	for corner in SS TT FF; do \
+	  ln -s $$(realpath $(SLICE)/views/lsu_slice_$$corner.lib) $(COMPARE)/moved/; \
+	  ln -s $$(realpath $(SLICE)/views/lsu_slice_$$corner.lib) $(COMPARE)/renamed/; \
+	done
+	! python3 scripts/compare_abstracts.py $(SLICE)/views $(COMPARE)/moved > $(COMPARE)/moved.log
+	grep -H '^lef: pin req_valid shapes differ' $(COMPARE)/moved.log
+	! python3 scripts/compare_abstracts.py $(SLICE)/views $(COMPARE)/renamed > $(COMPARE)/renamed.log
+	grep -H '^lef: pin rsp_ready only in the base' $(COMPARE)/renamed.log
+	grep -H '^lef: pin rsp_ready_n only in the new revision' $(COMPARE)/renamed.log
