@@ -7,6 +7,7 @@ VERILATOR ?= verilator
 include tools/tools.mk
 include tools/sim.mk
 include tools/flat_timing.mk
+include tools/handoff.mk
 include model/murphi/model.mk
 
 .PHONY: help designs lint unit bench stress ci signoff slice-sources top-sources
@@ -17,6 +18,7 @@ help:
 	@echo "make stress     stress runs beyond the specification's figures"
 	@echo "make ci         what CI runs on every landing"
 	@echo "make model      protocol models (outside CI)"
+	@echo "make handoff    hand-off views of both revisions in build/handoff"
 	@echo "make compare-abstracts  the two revisions' slice abstracts, pin for pin"
 	@echo "make signoff    every level from a clean checkout to GDS and sign-off"
 
