@@ -20,6 +20,7 @@ help:
 	@echo "make model      protocol models (outside CI)"
 	@echo "make handoff    hand-off views of both revisions in build/handoff"
 	@echo "make compare-abstracts  the two revisions' slice abstracts, pin for pin"
+	@echo "make floorplan-picture  the README picture from the placed top"
 	@echo "make signoff    every level from a clean checkout to GDS and sign-off"
 
 # design descriptions for the sign-off command, generated from the file lists
@@ -84,3 +85,12 @@ compare-abstracts-bad: $(addprefix $(SLICE)/views/,$(ABSTRACT_FILES))
 	! python3 scripts/compare_abstracts.py $(SLICE)/views $(COMPARE)/renamed > $(COMPARE)/renamed.log
 	grep -H '^lef: pin rsp_ready only in the base' $(COMPARE)/renamed.log
 	grep -H '^lef: pin rsp_ready_n only in the new revision' $(COMPARE)/renamed.log
+
+# README picture: the placed top's slices, spine units and keep-out
+.PHONY: floorplan-picture
+floorplan-picture: $(TOP)/3_place.def $(SLICE)/views/lsu_slice.lef flow/floorplan_picture.py
+	mkdir -p build/pictures
+	$(KLAYOUT) -zz -r flow/floorplan_picture.py -rd def_file=$(TOP)/3_place.def -rd image_file=build/pictures/veldt_lsu_floorplan.png \
+	  -rd lef_files="$(CELL_LEFS) $(SLICE)/views/lsu_slice.lef" > build/pictures/veldt_lsu_floorplan.log 2>&1 \
+	  || { tail -20 build/pictures/veldt_lsu_floorplan.log; exit 1; }
+	cp build/pictures/veldt_lsu_floorplan.png doc/veldt_lsu_floorplan.png
