@@ -85,6 +85,18 @@ named in the tools README (`tools/`), OpenROAD, KLayout, Verilator and rumur (fo
 `make model`), and the `signoff` command, which is the project's sign-off.
 Only SIGNOFF PASS counts as signed off.
 
+## Hand-off
+
+`make handoff` writes the hand-off views of each revision and level into
+`build/handoff/reva/` and `build/handoff/revb/`: GDS, abstract LEF, Liberty
+at SS, TT and FF, the netlist without and with supply pins, SPEF for each
+corner and the SDC of each mode. Revision B is not built, so only `make
+handoff-reva` runs now. `make compare-abstracts` compares the two
+revisions' slice abstracts pin for pin and writes its table to
+`build/compare_abstracts/`, and `make compare-abstracts-bad` shows it
+failing on a moved and on a renamed pin. What chip integration needs beyond
+the views is in Veldt-LSU integration, in `doc/`.
+
 ## Test
 
     make ci
