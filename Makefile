@@ -19,8 +19,8 @@ help:
 	@echo "make ci         what CI runs on every landing"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make handoff    hand-off views of both revisions in build/handoff"
-	@echo "make compare-abstracts  the two revisions' slice abstracts, pin for pin"
-	@echo "make floorplan-picture  the README picture from the placed top"
+	@echo "make compare-abstracts   the two revisions' slice abstracts, pin for pin"
+	@echo "make floorplan-picture   the README picture from the placed top"
 	@echo "make signoff    every level from a clean checkout to GDS and sign-off"
 
 # design descriptions for the sign-off command, generated from the file lists

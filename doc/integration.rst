@@ -134,9 +134,9 @@ clock          SS                    TT                    FF
 The top's tree is built to the latency of the slices' clock pins, so that
 its own registers are clocked with the slices' registers. The Eighth pass
 record gives 548 ps of latency and 50.2 ps of skew at the top's own
-registers at SS, and 18.0 ps of skew at its port registers. The chip's
-clock tree must balance the block at these latencies, not at the ``clk``
-pin.
+registers at SS, and 18.0 ps of skew at its port registers. The ``clk``
+pin is not a sink, so the chip's clock tree must balance the block with
+these latencies.
 
 Every port budget counts from the mean arrival of its clock at the block's
 own registers, which the hand-off SDC names. The chip therefore has the
@@ -154,8 +154,8 @@ scan inputs and outputs            ``clk``      unused          4 / 4 ns
 =================================  ===========  ==============  ==============
 
 The register handshake crosses between the two clocks through two-flop
-synchronizers inside the block. The scan pins carry nothing in ``func`` and are bounded by one shift period
-there (Veldt-LSU constraints, Exceptions).
+synchronizers inside the block. The scan pins carry nothing in ``func`` and
+are bounded there by one shift period (Veldt-LSU constraints, Exceptions).
 
 Resets
 ------
@@ -232,8 +232,9 @@ M8 straps would cross the M7 straps (Veldt-LSU floorplan, Top power). The
 M8 straps are an assumption of this block: horizontal, 20 um apart for
 each net, VDD 5 um above each multiple of 20 um from the die's lower edge
 and VSS 10 um above VDD. That gives 1,712 VDD and 1,605 VSS feed points.
-If the chip's M8 straps stand elsewhere, ``make top-sources`` must be run
-on the chip's places and the top's IR drop measured again.
+If the chip's M8 straps stand elsewhere, the feed points that ``make
+top-sources`` writes must follow them, and the top's IR drop must be
+measured again.
 
 The specification's static drop of 3% per rail is shared between the two
 levels, whose drops add.
@@ -311,9 +312,12 @@ B           also tries the block minimum    later        not built
 
 Revision B changes the slices alone, in the same outline and pins.
 ``make compare-abstracts`` compares the two revisions' slice abstracts pin
-for pin, and passes only if the LEF and the pin lists of the three
-Liberty views match. It has not run on revision B, because revision B's
-slice views are not built.
+for pin. It passes only if the macro's size and class, every pin's
+direction, use, layers and shapes in the LEF, and the pin lists of the three
+Liberty views match. It also tabulates, for each bus, how far the setup,
+hold and clock-to-output times moved (read at 20 ps transitions and 5 fF),
+and a timing change alone does not fail it. It has not run on revision B,
+because revision B's slice views are not built.
 
 In revision A, CTRL bit 1 is stored and read back and has no effect, and
 every compressed block's header has its base select bits (51:48) at 0. In

@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Compare two revisions' abstracts of one block pin for pin.
-
-usage: compare_abstracts.py [--name NAME] [--report FILE] BASE NEW
-
-BASE and NEW are views folders holding NAME.lef and NAME_SS.lib,
-NAME_TT.lib and NAME_FF.lib. Any difference in the macro's size or class,
-or in a pin's name, direction, use, layers or shapes, or in the Liberty pin
-lists, fails the comparison (exit 1). Timing changes are reported in a table
-by bus and do not fail it. A file that cannot be read fails it too.
-"""
 import argparse
 import bisect
 import os
@@ -346,7 +336,7 @@ def compare_pins(corner, base, new):
 
 
 def main():
-    parser = argparse.ArgumentParser(usage=__doc__.split('\n')[2][7:])
+    parser = argparse.ArgumentParser(description='Compare two views folders of one block pin for pin.')
     parser.add_argument('base')
     parser.add_argument('new')
     parser.add_argument('--name', default='lsu_slice')
