@@ -99,6 +99,7 @@ module slice_lookup
   logic [2:0] through_slot;
   logic [2:0] through_block;
   logic [2:0] buffer_slot_index;
+  logic code_changed;
 
   // tag compare
   always_comb begin
@@ -177,6 +178,10 @@ module slice_lookup
     through_block <= req_block;
   end
 
+  // A new code that equals the block's present code leaves the metadata as it is, so
+  // re-encoding a block to its code sends no metadata write.
+  assign code_changed = slot_meta[code_slot][4*code_block +: 4] != code;
+
   // slot state
   assign touch = install ? (8'b1 << install_slot) : ((go && !ignored) ? hit_slot : 8'b0);
 
@@ -196,7 +201,7 @@ module slice_lookup
 
         if (install && install_slot == 3'(s)) begin
           slot_meta_dirty[s] <= install_meta_dirty;
-        end else if ((clear_fire && hit_slot[s]) || (code_update && code_slot == 3'(s))) begin
+        end else if ((clear_fire && hit_slot[s]) || (code_update && code_slot == 3'(s) && code_changed)) begin
           slot_meta_dirty[s] <= 1'b1;
         end else if (meta_clean && meta_clean_slot == 3'(s)) begin
           slot_meta_dirty[s] <= 1'b0;
