@@ -11,6 +11,9 @@ const
   CLEAR_COLOR : 0;
   INITIAL_COLOR : 1;
 
+  -- false takes the block's write identifier at the encoder's read
+  ID_AT_FIRST_BEAT : true;
+
   -- a byte decoded through the wrong metadata code
   JUNK : 2;
 
@@ -101,6 +104,7 @@ var
   refill_sent : array [sector_number] of boolean;
   refill_data : array [sector_number] of block_image;
 
+  packer_slot : slot_index;
   packer_tile : tile_number;
   packer_image : block_image;
   packer_id : write_id;
@@ -191,12 +195,19 @@ begin
   return exists byte : byte_number do !isundefined(slots[slot].held[byte]) end;
 end;
 
+-- the packer holds the slot only while the block's code is not yet in it
+function packer_holds(slot : slot_index) : boolean;
+begin
+  return !isundefined(packer_slot) & packer_slot = slot;
+end;
+
 function slot_clean(slot : slot_index) : boolean;
 begin
   return slot_valid(slot)
          & !slots[slot].opening
          & (slots[slot].state = ABSENT | slots[slot].state = CLEAN)
          & !holds_bytes(slot)
+         & !packer_holds(slot)
          & !slots[slot].metadata_dirty;
 end;
 
@@ -367,6 +378,7 @@ begin
   undefine refill_slot;
   undefine refill_sent;
   undefine refill_data;
+  undefine packer_slot;
   undefine packer_tile;
   undefine packer_image;
   undefine packer_id;
@@ -515,6 +527,7 @@ ruleset slot : slot_index do
   rule "clear hit"
     waiting(CLEAR_TILE) & slot_valid(slot) & slots[slot].tile = lookup.tile
     & !slots[slot].opening & !holds_bytes(slot) & slots[slot].state != FILL
+    & !packer_holds(slot)
   ==>
   begin
     slots[slot].metadata := FAST_CLEAR;
@@ -640,35 +653,55 @@ end;
 
 -- cleaning
 
--- the encoder takes its write identifier before the first read, so that the
--- table covers the block from the cycle it turns clean
+procedure update_code(slot : slot_index; format : metadata_code);
+begin
+  if slots[slot].metadata != format then
+    slots[slot].metadata := format;
+    slots[slot].metadata_dirty := true;
+  endif;
+end;
+
+procedure take_block(slot : slot_index);
+begin
+  packer_tile := slots[slot].tile;
+  packer_image.format := format_of(slots[slot].bank);
+  packer_image.data := slots[slot].bank;
+  packer_sent := 0;
+  slots[slot].state := CLEAN;
+end;
+
+-- the table covers the block from the read that turns it clean
 ruleset slot : slot_index; id : write_id do
-  rule "encoder reads dirty block"
-    cleaning_allowed() & slot_valid(slot) & slots[slot].state = DIRTY & packer_idle()
+  rule "encoder reads dirty block with identifier"
+    !ID_AT_FIRST_BEAT
+    & cleaning_allowed() & slot_valid(slot) & slots[slot].state = DIRTY & packer_idle()
     & id_free(id) & !region_busy(slots[slot].tile)
   ==>
-  var
-    format : metadata_code;
   begin
-    format := format_of(slots[slot].bank);
-    packer_tile := slots[slot].tile;
-    packer_image.format := format;
-    packer_image.data := slots[slot].bank;
-    send_write(id, packer_tile, sectors_of(format));
+    take_block(slot);
+    send_write(id, packer_tile, sectors_of(packer_image.format));
     packer_id := id;
-    packer_sent := 0;
-    slots[slot].state := CLEAN;
-    if slots[slot].metadata != format then
-      slots[slot].metadata := format;
-      slots[slot].metadata_dirty := true;
-    endif;
+    update_code(slot, packer_image.format);
+  end;
+end;
+
+-- the slot stays unclean from the read until the first beat takes an
+-- identifier and brings the code into the slot
+ruleset slot : slot_index do
+  rule "encoder reads dirty block"
+    ID_AT_FIRST_BEAT
+    & cleaning_allowed() & slot_valid(slot) & slots[slot].state = DIRTY & packer_idle()
+  ==>
+  begin
+    take_block(slot);
+    packer_slot := slot;
   end;
 end;
 
 ruleset slot : slot_index do
   rule "metadata into line"
     cleaning_allowed() & slot_valid(slot) & slots[slot].metadata_dirty
-    & !slots[slot].opening & !holds_bytes(slot)
+    & !slots[slot].opening & !holds_bytes(slot) & !packer_holds(slot)
     & slots[slot].state != DIRTY & slots[slot].state != FILL
     & !region_busy(slots[slot].tile)
     & line_valid() & line_word = word_of(slots[slot].tile)
@@ -682,7 +715,7 @@ ruleset slot : slot_index do
 
   rule "metadata held for fetch"
     cleaning_allowed() & slot_valid(slot) & slots[slot].metadata_dirty
-    & !slots[slot].opening & !holds_bytes(slot)
+    & !slots[slot].opening & !holds_bytes(slot) & !packer_holds(slot)
     & slots[slot].state != DIRTY & slots[slot].state != FILL
     & !region_busy(slots[slot].tile)
     & !(line_valid() & line_word = word_of(slots[slot].tile))
@@ -698,7 +731,7 @@ end;
 ruleset slot : slot_index; id : write_id do
   rule "metadata written to l2"
     cleaning_allowed() & slot_valid(slot) & slots[slot].metadata_dirty
-    & !slots[slot].opening & !holds_bytes(slot)
+    & !slots[slot].opening & !holds_bytes(slot) & !packer_holds(slot)
     & slots[slot].state != DIRTY & slots[slot].state != FILL
     & !region_busy(slots[slot].tile)
     & !(line_valid() & line_word = word_of(slots[slot].tile))
@@ -722,9 +755,7 @@ end;
 
 -- packer
 
-rule "block beat sent"
-  !packer_idle() & !isundefined(packer_id) & write_credits > 0
-==>
+procedure send_block_beat();
 var
   beat : write_beat;
 begin
@@ -740,6 +771,27 @@ begin
     undefine packer_id;
     undefine packer_sent;
   endif;
+end;
+
+ruleset id : write_id do
+  rule "first block beat takes identifier"
+    !packer_idle() & isundefined(packer_id) & id_free(id) & write_credits > 0
+    & !region_busy(packer_tile)
+  ==>
+  begin
+    send_write(id, packer_tile, sectors_of(packer_image.format));
+    packer_id := id;
+    update_code(packer_slot, packer_image.format);
+    undefine packer_slot;
+    send_block_beat();
+  end;
+end;
+
+rule "block beat sent"
+  !packer_idle() & !isundefined(packer_id) & write_credits > 0
+==>
+begin
+  send_block_beat();
 end;
 
 -- flush

@@ -4,11 +4,16 @@ MODEL_THREADS := 4
 MODEL_TIME_LIMIT := 300
 MODEL_CC := cc
 
-MODEL_CHECKS := $(addprefix model-,$(MODEL_NAMES))
+MODEL_EARLY_NAMES := $(addsuffix _early_id,$(MODEL_NAMES))
+
+MODEL_CHECKS := $(addprefix model-,$(MODEL_NAMES) $(MODEL_EARLY_NAMES))
 MODEL_VERIFIERS := $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
+MODEL_EARLY_VERIFIERS := $(addprefix $(MODEL_BUILD)/,$(MODEL_EARLY_NAMES))
+MODEL_RUMUR := rumur --threads $(MODEL_THREADS) --deadlock-detection stuttering \
+  --symmetry-reduction heuristic --pack-state off --colour off
 
 .PHONY: model $(MODEL_CHECKS)
-.SECONDARY: $(addsuffix .c,$(MODEL_VERIFIERS))
+.SECONDARY: $(addsuffix .c,$(MODEL_VERIFIERS) $(MODEL_EARLY_VERIFIERS)) $(addsuffix .m,$(MODEL_EARLY_VERIFIERS))
 
 model: $(MODEL_CHECKS)
 
@@ -16,10 +21,19 @@ model: $(MODEL_CHECKS)
 $(addsuffix .c,$(MODEL_VERIFIERS)): $(MODEL_BUILD)/%.c: model/murphi/%.m model/murphi/model.mk
 	@command -v rumur > /dev/null || { echo "rumur not found, install the Debian package rumur"; exit 1; }
 	@mkdir -p $(MODEL_BUILD)
-	rumur --threads $(MODEL_THREADS) --deadlock-detection stuttering \
-	  --symmetry-reduction heuristic --pack-state off --colour off --output $@ $<
+	$(MODEL_RUMUR) --output $@ $<
 
-$(MODEL_VERIFIERS): $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
+# the same models with the write identifier taken at the encoder's start
+$(addsuffix .m,$(MODEL_EARLY_VERIFIERS)): $(MODEL_BUILD)/%_early_id.m: model/murphi/%.m model/murphi/model.mk
+	@grep -q '^  ID_AT_FIRST_BEAT : true;$$' $< || { echo "$<: ID_AT_FIRST_BEAT is not true"; exit 1; }
+	@mkdir -p $(MODEL_BUILD)
+	sed 's/^  ID_AT_FIRST_BEAT : true;$$/  ID_AT_FIRST_BEAT : false;/' $< > $@
+
+$(addsuffix .c,$(MODEL_EARLY_VERIFIERS)): $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	@command -v rumur > /dev/null || { echo "rumur not found, install the Debian package rumur"; exit 1; }
+	$(MODEL_RUMUR) --output $@ $<
+
+$(MODEL_VERIFIERS) $(MODEL_EARLY_VERIFIERS): $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) -std=c11 -O2 -mcx16 -o $@ $< -lpthread
 
 # a verifier that finds an error, crashes or runs out of time fails the target

@@ -11,6 +11,9 @@ const
   CLEAR_COLOR : 0;
   INITIAL_COLOR : 1;
 
+  -- false takes the block's write identifier at the encoder's start
+  ID_AT_FIRST_BEAT : true;
+
   -- a byte decoded through the wrong metadata code
   JUNK : 2;
 
@@ -107,6 +110,7 @@ type
   end;
 
   send_entry : record
+    slot : slot_index;
     tile : tile_number;
     id : write_id;
     image : block_image;
@@ -278,6 +282,13 @@ begin
   return !isundefined(sender.tile);
 end;
 
+-- the sender keeps the slot until the block's code is in it
+function encoder_holds(slot : slot_index) : boolean;
+begin
+  return (encoder_valid() & encoder.slot = slot)
+         | (sender_valid() & !isundefined(sender.slot) & sender.slot = slot);
+end;
+
 function fetch_valid() : boolean;
 begin
   return !isundefined(fetch_word);
@@ -349,7 +360,7 @@ begin
 end;
 
 -- a block that the encoder holds keeps its slot from being clean until the
--- packer has written the block's new code into the slot
+-- block's new code is in the slot
 function slot_clean(slot : slot_index) : boolean;
 begin
   return slot_valid(slot)
@@ -357,7 +368,7 @@ begin
          & (slots[slot].state = ABSENT | slots[slot].state = CLEAN)
          & !has_entry(slot)
          & !buffer_holds(slot)
-         & !(encoder_valid() & encoder.slot = slot)
+         & !encoder_holds(slot)
          & !slots[slot].metadata_dirty;
 end;
 
@@ -433,6 +444,15 @@ begin
   for id : write_id do
     if id_free(id) then result := id; endif;
   end;
+end;
+
+-- a new code marks the metadata dirty only when it differs
+procedure update_code(slot : slot_index; format : metadata_code);
+begin
+  if slots[slot].metadata != format then
+    slots[slot].metadata := format;
+    slots[slot].metadata_dirty := true;
+  endif;
 end;
 
 -- cleaning target
@@ -712,7 +732,7 @@ begin
           -- overwrites, and waits only for the buffer, a refill and the encoder
           case CLEAR_TILE:
             if !buffer_holds(hit) & slots[hit].state != FILL
-               & !(encoder_valid() & encoder.slot = hit) then
+               & !encoder_holds(hit) then
               action := CLEAR_HIT;
             endif;
         endswitch;
@@ -744,7 +764,7 @@ begin
     endif;
     tile := slots[target].tile;
     if slots[target].metadata_dirty & !slots[target].opening
-       & !has_entry(target) & !buffer_holds(target)
+       & !has_entry(target) & !buffer_holds(target) & !encoder_holds(target)
        & slots[target].state != DIRTY & slots[target].state != FILL
        & !region_busy(tile) then
       writeback_code := slots[target].metadata;
@@ -783,7 +803,8 @@ begin
       write_choice := LINE_WRITE;
     elsif writeback = TO_L2 & any_id_free() then
       write_choice := TILE_WRITE;
-    elsif sender_valid() then
+    elsif sender_valid()
+          & (!isundefined(sender.id) | (any_id_free() & !region_busy(sender.tile))) then
       write_choice := BLOCK_BEAT;
     endif;
   endif;
@@ -791,8 +812,9 @@ begin
     writeback := NO_WRITEBACK;
   endif;
 
-  -- encoder start, which leaves an identifier to a metadata write of the same
-  -- cycle and never takes a tile that a clear takes in that cycle
+  -- encoder start, which never takes a tile that a clear takes in that cycle,
+  -- and which leaves an identifier to a metadata write of the same cycle when
+  -- it takes one
   if encoder_valid() then
     for word : word_number do
       if isundefined(encoder_read) & !encoder.read[word] then
@@ -806,9 +828,11 @@ begin
       endif;
     endif;
   elsif !isundefined(target) & !(action = CLEAR_HIT & hit = target) then
-    if slots[target].state = DIRTY & !region_busy(slots[target].tile)
-       & (free_ids() > 1
-          | (free_ids() = 1 & write_choice != LINE_WRITE & write_choice != TILE_WRITE)) then
+    if slots[target].state = DIRTY
+       & (ID_AT_FIRST_BEAT
+          | (!region_busy(slots[target].tile)
+             & (free_ids() > 1
+                | (free_ids() = 1 & write_choice != LINE_WRITE & write_choice != TILE_WRITE)))) then
       encoder_start := target;
       if !drain_use[0] & !refill_use[0] & !(load_use & lookup.word = 0) then
         encoder_read := 0;
@@ -938,11 +962,13 @@ begin
 
   -- encoder reads, turning the block clean at its first word
   if !isundefined(encoder_start) then
-    find_free_id(id);
-    take_id(id, slots[encoder_start].tile);
     encoder.slot := encoder_start;
     encoder.tile := slots[encoder_start].tile;
-    encoder.id := id;
+    if !ID_AT_FIRST_BEAT then
+      find_free_id(id);
+      take_id(id, slots[encoder_start].tile);
+      encoder.id := id;
+    endif;
     for word : word_number do
       encoder.read[word] := false;
     end;
@@ -957,13 +983,14 @@ begin
   elsif encoder_valid() & isundefined(encoder_start) & !sender_valid()
         & forall word : word_number do encoder.read[word] end then
     format := format_of(encoder.data);
-    if slots[encoder.slot].metadata != format then
-      slots[encoder.slot].metadata := format;
-      slots[encoder.slot].metadata_dirty := true;
+    if ID_AT_FIRST_BEAT then
+      sender.slot := encoder.slot;
+    else
+      update_code(encoder.slot, format);
+      write_table[encoder.id].beats := sectors_of(format);
+      sender.id := encoder.id;
     endif;
-    write_table[encoder.id].beats := sectors_of(format);
     sender.tile := encoder.tile;
-    sender.id := encoder.id;
     sender.image.format := format;
     sender.image.data := encoder.data;
     sender.sent := 0;
@@ -1105,6 +1132,14 @@ begin
       write_table[id].beats := 1;
       send_beat(id, 0, beat);
     case BLOCK_BEAT:
+      if isundefined(sender.id) then
+        find_free_id(id);
+        take_id(id, sender.tile);
+        write_table[id].beats := sectors_of(sender.image.format);
+        sender.id := id;
+        update_code(sender.slot, sender.image.format);
+        undefine sender.slot;
+      endif;
       undefine beat;
       beat.kind := BLOCK_WRITE;
       beat.tile := sender.tile;
