@@ -438,8 +438,11 @@ The protocol models (Veldt-LSU protocol model) checked the slice's
 ordering at the smallest sizes at which requests collide and fixed these
 rules, which the RTL follows.
 
-1. The encoder takes a free write identifier, and with it the write-table
-   entry for the block's region, before it reads the block's first word.
+1. A block write takes a free write identifier, and with it the
+   write-table entry for the block's region, when its first beat is sent.
+   The first beat waits while no identifier is free or the table holds an
+   entry for the region. The block's new code goes into the slot in the
+   next cycle.
 2. A miss invalidates a clean victim line in the cycle in which it chooses
    it. A dirty victim takes metadata write-backs until its 8-byte write is
    sent. A later write-back to that word goes out as a 4-byte write and
@@ -448,15 +451,15 @@ rules, which the RTL follows.
    write-back buffer holds a block of the tile, a block of the tile is in
    FILL, or the encoder holds a block of the tile.
 4. A slot is not clean while the encoder holds one of its blocks, from the
-   first read until the block's code is in the slot.
+   first read until the block's code is in the slot, and its metadata is not
+   written back in that time.
 5. A CLEAR of a tile and the encoder's start on a block of that tile never
    take effect in the same cycle.
 6. A metadata write-back into a line in the cycle in which a miss chooses
    that line as its victim makes the victim dirty.
 7. A line's 8-byte write waits while a tile's metadata goes into that line.
-8. The packer's new code goes into the slot when the widths are known, and
-   marks the metadata dirty only when the code changes. A CLEAR also marks
-   it dirty.
+8. A block's new code marks the metadata dirty only when it differs from the
+   code in the slot. A CLEAR also marks it dirty.
 9. When the write-back buffer and a load both need a refill, the buffer's
    block is refilled first.
 10. The slice sends one L2 read and one write beat a cycle. The metadata
@@ -465,20 +468,18 @@ rules, which the RTL follows.
 11. A drain's write and the encoder's first read of one block in the same
     cycle leave the block DIRTY.
 
-The frozen RTL departs from two of these rules, as found after the RTL
-freeze while tests were written for the top's mutant survivors; neither
-makes any check of the bench fail, and the protocol models have not been
-run again in the RTL's form:
-
-* Rule 1: the encoder takes its write identifier and write-table entry
-  when the block's first beat is sent, not before it reads the block's
-  first word.
-* Rule 8: every new code from the packer marks the metadata dirty, whether
-  or not the code changed, so a tile can take metadata write-backs of
-  unchanged words. This costs L2 write traffic, not correctness.
-
-Both stand as weaknesses of revision A; a change to the RTL needs a
-failing test or a report first (RTL freeze).
+Rule 1 first gave the encoder its identifier before the block's first
+read. It was written against counterexample 1 of the protocol models, in
+which a block's new code reached the slot and the metadata cache while
+the block's write still waited for an identifier, outside the write table.
+The slot counted clean and was taken, and when the tile opened again its
+refill read the old sectors through the new code. In the RTL's order the
+code reaches the slot a cycle after the table entry, and until then the
+slot counts the encode (rule 4), so neither a metadata write-back nor a
+refill can overtake the block write. The message model finds the
+counterexample again when the code is brought in at the read without the
+entry, and both models pass in either order of rule 1 (Veldt-LSU protocol
+model, Results).
 
 The metadata cache takes one operation at a time, so a fetch completes and
 installs its line before a write-back of the same word is taken. The held
