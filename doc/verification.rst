@@ -225,6 +225,18 @@ it must return CLEAR_COLOR. A slice that let the CLEAR fire while the
 encoder still held a block would take that block's code into the slot after
 the CLEAR and read the old data back.
 
+The tiles run ends in slice 4 with the metadata writes that follow a
+store (interface, Memory image). Four blocks of one tile are stored whole
+and flushed, which must write the tile's metadata word. The same blocks are
+then stored again without a change of code: block 0 with the same data,
+block 1 with another raw block, block 2 with one pixel that is merged over
+its refill, and block 3 with another block of the same widths. The flush
+that follows must write sectors of all four blocks and no metadata word in
+slice 4. Block 3 then becomes raw, and that flush must write the word
+again. The case counts every masked write of the slice at the L2 write
+port, so it does not tell a 4-byte from an 8-byte write, and it does not
+cover a code that changes and changes back before the flush.
+
 The registers run ends with stores whose mask is empty, all in slice 0.
 They go to a resident tile whose blocks 0 to 3 are present and 4 to 7
 absent, to a tile that a CLEAR has just fast-cleared, to a fast-clear tile
@@ -358,7 +370,8 @@ run                  cycles  result
 workload             7,610   passes
 random, seed 1       5,529   passes
 ordering             10,934  passes
-tiles                10,868  passes
+tiles                12,333  fails, a metadata word is written after
+                             blocks stored again kept their codes
 registers            11,100  passes
 codec                11,584  passes
 core_reset           6,828   passes
@@ -379,10 +392,17 @@ figure                             value   limit
 =================================  ======  ========
 
 Every block that the runs write to the L2 matches the model's encoding bit
-for bit. The one failure is the design's: four cores that interleave
+for bit. Both failures are the design's. Four cores that interleave
 alternate-word streams finish four blocks within four cycles, and one
 write-back buffer with banks fully busy with partial words cannot absorb
-the burst.
+the burst. In the tiles run the flush after blocks that were stored again
+with their own codes writes one metadata word in slice 4, because the
+design marks the metadata dirty at every new code (the departure from
+ordering rule 8 in the specification):
+
+.. code-block:: text
+
+   ERROR cycle 11881, tiles, unchanged codes: slice 4 writes 1 metadata words though every block of tile 00007804 kept its code
 
 The mutation check passes at both levels with the runs as they stand. The
 figures below are those of sign-off's mutation check on this bench, at its

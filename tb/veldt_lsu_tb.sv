@@ -1463,6 +1463,7 @@ module veldt_lsu_tb;
     background_cleaning(1, 3);
     background_cleaning(2, 5);
     tiles_every_slice();
+    unchanged_codes(4);
   endtask
 
   // Taking the eighth slot of a slice starts the cleaning of its least
@@ -2125,6 +2126,78 @@ module veldt_lsu_tb;
     end
 
     flush_and_check();
+  endtask
+
+  // Flushes, and expects a sector write of blocks 0 to count - 1 of the
+  // tile and, only where a code changed, a metadata write of its slice.
+  task automatic flush_expecting(bit [29:0] tile, int count, bit code_changed);
+    int slice;
+    int earlier;
+    int metadata_writes;
+    slice = int'(slice_of_tile(tile));
+    wait_idle();
+    earlier = u_l2.metadata_writes[slice];
+    flush();
+    metadata_writes = u_l2.metadata_writes[slice] - earlier;
+    $display("tiles: the flush writes %0d metadata words in slice %0d", metadata_writes, slice);
+    for (int block = 0; block < count; block++) begin
+      if (!u_l2.written_sectors.exists(block_in_tile(tile, block))) begin
+        fail($sformatf("block %h is stored again and the flush writes none of its sectors",
+                       block_in_tile(tile, block)));
+      end
+    end
+    if (code_changed && metadata_writes == 0) begin
+      fail($sformatf("slice %0d writes no metadata word though a block of tile %h took a new code", slice, tile));
+    end
+    if (!code_changed && metadata_writes != 0) begin
+      fail($sformatf("slice %0d writes %0d metadata words though every block of tile %h kept its code", slice,
+                     metadata_writes, tile));
+    end
+    board.check_image(u_l2.image, u_l2.written_sectors, meta_base, revision_b, revision_b && minimum_base);
+    board.stored_blocks.delete();
+    resync();
+  endtask
+
+  // Blocks stored again that keep their codes are written, and their
+  // metadata word is not. They are the same data stored whole, another raw
+  // block, one pixel merged into a refilled block and another block of the
+  // same widths. The word is written once a block's code changes.
+  task automatic unchanged_codes(int slice);
+    bit [29:0] tile;
+    block_t same;
+    block_t merged;
+    bit [35:0] address;
+    word_t value;
+    int pixel;
+    int two_sectors [4] = '{3, 3, 2, 2};
+    int one_sector [4] = '{1, 2, 1, 0};
+
+    phase = "tiles, unchanged codes";
+    tile = tile_at(slice, 'hF00);
+    same = width_block(one_sector);
+    merged = width_block(two_sectors);
+    traffic.store_block(0, block_in_tile(tile, 0), same);
+    traffic.store_block(1, block_in_tile(tile, 1), traffic.raw_block());
+    traffic.store_block(2, block_in_tile(tile, 2), merged);
+    traffic.store_block(3, block_in_tile(tile, 3), width_block(one_sector));
+    flush_expecting(tile, 4, 1'b1);
+
+    // Pixel 5 takes the value of pixel 1 or 2, which hold the ends of each
+    // channel's width, so the widths stay as they were.
+    pixel = merged[32 * 5 +: 32] == merged[32 * 1 +: 32] ? 2 : 1;
+    address = word_at(tile, 2, 1);
+    value = '0;
+    value[32 +: 32] = merged[32 * pixel +: 32];
+    traffic.store_block(0, block_in_tile(tile, 0), same);
+    traffic.store_block(1, block_in_tile(tile, 1), traffic.raw_block());
+    void'(traffic.store(2, address, 16'h00F0, value));
+    traffic.store_block(3, block_in_tile(tile, 3), width_block(one_sector));
+    flush_expecting(tile, 4, 1'b0);
+
+    // block 3 from one sector to raw
+    traffic.store_block(0, block_in_tile(tile, 0), same);
+    traffic.store_block(3, block_in_tile(tile, 3), traffic.raw_block());
+    flush_expecting(tile, 1, 1'b1);
   endtask
 
   // The tiles run ends with eight tiles in each slice, cleared and then
