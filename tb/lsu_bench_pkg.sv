@@ -558,15 +558,23 @@ package lsu_bench_pkg;
       return block;
     endfunction
 
+    // The encodings are held in variables: with the calls inside a do-while
+    // condition, the simulator returned an all-zero block, which encodes to
+    // one sector.
     function block_t raw_block();
       block_t block;
-      do begin
+      encoding_t revision_a_encoding;
+      encoding_t revision_b_encoding;
+      forever begin
         for (int index = 0; index < 32; index++) begin
           block[32 * index +: 32] = source.next();
         end
-      end while (codec::encode_block(block, 1'b0).code != CODE_RAW ||
-                 codec::encode_block(block, 1'b1).code != CODE_RAW);
-      return block;
+        revision_a_encoding = codec::encode_block(block, 1'b0);
+        revision_b_encoding = codec::encode_block(block, 1'b1);
+        if (revision_a_encoding.code == CODE_RAW && revision_b_encoding.code == CODE_RAW) begin
+          return block;
+        end
+      end
     endfunction
 
     // preloaded blocks in the L2, as an earlier frame would leave them
