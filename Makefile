@@ -8,6 +8,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/flat_timing.mk
 include model/murphi/model.mk
+include eco/eco.mk
 
 .PHONY: help designs lint unit bench stress ci signoff slice-sources top-sources
 
