@@ -217,8 +217,8 @@ and waits for every write completion. STATUS.BUSY is 1 from the write until
 then. When BUSY falls, STATUS.FLUSHED rises. FLUSHED falls when any core
 request is accepted.
 
-CTRL.MIN_BASE enables revision B's minimum base. In revision A it is
-stored and read back and has no effect.
+A CTRL write writes both bits. A flush written as 0x1 therefore also
+clears MIN_BASE, and software that keeps the bit writes 0x3.
 
 CLEAR_COLOR and META_BASE take a write only while BUSY is 0 and FLUSHED is
 1. A write at any other time is ignored and sets STATUS.REJECTED. The next
@@ -228,6 +228,33 @@ One CLEAR_COLOR applies to every fast-clear block in memory, including
 blocks cleared before the last flush. Before it changes CLEAR_COLOR,
 software must rewrite the fast-clear blocks whose colour it wants to keep
 (a load and a store of every word).
+
+Minimum base
+~~~~~~~~~~~~
+
+In revision B, CTRL.MIN_BASE selects the minimum-base encoding
+(Veldt-LSU specification, Revision B) for the blocks that a slice encodes
+while the bit is 1. In revision A the bit is stored and read back and has
+no effect. It is 0 after ``rst_n``, so revision B writes revision A's L2
+image bit for bit until software sets it.
+
+A block takes the value that its slice holds when its encoding starts. A
+write of the bit reaches every slice a few ``clk`` cycles after the write
+is taken, before ``reg_ack`` rises, and a dirty block may be encoded at any
+time before the next flush. A block is therefore written in the new
+value's format when every store to it since its last write to the L2 was
+accepted after ``reg_ack`` of the CTRL write rose. A block that holds an
+earlier store not yet written may be written in either format. Both decode
+to the same pixels, because a slice decodes every block by the base select
+bits of its header and not by CTRL.
+
+The bit acts only on blocks encoded after it. A block in the L2 keeps its
+header until it is written again, and a flush writes only dirty blocks, so
+clearing the bit and flushing leaves blocks of revision B's format in
+place. A reader of revision A's format, such as the display engine's
+scan-out, sees a channel with its base select bit set as wrong pixels. A
+surface meant for scan-out must therefore be written wholly while MIN_BASE
+is 0, every block of it last encoded with the bit at 0.
 
 Memory image
 ------------

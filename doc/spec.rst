@@ -157,8 +157,82 @@ m`` (0 when ``M = m``). Where ``Wm`` is strictly narrower than revision A's
 signed width, the channel takes ``m`` as its base, ``Wm`` as its width, and
 sets its base select bit. The decoder adds an unsigned field to such a base.
 Ties keep revision A's encoding, so a block that gains nothing is encoded
-exactly as in revision A. CTRL bit 1 enables the choice. In revision A that
-bit is stored and read back at the top but has no effect in the slices.
+exactly as in revision A. The sector count and the raw fallback follow from
+the chosen widths.
+
+CTRL.MIN_BASE (bit 1) enables the choice. Each slice keeps its own copy of
+the bit, which every CTRL write on the configuration bus loads, so neither
+the top nor the slice's pins change. A block takes the value that its slice
+holds in the cycle in which the block's first group enters the encoder. The
+decoder follows the base select bits of the header whatever CTRL holds, so
+a slice of revision B reads blocks of both formats. What software sees of
+the bit is given in the interface document (Minimum base). In revision A
+the bit is stored and read back at the top and has no effect in the slices.
+
+Revision B is an ECO. Its RTL is a patch that the build applies to a copy of
+the frozen RTL, and its layout is made from revision A's database in the
+frozen outline, with the same pins and layers.
+
+Encoder and packer
+~~~~~~~~~~~~~~~~~~
+
+Revision A's widths exist only in the cycle in which the packer loads the
+block, and they feed the plane offsets and the placement multiplexers in
+front of the 1,024 packed-register flops. In revision A's routed slice that
+path has 50.2 ps of setup slack at SS before the 5% OCV, and the path from
+the bank's read data into the encoder 44.3 ps (run record Revision B patch).
+The minimum width adds a subtraction, its bit length, a compare and a
+multiplexer of about 200 ps to either path, so revision B neither computes
+the minimum on the bank's data nor makes the choice in the load cycle.
+
+Each group that the capture register takes is also held for one cycle in a
+group register of the encoder, and each channel's minimum and maximum are
+updated from it. The trackers therefore start at a register, and they hold
+the block's minimum and maximum from the cycle after the packer's load
+until the next block's first group reaches them, which covers the choose
+cycle below. Revision A's signed widths are still gathered on the bank's
+data as before.
+
+The packer then spends two more cycles of its stage:
+
+======  ===================================================================
+cycle   pack stage of revision B
+======  ===================================================================
+load    the capture register is copied into the packed register as four
+        planes of bytes, channel ``c`` in words ``8c`` to ``8c+7``. The
+        signed widths, pixel 0 and the block's MIN_BASE are registered.
+choose  each channel compares ``Wm`` with its signed width. The chosen
+        widths, bases and base select bits, the plane offsets, the raw
+        decision, the sector count and the code are registered.
+plane   planes 0 to 3, one a cycle, packed in place at their offsets
+======  ===================================================================
+
+The pack stage takes 6 cycles, and capture takes 8 at 4 pixels a cycle.
+Capture is released at the load as in revision A and never waits for the
+choice, so a block still takes 8 cycles. Revision B therefore needs
+``PIXELS_PER_CYCLE`` at 4. Because the raw decision comes after the load,
+the packed register always holds the planes, and a raw block is put back
+into address order at the send queue's input. With MIN_BASE at 0 every
+block is encoded exactly as in revision A, and the block takes two more
+cycles from its last read to its first beat.
+
+The unpacker takes the base select bits with the header, and the decoder
+extends a channel's fields with zeros where its bit is set and with the
+sign bit where it is clear.
+
+Size and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+Both revisions are held to the slice ceiling of 100,000 cells, twice the
+corrected planned size (Sizes and margins). The patch's cell cost is
+counted at its first synthesis against revision A's synthesis of the same
+RTL base.
+
+Revision B's utilization is measured as revision A's is: the standard cells
+after scan swap and taps, before repair, over the core area less the
+memories, on the ECO's own database in the frozen outline of 226.368 x
+112.05 um. The figure is reported as it comes out. Nothing is padded or
+cut to reach the 46% that the statement of work expects.
 
 Top units
 ---------
