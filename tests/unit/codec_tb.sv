@@ -354,9 +354,12 @@ module codec_tb;
     refill_queue.push_back(item);
   endtask
 
-  // one cycle of traffic: ready first, then valid, then the checks just before the edge
+  // one cycle of traffic: ready first, then valid, then the checks before the next edge
+  // Inputs change just after the rising edge, because the clock-gate model takes its
+  // enable at the falling edge.
   always begin
-    @(negedge clk);
+    @(posedge clk);
+    #1;
     beat_ready = rst_n && chance(beat_ready_percent);
     pair_ready = rst_n && chance(pair_ready_percent);
     #1;
