@@ -1,0 +1,26 @@
+# revision B's synthesis and timing reports, on the patched copy that eco/eco.mk writes
+REVB_SLICE := $(REVB)/lsu_slice
+
+$(REVB_SLICE)/synth.done: $(REVB)/rtl.done tools/synth_slice.tcl $(SLICE_SDC)
+	mkdir -p $(REVB_SLICE)/logs $(REVB_SLICE)/synth
+	@$(call run_gatesyn,$(REVB_SLICE),tools/synth_slice.tcl,$(REVB)/lsu_slice.f)
+	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(REVB_SLICE)/logs/synth.log | tee $(REVB_SLICE)/synth/results.txt
+	touch $@
+
+.PHONY: revb-slice-synth revb-encoder-paths revb-synth-paths
+revb-slice-synth: $(REVB_SLICE)/synth.done
+
+# setup paths of the encoder and packer in revision A's routed slice
+REVB_BASE ?= $(SLICE)
+
+revb-encoder-paths: $(REVB_BASE)/6_final.odb $(REVB_BASE)/6_final.spef eco/encoder_paths.tcl
+	mkdir -p $(REVB)/logs
+	@$(call run_laypnr,$(REVB),eco/encoder_paths.tcl,encoder_paths,$(slice_env) BASE_DIR=$(REVB_BASE) BLOCK_LEFS="$(MEMORY_LEFS)")
+	grep -E 'slack \(|^Startpoint:|^Endpoint:|^u_.* [-0-9.]+$$' $(REVB)/logs/encoder_paths.log
+
+# encoder and packer paths of both revisions' synthesized slices, ideal clocks
+revb-synth-paths: $(REVB_BASE)/synth.v $(REVB_SLICE)/synth.done eco/synth_paths.tcl
+	mkdir -p $(REVB)/logs
+	@$(call run_laypnr,$(REVB),eco/synth_paths.tcl,synth_paths_a,$(slice_env) NETLIST=$(REVB_BASE)/synth.v BLOCK_LEFS="$(MEMORY_LEFS)")
+	@$(call run_laypnr,$(REVB),eco/synth_paths.tcl,synth_paths_b,$(slice_env) NETLIST=$(REVB_SLICE)/synth/synth.v BLOCK_LEFS="$(MEMORY_LEFS)")
+	grep -H -E '^path|^u_' $(REVB)/logs/synth_paths_a.log $(REVB)/logs/synth_paths_b.log
