@@ -9,6 +9,7 @@ include tools/sim.mk
 include tools/flat_timing.mk
 include model/murphi/model.mk
 include eco/eco.mk
+include tools/revb.mk
 
 .PHONY: help designs lint unit bench stress ci signoff slice-sources top-sources
 
