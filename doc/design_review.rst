@@ -35,8 +35,8 @@ DR-4    Two tiles of one metadata word and a third    high      Each open tile k
         tile pin a 2-way set, and a fourth tile                 metadata bits in its slot, and the  one set; protocol models
         finds no way to evict.                                  cache never pins a line.
 DR-5    Revision B with signed differences from the   high      Unsigned differences from the       reference model self-test;
-        minimum never gains: values 100 to 116 with             minimum, chosen only when strictly  codec with MIN_BASE; open:
-        pixel 0 = 116 need 6 bits against 5.                    narrower.                           revision B RTL not built
+        minimum never gains: values 100 to 116 with             minimum, chosen only when strictly  codec under revision B; codec
+        pixel 0 = 116 need 6 bits against 5.                    narrower.                           unit bench of revision B
 DR-6    rst_n alone in mid-traffic with reads and     high      rst_n also resets the cluster's L2  core_reset; protocol message
         writes outstanding. Late credits overrun the            port, which drops its               model
         counters and stale responses land in reused             transactions. Credits restart at

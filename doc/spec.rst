@@ -224,9 +224,25 @@ Size and utilization
 ~~~~~~~~~~~~~~~~~~~~
 
 Both revisions are held to the slice ceiling of 100,000 cells, twice the
-corrected planned size (Sizes and margins). The patch's cell cost is
-counted at its first synthesis against revision A's synthesis of the same
-RTL base.
+corrected planned size (Sizes and margins). The patch's cost was counted at
+its first synthesis, with the same script and constraints as revision A's
+(run record Revision B patch):
+
+============================  ===========  ===========  =============
+figure                        revision A   revision B   patch
+============================  ===========  ===========  =============
+cells                         50,909       51,829       +920 (+1.8%)
+registers                     13,797       14,003       +206
+standard-cell area (um2)      8,250.0      8,416.7      +166.7 (+2.0%)
+============================  ===========  ===========  =============
+
+The patch costs far less than the 8% that the statement of work expects,
+because the choice reuses the packer's plane datapath and adds only the
+group register, the trackers, the choose logic and the raw reordering at
+the send queue. Scaled by the same ratio of standard-cell area from
+revision A's 9,335 um2 as placed, revision B would fill about 43.9% of the
+frozen outline. This is an estimate until it is measured on the ECO's
+database.
 
 Revision B's utilization is measured as revision A's is: the standard cells
 after scan swap and taps, before repair, over the core area less the

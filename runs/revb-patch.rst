@@ -36,3 +36,88 @@ which neither the load path nor the bank-to-encoder path can take. The
 choice therefore gets a pack cycle of its own, and the minimum and maximum
 are tracked from a registered copy of each group (Veldt-LSU specification,
 Revision B).
+
+Synthesis of the patched slice
+------------------------------
+
+``make revb-slice-synth`` synthesized the patched copy (commit ``4d8a78f``)
+with revision A's script and constraints. Revision A's figures are from the
+same script on the frozen RTL:
+
+============================  ===========  ===========  =============
+figure                        revision A   revision B   patch
+============================  ===========  ===========  =============
+cells                         50,909       51,829       +920 (+1.8%)
+registers                     13,797       14,003       +206
+clock gates                   644          648          +4
+standard-cell area (um2)      8,250.0      8,416.7      +166.7 (+2.0%)
+============================  ===========  ===========  =============
+
+The synthesis log's layout estimate misses the clock by 27 ps (revision A:
+23 ps), on the path from the response queue to ``rsp_valid``, which the
+patch does not touch. ``make revb-synth-paths`` timed the encoder and packer
+groups on both netlists with ideal clocks and no wires (slack in ps):
+
+=============================  ===========  ===========
+path                           revision A   revision B
+=============================  ===========  ===========
+spread to packed register      +75.3        none
+capture to packed register     +196.9       +625.3
+group register to trackers     none         +96.8
+trackers to choice registers   none         +97.4
+header to packed register      +178.1       +207.1
+packed to packed register      +242.1       +267.2
+unpacker, worst into slots     +24.0        +29.1
+=============================  ===========  ===========
+
+The path that limited revision A's encoder is gone, and the new paths start
+and end at registers with about 97 ps. These figures come before layout,
+so the ECO's own placed and routed timing still has to show the setup at
+SS with OCV on them.
+
+Checks of the patched RTL
+-------------------------
+
+``make revb-lint`` reports the same two warnings as revision A's lint
+(``beat_last`` left open at the packer, ``scan_in`` unused in the RTL of the
+slice) and nothing new.
+
+``make revb-codec`` passed on seeds 1 to 8, with 138 to 159 blocks a seed
+taking a minimum base, every block start 8.00 cycles apart at full rate
+with MIN_BASE set, clear and mixed, and the packer's latency 15 cycles from
+the first group to the first beat (revision A: 13). Each of six faults put
+into a copy of the patched RTL made it fail: a tie that takes the minimum,
+fields of a minimum base sign-extended, the running minimum dropped, the
+minimum width one bit short, MIN_BASE forced on, and a raw block's bytes
+reordered wrongly. Revision A's own codec bench failed at both pixel rates
+before this work, since its inputs changed after the falling edge at which
+the clock-gate model takes its enable. It now drives them after the rising
+edge and passes at 4 and 8 pixels a cycle (commit ``a792171``).
+
+The sign-off bench on the patched copy, with the top-level testbench of
+this branch, which still selects revision B with ``+revision_b``:
+
+=====================================  ======================  ===================
+configuration                          runs                    result
+=====================================  ======================  ===================
+top, revision B expected               8 runs, 12 items        PASS, encode_cycles
+                                                               8, load hit 7
+slice, revision B expected             8 runs, 11 items        PASS, encode_cycles
+                                                               8, load hit 7
+top, revision A expected               8 runs, 12 items        11 of 12; see below
+=====================================  ======================  ===================
+
+Each row is ``signoff run --only lock,design,bench`` of a scratch copy of
+``signoff/*_revb.toml`` (lock not applicable, design passed). The
+reference model is not patched, and its self-test passed with 7,076 checks
+and none failed.
+
+With revision B expected, the written blocks of every run matched the
+model's revision B encoding bit for bit (1,188 blocks), and the codec run
+set and cleared MIN_BASE. With revision A expected and the patched RTL,
+seven runs, which never set MIN_BASE, matched revision A's encoding bit for
+bit (999 blocks). The codec run failed as it must in its phase ``codec,
+encode with MIN_BASE``, where revision A's decoder rejects the base select
+bits (``block 00001c4a1 holds an undecodable header under code 1``). The
+workload run does not set MIN_BASE in this testbench, so the encode rate
+with the bit set was measured only by the codec unit bench.
