@@ -231,12 +231,13 @@ its first synthesis, with the same script and constraints as revision A's
 ============================  ===========  ===========  =============
 figure                        revision A   revision B   patch
 ============================  ===========  ===========  =============
-cells                         50,909       51,829       +920 (+1.8%)
+standard cells                50,905       51,825       +920 (+1.8%)
 registers                     13,797       14,003       +206
 standard-cell area (um2)      8,250.0      8,416.7      +166.7 (+2.0%)
 ============================  ===========  ===========  =============
 
-The patch costs far less than the 8% that the statement of work expects,
+The cell counts are those of the sign-off size check, without the four
+SRAMs. The patch costs far less than the 8% that the statement of work expects,
 because the choice reuses the packer's plane datapath and adds only the
 group register, the trackers, the choose logic and the raw reordering at
 the send queue. Scaled by the same ratio of standard-cell area from

@@ -47,11 +47,15 @@ same script on the frozen RTL:
 ============================  ===========  ===========  =============
 figure                        revision A   revision B   patch
 ============================  ===========  ===========  =============
-cells                         50,909       51,829       +920 (+1.8%)
+cells, with the four SRAMs    50,909       51,829       +920 (+1.8%)
 registers                     13,797       14,003       +206
 clock gates                   644          648          +4
 standard-cell area (um2)      8,250.0      8,416.7      +166.7 (+2.0%)
 ============================  ===========  ===========  =============
+
+Sign-off's ``size`` check, run with ``--only size`` on a scratch copy of
+``signoff/lsu_slice_revb.toml`` that names this netlist, passed with
+``synth_cells=51825`` against the ceiling of 100,000 (revision A: 50,905).
 
 The synthesis log's layout estimate misses the clock by 27 ps (revision A:
 23 ps), on the path from the response queue to ``rsp_valid``, which the
@@ -121,3 +125,22 @@ encode with MIN_BASE``, where revision A's decoder rejects the base select
 bits (``block 00001c4a1 holds an undecodable header under code 1``). The
 workload run does not set MIN_BASE in this testbench, so the encode rate
 with the bit set was measured only by the codec unit bench.
+
+Revision B's own cases of the top-level testbench, compiled with
+``REVISION_B`` (the workload with MIN_BASE set and narrowed four-sector
+blocks, and the registers run's MIN_BASE cases), were not yet in this
+branch. A bench run of a working copy of them on the patched copy passed
+every run but tiles, with ``encode_cycles`` 8.000 under MIN_BASE and the
+bit set and cleared four times in mid-traffic in the registers run. Tiles
+failed on its case for ordering rule 8 (``slice 4 writes 1 metadata words
+though every block of tile 00007804 kept its code``), and revision A's
+frozen RTL fails the same case in the same way with that bench, so the
+failure is revision A's known departure from rule 8 and not the patch's.
+
+Not run
+-------
+
+Revision B has no layout yet, so neither the placed and routed setup on
+its encoder paths, nor its utilization in the frozen outline, nor the
+comparison of the two slice abstracts exists. Coverage, mutants and gate
+simulation of revision B were not run.
