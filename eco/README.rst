@@ -49,6 +49,11 @@ target                what it does
 ``revb-lint``         revision A's lint on the patched copy
 ``revb-codec``        the patched codec unit bench at 4 pixels a cycle, on
                       eight seeds
+``revb-codec-bad``    the same bench on a copy whose tie takes the minimum
+                      base (``tests/cases/revb_codec_bad.patch``), which must
+                      fail
+``revb-bench``        the sign-off bench check of both revision B
+                      configurations
 ``revb-designs``      ``designs/lsu_slice_revb.json`` and
                       ``designs/veldt_lsu_revb.json``, by
                       ``scripts/design_json_revb.py`` from revision A's
