@@ -24,3 +24,20 @@ revb-synth-paths: $(REVB_BASE)/synth.v $(REVB_SLICE)/synth.done eco/synth_paths.
 	@$(call run_laypnr,$(REVB),eco/synth_paths.tcl,synth_paths_a,$(slice_env) NETLIST=$(REVB_BASE)/synth.v BLOCK_LEFS="$(MEMORY_LEFS)")
 	@$(call run_laypnr,$(REVB),eco/synth_paths.tcl,synth_paths_b,$(slice_env) NETLIST=$(REVB_SLICE)/synth/synth.v BLOCK_LEFS="$(MEMORY_LEFS)")
 	grep -H -E '^path|^u_' $(REVB)/logs/synth_paths_a.log $(REVB)/logs/synth_paths_b.log
+
+# four-state reset runs on the patched copy
+.PHONY: revb-fourstate
+revb-fourstate: $(REVB)/rtl.done
+	mkdir -p $(REVB)/fourstate
+	@failed=0; \
+	for run in $(FOURSTATE_RUNS); do \
+	  timeout 600 $(POPPY) sim -f $(REVB)/veldt_lsu.f -f tb/veldt_lsu.f --top veldt_lsu_tb --seed 1 \
+	    +test=$$run +revision_b +period_ns=0.909 > $(REVB)/fourstate/$$run.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && tail -1 $(REVB)/fourstate/$$run.log | grep -qx 'BENCH PASS'; then \
+	    echo "PASS four-state $$run"; \
+	  else \
+	    echo "FAIL four-state $$run (exit $$status), see $(REVB)/fourstate/$$run.log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
