@@ -126,6 +126,12 @@ bits (``block 00001c4a1 holds an undecodable header under code 1``). The
 workload run does not set MIN_BASE in this testbench, so the encode rate
 with the bit set was measured only by the codec unit bench.
 
+``make revb-fourstate`` ran the four-state reset runs (``core_reset`` and
+``register_reset``, in the simulator, with revision B expected) on the
+patched copy. Both passed, so the registers that the patch adds without a
+reset leave no control output unknown. ``make revb-codec-bad`` showed the
+codec bench failing on a copy whose tie takes the minimum base.
+
 Revision B's own cases of the top-level testbench, compiled with
 ``REVISION_B`` (the workload with MIN_BASE set and narrowed four-sector
 blocks, and the registers run's MIN_BASE cases), were not yet in this
