@@ -216,6 +216,11 @@ into address order at the send queue's input. With MIN_BASE at 0 every
 block is encoded exactly as in revision A, and the block takes two more
 cycles from its last read to its first beat.
 
+At synthesis, with ideal clocks, the group register to the trackers and
+the trackers to the choice registers have about 97 ps of slack, where
+revision A's spread-to-packed path, which revision B no longer has, had
+75.3 ps (run record Revision B patch).
+
 The unpacker takes the base select bits with the header, and the decoder
 extends a channel's fields with zeros where its bit is set and with the
 sign bit where it is clear.
@@ -237,10 +242,10 @@ standard-cell area (um2)      8,250.0      8,416.7      +166.7 (+2.0%)
 ============================  ===========  ===========  =============
 
 The cell counts are those of the sign-off size check, without the four
-SRAMs. The patch costs far less than the 8% that the statement of work expects,
-because the choice reuses the packer's plane datapath and adds only the
-group register, the trackers, the choose logic and the raw reordering at
-the send queue. Scaled by the same ratio of standard-cell area from
+SRAMs. The patch costs far less than the 8% that the statement of work
+expects, because the choice reuses the packer's plane datapath and adds
+only the group register, the trackers, the choose logic and the raw
+reordering at the send queue. Scaled by the same ratio of standard-cell area from
 revision A's 9,335 um2 as placed, revision B would fill about 43.9% of the
 frozen outline. This is an estimate until it is measured on the ECO's
 database.
