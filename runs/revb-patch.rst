@@ -126,6 +126,23 @@ bits (``block 00001c4a1 holds an undecodable header under code 1``). The
 workload run does not set MIN_BASE in this testbench, so the encode rate
 with the bit set was measured only by the codec unit bench.
 
+Sign-off's coverage check on the top with revision B expected passed with
+99.9% of lines (1,460 of 1,462) and 99.7% of branches (571 of 573). The
+two lines and two branches that no run reaches are in ``meta_cache`` and
+``refill_sequencer``, which the patch does not change, so every line and
+branch of the patch is reached.
+
+Sign-off's mutant check on the slice with revision B expected passed with
+29 of 30 general mutants and 20 of 20 in control logic caught (revision A's
+slice: 29 and 20). Five of them fell on lines that the patch adds or
+changes, and each was caught: the decoder's unsigned extension stuck at 1,
+the running minimum never updated, the raw decision inverted, a base select
+bit inverted and a source byte of the in-place planes stuck. The survivor
+is in ``store_merge``, which the patch does not change::
+
+    store_merge.sv:219: 'store_present || (store_absent && !fill_start)'
+    stuck at 1 in the logic of u_lookup.store_through
+
 ``make revb-fourstate`` ran the four-state reset runs (``core_reset`` and
 ``register_reset``, in the simulator, with revision B expected) on the
 patched copy. Both passed, so the registers that the patch adds without a
@@ -148,5 +165,5 @@ Not run
 
 Revision B has no layout yet, so neither the placed and routed setup on
 its encoder paths, nor its utilization in the frozen outline, nor the
-comparison of the two slice abstracts exists. Coverage, mutants and gate
-simulation of revision B were not run.
+comparison of the two slice abstracts exists. Gate simulation of revision
+B was not run.
