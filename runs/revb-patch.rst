@@ -124,7 +124,10 @@ bit (999 blocks). The codec run failed as it must in its phase ``codec,
 encode with MIN_BASE``, where revision A's decoder rejects the base select
 bits (``block 00001c4a1 holds an undecodable header under code 1``). The
 workload run does not set MIN_BASE in this testbench, so the encode rate
-with the bit set was measured only by the codec unit bench.
+with the bit set was measured by the codec unit bench and by the run with
+revision B's own cases below. The revision A row is also what
+``signoff/*_revb.toml`` gives as committed, because this branch's testbench
+does not yet read the ``REVISION_B`` define.
 
 Sign-off's coverage check on the top with revision B expected passed with
 99.9% of lines (1,460 of 1,462) and 99.7% of branches (571 of 573). The
