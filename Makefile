@@ -10,6 +10,7 @@ include tools/flat_timing.mk
 include model/murphi/model.mk
 include eco/eco.mk
 include tools/revb.mk
+include tools/revb_layout.mk
 
 .PHONY: help designs lint unit bench stress ci signoff slice-sources top-sources
 
