@@ -1,12 +1,13 @@
 source flow/slice_cts.tcl
 
 # clock gates on port paths
-# In revision B the request and write enables reach their clock gates through
-# two gates more than in revision A, and a clock gate is clocked well
-# ahead of the registers (130 to 150 ps), so these gating checks miss setup by up to 40 ps
-# after the tree. Each clock gate short of the setup margin gets buffers ahead
-# of its clock pin, at most three, which clock it and its registers later.
-# The hold repair that follows mends what the later registers cost.
+# A clock gate is clocked 110 to 150 ps ahead of the mean register arrival,
+# from which the port budgets count. Revision B's request enable reaches its
+# clock gate through one gate more than revision A's, and after the tree the
+# request and write gates missed setup by up to 38 ps. Each clock gate short
+# of the setup margin gets buffers ahead of its clock pin, at most three,
+# which clock it and its registers later. The hold repair that follows mends
+# what the later registers cost.
 set skew_buffers 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
