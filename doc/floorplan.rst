@@ -321,3 +321,114 @@ Cells are not legal after global placement, so the keep-out counts a cell
 as inside when its centre is. The placement stages legalize once at their
 end, because repair buffers of the timing-driven placer can otherwise land
 in a blockage.
+
+Revision B
+----------
+
+Revision B changes the slice's netlist and nothing else. Both levels are
+laid out as ECOs on revision A's databases, which make rebuilds from the
+frozen RTL and scripts, so revision B's results live in ``build/revb/``
+beside revision A's.
+
+Revision B's slice starts from revision A's power grid stage
+(``build/lsu_slice/2_pdn.odb``), in which every standard cell is still
+unplaced. The ECO keeps everything that is placed there and builds the rest
+again.
+
+==============================================  ===================================
+item                                            revision B
+==============================================  ===================================
+die, core, rows and tracks                      kept
+pins (shapes, layers, edge and order)           kept
+memories (places, orientation, status)          kept
+taps and end caps                               kept
+power grid (rails, straps, memory connections)  kept
+standard cells and signal nets                  revision B's synthesized netlist
+scan swap and chains                            rebuilt as in revision A
+clock tree, repair, routing, fill               rebuilt
+GDS, LEF and Liberty at SS, TT and FF           rebuilt
+==============================================  ===================================
+
+``flow/eco_netlist.tcl`` links revision B's synthesized netlist and writes
+it out as a list of cells and nets, because a session holds one design.
+``flow/eco_slice.tcl`` reads revision A's database, removes its standard
+cells and signal nets, builds revision B's cells and nets from the list,
+and swaps in the scan flops. It compares every kept item (67,385 of them,
+counting each pin shape, tap and grid shape) before and after, and stops
+if one has changed. From there revision A's own placement, clock tree,
+routing, fill and view scripts run unchanged in ``build/revb/lsu_slice``.
+Run on revision A's own netlist, the ECO gives the same lines of DEF as
+revision A's power grid stage, in another order. The cells are then placed
+in that order, so the layout differs from revision A's, but it closes as
+well: the sign-off command's slack check read 39.1 ps of setup at SS and
+6.5 ps of hold at FF.
+
+The clock tree stage (``flow/eco_slice_cts.tcl``) runs revision A's and
+then moves clock gates later. A clock gate is clocked 110 to 150 ps ahead
+of the mean register arrival, from which the port budgets count, so an
+enable that comes from a port has little time. Revision B's request enable
+reaches its clock gate through one gate more than revision A's, and after
+the tree the gating checks of the request and write clock gates
+(``u_request`` and ``u_write``) missed setup by up to 38 ps. Every clock
+gate whose enable is short of the 20 ps setup margin gets up to three BUFx4
+buffers ahead of its clock pin, which clock the gate and its registers 20
+to 26 ps later each. Setup and hold are then repaired again at SS and FF.
+
+=====================  =======  =================  ============
+clock gate             buffers  enable slack (ps)  after (ps)
+=====================  =======  =================  ============
+``u_request`` main     3        -38.1              40.8
+``u_request`` spare    2        -7.6               37.9
+``u_write`` main       2        -16.5              28.0
+``u_write`` spare      2        -17.2              37.9
+``u_response`` (3)     1 each   8.8 to 17.0        32.2 to 38.6
+=====================  =======  =================  ============
+
+Revision B's utilization is measured as revision A's is, on the ECO's own
+database. It is 43.8%, well short of the 46% that the statement of work
+expects, because the patch adds 1.8% to the synthesized cells and 1.4% to
+their area.
+
+=============================================  ===========  ===========
+item                                           revision A   revision B
+=============================================  ===========  ===========
+cells after synthesis                          50,909       51,829
+registers                                      13,797       14,003
+area after synthesis, memories included (um2)  11,689.9     11,856.5
+standard cells after scan swap and taps (um2)  9,335        9,517
+utilization (core less memories, 21,711 um2)   43.0%        43.8%
+cells at the end, fill and taps aside          61,007       64,507
+=============================================  ===========  ===========
+
+The revision B figures come from the ECO run on the patched netlist
+(``make revb-slice-final``). Its flow timing was 33.5 ps of setup at SS and
+8.8 ps of hold at FF, and the router left no violation. The sign-off
+command's slack check on it (``--only lock,frozen,placement,slack``) gave
+39.9 ps of setup at SS and 9.2 ps of hold at FF in both modes, and the
+paths through the memories rest on their typical-only views, so they are
+estimates. ``make revb-check-floorplan`` holds the placed and routed slice
+to the floorplan and scan targets, with its utilization counted from the
+ECO's power grid stage DEF.
+
+The top ECO (``flow/eco_top.tcl``) reads revision A's routed and filled
+top (``build/veldt_lsu/6_final.odb``) with revision B's slice views. The
+slice's abstract is the same as revision A's, byte for byte, so only its
+Liberty is new. The top is extracted and timed first, and only a setup or
+hold miss at either corner opens the database. Then the fill comes out,
+the routed repair of revision A's route stage mends setup, hold and limits
+and routes the nets it touched, and the rows are filled again. With revision
+B's slices the top missed setup by up to 61.2 ps on the L2 paths between
+the slices and the L2 arbiter (``u_l2_arbiter.u_write.port_data``), and
+after the repair it had 13.4 ps of setup at SS and 10.2 ps of hold at FF in
+the flow's extraction. The repair added 32 buffers, resized 136 cells and
+rerouted 2,347 nets, and the router left no violation.
+The top's GDS is merged with revision B's slice GDS.
+
+Each level has its own sign-off configuration, ``signoff/lsu_slice_revb.toml``
+and ``signoff/veldt_lsu_revb.toml``, with revision A's limits and supply
+feed points and a ``[frozen]`` table whose start is revision A's final DEF.
+The slice keeps its ports, pin shapes, pin order and outline. The top also
+keeps its logic and clock tree, which the sign-off command's frozen check
+found unchanged on the first top ECO. The repair moved 16 neighbouring
+cells while it legalized its own, and the fill is placed again, so the
+top's netlist, placement and base layers are not held.
