@@ -55,7 +55,7 @@ reason = "revision B is placed and routed again inside revision A's outline, pin
 figure = "utilisation_pct"
 
 [[goal]]
-figure = "cell_utilization_pct"
+figure = "routed_utilization_pct"
 value = "100.0 * cell_area_um2 / (core_area_um2 - macro_area_um2)"
 
 [[goal]]
