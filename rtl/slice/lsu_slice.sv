@@ -156,6 +156,11 @@ module lsu_slice
   logic [2:0] fill_slot;
   logic [2:0] fill_block;
   logic drain_dirty;
+  logic early_reserve;
+  logic early_bank;
+  logic early_mark;
+  logic [2:0] early_slot;
+  logic [2:0] early_block;
   logic encode_start;
   logic [2:0] encode_slot;
   logic [2:0] encode_block;
@@ -224,6 +229,9 @@ module lsu_slice
     .fill_slot(fill_slot),
     .fill_block(fill_block),
     .drain_dirty(drain_dirty),
+    .early_mark(early_mark),
+    .early_slot(early_slot),
+    .early_block(early_block),
     .whole_mark(whole_mark),
     .whole_slot(whole_slot),
     .whole_block(whole_block),
@@ -293,7 +301,16 @@ module lsu_slice
   always_ff @(posedge bank_clk) begin
     bank_core <= head_core;
     bank_tag <= head_tag;
-    bank_select <= head_word[0] ^ head_word[1];
+  end
+
+  // An open block's word is written back through the load's merge. Its pick waits
+  // while a load is in the lookup stage, so it never meets a launching load.
+  always_ff @(posedge clk) begin
+    if (early_reserve) begin
+      bank_select <= early_bank;
+    end else if (load_launch) begin
+      bank_select <= head_word[0] ^ head_word[1];
+    end
   end
 
   // store merge and write-back buffer
@@ -304,6 +321,7 @@ module lsu_slice
   logic [1:0][7:0] drain_address;
   logic [1:0][127:0] drain_data;
   logic buffer_refill_request;
+  logic pair_valid;
 
   store_merge u_merge (
     .clk(clk),
@@ -327,6 +345,8 @@ module lsu_slice
     .push_allowed(push_allowed),
     .store_parked(request_was_parked),
     .refill_taking(refill_write),
+    .refill_offered(pair_valid),
+    .load_waiting(lookup_load),
     .cleaning_slots(cleaning_slots),
     .buffer_block(buffer_block),
     .slot_state(slot_state),
@@ -349,7 +369,13 @@ module lsu_slice
     .drain_address(drain_address),
     .drain_data(drain_data),
     .bank_data(bank_data),
+    .merged_word(load_data),
     .drain_dirty(drain_dirty),
+    .early_reserve(early_reserve),
+    .early_bank(early_bank),
+    .early_mark(early_mark),
+    .early_slot(early_slot),
+    .early_block(early_block),
     .bypass_mask(bypass_mask),
     .bypass_data(bypass_data)
   );
@@ -399,7 +425,6 @@ module lsu_slice
   logic unpack_ready;
   logic unpack_start;
   logic [3:0] unpack_code;
-  logic pair_valid;
   logic [1:0] pair_index;
   logic [255:0] pair_words;
   logic pair_last;
@@ -672,12 +697,19 @@ module lsu_slice
       bank_enable[b] = drain_use[b] || refill_write || (lookup_bank_request && load_on_bank1 == b[0]) || encoder_use[b];
       if (drain_use[b]) begin
         bank_write[b] = drain_write[b];
-        bank_write_data[b] = drain_data[b];
       end else if (refill_write) begin
         bank_write[b] = 1'b1;
-        bank_write_data[b] = refill_data[b];
       end else begin
         bank_write[b] = store_through && load_on_bank1 == b[0];
+      end
+
+      // A drain that only reads leaves the data free, so the data is chosen by the
+      // drain's write, which is settled earlier than its use of the bank.
+      if (drain_write[b]) begin
+        bank_write_data[b] = drain_data[b];
+      end else if (refill_write) begin
+        bank_write_data[b] = refill_data[b];
+      end else begin
         bank_write_data[b] = head_data;
       end
       if (drain_use[b]) begin

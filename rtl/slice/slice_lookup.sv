@@ -36,6 +36,9 @@ module slice_lookup
   input  logic [2:0] fill_slot,
   input  logic [2:0] fill_block,
   input  logic drain_dirty,
+  input  logic early_mark,
+  input  logic [2:0] early_slot,
+  input  logic [2:0] early_block,
   input  logic whole_mark,
   input  logic [2:0] whole_slot,
   input  logic [2:0] whole_block,
@@ -208,6 +211,8 @@ module slice_lookup
           if ((install && install_slot == 3'(s)) || (clear_fire && hit_slot[s])) begin
             slot_state[s][b] <= BLOCK_ABSENT;
           end else if (drain_dirty && buffer_slot_index == 3'(s) && buffer_block == 3'(b)) begin
+            slot_state[s][b] <= BLOCK_DIRTY;
+          end else if (early_mark && early_slot == 3'(s) && early_block == 3'(b)) begin
             slot_state[s][b] <= BLOCK_DIRTY;
           end else if (through_mark && through_slot == 3'(s) && through_block == 3'(b)) begin
             slot_state[s][b] <= BLOCK_DIRTY;

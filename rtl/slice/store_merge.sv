@@ -22,6 +22,8 @@ module store_merge
   input  logic push_allowed,
   input  logic store_parked,
   input  logic refill_taking,
+  input  logic refill_offered,
+  input  logic load_waiting,
   input  logic [7:0] cleaning_slots,
   output logic [2:0] buffer_block,
   input  logic [7:0][7:0][1:0] slot_state,
@@ -44,7 +46,13 @@ module store_merge
   output logic [1:0][7:0] drain_address,
   output logic [1:0][127:0] drain_data,
   input  logic [1:0][127:0] bank_data,
+  input  logic [127:0] merged_word,
   output logic drain_dirty,
+  output logic early_reserve,
+  output logic early_bank,
+  output logic early_mark,
+  output logic [2:0] early_slot,
+  output logic [2:0] early_block,
   output logic [15:0] bypass_mask,
   output logic [127:0] bypass_data
 );
@@ -104,6 +112,17 @@ module store_merge
   logic state_ready;
   logic [1:0] buffer_block_state;
   logic [1:0] next_buffer_state;
+
+  logic [1:0] buffer_use;
+  logic [3:0] early_pick;
+  logic [2:0] early_pick_word;
+  logic early_valid;
+  logic [3:0] early_entry;
+  logic [2:0] early_word;
+  logic handover;
+  logic [1:0] early_writing;
+  logic [3:0][7:0] early_done;
+  logic [3:0][7:0] early_reading;
 
   // bytes of the store within the block
   always_comb begin
@@ -328,15 +347,15 @@ module store_merge
   // words of each entry that the bank already holds
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
-      if (fill_hit[e]) begin
-        entry_through[e] <= 8'h00;
-      end else if (entry_write[e]) begin
-        for (int w = 0; w < 8; w++) begin
-          if (store_word == 3'(w)) begin
-            entry_through[e][w] <= store_through;
-          end else if (!entry_match[e]) begin
-            entry_through[e][w] <= 1'b0;
-          end
+      for (int w = 0; w < 8; w++) begin
+        if (fill_hit[e]) begin
+          entry_through[e][w] <= 1'b0;
+        end else if (entry_write[e] && store_word == 3'(w)) begin
+          entry_through[e][w] <= store_through;
+        end else if (entry_write[e] && !entry_match[e]) begin
+          entry_through[e][w] <= 1'b0;
+        end else if (early_done[e][w]) begin
+          entry_through[e][w] <= 1'b1;
         end
       end
     end
@@ -554,7 +573,7 @@ module store_merge
           pick_row[b] = 2'(r);
         end
       end
-      bank_work[b] = buffer_valid && state_ready && (|bank_pending[b]) && !rmw_valid[b] && !refill_taking;
+      bank_work[b] = buffer_valid && state_ready && (|bank_pending[b]) && !rmw_valid[b] && !early_writing[b] && !refill_taking;
       rmw_start[b] = bank_work[b] && !(|(bank_pick[b] & bank_full[b]));
       bank_done[b] = !rmw_start[b] && ((bank_pending[b] & ~(bank_work[b] ? bank_pick[b] : 4'b0000)) == 4'b0000);
       for (int r = 0; r < 4; r++) begin
@@ -569,7 +588,8 @@ module store_merge
     for (int w = 0; w < 8; w++) begin
       moved_pending[w] = 1'b0;
       for (int e = 0; e < 4; e++) begin
-        moved_pending[w] = moved_pending[w] | (move_select[e] && entry_words[e][w] && !(entry_was_present[e] && entry_through[e][w]));
+        moved_pending[w] = moved_pending[w] | (move_select[e] && entry_words[e][w] && !(entry_was_present[e] && entry_through[e][w])
+                                               && !early_done[e][w] && !early_reading[e][w]);
       end
     end
   end
@@ -589,19 +609,108 @@ module store_merge
         end
         pending <= pending & ~pending_clear;
       end
-      rmw_valid <= rmw_start;
+      rmw_valid <= rmw_start | ({2{handover}} & {early_bank, !early_bank});
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      if (rmw_start[b]) begin
+      if (handover && early_bank == b[0]) begin
+        rmw_row[b] <= early_pick_word[2:1];
+      end else if (rmw_start[b]) begin
         rmw_row[b] <= pick_row[b];
       end
     end
   end
 
+  // write-back from the open blocks
+  // Written words of open present blocks go to the banks whenever the buffer, the
+  // refills and the loads leave a bank free, least recently written entry first, so
+  // that an entry is mostly in the bank by the time a store needs its place. A word is
+  // read in the cycle of its pick and written in the next through the load's bypass
+  // merge. An entry waits while the buffer holds its block, whose bytes are older.
+  logic [3:0] entry_ready;
+  logic [7:0] word_allowed;
+  logic [3:0][7:0] early_open;
+  logic [3:0] early_candidates;
+  logic early_cancel;
+
+  assign early_writing = {early_valid && (early_word[0] ^ early_word[1]), early_valid && !(early_word[0] ^ early_word[1])};
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      buffer_use[b] = rmw_valid[b] || bank_work[b];
+    end
+    for (int w = 0; w < 8; w++) begin
+      word_allowed[w] = !buffer_use[w % 2 ^ (w / 2) % 2] && !early_writing[w % 2 ^ (w / 2) % 2] && !refill_offered && !load_waiting;
+    end
+    for (int e = 0; e < 4; e++) begin
+      entry_ready[e] = entry_valid[e] && entry_was_present[e]
+                    && !(buffer_valid && buffer_slot == entry_slot[e] && buffer_block == entry_block[e]);
+      early_open[e] = {8{entry_ready[e]}} & entry_words[e] & ~entry_through[e] & word_allowed;
+      early_candidates[e] = |early_open[e];
+    end
+    for (int e = 0; e < 4; e++) begin
+      early_pick[e] = early_candidates[e];
+      for (int f = 0; f < 4; f++) begin
+        if (f != e) begin
+          early_pick[e] = early_pick[e] && (!early_candidates[f] || written_before(entry_older, e, f));
+        end
+      end
+    end
+    early_pick_word = '0;
+    for (int w = 7; w >= 0; w--) begin
+      for (int e = 0; e < 4; e++) begin
+        if (early_pick[e] && early_open[e][w]) begin
+          early_pick_word = 3'(w);
+        end
+      end
+    end
+    early_reserve = |early_candidates;
+  end
+
+  // A pick whose entry moves to the buffer in the same cycle is finished by the buffer.
+  // One whose entry a CLEAR drops is given up.
+  always_comb begin
+    early_bank = early_reserve ? early_pick_word[0] ^ early_pick_word[1] : 1'b0;
+    handover = early_reserve && move && (|(early_pick & move_select));
+    early_cancel = 1'b0;
+    early_mark = early_valid;
+    early_slot = '0;
+    early_block = '0;
+    for (int e = 0; e < 4; e++) begin
+      early_cancel = early_cancel | (early_pick[e] && clear_fire && clear_slot[entry_slot[e]]);
+      early_slot = early_slot | ({3{early_entry[e]}} & entry_slot[e]);
+      early_block = early_block | ({3{early_entry[e]}} & entry_block[e]);
+    end
+    for (int e = 0; e < 4; e++) begin
+      for (int w = 0; w < 8; w++) begin
+        early_done[e][w] = early_valid && early_entry[e] && early_word == 3'(w);
+        early_reading[e][w] = early_reserve && early_pick[e] && early_pick_word == 3'(w);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_valid <= 1'b0;
+    end else begin
+      early_valid <= early_reserve && !handover && !early_cancel;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (early_reserve) begin
+      early_entry <= early_pick;
+      early_word <= early_pick_word;
+    end
+  end
+
   // bank words of the buffer, the merge row while a read-merge-write is under way
+  logic [1:0] early_reading_bank;
+
+  assign early_reading_bank = {early_reserve && early_bank, early_reserve && !early_bank};
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       drain_row[b] = rmw_valid[b] ? rmw_row[b] : pick_row[b];
@@ -611,17 +720,43 @@ module store_merge
         row_word[b] = row_word[b] | ({128{drain_row[b] == 2'(r)}} & buffer_data[128*(2*r + (b ^ (r % 2))) +: 128]);
         row_mask[b] = row_mask[b] | ({16{drain_row[b] == 2'(r)}} & buffer_mask[16*(2*r + (b ^ (r % 2))) +: 16]);
       end
-      drain_use[b] = rmw_valid[b] || bank_work[b];
-      drain_write[b] = rmw_valid[b] || (bank_work[b] && !rmw_start[b]);
-      drain_address[b] = {buffer_slot, buffer_block, drain_row[b]};
+      drain_use[b] = buffer_use[b] || early_writing[b] || early_reading_bank[b];
+      drain_write[b] = rmw_valid[b] || (bank_work[b] && !rmw_start[b]) || early_writing[b];
+      if (buffer_use[b]) begin
+        drain_address[b] = {buffer_slot, buffer_block, drain_row[b]};
+      end else if (early_writing[b]) begin
+        drain_address[b] = {early_slot, early_block, early_word[2:1]};
+      end else begin
+        drain_address[b] = {entry_slot_at(early_pick), entry_block_at(early_pick), early_pick_word[2:1]};
+      end
       for (int j = 0; j < 16; j++) begin
-        drain_data[b][8*j +: 8] = (!rmw_valid[b] || row_mask[b][j]) ? row_word[b][8*j +: 8] : bank_data[b][8*j +: 8];
+        if (!buffer_use[b]) begin
+          drain_data[b][8*j +: 8] = merged_word[8*j +: 8];
+        end else if (!rmw_valid[b] || row_mask[b][j]) begin
+          drain_data[b][8*j +: 8] = row_word[b][8*j +: 8];
+        end else begin
+          drain_data[b][8*j +: 8] = bank_data[b][8*j +: 8];
+        end
       end
     end
   end
 
-  assign drain_dirty = |drain_write;
-  assign drain_merging = |rmw_valid;
+  function automatic logic [2:0] entry_slot_at(input logic [3:0] one_hot);
+    entry_slot_at = '0;
+    for (int e = 0; e < 4; e++) begin
+      entry_slot_at = entry_slot_at | ({3{one_hot[e]}} & entry_slot[e]);
+    end
+  endfunction
+
+  function automatic logic [2:0] entry_block_at(input logic [3:0] one_hot);
+    entry_block_at = '0;
+    for (int e = 0; e < 4; e++) begin
+      entry_block_at = entry_block_at | ({3{one_hot[e]}} & entry_block[e]);
+    end
+  endfunction
+
+  assign drain_dirty = |(rmw_valid | (bank_work & ~rmw_start));
+  assign drain_merging = |rmw_valid || early_valid;
 
   // occupancy by slot
   always_comb begin
@@ -635,8 +770,9 @@ module store_merge
   end
 
   // bypass for the load in the bank stage
-  // The sources are chosen in the lookup cycle. No entry or buffer is loaded in the
-  // cycle in which a load launches, so that their contents are still the ones chosen.
+  // The sources are chosen in the lookup cycle, or by a write-back pick, which never
+  // falls in a cycle with a load in the lookup stage. No entry or buffer is loaded in
+  // the cycle in which a load launches, so that their contents are still the ones chosen.
   logic [3:0][7:0] bypass_entry;
   logic [7:0] bypass_buffer;
   logic [15:0] entry_word_mask;
@@ -647,9 +783,9 @@ module store_merge
   always_ff @(posedge clk) begin
     for (int w = 0; w < 8; w++) begin
       for (int e = 0; e < 4; e++) begin
-        bypass_entry[e][w] <= entry_match[e] && store_word == 3'(w);
+        bypass_entry[e][w] <= early_reserve ? early_pick[e] && early_pick_word == 3'(w) : entry_match[e] && store_word == 3'(w);
       end
-      bypass_buffer[w] <= buffer_holds_store && store_word == 3'(w);
+      bypass_buffer[w] <= !early_reserve && buffer_holds_store && store_word == 3'(w);
     end
   end
 
