@@ -259,8 +259,8 @@ the encoder's word pairs (0 and 1, 2 and 3, 4 and 5, 6 and 7) in different
 banks.
 
 Each bank takes one access a cycle. The order of priority is drains, then
-refills, then loads, then the encoder. The banks have no write mask, so
-every write carries a whole word.
+refills, then loads, then the encoder (see Stores for the order among the
+drains). The banks have no write mask, so every write carries a whole word.
 
 ========================================  ======================  ==========
 traffic                                   bank accesses           per
@@ -315,7 +315,95 @@ all 128 of its bytes are written, in which case all eight words are written
 and the block becomes DIRTY. A drain waits while its block is in FILL. The
 buffer is freed no earlier than the cycle after its last write.
 
+Open blocks of CLEAN and DIRTY blocks also drain while they stay open. In
+each cycle one word is picked that holds a written byte and that the bank
+does not yet hold, from the least recently written entry that has one in a
+free bank. The word is read in the cycle of its pick and written back in
+the next, with its written bytes merged over the bank's through the load's
+bypass merge, and the block becomes DIRTY. One pick a cycle is enough,
+because each bank then alternates between reads and writes, the two banks
+in opposite phase, which is the full rate of both. A word that the bank
+holds is left out when its entry moves to the write-back buffer, and an
+entry whose written words are all in the bank is dropped without the
+buffer. These rules keep the order of bytes:
+
+* An entry picks nothing while the write-back buffer holds its block,
+  because the buffer's bytes are older.
+* A store to the picked word in the cycle of its write leaves the word to
+  be drained again.
+* An entry that moves to the write-back buffer in the cycle of its pick
+  leaves the write to the buffer. A CLEAR that discards the entry in that
+  cycle cancels the write.
+* A pick waits while a load is in the lookup stage, so that the load keeps
+  its own bypass merge, and while the refill sequencer offers a pair, so
+  that the pair is written in the next cycle.
+
+In each bank a merge write (of the buffer or of an open block) comes
+first, then a refill pair, then the buffer's new work, then an open block's
+pick.
+
 A store that misses waits in the lookup stage until its tile is open.
+
+Interleaved partial stores
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four cores that each store one pixel into words 0, 2, 4 and 6 of
+successive blocks of their own tiles, interleaved core by core, finish four
+blocks within four cycles of each other. Each block has two partly written
+words in each bank, and each of them needs a read and a write.
+
+=====================  =========  ========================
+bank accesses          a block    four blocks (16 stores)
+=====================  =========  ========================
+reads of each bank     2          8
+writes of each bank    2          8
+total of each bank     4          16
+=====================  =========  ========================
+
+At one store a cycle the 16 stores take 16 cycles, and so do the 16
+accesses of each bank. The stream therefore takes both banks whole, and its
+bound is exactly one store a cycle. It leaves nothing for the encoder or
+background cleaning, which wait while such a stream runs, and every bank
+cycle that a refill takes from it is a store cycle lost, because the stream
+has no spare cycle in which to make it up.
+
+When a block drains only from the write-back buffer, the drain holds the
+buffer for 4 cycles, and the four blocks leave their entries in four
+consecutive cycles as the next blocks open. With ``n`` buffers, block ``i``
+of the burst moves only once block ``i - n`` has drained. The figures below
+follow from that order in steady state and were not built.
+
+=======  =========================  ==============
+buffers  store cycles lost a burst  stores a cycle
+=======  =========================  ==============
+1        9                          0.64
+2        5                          0.76
+3        1                          0.94
+4        0                          1.00
+=======  =========================  ==============
+
+The frozen RTL, with one buffer, measures 0.690 stores a cycle (``make
+stress``). It is above 0.64 because the figure counts acceptances at the
+core ports, whose queues run ahead of the slice, and the first burst waits
+for nothing.
+
+The drain of the open blocks takes the place of the three further buffers.
+Each word is read within a few cycles of its store and written in the
+next, so the banks do the work of a block while it fills, and the burst
+finds little left to do:
+
+=======  ==============================================  ==================
+stream   its old block when the next block opens          write-back buffer
+=======  ==============================================  ==================
+first    drained two cycles earlier, dropped               not used
+second   last word written in the cycle before             passes through
+third    last word written in that cycle                   passes through
+fourth   last word read in that cycle                      writes the word in
+                                                           the next cycle
+=======  ==============================================  ==================
+
+The interleaved streams then run at 1.050 stores a cycle at the core ports
+(``make stress``, run record Interleaved alternate-word stores).
 
 Loads
 ~~~~~
@@ -579,7 +667,8 @@ met as written, and each is covered by the testbench.
   cores whose block changes fall in four consecutive cycles cannot keep one
   store a cycle.
 * Bank priority is a drain's merge write, then a refill pair, then new drain
-  work, then the lookup's request, then the encoder.
+  work (the buffer's, then an open block's pick), then the lookup's
+  request, then the encoder.
 * The slice's response side is a 3-entry queue with a count of loads in
   flight, so that loads keep the full rate behind a registered ready.
 * The grant back from a column arbiter to a core ingress, and from a core
@@ -590,8 +679,10 @@ met as written, and each is covered by the testbench.
   backed by a credit reserved when the grant is made, in place of a 2-entry
   buffer per slice. The buffers would have taken the top to about 39,500
   cells, over its limit of 32,000.
-* Interleaved alternate-word stores of four cores, which finish four blocks
-  within four cycles of each other, run at 0.69 stores a cycle. One
-  write-back buffer and banks that are fully busy with partial words leave
-  no room for such bursts. The specification's pattern, in which the four
-  stores of a block follow each other, runs at one a cycle.
+* Open blocks drain into the banks while they stay open, beside the one
+  write-back buffer of the plan. Without this, interleaved alternate-word
+  stores of four cores, which finish four blocks within four cycles of each
+  other, ran at 0.690 stores a cycle. Such a stream takes both banks whole,
+  so the encoder and background cleaning wait while it runs (Interleaved
+  partial stores). A load in the lookup stage also holds off the open
+  blocks' drain until it launches.
