@@ -245,6 +245,46 @@ view, so both are estimates.
      - 0
      - 0 beyond stock
      - 27,644 cells after synthesis, 66,626 placed
+   * - ``stress-alternate``, frozen
+     - slice
+     - 50,909 cells (frozen)
+     - placement
+     - +71.8
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 43.0% before repair
+   * - ``stress-alternate``, first attempt
+     - slice
+     - 53,992 cells
+     - placement
+     - +64.6
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 45.1% before repair
+   * - ``stress-alternate``, second attempt
+     - slice
+     - 52,128 cells
+     - placement
+     - +56.4
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 43.5% before repair
+   * - ``stress-alternate``, kept
+     - slice
+     - 50,664 cells
+     - placement
+     - +66.8
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 43.2% before repair
 
 Records
 -------
@@ -267,3 +307,4 @@ Records
    pass-8
    flat-timing
    scan-shift
+   stress-alternate
