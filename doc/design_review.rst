@@ -135,3 +135,103 @@ RB-5    The floorplan check measures utilization in   medium    Revision B's uti
                                                                 revision B to the frozen outline,   revision B yet
                                                                 pins and layers.
 ======  ============================================  ========  ==================================  ==============================
+
+Open-block drain
+----------------
+
+The drain of open blocks into the banks while they stay open changes the
+store path, so it was reviewed in the same way, together with ordering rules
+1 and 8 as restated. The cases were worked through the rules of Stores cycle
+by cycle. The bound of one store a cycle for interleaved partial stores, the
+lost cycles of one to four buffers, the order of the four streams' old
+blocks, and rules 1 and 8 were recomputed and hold. The faults below are
+still to be fixed in the plan.
+
+======  ============================================  ========  ==================================  ==============================
+id      failing case                                  severity  fix                                 covered by
+======  ============================================  ========  ==================================  ==============================
+R3-1    A store of one pixel into word 0 of a CLEAN   high      A CLEAR and a drain's write of one  to be written: ordering, a
+        block, a store to another tile, then a CLEAR            block in the same cycle leave the   CLEAR in the write cycle of a
+        of the tile. The word is picked in the                  block ABSENT, as ordering rule 12.  pick, then a load of the word
+        second cycle, and the CLEAR takes effect in             The write itself may go ahead,
+        the third, the write cycle, in which the                since the banks' copy of an ABSENT
+        write sets the block DIRTY over the CLEAR's             block is never read.
+        ABSENT. A load of the word then returns the
+        old pixels in place of CLEAR_COLOR, and a
+        flush writes them with a new code.
+R3-2    A whole-word store to word 0 of an ABSENT     high      A word counts as held, and an open  to be written: tiles, a whole
+        block goes straight into the bank and counts            block is dropped, only while its    word into an ABSENT block, a
+        as held. A load of word 5 refills the block             block is CLEAN or DIRTY. An open    load of another word, then
+        over it, and when the open block leaves it              block of an ABSENT block leaves     four other blocks
+        is dropped, all its written words being in              for the write-back buffer with
+        the bank, or moves with word 0 left out. A              every written word, unless all
+        load of word 0 then returns the L2's old                eight were written, in which case
+        pixels. Dropped while the block is still                the block becomes DIRTY.
+        ABSENT, the block loses word 0 at its next
+        refill.
+R3-3    Four interleaved streams start from idle.     medium    The buffer takes a move in the      to be written: make stress
+        The single pick reads bank 0 at cycles 1, 3,            cycle after its last write, so      from idle and with one load
+        5 and 7, so bank 1 reads the word-6 stores              that one lost cycle turns the       inserted, the rate over the
+        of cycles 12 to 15 at 14, 16, 18 and 20. The            phase and the stream settles at     bursts after it
+        third core's old block moves at 18 with its             1.0. Picking one word in each bank
+        word in flight and the buffer writes it at              a cycle, with a second merge,
+        19, so the fourth core's block finds the                would hold 1.0 from either phase.
+        buffer taken at 19. If the buffer takes a
+        move only two cycles after its last write,
+        which "no earlier than" allows, the burst
+        loses cycles 19 and 20, keeps its phase and
+        repeats, at 16/18 = 0.889 stores a cycle. A
+        load in mid-stream slips the phase in the
+        same way.
+R3-4    make stress reads 1.050 against a bound that  medium    Count the stores that the slice's   make stress and workload, once
+        the plan proves to be exactly 1.0, so at                lookup stage takes, over whole      the count is changed
+        least 0.05 of the figure is the top's queues            bursts from the second on, where a
+        filling. Over the same window a slice that              slice that keeps the bound reads
+        loses one store cycle in twenty still reads             exactly 1.000, and give the port
+        1.0, and the phase of R3-3 passes unseen.               figure beside it.
+        store_rate (1.016) is measured in the same
+        way.
+R3-5    A CLEAR opens each core's tile, and four      medium    State that the bound holds only     to be written: make stress
+        cores store one pixel into words 0, 2, 4 and            for CLEAN and DIRTY blocks, and     after a CLEAR of the four
+        6 of its blocks. Every block is ABSENT, so              give the rate after a CLEAR as a    tiles
+        none drains while open, and each needs a                figure of its own, as
+        refill of eight CLEAR_COLOR writes before               store_rate_new_tiles is given.
+        the buffer's four read-merge-writes. That is
+        8 accesses of each bank for 4 stores, at
+        most 0.5 stores a cycle, and about 0.44 with
+        one buffer held 9 cycles a block. The plan
+        states 1.0 for such streams without saying
+        that their blocks must be present.
+R3-6    The freeze stays at commit e065140 (checksum  medium    Say which. Either freeze again      RTL freeze record; make stress
+        0abc9aac), whose RTL the plan says measures             with the drain, with a new commit   on the frozen RTL
+        0.690, while the 1.050 needs the drain.                 and checksum, revision A's
+        Built from the freeze, revision A misses 1.0            synthesis, layout and sign-off run
+        on the interleaved stream. Built with the               again and revision B's patch
+        drain, the freeze record, the outline's cell            rebased, or keep the freeze and
+        figures and revision B's patch and ECO                  list the interleaved stream as
+        database describe other RTL.                            revision A's miss.
+R3-7    The pipeline model holds the open blocks,     medium    Add the pick and its write to the   make model, to be run
+        the buffer, the banks and the load's bypass             pipeline model with the rules of
+        merge, but no pick, held word, drop or write            Stores, run make model, and keep
+        cycle of the drain, and the models' document            R3-1 as a counterexample with its
+        does not list the drain as left out. R3-1 is            rule taken out.
+        of the kind that the model found before
+        (counterexample 5).
+R3-8    A core stores one pixel into word 0 of a      low       A pick also waits while a load is   to be written: workload, a
+        block, and its load of that word reaches the            in the slice's input register, so   load two cycles behind a store
+        slice two cycles later. The word is picked              that a drain's write never meets a  to its word, load_hit_cycles 7
+        in the cycle between, its write takes bank 0            load's lookup cycle. It costs one
+        in the load's lookup cycle, and the load                more pick cycle a load.
+        launches a cycle late and answers in 8
+        cycles. Nothing in the plan counts such a
+        load as contended, and the one cycle held
+        for layout is used up.
+R3-9    The bank priority is given three ways. Tile   low       Give the order once, in Stores,     review of the specification's
+        banks puts drains before refills, while                 and let the buffer's new work also  text
+        Stores and the departures put a refill pair             wait on an offered pair, or drop
+        before new drain work. A pick waits on an               the claim that the pair is written
+        offered pair so that the pair is written in             in the next cycle.
+        the next cycle, yet a read of the write-back
+        buffer in the offer cycle makes a merge
+        write that comes first.
+======  ============================================  ========  ==================================  ==============================
