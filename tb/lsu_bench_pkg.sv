@@ -101,6 +101,9 @@ package lsu_bench_pkg;
     bit stored_blocks [bit [32:0]];
     bit checked_tiles [bit [29:0]];
 
+    // blocks that were dirty when CTRL.MIN_BASE changed, written in either format
+    bit either_format [bit [32:0]];
+
     // responses by request order, for directed checks
     logic [127:0] results [4][int];
     longint accepted_at [4][int];
@@ -149,6 +152,7 @@ package lsu_bench_pkg;
     function void barrier();
       words.delete();
       stored_blocks.delete();
+      either_format.delete();
       for (int core = 0; core < 4; core++) begin
         for (int slice = 0; slice < 8; slice++) begin
           served[core][slice] = -1;
@@ -159,6 +163,14 @@ package lsu_bench_pkg;
     function void resync(memory_image image, bit [31:0] meta_base, bit [31:0] clear_color, bit revision_b);
       view.resync(image, meta_base, clear_color, revision_b);
       barrier();
+    endfunction
+
+    // Every block stored since the last flush may still be dirty, so each
+    // of them may take either setting of CTRL.MIN_BASE.
+    function void minimum_base_change();
+      foreach (stored_blocks[block_address]) begin
+        either_format[block_address] = 1'b1;
+      end
     endfunction
 
     // the outcome of requests that met on one word, once the test knows it
@@ -360,6 +372,22 @@ package lsu_bench_pkg;
       latency_largest = 0;
     endfunction
 
+    function bit same_encoding(memory_image image, bit [32:0] block_address, bit [3:0] code, encoding_t encoding);
+      block_t stored;
+      int sector_count;
+      stored = image.read_block(block_address);
+      sector_count = encoding.code == CODE_RAW ? 4 : int'(encoding.code);
+      if (code != encoding.code) begin
+        return 1'b0;
+      end
+      for (int sector = 0; sector < sector_count; sector++) begin
+        if (stored[256 * sector +: 256] != encoding.stream[256 * sector +: 256]) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
     // Compares the decoded image with the model, and every block written
     // since the last barrier with the model's own encoding of it.
     function void check_image(memory_image image, int written [bit [32:0]], bit [31:0] meta_base,
@@ -367,6 +395,7 @@ package lsu_bench_pkg;
       bit [29:0] tiles [$];
       int blocks;
       int exact;
+      int either;
       foreach (view.touched[tile]) begin
         tiles.push_back(tile);
       end
@@ -388,6 +417,7 @@ package lsu_bench_pkg;
 
       blocks = 0;
       exact = 0;
+      either = 0;
       foreach (tiles[index]) begin
         for (int block = 0; block < 8; block++) begin
           bit [32:0] block_address;
@@ -429,6 +459,15 @@ package lsu_bench_pkg;
               int sector_count;
               block_t stored;
               encoding = codec::encode_block(expected, minimum_base);
+              if (revision_b && either_format.exists(block_address) &&
+                  !same_encoding(image, block_address, code, encoding)) begin
+                encoding_t other;
+                other = codec::encode_block(expected, !minimum_base);
+                if (same_encoding(image, block_address, code, other)) begin
+                  encoding = other;
+                  either++;
+                end
+              end
               sector_count = encoding.code == CODE_RAW ? 4 : int'(encoding.code);
               stored = image.read_block(block_address);
               exact++;
@@ -451,6 +490,9 @@ package lsu_bench_pkg;
         end
       end
       $display("image check: %0d blocks decoded, %0d written blocks matched bit for bit", blocks, exact);
+      if (either > 0) begin
+        $display("image check: %0d blocks dirty at a change of MIN_BASE are in the other setting's format", either);
+      end
     endfunction
   endclass
 
@@ -544,6 +586,41 @@ package lsu_bench_pkg;
       return block;
     endfunction
 
+    // Every channel is 7 bits wide from pixel 0 and 6 from its minimum, so
+    // the block takes four sectors under either setting of MIN_BASE. Pixel
+    // 0 lies 40 to 232, so that no value wraps and the minimum is pixel 1.
+    function block_t narrowed_four_sector_block();
+      block_t block;
+      for (int channel = 0; channel < 4; channel++) begin
+        bit [7:0] centre;
+        centre = 8'(source.between(40, 232));
+        for (int pixel = 0; pixel < 32; pixel++) begin
+          int offset;
+          offset = pixel == 0 ? 0 : (pixel == 1 ? -40 : (pixel == 2 ? 23 : source.between(-40, 23)));
+          block[8 * (4 * pixel + channel) +: 8] = centre + 8'(offset);
+        end
+      end
+      return block;
+    endfunction
+
+    // Pixel 0 is each channel's minimum, at most 128, and pixel 1 lies 127
+    // above it, so every channel is 8 bits wide from pixel 0 and 7 from its
+    // minimum. The block is raw in revision A's format and takes four
+    // sectors in B's.
+    function block_t raw_unless_minimum_block();
+      block_t block;
+      for (int channel = 0; channel < 4; channel++) begin
+        bit [7:0] low;
+        low = 8'(source.below(129));
+        for (int pixel = 0; pixel < 32; pixel++) begin
+          int offset;
+          offset = pixel == 0 ? 0 : (pixel == 1 ? 127 : source.between(0, 127));
+          block[8 * (4 * pixel + channel) +: 8] = low + 8'(offset);
+        end
+      end
+      return block;
+    endfunction
+
     // Pixels 1 and 2 take a channel's second and third value, every other
     // pixel its first, as in the model's own vectors.
     function block_t three_value_block(int values [12]);
@@ -577,7 +654,7 @@ package lsu_bench_pkg;
       case (kind)
         0: image.place_block(meta_base, block_address, CODE_FAST_CLEAR, '0);
         1: begin
-          encoding = codec::encode_block(block, revision_b && source.chance(50));
+          encoding = codec::encode_block(block, revision_b && block_address[0]);
           image.place_block(meta_base, block_address, encoding.code, encoding.stream);
         end
         2: image.place_block(meta_base, block_address, CODE_RAW, block);

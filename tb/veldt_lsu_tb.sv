@@ -286,13 +286,18 @@ module veldt_lsu_tb;
 
   string test_name = "workload";
   int seed = 1;
+`ifdef REVISION_B
+  bit revision_b = 1'b1;
+`else
   bit revision_b = 1'b0;
+`endif
   int watchdog_cycles = 0;
   random_source source;
   traffic_source traffic;
   bit [31:0] meta_base = '0;
   bit [31:0] clear_color = '0;
   bit minimum_base = 1'b0;
+  bit minimum_base_changing = 1'b0;
 
   // sector-0 writes of the encode phase
   bit encode_window = 1'b0;
@@ -420,6 +425,9 @@ module veldt_lsu_tb;
 
   task automatic set_minimum_base(bit value);
     write_register(REGISTER_CTRL, {30'h0, value, 1'b0});
+    if (value != minimum_base) begin
+      board.minimum_base_change();
+    end
     minimum_base = value;
   endtask
 
@@ -530,7 +538,6 @@ module veldt_lsu_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    revision_b = $test$plusargs("revision_b");
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     source = new(64'(seed) ^ 64'h5EED_0000);
     traffic = new(source, revision_b);
@@ -604,6 +611,9 @@ module veldt_lsu_tb;
     slice = 0;
     phase = "workload, start";
     start_run(32'h8000_0000, 32'h40C0_2080);
+`ifdef REVISION_B
+    set_minimum_base(1'b1);
+`endif
 
     // resident stores, two and then four cores, one tile each
     phase = "workload, resident stores";
@@ -668,8 +678,13 @@ module veldt_lsu_tb;
     for (int index = 0; index < 7; index++) begin
       encoded[index] = tile_at(slice, 'hC0 + index);
       for (int block = 0; block < 8; block++) begin
+`ifdef REVISION_B
+        traffic.store_block(index % 4, block_in_tile(encoded[index], block),
+                            (block + index) % 2 == 0 ? traffic.raw_block() : traffic.narrowed_four_sector_block());
+`else
         traffic.store_block(index % 4, block_in_tile(encoded[index], block),
                             (block + index) % 2 == 0 ? traffic.raw_block() : traffic.four_sector_block());
+`endif
       end
     end
     wait_idle();
@@ -1678,6 +1693,9 @@ module veldt_lsu_tb;
     expect_register(REGISTER_STATUS, 32'h0, "after a reserved op");
 
     empty_masks();
+`ifdef REVISION_B
+    minimum_base_cases();
+`endif
 
     phase = "registers, end";
     flush_and_check();
@@ -1819,6 +1837,216 @@ module veldt_lsu_tb;
     end
     wait_idle();
   endtask
+
+`ifdef REVISION_B
+  // Pixel "to" of a block takes the value of pixel "from", which keeps
+  // every channel's minimum, maximum and difference from pixel 0 when
+  // "from" is 1 or 2 and "to" is above 2.
+  function automatic void copy_pixel(int core, bit [32:0] block_address, block_t data, int from, int to);
+    word_t value;
+    value = '0;
+    value[32 * (to % 4) +: 32] = data[32 * from +: 32];
+    void'(traffic.store(core, {block_address, 3'(to / 4)}, 16'h000F << (4 * (to % 4)), value));
+  endfunction
+
+  function automatic void expect_choice(block_t block, bit narrower, string what);
+    encoding_t encoding;
+    encoding = codec::encode_block(block, 1'b1);
+    if ((encoding.base_select != 4'b0000) != narrower) begin
+      fail($sformatf("%s has base select bits %b, a bench fault", what, encoding.base_select));
+    end
+  endfunction
+
+  // CTRL.MIN_BASE in every slice. Blocks written with the bit set keep
+  // their headers once it is cleared, and blocks of either format are
+  // loaded, partly written and encoded again under the other setting. A
+  // flush written as 0x1 clears the bit, and the bit changes four times
+  // in random traffic with background cleaning.
+  task automatic minimum_base_cases();
+    bit [29:0] surface [8];
+    bit [29:0] plain [8];
+    bit [29:0] flushed [2];
+    bit [29:0] tiles [$];
+    block_t chosen [$];
+    block_t surface_data [8][6];
+    block_t plain_data [8][3];
+    block_t kept [8][6];
+    bit [3:0] kept_codes [8][6];
+    int narrower [4] = '{1, 2, 13, 14};
+    int tie [6] = '{0, 5, 7, 9, 11, 15};
+    int other [3] = '{4, 12, 11};
+    bit [31:0] status;
+    longint started;
+
+    // surfaces written with the bit set: narrower, tie, wider, one of all
+    // equal, raw and width 8, four sectors narrowed, raw unless narrowed
+    phase = "registers, MIN_BASE written";
+    chosen_blocks(chosen);
+    set_minimum_base(1'b1);
+    expect_register(REGISTER_CTRL, 32'h2, "MIN_BASE set");
+    for (int slice = 0; slice < 8; slice++) begin
+      surface[slice] = tile_at(slice, 'hD40 + 8 * slice);
+      plain[slice] = tile_at(slice, 'hD80 + 8 * slice);
+      surface_data[slice][0] = chosen[narrower[slice % 4]];
+      surface_data[slice][1] = chosen[tie[slice % 6]];
+      surface_data[slice][2] = chosen[3];
+      surface_data[slice][3] = chosen[other[slice % 3]];
+      surface_data[slice][4] = traffic.narrowed_four_sector_block();
+      surface_data[slice][5] = traffic.raw_unless_minimum_block();
+      expect_choice(surface_data[slice][0], 1'b1, "a narrower chosen block");
+      expect_choice(surface_data[slice][1], 1'b0, "a tied chosen block");
+      expect_choice(surface_data[slice][2], 1'b0, "the wider chosen block");
+      expect_choice(surface_data[slice][4], 1'b1, "a narrowed four-sector block");
+      if (codec::encode_block(surface_data[slice][5], 1'b0).code != CODE_RAW ||
+          codec::encode_block(surface_data[slice][5], 1'b1).code != 4'd4) begin
+        fail("a block meant to be raw only in revision A's format is not, a bench fault");
+      end
+      for (int block = 0; block < 6; block++) begin
+        traffic.store_block((slice + block) % 4, block_in_tile(surface[slice], block), surface_data[slice][block]);
+      end
+    end
+    flush_and_check();
+    expect_register(REGISTER_CTRL, 32'h2, "after a flush written as 0x3");
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int block = 0; block < 6; block++) begin
+        kept[slice][block] = u_l2.image.read_block(block_in_tile(surface[slice], block));
+        kept_codes[slice][block] = code_in_image(u_l2.image, meta_base, block_in_tile(surface[slice], block));
+      end
+    end
+
+    // cleared and flushed, the surfaces keep revision B's headers
+    phase = "registers, MIN_BASE cleared";
+    set_minimum_base(1'b0);
+    expect_register(REGISTER_CTRL, 32'h0, "MIN_BASE cleared");
+    wait_idle();
+    flush();
+    if (u_l2.written_sectors.size() != 0) begin
+      fail($sformatf("a flush with nothing stored writes %0d blocks after MIN_BASE was cleared",
+                     u_l2.written_sectors.size()));
+    end
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int block = 0; block < 6; block++) begin
+        bit [32:0] block_address;
+        block_address = block_in_tile(surface[slice], block);
+        if (u_l2.image.read_block(block_address) != kept[slice][block] ||
+            code_in_image(u_l2.image, meta_base, block_address) != kept_codes[slice][block]) begin
+          fail($sformatf("block %h changes in the L2 when MIN_BASE is cleared and nothing is stored",
+                         block_address));
+        end
+      end
+      if (kept[slice][0][51:48] == 4'b0000) begin
+        fail($sformatf("block %h, written with MIN_BASE set, has no base select bit", block_in_tile(surface[slice], 0)));
+      end
+    end
+    board.check_image(u_l2.image, u_l2.written_sectors, meta_base, revision_b, revision_b && minimum_base);
+    resync();
+
+    // revision B's blocks loaded and partly written with the bit at 0, and
+    // plain blocks written in revision A's format
+    phase = "registers, MIN_BASE blocks encoded again at 0";
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int block = 0; block < 6; block++) begin
+        void'(traffic.load((slice + block + 1) % 4, word_at(surface[slice], block, (slice + block) % 8)));
+      end
+    end
+    wait_idle();
+    for (int slice = 0; slice < 8; slice++) begin
+      copy_pixel(slice % 4, block_in_tile(surface[slice], 0), surface_data[slice][0], 1, 9);
+      copy_pixel(slice % 4, block_in_tile(surface[slice], 4), surface_data[slice][4], 2, 13);
+      copy_pixel(slice % 4, block_in_tile(surface[slice], 5), surface_data[slice][5], 1, 30);
+      void'(traffic.store((slice + 1) % 4, word_at(surface[slice], 3, 6), traffic.random_mask(), source.word()));
+      plain_data[slice][0] = traffic.narrowed_four_sector_block();
+      plain_data[slice][1] = chosen[narrower[(slice + 1) % 4]];
+      plain_data[slice][2] = traffic.raw_unless_minimum_block();
+      for (int block = 0; block < 3; block++) begin
+        traffic.store_block((slice + block + 2) % 4, block_in_tile(plain[slice], block), plain_data[slice][block]);
+      end
+    end
+    flush_and_check();
+
+    // revision A's blocks loaded and partly written with the bit set
+    phase = "registers, plain blocks encoded again with MIN_BASE";
+    set_minimum_base(1'b1);
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int block = 0; block < 3; block++) begin
+        void'(traffic.load((slice + block) % 4, word_at(plain[slice], block, 7 - block)));
+      end
+    end
+    wait_idle();
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int block = 0; block < 3; block++) begin
+        copy_pixel((slice + block) % 4, block_in_tile(plain[slice], block), plain_data[slice][block], 1 + block % 2,
+                   5 + 7 * block);
+      end
+      copy_pixel(slice % 4, block_in_tile(surface[slice], 1), surface_data[slice][1], 2, 20);
+      copy_pixel(slice % 4, block_in_tile(surface[slice], 2), surface_data[slice][2], 1, 27);
+    end
+    flush_and_check();
+
+    // A flush written as 0x1 clears the bit. The blocks dirty then may
+    // take either format, and stores after it take revision A's.
+    phase = "registers, flush written as 0x1";
+    for (int index = 0; index < 2; index++) begin
+      flushed[index] = tile_at(7 * index, 'hDC0 + index);
+      for (int block = 0; block < 4; block++) begin
+        traffic.store_block(block % 4, block_in_tile(flushed[index], block), traffic.narrowed_four_sector_block());
+      end
+    end
+    wait_idle();
+    started = cycle;
+    write_register(REGISTER_CTRL, 32'h1);
+    board.minimum_base_change();
+    minimum_base = 1'b0;
+    do begin
+      read_register(REGISTER_STATUS, status);
+      if (cycle - started > 10000) begin
+        fail($sformatf("flush written as 0x1 not done after 10000 cycles, STATUS %h", status));
+        break;
+      end
+    end while ((status & (STATUS_BUSY | STATUS_FLUSHED)) != STATUS_FLUSHED);
+    expect_register(REGISTER_CTRL, 32'h0, "after a flush written as 0x1");
+    board.check_image(u_l2.image, u_l2.written_sectors, meta_base, revision_b, revision_b && minimum_base);
+    board.stored_blocks.delete();
+    resync();
+    for (int index = 0; index < 2; index++) begin
+      for (int block = 0; block < 4; block++) begin
+        traffic.store_block((index + block) % 4, block_in_tile(flushed[index], block),
+                            traffic.narrowed_four_sector_block());
+      end
+    end
+    flush_and_check();
+
+    // Ten tiles in slice 6 keep its slots cleaning in the background while
+    // the bit changes. Blocks dirty at a change may take either format, and
+    // every pixel is checked.
+    phase = "registers, MIN_BASE in mid-traffic";
+    for (int index = 0; index < 12; index++) begin
+      tiles.push_back(tile_at(index < 10 ? 6 : 2, 'hE40 + index));
+      if (index % 3 != 2) begin
+        traffic.preload_tile(u_l2.image, meta_base, tiles[index]);
+      end
+    end
+    resync();
+    minimum_base_changing = 1'b1;
+    fork
+      begin
+        for (int change = 0; change < 4; change++) begin
+          cycles(source.between(80, 280));
+          set_minimum_base(!minimum_base);
+          $display("registers: MIN_BASE %0d from cycle %0d, with %0d requests queued and %0d blocks stored",
+                   minimum_base, cycle, queued_requests(), board.stored_blocks.size());
+        end
+        minimum_base_changing = 1'b0;
+      end
+    join_none
+    random_requests(tiles, 0, 24);
+    while (minimum_base_changing) begin
+      @(posedge clk);
+    end
+    wait_idle();
+    flush_and_check();
+  endtask
+`endif
 
   // encoder and decoder
 
@@ -2488,7 +2716,68 @@ module veldt_lsu_tb;
     random_requests(tiles, 2, 8);
     wait_idle();
     flush_and_check();
+`ifdef REVISION_B
+    core_reset_minimum_base();
+`endif
   endtask
+
+`ifdef REVISION_B
+  // rst_n alone with MIN_BASE set, while blocks of other tiles are stored.
+  // The bit is 0 after it, the blocks written with it set decode by their
+  // headers, and blocks stored after the reset take revision A's format.
+  task automatic core_reset_minimum_base();
+    bit [29:0] written [4];
+    bit [29:0] dirty [4];
+    block_t data [4][4];
+    bit [31:0] base;
+    bit [31:0] colour;
+
+    phase = "core reset, MIN_BASE set";
+    base = meta_base;
+    colour = clear_color;
+    set_minimum_base(1'b1);
+    for (int index = 0; index < 4; index++) begin
+      written[index] = tile_at(3 + 2 * (index % 2), 'hA60 + index);
+      dirty[index] = tile_at(3 + 2 * (index % 2), 'hA70 + index);
+      for (int block = 0; block < 4; block++) begin
+        data[index][block] = block == 3 ? traffic.raw_unless_minimum_block() : traffic.narrowed_four_sector_block();
+        traffic.store_block((index + block) % 4, block_in_tile(written[index], block), data[index][block]);
+      end
+    end
+    flush_and_check();
+
+    phase = "core reset, rst_n with MIN_BASE set";
+    for (int index = 0; index < 4; index++) begin
+      for (int block = 0; block < 4; block++) begin
+        void'(traffic.load(index, word_at(written[index], block, block)));
+        traffic.store_block((index + block + 1) % 4, block_in_tile(dirty[index], block),
+                            traffic.narrowed_four_sector_block());
+      end
+    end
+    cycles(source.between(60, 160));
+    #(source.below(900) * 1ps);
+    core_reset_after = 0;
+    -> core_reset_start;
+    wait (rst_n === 1'b0);
+    settle_and_drop();
+    wait_pulses();
+    wait_ready_after_reset();
+    expect_register(REGISTER_CTRL, 32'h0, "after rst_n with MIN_BASE set");
+    set_meta_base(base);
+    set_clear_color(colour);
+    resync();
+
+    phase = "core reset, after rst_n with MIN_BASE set";
+    for (int index = 0; index < 4; index++) begin
+      for (int block = 0; block < 4; block++) begin
+        void'(traffic.load((index + block) % 4, word_at(written[index], block, 7 - block)));
+        copy_pixel(index, block_in_tile(written[index], block), data[index][block], 1, 4 + block);
+      end
+      traffic.store_block(index, block_in_tile(dirty[index], 5), traffic.narrowed_four_sector_block());
+    end
+    flush_and_check();
+  endtask
+`endif
 
   // the outcome of a register access that rst_n may have interrupted
   function automatic bit near_rise();
@@ -2619,6 +2908,7 @@ module veldt_lsu_tb;
       first_requests(trial);
       u_register.access(1'b1, REGISTER_CTRL, value, seen, completed);
       u_register.access(1'b1, REGISTER_CTRL, value, seen, completed);
+      board.minimum_base_change();
       minimum_base = 1'b1;
       if (!completed) begin
         fail("the register write after both resets does not complete");
@@ -2636,7 +2926,45 @@ module veldt_lsu_tb;
 
     phase = "register reset, end";
     flush_and_check();
+`ifdef REVISION_B
+    register_reset_minimum_base();
+`endif
   endtask
+
+`ifdef REVISION_B
+  // reg_rst_n alone with MIN_BASE set, over a register read while the
+  // cores store. The bit stays set, so every block takes revision B's
+  // format.
+  task automatic register_reset_minimum_base();
+    bit [29:0] tiles [4];
+    block_t data [4];
+    bit [31:0] seen;
+    bit completed;
+
+    phase = "register reset, reg_rst_n with MIN_BASE set";
+    set_minimum_base(1'b1);
+    for (int index = 0; index < 4; index++) begin
+      tiles[index] = tile_at(4 + index, 'hC40 + index);
+      data[index] = traffic.raw_unless_minimum_block();
+      for (int block = 0; block < 4; block++) begin
+        traffic.store_block((index + block) % 4, block_in_tile(tiles[index], block),
+                            block == 0 ? data[index] : traffic.narrowed_four_sector_block());
+      end
+    end
+    register_reset_after = (source.below(4000) + 100) * 1ps;
+    -> register_reset_start;
+    u_register.access(1'b0, REGISTER_STATUS, 32'h0, seen, completed);
+    wait_pulses();
+    expect_register(REGISTER_CTRL, 32'h2, "after reg_rst_n with MIN_BASE set");
+    for (int index = 0; index < 4; index++) begin
+      copy_pixel(index, block_in_tile(tiles[index], 0), data[index], 1, 17);
+      traffic.store_block(index, block_in_tile(tiles[index], 5), traffic.narrowed_four_sector_block());
+    end
+    flush_and_check();
+    expect_register(REGISTER_CTRL, 32'h2, "after the flush that follows reg_rst_n");
+    set_minimum_base(1'b0);
+  endtask
+`endif
 
   // Four cores each store one pixel in words 0, 2, 4 and 6 of successive
   // present blocks of their own tiles, interleaved, so that four blocks
