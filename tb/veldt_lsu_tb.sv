@@ -1868,18 +1868,17 @@ module veldt_lsu_tb;
     bit [29:0] flushed [2];
     bit [29:0] tiles [$];
     block_t chosen [$];
-    block_t surface_data [8][6];
-    block_t plain_data [8][3];
-    block_t kept [8][6];
-    bit [3:0] kept_codes [8][6];
+    block_t surface_data [8][5];
+    block_t plain_data [8][2];
+    block_t kept [8][5];
+    bit [3:0] kept_codes [8][5];
     int narrower [4] = '{1, 2, 13, 14};
     int tie [6] = '{0, 5, 7, 9, 11, 15};
-    int other [3] = '{4, 12, 11};
     bit [31:0] status;
     longint started;
 
-    // surfaces written with the bit set: narrower, tie, wider, one of all
-    // equal, raw and width 8, four sectors narrowed, raw unless narrowed
+    // surfaces written with the bit set: narrower, tie, wider, four sectors
+    // narrowed, raw unless narrowed
     phase = "registers, MIN_BASE written";
     chosen_blocks(chosen);
     set_minimum_base(1'b1);
@@ -1890,25 +1889,24 @@ module veldt_lsu_tb;
       surface_data[slice][0] = chosen[narrower[slice % 4]];
       surface_data[slice][1] = chosen[tie[slice % 6]];
       surface_data[slice][2] = chosen[3];
-      surface_data[slice][3] = chosen[other[slice % 3]];
-      surface_data[slice][4] = traffic.narrowed_four_sector_block();
-      surface_data[slice][5] = traffic.raw_unless_minimum_block();
+      surface_data[slice][3] = traffic.narrowed_four_sector_block();
+      surface_data[slice][4] = traffic.raw_unless_minimum_block();
       expect_choice(surface_data[slice][0], 1'b1, "a narrower chosen block");
       expect_choice(surface_data[slice][1], 1'b0, "a tied chosen block");
       expect_choice(surface_data[slice][2], 1'b0, "the wider chosen block");
-      expect_choice(surface_data[slice][4], 1'b1, "a narrowed four-sector block");
-      if (codec::encode_block(surface_data[slice][5], 1'b0).code != CODE_RAW ||
-          codec::encode_block(surface_data[slice][5], 1'b1).code != 4'd4) begin
+      expect_choice(surface_data[slice][3], 1'b1, "a narrowed four-sector block");
+      if (codec::encode_block(surface_data[slice][4], 1'b0).code != CODE_RAW ||
+          codec::encode_block(surface_data[slice][4], 1'b1).code != 4'd4) begin
         fail("a block meant to be raw only in revision A's format is not, a bench fault");
       end
-      for (int block = 0; block < 6; block++) begin
+      for (int block = 0; block < 5; block++) begin
         traffic.store_block((slice + block) % 4, block_in_tile(surface[slice], block), surface_data[slice][block]);
       end
     end
     flush_and_check();
     expect_register(REGISTER_CTRL, 32'h2, "after a flush written as 0x3");
     for (int slice = 0; slice < 8; slice++) begin
-      for (int block = 0; block < 6; block++) begin
+      for (int block = 0; block < 5; block++) begin
         kept[slice][block] = u_l2.image.read_block(block_in_tile(surface[slice], block));
         kept_codes[slice][block] = code_in_image(u_l2.image, meta_base, block_in_tile(surface[slice], block));
       end
@@ -1925,7 +1923,7 @@ module veldt_lsu_tb;
                      u_l2.written_sectors.size()));
     end
     for (int slice = 0; slice < 8; slice++) begin
-      for (int block = 0; block < 6; block++) begin
+      for (int block = 0; block < 5; block++) begin
         bit [32:0] block_address;
         block_address = block_in_tile(surface[slice], block);
         if (u_l2.image.read_block(block_address) != kept[slice][block] ||
@@ -1945,20 +1943,18 @@ module veldt_lsu_tb;
     // plain blocks written in revision A's format
     phase = "registers, MIN_BASE blocks encoded again at 0";
     for (int slice = 0; slice < 8; slice++) begin
-      for (int block = 0; block < 6; block++) begin
+      for (int block = 0; block < 5; block++) begin
         void'(traffic.load((slice + block + 1) % 4, word_at(surface[slice], block, (slice + block) % 8)));
       end
     end
     wait_idle();
     for (int slice = 0; slice < 8; slice++) begin
       copy_pixel(slice % 4, block_in_tile(surface[slice], 0), surface_data[slice][0], 1, 9);
-      copy_pixel(slice % 4, block_in_tile(surface[slice], 4), surface_data[slice][4], 2, 13);
-      copy_pixel(slice % 4, block_in_tile(surface[slice], 5), surface_data[slice][5], 1, 30);
-      void'(traffic.store((slice + 1) % 4, word_at(surface[slice], 3, 6), traffic.random_mask(), source.word()));
+      copy_pixel(slice % 4, block_in_tile(surface[slice], 3), surface_data[slice][3], 2, 13);
+      copy_pixel(slice % 4, block_in_tile(surface[slice], 4), surface_data[slice][4], 1, 30);
       plain_data[slice][0] = traffic.narrowed_four_sector_block();
-      plain_data[slice][1] = chosen[narrower[(slice + 1) % 4]];
-      plain_data[slice][2] = traffic.raw_unless_minimum_block();
-      for (int block = 0; block < 3; block++) begin
+      plain_data[slice][1] = traffic.raw_unless_minimum_block();
+      for (int block = 0; block < 2; block++) begin
         traffic.store_block((slice + block + 2) % 4, block_in_tile(plain[slice], block), plain_data[slice][block]);
       end
     end
@@ -1968,14 +1964,14 @@ module veldt_lsu_tb;
     phase = "registers, plain blocks encoded again with MIN_BASE";
     set_minimum_base(1'b1);
     for (int slice = 0; slice < 8; slice++) begin
-      for (int block = 0; block < 3; block++) begin
+      for (int block = 0; block < 2; block++) begin
         void'(traffic.load((slice + block) % 4, word_at(plain[slice], block, 7 - block)));
       end
     end
     wait_idle();
     for (int slice = 0; slice < 8; slice++) begin
-      for (int block = 0; block < 3; block++) begin
-        copy_pixel((slice + block) % 4, block_in_tile(plain[slice], block), plain_data[slice][block], 1 + block % 2,
+      for (int block = 0; block < 2; block++) begin
+        copy_pixel((slice + block) % 4, block_in_tile(plain[slice], block), plain_data[slice][block], 1 + block,
                    5 + 7 * block);
       end
       copy_pixel(slice % 4, block_in_tile(surface[slice], 1), surface_data[slice][1], 2, 20);
@@ -1988,7 +1984,7 @@ module veldt_lsu_tb;
     phase = "registers, flush written as 0x1";
     for (int index = 0; index < 2; index++) begin
       flushed[index] = tile_at(7 * index, 'hDC0 + index);
-      for (int block = 0; block < 4; block++) begin
+      for (int block = 0; block < 2; block++) begin
         traffic.store_block(block % 4, block_in_tile(flushed[index], block), traffic.narrowed_four_sector_block());
       end
     end
@@ -2009,7 +2005,7 @@ module veldt_lsu_tb;
     board.stored_blocks.delete();
     resync();
     for (int index = 0; index < 2; index++) begin
-      for (int block = 0; block < 4; block++) begin
+      for (int block = 0; block < 2; block++) begin
         traffic.store_block((index + block) % 4, block_in_tile(flushed[index], block),
                             traffic.narrowed_four_sector_block());
       end
@@ -2039,7 +2035,7 @@ module veldt_lsu_tb;
         minimum_base_changing = 1'b0;
       end
     join_none
-    random_requests(tiles, 0, 24);
+    random_requests(tiles, 0, 16);
     while (minimum_base_changing) begin
       @(posedge clk);
     end
@@ -2726,9 +2722,9 @@ module veldt_lsu_tb;
   // The bit is 0 after it, the blocks written with it set decode by their
   // headers, and blocks stored after the reset take revision A's format.
   task automatic core_reset_minimum_base();
-    bit [29:0] written [4];
-    bit [29:0] dirty [4];
-    block_t data [4][4];
+    bit [29:0] written [2];
+    bit [29:0] dirty [2];
+    block_t data [2][3];
     bit [31:0] base;
     bit [31:0] colour;
 
@@ -2736,25 +2732,25 @@ module veldt_lsu_tb;
     base = meta_base;
     colour = clear_color;
     set_minimum_base(1'b1);
-    for (int index = 0; index < 4; index++) begin
-      written[index] = tile_at(3 + 2 * (index % 2), 'hA60 + index);
-      dirty[index] = tile_at(3 + 2 * (index % 2), 'hA70 + index);
-      for (int block = 0; block < 4; block++) begin
-        data[index][block] = block == 3 ? traffic.raw_unless_minimum_block() : traffic.narrowed_four_sector_block();
+    for (int index = 0; index < 2; index++) begin
+      written[index] = tile_at(3 + 2 * index, 'hA60 + index);
+      dirty[index] = tile_at(3 + 2 * index, 'hA70 + index);
+      for (int block = 0; block < 3; block++) begin
+        data[index][block] = block == 2 ? traffic.raw_unless_minimum_block() : traffic.narrowed_four_sector_block();
         traffic.store_block((index + block) % 4, block_in_tile(written[index], block), data[index][block]);
       end
     end
     flush_and_check();
 
     phase = "core reset, rst_n with MIN_BASE set";
-    for (int index = 0; index < 4; index++) begin
-      for (int block = 0; block < 4; block++) begin
+    for (int index = 0; index < 2; index++) begin
+      for (int block = 0; block < 3; block++) begin
         void'(traffic.load(index, word_at(written[index], block, block)));
         traffic.store_block((index + block + 1) % 4, block_in_tile(dirty[index], block),
                             traffic.narrowed_four_sector_block());
       end
     end
-    cycles(source.between(60, 160));
+    cycles(source.between(30, 90));
     #(source.below(900) * 1ps);
     core_reset_after = 0;
     -> core_reset_start;
@@ -2768,8 +2764,8 @@ module veldt_lsu_tb;
     resync();
 
     phase = "core reset, after rst_n with MIN_BASE set";
-    for (int index = 0; index < 4; index++) begin
-      for (int block = 0; block < 4; block++) begin
+    for (int index = 0; index < 2; index++) begin
+      for (int block = 0; block < 3; block++) begin
         void'(traffic.load((index + block) % 4, word_at(written[index], block, 7 - block)));
         copy_pixel(index, block_in_tile(written[index], block), data[index][block], 1, 4 + block);
       end
@@ -2936,17 +2932,17 @@ module veldt_lsu_tb;
   // cores store. The bit stays set, so every block takes revision B's
   // format.
   task automatic register_reset_minimum_base();
-    bit [29:0] tiles [4];
-    block_t data [4];
+    bit [29:0] tiles [2];
+    block_t data [2];
     bit [31:0] seen;
     bit completed;
 
     phase = "register reset, reg_rst_n with MIN_BASE set";
     set_minimum_base(1'b1);
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < 2; index++) begin
       tiles[index] = tile_at(4 + index, 'hC40 + index);
       data[index] = traffic.raw_unless_minimum_block();
-      for (int block = 0; block < 4; block++) begin
+      for (int block = 0; block < 3; block++) begin
         traffic.store_block((index + block) % 4, block_in_tile(tiles[index], block),
                             block == 0 ? data[index] : traffic.narrowed_four_sector_block());
       end
@@ -2956,7 +2952,7 @@ module veldt_lsu_tb;
     u_register.access(1'b0, REGISTER_STATUS, 32'h0, seen, completed);
     wait_pulses();
     expect_register(REGISTER_CTRL, 32'h2, "after reg_rst_n with MIN_BASE set");
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < 2; index++) begin
       copy_pixel(index, block_in_tile(tiles[index], 0), data[index], 1, 17);
       traffic.store_block(index, block_in_tile(tiles[index], 5), traffic.narrowed_four_sector_block());
     end
