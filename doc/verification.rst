@@ -137,7 +137,6 @@ plusarg             effect
 ==================  =========================================================
 ``+test=NAME``      the run, ``workload`` when none is given
 ``+seed=N``         traffic, L2 timing and the phase of ``reg_clk``
-``+revision_b``     revision B's encoder and decoder are expected
 ``+requests=N``     requests a core in each epoch of the random run
 ``+watchdog=N``     the watchdog's limit in ``clk`` cycles
 ``+period_ns=T``    the ``clk`` period, which sign-off appends
@@ -251,6 +250,100 @@ keep its code. CLEAR_COLOR is then changed, and every fast-clear block must
 read the new colour. That colour is compared with CLEAR_COLOR itself and not
 with the model, which restarts from the image.
 
+Revision B
+----------
+
+The bench serves both revisions. Compiled with the define ``REVISION_B``,
+which revision B's bench configuration passes, it expects revision B's
+decoder, which follows a header's base select bits whatever CTRL holds,
+and the minimum-base encoding of every block that a slice encodes while
+CTRL.MIN_BASE is 1. Without the define the cases below are not compiled,
+except the codec run's pass with MIN_BASE set, which then expects revision
+A's encoding.
+
+With the bit at 0 every written block must carry revision A's encoding bit
+for bit in both builds. Apart from the workload, which sets the bit, the
+revision B build sends the same requests as revision A's until its own
+cases begin at the end of a run. Its preloaded compressed blocks of odd
+block number are encoded with the minimum base, so that loads and refills
+decode revision B's format with the bit at 0.
+
+A change of the bit follows the interface (Minimum base). Every block
+stored since the last flush when a CTRL write that changes the bit
+completes counts as dirty at the change, and the image check accepts it in
+either format. Every other written block must match, bit for bit, the
+encoding of the setting in force at the flush.
+
+==================  ========================================================
+run                 revision B cases
+==================  ========================================================
+``workload``        MIN_BASE set from the start, so that the three figures
+                    and the activity are revision B's. The encode phase's
+                    four-sector blocks are 7 bits wide in every channel
+                    from pixel 0 and 6 from the minimum, so each takes the
+                    minimum base and keeps four sectors.
+``codec``           the chosen blocks with MIN_BASE set, in revision B's
+                    format: a tie, narrower and wider minimum bases, a
+                    channel with 0 and 255, all equal, width 8, every
+                    sector-count boundary and the raw fallback
+``registers``       MIN_BASE in every slice, as below
+``core_reset``      ``rst_n`` alone with MIN_BASE set
+``register_reset``  ``reg_rst_n`` alone with MIN_BASE set
+==================  ========================================================
+
+The registers run ends with these cases. In every slice one tile is stored
+with the bit set. Its five blocks take a narrower minimum base, a tie, the
+wider base of a channel with 0 and 255, a four-sector block that the
+minimum base narrows, and a block that is raw in revision A's format and of
+four sectors in B's. The flush is written as 0x3 and must leave the bit
+set. The bit is then cleared and the slices flushed with nothing stored,
+which must write no block and leave every header as it was, so the surface
+keeps revision B's headers. Its blocks are then loaded with the bit at 0,
+and three of each tile are partly written. Each such store copies one pixel
+over another, which keeps every channel's range, so the widths are known.
+They must take revision A's format, and the block that only the minimum
+base compressed goes back to raw. In the other direction, blocks written in
+revision A's format in every slice are loaded and partly written with the
+bit set and must take revision B's format. Blocks stored with the bit set
+are then flushed by a write of 0x1, after which CTRL must read 0. Those
+blocks may take either format, and blocks stored after it must take
+revision A's. Last, twelve tiles, ten of them in slice 6 so that background
+cleaning runs, take 16 random requests a core while the bit changes four
+times, 80 to 280 cycles apart. Every pixel is checked, through the loads
+and the image.
+
+In the core reset run, tiles in slices 3 and 5 are written with the bit
+set and flushed, and ``rst_n`` then falls while other tiles are stored.
+CTRL must read 0 after it, the blocks written with the bit set must load
+correctly, and blocks partly written after it must take revision A's
+format. In the register reset run, ``reg_rst_n`` falls over a STATUS read
+while blocks are stored with the bit set. CTRL must still read 2 after it,
+and every block must take revision B's format.
+
+The revision B build was run in Verilator on revision B's RTL, the frozen
+RTL with the ECO's patch applied to a copy. Every run passes except the
+tiles run, which fails at the same metadata write as revision A's (Results),
+since the patch leaves ordering rule 8 as it was. In those runs every block
+dirty at a change of the bit took the setting in force at the flush. With
+the bit set the workload prints these figures:
+
+=====================  ======  ========
+figure                 value   limit
+=====================  ======  ========
+``store_rate``         1.016   1.0
+``encode_cycles``      8.000   8
+``load_hit_cycles``    7       8
+=====================  ======  ========
+
+Through sign-off's bench check at the top level, with the define passed in
+the bench's configuration, the eight runs took 25.8 s of simulation
+together (load about 8) and 85,968 cycles, against 76,588 for revision A.
+Revision B's RTL also takes longer to simulate a cycle.
+
+On revision A's RTL the revision B build fails every run, as it must, at
+the first block of revision B's format that a refill decodes, or in the
+workload at the first block that the minimum base narrows.
+
 Coverage of the design review
 -----------------------------
 
@@ -279,6 +372,11 @@ R2-4   registers, fast-clear blocks read a new CLEAR_COLOR
 R2-5   workload, alternate phase
 R2-6   tiles, eight tiles in rotation read nothing from the L2 after their
        warm-up
+RB-2   workload under revision B with MIN_BASE set, ``encode_cycles``
+RB-3   registers under revision B, MIN_BASE changed in mid-traffic and a
+       flush written as 0x1
+RB-4   registers under revision B, headers kept after the bit is cleared
+       and the slices flushed, and every run with the bit at 0 from reset
 =====  ===============================================================
 
 DR-10 and DR-11 concern the power grid and the outline and have no bench
@@ -359,8 +457,9 @@ Results
 -------
 
 The runs below were taken on the design as it stands, in Verilator, and the
-eight sign-off runs also through sign-off's bench check, where they took
-20.0 s of simulation together. The four-state simulator has not been
+eight sign-off runs also through sign-off's bench check at the top level,
+where they took 19.4 s of simulation together on a machine busy with other
+work (load about 6). The four-state simulator has not been
 run on the tiles run and the workload since their background-cleaning and
 stall cases were added.
 
@@ -566,9 +665,13 @@ Not covered
 
 - Scan shift, gate-level netlists and random start states, which sign-off's
   own checks and the shift simulation cover.
-- Revision B on the design, which has not been run. Its runs are those of
-  revision A with ``+revision_b`` added. Against revision A the codec run
-  then fails, as it must.
+- Revision B's bench check at the slice level, its gate-level runs,
+  coverage and mutants, which its own sign-off configuration runs.
+- The cycle at which a write of CTRL.MIN_BASE reaches a slice, and
+  ``reg_rst_n`` over a CTRL write. A block dirty at a change is accepted in
+  either format, including a block that cleaning wrote back before the
+  change and that was not stored again, which the interface holds to the
+  earlier format.
 - An L2 that returns more credits than were spent, or identifiers it was
   not given. The interface rules both out.
 - Cycle-exact timing of STATUS.BUSY and of responses under contention.
