@@ -123,9 +123,11 @@ run                         contents
 ``+test=random +seed=1``    four cores over 26 tiles in three slices, two epochs
 ``+test=ordering``          the ordering cases of the interface
 ``+test=tiles``             tile slots and metadata lines, eight tiles a slice,
-                            loads and a CLEAR beside background cleaning
+                            loads and a CLEAR beside background cleaning, no
+                            metadata write for unchanged codes
 ``+test=registers``         the register map, REJECTED, BUSY and FLUSHED,
-                            stores with an empty mask
+                            stores with an empty mask, and MIN_BASE in
+                            revision B
 ``+test=codec``             every metadata code, the chosen blocks, MIN_BASE,
                             every width in every slice
 ``+test=core_reset``        ``rst_n`` alone and the first requests after it
