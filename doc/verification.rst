@@ -270,11 +270,14 @@ cases begin at the end of a run. Its preloaded compressed blocks of odd
 block number are encoded with the minimum base, so that loads and refills
 decode revision B's format with the bit at 0.
 
-A change of the bit follows the interface (Minimum base). Every block
-stored since the last flush when a CTRL write that changes the bit
-completes counts as dirty at the change, and the image check accepts it in
-either format. Every other written block must match, bit for bit, the
-encoding of the setting in force at the flush.
+A change of the bit follows the interface (Minimum base). The bench keeps,
+for every block, the cycle of its last store and of the sector-0 beat of
+its last write, and for every change of the bit the cycles in which the
+CTRL write started and completed. The last write carries the last store, so
+its encoding started between those two cycles. Where no change overlaps
+them, the block must match, bit for bit, the encoding of the setting in
+force then. Where one does, the block was dirty at the change, and the
+image check accepts either format.
 
 ==================  ========================================================
 run                 revision B cases
@@ -325,9 +328,11 @@ and every block must take revision B's format.
 The revision B build was run in Verilator on revision B's RTL, the frozen
 RTL with the ECO's patch applied to a copy. Every run passes except the
 tiles run, which fails at the same metadata write as revision A's (Results),
-since the patch leaves ordering rule 8 as it was. In those runs every block
-dirty at a change of the bit took the setting in force at the flush. With
-the bit set the workload prints these figures:
+since the patch leaves ordering rule 8 as it was. In the registers run,
+blocks written across a change of the bit took both formats over three
+seeds, and blocks that background cleaning wrote while the bit was set kept
+revision B's format through the flush with the bit at 0. With the bit set
+the workload prints these figures:
 
 =====================  ======  ========
 figure                 value   limit
@@ -670,10 +675,7 @@ Not covered
 - Revision B's bench check at the slice level, its gate-level runs,
   coverage and mutants, which its own sign-off configuration runs.
 - The cycle at which a write of CTRL.MIN_BASE reaches a slice, and
-  ``reg_rst_n`` over a CTRL write. A block dirty at a change is accepted in
-  either format, including a block that cleaning wrote back before the
-  change and that was not stored again, which the interface holds to the
-  earlier format.
+  ``reg_rst_n`` over a CTRL write.
 - An L2 that returns more credits than were spent, or identifiers it was
   not given. The interface rules both out.
 - Cycle-exact timing of STATUS.BUSY and of responses under contention.

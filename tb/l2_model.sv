@@ -71,6 +71,7 @@ module l2_model (
   int metadata_reads [8];
   int metadata_writes [8];
   int written_sectors [bit [32:0]];
+  longint written_at [bit [32:0]];
 
   read_t reads [$];
   beat_t beats [$];
@@ -267,6 +268,9 @@ module l2_model (
     write_ids[id].incomplete++;
     if (!metadata) begin
       written_sectors[region] = sector + 1;
+      if (sector == 0) begin
+        written_at[region] = lsu_bench_pkg::cycle;
+      end
     end
     beats.push_back('{id: id, address: address, mask: mask, data: data, metadata: metadata,
                       due: cycle + longint'(source.between(done_delay_min, done_delay_max))});

@@ -99,10 +99,22 @@ package lsu_bench_pkg;
     int outstanding [4];
     int latest_response [4];
     bit stored_blocks [bit [32:0]];
+    longint stored_at [bit [32:0]];
     bit checked_tiles [bit [29:0]];
 
-    // blocks that were dirty when CTRL.MIN_BASE changed, written in either format
-    bit either_format [bit [32:0]];
+    // Written blocks of the last image check, by the setting of CTRL.MIN_BASE
+    // that they were judged against. They are queues and not counters,
+    // because the simulator folds counters of that loop to their first value.
+    bit [32:0] with_minimum [$];
+    bit [32:0] across_change [$];
+    bit [32:0] other_setting [$];
+
+    // CTRL.MIN_BASE at the last barrier, and each change since then with the
+    // cycles in which its register write started and completed
+    bit minimum_base_before;
+    longint change_start [$];
+    longint change_end [$];
+    bit change_value [$];
 
     // responses by request order, for directed checks
     logic [127:0] results [4][int];
@@ -152,7 +164,13 @@ package lsu_bench_pkg;
     function void barrier();
       words.delete();
       stored_blocks.delete();
-      either_format.delete();
+      stored_at.delete();
+      if (change_value.size() > 0) begin
+        minimum_base_before = change_value[$];
+      end
+      change_start.delete();
+      change_end.delete();
+      change_value.delete();
       for (int core = 0; core < 4; core++) begin
         for (int slice = 0; slice < 8; slice++) begin
           served[core][slice] = -1;
@@ -165,12 +183,42 @@ package lsu_bench_pkg;
       barrier();
     endfunction
 
-    // Every block stored since the last flush may still be dirty, so each
-    // of them may take either setting of CTRL.MIN_BASE.
-    function void minimum_base_change();
-      foreach (stored_blocks[block_address]) begin
-        either_format[block_address] = 1'b1;
+    function void minimum_base_change(longint started, bit value);
+      change_start.push_back(started);
+      change_end.push_back(cycle);
+      change_value.push_back(value);
+    endfunction
+
+    // rst_n clears the bit
+    function void minimum_base_reset();
+      change_start.delete();
+      change_end.delete();
+      change_value.delete();
+      minimum_base_before = 1'b0;
+    endfunction
+
+    function bit minimum_base_at(longint when);
+      bit value;
+      value = minimum_base_before;
+      foreach (change_end[index]) begin
+        if (change_end[index] < when) begin
+          value = change_value[index];
+        end
       end
+      return value;
+    endfunction
+
+    // A block's last write took the setting of a cycle after its last store
+    // and before its sector-0 beat, so a change in that span allows either.
+    function bit either_format(bit [32:0] block_address, longint written);
+      longint stored;
+      stored = stored_at.exists(block_address) ? stored_at[block_address] : 0;
+      foreach (change_start[index]) begin
+        if (change_start[index] <= written && change_end[index] >= stored) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     // the outcome of requests that met on one word, once the test knows it
@@ -200,6 +248,7 @@ package lsu_bench_pkg;
       // write the block.
       if (mask != 16'h0000) begin
         stored_blocks[block_of_word(address)] = 1'b1;
+        stored_at[block_of_word(address)] = cycle;
       end
     endfunction
 
@@ -390,12 +439,11 @@ package lsu_bench_pkg;
 
     // Compares the decoded image with the model, and every block written
     // since the last barrier with the model's own encoding of it.
-    function void check_image(memory_image image, int written [bit [32:0]], bit [31:0] meta_base,
-                              bit revision_b, bit minimum_base);
+    function void check_image(memory_image image, int written [bit [32:0]], longint written_at [bit [32:0]],
+                              bit [31:0] meta_base, bit revision_b);
       bit [29:0] tiles [$];
       int blocks;
       int exact;
-      int either;
       foreach (view.touched[tile]) begin
         tiles.push_back(tile);
       end
@@ -417,7 +465,9 @@ package lsu_bench_pkg;
 
       blocks = 0;
       exact = 0;
-      either = 0;
+      with_minimum.delete();
+      across_change.delete();
+      other_setting.delete();
       foreach (tiles[index]) begin
         for (int block = 0; block < 8; block++) begin
           bit [32:0] block_address;
@@ -458,14 +508,24 @@ package lsu_bench_pkg;
               encoding_t encoding;
               int sector_count;
               block_t stored;
-              encoding = codec::encode_block(expected, minimum_base);
-              if (revision_b && either_format.exists(block_address) &&
+              longint written_cycle;
+              bit setting;
+              written_cycle = written_at.exists(block_address) ? written_at[block_address] : cycle;
+              setting = revision_b && minimum_base_at(written_cycle);
+              encoding = codec::encode_block(expected, setting);
+              if (setting) begin
+                with_minimum.push_back(block_address);
+              end
+              if (revision_b && either_format(block_address, written_cycle)) begin
+                across_change.push_back(block_address);
+              end
+              if (revision_b && either_format(block_address, written_cycle) &&
                   !same_encoding(image, block_address, code, encoding)) begin
                 encoding_t other;
-                other = codec::encode_block(expected, !minimum_base);
+                other = codec::encode_block(expected, !setting);
                 if (same_encoding(image, block_address, code, other)) begin
                   encoding = other;
-                  either++;
+                  other_setting.push_back(block_address);
                 end
               end
               sector_count = encoding.code == CODE_RAW ? 4 : int'(encoding.code);
@@ -490,8 +550,9 @@ package lsu_bench_pkg;
         end
       end
       $display("image check: %0d blocks decoded, %0d written blocks matched bit for bit", blocks, exact);
-      if (either > 0) begin
-        $display("image check: %0d blocks dirty at a change of MIN_BASE are in the other setting's format", either);
+      if (with_minimum.size() > 0 || across_change.size() > 0) begin
+        $display("image check: %0d of them with MIN_BASE set, %0d written across a change of it, %0d of those in the other setting's format",
+                 with_minimum.size(), across_change.size(), other_setting.size());
       end
     endfunction
   endclass

@@ -424,9 +424,11 @@ module veldt_lsu_tb;
   endtask
 
   task automatic set_minimum_base(bit value);
+    longint started;
+    started = cycle;
     write_register(REGISTER_CTRL, {30'h0, value, 1'b0});
     if (value != minimum_base) begin
-      board.minimum_base_change();
+      board.minimum_base_change(started, value);
     end
     minimum_base = value;
   endtask
@@ -439,6 +441,7 @@ module veldt_lsu_tb;
       fail("the model restarts from the L2 image while stores are not flushed, a bench fault");
     end
     u_l2.written_sectors.delete();
+    u_l2.written_at.delete();
     board.resync(u_l2.image, meta_base, clear_color, revision_b);
   endfunction
 
@@ -465,7 +468,7 @@ module veldt_lsu_tb;
     phase = {saved, ", flush"};
     flush();
     phase = {saved, ", image check"};
-    board.check_image(u_l2.image, u_l2.written_sectors, meta_base, revision_b, revision_b && minimum_base);
+    board.check_image(u_l2.image, u_l2.written_sectors, u_l2.written_at, meta_base, revision_b);
     board.stored_blocks.delete();
     resync();
     phase = saved;
@@ -706,7 +709,7 @@ module veldt_lsu_tb;
       encode = real'(encode_times[count - 1] - encode_times[0]) / real'(count - 1);
       $display("FIGURE encode_cycles %0.3f", encode);
     end
-    board.check_image(u_l2.image, u_l2.written_sectors, meta_base, revision_b, revision_b && minimum_base);
+    board.check_image(u_l2.image, u_l2.written_sectors, u_l2.written_at, meta_base, revision_b);
     board.stored_blocks.delete();
     resync();
     u_l2.credit_delay_max = 8;
@@ -822,7 +825,7 @@ module veldt_lsu_tb;
     if (largest > 16) begin
       fail($sformatf("after the stall slice %0d writes two blocks %0d cycles apart, above 16", slice, largest));
     end
-    board.check_image(u_l2.image, u_l2.written_sectors, meta_base, revision_b, revision_b && minimum_base);
+    board.check_image(u_l2.image, u_l2.written_sectors, u_l2.written_at, meta_base, revision_b);
     board.stored_blocks.delete();
     resync();
     u_l2.credit_delay_max = 8;
@@ -1650,7 +1653,7 @@ module veldt_lsu_tb;
     expect_register(REGISTER_STATUS, STATUS_REJECTED, "after the flush and the held request");
     flush();
     expect_register(REGISTER_STATUS, STATUS_FLUSHED | STATUS_REJECTED, "after a flush");
-    board.check_image(u_l2.image, u_l2.written_sectors, meta_base, revision_b, revision_b && minimum_base);
+    board.check_image(u_l2.image, u_l2.written_sectors, u_l2.written_at, meta_base, revision_b);
     board.stored_blocks.delete();
     resync();
 
@@ -1936,7 +1939,7 @@ module veldt_lsu_tb;
         fail($sformatf("block %h, written with MIN_BASE set, has no base select bit", block_in_tile(surface[slice], 0)));
       end
     end
-    board.check_image(u_l2.image, u_l2.written_sectors, meta_base, revision_b, revision_b && minimum_base);
+    board.check_image(u_l2.image, u_l2.written_sectors, u_l2.written_at, meta_base, revision_b);
     resync();
 
     // revision B's blocks loaded and partly written with the bit at 0, and
@@ -1991,7 +1994,7 @@ module veldt_lsu_tb;
     wait_idle();
     started = cycle;
     write_register(REGISTER_CTRL, 32'h1);
-    board.minimum_base_change();
+    board.minimum_base_change(started, 1'b0);
     minimum_base = 1'b0;
     do begin
       read_register(REGISTER_STATUS, status);
@@ -2001,7 +2004,7 @@ module veldt_lsu_tb;
       end
     end while ((status & (STATUS_BUSY | STATUS_FLUSHED)) != STATUS_FLUSHED);
     expect_register(REGISTER_CTRL, 32'h0, "after a flush written as 0x1");
-    board.check_image(u_l2.image, u_l2.written_sectors, meta_base, revision_b, revision_b && minimum_base);
+    board.check_image(u_l2.image, u_l2.written_sectors, u_l2.written_at, meta_base, revision_b);
     board.stored_blocks.delete();
     resync();
     for (int index = 0; index < 2; index++) begin
@@ -2377,7 +2380,7 @@ module veldt_lsu_tb;
       fail($sformatf("slice %0d writes %0d metadata words though every block of tile %h kept its code", slice,
                      metadata_writes, tile));
     end
-    board.check_image(u_l2.image, u_l2.written_sectors, meta_base, revision_b, revision_b && minimum_base);
+    board.check_image(u_l2.image, u_l2.written_sectors, u_l2.written_at, meta_base, revision_b);
     board.stored_blocks.delete();
     resync();
   endtask
@@ -2501,6 +2504,7 @@ module veldt_lsu_tb;
     meta_base = '0;
     clear_color = '0;
     minimum_base = 1'b0;
+    board.minimum_base_reset();
     u_l2.meta_base = '0;
   endfunction
 
@@ -2787,6 +2791,7 @@ module veldt_lsu_tb;
     bit [31:0] seen;
     bit completed;
     bit [31:0] outcomes [$];
+    longint started;
 
     phase = "register reset, start";
     start_run(32'h8000_0000, 32'h0);
@@ -2902,9 +2907,10 @@ module veldt_lsu_tb;
       wait (rst_n === 1'b0);
       settle_and_drop();
       first_requests(trial);
+      started = cycle;
       u_register.access(1'b1, REGISTER_CTRL, value, seen, completed);
       u_register.access(1'b1, REGISTER_CTRL, value, seen, completed);
-      board.minimum_base_change();
+      board.minimum_base_change(started, 1'b1);
       minimum_base = 1'b1;
       if (!completed) begin
         fail("the register write after both resets does not complete");
