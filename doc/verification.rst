@@ -343,9 +343,9 @@ figure                 value   limit
 =====================  ======  ========
 
 Through sign-off's bench check at the top level, with the define passed in
-the bench's configuration, the eight runs took 25.8 s of simulation
-together (load about 8) and 85,968 cycles, against 76,588 for revision A.
-Revision B's RTL also takes longer to simulate a cycle.
+the bench's configuration, the eight runs took 21.2 to 25.8 s of
+simulation together over three runs, and 85,968 cycles against 76,588 for
+revision A.
 
 On revision A's RTL the revision B build fails every run, as it must, at
 the first block of revision B's format that a refill decodes, or in the
@@ -465,8 +465,8 @@ Results
 
 The runs below were taken on the design as it stands, in Verilator, and the
 eight sign-off runs also through sign-off's bench check at the top level,
-where they took 19.4 s of simulation together on a machine busy with other
-work (load about 6). The four-state simulator has not been
+where they took 19.4 to 29.1 s of simulation together over five runs, as
+the load of a machine busy with other work changed. The four-state simulator has not been
 run on the tiles run and the workload since their background-cleaning and
 stall cases were added.
 
