@@ -551,7 +551,7 @@ package lsu_bench_pkg;
       end
       $display("image check: %0d blocks decoded, %0d written blocks matched bit for bit", blocks, exact);
       if (with_minimum.size() > 0 || across_change.size() > 0) begin
-        $display("image check: %0d of them with MIN_BASE set, %0d written across a change of it, %0d of those in the other setting's format",
+        $display("image check: %0d with MIN_BASE set, %0d across a change of it, %0d of those in the other format",
                  with_minimum.size(), across_change.size(), other_setting.size());
       end
     endfunction

@@ -1936,7 +1936,8 @@ module veldt_lsu_tb;
         end
       end
       if (kept[slice][0][51:48] == 4'b0000) begin
-        fail($sformatf("block %h, written with MIN_BASE set, has no base select bit", block_in_tile(surface[slice], 0)));
+        fail($sformatf("block %h, written with MIN_BASE set, has no base select bit",
+                       block_in_tile(surface[slice], 0)));
       end
     end
     board.check_image(u_l2.image, u_l2.written_sectors, u_l2.written_at, meta_base, revision_b);
