@@ -99,7 +99,22 @@ package lsu_bench_pkg;
     int outstanding [4];
     int latest_response [4];
     bit stored_blocks [bit [32:0]];
+    longint stored_at [bit [32:0]];
     bit checked_tiles [bit [29:0]];
+
+    // Written blocks of the last image check, by the setting of CTRL.MIN_BASE
+    // that they were judged against. They are queues and not counters,
+    // because the simulator folds counters of that loop to their first value.
+    bit [32:0] with_minimum [$];
+    bit [32:0] across_change [$];
+    bit [32:0] other_setting [$];
+
+    // CTRL.MIN_BASE at the last barrier, and each change since then with the
+    // cycles in which its register write started and completed
+    bit minimum_base_before;
+    longint change_start [$];
+    longint change_end [$];
+    bit change_value [$];
 
     // responses by request order, for directed checks
     logic [127:0] results [4][int];
@@ -149,6 +164,13 @@ package lsu_bench_pkg;
     function void barrier();
       words.delete();
       stored_blocks.delete();
+      stored_at.delete();
+      if (change_value.size() > 0) begin
+        minimum_base_before = change_value[$];
+      end
+      change_start.delete();
+      change_end.delete();
+      change_value.delete();
       for (int core = 0; core < 4; core++) begin
         for (int slice = 0; slice < 8; slice++) begin
           served[core][slice] = -1;
@@ -159,6 +181,44 @@ package lsu_bench_pkg;
     function void resync(memory_image image, bit [31:0] meta_base, bit [31:0] clear_color, bit revision_b);
       view.resync(image, meta_base, clear_color, revision_b);
       barrier();
+    endfunction
+
+    function void minimum_base_change(longint started, bit value);
+      change_start.push_back(started);
+      change_end.push_back(cycle);
+      change_value.push_back(value);
+    endfunction
+
+    // rst_n clears the bit
+    function void minimum_base_reset();
+      change_start.delete();
+      change_end.delete();
+      change_value.delete();
+      minimum_base_before = 1'b0;
+    endfunction
+
+    function bit minimum_base_at(longint when);
+      bit value;
+      value = minimum_base_before;
+      foreach (change_end[index]) begin
+        if (change_end[index] < when) begin
+          value = change_value[index];
+        end
+      end
+      return value;
+    endfunction
+
+    // A block's last write took the setting of a cycle after its last store
+    // and before its sector-0 beat, so a change in that span allows either.
+    function bit either_format(bit [32:0] block_address, longint written);
+      longint stored;
+      stored = stored_at.exists(block_address) ? stored_at[block_address] : 0;
+      foreach (change_start[index]) begin
+        if (change_start[index] <= written && change_end[index] >= stored) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     // the outcome of requests that met on one word, once the test knows it
@@ -188,6 +248,7 @@ package lsu_bench_pkg;
       // write the block.
       if (mask != 16'h0000) begin
         stored_blocks[block_of_word(address)] = 1'b1;
+        stored_at[block_of_word(address)] = cycle;
       end
     endfunction
 
@@ -360,10 +421,26 @@ package lsu_bench_pkg;
       latency_largest = 0;
     endfunction
 
+    function bit same_encoding(memory_image image, bit [32:0] block_address, bit [3:0] code, encoding_t encoding);
+      block_t stored;
+      int sector_count;
+      stored = image.read_block(block_address);
+      sector_count = encoding.code == CODE_RAW ? 4 : int'(encoding.code);
+      if (code != encoding.code) begin
+        return 1'b0;
+      end
+      for (int sector = 0; sector < sector_count; sector++) begin
+        if (stored[256 * sector +: 256] != encoding.stream[256 * sector +: 256]) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
     // Compares the decoded image with the model, and every block written
     // since the last barrier with the model's own encoding of it.
-    function void check_image(memory_image image, int written [bit [32:0]], bit [31:0] meta_base,
-                              bit revision_b, bit minimum_base);
+    function void check_image(memory_image image, int written [bit [32:0]], longint written_at [bit [32:0]],
+                              bit [31:0] meta_base, bit revision_b);
       bit [29:0] tiles [$];
       int blocks;
       int exact;
@@ -388,6 +465,9 @@ package lsu_bench_pkg;
 
       blocks = 0;
       exact = 0;
+      with_minimum.delete();
+      across_change.delete();
+      other_setting.delete();
       foreach (tiles[index]) begin
         for (int block = 0; block < 8; block++) begin
           bit [32:0] block_address;
@@ -428,7 +508,26 @@ package lsu_bench_pkg;
               encoding_t encoding;
               int sector_count;
               block_t stored;
-              encoding = codec::encode_block(expected, minimum_base);
+              longint written_cycle;
+              bit setting;
+              written_cycle = written_at.exists(block_address) ? written_at[block_address] : cycle;
+              setting = revision_b && minimum_base_at(written_cycle);
+              encoding = codec::encode_block(expected, setting);
+              if (setting) begin
+                with_minimum.push_back(block_address);
+              end
+              if (revision_b && either_format(block_address, written_cycle)) begin
+                across_change.push_back(block_address);
+              end
+              if (revision_b && either_format(block_address, written_cycle) &&
+                  !same_encoding(image, block_address, code, encoding)) begin
+                encoding_t other;
+                other = codec::encode_block(expected, !setting);
+                if (same_encoding(image, block_address, code, other)) begin
+                  encoding = other;
+                  other_setting.push_back(block_address);
+                end
+              end
               sector_count = encoding.code == CODE_RAW ? 4 : int'(encoding.code);
               stored = image.read_block(block_address);
               exact++;
@@ -451,6 +550,10 @@ package lsu_bench_pkg;
         end
       end
       $display("image check: %0d blocks decoded, %0d written blocks matched bit for bit", blocks, exact);
+      if (with_minimum.size() > 0 || across_change.size() > 0) begin
+        $display("image check: %0d with MIN_BASE set, %0d across a change of it, %0d of those in the other format",
+                 with_minimum.size(), across_change.size(), other_setting.size());
+      end
     endfunction
   endclass
 
@@ -544,6 +647,41 @@ package lsu_bench_pkg;
       return block;
     endfunction
 
+    // Every channel is 7 bits wide from pixel 0 and 6 from its minimum, so
+    // the block takes four sectors under either setting of MIN_BASE. Pixel
+    // 0 lies 40 to 232, so that no value wraps and the minimum is pixel 1.
+    function block_t narrowed_four_sector_block();
+      block_t block;
+      for (int channel = 0; channel < 4; channel++) begin
+        bit [7:0] centre;
+        centre = 8'(source.between(40, 232));
+        for (int pixel = 0; pixel < 32; pixel++) begin
+          int offset;
+          offset = pixel == 0 ? 0 : (pixel == 1 ? -40 : (pixel == 2 ? 23 : source.between(-40, 23)));
+          block[8 * (4 * pixel + channel) +: 8] = centre + 8'(offset);
+        end
+      end
+      return block;
+    endfunction
+
+    // Pixel 0 is each channel's minimum, at most 128, and pixel 1 lies 127
+    // above it, so every channel is 8 bits wide from pixel 0 and 7 from its
+    // minimum. The block is raw in revision A's format and takes four
+    // sectors in B's.
+    function block_t raw_unless_minimum_block();
+      block_t block;
+      for (int channel = 0; channel < 4; channel++) begin
+        bit [7:0] low;
+        low = 8'(source.below(129));
+        for (int pixel = 0; pixel < 32; pixel++) begin
+          int offset;
+          offset = pixel == 0 ? 0 : (pixel == 1 ? 127 : source.between(0, 127));
+          block[8 * (4 * pixel + channel) +: 8] = low + 8'(offset);
+        end
+      end
+      return block;
+    endfunction
+
     // Pixels 1 and 2 take a channel's second and third value, every other
     // pixel its first, as in the model's own vectors.
     function block_t three_value_block(int values [12]);
@@ -585,7 +723,7 @@ package lsu_bench_pkg;
       case (kind)
         0: image.place_block(meta_base, block_address, CODE_FAST_CLEAR, '0);
         1: begin
-          encoding = codec::encode_block(block, revision_b && source.chance(50));
+          encoding = codec::encode_block(block, revision_b && block_address[0]);
           image.place_block(meta_base, block_address, encoding.code, encoding.stream);
         end
         2: image.place_block(meta_base, block_address, CODE_RAW, block);
