@@ -36,6 +36,9 @@ function_steps() {
   step signoff_slice_function signoff run signoff/lsu_slice.toml --only lock,design,bench,coverage --out build/signoff/ci_slice_function
   step fourstate make fourstate
   step fourstate_bad_input make fourstate-bad
+
+  # revision B's patched copy, with MIN_BASE set by the bench
+  step revb_function make revb-bench
 }
 
 # layout steps
