@@ -541,6 +541,29 @@ SRAM read                     240 ps derated of the 909 ps period
 load hit                      7 of 8 cycles
 ============================  ===========================================
 
+Run ``pixels-8`` measured the choice again on the frozen RTL (checksum
+``0abc9aac``). A copy of the RTL with ``PIXELS_PER_CYCLE`` at 8 (checksum
+``dcc46acf``) was synthesized and placed in the frozen slice outline, and
+the testbench's workload run was built from it with Verilator. The figures
+at 4 come from the revision A build of the same commit and a workload run
+of the unchanged RTL. The committed RTL stays at 4.
+
+=====================================  ===============  ===============
+figure                                 4 pixels         8 pixels
+=====================================  ===============  ===============
+encode cycles a block (workload)       8.000            4.727
+slice cells after synthesis            50,909           51,540
+cell area after synthesis, memories    11,689.9 um2     11,773.7 um2
+standard cells placed, utilization     9,335 um2,       9,419 um2,
+                                       43.0%            43.4%
+worst setup slack after placement, SS  +71.8 ps         +67.5 ps
+=====================================  ===============  ===============
+
+At 8 pixels the slice is 631 cells (1.2%) larger, still fits the outline
+and meets setup after placement, and encodes a block in 4.727 cycles, the
+mean spacing of the 56 blocks that the workload's flush writes. The store
+rate (1.016) and the load hit (7 cycles) are the same at both widths.
+
 RTL freeze
 ----------
 

@@ -245,6 +245,16 @@ view, so both are estimates.
      - 0
      - 0 beyond stock
      - 27,644 cells after synthesis, 66,626 placed
+   * - ``pixels-8``
+     - slice
+     - 51,540 cells, ``dcc46acf`` (8 pixels a cycle)
+     - placement
+     - +67.5
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 9,419 um2 of cells, 43.4% placed
 
 Records
 -------
