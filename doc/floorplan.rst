@@ -227,6 +227,69 @@ LVT by the cells left out, so SLVT serves logic alone. Each stage that
 repairs counts the Vt mix and stops when SLVT passes 28% of the cells, fill
 and taps aside, or when a flop, clock gate or buffer is SLVT.
 
+Spine placement
+---------------
+
+The spine's units are placed by the timing-driven placer, with no region
+or fence. In the routed top of ``pass-8`` their flops stand as below (x of
+the middle 90% of each unit's flops). Slice ``k`` starts at 236.736 x ``k``
+um, and its response pins lie 62 to 87 um into it.
+
+======================  ==================================  ================
+unit                    x of its flops (um)                 place
+======================  ==================================  ================
+``rsp_column`` 0        120 to 158                          at slices 0, 4
+``rsp_column`` 1        299 to 326                          at slices 1, 5
+``rsp_column`` 2        532 to 559                          at slices 2, 6
+``rsp_column`` 3        768 to 796                          at slices 3, 7
+``rsp_egress`` 0 to 3   428 to 485, 463 to 488, 502 to      near the centre
+                        524, 523 to 630                     (468 um)
+``core_ingress`` 0 to 3 247 to 343, 307 to 388, 356 to      between the
+                        440, 440 to 563                     core's quarter
+                                                            and the centre
+``req_column`` 0 to 3   221 to 374, 293 to 368, 363 to      near the centre
+                        455, 373 to 449
+``l2_arbiter``          332 to 506, south half              near the centre
+``reg_port``            0 to 187                            west end
+======================  ==================================  ================
+
+Each response column takes its two slices' response buses and stands at
+them. Each egress takes all four columns' buses and drives one core's
+response port, and the centre keeps the four buses short, which outweighs
+the one port bus at the edge.
+
+The top's worst setup path at sign-off (+5.0 ps, ``func`` at SS, in
+``pass-8``) runs from ``u_rsp_column3.g_side[1].u_buffer.main_valid`` to
+the enable of ``u_rsp_column0.g_side[1].u_buffer.u_main_gate``. It crosses
+the spine because the grant from a core egress back to a response column
+is combinational (Veldt-LSU specification, Departures from the plan):
+
+#. The valid of column 3's skid buffer for slice 7, with the decoded core,
+   is that column's request on the core's egress arbiter.
+#. In round-robin order the arbiter grants column 0 only when no column
+   ranked ahead of it requests, so column 0's grant depends on column 3's
+   request (and on columns 1 and 2).
+#. The grant returns to column 0 as ``taken``, which makes the selected
+   skid buffer's output ready, and that its ``main_load``, the enable of
+   the clock gate of its main data register.
+
+So every column's request reaches every other column's clock-gate enables
+within a cycle through the four egress arbiters. On the flow's extraction
+at SS the path leaves the flop at x 700 um, passes the arbiter logic at
+435 to 483 um and ends at the clock gate at 217 um. Of its 599 ps from
+clock to enable, 65 ps is the flop and about 210 ps the five repeaters and
+the wires over those 480 um. The end is a clock gate because a gate stands
+at the head of its own branch of the tree. It is clocked 197 ps before the
+launching flop, and its enable needs 88 ps of setup.
+
+The placement follows the data flow here. The loop is as long as the
+distance between the columns, and the columns stand at their slices, so an
+arbiter anywhere between them leaves it as long. The placer already draws
+the loop's ends inwards: column 3's ``main_valid`` stands 68 um west of
+the rest of its column, and column 0's clock gate 60 um east of its
+registers. No placement change is made. Only a registered grant would
+shorten the path.
+
 Clock trees
 -----------
 
