@@ -255,6 +255,56 @@ view, so both are estimates.
      - n/a
      - n/a
      - 9,419 um2 of cells, 43.4% placed
+   * - ``growth-latency``
+     - top
+     - 27,644 cells, ``0abc9aac`` (frozen)
+     - sign-off slack check, FAIL
+     - -10.2
+     - -30.1
+     - +8.9
+     - 0
+     - 0 (router)
+     - 63,965 cells routed
+   * - ``growth-delay-buffer``
+     - top
+     - 27,644 cells, ``0abc9aac`` (frozen)
+     - sign-off slack check, FAIL
+     - -24.7
+     - -63.3
+     - +6.7
+     - 0
+     - 0 (router)
+     - 63,352 cells routed
+   * - ``growth-global-hold``
+     - top
+     - 27,644 cells, ``0abc9aac`` (frozen)
+     - sign-off slack check, PASS
+     - +1.5
+     - 0
+     - +12.2
+     - 0
+     - 0 (router)
+     - 62,204 cells routed
+   * - ``growth-latency-global-hold``
+     - top
+     - 27,644 cells, ``0abc9aac`` (frozen)
+     - routed, flow extraction
+     - +3.0
+     - 0
+     - +10.2
+     - 0
+     - 0 (router)
+     - 59,158 cells routed
+   * - ``growth-delay-buffer-global-hold``
+     - top
+     - 27,644 cells, ``0abc9aac`` (frozen)
+     - sign-off slack check, FAIL
+     - -20.1
+     - -51.7
+     - +5.1
+     - 0
+     - 0 (router)
+     - 57,297 cells routed
 
 Records
 -------
@@ -277,3 +327,4 @@ Records
    pass-8
    flat-timing
    scan-shift
+   growth
