@@ -235,23 +235,23 @@ or fence. In the routed top of ``pass-8`` their flops stand as below (x of
 the middle 90% of each unit's flops). Slice ``k`` starts at 236.736 x ``k``
 um, and its response pins lie 62 to 87 um into it.
 
-======================  ==================================  ================
-unit                    x of its flops (um)                 place
-======================  ==================================  ================
-``rsp_column`` 0        120 to 158                          at slices 0, 4
-``rsp_column`` 1        299 to 326                          at slices 1, 5
-``rsp_column`` 2        532 to 559                          at slices 2, 6
-``rsp_column`` 3        768 to 796                          at slices 3, 7
-``rsp_egress`` 0 to 3   428 to 485, 463 to 488, 502 to      near the centre
-                        524, 523 to 630                     (468 um)
-``core_ingress`` 0 to 3 247 to 343, 307 to 388, 356 to      between the
-                        440, 440 to 563                     core's quarter
+========================  ================================  ===============
+unit                      x of its flops (um)               place
+========================  ================================  ===============
+``rsp_column`` 0          120 to 158                        at slices 0, 4
+``rsp_column`` 1          299 to 326                        at slices 1, 5
+``rsp_column`` 2          532 to 559                        at slices 2, 6
+``rsp_column`` 3          768 to 796                        at slices 3, 7
+``rsp_egress`` 0 to 3     428 to 485, 463 to 488, 502 to    near the centre
+                          524, 523 to 630                   (468 um)
+``core_ingress`` 0 to 3   247 to 343, 307 to 388, 356 to    between the
+                          440, 440 to 563                   core's quarter
                                                             and the centre
-``req_column`` 0 to 3   221 to 374, 293 to 368, 363 to      near the centre
-                        455, 373 to 449
-``l2_arbiter``          332 to 506, south half              near the centre
-``reg_port``            0 to 187                            west end
-======================  ==================================  ================
+``req_column`` 0 to 3     221 to 374, 293 to 368, 363 to    near the centre
+                          455, 373 to 449
+``l2_arbiter``            332 to 506, south half            near the centre
+``reg_port``              0 to 187                          west end
+========================  ================================  ===============
 
 Each response column takes its two slices' response buses and stands at
 them. Each egress takes all four columns' buses and drives one core's
@@ -325,6 +325,24 @@ GDS is merged from the DEF with the platform's layer map and the cells' own
 layouts. Pin shapes are also drawn on their metal layer, so that the top's
 wires meet a slice's pins in the GDS. The memories have no layout and stay
 empty cells.
+
+Cell growth
+-----------
+
+The top grows from 27,644 cells after synthesis to 66,626 routed, taps and
+fill aside, and the slice from 50,905 to 61,007 (run record Cell growth).
+At the top the repeaters on the spine's buses to the slices and on the core
+ports take 15,437 cells, the clock tree 591 and hold buffers 12,209. Most
+hold buffers are put in on the global routes, where the top's clock wires
+read up to 122 ps later than once extracted, and most of those are not
+needed on the routed top. The slices' views give the tree builder the
+metadata array's clock pin, 45 ps later at SS than the mean of the slice's
+registers, so the slices' registers are clocked 34 to 49 ps before the
+top's at SS and their outputs take hold buffers at FF. Every change tried
+at the slices' clock pins cost the response columns' loop (Spine
+placement) more setup slack than it has. Leaving the top's hold repair to
+the extracted wires passed the slack check with 4,422 fewer cells, and is
+not yet made.
 
 Slice views
 -----------
