@@ -177,7 +177,7 @@ In ``flow/route.tcl`` the top skips ``repair_timing -hold`` on the global
 routes, so that hold is repaired on the extracted wires by the routed
 repair. The setup repair on global routes still mends the hold that it
 breaks (2,171 buffers in the base). This was run from the tree stage's
-databases outside make, because the script is shared with the slice and a
+databases outside make, because the slice uses the same script and a
 change to it rebuilds the slice. Detailed routing left no violation, and
 the routed repair put in 3,023 hold buffers in its first round and met
 hold there. The change is:
