@@ -245,24 +245,15 @@ view, so both are estimates.
      - 0
      - 0 beyond stock
      - 27,644 cells after synthesis, 66,626 placed
-<<<<<<< HEAD
    * - ``stress-alternate``, frozen
      - slice
      - 50,909 cells (frozen)
      - placement
      - +71.8
-=======
-   * - ``pixels-8``
-     - slice
-     - 51,540 cells, ``dcc46acf`` (8 pixels a cycle)
-     - placement
-     - +67.5
->>>>>>> analysis
      - 0
      - n/a
      - n/a
      - n/a
-<<<<<<< HEAD
      - 43.0% before repair
    * - ``stress-alternate``, first attempt
      - slice
@@ -294,7 +285,15 @@ view, so both are estimates.
      - n/a
      - n/a
      - 43.2% before repair
-=======
+   * - ``pixels-8``
+     - slice
+     - 51,540 cells, ``dcc46acf`` (8 pixels a cycle)
+     - placement
+     - +67.5
+     - 0
+     - n/a
+     - n/a
+     - n/a
      - 9,419 um2 of cells, 43.4% placed
    * - ``growth-latency``
      - top
@@ -346,7 +345,6 @@ view, so both are estimates.
      - 0
      - 0 (router)
      - 57,297 cells routed
->>>>>>> analysis
 
 Records
 -------
@@ -369,8 +367,5 @@ Records
    pass-8
    flat-timing
    scan-shift
-<<<<<<< HEAD
    stress-alternate
-=======
    growth
->>>>>>> analysis
