@@ -1,8 +1,8 @@
 #!/bin/bash
-# Rebuilds every level from the committed files to GDS, runs the sign-off
-# command on each level and the project's own checks, and ends with the
-# count of passed and failed steps. Steps that do not read each other's
-# results run side by side.
+# Rebuilds every level of both revisions from the committed files to GDS,
+# revision B's ECOs included, runs the sign-off command on each level and
+# the project's own checks, and ends with the count of passed and failed
+# steps. Steps that do not read each other's results run side by side.
 set -u
 cd "$(dirname "$0")/.."
 rm -rf build/signoff_all
@@ -33,19 +33,25 @@ step() {
   cat build/signoff_all/$name.result
 }
 
-# the slice's sign-off run, which the top's levels check reads
+# the slices' sign-off runs, which the tops' levels checks read
 slice_signoff() {
   step signoff_slice signoff run signoff/lsu_slice.toml -j "$SIGNOFF_CORES" "${record[@]}"
 }
+revb_slice() {
+  step revb_slice_layout make revb-slice-final
+  step signoff_slice_revb signoff run signoff/lsu_slice_revb.toml -j "$SIGNOFF_CORES" "${record[@]}"
+}
 
-# the top to GDS, and the feed points that follow both grids
+# the top to GDS, the feed points that follow both grids, and revision B's
+# top from revision A's routed top
 top_layout() {
   step top_layout make top-final
   step slice_sources bash -c 'make slice-sources && git diff --exit-code signoff/lsu_slice.sources.toml'
   step top_sources bash -c 'make top-sources && git diff --exit-code signoff/veldt_lsu.sources.toml'
 }
 
-# the project's own checks on the routed databases and the RTL
+# the project's own checks on the routed databases and the RTL of both
+# revisions, and the pin-for-pin comparison of the two slice abstracts
 own_checks() {
   step floorplan_slice make ci-check-floorplan
   step floorplan_top make check-floorplan-top
@@ -54,16 +60,29 @@ own_checks() {
   step scan_shift make scan-shift
   step fourstate make fourstate
   step stress make stress
+  step revb_floorplan make revb-check-floorplan
+  step revb_flat_timing make flat-timing FLAT_TOP=build/revb/veldt_lsu FLAT_BLOCK=build/revb/lsu_slice \
+    FLAT_TIMING=build/revb/flat_timing
+  step revb_scan_shift make scan-shift SCAN_SLICE_NETLIST=build/revb/lsu_slice/6_final.v \
+    SCAN_TOP_NETLIST=build/revb/veldt_lsu/6_final.v SCAN_BUILD=build/revb/hscan
+  step revb_fourstate make revb-fourstate
+  step compare_abstracts make compare-abstracts
+  step compare_abstracts_bad_input make compare-abstracts-bad
 }
 
-# the slice to GDS and its views, which the top places
+# revision A's slice to GDS and its views, which the top places and
+# revision B's ECO starts from
 step slice_layout make slice-final
 
 slice_signoff &
+revb_slice &
 top_layout &
 wait
 
+step revb_top_layout make revb-top-final
+
 step signoff_top signoff run signoff/veldt_lsu.toml -j "$SIGNOFF_CORES" "${record[@]}" &
+step signoff_top_revb signoff run signoff/veldt_lsu_revb.toml -j "$SIGNOFF_CORES" "${record[@]}" &
 own_checks &
 wait
 
