@@ -1283,6 +1283,67 @@ module veldt_lsu_tb;
 
     phase = "ordering, end";
     flush_and_check();
+    clear_over_drain(3);
+  endtask
+
+  // A one-pixel store into a present block is drained while its block stays
+  // open, and a CLEAR of the tile that takes effect in the cycle of that
+  // drain's write must still leave the block fast-cleared. That cycle is not
+  // seen at the ports, so the CLEAR follows the store at 0 to 5 requests,
+  // first stores to another open tile of the slice and then stores to a
+  // tile of another slice, which leave the slice idle in between.
+  task automatic clear_over_drain(int slice);
+    bit [29:0] cleared [6];
+    bit [29:0] spacers [2];
+
+    phase = "ordering, clear over a drain";
+    spacers[0] = tile_at(slice, 'h2D0);
+    spacers[1] = tile_at(slice ^ 1, 'h2D0);
+    for (int index = 0; index < 6; index++) begin
+      cleared[index] = tile_at(slice, 'h2C0 + index);
+      for (int block = 0; block < 8; block++) begin
+        traffic.preload_block(u_l2.image, meta_base, block_in_tile(cleared[index], block), 1);
+      end
+      board.checked_tiles[cleared[index]] = 1'b1;
+    end
+    resync();
+
+    // spacer tiles with two present blocks
+    for (int round = 0; round < 2; round++) begin
+      void'(traffic.clear(0, spacers[round]));
+      for (int word = 0; word < 16; word++) begin
+        void'(traffic.load(0, word_at(spacers[round], word / 8, word % 8)));
+      end
+    end
+    wait_idle();
+
+    // The first round clears the preloaded blocks. In the second the block
+    // is refilled with CLEAR_COLOR, and the stored pixel differs from it.
+    for (int round = 0; round < 2; round++) begin
+      for (int distance = 0; distance < 6; distance++) begin
+        bit [31:0] pixel;
+        void'(traffic.load(0, word_at(cleared[distance], 2, 3)));
+        wait_idle();
+        cycles(30);
+
+        pixel = ~clear_color ^ 32'(distance);
+        void'(traffic.store(0, word_at(cleared[distance], 2, 0), 16'h000F << (4 * (distance % 4)), {4{pixel}}));
+        for (int index = 0; index < distance; index++) begin
+          void'(traffic.store(0, word_at(spacers[round], index % 2, (2 * index + 1) % 8), 16'h00F0, source.word()));
+        end
+        void'(traffic.clear(0, cleared[distance]));
+        wait_idle();
+        cycles(20);
+
+        for (int word = 0; word < 8; word++) begin
+          void'(traffic.load(0, word_at(cleared[distance], 2, word)));
+        end
+        void'(traffic.load(1, word_at(cleared[distance], 2, 0)));
+        wait_idle();
+      end
+    end
+
+    flush_and_check();
   endtask
 
   // tile slots and metadata lines
