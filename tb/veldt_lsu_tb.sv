@@ -1525,6 +1525,87 @@ module veldt_lsu_tb;
     background_cleaning(2, 5);
     tiles_every_slice();
     unchanged_codes(4);
+    absent_block_words(5);
+  endtask
+
+  // Whole words stored into a block that is still ABSENT must survive the
+  // block's refill and the departure of its open block, whether the open
+  // block leaves before or after the refill and whether it leaves dropped or
+  // moved to the write-back buffer. Each case takes a tile of its own, opened
+  // by a load of block 0, and block 1 is the one stored.
+  task automatic absent_block_words(int slice);
+    bit [29:0] tiles [4];
+    bit [29:0] present;
+    bit [35:0] address;
+
+    phase = "tiles, whole words into an absent block";
+    present = tile_at(slice, 'hF48);
+    for (int index = 0; index < 4; index++) begin
+      tiles[index] = tile_at(slice, 'hF40 + index);
+      for (int block = 0; block < 8; block++) begin
+        traffic.preload_block(u_l2.image, meta_base, block_in_tile(tiles[index], block), 1);
+      end
+      board.checked_tiles[tiles[index]] = 1'b1;
+    end
+    resync();
+    for (int index = 0; index < 4; index++) begin
+      void'(traffic.load(0, word_at(tiles[index], 0, 0)));
+    end
+    void'(traffic.clear(0, present));
+    for (int word = 0; word < 32; word++) begin
+      void'(traffic.load(0, word_at(present, word / 8, word % 8)));
+    end
+    wait_idle();
+    cycles(30);
+
+    // word 0, a load of word 5 refills the block, then four other blocks
+    void'(traffic.store(0, word_at(tiles[0], 1, 0), 16'hFFFF, source.word()));
+    void'(traffic.load(0, word_at(tiles[0], 1, 5)));
+    for (int block = 2; block < 6; block++) begin
+      void'(traffic.store(0, word_at(tiles[0], block, block), 16'h0F00, source.word()));
+    end
+    void'(traffic.load(0, word_at(tiles[0], 1, 0)));
+    wait_idle();
+
+    // word 0, four other blocks while the block is ABSENT, then the refill
+    void'(traffic.store(0, word_at(tiles[1], 1, 0), 16'hFFFF, source.word()));
+    for (int block = 2; block < 6; block++) begin
+      void'(traffic.store(0, word_at(tiles[1], block, block), 16'h0F00, source.word()));
+    end
+    void'(traffic.load(0, word_at(tiles[1], 1, 5)));
+    void'(traffic.load(0, word_at(tiles[1], 1, 0)));
+    wait_idle();
+
+    // whole words in both banks beside a partial word, so that the open
+    // block moves to the write-back buffer
+    void'(traffic.store(0, word_at(tiles[2], 1, 0), 16'hFFFF, source.word()));
+    void'(traffic.store(0, word_at(tiles[2], 1, 3), 16'hFFFF, source.word()));
+    void'(traffic.store(0, word_at(tiles[2], 1, 6), 16'h00F0, source.word()));
+    void'(traffic.load(0, word_at(tiles[2], 1, 5)));
+    for (int block = 2; block < 6; block++) begin
+      void'(traffic.store(0, word_at(tiles[2], block, block), 16'h0F00, source.word()));
+    end
+    void'(traffic.load(0, word_at(tiles[2], 1, 0)));
+    void'(traffic.load(0, word_at(tiles[2], 1, 3)));
+    wait_idle();
+
+    // the other blocks are present ones, written whole
+    void'(traffic.store(0, word_at(tiles[3], 1, 0), 16'hFFFF, source.word()));
+    void'(traffic.load(0, word_at(tiles[3], 1, 5)));
+    for (int block = 0; block < 4; block++) begin
+      void'(traffic.store(0, word_at(present, block, 2), 16'hFFFF, source.word()));
+    end
+    void'(traffic.load(0, word_at(tiles[3], 1, 0)));
+    wait_idle();
+    cycles(50);
+
+    for (int index = 0; index < 4; index++) begin
+      for (int word = 0; word < 8; word++) begin
+        void'(traffic.load(1 + index % 3, word_at(tiles[index], 1, word)));
+      end
+    end
+    wait_idle();
+    flush_and_check();
   endtask
 
   // Taking the eighth slot of a slice starts the cleaning of its least
