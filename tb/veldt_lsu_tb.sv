@@ -735,6 +735,8 @@ module veldt_lsu_tb;
     phase = "workload, encode after a stall";
     encode_after_stall(5);
 
+    load_behind_store(0);
+
     phase = "workload, end";
     flush_and_check();
 
@@ -813,6 +815,53 @@ module veldt_lsu_tb;
     u_l2.credit_delay_max = 8;
     u_l2.done_delay_min = 2;
     u_l2.done_delay_max = 40;
+  endtask
+
+  // A load that follows a one-pixel store to its word from the same core,
+  // one to three cycles behind it at the port, meets the drain of that
+  // store's open block. It must still answer within the load-hit limit.
+  // Stores to a tile of another slice set the distance.
+  task automatic load_behind_store(int slice);
+    bit [29:0] tile;
+    bit [29:0] spacer;
+    int largest;
+
+    phase = "workload, load behind a store";
+    tile = tile_at(slice, 'hE0);
+    spacer = tile_at(slice ^ 1, 'hE0);
+    void'(traffic.clear(0, tile));
+    void'(traffic.clear(0, spacer));
+    for (int word = 0; word < 16; word++) begin
+      void'(traffic.load(0, word_at(tile, word / 8, word % 8)));
+    end
+    wait_idle();
+    cycles(40);
+
+    largest = 0;
+    for (int distance = 1; distance <= 3; distance++) begin
+      for (int word = 0; word < 2; word++) begin
+        int store_order;
+        int load_order;
+        logic [127:0] data;
+        store_order = traffic.store(0, word_at(tile, word, word), 16'h000F << (4 * distance), source.word());
+        for (int index = 1; index < distance; index++) begin
+          void'(traffic.store(0, word_at(spacer, 0, index), 16'hFFFF, source.word()));
+        end
+        board.start_latency();
+        load_order = traffic.load(0, word_at(tile, word, word));
+        wait_result(0, load_order, data);
+        board.latency_window = 1'b0;
+        $display("workload: load %0d cycles behind a store to word %0d answers in %0d cycles",
+                 board.accepted_at[0][load_order] - board.accepted_at[0][store_order], word, board.latency_largest);
+        if (board.latency_largest > largest) begin
+          largest = int'(board.latency_largest);
+        end
+        cycles(30);
+      end
+    end
+    if (largest > 8) begin
+      fail($sformatf("a load behind a store to its word answers in %0d cycles, above 8", largest));
+    end
   endtask
 
   // random traffic
