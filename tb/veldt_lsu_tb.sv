@@ -2861,10 +2861,147 @@ module veldt_lsu_tb;
     wait_idle();
     interleaved = board.stop_rate();
     $display("FIGURE store_rate_alternate_streams %0.3f", interleaved);
+    alternate_bursts_both(resident);
     flush_and_check();
     if (interleaved < 1.0) begin
       fail($sformatf("interleaved alternate-word stores at %0.3f a cycle, below 1.0", interleaved));
     end
+  endtask
+
+  // The same streams over 24 bursts of 16 stores, measured over whole
+  // bursts at the core ports. The window opens at the first burst that
+  // starts after every port has been held back, when each port takes a
+  // store only as the slice takes one, and closes at the last burst that
+  // starts while every core still has stores waiting, so a slice that keeps
+  // one store a cycle reads exactly 1.000. A load in mid-stream costs its
+  // own cycle, and the window then opens at the third burst after it.
+  task automatic alternate_bursts(bit [29:0] resident [4], bit with_load, output real rate);
+    int first_order [4][24];
+    int last_order [4];
+    longint start [24];
+    longint held_back [4];
+    longint full;
+    longint ending;
+    longint load_accepted;
+    int load_order;
+    int opening;
+    int closing;
+    int count;
+    string lengths;
+
+    load_accepted = -1;
+    load_order = -1;
+    for (int burst = 0; burst < 24; burst++) begin
+      if (with_load && burst == 8) begin
+        load_order = traffic.load(0, word_at(resident[0], 3, 1));
+      end
+      for (int word = 0; word < 8; word += 2) begin
+        for (int core = 0; core < 4; core++) begin
+          last_order[core] = traffic.store(core, word_at(resident[core], burst % 8, word),
+                                           16'h000F << (4 * source.below(4)), traffic.themed_word(resident[core]));
+          if (word == 0) begin
+            first_order[core][burst] = last_order[core];
+          end
+        end
+      end
+    end
+
+    for (int core = 0; core < 4; core++) begin
+      held_back[core] = -1;
+    end
+    while (queued_requests() > 0 || holding_ports() > 0 || board.outstanding_loads() > 0) begin
+      @(posedge clk);
+      for (int core = 0; core < 4; core++) begin
+        if (held_back[core] < 0 && req_valid[core] === 1'b1 && req_ready[core] === 1'b0) begin
+          held_back[core] = cycle;
+        end
+      end
+    end
+    cycles(40);
+
+    // window of whole bursts
+    full = 0;
+    ending = -1;
+    for (int core = 0; core < 4; core++) begin
+      if (held_back[core] < 0) begin
+        fail($sformatf("core %0d is never held back in the stream", core));
+        rate = 0.0;
+        return;
+      end
+      if (held_back[core] > full) begin
+        full = held_back[core];
+      end
+      if (ending < 0 || board.accepted_at[core][last_order[core]] < ending) begin
+        ending = board.accepted_at[core][last_order[core]];
+      end
+    end
+    if (with_load) begin
+      load_accepted = board.accepted_at[0][load_order];
+    end
+    for (int burst = 0; burst < 24; burst++) begin
+      start[burst] = board.accepted_at[0][first_order[0][burst]];
+      for (int core = 1; core < 4; core++) begin
+        if (board.accepted_at[core][first_order[core][burst]] < start[burst]) begin
+          start[burst] = board.accepted_at[core][first_order[core][burst]];
+        end
+      end
+    end
+    opening = -1;
+    closing = -1;
+    for (int burst = 0; burst < 24; burst++) begin
+      if (opening < 0 && start[burst] > full && start[burst] > load_accepted) begin
+        opening = with_load ? burst + 2 : burst;
+      end
+      if (start[burst] < ending) begin
+        closing = burst;
+      end
+    end
+    if (opening < 0 || closing - opening < 4) begin
+      fail($sformatf("the stream leaves no window of whole bursts (bursts %0d to %0d)", opening, closing));
+      rate = 0.0;
+      return;
+    end
+
+    count = 0;
+    for (int core = 0; core < 4; core++) begin
+      foreach (board.accepted_at[core][order]) begin
+        if (order >= first_order[core][0] && order <= last_order[core] &&
+            board.accepted_at[core][order] >= start[opening] && board.accepted_at[core][order] < start[closing]) begin
+          count++;
+        end
+      end
+    end
+    rate = real'(count) / real'(start[closing] - start[opening]);
+    lengths = "";
+    for (int burst = opening; burst < closing; burst++) begin
+      lengths = {lengths, $sformatf(" %0d", start[burst + 1] - start[burst])};
+    end
+    $display("alternate streams%s: bursts %0d to %0d, %0d stores in %0d cycles, burst lengths%s",
+             with_load ? " with a load" : "", opening, closing - 1, count, start[closing] - start[opening], lengths);
+  endtask
+
+  // from idle, and again with one load in mid-stream
+  task automatic alternate_bursts_both(bit [29:0] resident [4]);
+    real from_idle;
+    real after_load;
+
+    phase = "alternate streams, bursts from idle";
+    cycles(40);
+    alternate_bursts(resident, 1'b0, from_idle);
+    $display("FIGURE store_rate_alternate_streams_bursts %0.3f", from_idle);
+    phase = "alternate streams, bursts after a load";
+    alternate_bursts(resident, 1'b1, after_load);
+    $display("FIGURE store_rate_alternate_streams_after_load %0.3f", after_load);
+    phase = "alternate streams, bursts";
+    if (from_idle < 1.0) begin
+      fail($sformatf("interleaved alternate-word stores from idle at %0.3f a cycle over whole bursts, below 1.0",
+                     from_idle));
+    end
+    if (after_load < 1.0) begin
+      fail($sformatf("interleaved alternate-word stores at %0.3f a cycle over the bursts after a load, below 1.0",
+                     after_load));
+    end
+    phase = "alternate streams";
   endtask
 
   task automatic run_test();
