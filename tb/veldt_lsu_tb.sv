@@ -1581,15 +1581,15 @@ module veldt_lsu_tb;
   // block's refill and the departure of its open block, whether the open
   // block leaves before or after the refill and whether it leaves dropped or
   // moved to the write-back buffer. Each case takes a tile of its own, opened
-  // by a load of block 0, and block 1 is the one stored.
+  // by a load of block 0 or by the store itself, and block 1 is the one
+  // stored.
   task automatic absent_block_words(int slice);
-    bit [29:0] tiles [4];
+    bit [29:0] tiles [6];
     bit [29:0] present;
-    bit [35:0] address;
 
     phase = "tiles, whole words into an absent block";
     present = tile_at(slice, 'hF48);
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < 6; index++) begin
       tiles[index] = tile_at(slice, 'hF40 + index);
       for (int block = 0; block < 8; block++) begin
         traffic.preload_block(u_l2.image, meta_base, block_in_tile(tiles[index], block), 1);
@@ -1597,7 +1597,7 @@ module veldt_lsu_tb;
       board.checked_tiles[tiles[index]] = 1'b1;
     end
     resync();
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < 5; index++) begin
       void'(traffic.load(0, word_at(tiles[index], 0, 0)));
     end
     void'(traffic.clear(0, present));
@@ -1646,9 +1646,28 @@ module veldt_lsu_tb;
     end
     void'(traffic.load(0, word_at(tiles[3], 1, 0)));
     wait_idle();
+
+    // seven of the eight words, then a load of the eighth
+    for (int word = 0; word < 7; word++) begin
+      void'(traffic.store(0, word_at(tiles[4], 1, word), 16'hFFFF, source.word()));
+    end
+    void'(traffic.load(0, word_at(tiles[4], 1, 7)));
+    for (int block = 2; block < 6; block++) begin
+      void'(traffic.store(0, word_at(tiles[4], block, block), 16'h0F00, source.word()));
+    end
+    wait_idle();
+
+    // the store that opens its tile
+    void'(traffic.store(0, word_at(tiles[5], 1, 0), 16'hFFFF, source.word()));
+    void'(traffic.load(0, word_at(tiles[5], 1, 5)));
+    for (int block = 2; block < 6; block++) begin
+      void'(traffic.store(0, word_at(tiles[5], block, block), 16'h0F00, source.word()));
+    end
+    void'(traffic.load(0, word_at(tiles[5], 1, 0)));
+    wait_idle();
     cycles(50);
 
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < 6; index++) begin
       for (int word = 0; word < 8; word++) begin
         void'(traffic.load(1 + index % 3, word_at(tiles[index], 1, word)));
       end
