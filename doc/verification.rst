@@ -312,6 +312,97 @@ therefore reaches this case through a metadata word that is fetched again
 while its write is held, and through evictions while every completion is
 held.
 
+Open-block drain cases
+----------------------
+
+The review of the open-block drain (Veldt-LSU design review, Open-block
+drain) gives cases R3-1 to R3-9. Those that the ports can show are directed
+cases at the end of four runs. The cycles in which an open block's word is
+picked and written back are not seen at the ports, so the cases that
+depend on them sweep the distance between the requests.
+
+=====  ==============================================  =====================
+case   covered by                                      result on the design
+=====  ==============================================  =====================
+R3-1   ordering, clear over a drain                    passes
+R3-2   tiles, whole words into an absent block         passes
+R3-3   alternate_streams, bursts from idle and after   1.000 and 1.000
+       a load
+R3-4   alternate_streams, the same windows             1.000 and 1.000
+R3-8   workload, load behind a store                   8 cycles at a
+                                                       distance of 2, within
+                                                       the limit of 8
+=====  ==============================================  =====================
+
+R3-1 runs in slice 3 after the ordering run's last flush. Six tiles are
+preloaded with compressed blocks. For each distance from 0 to 5, core 0
+loads a word of block 2 so that the block is refilled and CLEAN, stores one
+pixel into its word 0, sends that many one-pixel stores to another tile,
+and then a CLEAR of the first tile. In the first round the spacing stores go
+to an open tile of slice 3, and in the second to a tile of slice 2, which
+leaves slice 3 idle between the store and the CLEAR. The second round finds
+the block refilled with CLEAR_COLOR and stores a pixel that differs from
+it. After each CLEAR every word of the block must read CLEAR_COLOR, and the
+flush at the end must leave each block fast-clear. A load two cycles
+behind such a store answers a cycle late (R3-8 below), which places the
+drain's write in the lookup cycle of a request two cycles behind the store.
+The distance of 1 in the second round is therefore the review's case.
+
+R3-2 runs in slice 5 at the end of the tiles run, in six preloaded tiles.
+Block 1 of each is stored while it is ABSENT, and stores of one pixel into
+four other ABSENT blocks of the tile then make its open block leave:
+
+======================================  ======================================
+stores into block 1                     then
+======================================  ======================================
+whole word 0                            a load of word 5 refills the block,
+                                        then the four other blocks
+whole word 0                            the four other blocks, then a load of
+                                        word 5
+whole words 0 and 3, one pixel of       a load of word 5, then the four other
+word 6                                  blocks, so that the open block moves
+                                        to the write-back buffer
+whole word 0                            a load of word 5, then whole words
+                                        into four present blocks of another
+                                        tile
+whole words 0 to 6                      a load of word 7, then the four other
+                                        blocks
+whole word 0, the tile's first request  a load of word 5, then the four other
+                                        blocks
+======================================  ======================================
+
+Core 0 loads the stored words after each case, other cores load all of
+block 1 afterwards, and the flush must write every stored word.
+
+R3-3 and R3-4 are part of the stress run, after the stream of eight
+blocks whose port figure ``store_rate_alternate_streams`` is kept as it
+was. The same four interleaved streams then run for 24 bursts from idle,
+and for 24 more with a load of core 0 before the ninth burst. A burst is
+one block of each core, 16 stores. Each is measured at the core ports over
+whole bursts, from the first acceptance of a burst to the first acceptance
+of a later one, counting every store accepted in between. The window opens
+at the first burst that starts after every core port has been held back
+(``req_valid`` at 1 and ``req_ready`` at 0), when a port takes a store only
+as the slice takes one, and closes at the last burst that starts before
+any core has sent its last store. Over such a window the queues of the top
+hold as many stores at the end as at the start, so a slice that keeps one
+store a cycle reads exactly 1.000. After the load the window opens at the
+third burst after it, since the load costs a bank cycle of its own. The run
+prints the length of every burst in the window, and fails below 1.0.
+
+R3-8 runs in slice 0 at the end of the workload, before its last flush. A
+tile is cleared and two of its blocks refilled. Core 0 stores one pixel
+into a word of a present block and loads that word one, two or three
+cycles later at its port, with whole-word stores to a tile of slice 1 in
+between, so that nothing else reaches slice 0. The run prints each load's
+cycles from acceptance to response and fails above 8. The design answers
+in 7 cycles at distances 1 and 3 and in 8 at a distance of 2, which uses
+the cycle that the load-hit budget holds for layout.
+
+R3-5, the rate of the streams after a CLEAR of their tiles, is not yet in
+the bench. R3-6, R3-7 and R3-9 concern the RTL freeze, the pipeline model
+and the text of the specification, and have no bench case.
+
 Reset cases
 -----------
 
@@ -354,30 +445,33 @@ holds no goal for it. ``store_rate_new_tiles`` has no limit.
 ``encode_cycles`` takes the cycles of the sector-0 beats of slice 0 during
 the encode phase's flush, and the bench checks that there are 56 of them.
 ``load_hit_cycles`` is the largest latency of the 36 uncontended loads.
+The stress run's figures over whole bursts are defined under Open-block
+drain cases.
 
 Results
 -------
 
 The runs below were taken on the design as it stands, in Verilator, and the
-eight sign-off runs also through sign-off's bench check, where they took
-20.0 s of simulation together. The four-state simulator has not been
+eight sign-off runs also through sign-off's bench check (``make bench``),
+where they took 20.5 s of simulation together at the top and 21.7 s at
+the slice. The four-state simulator has not been
 run on the tiles run and the workload since their background-cleaning and
-stall cases were added.
+stall cases were added, and the mutation and gate-level checks have not
+been run again since the open-block drain cases were added.
 
 ===================  ======  ===========================================
 run                  cycles  result
 ===================  ======  ===========================================
-workload             7,610   passes
-random, seed 1       5,529   passes
-ordering             10,934  passes
-tiles                12,333  fails, a metadata word is written after
-                             blocks stored again kept their codes
-registers            11,100  passes
-codec                11,584  passes
+workload             7,896   passes
+random, seed 1       5,320   passes
+ordering             13,081  passes
+tiles                14,622  passes
+registers            11,033  passes
+codec                11,661  passes
 core_reset           6,828   passes
-register_reset       10,670  passes
-alternate_streams    1,643   fails, 0.690 stores a cycle against 1.0; run
-                             by ``make stress`` outside sign-off
+register_reset       10,681  passes
+alternate_streams    2,458   passes, run by ``make stress`` outside
+                             sign-off
 ===================  ======  ===========================================
 
 =================================  ======  ========
@@ -385,24 +479,25 @@ figure                             value   limit
 =================================  ======  ========
 ``store_rate``                     1.016   1.0
 ``store_rate_alternate``           1.050   1.0
-``store_rate_new_tiles``           0.355   none
+``store_rate_new_tiles``           0.375   none
 ``encode_cycles``                  8.000   8
 ``load_hit_cycles``                7       8
-``store_rate_alternate_streams``   0.690   1.0
+``store_rate_alternate_streams``   1.050   1.0
 =================================  ======  ========
 
+=============================================  ======  ========
+stress figure over whole bursts                value   limit
+=============================================  ======  ========
+``store_rate_alternate_streams_bursts``        1.000   1.0
+``store_rate_alternate_streams_after_load``    1.000   1.0
+=============================================  ======  ========
+
 Every block that the runs write to the L2 matches the model's encoding bit
-for bit. Both failures are the design's. Four cores that interleave
-alternate-word streams finish four blocks within four cycles, and one
-write-back buffer with banks fully busy with partial words cannot absorb
-the burst. In the tiles run the flush after blocks that were stored again
-with their own codes writes one metadata word in slice 4, because the
-design marks the metadata dirty at every new code (the departure from
-ordering rule 8 in the specification):
-
-.. code-block:: text
-
-   ERROR cycle 11881, tiles, unchanged codes: slice 4 writes 1 metadata words though every block of tile 00007804 kept its code
+for bit, and every run passes. In both streams over whole bursts each burst
+of 16 stores takes 16 cycles. The earlier misses of the tiles run (a
+metadata word written after blocks stored again kept their codes) and of
+the interleaved streams (0.690 stores a cycle with one write-back buffer)
+no longer occur on the design as it stands.
 
 The mutation check passes at both levels with the runs as they stand. The
 figures below are those of sign-off's mutation check on this bench, at its
