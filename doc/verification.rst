@@ -399,6 +399,12 @@ cycles from acceptance to response and fails above 8. The design answers
 in 7 cycles at distances 1 and 3 and in 8 at a distance of 2, which uses
 the cycle that the load-hit budget holds for layout.
 
+Both new checks were seen to fail on a copy of the bench. With the window
+after the load opened one burst before it, the stream reads 0.996 (257
+stores in 258 cycles, the load's own cycle), and with core 0's response
+ready held at 20% for the loads at a distance of 3, a load answers in 19
+cycles.
+
 R3-5, the rate of the streams after a CLEAR of their tiles, is not yet in
 the bench. R3-6, R3-7 and R3-9 concern the RTL freeze, the pipeline model
 and the text of the specification, and have no bench case.
