@@ -753,6 +753,8 @@ module veldt_lsu_tb;
     phase = "workload, encode after a stall";
     encode_after_stall(5);
 
+    load_behind_store(0);
+
     phase = "workload, end";
     flush_and_check();
 
@@ -831,6 +833,53 @@ module veldt_lsu_tb;
     u_l2.credit_delay_max = 8;
     u_l2.done_delay_min = 2;
     u_l2.done_delay_max = 40;
+  endtask
+
+  // A load that follows a one-pixel store to its word from the same core,
+  // one to three cycles behind it at the port, meets the drain of that
+  // store's open block. It must still answer within the load-hit limit.
+  // Stores to a tile of another slice set the distance.
+  task automatic load_behind_store(int slice);
+    bit [29:0] tile;
+    bit [29:0] spacer;
+    int largest;
+
+    phase = "workload, load behind a store";
+    tile = tile_at(slice, 'hE0);
+    spacer = tile_at(slice ^ 1, 'hE0);
+    void'(traffic.clear(0, tile));
+    void'(traffic.clear(0, spacer));
+    for (int word = 0; word < 16; word++) begin
+      void'(traffic.load(0, word_at(tile, word / 8, word % 8)));
+    end
+    wait_idle();
+    cycles(40);
+
+    largest = 0;
+    for (int distance = 1; distance <= 3; distance++) begin
+      for (int word = 0; word < 2; word++) begin
+        int store_order;
+        int load_order;
+        logic [127:0] data;
+        store_order = traffic.store(0, word_at(tile, word, word), 16'h000F << (4 * distance), source.word());
+        for (int index = 1; index < distance; index++) begin
+          void'(traffic.store(0, word_at(spacer, 0, index), 16'hFFFF, source.word()));
+        end
+        board.start_latency();
+        load_order = traffic.load(0, word_at(tile, word, word));
+        wait_result(0, load_order, data);
+        board.latency_window = 1'b0;
+        $display("workload: load %0d cycles behind a store to word %0d answers in %0d cycles",
+                 board.accepted_at[0][load_order] - board.accepted_at[0][store_order], word, board.latency_largest);
+        if (board.latency_largest > largest) begin
+          largest = int'(board.latency_largest);
+        end
+        cycles(30);
+      end
+    end
+    if (largest > 8) begin
+      fail($sformatf("a load behind a store to its word answers in %0d cycles, above 8", largest));
+    end
   endtask
 
   // random traffic
@@ -1301,6 +1350,67 @@ module veldt_lsu_tb;
 
     phase = "ordering, end";
     flush_and_check();
+    clear_over_drain(3);
+  endtask
+
+  // A one-pixel store into a present block is drained while its block stays
+  // open, and a CLEAR of the tile that takes effect in the cycle of that
+  // drain's write must still leave the block fast-cleared. That cycle is not
+  // seen at the ports, so the CLEAR follows the store at 0 to 5 requests,
+  // first stores to another open tile of the slice and then stores to a
+  // tile of another slice, which leave the slice idle in between.
+  task automatic clear_over_drain(int slice);
+    bit [29:0] cleared [6];
+    bit [29:0] spacers [2];
+
+    phase = "ordering, clear over a drain";
+    spacers[0] = tile_at(slice, 'h2D0);
+    spacers[1] = tile_at(slice ^ 1, 'h2D0);
+    for (int index = 0; index < 6; index++) begin
+      cleared[index] = tile_at(slice, 'h2C0 + index);
+      for (int block = 0; block < 8; block++) begin
+        traffic.preload_block(u_l2.image, meta_base, block_in_tile(cleared[index], block), 1);
+      end
+      board.checked_tiles[cleared[index]] = 1'b1;
+    end
+    resync();
+
+    // spacer tiles with two present blocks
+    for (int round = 0; round < 2; round++) begin
+      void'(traffic.clear(0, spacers[round]));
+      for (int word = 0; word < 16; word++) begin
+        void'(traffic.load(0, word_at(spacers[round], word / 8, word % 8)));
+      end
+    end
+    wait_idle();
+
+    // The first round clears the preloaded blocks. In the second the block
+    // is refilled with CLEAR_COLOR, and the stored pixel differs from it.
+    for (int round = 0; round < 2; round++) begin
+      for (int distance = 0; distance < 6; distance++) begin
+        bit [31:0] pixel;
+        void'(traffic.load(0, word_at(cleared[distance], 2, 3)));
+        wait_idle();
+        cycles(30);
+
+        pixel = ~clear_color ^ 32'(distance);
+        void'(traffic.store(0, word_at(cleared[distance], 2, 0), 16'h000F << (4 * (distance % 4)), {4{pixel}}));
+        for (int index = 0; index < distance; index++) begin
+          void'(traffic.store(0, word_at(spacers[round], index % 2, (2 * index + 1) % 8), 16'h00F0, source.word()));
+        end
+        void'(traffic.clear(0, cleared[distance]));
+        wait_idle();
+        cycles(20);
+
+        for (int word = 0; word < 8; word++) begin
+          void'(traffic.load(0, word_at(cleared[distance], 2, word)));
+        end
+        void'(traffic.load(1, word_at(cleared[distance], 2, 0)));
+        wait_idle();
+      end
+    end
+
+    flush_and_check();
   endtask
 
   // tile slots and metadata lines
@@ -1482,6 +1592,106 @@ module veldt_lsu_tb;
     background_cleaning(2, 5);
     tiles_every_slice();
     unchanged_codes(4);
+    absent_block_words(5);
+  endtask
+
+  // Whole words stored into a block that is still ABSENT must survive the
+  // block's refill and the departure of its open block, whether the open
+  // block leaves before or after the refill and whether it leaves dropped or
+  // moved to the write-back buffer. Each case takes a tile of its own, opened
+  // by a load of block 0 or by the store itself, and block 1 is the one
+  // stored.
+  task automatic absent_block_words(int slice);
+    bit [29:0] tiles [6];
+    bit [29:0] present;
+
+    phase = "tiles, whole words into an absent block";
+    present = tile_at(slice, 'hF48);
+    for (int index = 0; index < 6; index++) begin
+      tiles[index] = tile_at(slice, 'hF40 + index);
+      for (int block = 0; block < 8; block++) begin
+        traffic.preload_block(u_l2.image, meta_base, block_in_tile(tiles[index], block), 1);
+      end
+      board.checked_tiles[tiles[index]] = 1'b1;
+    end
+    resync();
+    for (int index = 0; index < 5; index++) begin
+      void'(traffic.load(0, word_at(tiles[index], 0, 0)));
+    end
+    void'(traffic.clear(0, present));
+    for (int word = 0; word < 32; word++) begin
+      void'(traffic.load(0, word_at(present, word / 8, word % 8)));
+    end
+    wait_idle();
+    cycles(30);
+
+    // word 0, a load of word 5 refills the block, then four other blocks
+    void'(traffic.store(0, word_at(tiles[0], 1, 0), 16'hFFFF, source.word()));
+    void'(traffic.load(0, word_at(tiles[0], 1, 5)));
+    for (int block = 2; block < 6; block++) begin
+      void'(traffic.store(0, word_at(tiles[0], block, block), 16'h0F00, source.word()));
+    end
+    void'(traffic.load(0, word_at(tiles[0], 1, 0)));
+    wait_idle();
+
+    // word 0, four other blocks while the block is ABSENT, then the refill
+    void'(traffic.store(0, word_at(tiles[1], 1, 0), 16'hFFFF, source.word()));
+    for (int block = 2; block < 6; block++) begin
+      void'(traffic.store(0, word_at(tiles[1], block, block), 16'h0F00, source.word()));
+    end
+    void'(traffic.load(0, word_at(tiles[1], 1, 5)));
+    void'(traffic.load(0, word_at(tiles[1], 1, 0)));
+    wait_idle();
+
+    // whole words in both banks beside a partial word, so that the open
+    // block moves to the write-back buffer
+    void'(traffic.store(0, word_at(tiles[2], 1, 0), 16'hFFFF, source.word()));
+    void'(traffic.store(0, word_at(tiles[2], 1, 3), 16'hFFFF, source.word()));
+    void'(traffic.store(0, word_at(tiles[2], 1, 6), 16'h00F0, source.word()));
+    void'(traffic.load(0, word_at(tiles[2], 1, 5)));
+    for (int block = 2; block < 6; block++) begin
+      void'(traffic.store(0, word_at(tiles[2], block, block), 16'h0F00, source.word()));
+    end
+    void'(traffic.load(0, word_at(tiles[2], 1, 0)));
+    void'(traffic.load(0, word_at(tiles[2], 1, 3)));
+    wait_idle();
+
+    // the other blocks are present ones, written whole
+    void'(traffic.store(0, word_at(tiles[3], 1, 0), 16'hFFFF, source.word()));
+    void'(traffic.load(0, word_at(tiles[3], 1, 5)));
+    for (int block = 0; block < 4; block++) begin
+      void'(traffic.store(0, word_at(present, block, 2), 16'hFFFF, source.word()));
+    end
+    void'(traffic.load(0, word_at(tiles[3], 1, 0)));
+    wait_idle();
+
+    // seven of the eight words, then a load of the eighth
+    for (int word = 0; word < 7; word++) begin
+      void'(traffic.store(0, word_at(tiles[4], 1, word), 16'hFFFF, source.word()));
+    end
+    void'(traffic.load(0, word_at(tiles[4], 1, 7)));
+    for (int block = 2; block < 6; block++) begin
+      void'(traffic.store(0, word_at(tiles[4], block, block), 16'h0F00, source.word()));
+    end
+    wait_idle();
+
+    // the store that opens its tile
+    void'(traffic.store(0, word_at(tiles[5], 1, 0), 16'hFFFF, source.word()));
+    void'(traffic.load(0, word_at(tiles[5], 1, 5)));
+    for (int block = 2; block < 6; block++) begin
+      void'(traffic.store(0, word_at(tiles[5], block, block), 16'h0F00, source.word()));
+    end
+    void'(traffic.load(0, word_at(tiles[5], 1, 0)));
+    wait_idle();
+    cycles(50);
+
+    for (int index = 0; index < 6; index++) begin
+      for (int word = 0; word < 8; word++) begin
+        void'(traffic.load(1 + index % 3, word_at(tiles[index], 1, word)));
+      end
+    end
+    wait_idle();
+    flush_and_check();
   endtask
 
   // Taking the eighth slot of a slice starts the cleaning of its least
@@ -3001,10 +3211,147 @@ module veldt_lsu_tb;
     wait_idle();
     interleaved = board.stop_rate();
     $display("FIGURE store_rate_alternate_streams %0.3f", interleaved);
+    alternate_bursts_both(resident);
     flush_and_check();
     if (interleaved < 1.0) begin
       fail($sformatf("interleaved alternate-word stores at %0.3f a cycle, below 1.0", interleaved));
     end
+  endtask
+
+  // The same streams over 24 bursts of 16 stores, measured over whole
+  // bursts at the core ports. The window opens at the first burst that
+  // starts after every port has been held back, when each port takes a
+  // store only as the slice takes one, and closes at the last burst that
+  // starts while every core still has stores waiting, so a slice that keeps
+  // one store a cycle reads exactly 1.000. A load in mid-stream costs its
+  // own cycle, and the window then opens at the third burst after it.
+  task automatic alternate_bursts(bit [29:0] resident [4], bit with_load, output real rate);
+    int first_order [4][24];
+    int last_order [4];
+    longint start [24];
+    longint held_back [4];
+    longint full;
+    longint ending;
+    longint load_accepted;
+    int load_order;
+    int opening;
+    int closing;
+    int count;
+    string lengths;
+
+    load_accepted = -1;
+    load_order = -1;
+    for (int burst = 0; burst < 24; burst++) begin
+      if (with_load && burst == 8) begin
+        load_order = traffic.load(0, word_at(resident[0], 3, 1));
+      end
+      for (int word = 0; word < 8; word += 2) begin
+        for (int core = 0; core < 4; core++) begin
+          last_order[core] = traffic.store(core, word_at(resident[core], burst % 8, word),
+                                           16'h000F << (4 * source.below(4)), traffic.themed_word(resident[core]));
+          if (word == 0) begin
+            first_order[core][burst] = last_order[core];
+          end
+        end
+      end
+    end
+
+    for (int core = 0; core < 4; core++) begin
+      held_back[core] = -1;
+    end
+    while (queued_requests() > 0 || holding_ports() > 0 || board.outstanding_loads() > 0) begin
+      @(posedge clk);
+      for (int core = 0; core < 4; core++) begin
+        if (held_back[core] < 0 && req_valid[core] === 1'b1 && req_ready[core] === 1'b0) begin
+          held_back[core] = cycle;
+        end
+      end
+    end
+    cycles(40);
+
+    // window of whole bursts
+    full = 0;
+    ending = -1;
+    for (int core = 0; core < 4; core++) begin
+      if (held_back[core] < 0) begin
+        fail($sformatf("core %0d is never held back in the stream", core));
+        rate = 0.0;
+        return;
+      end
+      if (held_back[core] > full) begin
+        full = held_back[core];
+      end
+      if (ending < 0 || board.accepted_at[core][last_order[core]] < ending) begin
+        ending = board.accepted_at[core][last_order[core]];
+      end
+    end
+    if (with_load) begin
+      load_accepted = board.accepted_at[0][load_order];
+    end
+    for (int burst = 0; burst < 24; burst++) begin
+      start[burst] = board.accepted_at[0][first_order[0][burst]];
+      for (int core = 1; core < 4; core++) begin
+        if (board.accepted_at[core][first_order[core][burst]] < start[burst]) begin
+          start[burst] = board.accepted_at[core][first_order[core][burst]];
+        end
+      end
+    end
+    opening = -1;
+    closing = -1;
+    for (int burst = 0; burst < 24; burst++) begin
+      if (opening < 0 && start[burst] > full && start[burst] > load_accepted) begin
+        opening = with_load ? burst + 2 : burst;
+      end
+      if (start[burst] < ending) begin
+        closing = burst;
+      end
+    end
+    if (opening < 0 || closing - opening < 4) begin
+      fail($sformatf("the stream leaves no window of whole bursts (bursts %0d to %0d)", opening, closing));
+      rate = 0.0;
+      return;
+    end
+
+    count = 0;
+    for (int core = 0; core < 4; core++) begin
+      foreach (board.accepted_at[core][order]) begin
+        if (order >= first_order[core][0] && order <= last_order[core] &&
+            board.accepted_at[core][order] >= start[opening] && board.accepted_at[core][order] < start[closing]) begin
+          count++;
+        end
+      end
+    end
+    rate = real'(count) / real'(start[closing] - start[opening]);
+    lengths = "";
+    for (int burst = opening; burst < closing; burst++) begin
+      lengths = {lengths, $sformatf(" %0d", start[burst + 1] - start[burst])};
+    end
+    $display("alternate streams%s: bursts %0d to %0d, %0d stores in %0d cycles, burst lengths%s",
+             with_load ? " with a load" : "", opening, closing - 1, count, start[closing] - start[opening], lengths);
+  endtask
+
+  // from idle, and again with one load in mid-stream
+  task automatic alternate_bursts_both(bit [29:0] resident [4]);
+    real from_idle;
+    real after_load;
+
+    phase = "alternate streams, bursts from idle";
+    cycles(40);
+    alternate_bursts(resident, 1'b0, from_idle);
+    $display("FIGURE store_rate_alternate_streams_bursts %0.3f", from_idle);
+    phase = "alternate streams, bursts after a load";
+    alternate_bursts(resident, 1'b1, after_load);
+    $display("FIGURE store_rate_alternate_streams_after_load %0.3f", after_load);
+    phase = "alternate streams, bursts";
+    if (from_idle < 1.0) begin
+      fail($sformatf("interleaved alternate-word stores from idle at %0.3f a cycle over whole bursts, below 1.0",
+                     from_idle));
+    end
+    if (after_load < 1.0) begin
+      fail($sformatf("interleaved alternate-word stores at %0.3f a cycle over the bursts after a load, below 1.0",
+                     after_load));
+    end
+    phase = "alternate streams";
   endtask
 
   task automatic run_test();
