@@ -313,6 +313,21 @@ module lsu_slice
     end
   end
 
+  // A load that will be in the lookup stage next cycle is on the request input or,
+  // while req_ready is low, in the input's spare register.
+  logic spare_load;
+  logic load_arriving;
+
+  always_ff @(posedge clk) begin
+    if (!input_rst_n) begin
+      spare_load <= 1'b0;
+    end else if (req_valid && req_ready && head_valid && !head_go) begin
+      spare_load <= req_op == OP_LOAD;
+    end
+  end
+
+  assign load_arriving = (req_valid && req_op == OP_LOAD) || (!req_ready && spare_load);
+
   // store merge and write-back buffer
   logic drain_merging;
   logic refill_write;
@@ -347,6 +362,7 @@ module lsu_slice
     .refill_taking(refill_write),
     .refill_offered(pair_valid),
     .load_waiting(lookup_load),
+    .load_arriving(load_arriving),
     .cleaning_slots(cleaning_slots),
     .buffer_block(buffer_block),
     .slot_state(slot_state),
