@@ -671,17 +671,17 @@ module store_merge
     early_reserve = |early_candidates;
   end
 
-  // A pick is also held off while a load is about to enter the lookup stage, so that
-  // its write never takes the bank in the load's lookup cycle. That term comes late
-  // from the request port, so it gates only registers, and the bank stays reserved
-  // for the cycle and its read goes unused.
+  // A pick's write is also given up while a load is about to enter the lookup stage,
+  // so that it never takes the bank in the load's lookup cycle. That term comes late
+  // from the request port, so it gates only the write's valid. The bank stays reserved
+  // for the cycle and its read goes unused, and a hand-over to the buffer still stands.
   assign early_go = early_reserve && !load_arriving;
 
   // A pick whose entry moves to the buffer in the same cycle is finished by the buffer.
   // One whose entry a CLEAR drops is given up.
   always_comb begin
     early_bank = early_reserve ? early_pick_word[0] ^ early_pick_word[1] : 1'b0;
-    handover = early_go && move && (|(early_pick & move_select));
+    handover = early_reserve && move && (|(early_pick & move_select));
     early_cancel = 1'b0;
     early_mark = early_valid;
     early_slot = '0;
@@ -694,7 +694,7 @@ module store_merge
     for (int e = 0; e < 4; e++) begin
       for (int w = 0; w < 8; w++) begin
         early_done[e][w] = early_valid && early_entry[e] && early_word == 3'(w);
-        early_reading[e][w] = early_go && early_pick[e] && early_pick_word == 3'(w);
+        early_reading[e][w] = early_reserve && early_pick[e] && early_pick_word == 3'(w);
       end
     end
   end
