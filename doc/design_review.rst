@@ -144,38 +144,39 @@ store path, so it was reviewed in the same way, together with ordering rules
 1 and 8 as restated. The cases were worked through the rules of Stores cycle
 by cycle. The bound of one store a cycle for interleaved partial stores, the
 lost cycles of one to four buffers, the order of the four streams' old
-blocks, and rules 1 and 8 were recomputed and hold. The faults below are
-still to be fixed in the plan.
+blocks, and rules 1 and 8 were recomputed and hold. Where a fix says that
+the RTL needed no change, the RTL already behaved as the fix asks and only
+the plan's text was changed. Cases R3-4, R3-6 and R3-7 are still open.
 
 ======  ============================================  ========  ==================================  ==============================
 id      failing case                                  severity  fix                                 covered by
 ======  ============================================  ========  ==================================  ==============================
-R3-1    A store of one pixel into word 0 of a CLEAN   high      A CLEAR and a drain's write of one  to be written: ordering, a
-        block, a store to another tile, then a CLEAR            block in the same cycle leave the   CLEAR in the write cycle of a
-        of the tile. The word is picked in the                  block ABSENT, as ordering rule 12.  pick, then a load of the word
-        second cycle, and the CLEAR takes effect in             The write itself may go ahead,
-        the third, the write cycle, in which the                since the banks' copy of an ABSENT
-        write sets the block DIRTY over the CLEAR's             block is never read.
-        ABSENT. A load of the word then returns the
-        old pixels in place of CLEAR_COLOR, and a
+R3-1    A store of one pixel into word 0 of a CLEAN   high      No change to the RTL. A CLEAR       ordering, a CLEAR in the write
+        block, a store to another tile, then a CLEAR            already comes first among the       cycle of a pick, then loads of
+        of the tile. The word is picked in the                  writes of the block state, so the   the word
+        second cycle, and the CLEAR takes effect in             block is left ABSENT, and the
+        the third, the write cycle, in which the                pick's write goes ahead into the
+        write sets the block DIRTY over the CLEAR's             bank, whose copy of an ABSENT
+        ABSENT. A load of the word then returns the             block is never read. Stated as
+        old pixels in place of CLEAR_COLOR, and a               ordering rule 12.
         flush writes them with a new code.
-R3-2    A whole-word store to word 0 of an ABSENT     high      A word counts as held, and an open  to be written: tiles, a whole
-        block goes straight into the bank and counts            block is dropped, only while its    word into an ABSENT block, a
-        as held. A load of word 5 refills the block             block is CLEAN or DIRTY. An open    load of another word, then
-        over it, and when the open block leaves it              block of an ABSENT block leaves     four other blocks
-        is dropped, all its written words being in              for the write-back buffer with
-        the bank, or moves with word 0 left out. A              every written word, unless all
-        load of word 0 then returns the L2's old                eight were written, in which case
-        pixels. Dropped while the block is still                the block becomes DIRTY.
+R3-2    A whole-word store to word 0 of an ABSENT     high      No change to the RTL. A refill      tiles, whole words into an
+        block goes straight into the bank and counts            that starts on the block already    ABSENT block, before and after
+        as held. A load of word 5 refills the block             makes its words unheld, an ABSENT   its refill
+        over it, and when the open block leaves it              block's entry moves with every
+        is dropped, all its written words being in              written word, and only a CLEAN or
+        the bank, or moves with word 0 left out. A              DIRTY entry, or an ABSENT one with
+        load of word 0 then returns the L2's old                all 128 bytes, is dropped. Stated
+        pixels. Dropped while the block is still                in Stores.
         ABSENT, the block loses word 0 at its next
         refill.
-R3-3    Four interleaved streams start from idle.     medium    The buffer takes a move in the      to be written: make stress
-        The single pick reads bank 0 at cycles 1, 3,            cycle after its last write, so      from idle and with one load
-        5 and 7, so bank 1 reads the word-6 stores              that one lost cycle turns the       inserted, the rate over the
-        of cycles 12 to 15 at 14, 16, 18 and 20. The            phase and the stream settles at     bursts after it
-        third core's old block moves at 18 with its             1.0. Picking one word in each bank
-        word in flight and the buffer writes it at              a cycle, with a second merge,
-        19, so the fourth core's block finds the                would hold 1.0 from either phase.
+R3-3    Four interleaved streams start from idle.     medium    No change to the RTL. The buffer    make stress, bursts from idle
+        The single pick reads bank 0 at cycles 1, 3,            already takes a move in the cycle   and after a load, 1.000 at the
+        5 and 7, so bank 1 reads the word-6 stores              of its last write, a cycle ahead    slice
+        of cycles 12 to 15 at 14, 16, 18 and 20. The            of the fix, so the burst loses no
+        third core's old block moves at 18 with its             cycle in either phase. Stated in
+        word in flight and the buffer writes it at              Stores and Interleaved partial
+        19, so the fourth core's block finds the                stores.
         buffer taken at 19. If the buffer takes a
         move only two cycles after its last write,
         which "no earlier than" allows, the burst
@@ -191,12 +192,12 @@ R3-4    make stress reads 1.050 against a bound that  medium    Count the stores
         1.0, and the phase of R3-3 passes unseen.               figure beside it.
         store_rate (1.016) is measured in the same
         way.
-R3-5    A CLEAR opens each core's tile, and four      medium    State that the bound holds only     to be written: make stress
-        cores store one pixel into words 0, 2, 4 and            for CLEAN and DIRTY blocks, and     after a CLEAR of the four
-        6 of its blocks. Every block is ABSENT, so              give the rate after a CLEAR as a    tiles
-        none drains while open, and each needs a                figure of its own, as
-        refill of eight CLEAR_COLOR writes before               store_rate_new_tiles is given.
-        the buffer's four read-merge-writes. That is
+R3-5    A CLEAR opens each core's tile, and four      medium    Interleaved partial stores states   workload, new-tile phase
+        cores store one pixel into words 0, 2, 4 and            that the bound holds only for       (store_rate_new_tiles 0.375);
+        6 of its blocks. Every block is ABSENT, so              CLEAN and DIRTY blocks, at most     open: no run of the partial
+        none drains while open, and each needs a                0.5 stores a cycle for ABSENT       stream after a CLEAR
+        refill of eight CLEAR_COLOR writes before               blocks, and store_rate_new_tiles
+        the buffer's four read-merge-writes. That is            for whole words after a CLEAR.
         8 accesses of each bank for 4 stores, at
         most 0.5 stores a cycle, and about 0.44 with
         one buffer held 9 cycles a block. The plan
@@ -217,21 +218,21 @@ R3-7    The pipeline model holds the open blocks,     medium    Add the pick and
         does not list the drain as left out. R3-1 is            rule taken out.
         of the kind that the model found before
         (counterexample 5).
-R3-8    A core stores one pixel into word 0 of a      low       A pick also waits while a load is   to be written: workload, a
-        block, and its load of that word reaches the            in the slice's input register, so   load two cycles behind a store
-        slice two cycles later. The word is picked              that a drain's write never meets a  to its word, load_hit_cycles 7
-        in the cycle between, its write takes bank 0            load's lookup cycle. It costs one
-        in the load's lookup cycle, and the load                more pick cycle a load.
+R3-8    A core stores one pixel into word 0 of a      low       A pick's write is given up while a  workload, a load one to three
+        block, and its load of that word reaches the            load is on the slice's request      cycles behind a store to its
+        slice two cycles later. The word is picked              input or in its spare register.     word, 7 cycles
+        in the cycle between, its write takes bank 0            Each load holds picks off for two
+        in the load's lookup cycle, and the load                cycles instead of one.
         launches a cycle late and answers in 8
         cycles. Nothing in the plan counts such a
         load as contended, and the one cycle held
         for layout is used up.
-R3-9    The bank priority is given three ways. Tile   low       Give the order once, in Stores,     review of the specification's
-        banks puts drains before refills, while                 and let the buffer's new work also  text
-        Stores and the departures put a refill pair             wait on an offered pair, or drop
-        before new drain work. A pick waits on an               the claim that the pair is written
-        offered pair so that the pair is written in             in the next cycle.
-        the next cycle, yet a read of the write-back
-        buffer in the offer cycle makes a merge
-        write that comes first.
+R3-9    The bank priority is given three ways. Tile   low       Tile banks now refers to Stores,    review of the specification's
+        banks puts drains before refills, while                 which gives the order as the RTL    text
+        Stores and the departures put a refill pair             takes it, the same as the
+        before new drain work. A pick waits on an               departures list. The buffer's new
+        offered pair so that the pair is written in             work still starts while a pair is
+        the next cycle, yet a read of the write-back            offered, so the claim that the
+        buffer in the offer cycle makes a merge                 pair is written in the next cycle
+        write that comes first.                                 was dropped.
 ======  ============================================  ========  ==================================  ==============================

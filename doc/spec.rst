@@ -354,9 +354,8 @@ that partial stores to alternate words drain over both banks, and it keeps
 the encoder's word pairs (0 and 1, 2 and 3, 4 and 5, 6 and 7) in different
 banks.
 
-Each bank takes one access a cycle. The order of priority is drains, then
-refills, then loads, then the encoder (see Stores for the order among the
-drains). The banks have no write mask, so every write carries a whole word.
+Each bank takes one access a cycle, in the order of priority given in
+Stores. The banks have no write mask, so every write carries a whole word.
 
 ========================================  ======================  ==========
 traffic                                   bank accesses           per
@@ -402,6 +401,16 @@ each keep one store a cycle, and back-to-back stores to one block never
 stall. A store to a block that is also in the write-back buffer opens a new
 entry, and the newer bytes win in every bypass.
 
+A store whose mask covers all 16 bytes also writes its word straight into
+the bank in the lookup cycle when the bank is free, the block is neither in
+FILL nor held by the write-back buffer, and no refill starts in that cycle
+on an ABSENT block. The bank then holds that word of the entry, as it does a
+word that the open block's drain has written (see below). A held word counts
+only while the block is CLEAN or DIRTY. A refill that starts on the block
+makes the entry's words unheld again, because the refill writes over them,
+and an entry of an ABSENT block takes every written word with it when it
+moves to the write-back buffer.
+
 The write-back buffer writes every word that holds a written byte. A fully
 written word is written at once. A partly written word is read, merged and
 written back in the next cycle, and the two banks work in parallel, so the
@@ -409,7 +418,8 @@ four partial words of an alternating store pattern drain in 4 cycles. A
 block that is ABSENT is refilled before the buffer drains into it, unless
 all 128 of its bytes are written, in which case all eight words are written
 and the block becomes DIRTY. A drain waits while its block is in FILL. The
-buffer is freed no earlier than the cycle after its last write.
+buffer takes the next move in the cycle of its last write, so a move never
+waits for a buffer that has only writes left in flight.
 
 Open blocks of CLEAN and DIRTY blocks also drain while they stay open. In
 each cycle one word is picked that holds a written byte and that the bank
@@ -418,10 +428,11 @@ free bank. The word is read in the cycle of its pick and written back in
 the next, with its written bytes merged over the bank's through the load's
 bypass merge, and the block becomes DIRTY. One pick a cycle is enough,
 because each bank then alternates between reads and writes, the two banks
-in opposite phase, which is the full rate of both. A word that the bank
-holds is left out when its entry moves to the write-back buffer, and an
-entry whose written words are all in the bank is dropped without the
-buffer. These rules keep the order of bytes:
+in opposite phase, which is the full rate of both. A held word is left out
+when its entry moves to the write-back buffer. An entry is dropped without
+the buffer when its block is CLEAN or DIRTY and every written word is held,
+or when its block is ABSENT and all 128 bytes are written and held, in
+which case the block becomes DIRTY. These rules keep the order of bytes:
 
 * An entry picks nothing while the write-back buffer holds its block,
   because the buffer's bytes are older.
@@ -429,14 +440,33 @@ buffer. These rules keep the order of bytes:
   be drained again.
 * An entry that moves to the write-back buffer in the cycle of its pick
   leaves the write to the buffer. A CLEAR that discards the entry in that
-  cycle cancels the write.
+  cycle cancels the write. A CLEAR in the cycle of the write leaves the
+  block ABSENT (ordering rule 12).
 * A pick waits while a load is in the lookup stage, so that the load keeps
-  its own bypass merge, and while the refill sequencer offers a pair, so
-  that the pair is written in the next cycle.
+  its own bypass merge. While a load is about to enter that stage, on the
+  slice's request input or in the input's spare register, a pick still
+  reserves its bank but gives up its write, so that an open block's write
+  never takes the bank in a load's lookup cycle. A load therefore costs
+  the picks two cycles.
+* A pick waits while the refill sequencer offers a pair, so that the open
+  blocks cannot hold the pair back. The write-back buffer still starts new
+  work in a cycle in which a pair is offered, and each of its merge writes
+  holds the pair back for a cycle.
 
-In each bank a merge write (of the buffer or of an open block) comes
-first, then a refill pair, then the buffer's new work, then an open block's
-pick.
+Each bank cycle goes to the first of these that wants the bank:
+
+1. a merge write, of the write-back buffer or of an open block's pick
+2. a refill pair, which writes both banks and waits while either bank has
+   a merge write
+3. new work of the write-back buffer, a whole-word write or the read of a
+   read-merge-write
+4. an open block's pick
+5. the request in the lookup stage, a load or a whole-word store
+6. the encoder
+
+The encoder goes ahead of a request that waited in the lookup stage in the
+cycle before for its tile or its block, because the encoder may be
+cleaning the tile that the request waits for.
 
 A store that misses waits in the lookup stage until its tile is open.
 
@@ -499,7 +529,22 @@ fourth   last word read in that cycle                      writes the word in
 =======  ==============================================  ==================
 
 The interleaved streams then run at 1.050 stores a cycle at the core ports
-(``make stress``, run record Interleaved alternate-word stores).
+(``make stress``, run record Interleaved alternate-word stores). The burst
+loses no cycle to the write-back buffer, whatever the phase of the picks,
+because the buffer takes a move in the cycle in which it writes its last
+word, so a block that moves with a word in flight never holds up the next
+move. A load inserted in the stream therefore costs its own cycle and no
+more.
+
+The bound holds only while the streams' blocks are CLEAN or DIRTY. After a
+CLEAR, or in a tile that has just opened, every block is ABSENT, and no open
+block drains while it stays open. Each block of the pattern then needs a
+refill, four cycles of both banks, before the buffer's two read-merge-writes
+in each bank, which is 8 accesses of each bank for 4 stores. Such a stream
+takes at most 0.5 stores a cycle, and no run of the testbench measures it.
+Streams of whole words into ABSENT blocks go straight into the banks and are
+measured by ``store_rate_new_tiles``, 0.375 stores a cycle (``make bench``),
+which has no limit.
 
 Loads
 ~~~~~
@@ -651,6 +696,9 @@ rules, which the RTL follows.
     beats.
 11. A drain's write and the encoder's first read of one block in the same
     cycle leave the block DIRTY.
+12. A CLEAR and a drain's write of one of the tile's blocks in the same
+    cycle leave the block ABSENT. The write itself goes ahead, since the
+    banks' copy of an ABSENT block is never read.
 
 Rule 1 first gave the encoder its identifier before the block's first
 read. It was written against counterexample 1 of the protocol models, in
