@@ -83,9 +83,10 @@ R2-4    A new CLEAR_COLOR changes the pixels of       medium    The interface st
         metadata holds no colour.                               block and that software must        colour
                                                                 resolve them first.
 R2-5    Partial stores to words 0, 2, 4 and 6 all     high      Bank select word[0] ^ word[1],      workload, alternate words,
-        land in bank 0 and need 8 accesses a block,             with the drain's reads and writes   1.050; open: four interleaved
-        halving the store rate.                                 overlapped over both banks.         streams reach 0.690 (make
-                                                                                                    stress)
+        land in bank 0 and need 8 accesses a block,             with the drain's reads and writes   1.050; make stress, four
+        halving the store rate.                                 overlapped over both banks. Open    interleaved streams 1.050
+                                                                blocks drain while they stay open   (1.000 over whole bursts)
+                                                                (R3 rows).
 R2-6    Evicting ahead leaves seven usable tiles, so  high      Clean the LRU tile in the           tiles, eight tiles in rotation
         eight tiles in rotation miss on every change            background and keep it open.        hit after warm-up
         of tile.                                                Release a slot only when a miss

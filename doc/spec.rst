@@ -508,8 +508,8 @@ buffers  store cycles lost a burst  stores a cycle
 4        0                          1.00
 =======  =========================  ==============
 
-The frozen RTL, with one buffer, measures 0.690 stores a cycle (``make
-stress``). It is above 0.64 because the figure counts acceptances at the
+Revision A's RTL as first frozen (commit ``e065140``), with one buffer and
+no open-block drain, measured 0.690 stores a cycle (``make stress``). It is above 0.64 because the figure counts acceptances at the
 core ports, whose queues run ahead of the slice, and the first burst waits
 for nothing.
 
@@ -852,5 +852,6 @@ met as written, and each is covered by the testbench.
   stores of four cores, which finish four blocks within four cycles of each
   other, ran at 0.690 stores a cycle. Such a stream takes both banks whole,
   so the encoder and background cleaning wait while it runs (Interleaved
-  partial stores). A load in the lookup stage also holds off the open
-  blocks' drain until it launches.
+  partial stores). A load in the lookup stage holds off the open blocks'
+  picks until it launches, and a load that arrives cancels a pick's write,
+  so that an uncontended load keeps its 7 cycles (Stores).

@@ -105,3 +105,14 @@ Not checked
 * Clock tree, routing and sign-off were not run on the change, and the top
   was not rebuilt with it.
 * Mutation testing was not run on the new logic.
+
+Afterwards
+----------
+
+The design review of the open-block drain (rows R3-1 to R3-9) followed this
+run. Its cases are now directed runs of the bench: a CLEAR swept over the
+drain's write cycle (ordering run), whole words into an ABSENT block (tiles
+run), a load two cycles behind a store (workload) and the stress run's rate
+over whole bursts, 1.000 from idle and after a load. Only R3-8 was a fault
+of the RTL, a load behind a store answering in 8 cycles, and a load that
+arrives now cancels a pick's write, so it answers in 7.
