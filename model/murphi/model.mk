@@ -5,15 +5,18 @@ MODEL_TIME_LIMIT := 300
 MODEL_CC := cc
 
 MODEL_EARLY_NAMES := $(addsuffix _early_id,$(MODEL_NAMES))
+MODEL_OPEN_NAMES := slice_pipeline_open slice_pipeline_open_early_id
 
-MODEL_CHECKS := $(addprefix model-,$(MODEL_NAMES) $(MODEL_EARLY_NAMES))
+MODEL_CHECKS := $(addprefix model-,$(MODEL_NAMES) $(MODEL_EARLY_NAMES) $(MODEL_OPEN_NAMES))
 MODEL_VERIFIERS := $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
 MODEL_EARLY_VERIFIERS := $(addprefix $(MODEL_BUILD)/,$(MODEL_EARLY_NAMES))
+MODEL_OPEN_VERIFIERS := $(addprefix $(MODEL_BUILD)/,$(MODEL_OPEN_NAMES))
+MODEL_GENERATED := $(MODEL_EARLY_VERIFIERS) $(MODEL_OPEN_VERIFIERS)
 MODEL_RUMUR := rumur --threads $(MODEL_THREADS) --deadlock-detection stuttering \
   --symmetry-reduction heuristic --pack-state off --colour off
 
 .PHONY: model $(MODEL_CHECKS)
-.SECONDARY: $(addsuffix .c,$(MODEL_VERIFIERS) $(MODEL_EARLY_VERIFIERS)) $(addsuffix .m,$(MODEL_EARLY_VERIFIERS))
+.SECONDARY: $(addsuffix .c,$(MODEL_VERIFIERS) $(MODEL_GENERATED)) $(addsuffix .m,$(MODEL_GENERATED))
 
 model: $(MODEL_CHECKS)
 
@@ -29,11 +32,20 @@ $(addsuffix .m,$(MODEL_EARLY_VERIFIERS)): $(MODEL_BUILD)/%_early_id.m: model/mur
 	@mkdir -p $(MODEL_BUILD)
 	sed 's/^  ID_AT_FIRST_BEAT : true;$$/  ID_AT_FIRST_BEAT : false;/' $< > $@
 
-$(addsuffix .c,$(MODEL_EARLY_VERIFIERS)): $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+# the pipeline model started with tile 1 open, in both orders of rule 1
+$(MODEL_BUILD)/slice_pipeline_open.m: model/murphi/slice_pipeline.m model/murphi/model.mk
+$(MODEL_BUILD)/slice_pipeline_open_early_id.m: $(MODEL_BUILD)/slice_pipeline_early_id.m
+
+$(addsuffix .m,$(MODEL_OPEN_VERIFIERS)):
+	@grep -q '^  TILE_1_OPEN : false;$$' $< || { echo "$<: TILE_1_OPEN is not false"; exit 1; }
+	@mkdir -p $(MODEL_BUILD)
+	sed 's/^  TILE_1_OPEN : false;$$/  TILE_1_OPEN : true;/' $< > $@
+
+$(addsuffix .c,$(MODEL_GENERATED)): $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	@command -v rumur > /dev/null || { echo "rumur not found, install the Debian package rumur"; exit 1; }
 	$(MODEL_RUMUR) --output $@ $<
 
-$(MODEL_VERIFIERS) $(MODEL_EARLY_VERIFIERS): $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
+$(MODEL_VERIFIERS) $(MODEL_GENERATED): $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) -std=c11 -O2 -mcx16 -o $@ $< -lpthread
 
 # a verifier that finds an error, crashes or runs out of time fails the target

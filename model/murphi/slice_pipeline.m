@@ -14,6 +14,10 @@ const
   -- false takes the block's write identifier at the encoder's start
   ID_AT_FIRST_BEAT : true;
 
+  -- true starts with tile 1 open and its block CLEAN, as a load of the tile
+  -- leaves them, which gives the run one request more on that path
+  TILE_1_OPEN : false;
+
   -- a byte decoded through the wrong metadata code
   JUNK : 2;
 
@@ -79,6 +83,15 @@ type
   open_entry : record
     slot : slot_index;
     data : block_data;
+    banked : array [word_number] of boolean;
+    present : boolean;
+    settled : boolean;
+  end;
+
+  pick_entry : record
+    entry : entry_index;
+    word : word_number;
+    base : word_data;
   end;
 
   buffer_entry : record
@@ -148,6 +161,7 @@ var
   banks : array [slot_index] of block_data;
   entries : array [entry_index] of open_entry;
   newest_entry : entry_index;
+  picked : pick_entry;
   buffer : buffer_entry;
   refill : refill_entry;
   encoder : encoder_entry;
@@ -359,6 +373,43 @@ begin
   return forall word : word_number do !word_written(data, word) end;
 end;
 
+function block_present(slot : slot_index) : boolean;
+begin
+  return slots[slot].state = CLEAN | slots[slot].state = DIRTY;
+end;
+
+-- every written word of the open block is in the bank
+function entry_banked(entry : entry_index) : boolean;
+begin
+  return forall word : word_number do
+    !word_written(entries[entry].data, word) | entries[entry].banked[word]
+  end;
+end;
+
+procedure open_entry_at(entry : entry_index; slot : slot_index);
+begin
+  undefine entries[entry];
+  entries[entry].slot := slot;
+  for word : word_number do
+    entries[entry].banked[word] := false;
+  end;
+  entries[entry].present := false;
+  entries[entry].settled := false;
+end;
+
+-- words that the bank holds stay out of the buffer
+procedure move_to_buffer(entry : entry_index);
+begin
+  buffer.slot := entries[entry].slot;
+  buffer.data := entries[entry].data;
+  undefine buffer.merged;
+  for word : word_number do
+    if entries[entry].banked[word] then
+      undefine buffer.data[word];
+    endif;
+  end;
+end;
+
 -- a block that the encoder holds keeps its slot from being clean until the
 -- block's new code is in the slot
 function slot_clean(slot : slot_index) : boolean;
@@ -491,6 +542,7 @@ begin
   undefine banks;
   undefine entries;
   undefine newest_entry;
+  undefine picked;
   undefine buffer;
   undefine refill;
   undefine encoder;
@@ -516,6 +568,8 @@ begin
 end;
 
 startstate
+var
+  chosen : slot_index;
 begin
   clear_state();
   requests_left := REQUEST_LIMIT;
@@ -540,6 +594,27 @@ begin
     committed[tile] := l2_metadata[tile];
     expected[tile] := decode(l2_metadata[tile], l2_blocks[tile][0], l2_blocks[tile][1]);
   end;
+
+  if TILE_1_OPEN then
+    undefine chosen;
+    for slot : slot_index do
+      if isundefined(chosen) then chosen := slot; endif;
+    end;
+    slots[chosen].tile := 1;
+    slots[chosen].opening := false;
+    slots[chosen].metadata := l2_metadata[1];
+    slots[chosen].metadata_dirty := false;
+    slots[chosen].state := CLEAN;
+    for word : word_number do
+      banks[chosen][word] := expected[1][word];
+    end;
+    touch(chosen);
+    line_word := word_of(1);
+    for tile : 0..1 do
+      line_codes[half_of(tile)] := l2_metadata[tile];
+    end;
+    line_dirty := false;
+  endif;
 end;
 
 -- core requests
@@ -638,6 +713,22 @@ var
   drained : boolean;
   result : word_data;
   image : block_data;
+  load_waiting : boolean;
+  writing : boolean;
+  write_entry : entry_index;
+  write_slot : slot_index;
+  write_word : word_number;
+  write_data : word_data;
+  write_use : array [word_number] of boolean;
+  pick : entry_index;
+  pick_word : word_number;
+  pick_base : word_data;
+  pick_open : array [entry_index] of boolean;
+  handover : boolean;
+  stored_entry : entry_index;
+  stored_word : word_number;
+  present_now : array [entry_index] of boolean;
+  settled_now : array [entry_index] of boolean;
 begin
   undefine encoder_read;
   undefine encoder_start;
@@ -647,6 +738,16 @@ begin
   undefine push;
   undefine read_refill;
   undefine writeback_code;
+  undefine write_entry;
+  undefine write_slot;
+  undefine write_word;
+  undefine write_data;
+  undefine pick;
+  undefine pick_word;
+  undefine pick_base;
+  undefine stored_entry;
+  undefine stored_word;
+  handover := false;
   line_image := line_codes;
   drain_refill := false;
   load_use := false;
@@ -658,10 +759,40 @@ begin
   write_choice := NO_WRITE;
   find_target(target);
 
-  -- bank use, drains first
+  -- open blocks at the cycle's start
+  for entry : entry_index do
+    undefine present_now[entry];
+    undefine settled_now[entry];
+    pick_open[entry] := false;
+    if entry_valid(entry) then
+      present_now[entry] := block_present(entries[entry].slot);
+      settled_now[entry] := present_now[entry] & entry_banked(entry);
+    endif;
+  end;
+
+  -- an open block's word picked last cycle is written back with the bank's word
+  -- of that cycle under the entry's bytes of this one
+  writing := !isundefined(picked.entry);
+  if writing then
+    write_entry := picked.entry;
+    assert entry_valid(write_entry) "open block write-back without its entry";
+    write_slot := entries[write_entry].slot;
+    write_word := picked.word;
+    assert block_present(write_slot)
+      "open block written back into a block that the banks do not hold";
+    write_data := picked.base;
+    for byte : byte_number do
+      if !isundefined(entries[write_entry].data[write_word][byte]) then
+        write_data[byte] := entries[write_entry].data[write_word][byte];
+      endif;
+    end;
+  endif;
+
+  -- bank use, merge writes first, then the buffer's new work
   for word : word_number do
     drain_use[word] := false;
     refill_use[word] := false;
+    write_use[word] := writing & write_word = word;
   end;
   if buffer_valid() then
     switch slots[buffer.slot].state
@@ -679,13 +810,55 @@ begin
         endif;
       else
     endswitch;
+    for word : word_number do
+      if write_use[word] & drain_use[word] then
+        assert isundefined(buffer.merged[word][0]) "two merge writes in one bank";
+        drain_use[word] := false;
+      endif;
+    end;
   endif;
 
   -- refills second
   if refill_valid() & refill.stage = REFILL_WRITE then
     for word : word_number do
-      refill_use[word] := !refill.written[word] & !drain_use[word];
+      refill_use[word] := !refill.written[word] & !drain_use[word] & !write_use[word];
     end;
+  endif;
+
+  -- open block pick, the least recently written entry with a word for a free
+  -- bank, and none while a load is in the lookup stage or a refill writes
+  load_waiting := !isundefined(lookup.kind) & lookup.kind = LOAD;
+  if writing then
+    cover load_waiting & lookup.tile = slots[write_slot].tile
+      "load of the block in the lookup stage in the cycle of its write";
+  endif;
+  if !load_waiting & !(refill_valid() & refill.stage = REFILL_WRITE) then
+    for entry : entry_index do
+      if entry_valid(entry) & entries[entry].present
+         & !buffer_holds(entries[entry].slot) then
+        pick_open[entry] := exists word : word_number do
+          word_written(entries[entry].data, word) & !entries[entry].banked[word]
+          & !drain_use[word] & !write_use[word]
+        end;
+      endif;
+    end;
+    for entry : entry_index do
+      if pick_open[entry]
+         & (isundefined(pick) | isundefined(newest_entry) | entry != newest_entry) then
+        pick := entry;
+      endif;
+    end;
+    if !isundefined(pick) then
+      for word : word_number do
+        if isundefined(pick_word)
+           & word_written(entries[pick].data, word) & !entries[pick].banked[word]
+           & !drain_use[word] & !write_use[word] then
+          pick_word := word;
+        endif;
+      end;
+      pick_base := banks[entries[pick].slot][pick_word];
+      write_use[pick_word] := true;
+    endif;
   endif;
 
   -- lookup decision
@@ -699,7 +872,8 @@ begin
           case LOAD:
             switch slots[hit].state
               case CLEAN, DIRTY:
-                if !drain_use[lookup.word] & !refill_use[lookup.word] then
+                if !drain_use[lookup.word] & !refill_use[lookup.word]
+                   & !write_use[lookup.word] then
                   action := LOAD_READ;
                   load_use := true;
                 endif;
@@ -719,6 +893,15 @@ begin
                 if !entry_valid(entry) then
                   store_entry := entry;
                   action := STORE_NEW;
+                endif;
+              end;
+            endif;
+            -- an entry that is all in the bank is replaced without the buffer
+            if action = STALL then
+              for entry : entry_index do
+                if entry_valid(entry) & entries[entry].settled then
+                  store_entry := entry;
+                  action := STORE_EVICT;
                 endif;
               end;
             endif;
@@ -757,9 +940,12 @@ begin
 
   -- cleaning pushes open blocks and writes metadata back
   if !isundefined(target) then
-    if !buffer_valid() & action != STORE_EVICT then
+    if action != STORE_EVICT then
       for entry : entry_index do
-        if entry_valid(entry) & entries[entry].slot = target then push := entry; endif;
+        if entry_valid(entry) & entries[entry].slot = target
+           & (entries[entry].settled | !buffer_valid()) then
+          push := entry;
+        endif;
       end;
     endif;
     tile := slots[target].tile;
@@ -822,7 +1008,7 @@ begin
       endif;
     end;
     if !isundefined(encoder_read) then
-      if drain_use[encoder_read] | refill_use[encoder_read]
+      if drain_use[encoder_read] | refill_use[encoder_read] | write_use[encoder_read]
          | (load_use & lookup.word = encoder_read) then
         undefine encoder_read;
       endif;
@@ -834,7 +1020,8 @@ begin
              & (free_ids() > 1
                 | (free_ids() = 1 & write_choice != LINE_WRITE & write_choice != TILE_WRITE)))) then
       encoder_start := target;
-      if !drain_use[0] & !refill_use[0] & !(load_use & lookup.word = 0) then
+      if !drain_use[0] & !refill_use[0] & !write_use[0]
+         & !(load_use & lookup.word = 0) then
         encoder_read := 0;
       endif;
     endif;
@@ -886,15 +1073,28 @@ begin
       end;
       slots[hit].state := FILL;
     case STORE_MERGE, STORE_NEW, STORE_EVICT:
-      if action = STORE_EVICT then
-        buffer.slot := entries[store_entry].slot;
-        buffer.data := entries[store_entry].data;
-        undefine buffer.merged;
+      -- a pick whose entry moves is finished by the buffer, and a word written
+      -- back in this cycle stays out of it
+      if action = STORE_EVICT & !entries[store_entry].settled then
+        move_to_buffer(store_entry);
+        if writing & write_entry = store_entry then
+          undefine buffer.data[write_word];
+        endif;
+        if !isundefined(pick) & pick = store_entry then
+          buffer.merged[pick_word] := pick_base;
+          handover := true;
+        endif;
       endif;
       if action != STORE_MERGE then
-        undefine entries[store_entry];
-        entries[store_entry].slot := hit;
+        open_entry_at(store_entry, hit);
       endif;
+      cover writing & write_entry = store_entry & write_word = lookup.word
+        "store to the picked word in the cycle of its write";
+      cover !isundefined(pick) & pick = store_entry & pick_word = lookup.word
+        "store to the picked word in the cycle of its pick";
+      stored_entry := store_entry;
+      stored_word := lookup.word;
+      entries[store_entry].banked[lookup.word] := false;
       for byte : byte_number do
         if lookup.mask[byte] then
           entries[store_entry].data[lookup.word][byte] := lookup.data;
@@ -905,6 +1105,8 @@ begin
       touch(hit);
       undefine lookup;
     case CLEAR_HIT:
+      cover !isundefined(pick) & entries[pick].slot = hit "clear in the cycle of a pick";
+      cover writing & write_slot = hit "clear in the cycle of an open block's write";
       for entry : entry_index do
         if entry_valid(entry) & entries[entry].slot = hit then
           undefine entries[entry];
@@ -998,6 +1200,22 @@ begin
   endif;
 
   -- drains after the encoder, so that a drain's write leaves the block dirty
+  if writing then
+    cover !TILE_1_OPEN | (first_read & encoder.slot = write_slot)
+      "open block's write in the cycle of the encoder's first read";
+    cover refill_valid() & refill.stage = REFILL_WRITE "refill offers words in the cycle of a write";
+    cover flush = FLUSH_CLEAN "open block's write during a flush";
+    banks[write_slot][write_word] := write_data;
+    if !(action = CLEAR_HIT & hit = write_slot) then
+      slots[write_slot].state := DIRTY;
+    endif;
+    if entry_valid(write_entry)
+       & !(!isundefined(stored_entry) & stored_entry = write_entry
+           & (action != STORE_MERGE | stored_word = write_word)) then
+      entries[write_entry].banked[write_word] := true;
+    endif;
+    undefine picked;
+  endif;
   if buffer_valid() then
     for word : word_number do
       if drain_use[word] then
@@ -1035,10 +1253,35 @@ begin
     endif;
   endif;
   if !isundefined(push) & entry_valid(push) then
-    buffer.slot := entries[push].slot;
-    buffer.data := entries[push].data;
-    undefine buffer.merged;
+    if entries[push].settled then
+      cover true "open block all in the bank dropped without the buffer";
+    else
+      move_to_buffer(push);
+      if !isundefined(pick) & pick = push then
+        cover true "pick handed to the write-back buffer";
+        buffer.merged[pick_word] := pick_base;
+        handover := true;
+      endif;
+      cover writing & write_entry = push "open block moves in the cycle of its write";
+    endif;
     undefine entries[push];
+  endif;
+
+  -- open block registers, where a pick whose entry a clear dropped is given up
+  for entry : entry_index do
+    if entry_valid(entry) & !isundefined(present_now[entry])
+       & !(!isundefined(stored_entry) & stored_entry = entry & action != STORE_MERGE) then
+      entries[entry].present := present_now[entry];
+      entries[entry].settled := settled_now[entry]
+                                & !(!isundefined(stored_entry) & stored_entry = entry);
+    endif;
+  end;
+  if !isundefined(pick) & entry_valid(pick) & !handover then
+    cover !TILE_1_OPEN | (encoder_valid() & encoder.slot = entries[pick].slot)
+      "pick between the encoder's reads";
+    picked.entry := pick;
+    picked.word := pick_word;
+    picked.base := pick_base;
   endif;
 
   -- refill sequencer
