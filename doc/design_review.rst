@@ -147,7 +147,7 @@ by cycle. The bound of one store a cycle for interleaved partial stores, the
 lost cycles of one to four buffers, the order of the four streams' old
 blocks, and rules 1 and 8 were recomputed and hold. Where a fix says that
 the RTL needed no change, the RTL already behaved as the fix asks and only
-the plan's text was changed. Cases R3-4, R3-6 and R3-7 are still open.
+the plan's text was changed.
 
 ======  ============================================  ========  ==================================  ==============================
 id      failing case                                  severity  fix                                 covered by
@@ -185,12 +185,12 @@ R3-3    Four interleaved streams start from idle.     medium    No change to the
         repeats, at 16/18 = 0.889 stores a cycle. A
         load in mid-stream slips the phase in the
         same way.
-R3-4    make stress reads 1.050 against a bound that  medium    Count the stores that the slice's   make stress and workload, once
-        the plan proves to be exactly 1.0, so at                lookup stage takes, over whole      the count is changed
-        least 0.05 of the figure is the top's queues            bursts from the second on, where a
-        filling. Over the same window a slice that              slice that keeps the bound reads
-        loses one store cycle in twenty still reads             exactly 1.000, and give the port
-        1.0, and the phase of R3-3 passes unseen.               figure beside it.
+R3-4    make stress reads 1.050 against a bound that  medium    The stress run also counts whole    make stress, the rate over
+        the plan proves to be exactly 1.0, so at                bursts at the ports once the core   whole bursts from idle and
+        least 0.05 of the figure is the top's queues            queues are full, which reads        after a load, 1.000
+        filling. Over the same window a slice that              exactly 1.000 when the slice keeps
+        loses one store cycle in twenty still reads             the bound, beside the old figure.
+        1.0, and the phase of R3-3 passes unseen.               store_rate keeps its port figure.
         store_rate (1.016) is measured in the same
         way.
 R3-5    A CLEAR opens each core's tile, and four      medium    Interleaved partial stores states   workload, new-tile phase
@@ -204,19 +204,19 @@ R3-5    A CLEAR opens each core's tile, and four      medium    Interleaved part
         one buffer held 9 cycles a block. The plan
         states 1.0 for such streams without saying
         that their blocks must be present.
-R3-6    The freeze stays at commit e065140 (checksum  medium    Say which. Either freeze again      RTL freeze record; make stress
-        0abc9aac), whose RTL the plan says measures             with the drain, with a new commit   on the frozen RTL
-        0.690, while the 1.050 needs the drain.                 and checksum, revision A's
-        Built from the freeze, revision A misses 1.0            synthesis, layout and sign-off run
-        on the interleaved stream. Built with the               again and revision B's patch
-        drain, the freeze record, the outline's cell            rebased, or keep the freeze and
-        figures and revision B's patch and ECO                  list the interleaved stream as
-        database describe other RTL.                            revision A's miss.
-R3-7    The pipeline model holds the open blocks,     medium    Add the pick and its write to the   make model, to be run
-        the buffer, the banks and the load's bypass             pipeline model with the rules of
-        merge, but no pick, held word, drop or write            Stores, run make model, and keep
-        cycle of the drain, and the models' document            R3-1 as a counterexample with its
-        does not list the drain as left out. R3-1 is            rule taken out.
+R3-6    The freeze stays at commit e065140 (checksum  medium    Frozen again with the drain and     RTL freeze record; make stress
+        0abc9aac), whose RTL the plan says measures             the rule 8 fix, at commit 82fc6f9   and make signoff on the frozen
+        0.690, while the 1.050 needs the drain.                 (checksum 90435c39), in the same    RTL
+        Built from the freeze, revision A misses 1.0            outline. Revision A is laid out
+        on the interleaved stream. Built with the               and signed off again, and revision
+        drain, the freeze record, the outline's cell            B's patch applies to it
+        figures and revision B's patch and ECO                  unchanged.
+        database describe other RTL.
+R3-7    The pipeline model holds the open blocks,     medium    The pick and its write are in the   make model, pipeline model
+        the buffer, the banks and the load's bypass             pipeline model. No counterexample   with the drain; four of six
+        merge, but no pick, held word, drop or write            at its sizes, and four broken       broken drains fail it
+        cycle of the drain, and the models' document            drains fail it, among them a CLEAR
+        does not list the drain as left out. R3-1 is            that does not cancel the pick.
         of the kind that the model found before
         (counterexample 5).
 R3-8    A core stores one pixel into word 0 of a      low       A pick's write is given up while a  workload, a load one to three

@@ -800,9 +800,17 @@ rate (1.016) and the load hit (7 cycles) are the same at both widths.
 RTL freeze
 ----------
 
-The RTL of revision A is frozen as it stands in commit ``e065140`` (RTL
-checksum ``0abc9aac``, the MD5 of the sorted MD5 sums of the files under
-``rtl/``). The slice outline is fixed from the freeze on:
+The RTL of revision A was first frozen in commit ``e065140`` (RTL checksum
+``0abc9aac``, the MD5 of the sorted MD5 sums of the ``.sv`` files under
+``rtl/``), and the slice outline is fixed from then on. Three changes
+followed, each with its failing test or review case named in its commit:
+metadata marked dirty only when a block's code changes (ordering rule 8),
+the open blocks' drain for interleaved partial stores (Interleaved partial
+stores), and a load's hold on a pick's write (review case R3-8). The RTL of
+revision A is frozen again as it stands in commit ``82fc6f9`` (RTL checksum
+``90435c39``), in the same outline and with the same pins.
+
+The outline, as derived at the first freeze:
 
 ==============================  ==========================================
 item                            value
@@ -816,6 +824,10 @@ die                             936.576 x 314.01 um: four slices and three
                                 channels across, two slices and the
                                 89.91 um spine high
 ==============================  ==========================================
+
+In the same outline the RTL of commit ``82fc6f9`` places 9,418 um2 of
+standard cells after scan swap and taps, 43.4% of the core less memories
+(``make slice-place``, log line ``utilization``).
 
 A later change to the frozen RTL needs a reason from a sign-off report, a
 review case or a failing test, named in its commit. Revision B is applied
