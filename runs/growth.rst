@@ -189,7 +189,24 @@ hold there. The change is:
      repair_timing -hold -hold_margin [set ${level}_hold_margin]
    }
 
-It is not committed: it was not run through make or the whole sign-off.
+It was then committed and run through make on the re-frozen RTL (Veldt-LSU
+specification, RTL freeze). The sign-off command's slack check of that top
+missed setup at SS in func by 45.1 ps:
+
+.. code-block:: text
+
+   core3_req_valid -> u_ingress3.u_buffer.u_main_gate.u_icg     -45.1 ps
+   core3_req_valid -> u_ingress3.u_buffer.u_spare_gate.u_icg    -40.9 ps
+   core0_rsp_ready -> u_egress0.u_buffer.u_spare_gate.u_icg     -22.8 ps
+   u_slice3 -> u_l2_arbiter.u_read.credits[3]                   -22.5 ps
+
+The input ports' budget counts from the mean clock arrival at the top's
+registers, 547 ps, while the ingress clock gates are clocked at 373 ps, so
+the 320 ps from the north edge to the gate's enable left no room. The same
+RTL before its last slice change, with the hold repair on global routes,
+had passed at +4.7 ps. The change was therefore taken back, and the waste
+stands: the hold buffers that the global routes' late clock estimate puts
+in are kept until a fix also holds the early clock gates' port paths.
 
 Results
 -------
