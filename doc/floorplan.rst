@@ -341,8 +341,11 @@ registers, so the slices' registers are clocked 34 to 49 ps before the
 top's at SS and their outputs take hold buffers at FF. Every change tried
 at the slices' clock pins cost the response columns' loop (Spine
 placement) more setup slack than it has. Leaving the top's hold repair to
-the extracted wires passed the slack check with 4,422 fewer cells, and is
-not yet made.
+the extracted wires passed the slack check on the first frozen RTL with
+4,422 fewer cells, but missed setup by 45.1 ps on the RTL frozen again, at
+the input ports into the ingress clock gates, which are clocked about
+175 ps before the mean arrival that the port budgets count from. The flow
+therefore keeps the hold repair on global routes.
 
 Slice views
 -----------
