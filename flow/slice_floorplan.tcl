@@ -57,24 +57,22 @@ place_memory [lindex $arrays 0] 0 $array_y MY
 place_memory [lindex $arrays 1] [expr {$core_right - $array_width}] $array_y R0
 
 # pins
-# Interfaces follow each other along the spine edge in the order of the top's
-# spine, each on a stretch in proportion to its pin count, between the banks.
-set pin_start [expr {$bank_width + $macro_halo}]
-set pin_end [expr {$core_right - $bank_width - $macro_halo}]
-set groups {}
-set total 0
-foreach {interface patterns} $slice_pin_order {
-  set names [lsort -dictionary [lmap port [get_ports $patterns] { get_name $port }]]
-  lappend groups $interface $names
-  incr total [llength $names]
+# At the RTL freeze the interfaces were laid along the spine edge in the order
+# of the top's spine, each on a stretch in proportion to its pin count between
+# the banks, and the pin placer chose each pin's place in its stretch. Those
+# places are frozen since, so that a change of the slice's netlist moves no
+# pin: each pin is placed from the table that was read off that floorplan.
+source flow/slice_pins.tcl
+set placed_pins 0
+foreach entry $slice_frozen_pins {
+  lassign $entry name layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  incr placed_pins
 }
-set position $pin_start
-foreach {interface names} $groups {
-  set length [expr {($pin_end - $pin_start) * [llength $names] / double($total)}]
-  set_io_pin_constraint -pin_names $names -region bottom:[format %.3f $position]-[format %.3f [expr {$position + $length}]]
-  set position [expr {$position + $length}]
+set design_pins [llength [get_ports *]]
+if {$placed_pins != $design_pins} {
+  error "frozen pin table holds $placed_pins pins, the design has $design_pins"
 }
-place_pins -hor_layers M4 -ver_layers $pin_layers
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -244,6 +244,30 @@ if {$level eq "slice"} {
   }
   report pin_order $order_ok [expr {$order_ok ? "interfaces follow the spine's order" : [join $detail {; }]}]
 
+  # frozen pins
+  source flow/slice_pins.tcl
+  set moved {}
+  set frozen_names {}
+  foreach entry $slice_frozen_pins {
+    lassign $entry name layer x y width height
+    lappend frozen_names $name
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { lappend moved "$name missing"; continue }
+    set boxes [pin_boxes $bterm]
+    if {[llength $boxes] != 1} { lappend moved "$name has [llength $boxes] shapes"; continue }
+    set box [lindex $boxes 0]
+    set centre_x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+    set centre_y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+    if {[[$box getTechLayer] getName] ne $layer || abs($centre_x - $x) > 0.001 || abs($centre_y - $y) > 0.001} {
+      lappend moved $name
+    }
+  }
+  foreach bterm [signal_bterms $block] {
+    if {[$bterm getName] ni $frozen_names} { lappend moved "[$bterm getName] not in the table" }
+  }
+  report frozen_pins [expr {[llength $moved] == 0}] \
+    "[llength $moved] of [llength $slice_frozen_pins] pins off their frozen place[expr {[llength $moved] ? ", such as [lrange $moved 0 4]" : ""}]"
+
   # memories
   set macros_ok 1
   set detail {}
