@@ -70,7 +70,7 @@ slice_layout_env = $(slice_env) LEVEL=slice DESIGN_NAME=lsu_slice HOOKS=tools/ho
   SLOW_LIB_FILES="$(SS_LIBS)" FAST_LIB_FILES="$(FF_LIBS)" BLOCK_LEFS="$(MEMORY_LEFS)"
 
 _ := $(call inputs_stamp,$(SLICE)/synth.inputs,$(SLICE_LIST) $(SLICE_SOURCES) tools/synth_slice.tcl $(SLICE_SDC))
-_ := $(call inputs_stamp,$(SLICE)/floorplan.inputs,flow/settings.tcl flow/slice_floorplan.tcl flow/scan_swap.tcl $(SLICE_SDC))
+_ := $(call inputs_stamp,$(SLICE)/floorplan.inputs,flow/settings.tcl flow/slice_floorplan.tcl flow/slice_pins.tcl flow/scan_swap.tcl $(SLICE_SDC))
 _ := $(call inputs_stamp,$(SLICE)/pdn.inputs,flow/settings.tcl flow/slice_pdn.tcl)
 _ := $(call inputs_stamp,$(SLICE)/place.inputs,flow/settings.tcl flow/slice_place.tcl flow/scan_stitch.tcl flow/vt_mix.tcl $(SLICE_SDC))
 _ := $(call inputs_stamp,$(SLICE)/cts.inputs,flow/settings.tcl flow/slice_cts.tcl flow/scan_stitch.tcl flow/vt_mix.tcl tools/hooks/slice_tree.tcl $(SLICE_SDC))
