@@ -347,6 +347,23 @@ the input ports into the ingress clock gates, which are clocked about
 175 ps before the mean arrival that the port budgets count from. The flow
 therefore keeps the hold repair on global routes.
 
+Clock gates on port paths
+-------------------------
+
+A clock gate is clocked 110 to 175 ps ahead of the mean register arrival,
+from which the port budgets count, so an input that reaches a gate's
+enable (a core's request valid into its ingress gates, a slice's request
+valid into its request gates) has that much less of the cycle, and its path
+is mostly wire. After the tree and the first setup repair, every clock gate
+whose enable is still short of the level's setup margin (20 ps) gets up to
+three BUFx4 buffers ahead of its clock pin (``flow/gate_clock.tcl``), each
+of which clocks the gate and its registers about 20 to 26 ps later. Setup
+is repaired again, and the hold repair follows. The RTL frozen again moved
+a slice's request enable behind a load's hold on the drain, and its
+``req_valid`` into ``u_request`` missed by 4.2 ps in the flow on the frozen
+pins; the top's ``core3_req_valid`` into ``u_ingress3`` missed by 45.1 ps
+in the sign-off command's slack check.
+
 Slice views
 -----------
 
@@ -447,16 +464,11 @@ in that order, so the layout differs from revision A's, but it closes as
 well: the sign-off command's slack check read 39.1 ps of setup at SS and
 6.5 ps of hold at FF.
 
-The clock tree stage (``flow/eco_slice_cts.tcl``) runs revision A's and
-then moves clock gates later. A clock gate is clocked 110 to 150 ps ahead
-of the mean register arrival, from which the port budgets count, so an
-enable that comes from a port has little time. Revision B's request enable
-reaches its clock gate through one gate more than revision A's, and after
-the tree the gating checks of the request and write clock gates
-(``u_request`` and ``u_write``) missed setup by up to 38 ps. Every clock
-gate whose enable is short of the 20 ps setup margin gets up to three BUFx4
-buffers ahead of its clock pin, which clock the gate and its registers 20
-to 26 ps later each. Setup and hold are then repaired again at SS and FF.
+The clock tree stage is revision A's (``flow/slice_cts.tcl``), with its
+step that moves clock gates later (Clock gates on port paths). Revision B's
+request enable reaches its clock gate through one gate more than revision
+A's, and a first run of the ECO's tree, with the step after the repair,
+gave the figures below.
 
 =====================  =======  =================  ============
 clock gate             buffers  enable slack (ps)  after (ps)

@@ -107,6 +107,7 @@ estimate_parasitics -placement
 
 # setup and hold repair
 repair_timing -setup -setup_margin $slice_setup_margin
+source flow/gate_clock.tcl
 repair_timing -hold -hold_margin $slice_hold_margin
 source flow/vt_mix.tcl
 
