@@ -14,7 +14,7 @@ REVB_SLICE_VIEWS := $(REVB_SLICE)/views/lsu_slice.lef $(REVB_SLICE)/views/lsu_sl
 _ := $(call inputs_stamp,$(REVB_SLICE)/netlist.inputs,flow/settings.tcl flow/eco_netlist.tcl $(SLICE_SDC))
 _ := $(call inputs_stamp,$(REVB_SLICE)/eco.inputs,flow/settings.tcl flow/eco_slice.tcl flow/scan_swap.tcl $(SLICE_SDC))
 _ := $(call inputs_stamp,$(REVB_SLICE)/place.inputs,flow/settings.tcl flow/slice_place.tcl flow/scan_stitch.tcl flow/vt_mix.tcl $(SLICE_SDC))
-_ := $(call inputs_stamp,$(REVB_SLICE)/cts.inputs,flow/settings.tcl flow/slice_cts.tcl flow/eco_slice_cts.tcl flow/scan_stitch.tcl flow/vt_mix.tcl tools/hooks/slice_tree.tcl $(SLICE_SDC))
+_ := $(call inputs_stamp,$(REVB_SLICE)/cts.inputs,flow/settings.tcl flow/slice_cts.tcl flow/gate_clock.tcl flow/scan_stitch.tcl flow/vt_mix.tcl tools/hooks/slice_tree.tcl $(SLICE_SDC))
 _ := $(call inputs_stamp,$(REVB_SLICE)/route.inputs,flow/settings.tcl flow/route.tcl flow/vt_mix.tcl tools/hooks/routed_repair.tcl $(SLICE_SDC))
 _ := $(call inputs_stamp,$(REVB_SLICE)/finish.inputs,flow/settings.tcl flow/finish.tcl flow/vt_mix.tcl $(SLICE_SDC))
 _ := $(call inputs_stamp,$(REVB_SLICE)/views.inputs,flow/settings.tcl flow/write_views.tcl $(SLICE_SDC))
@@ -36,7 +36,7 @@ $(REVB_SLICE)/3_place.odb: $(REVB_SLICE)/2_pdn.odb $(REVB_SLICE)/place.inputs
 	@grep -E '^(utilization|worst slack|tns|scan_stitch|vt_mix)' $(REVB_SLICE)/logs/3_place.log
 
 $(REVB_SLICE)/4_cts.odb: $(REVB_SLICE)/3_place.odb $(REVB_SLICE)/cts.inputs
-	@$(call run_laypnr,$(REVB_SLICE),flow/eco_slice_cts.tcl,4_cts,$(slice_layout_env))
+	@$(call run_laypnr,$(REVB_SLICE),flow/slice_cts.tcl,4_cts,$(slice_layout_env))
 	@grep -E '^(memory_clock|gate_clock|scan_stitch|vt_mix|worst slack|tns)' $(REVB_SLICE)/logs/4_cts.log
 
 $(REVB_SLICE)/5_2_route.odb: $(REVB_SLICE)/4_cts.odb $(REVB_SLICE)/route.inputs

@@ -73,7 +73,7 @@ _ := $(call inputs_stamp,$(SLICE)/synth.inputs,$(SLICE_LIST) $(SLICE_SOURCES) to
 _ := $(call inputs_stamp,$(SLICE)/floorplan.inputs,flow/settings.tcl flow/slice_floorplan.tcl flow/slice_pins.tcl flow/scan_swap.tcl $(SLICE_SDC))
 _ := $(call inputs_stamp,$(SLICE)/pdn.inputs,flow/settings.tcl flow/slice_pdn.tcl)
 _ := $(call inputs_stamp,$(SLICE)/place.inputs,flow/settings.tcl flow/slice_place.tcl flow/scan_stitch.tcl flow/vt_mix.tcl $(SLICE_SDC))
-_ := $(call inputs_stamp,$(SLICE)/cts.inputs,flow/settings.tcl flow/slice_cts.tcl flow/scan_stitch.tcl flow/vt_mix.tcl tools/hooks/slice_tree.tcl $(SLICE_SDC))
+_ := $(call inputs_stamp,$(SLICE)/cts.inputs,flow/settings.tcl flow/slice_cts.tcl flow/gate_clock.tcl flow/scan_stitch.tcl flow/vt_mix.tcl tools/hooks/slice_tree.tcl $(SLICE_SDC))
 _ := $(call inputs_stamp,$(SLICE)/route.inputs,flow/settings.tcl flow/route.tcl flow/vt_mix.tcl tools/hooks/routed_repair.tcl $(SLICE_SDC))
 _ := $(call inputs_stamp,$(SLICE)/finish.inputs,flow/settings.tcl flow/finish.tcl flow/vt_mix.tcl $(SLICE_SDC))
 _ := $(call inputs_stamp,$(SLICE)/views.inputs,flow/settings.tcl flow/write_views.tcl $(SLICE_SDC))
@@ -104,7 +104,7 @@ $(SLICE)/3_place.def $(SLICE)/3_place.v: $(SLICE)/3_place.odb ;
 
 $(SLICE)/4_cts.odb: $(SLICE)/3_place.odb $(SLICE)/cts.inputs
 	@$(call run_laypnr,$(SLICE),flow/slice_cts.tcl,4_cts,$(slice_layout_env))
-	@grep -E '^(memory_clock|scan_stitch|vt_mix|worst slack|tns)' $(SLICE)/logs/4_cts.log
+	@grep -E '^(memory_clock|gate_clock|scan_stitch|vt_mix|worst slack|tns)' $(SLICE)/logs/4_cts.log
 
 $(SLICE)/5_2_route.odb: $(SLICE)/4_cts.odb $(SLICE)/route.inputs
 	@$(call run_laypnr,$(SLICE),flow/route.tcl,5_route,$(slice_layout_env))
@@ -171,7 +171,7 @@ _ := $(call inputs_stamp,$(TOP)/synth.inputs,$(TOP_LIST) $(TOP_SOURCES) tools/sy
 _ := $(call inputs_stamp,$(TOP)/floorplan.inputs,flow/settings.tcl flow/top_floorplan.tcl flow/scan_swap.tcl $(TOP_SDC))
 _ := $(call inputs_stamp,$(TOP)/pdn.inputs,flow/settings.tcl flow/top_pdn.tcl)
 _ := $(call inputs_stamp,$(TOP)/place.inputs,flow/settings.tcl flow/top_place.tcl flow/scan_stitch.tcl flow/vt_mix.tcl $(TOP_SDC))
-_ := $(call inputs_stamp,$(TOP)/cts.inputs,flow/settings.tcl flow/top_cts.tcl flow/scan_stitch.tcl flow/vt_mix.tcl tools/hooks/top_tree.tcl $(TOP_SDC))
+_ := $(call inputs_stamp,$(TOP)/cts.inputs,flow/settings.tcl flow/top_cts.tcl flow/gate_clock.tcl flow/scan_stitch.tcl flow/vt_mix.tcl tools/hooks/top_tree.tcl $(TOP_SDC))
 _ := $(call inputs_stamp,$(TOP)/route.inputs,flow/settings.tcl flow/route.tcl flow/vt_mix.tcl tools/hooks/routed_repair.tcl $(TOP_SDC))
 _ := $(call inputs_stamp,$(TOP)/finish.inputs,flow/settings.tcl flow/finish.tcl flow/vt_mix.tcl $(TOP_SDC))
 
@@ -201,7 +201,7 @@ $(TOP)/3_place.def $(TOP)/3_place.v: $(TOP)/3_place.odb ;
 
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(SLICE)/views/lsu_slice_FF.lib $(TOP)/cts.inputs
 	@$(call run_laypnr,$(TOP),flow/top_cts.tcl,4_cts,$(top_layout_env))
-	@grep -E '^(scan_stitch|vt_mix|worst slack|tns)' $(TOP)/logs/4_cts.log
+	@grep -E '^(gate_clock|scan_stitch|vt_mix|worst slack|tns)' $(TOP)/logs/4_cts.log
 
 $(TOP)/5_2_route.odb: $(TOP)/4_cts.odb $(TOP)/route.inputs
 	@$(call run_laypnr,$(TOP),flow/route.tcl,5_route,$(top_layout_env))
