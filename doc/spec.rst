@@ -245,10 +245,15 @@ The cell counts are those of the sign-off size check, without the four
 SRAMs. The patch costs far less than the 8% that the statement of work
 expects, because the choice reuses the packer's plane datapath and adds
 only the group register, the trackers, the choose logic and the raw
-reordering at the send queue. Scaled by the same ratio of standard-cell area from
-revision A's 9,335 um2 as placed, revision B would fill about 43.9% of the
-frozen outline. This is an estimate until it is measured on the ECO's
-database.
+reordering at the send queue.
+
+On the RTL frozen again (RTL freeze), the same synthesis gives 51,100 cells
+for revision A and 53,156 for revision B (+2,056, 4.0%), with 13,806 and
+14,012 registers, so the patch costs more cells on the new RTL while
+adding the same 206 registers. Measured on the ECO's own database,
+revision B places 9,601 um2 of standard cells after scan swap and taps,
+44.2% of the frozen core less memories, against revision A's 9,418 um2 and
+43.4% (run record Ninth pass).
 
 Revision B's utilization is measured as revision A's is: the standard cells
 after scan swap and taps, before repair, over the core area less the
