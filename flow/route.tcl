@@ -46,7 +46,14 @@ report_worst_slack -min -digits 1
 # repair on global routes
 global_route -start_incremental
 repair_timing -setup -setup_margin [set ${level}_route_setup_margin]
-repair_timing -hold -hold_margin [set ${level}_hold_margin]
+
+# At the top, global routes read the clock about 100 ps later than the
+# extracted wires do, so hold repair here put in some 9,800 buffers that the
+# routed top did not need (Cell growth run record). The top's hold is
+# repaired on extracted wires alone.
+if {$level ne "top"} {
+  repair_timing -hold -hold_margin [set ${level}_hold_margin]
+}
 detailed_placement
 check_placement
 global_route -end_incremental
