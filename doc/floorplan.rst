@@ -340,12 +340,12 @@ metadata array's clock pin, 45 ps later at SS than the mean of the slice's
 registers, so the slices' registers are clocked 34 to 49 ps before the
 top's at SS and their outputs take hold buffers at FF. Every change tried
 at the slices' clock pins cost the response columns' loop (Spine
-placement) more setup slack than it has. Leaving the top's hold repair to
-the extracted wires passed the slack check on the first frozen RTL with
-4,422 fewer cells, but missed setup by 45.1 ps on the RTL frozen again, at
-the input ports into the ingress clock gates, which are clocked about
-175 ps before the mean arrival that the port budgets count from. The flow
-therefore keeps the hold repair on global routes.
+placement) more setup slack than it has. The top's hold is therefore
+repaired on extracted wires alone: on the RTL frozen again, with the pins
+frozen and the clock gate step, that top had 65,948 routed cells against
+70,980 with the hold repair on global routes, and passed the slack check
+(+2.6 ps setup at SS, +4.3 ps hold at FF) where the other missed both
+(run record Ninth pass).
 
 Clock gates on port paths
 -------------------------

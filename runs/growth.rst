@@ -189,9 +189,9 @@ hold there. The change is:
      repair_timing -hold -hold_margin [set ${level}_hold_margin]
    }
 
-It was then committed and run through make on the re-frozen RTL (Veldt-LSU
-specification, RTL freeze). The sign-off command's slack check of that top
-missed setup at SS in func by 45.1 ps:
+It was then committed and run through make on the RTL frozen again
+(Veldt-LSU specification, RTL freeze). The sign-off command's slack check
+of that top missed setup at SS in func by 45.1 ps:
 
 .. code-block:: text
 
@@ -200,13 +200,25 @@ missed setup at SS in func by 45.1 ps:
    core0_rsp_ready -> u_egress0.u_buffer.u_spare_gate.u_icg     -22.8 ps
    u_slice3 -> u_l2_arbiter.u_read.credits[3]                   -22.5 ps
 
+The change was taken back, but the top rebuilt without it showed the same
+misses in the flow (-20.4 ps on the first path), so it was not their cause.
 The input ports' budget counts from the mean clock arrival at the top's
-registers, 547 ps, while the ingress clock gates are clocked at 373 ps, so
-the 320 ps from the north edge to the gate's enable left no room. The same
-RTL before its last slice change, with the hold repair on global routes,
-had passed at +4.7 ps. The change was therefore taken back, and the waste
-stands: the hold buffers that the global routes' late clock estimate puts
-in are kept until a fix also holds the early clock gates' port paths.
+registers, 547 ps, while the ingress clock gates are clocked at 373 ps, and
+the slice's pins had moved (run record Ninth pass). With the pins frozen
+and the clock gate step at both levels (Veldt-LSU floorplan, Clock gates on
+port paths), the top was built both ways and judged by the slack check:
+
+===========================  =====================  ======================
+figure                       hold repair on global  hold repaired on
+                             routes                 extracted wires only
+===========================  =====================  ======================
+routed cells                 70,980                 65,948
+sign-off setup, func SS      -2.7 ps                +2.6 ps
+sign-off hold, func FF       -3.7 ps                +4.3 ps
+===========================  =====================  ======================
+
+The flow therefore leaves the top's hold to the repair on extracted wires
+(``flow/route.tcl``), which saves 5,032 cells on this RTL.
 
 Results
 -------
