@@ -348,6 +348,36 @@ view, so both are estimates.
 
 Records
 -------
+   * - ``pass-9``, revision A
+     - slice
+     - 51,100 cells, ``90435c39``
+     - sign-off, clocks FAIL
+     - +28.7
+     - 0
+     - +7.3
+     - 0
+     - 0 (router)
+     - 43.4% before repair
+   * - ``pass-9``, revision B
+     - slice
+     - 53,156 cells, ``90435c39`` and patch
+     - sign-off, slack PASS
+     - +22.7
+     - 0
+     - +11.2
+     - 0
+     - 0 (router)
+     - 44.2% before repair
+   * - ``pass-9``, revision A
+     - top
+     - 27,644 cells, ``90435c39``
+     - sign-off slack check
+     - +2.6
+     - 0
+     - +4.3
+     - 0
+     - 0 (router)
+     - 65,948 cells routed
 
 .. toctree::
    :maxdepth: 1
@@ -369,3 +399,4 @@ Records
    scan-shift
    stress-alternate
    growth
+   pass-9
