@@ -108,10 +108,20 @@ slice took no such buffer. The next pass needs a fix that keeps both: a
 shorter enable path from the port, or a bound on the step from the skew
 limit.
 
-The other items of the two runs that had ended at landing passed (lock,
-size, placement, structure, grid, design, frozen for revision B, crossings,
-lvs, equiv, rtl, macros, exceptions, constrained, sdc, parasitics, corners,
-bench, power, routing). Their remaining checks were still running.
+Revision A's slice run ended with every other check passing:
+
+.. code-block:: text
+
+   SIGNOFF FAIL lsu_slice (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Among them: IR drop 0.74% (VDD) and 0.71% (VSS) at the top's M7 crossings,
+power 36.5 mW, mutants 29 of 30 and 20 of 20, coverage, gate-level runs,
+DRC (on 56 of 276 windows, no class beyond the stock blocks') and LVS. The
+row in ``signoff/pending`` was written after the run began, so its verdict
+reads FAIL rather than OPEN. Revision B's slice run had passed every item
+it had reached when this pass was landed (slack, frozen, equivalence,
+bench, coverage, power, routing among them); its clocks, IR, DRC, mutants
+and gate-level checks had not ended.
 
 The pin-for-pin comparison of the two revisions' slice abstracts passed
 (``make compare-abstracts``):

@@ -57,7 +57,10 @@ the row. A row that names the eighth pass was not measured again.
 | slice utilization at placement, before repair | 43% (A), reported (B) | 43.4% | 44.2% | floorplan check, place log |
 | slice pins | frozen | 0 of 1,010 off their place | same pins (frozen check) | floorplan check, sign-off `frozen` |
 | protocol models | no error | 6 runs pass, with the open-block drain | n/a, the codec is outside the models | `make model` |
-| channels, keep-out, layers, DRC, LVS, IR drop, power | as in the statement of work | eighth pass: held; 10.368 um channels; slice 0.74%, top 0.87% drop | not run | eighth pass |
+| slice IR drop, power | 1.0%, none | 0.74%, 36.5 mW | not ended at landing | sign-off `ir`, `power`, slice run |
+| slice mutants, general and control | 85% and 70% | 29 of 30, 20 of 20 | not ended at landing | sign-off `mutants`, slice run |
+| pin-for-pin comparison of the slice abstracts | no pin difference | no pin difference | | `make compare-abstracts` |
+| channels, keep-out, layers, top DRC, LVS, IR drop, power | as in the statement of work | eighth pass: held; 10.368 um channels; top 0.87% drop, 299.2 mW | not run | eighth pass |
 | sign-off, both levels, both revisions | SIGNOFF PASS | not reached | not reached | `signoff/pending` |
 
 Figures through the SRAMs rest on their typical-only timing views and
