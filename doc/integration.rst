@@ -60,8 +60,7 @@ drivers, loads and exceptions are those of Veldt-LSU constraints.
 
 Revision B's half of the target reads the same file names from
 ``build/revb/lsu_slice`` and ``build/revb/veldt_lsu`` (``REVB_SLICE``,
-``REVB_TOP``). Revision B is not built, so only ``make handoff-reva`` runs
-now.
+``REVB_TOP``), which revision B's ECO targets write.
 
 Pins
 ----
@@ -302,12 +301,12 @@ Revisions
 ==========  ==============================  ===========  ===================
 revision    encoder                         stepping     state
 ==========  ==============================  ===========  ===================
-A           base of every channel is pixel  first        signed off at both
-            0's value                                    levels (Eighth
-                                                         pass)
-B           also tries the block minimum    later        not built
-            as a channel's base, enabled
-            by CTRL bit 1 (``MIN_BASE``)
+A           base of every channel is pixel  first        laid out, slice
+            0's value                                    port skew open
+                                                         (Ninth pass)
+B           also tries the block minimum    later        laid out as an ECO,
+            as a channel's base, enabled                 slice slack passes
+            by CTRL bit 1 (``MIN_BASE``)                 (Ninth pass)
 ==========  ==============================  ===========  ===================
 
 Revision B changes the slices alone, in the same outline and pins.
@@ -316,8 +315,9 @@ for pin. It passes only if the macro's size and class, every pin's
 direction, use, layers and shapes in the LEF, and the pin lists of the three
 Liberty views match. It also tabulates, for each bus, how far the setup,
 hold and clock-to-output times moved (read at 20 ps transitions and 5 fF),
-and a timing change alone does not fail it. It has not run on revision B,
-because revision B's slice views are not built.
+and a timing change alone does not fail it. On the ninth pass's views it
+found no pin difference between the two revisions (run record Ninth
+pass).
 
 In revision A, CTRL bit 1 is stored and read back and has no effect, and
 every compressed block's header has its base select bits (51:48) at 0. In

@@ -3,19 +3,19 @@ lsu_slice,bench_encode_cycles,8
 lsu_slice,bench_load_hit_cycles,7
 lsu_slice,bench_store_rate,1.016
 lsu_slice,bench_store_rate_alternate,1.05
-lsu_slice,bench_store_rate_new_tiles,0.355
-lsu_slice,cell_area_um2,10234.5
+lsu_slice,bench_store_rate_new_tiles,0.375
+lsu_slice,cell_area_um2,10622.3
 lsu_slice,core_area_um2,25242.3
 lsu_slice,die_area_um2,25364.5
 lsu_slice,excepted_endpoints,0
 lsu_slice,exceptions,2
-lsu_slice,hold_slack_ns,0.007765
+lsu_slice,hold_slack_ns,0.007344
 lsu_slice,period_ns,0.909
-lsu_slice,power_mw,36.8437
-lsu_slice,setup_slack_ns,0.010229
-lsu_slice,synth_cells,50905
-lsu_slice,timed_endpoints,58294
-lsu_slice,wire_length_um,629867
+lsu_slice,power_mw,36.5046
+lsu_slice,setup_slack_ns,0.028719
+lsu_slice,synth_cells,51096
+lsu_slice,timed_endpoints,58330
+lsu_slice,wire_length_um,642766
 veldt_lsu,bench_encode_cycles,8
 veldt_lsu,bench_load_hit_cycles,7
 veldt_lsu,bench_store_rate,1.016
