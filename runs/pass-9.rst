@@ -90,8 +90,8 @@ item                       revision A          revision B
 setup, SS, both modes      +28.7 ps            +22.7 ps
 hold, worst corner         +7.3 ps (FF)        +11.2 ps (FF)
 slack                      PASS, 36 of 36      PASS, 36 of 36
-clocks                     FAIL, port skew     not finished at
-                           51.7 ps (45.45)     landing
+clocks                     FAIL, port skew     PASS
+                           51.7 ps (45.45)
 =========================  ==================  ==================
 
 .. code-block:: text
@@ -118,10 +118,22 @@ Among them: IR drop 0.74% (VDD) and 0.71% (VSS) at the top's M7 crossings,
 power 36.5 mW, mutants 29 of 30 and 20 of 20, coverage, gate-level runs,
 DRC (on 56 of 276 windows, no class beyond the stock blocks') and LVS. The
 row in ``signoff/pending`` was written after the run began, so its verdict
-reads FAIL rather than OPEN. Revision B's slice run had passed every item
-it had reached when this pass was landed (slack, frozen, equivalence,
-bench, coverage, power, routing among them); its clocks, IR, DRC, mutants
-and gate-level checks had not ended.
+reads FAIL rather than OPEN. Revision B's slice run, with its ``[frozen]`` table against revision A's
+routed slice, signed off:
+
+.. code-block:: text
+
+   SIGNOFF PASS lsu_slice_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with IR drop 0.74% and 0.71%, power 36.4 mW, mutants 29 of 30 and 20 of 20,
+52,982 cells in the size check, 49.1% routed utilization, no change of
+ports, pins, pin order or outline against revision A, and port-register
+skew within its bound, since its tree took no clock gate buffer.
+
+The top's slack check of revision A (the second build above) passed all
+36 items: +2.6 ps setup at SS in func and +4.3 ps hold at FF, shift
++4.85 ns setup. Its other checks, and revision B's top, were not run on
+this pass's layouts.
 
 The pin-for-pin comparison of the two revisions' slice abstracts passed
 (``make compare-abstracts``):

@@ -16,6 +16,24 @@ lsu_slice,setup_slack_ns,0.028719
 lsu_slice,synth_cells,51096
 lsu_slice,timed_endpoints,58330
 lsu_slice,wire_length_um,642766
+lsu_slice_revb,bench_encode_cycles,8
+lsu_slice_revb,bench_load_hit_cycles,7
+lsu_slice_revb,bench_store_rate,1.016
+lsu_slice_revb,bench_store_rate_alternate,1.05
+lsu_slice_revb,bench_store_rate_new_tiles,0.366
+lsu_slice_revb,cell_area_um2,10652.5
+lsu_slice_revb,core_area_um2,25242.3
+lsu_slice_revb,die_area_um2,25364.5
+lsu_slice_revb,excepted_endpoints,0
+lsu_slice_revb,exceptions,2
+lsu_slice_revb,hold_slack_ns,0.011154
+lsu_slice_revb,period_ns,0.909
+lsu_slice_revb,power_mw,36.4236
+lsu_slice_revb,routed_utilization_pct,49.0647
+lsu_slice_revb,setup_slack_ns,0.022679
+lsu_slice_revb,synth_cells,53152
+lsu_slice_revb,timed_endpoints,59162
+lsu_slice_revb,wire_length_um,648948
 veldt_lsu,bench_encode_cycles,8
 veldt_lsu,bench_load_hit_cycles,7
 veldt_lsu,bench_store_rate,1.016

@@ -24,8 +24,9 @@ databases. Both levels of both revisions were laid out again in the ninth
 pass (run record Ninth pass in `runs/`), with the slice's pins frozen at
 their first-freeze places and a later clock for clock gates whose enables
 come from ports. The slice's whole sign-off run of revision A fails one
-item, the port-register skew that this clock gate step causes (below); the
-top was judged by the slack check alone; `make signoff` has not been run
+item, the port-register skew that this clock gate step causes (below);
+revision B's slice gives SIGNOFF PASS; the tops were judged by the slack
+check alone (revision A's passes); `make signoff` has not been run
 whole. Revision A's earlier sign-off at both levels (run record Eighth
 pass) was on the RTL of the first freeze. The open items and their figures
 stand in `signoff/pending`.
@@ -45,7 +46,7 @@ the row. A row that names the eighth pass was not measured again.
 |---|---|---|---|---|
 | slice setup at SS with 5% OCV, both modes | slack >= 0 | +28.7 ps | +22.7 ps | sign-off `slack`, slice runs |
 | slice hold, every corner, both modes | slack >= 0 | +7.3 ps | +11.2 ps | sign-off `slack`, slice runs |
-| slice port-register skew at SS | 45.45 ps | 51.7 ps, **miss** | see run record | sign-off `clocks` |
+| slice port-register skew at SS | 45.45 ps | 51.7 ps, **miss** | within | sign-off `clocks` |
 | top setup at SS, func | slack >= 0 | +2.6 ps | not run | sign-off slack check |
 | top hold at FF, func | slack >= 0 | +4.3 ps | not run | sign-off slack check |
 | store rate, resident stores, 2 and 4 cores | >= 1.0 a cycle | 1.016 | 1.016 with MIN_BASE set | bench `workload` |
@@ -57,11 +58,11 @@ the row. A row that names the eighth pass was not measured again.
 | slice utilization at placement, before repair | 43% (A), reported (B) | 43.4% | 44.2% | floorplan check, place log |
 | slice pins | frozen | 0 of 1,010 off their place | same pins (frozen check) | floorplan check, sign-off `frozen` |
 | protocol models | no error | 6 runs pass, with the open-block drain | n/a, the codec is outside the models | `make model` |
-| slice IR drop, power | 1.0%, none | 0.74%, 36.5 mW | not ended at landing | sign-off `ir`, `power`, slice run |
-| slice mutants, general and control | 85% and 70% | 29 of 30, 20 of 20 | not ended at landing | sign-off `mutants`, slice run |
+| slice IR drop, power | 1.0%, none | 0.74%, 36.5 mW | 0.74%, 36.4 mW | sign-off `ir`, `power`, slice runs |
+| slice mutants, general and control | 85% and 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off `mutants`, slice runs |
 | pin-for-pin comparison of the slice abstracts | no pin difference | no pin difference | | `make compare-abstracts` |
 | channels, keep-out, layers, top DRC, LVS, IR drop, power | as in the statement of work | eighth pass: held; 10.368 um channels; top 0.87% drop, 299.2 mW | not run | eighth pass |
-| sign-off, both levels, both revisions | SIGNOFF PASS | not reached | not reached | `signoff/pending` |
+| sign-off, both levels, both revisions | SIGNOFF PASS | slice FAIL (clocks), top not run whole | slice PASS, top not run | slice runs, `signoff/pending` |
 
 Figures through the SRAMs rest on their typical-only timing views and
 their stated power, so they are estimates. The top's IR drop is fed where
