@@ -161,3 +161,8 @@ Not run
   compared, and stopped; a second was stopped when the slice's pins were
   found moved.
 * The top's whole sign-off run was not made on this pass's layout.
+* The routed pictures in ``runs/`` are still those of the eighth pass.
+* Revision B's top was built by its ECO on the second top (33.7 ps setup in
+  the flow after its repair round) but not judged by the sign-off command.
+* The top's port-register skew was not checked; by the reasoning above it
+  will miss where the ingress and egress gates took buffers.
