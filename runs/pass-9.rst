@@ -162,7 +162,9 @@ Not run
   found moved.
 * The top's whole sign-off run was not made on this pass's layout.
 * The routed pictures in ``runs/`` are still those of the eighth pass.
-* Revision B's top was built by its ECO on the second top (33.7 ps setup in
-  the flow after its repair round) but not judged by the sign-off command.
+* Revision B's top was built by its ECO on the second top (with revision
+  B's slice views it first read -27.1 ps setup and -44.4 ps hold in the
+  flow, and +33.1 ps and +11.4 ps after its repair round) but was not
+  judged by the sign-off command.
 * The top's port-register skew was not checked; by the reasoning above it
   will miss where the ingress and egress gates took buffers.
