@@ -153,6 +153,13 @@ The pin-for-pin comparison of the two revisions' slice abstracts passed
    bus                     pins                          setup                           hold          clock to output, late         clock to output, early
                                       base      new     change       base      new     change       base      new     change       base      new     change
 
+A trial after this pass bounded the step to one buffer a gate at the slice
+(kept on the branch ``gate1``, not in the flow). The rebuilt slice placed
+one buffer at each of six gates (``u_request`` main from -18.9 to +3.7 ps
+of enable slack), and the sign-off command's slack check passed 36 of 36
+items, with +0.2 ps of setup at SS and +11.8 ps of hold at FF. Its clocks
+check had not ended at landing, so the port skew it gives is not known.
+
 Not run
 -------
 
