@@ -66,6 +66,15 @@ set slice_signal_layers M2-M6
 set slice_clock_layers M4-M6
 set slice_density 0.60
 set slice_setup_margin 20
+
+# Buffers ahead of a clock gate's clock pin, about 28 ps each at SS (Veldt-LSU
+# floorplan, Clock gates on port paths). They clock the gate's registers later
+# too, and registers on port paths may lie at most 45.45 ps from their mean
+# arrival. The slice's request gates clock port registers, and with two
+# buffers those lay 51.7 ps from the mean, so the slice takes one. At the top
+# three buffers left the ingress and egress registers of cores 0 and 3 about
+# 55 ps from the mean, so the top takes two.
+set slice_gate_clock_buffers 1
 set slice_scan_chains 4
 
 # slice clock tree
@@ -102,6 +111,7 @@ set top_signal_layers M2-M7
 set top_clock_layers M4-M7
 set top_density 0.55
 set top_setup_margin 20
+set top_gate_clock_buffers 2
 set top_scan_chains 8
 
 # top clock tree
