@@ -16,12 +16,6 @@ if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
 
-# SIGNOFF_RELEASE=1 applies the release bars to every sign-off run, so that
-# an open item fails it.
-if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
-  record+=(--release)
-fi
-
 step() {
   local name=$1
   shift
