@@ -13,7 +13,7 @@ include eco/eco.mk
 include tools/revb.mk
 include tools/revb_layout.mk
 
-.PHONY: help designs lint unit bench stress ci signoff slice-sources top-sources
+.PHONY: help designs lint unit bench stress ci signoff signoff-release slice-sources top-sources
 
 help:
 	@echo "make lint       lint both levels"
@@ -54,6 +54,10 @@ stress:
 # every level from a clean checkout to GDS, the sign-off command and the own checks
 signoff:
 	scripts/signoff_all.sh
+
+# the release bars at every level of both revisions, after make signoff
+signoff-release:
+	scripts/signoff_release.sh
 
 # every check that CI runs on a landing
 ci:
