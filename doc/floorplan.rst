@@ -355,14 +355,46 @@ from which the port budgets count, so an input that reaches a gate's
 enable (a core's request valid into its ingress gates, a slice's request
 valid into its request gates) has that much less of the cycle, and its path
 is mostly wire. After the tree and the first setup repair, every clock gate
-whose enable is still short of the level's setup margin (20 ps) gets up to
-three BUFx4 buffers ahead of its clock pin (``flow/gate_clock.tcl``), each
-of which clocks the gate and its registers about 20 to 26 ps later. Setup
-is repaired again, and the hold repair follows. The RTL frozen again moved
-a slice's request enable behind a load's hold on the drain, and its
+whose enable is still short of the level's setup margin (20 ps) gets
+BUFx4 buffers ahead of its clock pin (``flow/gate_clock.tcl``), each of
+which clocks the gate and its registers about 28 ps later at SS. Setup is
+repaired again, and the hold repair follows. The RTL frozen again moved a
+slice's request enable behind a load's hold on the drain, and its
 ``req_valid`` into ``u_request`` missed by 4.2 ps in the flow on the frozen
 pins; the top's ``core3_req_valid`` into ``u_ingress3`` missed by 45.1 ps
 in the sign-off command's slack check.
+
+The gate's registers are port registers, which sign-off keeps within
+45.45 ps (5% of the period) of their mean arrival, so the buffers are
+bounded at each level (``slice_gate_clock_buffers``,
+``top_gate_clock_buffers`` in ``flow/settings.tcl``). With two at the
+slice, ``u_request``'s registers lay 51.7 ps from the mean; the slice takes
+one. At the top, three left the ingress and egress registers of cores 0 and
+3 about 55 ps from the mean on the routed database (an own reading in the
+timer with the routed parasitics at SS, gates left out), with their gate
+enables 29 to 45 ps above zero; the top takes two.
+
+Two ways of giving the gates more time without moving their registers were
+tried on the ninth pass's placed top and not kept (run record Tenth pass):
+
+* Splitting each port unit's gate into copies of 16 registers each, placed
+  among them, before the tree. The tree then clocked each copy about 26 ps
+  ahead of its registers in place of 87 ps, and all of the clock's
+  registers lay within 33 ps of their mean (631 to 691 ps, mean 659). But
+  the enable, now driving 9 to 13 copies, lost about 48 ps to its new
+  repeaters, and the worst enable (from ``core0_rsp_ready`` into
+  ``u_egress0``) stood at -72 ps after the tree, against -29 ps with three
+  buffers ahead of the whole gate (both read in the timer at SS from
+  placement parasitics).
+* Keeping each core's ingress and egress units in the spine's north half
+  under that core's pins. The port paths shortened, but the request
+  crossbar's paths from an ingress to every request column then missed by
+  up to 685 ps at placement, against +5.6 ps with free placement: an
+  ingress feeds all four columns, which stand near the middle.
+
+The port paths of cores 0 and 3 are long because those cores' pins lie at
+the die's ends, up to 460 um from the middle of the spine where their
+units serve all four columns.
 
 Slice views
 -----------
