@@ -209,9 +209,16 @@ if {$level eq "slice"} {
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilization [expr {$cell_area / ($core_area - $macro_area)}]
-  report utilization [expr {abs($utilization - $slice_utilization) <= 0.01}] \
-    [format "%.1f%% against %.0f%% (cells %.0f um2 over %.0f um2 of core less memories)" \
-      [expr {100 * $utilization}] [expr {100 * $slice_utilization}] $cell_area [expr {$core_area - $macro_area}]]
+  # Revision B's utilization is what its change makes it in the frozen outline,
+  # and is reported, not held to revision A's figure (design review RB-5).
+  if {[info exists ::env(UTILIZATION)] && $::env(UTILIZATION) eq "report"} {
+    puts [format "REPORT utilization: %.1f%%, reported only (cells %.0f um2 over %.0f um2 of core less memories)" \
+      [expr {100 * $utilization}] $cell_area [expr {$core_area - $macro_area}]]
+  } else {
+    report utilization [expr {abs($utilization - $slice_utilization) <= 0.01}] \
+      [format "%.1f%% against %.0f%% (cells %.0f um2 over %.0f um2 of core less memories)" \
+        [expr {100 * $utilization}] [expr {100 * $slice_utilization}] $cell_area [expr {$core_area - $macro_area}]]
+  }
 
   # pin side and layers
   set stray {}
