@@ -96,8 +96,9 @@ revb-slice-final: $(REVB_SLICE)/final.def $(REVB_SLICE)/final.gds revb-slice-vie
 revb-slice-views: $(REVB_SLICE)/views/lsu_slice_SS.lib $(REVB_SLICE)/views/lsu_slice_TT.lib $(REVB_SLICE)/views/lsu_slice_FF.lib
 revb-top-final: $(REVB_TOP)/final.def $(REVB_TOP)/final.gds
 
-# revision B's slice held to the floorplan and scan targets, placed and routed
+# revision B's slice held to the floorplan and scan targets, placed and routed;
+# its utilization is reported, not held to revision A's (design review RB-5)
 .PHONY: revb-check-floorplan
 revb-check-floorplan: $(REVB_SLICE)/3_place.def $(REVB_SLICE)/final.def $(REVB_SLICE)/2_pdn.def
-	$(call check_floorplan,slice,$(REVB_SLICE)/3_place.def,,$(REVB_SLICE)/2_pdn.def)
-	$(call check_floorplan,slice,$(REVB_SLICE)/final.def,,$(REVB_SLICE)/2_pdn.def)
+	UTILIZATION=report $(call check_floorplan,slice,$(REVB_SLICE)/3_place.def,,$(REVB_SLICE)/2_pdn.def)
+	UTILIZATION=report $(call check_floorplan,slice,$(REVB_SLICE)/final.def,,$(REVB_SLICE)/2_pdn.def)
