@@ -4,18 +4,18 @@ lsu_slice,bench_load_hit_cycles,7
 lsu_slice,bench_store_rate,1.016
 lsu_slice,bench_store_rate_alternate,1.05
 lsu_slice,bench_store_rate_new_tiles,0.375
-lsu_slice,cell_area_um2,10622.3
+lsu_slice,cell_area_um2,10601.5
 lsu_slice,core_area_um2,25242.3
 lsu_slice,die_area_um2,25364.5
 lsu_slice,excepted_endpoints,0
 lsu_slice,exceptions,2
-lsu_slice,hold_slack_ns,0.007344
+lsu_slice,hold_slack_ns,0.011849
 lsu_slice,period_ns,0.909
-lsu_slice,power_mw,36.5046
-lsu_slice,setup_slack_ns,0.028719
+lsu_slice,power_mw,36.4116
+lsu_slice,setup_slack_ns,0.000248
 lsu_slice,synth_cells,51096
 lsu_slice,timed_endpoints,58330
-lsu_slice,wire_length_um,642766
+lsu_slice,wire_length_um,643144
 lsu_slice_revb,bench_encode_cycles,8
 lsu_slice_revb,bench_load_hit_cycles,7
 lsu_slice_revb,bench_store_rate,1.016
@@ -38,17 +38,17 @@ veldt_lsu,bench_encode_cycles,8
 veldt_lsu,bench_load_hit_cycles,7
 veldt_lsu,bench_store_rate,1.016
 veldt_lsu,bench_store_rate_alternate,1.05
-veldt_lsu,bench_store_rate_new_tiles,0.355
-veldt_lsu,cell_area_um2,9556.81
+veldt_lsu,bench_store_rate_new_tiles,0.375
+veldt_lsu,cell_area_um2,9791.24
 veldt_lsu,core_area_um2,84207.5
 veldt_lsu,die_area_um2,294094
 veldt_lsu,excepted_endpoints,530
 veldt_lsu,exceptions,16
-veldt_lsu,hold_slack_ns,0.006297
+veldt_lsu,hold_slack_ns,0.002351
 veldt_lsu,max_delays_ns,10.909
 veldt_lsu,period_ns,0.909
-veldt_lsu,power_mw,299.204
-veldt_lsu,setup_slack_ns,0.005005
+veldt_lsu,power_mw,296.237
+veldt_lsu,setup_slack_ns,0.009766
 veldt_lsu,synth_cells,27644
 veldt_lsu,timed_endpoints,45392
-veldt_lsu,wire_length_um,2.4062e+06
+veldt_lsu,wire_length_um,2.39485e+06
