@@ -378,6 +378,36 @@ Records
      - 0
      - 0 (router)
      - 65,948 cells routed
+   * - ``pass-10``, revision A
+     - slice
+     - 51,096 cells, ``90435c39``
+     - sign-off, PASS
+     - +0.2
+     - 0
+     - +11.8
+     - 0
+     - 0 (router)
+     - 43.4% before repair
+   * - ``pass-10``, revision B
+     - slice
+     - 53,152 cells, ``90435c39`` and patch
+     - sign-off, PASS
+     - +22.7
+     - 0
+     - +11.2
+     - 0
+     - 0 (router)
+     - 44.2% before repair
+   * - ``pass-10``, revision A
+     - top
+     - 27,644 cells, ``90435c39``
+     - sign-off, FAIL (port skew 46.7 ps)
+     - +9.8
+     - 0
+     - +2.4
+     - 0
+     - 0 (router)
+     - 64,126 cells placed
 
 .. toctree::
    :maxdepth: 1
@@ -400,3 +430,4 @@ Records
    stress-alternate
    growth
    pass-9
+   pass-10
