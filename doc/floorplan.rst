@@ -320,7 +320,8 @@ repaired on the global routes, and the detailed router routes the slice on
 M1 to M6 and the top on M1 to M7. The routed design is then repaired on
 extracted wires with margins of 5 ps (25 ps of setup at the top, whose
 port paths sign-off read 22 ps worse than the repair did), the changes
-routed and extracted again. Every gap in the rows is filled with LVT or SLVT filler cells. The
+routed and extracted again. Every gap in the rows is filled with LVT or SLVT filler cells,
+and the top then ends in a routed ECO (section Routed ECO). The
 GDS is merged from the DEF with the platform's layer map and the cells' own
 layouts. Pin shapes are also drawn on their metal layer, so that the top's
 wires meet a slice's pins in the GDS. The memories have no layout and stay
@@ -395,6 +396,65 @@ tried on the ninth pass's placed top and not kept (run record Tenth pass):
 The port paths of cores 0 and 3 are long because those cores' pins lie at
 the die's ends, up to 460 um from the middle of the spine where their
 units serve all four columns.
+
+The routed ECO (section Routed ECO) gives back one buffer of each such gate
+once the wires are extracted.
+
+Routed ECO
+----------
+
+The top ends in a routed ECO (``flow/eco_routed.tcl``), scripted as three
+make stages on the filled database: a round at SS (setup, then hold), a
+hold round at FF and a last round at SS. Each round reads the wires from OpenROAD's
+extraction of the round before (``flow/extract.tcl``, the kit's rules and
+via resistances), repairs the misses and the endpoints inside its margin
+(6 ps of setup, 3 ps of hold), and routes again only the nets it changed;
+a round with nothing to repair keeps the database whole. The outline, pins,
+slices, power grid, taps, clock tree and all other wires stay. Three
+findings shaped it:
+
+* The place-and-route session's own extraction, on which the routed repair
+  judges, read revision B's top 30 ps better than the sign-off command on a
+  path of ten buffered M5 and M6 nets (``u_l2_arbiter.read_data[4]`` to
+  ``u_slice3/l2_rd_rsp_data[4]``: +26.2 ps against -3.7 ps). The same
+  database read with OpenROAD's extraction gave -3.9 ps, and a register of
+  the clock gates' enables read 31.6 ps there as in the sign-off command.
+  Options of the session's extractor (merged resistors, coupling threshold,
+  context depth) did not close the gap, and LEF resistances overshot it.
+* With the slow and fast corners in one session, the port budgets counted
+  from a register chosen for the other corner: ``core3_rsp_data[95]`` read
+  -34.3 ps with both corners and -3.6 ps with the slow corner alone. Each
+  round therefore loads one corner, as the sign-off command does.
+* The timer of the place-and-route session counts an output's budget from
+  the reference register's early clock arrival, and the sign-off command
+  from its late one, so outputs read about 41 ps worse in the flow
+  (``core3_rsp_data[95]``: -3.6 ps against +37.7 ps at sign-off on the
+  tenth pass's top). The setup rounds therefore also strengthen a few
+  output paths that sign-off passes; that costs a few resized cells.
+
+At revision A's top the first round also gives back clock gate buffers.
+The clock gate step counts a gate's enable slack on placement estimates,
+which read the port paths into the gates 30 ps and more short of the
+extracted wires, so six gates of the ingress and egress units of cores 0
+and 3 took two buffers, and their registers lay up to 46.7 ps after the
+mean clock arrival (run record Tenth pass; limit 45.45 ps). Each such gate
+in the units that hold the port registers (``eco_gate_units``) gives back
+the buffer beside its clock pin (28 to 34 ps), unless its enable would then
+lack more than 10 ps, which the setup repair in the same round wins back:
+an enable's slew sets the gate's setup time (90 ps at ``u_egress0``'s spare
+gate, driven by an AO21x2), and a stronger driver shortens both. Gates
+elsewhere keep their buffers, since giving them back only moves the mean
+arrival earlier: a trial that also gave back the response columns' five
+buffers left the mean 4 ps earlier and ``u_egress0``'s spare registers,
+whose gate kept both buffers there, 54 ps after it.
+
+On the tenth pass's routed top, read at SS with the slow corner alone on
+OpenROAD's extraction, the ECO gave back all six buffers; the enables kept
+13.1 ps (``u_egress0``'s spare gate) and more, the latest ingress or egress
+register lay 27.1 ps after the mean of the clock's 8,779 registers against
+50.0 ps before (the sign-off command read 46.7 ps on that database), the
+register paths kept 9.7 ps of setup at SS and 2.9 ps of hold at FF, and the
+hold round found nothing to repair.
 
 Slice views
 -----------
@@ -538,18 +598,21 @@ estimates. ``make revb-check-floorplan`` holds the placed and routed slice
 to the floorplan and scan targets, with its utilization counted from the
 ECO's power grid stage DEF.
 
-The top ECO (``flow/eco_top.tcl``) reads revision A's routed and filled
-top (``build/veldt_lsu/6_final.odb``) with revision B's slice views. The
-slice's abstract is the same as revision A's, byte for byte, so only its
-Liberty is new. The top is extracted and timed first, and only a setup or
-hold miss at either corner opens the database. Then the fill comes out,
-the routed repair of revision A's route stage mends setup, hold and limits
-and routes the nets it touched, and the rows are filled again. With revision
-B's slices the top missed setup by up to 61.2 ps on the L2 paths between
-the slices and the L2 arbiter (``u_l2_arbiter.u_write.port_data``), and
-after the repair it had 13.4 ps of setup at SS and 10.2 ps of hold at FF in
-the flow's extraction. The repair added 32 buffers, resized 136 cells and
-rerouted 2,347 nets, and the router left no violation.
+Revision B's top starts from revision A's final top
+(``build/veldt_lsu/6_final.odb``) with revision B's slice views: the slice's
+abstract is the same as revision A's, byte for byte, so only the slices'
+Liberty is new. The routed repair of the routing stage runs first on both
+corners (``flow/eco_top.tcl``, with the hook), since the new views cost
+most at hold: the response columns' registers that capture the slices'
+``rsp_data`` missed by up to 75.3 ps at SS and 61.2 ps at FF. The three
+rounds of section Routed ECO follow, without the clock gate give-back. A
+trial that left that hold to the ECO's fast round, with the hold repair's
+default padding of ends that meet hold narrowly, put in 8,600 buffers
+there; a second, after the routed repair, put in 6,766 for nine ends that
+missed by 0.4 ps at most, and the top then missed setup by 79.8 ps. The
+ECO's hold repair therefore pads only the ends that miss its margin. The tenth pass's revision B top, repaired by the routed
+repair alone, read +26.2 ps of setup and +10.0 ps of hold in the flow and
+-3.7 ps and -0.5 ps in the sign-off command.
 The top's GDS is merged with revision B's slice GDS.
 
 Each level has its own sign-off configuration, ``signoff/lsu_slice_revb.toml``

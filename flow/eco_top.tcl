@@ -3,6 +3,7 @@ set level top
 set design $::env(DESIGN_NAME)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
+set out $::env(ECO_OUT)
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $::env(BLOCK_LEFS)] {
@@ -20,10 +21,15 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 set_dont_use $dont_use_cells
 
-# Revision A's routed and filled top is the start, and its netlist, places,
-# clock tree, wires and fill are kept. Revision B changes nothing in the top's
-# RTL and keeps the slice's outline and pins, so only the slices' timing is
-# new. The abstract in the database is revision A's, which has the same pins.
+# Revision A's final top is the start, and its netlist, places, clock tree,
+# wires and fill are kept. Revision B changes nothing in the top's RTL and
+# keeps the slice's outline and pins, so only the slices' timing is new. The
+# abstract in the database is revision A's, which has the same pins. This is
+# the first of revision B's ECO rounds: the routed repair of the routing
+# stage, on both corners, mends the bulk of what the new views cost, mostly
+# hold at the response columns' registers that capture the slices'
+# rsp_data; the rounds of flow/eco_routed.tcl then mend what remains on
+# OpenROAD's extraction (Veldt-LSU floorplan, section Routed ECO).
 read_db $::env(START_DB)
 set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -37,8 +43,10 @@ unset_case_analysis [get_ports scan_en]
 
 # timing with the new views
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/6_eco_start.spef
-read_spef $results/6_eco_start.spef
+write_spef $results/${out}_start.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/${out}_start.spef
+}
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "eco_top: with revision B's slices, worst setup %.1f, worst hold %.1f" $setup $hold]
@@ -61,20 +69,6 @@ if {$setup < 0 || $hold < 0} {
 }
 source flow/vt_mix.tcl
 
-write_db $results/6_final.odb
-write_def $results/6_final.def
-write_verilog -remove_cells [concat $tap_master $fill_cells] $results/6_final.v
-
-# extraction
-set_case_analysis 0 [get_ports scan_en]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/6_final.spef
-read_spef $results/6_final.spef
-
-# timing at ss and ff
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/6_eco_setup.txt
-report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/6_eco_hold.txt
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $results/$out.odb
+write_def $results/$out.def
+write_verilog -remove_cells [concat $tap_master $fill_cells] $results/$out.v

@@ -135,6 +135,19 @@ set top_routed_setup_margin 25
 set slice_routed_hold_margin 5
 set top_routed_hold_margin 10
 
+# routed ECO (flow/eco_routed.tcl)
+# The kit's via resistances in ohms, as the platform's RC settings give them
+# to the estimates; OpenROAD's extractor reads them from the cut layers.
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
+# Slack that the ECO keeps on OpenROAD's extraction, in ps; the units whose
+# clock gates may give back a gate buffer (the ingress and egress units hold
+# the top's port registers), and how far short of zero a gate's enable may
+# then fall before the setup repair.
+set eco_setup_margin 6
+set eco_hold_margin 3
+set eco_gate_units {u_ingress* u_egress*}
+set eco_gate_deficit 10
+
 # fill
 # The rows hold LVT and SLVT cells, and each needs fillers of its own Vt.
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

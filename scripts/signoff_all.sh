@@ -8,6 +8,8 @@ cd "$(dirname "$0")/.."
 rm -rf build/signoff_all
 mkdir -p build/signoff_all
 SIGNOFF_CORES=${SIGNOFF_CORES:-6}
+# A top is judged with one other job at most beside it, so it takes more cores.
+SIGNOFF_TOP_CORES=${SIGNOFF_TOP_CORES:-10}
 
 # SIGNOFF_RECORD=1 writes the runs' figures to runs/signoff.csv, for a run
 # that is to be recorded and committed.
@@ -79,12 +81,17 @@ revb_slice &
 top_layout &
 wait
 
-step revb_top_layout make revb-top-final
-
-step signoff_top signoff run signoff/veldt_lsu.toml -j "$SIGNOFF_CORES" "${record[@]}" &
-step signoff_top_revb signoff run signoff/veldt_lsu_revb.toml -j "$SIGNOFF_CORES" "${record[@]}" &
-own_checks &
+# One top's sign-off run takes about 20 GB, so the tops are judged one after
+# the other; two side by side were ended by the out-of-memory killer on a
+# 47 GB machine (run record Tenth pass). Revision B's top is built from
+# revision A's final top while revision A's run goes on.
+step signoff_top signoff run signoff/veldt_lsu.toml -j "$SIGNOFF_TOP_CORES" "${record[@]}" &
+{
+  step revb_top_layout make revb-top-final
+  own_checks
+} &
 wait
+step signoff_top_revb signoff run signoff/veldt_lsu_revb.toml -j "$SIGNOFF_TOP_CORES" "${record[@]}"
 
 echo
 passed=$(grep -l '^PASS ' build/signoff_all/*.result | wc -l)

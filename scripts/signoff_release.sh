@@ -33,11 +33,13 @@ for name in lsu_slice lsu_slice_revb veldt_lsu veldt_lsu_revb; do
   fi
 done
 
-release lsu_slice &
-release lsu_slice_revb &
-wait
+# A top's run takes about 20 GB and a slice's about 12, so each top runs
+# beside one slice, and the two tops one after the other.
 release veldt_lsu &
+release lsu_slice &
+wait
 release veldt_lsu_revb &
+release lsu_slice_revb &
 wait
 
 passed=$(grep -l '^PASS ' build/signoff_release/*.result | wc -l)
