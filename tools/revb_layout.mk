@@ -65,21 +65,38 @@ $(REVB_SLICE)/views/lsu_slice_%.lib: $(REVB_SLICE)/6_final.odb $(REVB_SLICE)/vie
 $(REVB_SLICE)/views/lsu_slice.lef: $(REVB_SLICE)/views/lsu_slice_SS.lib ;
 
 # top
-# The ECO reads revision A's routed top with revision B's slice views, and
-# repairs and routes again only where the new views cost timing.
+# Revision A's final top with revision B's slice views: first the routed
+# repair of the routing stage on both corners (flow/eco_top.tcl, with the
+# hook), then the three rounds of the routed ECO (flow/eco_routed.tcl), each
+# on OpenROAD's extraction of the round before.
 revb_top_env = SDC_FILE=$(TOP_SDC) LEVEL=top DESIGN_NAME=veldt_lsu HOOKS=tools/hooks \
   SLOW_LIB_FILES="$(call corner_libs,SS) $(REVB_SLICE)/views/lsu_slice_SS.lib" \
-  FAST_LIB_FILES="$(call corner_libs,FF) $(REVB_SLICE)/views/lsu_slice_FF.lib" BLOCK_LEFS=$(REVB_SLICE)/views/lsu_slice.lef \
-  START_DB=$(TOP)/6_final.odb
+  FAST_LIB_FILES="$(call corner_libs,FF) $(REVB_SLICE)/views/lsu_slice_FF.lib" BLOCK_LEFS=$(REVB_SLICE)/views/lsu_slice.lef
 
-_ := $(call inputs_stamp,$(REVB_TOP)/eco.inputs,flow/settings.tcl flow/eco_top.tcl flow/vt_mix.tcl tools/hooks/routed_repair.tcl $(TOP_SDC))
+_ := $(call inputs_stamp,$(REVB_TOP)/eco.inputs,flow/settings.tcl flow/eco_top.tcl tools/hooks/routed_repair.tcl flow/extract.tcl flow/eco_routed.tcl flow/vt_mix.tcl $(TOP_SDC))
 
-$(REVB_TOP)/6_final.odb: $(TOP)/6_final.odb $(REVB_SLICE_VIEWS) $(REVB_TOP)/eco.inputs
+$(REVB_TOP)/6_0_repair.odb: $(TOP)/6_final.odb $(REVB_SLICE_VIEWS) $(REVB_TOP)/eco.inputs
 	mkdir -p $(REVB_TOP)/logs $(REVB_TOP)/reports
-	@$(call run_laypnr,$(REVB_TOP),flow/eco_top.tcl,6_eco,$(revb_top_env))
-	@grep -E '^(eco_top|vt_mix|worst slack|tns)' $(REVB_TOP)/logs/6_eco.log
-
-$(REVB_TOP)/6_final.def $(REVB_TOP)/6_final.v $(REVB_TOP)/6_final.spef: $(REVB_TOP)/6_final.odb ;
+	@$(call run_laypnr,$(REVB_TOP),flow/eco_top.tcl,6_0_repair,$(revb_top_env) START_DB=$(TOP)/6_final.odb ECO_OUT=6_0_repair)
+	@grep -E '^(eco_top|vt_mix|worst slack)' $(REVB_TOP)/logs/6_0_repair.log
+$(REVB_TOP)/6_0_repair.def: $(REVB_TOP)/6_0_repair.odb ;
+$(REVB_TOP)/6_0_repair.rcx.spef: $(REVB_TOP)/6_0_repair.odb
+	@$(call run_extract,$(REVB_TOP),$(REVB_TOP)/6_0_repair.def,$@,$(REVB_SLICE)/views/lsu_slice.lef,extract_6_0)
+$(REVB_TOP)/6_1_setup.odb: $(REVB_TOP)/6_0_repair.rcx.spef
+	@$(call eco_round,$(REVB_TOP),$(REVB_TOP)/6_0_repair.odb,$<,6_1_setup,$(revb_top_env),ECO_CORNER=slow ECO_GATES=0)
+$(REVB_TOP)/6_1_setup.def: $(REVB_TOP)/6_1_setup.odb ;
+$(REVB_TOP)/6_1_setup.rcx.spef: $(REVB_TOP)/6_1_setup.odb
+	@$(call run_extract,$(REVB_TOP),$(REVB_TOP)/6_1_setup.def,$@,$(REVB_SLICE)/views/lsu_slice.lef,extract_6_1)
+$(REVB_TOP)/6_2_hold.odb: $(REVB_TOP)/6_1_setup.rcx.spef
+	@$(call eco_round,$(REVB_TOP),$(REVB_TOP)/6_1_setup.odb,$<,6_2_hold,$(revb_top_env),ECO_CORNER=fast ECO_GATES=0)
+$(REVB_TOP)/6_2_hold.def: $(REVB_TOP)/6_2_hold.odb ;
+$(REVB_TOP)/6_2_hold.rcx.spef: $(REVB_TOP)/6_2_hold.odb
+	@$(call run_extract,$(REVB_TOP),$(REVB_TOP)/6_2_hold.def,$@,$(REVB_SLICE)/views/lsu_slice.lef,extract_6_2)
+$(REVB_TOP)/6_final.odb: $(REVB_TOP)/6_2_hold.rcx.spef
+	@$(call eco_round,$(REVB_TOP),$(REVB_TOP)/6_2_hold.odb,$<,6_final,$(revb_top_env),ECO_CORNER=slow ECO_GATES=0)
+$(REVB_TOP)/6_final.def $(REVB_TOP)/6_final.v: $(REVB_TOP)/6_final.odb ;
+$(REVB_TOP)/6_final.spef: $(REVB_TOP)/6_final.odb
+	@$(call run_extract,$(REVB_TOP),$(REVB_TOP)/6_final.def,$@,$(REVB_SLICE)/views/lsu_slice.lef,extract_6_final)
 
 $(REVB_TOP)/final.def: $(REVB_TOP)/6_final.def
 	cp $< $@
@@ -94,7 +111,7 @@ revb-slice-cts: $(REVB_SLICE)/4_cts.odb
 revb-slice-route: $(REVB_SLICE)/5_2_route.odb
 revb-slice-final: $(REVB_SLICE)/final.def $(REVB_SLICE)/final.gds revb-slice-views
 revb-slice-views: $(REVB_SLICE)/views/lsu_slice_SS.lib $(REVB_SLICE)/views/lsu_slice_TT.lib $(REVB_SLICE)/views/lsu_slice_FF.lib
-revb-top-final: $(REVB_TOP)/final.def $(REVB_TOP)/final.gds
+revb-top-final: $(REVB_TOP)/final.def $(REVB_TOP)/final.gds $(REVB_TOP)/6_final.spef
 
 # revision B's slice held to the floorplan and scan targets, placed and routed;
 # its utilization is reported, not held to revision A's (design review RB-5)

@@ -48,6 +48,12 @@ run_laypnr = env $(4) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(1) REPORTS_DIR=
   timeout $(STAGE_TIME_LIMIT) $(LAYPNR) -no_init -threads $(THREADS) -exit $(2) > $(1)/logs/$(3).log 2>&1 \
   || { tail -40 $(1)/logs/$(3).log; echo "$(3) failed, see $(1)/logs/$(3).log"; exit 1; }
 
+# OpenROAD's extractor on a routed DEF, for the top's routed ECO
+# (flow/extract.tcl).
+run_extract = env PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(2) SPEF_FILE=$(3) BLOCK_LEFS="$(4)" \
+  timeout $(STAGE_TIME_LIMIT) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/extract.tcl > $(1)/logs/$(5).log 2>&1 \
+  || { tail -20 $(1)/logs/$(5).log; echo "$(5) failed, see $(1)/logs/$(5).log"; exit 1; }
+
 # The GDS is merged by KLayout from the DEF, the LEF views and the cells' own
 # layouts.
 run_gds_merge = timeout 1200 $(KLAYOUT) -zz -r flow/gds_merge.py -rd def_file=$(1) -rd out_file=$(2) \
@@ -174,6 +180,7 @@ _ := $(call inputs_stamp,$(TOP)/place.inputs,flow/settings.tcl flow/top_place.tc
 _ := $(call inputs_stamp,$(TOP)/cts.inputs,flow/settings.tcl flow/top_cts.tcl flow/gate_clock.tcl flow/scan_stitch.tcl flow/vt_mix.tcl tools/hooks/top_tree.tcl $(TOP_SDC))
 _ := $(call inputs_stamp,$(TOP)/route.inputs,flow/settings.tcl flow/route.tcl flow/vt_mix.tcl tools/hooks/routed_repair.tcl $(TOP_SDC))
 _ := $(call inputs_stamp,$(TOP)/finish.inputs,flow/settings.tcl flow/finish.tcl flow/vt_mix.tcl $(TOP_SDC))
+_ := $(call inputs_stamp,$(TOP)/eco.inputs,flow/settings.tcl flow/extract.tcl flow/eco_routed.tcl flow/vt_mix.tcl $(TOP_SDC))
 
 $(TOP)/synth.done: $(TOP)/synth.inputs
 	mkdir -p $(TOP)/logs $(TOP)/synth
@@ -207,13 +214,36 @@ $(TOP)/5_2_route.odb: $(TOP)/4_cts.odb $(TOP)/route.inputs
 	@$(call run_laypnr,$(TOP),flow/route.tcl,5_route,$(top_layout_env))
 	@grep -E '^(vt_mix|worst slack|tns)|GRT-9010|DRT-9910' $(TOP)/logs/5_route.log
 
-$(TOP)/6_final.odb: $(TOP)/5_2_route.odb $(TOP)/finish.inputs
-	@$(call run_laypnr,$(TOP),flow/finish.tcl,6_final,$(top_layout_env))
-	@grep -E '^(vt_mix|worst slack|tns)' $(TOP)/logs/6_final.log
+$(TOP)/6_1_fill.odb: $(TOP)/5_2_route.odb $(TOP)/finish.inputs
+	@$(call run_laypnr,$(TOP),flow/finish.tcl,6_1_fill,$(top_layout_env) FINISH_OUT=6_1_fill)
+	@grep -E '^(vt_mix|worst slack|tns)' $(TOP)/logs/6_1_fill.log
+
+# routed ECO: a round at the slow corner that also gives back clock gate
+# buffers, a hold round at the fast corner and a last round at the slow
+# corner, each on OpenROAD's extraction of the round before
+eco_round = $(call run_laypnr,$(1),flow/eco_routed.tcl,$(4),$(5) START_DB=$(2) SPEF_FILE=$(3) ECO_OUT=$(4) $(6)) \
+  && grep -E '^(eco_routed: [^u]|vt_mix)' $(1)/logs/$(4).log
+$(TOP)/6_1_fill.rcx.spef: $(TOP)/6_1_fill.odb $(TOP)/eco.inputs
+	@$(call run_extract,$(TOP),$(TOP)/6_1_fill.def,$@,$(SLICE)/views/lsu_slice.lef,extract_6_1)
+$(TOP)/6_2_setup.odb: $(TOP)/6_1_fill.rcx.spef
+	@$(call eco_round,$(TOP),$(TOP)/6_1_fill.odb,$<,6_2_setup,$(top_layout_env),ECO_CORNER=slow ECO_GATES=1)
+$(TOP)/6_2_setup.rcx.spef: $(TOP)/6_2_setup.odb
+	@$(call run_extract,$(TOP),$(TOP)/6_2_setup.def,$@,$(SLICE)/views/lsu_slice.lef,extract_6_2)
+$(TOP)/6_3_hold.odb: $(TOP)/6_2_setup.rcx.spef
+	@$(call eco_round,$(TOP),$(TOP)/6_2_setup.odb,$<,6_3_hold,$(top_layout_env),ECO_CORNER=fast ECO_GATES=0)
+$(TOP)/6_3_hold.rcx.spef: $(TOP)/6_3_hold.odb
+	@$(call run_extract,$(TOP),$(TOP)/6_3_hold.def,$@,$(SLICE)/views/lsu_slice.lef,extract_6_3)
+$(TOP)/6_final.odb: $(TOP)/6_3_hold.rcx.spef
+	@$(call eco_round,$(TOP),$(TOP)/6_3_hold.odb,$<,6_final,$(top_layout_env),ECO_CORNER=slow ECO_GATES=0)
+$(TOP)/6_final.spef: $(TOP)/6_final.odb
+	@$(call run_extract,$(TOP),$(TOP)/6_final.def,$@,$(SLICE)/views/lsu_slice.lef,extract_6_final)
 
 $(TOP)/4_cts.def: $(TOP)/4_cts.odb ;
 $(TOP)/5_2_route.def: $(TOP)/5_2_route.odb ;
-$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb ;
+$(TOP)/6_1_fill.def: $(TOP)/6_1_fill.odb ;
+$(TOP)/6_2_setup.def: $(TOP)/6_2_setup.odb ;
+$(TOP)/6_3_hold.def: $(TOP)/6_3_hold.odb ;
+$(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb ;
 
 $(TOP)/final.def: $(TOP)/6_final.def
 	cp $< $@
@@ -242,7 +272,7 @@ top-synth: $(TOP)/synth.v
 top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_2_route.odb
-top-final: $(TOP)/final.def $(TOP)/final.gds
+top-final: $(TOP)/final.def $(TOP)/final.gds $(TOP)/6_final.spef
 pictures: $(SLICE)/3_place.png $(TOP)/3_place.png
 
 ci-flow: $(SLICE)/3_place.odb
