@@ -453,8 +453,12 @@ OpenROAD's extraction, the ECO gave back all six buffers; the enables kept
 13.1 ps (``u_egress0``'s spare gate) and more, the latest ingress or egress
 register lay 27.1 ps after the mean of the clock's 8,779 registers against
 50.0 ps before (the sign-off command read 46.7 ps on that database), the
-register paths kept 9.7 ps of setup at SS and 2.9 ps of hold at FF, and the
-hold round found nothing to repair.
+hold round found nothing to repair, and OpenSTA, read in OpenROAD from the
+DEF and the extraction at each corner alone, gave +9.8 ps of setup at SS
+and +2.6 ps of hold at FF (run record Eleventh pass). The session's own
+timer is not the judge of the ECO's last figures: after eight hold buffers
+on revision B's top it read one end 9.2 ps short of hold where OpenSTA read
++4.6 ps.
 
 Slice views
 -----------

@@ -49,7 +49,11 @@ file                           contents
 
 The flow extracts once, with the platform's only set of extraction rules, so
 the three SPEF files of a level are the same extraction. Timing at FF with
-them leaves out the shorter wire delays of a fast process.
+them leaves out the shorter wire delays of a fast process. The top's SPEF is
+OpenROAD's extraction of the top after its routed ECO, the extraction that
+the ECO's last round judged (Veldt-LSU floorplan, section Routed ECO); the
+slice's is the place-and-route tool's, from which its timing views are
+written.
 
 The constraints in ``constraints/`` take their port budgets from procedures
 that the sign-off command installs, which measure the clock tree. The

@@ -408,6 +408,36 @@ Records
      - 0
      - 0 (router)
      - 64,126 cells placed
+   * - ``pass-11``, revision A
+     - slice
+     - 51,096 cells, ``90435c39``
+     - sign-off, PASS; release PASS
+     - +0.2
+     - 0
+     - +11.8
+     - 0
+     - 0 (router)
+     - 43.4% before repair
+   * - ``pass-11``, revision B
+     - slice
+     - 53,152 cells, ``90435c39`` and patch
+     - sign-off, PASS
+     - +22.7
+     - 0
+     - +11.2
+     - 0
+     - 0 (router)
+     - 44.2% before repair
+   * - ``pass-11``, revision A
+     - top
+     - 27,644 cells, ``90435c39``
+     - sign-off, FAIL (stale pending row only; port skew 29.2 ps)
+     - +9.8
+     - 0
+     - +3.3
+     - 0
+     - 0 (router)
+     - 64,121 cells placed
 
 .. toctree::
    :maxdepth: 1
@@ -431,3 +461,4 @@ Records
    growth
    pass-9
    pass-10
+   pass-11

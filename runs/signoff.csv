@@ -39,15 +39,15 @@ veldt_lsu,bench_load_hit_cycles,7
 veldt_lsu,bench_store_rate,1.016
 veldt_lsu,bench_store_rate_alternate,1.05
 veldt_lsu,bench_store_rate_new_tiles,0.375
-veldt_lsu,cell_area_um2,9791.24
+veldt_lsu,cell_area_um2,9791.33
 veldt_lsu,core_area_um2,84207.5
 veldt_lsu,die_area_um2,294094
 veldt_lsu,excepted_endpoints,530
 veldt_lsu,exceptions,16
-veldt_lsu,hold_slack_ns,0.002351
+veldt_lsu,hold_slack_ns,0.00326
 veldt_lsu,max_delays_ns,10.909
 veldt_lsu,period_ns,0.909
-veldt_lsu,power_mw,296.237
+veldt_lsu,power_mw,296.222
 veldt_lsu,setup_slack_ns,0.009766
 veldt_lsu,synth_cells,27644
 veldt_lsu,timed_endpoints,45392

@@ -15,16 +15,16 @@ KLayout) from the placed top's DEF and the slice's LEF. The routed pictures
 of both levels are in `runs/`.
 
 **Not signed off.** One whole `make signoff` run from a clean clone of
-commit `d08502a` (run record Tenth pass in `runs/`) rebuilt both levels of
-both revisions to GDS and signed off both slices (SIGNOFF PASS for
-revision A and revision B). Revision A's top fails one item, its
-port-register skew: 46.7 ps against 45.45 ps, 1.2 ps over, from the clock
-gate buffers ahead of core 3's ingress gates; every other check of the top
-passed. Revision B's top was killed by the out-of-memory killer in that
-run; judged afterwards alone on the same layout, it misses setup by 3.7 ps,
-hold by 0.5 ps and the same skew (its run had not ended at landing). The open items stand
-in `signoff/pending` with their figures and causes. Release 1.0 is not
-tagged: its release bars need every level to pass.
+commit `52cf89d` (run record Eleventh pass in `runs/`) rebuilt both levels
+of both revisions to GDS, with the tops ending in a routed ECO, and signed
+off both slices (SIGNOFF PASS for revision A and revision B). Revision A's
+top passed every check of substance, its port-register skew at 29.2 ps
+against 45.45 ps among them, but the sign-off command failed its clocks
+check because the pending list still held the row for that skew, which no
+longer failed; the list was emptied at `e49be98`. Revision A's top needs one
+more sign-off run on the same build to show SIGNOFF PASS. Revision B's top
+was still being judged at landing, against the emptied list. Release 1.0
+is not tagged: its release bars need every level to pass.
 
 The RTL is revision A's, frozen again in the ninth pass (checksum
 `90435c39`); revision B, the late change, is built as an ECO on revision
@@ -34,20 +34,20 @@ places at 43.4% of the slice's core less memories, revision B at 44.2%.
 
 ## Targets
 
-Figures are from the whole `make signoff` run at commit `d08502a`
-(`runs/signoff.csv`, run record Tenth pass), unless the row names another
+Figures are from the whole `make signoff` run at commit `52cf89d`
+(`runs/signoff.csv`, run record Eleventh pass), unless the row names another
 source. The tops rest on the slices' timing views.
 
 | target | limit | revision A | revision B | source |
 |---|---|---|---|---|
 | sign-off, slice | SIGNOFF PASS | PASS (28 passed) | PASS (29 passed) | sign-off, whole run |
-| sign-off, top | SIGNOFF PASS | FAIL: clocks (port skew) | FAIL: slack, clocks (run not ended at landing) | sign-off, whole run |
+| sign-off, top | SIGNOFF PASS | FAIL: clocks, on the stale pending row alone | not ended at landing | sign-off, whole run |
 | slice setup at SS with 5% OCV, both modes | slack >= 0 | +0.2 ps | +22.7 ps | sign-off `slack` |
 | slice hold, every corner, both modes | slack >= 0 | +11.8 ps | +11.2 ps | sign-off `slack` |
 | slice port-register skew at SS | 45.45 ps | 29.7 ps | 8.9 ps | sign-off `clocks` |
-| top setup at SS, func | slack >= 0 | +9.8 ps | -3.7 ps, **miss** | sign-off `slack` |
-| top hold, every corner | slack >= 0 | +2.4 ps | -0.5 ps at FF, **miss** | sign-off `slack` |
-| top port-register skew at SS | 45.45 ps | 46.7 ps, **miss** | 46.7 ps, **miss** | sign-off `clocks` |
+| top setup at SS, func | slack >= 0 | +9.8 ps | not ended at landing | sign-off `slack` |
+| top hold, every corner, both modes | slack >= 0 | +3.3 ps (SS), +6.5 (TT), +4.2 (FF) | not ended at landing | sign-off `slack` |
+| top port-register skew at SS | 45.45 ps | 29.2 ps | not ended at landing | sign-off `clocks` |
 | store rate, resident stores, 2 and 4 cores | >= 1.0 a cycle | 1.016 | 1.016 with MIN_BASE set | bench `workload` |
 | store rate, alternate words of successive blocks | 1.0 a cycle | 1.050 | 1.050 | bench `workload` |
 | store rate, four interleaved alternate-word streams | 1.0 a cycle | 1.050 at the ports, 1.000 over whole bursts | not run | `make stress`, whole run |
@@ -61,8 +61,8 @@ source. The tops rest on the slices' timing views.
 | power on the workload | reported | slice 36.4 mW, top 296.2 mW | slice 36.4 mW | sign-off `power` |
 | mutants, general and control | 85% and 70% | slice 29 of 30, 20 of 20; top 28 of 30, 16 of 20 | slice 29 of 30, 20 of 20 | sign-off `mutants` |
 | pin-for-pin comparison of the slice abstracts | no pin difference | no pin difference | | `make compare-abstracts`, whole run |
-| routing, DRC, LVS at the top | clean | 0 opens and violations on 69,507 nets; DRC, LVS pass | LVS pass; routing, DRC not ended at landing | sign-off |
-| own checks: floorplan (placed, routed), flat timing, scan shift, four-state | pass | pass | pass; floorplan after the check's fix (run record Tenth pass) | whole run |
+| routing, DRC, LVS at the top | clean | 0 opens and violations; DRC, LVS pass | not ended at landing | sign-off |
+| own checks: floorplan (placed, routed), flat timing, scan shift, four-state | pass | pass | pass | whole run |
 
 Figures through the SRAMs rest on their typical-only timing views and
 their stated power, so they are estimates. The top's IR drop is fed where
@@ -71,18 +71,17 @@ is an assumption (Veldt-LSU floorplan, Top power).
 
 ## Release 1.0
 
-Release 1.0 is the layout of the whole run at commit `d08502a`. It is not
-signed off and not tagged: revision A's top misses its port-register skew
-by 1.2 ps, so the release bars (`make signoff-release`, the sign-off
-command with `--release` at every level of both revisions) cannot pass at
-the top. Closed at 1.0: both slices of both revisions (SIGNOFF PASS, and
-release runs with `--release`: SIGNOFF PASS for both slices), the pin-for-pin comparison of the two revisions' slice
-abstracts, the project's own checks on both revisions, and every top check
-but the skew. Open: the top's port-register skew (`signoff/pending`) and
-revision B's top as listed there. A fix tried after the run, giving back
-the second gate buffer on the routed top where the extracted enable allows
-(branch `gate-eco`), is described in run record Tenth pass and not yet
-judged by the sign-off command.
+Release 1.0 is to be the layout of the whole run at commit `52cf89d`. It
+is not signed off and not tagged. Closed at this landing: both slices of
+both revisions (SIGNOFF PASS in the whole run; revision A's slice also in
+its release run with `--release`), the pin-for-pin comparison of the two
+revisions' slice abstracts, the project's own checks on both revisions, and
+every check of revision A's top in substance, its port-register skew
+included. Open: a sign-off run of revision A's top that shows SIGNOFF PASS
+with the emptied pending list, the verdict of revision B's top, and the
+release runs (`make signoff-release`) of revision B's slice and of both
+tops. The tops' routed ECO and why it was needed are in Veldt-LSU
+floorplan, section Routed ECO.
 
 ## Documents
 
