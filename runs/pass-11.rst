@@ -170,3 +170,20 @@ as ``make signoff-release``:
 
 CI passed 14 of 14 in a fresh clone of ``52cf89d`` with an empty HOME in
 21 minutes, beside revision A's top run.
+
+Weaknesses and not run
+----------------------
+
+* The slices' timing views are written from the place-and-route tool's own
+  extraction, which read long buffered nets up to 12 ps a net faster than
+  OpenROAD's extractor at the top. The paths inside a slice to its pins are
+  short, but the views may be a few ps optimistic; the top's sign-off reads
+  them as given.
+* The routed ECO repairs on the place-and-route session's timer, which
+  reads outputs about 41 ps late against the sign-off command and read one
+  hold end 13.8 ps worse than OpenSTA after nearby changes; its margins
+  (6 ps setup, 3 ps hold) are set from the trials above, and the final
+  figures are the sign-off command's alone.
+* Revision A's top was not judged again with the emptied pending list, and
+  the release runs of revision B's slice and of both tops were not made in
+  this pass.
