@@ -161,12 +161,13 @@ Revision B's top is therefore judged against the emptied list, and
 revision A's top needs one more sign-off run on the same build to show
 SIGNOFF PASS; that run cannot go beside revision B's (memory).
 
-Release runs of the slices went beside the tops' runs, by the same command
-as ``make signoff-release``:
+Release runs of the slices went beside the tops' runs, one at a time, by
+the same command as ``make signoff-release`` (3,106 s and 3,056 s):
 
 .. code-block:: text
 
    SIGNOFF PASS lsu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lsu_slice_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 CI passed 14 of 14 in a fresh clone of ``52cf89d`` with an empty HOME in
 21 minutes, beside revision A's top run.
@@ -185,5 +186,4 @@ Weaknesses and not run
   (6 ps setup, 3 ps hold) are set from the trials above, and the final
   figures are the sign-off command's alone.
 * Revision A's top was not judged again with the emptied pending list, and
-  the release runs of revision B's slice and of both tops were not made in
-  this pass.
+  the release runs of both tops were not made in this pass.

@@ -421,7 +421,7 @@ Records
    * - ``pass-11``, revision B
      - slice
      - 53,152 cells, ``90435c39`` and patch
-     - sign-off, PASS
+     - sign-off, PASS; release PASS
      - +22.7
      - 0
      - +11.2

@@ -73,14 +73,13 @@ is an assumption (Veldt-LSU floorplan, Top power).
 
 Release 1.0 is to be the layout of the whole run at commit `52cf89d`. It
 is not signed off and not tagged. Closed at this landing: both slices of
-both revisions (SIGNOFF PASS in the whole run; revision A's slice also in
-its release run with `--release`), the pin-for-pin comparison of the two
+both revisions (SIGNOFF PASS in the whole run and in their release runs
+with `--release`), the pin-for-pin comparison of the two
 revisions' slice abstracts, the project's own checks on both revisions, and
 every check of revision A's top in substance, its port-register skew
 included. Open: a sign-off run of revision A's top that shows SIGNOFF PASS
 with the emptied pending list, the verdict of revision B's top, and the
-release runs (`make signoff-release`) of revision B's slice and of both
-tops. The tops' routed ECO and why it was needed are in Veldt-LSU
+release runs (`make signoff-release`) of both tops. The tops' routed ECO and why it was needed are in Veldt-LSU
 floorplan, section Routed ECO.
 
 ## Documents
