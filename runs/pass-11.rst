@@ -169,8 +169,15 @@ the same command as ``make signoff-release`` (3,106 s and 3,056 s):
    SIGNOFF PASS lsu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS lsu_slice_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Revision B's top run, against the emptied pending list, had passed its
+slack check (36 of 36 items: setup +6.2 ps at SS, hold +19.8, +12.0 and
++3.2 ps at SS, TT and FF in both modes), corners, electrical, parasitics,
+power, grid, DRC and the checks before them at landing; its clocks,
+routing and the rest had not ended.
+
 CI passed 14 of 14 in a fresh clone of ``52cf89d`` with an empty HOME in
-21 minutes, beside revision A's top run.
+21 minutes, beside revision A's top run, and again at ``b0ab308`` (the
+records and the emptied pending list) in 18 minutes, beside revision B's.
 
 Weaknesses and not run
 ----------------------

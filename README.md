@@ -22,8 +22,10 @@ top passed every check of substance, its port-register skew at 29.2 ps
 against 45.45 ps among them, but the sign-off command failed its clocks
 check because the pending list still held the row for that skew, which no
 longer failed; the list was emptied at `e49be98`. Revision A's top needs one
-more sign-off run on the same build to show SIGNOFF PASS. Revision B's top
-was still being judged at landing, against the emptied list. Release 1.0
+more sign-off run on the same build to show SIGNOFF PASS. Revision B's top,
+judged against the emptied list, had passed its slack check (+6.2 ps setup,
++3.2 ps hold) and every check that had ended at landing; its clocks and
+routing checks had not ended. Release 1.0
 is not tagged: its release bars need every level to pass.
 
 The RTL is revision A's, frozen again in the ninth pass (checksum
@@ -45,8 +47,8 @@ source. The tops rest on the slices' timing views.
 | slice setup at SS with 5% OCV, both modes | slack >= 0 | +0.2 ps | +22.7 ps | sign-off `slack` |
 | slice hold, every corner, both modes | slack >= 0 | +11.8 ps | +11.2 ps | sign-off `slack` |
 | slice port-register skew at SS | 45.45 ps | 29.7 ps | 8.9 ps | sign-off `clocks` |
-| top setup at SS, func | slack >= 0 | +9.8 ps | not ended at landing | sign-off `slack` |
-| top hold, every corner, both modes | slack >= 0 | +3.3 ps (SS), +6.5 (TT), +4.2 (FF) | not ended at landing | sign-off `slack` |
+| top setup at SS, func | slack >= 0 | +9.8 ps | +6.2 ps | sign-off `slack` |
+| top hold, every corner, both modes | slack >= 0 | +3.3 ps (SS), +6.5 (TT), +4.2 (FF) | +19.8 ps (SS), +12.0 (TT), +3.2 (FF) | sign-off `slack` |
 | top port-register skew at SS | 45.45 ps | 29.2 ps | not ended at landing | sign-off `clocks` |
 | store rate, resident stores, 2 and 4 cores | >= 1.0 a cycle | 1.016 | 1.016 with MIN_BASE set | bench `workload` |
 | store rate, alternate words of successive blocks | 1.0 a cycle | 1.050 | 1.050 | bench `workload` |
