@@ -172,8 +172,9 @@ the same command as ``make signoff-release`` (3,106 s and 3,056 s):
 Revision B's top run, against the emptied pending list, had passed its
 slack check (36 of 36 items: setup +6.2 ps at SS, hold +19.8, +12.0 and
 +3.2 ps at SS, TT and FF in both modes), corners, electrical, parasitics,
-power, grid, DRC and the checks before them at landing; its clocks,
-routing and the rest had not ended.
+power, grid, DRC, clocks (16 of 16, the port-register skew within its
+bound), LVS, macros, sdc and the checks before them at landing; its IR-drop
+and routing checks and its verdict had not ended.
 
 CI passed 14 of 14 in a fresh clone of ``52cf89d`` with an empty HOME in
 21 minutes, beside revision A's top run, and again at ``b0ab308`` (the

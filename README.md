@@ -24,8 +24,9 @@ check because the pending list still held the row for that skew, which no
 longer failed; the list was emptied at `e49be98`. Revision A's top needs one
 more sign-off run on the same build to show SIGNOFF PASS. Revision B's top,
 judged against the emptied list, had passed its slack check (+6.2 ps setup,
-+3.2 ps hold) and every check that had ended at landing; its clocks and
-routing checks had not ended. Release 1.0
++3.2 ps hold), its clocks check (port-register skew within the bound) and
+every check that had ended at landing; its IR-drop and routing checks had
+not ended. Release 1.0
 is not tagged: its release bars need every level to pass.
 
 The RTL is revision A's, frozen again in the ninth pass (checksum
@@ -49,7 +50,7 @@ source. The tops rest on the slices' timing views.
 | slice port-register skew at SS | 45.45 ps | 29.7 ps | 8.9 ps | sign-off `clocks` |
 | top setup at SS, func | slack >= 0 | +9.8 ps | +6.2 ps | sign-off `slack` |
 | top hold, every corner, both modes | slack >= 0 | +3.3 ps (SS), +6.5 (TT), +4.2 (FF) | +19.8 ps (SS), +12.0 (TT), +3.2 (FF) | sign-off `slack` |
-| top port-register skew at SS | 45.45 ps | 29.2 ps | not ended at landing | sign-off `clocks` |
+| top port-register skew at SS | 45.45 ps | 29.2 ps | within the bound (clocks 16 of 16) | sign-off `clocks` |
 | store rate, resident stores, 2 and 4 cores | >= 1.0 a cycle | 1.016 | 1.016 with MIN_BASE set | bench `workload` |
 | store rate, alternate words of successive blocks | 1.0 a cycle | 1.050 | 1.050 | bench `workload` |
 | store rate, four interleaved alternate-word streams | 1.0 a cycle | 1.050 at the ports, 1.000 over whole bursts | not run | `make stress`, whole run |
@@ -63,7 +64,7 @@ source. The tops rest on the slices' timing views.
 | power on the workload | reported | slice 36.4 mW, top 296.2 mW | slice 36.4 mW | sign-off `power` |
 | mutants, general and control | 85% and 70% | slice 29 of 30, 20 of 20; top 28 of 30, 16 of 20 | slice 29 of 30, 20 of 20 | sign-off `mutants` |
 | pin-for-pin comparison of the slice abstracts | no pin difference | no pin difference | | `make compare-abstracts`, whole run |
-| routing, DRC, LVS at the top | clean | 0 opens and violations; DRC, LVS pass | not ended at landing | sign-off |
+| routing, DRC, LVS at the top | clean | 0 opens and violations; DRC, LVS pass | DRC, LVS pass; routing not ended at landing | sign-off |
 | own checks: floorplan (placed, routed), flat timing, scan shift, four-state | pass | pass | pass | whole run |
 
 Figures through the SRAMs rest on their typical-only timing views and
