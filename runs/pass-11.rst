@@ -136,7 +136,7 @@ own checks (13)                 --      all PASS: floorplan placed and routed,
                                         four-state, abstract comparison and
                                         its bad input
 sign-off, top A                 7514 s  SIGNOFF FAIL on one item, see below
-sign-off, top B                 --      started at 18:31, see below
+sign-off, top B                 7512 s  SIGNOFF PASS (30 passed)
 ==============================  ======  =====================================
 
 Revision A's top passed every check of substance. Its port-register skew
@@ -173,8 +173,14 @@ Revision B's top run, against the emptied pending list, had passed its
 slack check (36 of 36 items: setup +6.2 ps at SS, hold +19.8, +12.0 and
 +3.2 ps at SS, TT and FF in both modes), corners, electrical, parasitics,
 power, grid, DRC, clocks (16 of 16, the port-register skew within its
-bound), LVS, macros, sdc and the checks before them at landing; its IR-drop
-and routing checks and its verdict had not ended.
+bound), LVS, macros, sdc, IR drop and routing, and ended in 7,512 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS veldt_lsu_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The run's summary: 22 steps passed, 1 failed (``signoff_top``, the stale
+pending row).
 
 CI passed 14 of 14 in a fresh clone of ``52cf89d`` with an empty HOME in
 21 minutes, beside revision A's top run, and again at ``b0ab308`` (the

@@ -23,10 +23,8 @@ against 45.45 ps among them, but the sign-off command failed its clocks
 check because the pending list still held the row for that skew, which no
 longer failed; the list was emptied at `e49be98`. Revision A's top needs one
 more sign-off run on the same build to show SIGNOFF PASS. Revision B's top,
-judged against the emptied list, had passed its slack check (+6.2 ps setup,
-+3.2 ps hold), its clocks check (port-register skew within the bound) and
-every check that had ended at landing; its IR-drop and routing checks had
-not ended. Release 1.0
+judged in that run against the emptied list, gave SIGNOFF PASS (30 checks
+passed). Release 1.0
 is not tagged: its release bars need every level to pass.
 
 The RTL is revision A's, frozen again in the ninth pass (checksum
@@ -44,7 +42,7 @@ source. The tops rest on the slices' timing views.
 | target | limit | revision A | revision B | source |
 |---|---|---|---|---|
 | sign-off, slice | SIGNOFF PASS | PASS (28 passed) | PASS (29 passed) | sign-off, whole run |
-| sign-off, top | SIGNOFF PASS | FAIL: clocks, on the stale pending row alone | not ended at landing | sign-off, whole run |
+| sign-off, top | SIGNOFF PASS | FAIL: clocks, on the stale pending row alone | PASS (30 passed) | sign-off, whole run |
 | slice setup at SS with 5% OCV, both modes | slack >= 0 | +0.2 ps | +22.7 ps | sign-off `slack` |
 | slice hold, every corner, both modes | slack >= 0 | +11.8 ps | +11.2 ps | sign-off `slack` |
 | slice port-register skew at SS | 45.45 ps | 29.7 ps | 8.9 ps | sign-off `clocks` |
@@ -64,7 +62,7 @@ source. The tops rest on the slices' timing views.
 | power on the workload | reported | slice 36.4 mW, top 296.2 mW | slice 36.4 mW | sign-off `power` |
 | mutants, general and control | 85% and 70% | slice 29 of 30, 20 of 20; top 28 of 30, 16 of 20 | slice 29 of 30, 20 of 20 | sign-off `mutants` |
 | pin-for-pin comparison of the slice abstracts | no pin difference | no pin difference | | `make compare-abstracts`, whole run |
-| routing, DRC, LVS at the top | clean | 0 opens and violations; DRC, LVS pass | DRC, LVS pass; routing not ended at landing | sign-off |
+| routing, DRC, LVS at the top | clean | 0 opens and violations; DRC, LVS pass | routing, DRC, LVS pass | sign-off |
 | own checks: floorplan (placed, routed), flat timing, scan shift, four-state | pass | pass | pass | whole run |
 
 Figures through the SRAMs rest on their typical-only timing views and
@@ -80,8 +78,8 @@ both revisions (SIGNOFF PASS in the whole run and in their release runs
 with `--release`), the pin-for-pin comparison of the two
 revisions' slice abstracts, the project's own checks on both revisions, and
 every check of revision A's top in substance, its port-register skew
-included. Open: a sign-off run of revision A's top that shows SIGNOFF PASS
-with the emptied pending list, the verdict of revision B's top, and the
+included, and revision B's top (SIGNOFF PASS). Open: a sign-off run of
+revision A's top that shows SIGNOFF PASS with the emptied pending list, and the
 release runs (`make signoff-release`) of both tops. The tops' routed ECO and why it was needed are in Veldt-LSU
 floorplan, section Routed ECO.
 
