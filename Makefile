@@ -47,8 +47,8 @@ bench:
 	$(SIGNOFF) run signoff/veldt_lsu.toml --only lock,design,bench --out build/signoff/bench_top
 	$(SIGNOFF) run signoff/lsu_slice.toml --only lock,design,bench --out build/signoff/bench_slice
 
-# stress runs beyond the specification's figures, outside sign-off
-stress:
+# stress runs beyond the specification's figures, outside sign-off, on both revisions
+stress: $(REVB)/rtl.done
 	scripts/stress.sh
 
 # every level from a clean checkout to GDS, the sign-off command and the own checks

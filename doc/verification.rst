@@ -567,8 +567,9 @@ eight sign-off runs also through sign-off's bench check (``make bench``),
 where they took 20.5 s of simulation together at the top and 21.7 s at
 the slice. The four-state simulator has not been
 run on the tiles run and the workload since their background-cleaning and
-stall cases were added, and the mutation and gate-level checks have not
-been run again since the open-block drain cases were added.
+stall cases were added. The sign-off command's mutation and gate-level
+checks ran on this bench in the whole run at commit ``52cf89d`` (run
+record Eleventh pass).
 
 ===================  ======  ===========================================
 run                  cycles  result
@@ -602,6 +603,14 @@ stress figure over whole bursts                value   limit
 ``store_rate_alternate_streams_bursts``        1.000   1.0
 ``store_rate_alternate_streams_after_load``    1.000   1.0
 =============================================  ======  ========
+
+``make stress`` runs the same stress run on revision B's patched copy
+too, compiled with ``REVISION_B`` and with CTRL.MIN_BASE written to 1 at
+its start, as in revision B's workload. There it gives the same three
+figures (1.050 at the ports, 1.000 and 1.000 over whole bursts), and its
+image check counts 32 blocks written with MIN_BASE set, each matching the
+model's revision B encoding. The bit changes only the encoder's base
+choice, not the buffer or the banks that the stress run loads.
 
 Every block that the runs write to the L2 matches the model's encoding bit
 for bit, and every run passes. In both streams over whole bursts each burst

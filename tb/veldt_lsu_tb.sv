@@ -3190,6 +3190,9 @@ module veldt_lsu_tb;
 
     phase = "alternate streams, start";
     start_run(32'h8000_0000, 32'h40C0_2080);
+`ifdef REVISION_B
+    set_minimum_base(1'b1);
+`endif
     for (int core = 0; core < 4; core++) begin
       resident[core] = tile_at(0, 'h40 + core);
       void'(traffic.clear(core, resident[core]));
