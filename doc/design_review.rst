@@ -113,27 +113,25 @@ RB-2    The widths exist only in the cycle in which   high      Each channel's m
         the packer loads the block. The minimum                 are tracked from a registered copy  MIN_BASE set, encode_cycles at
         width and its compare in front of the plane             of each group. The choice takes a   most 8; setup at SS on the
         offsets lengthen a path into 1,024 flops,               pack cycle of its own, so the pack  encoder's paths in revision
-        and registering it ahead of the load stalls             stage takes 6 of its 8 cycles and   B's signed-off layout; open:
-        capture to 11 cycles a block.                           capture never waits.                no layout of revision B yet
+        and registering it ahead of the load stalls             stage takes 6 of its 8 cycles and   B's slice, +22.7 ps at worst
+        capture to 11 cycles a block.                           capture never waits.                in the whole run's sign-off
 RB-3    A CTRL write of MIN_BASE while a block is     medium    The interface states that a block   registers under revision B:
         cleaned: the block is packed before the                 takes the value its slice holds     MIN_BASE set and cleared in
         slice's copy changes and goes out in the old            when its encoding starts, that a    mid-traffic, either format
         format, with no outcome stated. A flush                 block dirty at the change may go    only for blocks dirty at the
         written as 0x1 also clears the bit.                     out in either format and decodes    change; a flush written as 0x1
                                                                 by its header, and that a CTRL      after the bit was set
-                                                                write writes every bit.             open: not yet in the testbench
+                                                                write writes every bit.             (task minimum_base_cases)
 RB-4    Blocks written with the bit set keep their    medium    The interface states that the bit   registers under revision B:
         header after the bit is cleared and the                 acts only on blocks encoded after   headers kept after the bit is
         surface flushed, since a flush writes only              it and that a surface for scan-out  cleared and flushed; with the
         dirty blocks. A reader of signed fields                 is written wholly with it at 0.     bit at 0 from reset, every run
-        shows 255 for a pixel of 7.                             The bit is 0 after reset.           gives revision A's L2 image;
-                                                                                                    open: the registers case is
-                                                                                                    not yet in the testbench
+        shows 255 for a pixel of 7.                             The bit is 0 after reset.           gives revision A's L2 image
 RB-5    The floorplan check measures utilization in   medium    Revision B's utilization is         floorplan check on revision
         the floorplan DEF, which an ECO does not                measured as revision A's, on the    B's database; pin-for-pin
         write, so run on revision A's files it never            ECO's own database, and reported    comparison of the two slice
-        sees revision B.                                        as it comes out. The check holds    abstracts; open: no layout of
-                                                                revision B to the frozen outline,   revision B yet
+        sees revision B.                                        as it comes out. The check holds    abstracts, both passing in
+                                                                revision B to the frozen outline,   the whole run (Eleventh pass)
                                                                 pins and layers.
 ======  ============================================  ========  ==================================  ==============================
 
