@@ -193,8 +193,8 @@ R3-4    make stress reads 1.050 against a bound that  medium    The stress run a
         way.
 R3-5    A CLEAR opens each core's tile, and four      medium    Interleaved partial stores states   workload, new-tile phase
         cores store one pixel into words 0, 2, 4 and            that the bound holds only for       (store_rate_new_tiles 0.375);
-        6 of its blocks. Every block is ABSENT, so              CLEAN and DIRTY blocks, at most     open: no run of the partial
-        none drains while open, and each needs a                0.5 stores a cycle for ABSENT       stream after a CLEAR
+        6 of its blocks. Every block is ABSENT, so              CLEAN and DIRTY blocks, at most     make stress, the partial stream
+        none drains while open, and each needs a                0.5 stores a cycle for ABSENT       after a CLEAR, 0.264
         refill of eight CLEAR_COLOR writes before               blocks, and store_rate_new_tiles
         the buffer's four read-merge-writes. That is            for whole words after a CLEAR.
         8 accesses of each bank for 4 stores, at

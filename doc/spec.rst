@@ -546,7 +546,14 @@ CLEAR, or in a tile that has just opened, every block is ABSENT, and no open
 block drains while it stays open. Each block of the pattern then needs a
 refill, four cycles of both banks, before the buffer's two read-merge-writes
 in each bank, which is 8 accesses of each bank for 4 stores. Such a stream
-takes at most 0.5 stores a cycle, and no run of the testbench measures it.
+takes at most 0.5 stores a cycle by the banks' accesses alone. The stress
+run measures 0.264 (``make stress``, streams after a CLEAR), because one
+refill runs at a time in a slice and each block's took about 15 cycles in
+that run, read from slice 0's refill state by a probe that is not kept in
+the bench: about 2 in its check, 8 writing its four word pairs, which wait
+while a drain merges, and 5 before the next block's refill was chosen. The
+refills, not the banks, bound such a stream; the idle cycles between
+refills were not traced further.
 Streams of whole words into ABSENT blocks go straight into the banks and are
 measured by ``store_rate_new_tiles``, 0.375 stores a cycle (``make bench``),
 which has no limit.

@@ -510,8 +510,13 @@ stores in 258 cycles, the load's own cycle), and with core 0's response
 ready held at 20% for the loads at a distance of 3, a load answers in 19
 cycles.
 
-R3-5, the rate of the streams after a CLEAR of their tiles, is not yet in
-the bench. R3-6, R3-7 and R3-9 concern the RTL freeze, the pipeline model
+R3-5 is the stress run's last phase. Four tiles of slice 0 are cleared, one
+a core, and the same interleaved pattern, one pixel into words 0, 2, 4 and
+6 of each of their eight blocks, runs into them while every block is
+ABSENT. The run prints ``store_rate_streams_after_clear`` at the core ports
+and checks the image that the flush writes. The figure has no limit: the
+specification bounds it at 0.5 (Interleaved partial stores), and the run
+reads 0.264, bound by the refills, one at a time in a slice. R3-6, R3-7 and R3-9 concern the RTL freeze, the pipeline model
 and the text of the specification, and have no bench case.
 
 Reset cases
@@ -604,12 +609,18 @@ stress figure over whole bursts                value   limit
 ``store_rate_alternate_streams_after_load``    1.000   1.0
 =============================================  ======  ========
 
+=====================================  ======  ================================
+stress figure into cleared tiles       value   limit
+=====================================  ======  ================================
+``store_rate_streams_after_clear``     0.264   none; at most 0.5 by the banks
+=====================================  ======  ================================
+
 ``make stress`` runs the same stress run on revision B's patched copy
 too, compiled with ``REVISION_B`` and with CTRL.MIN_BASE written to 1 at
-its start, as in revision B's workload. There it gives the same three
-figures (1.050 at the ports, 1.000 and 1.000 over whole bursts), and its
-image check counts 32 blocks written with MIN_BASE set, each matching the
-model's revision B encoding. The bit changes only the encoder's base
+its start, as in revision B's workload. There it gives the same four
+figures (1.050 at the ports, 1.000 and 1.000 over whole bursts, 0.264 into
+cleared tiles), and each of its two image checks counts 32 blocks written
+with MIN_BASE set, each matching the model's revision B encoding. The bit changes only the encoder's base
 choice, not the buffer or the banks that the stress run loads.
 
 Every block that the runs write to the L2 matches the model's encoding bit

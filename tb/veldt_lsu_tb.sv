@@ -3219,6 +3219,39 @@ module veldt_lsu_tb;
     if (interleaved < 1.0) begin
       fail($sformatf("interleaved alternate-word stores at %0.3f a cycle, below 1.0", interleaved));
     end
+    streams_after_clear();
+  endtask
+
+  // The same interleaved pattern into four tiles just cleared, whose blocks
+  // are all ABSENT (design review R3-5). Each block then needs a refill of
+  // eight CLEAR_COLOR words before its read-merge-writes, and the
+  // specification (Interleaved partial stores) bounds the rate at 0.5 stores
+  // a cycle. The figure is printed for that bound and has no limit; the run
+  // checks the image that the flush writes.
+  task automatic streams_after_clear();
+    bit [29:0] cleared [4];
+    real rate;
+
+    phase = "streams after a CLEAR";
+    for (int core = 0; core < 4; core++) begin
+      cleared[core] = tile_at(0, 'h48 + core);
+      void'(traffic.clear(core, cleared[core]));
+    end
+    wait_idle();
+    cycles(100);
+    board.start_rate();
+    for (int block = 0; block < 8; block++) begin
+      for (int word = 0; word < 8; word += 2) begin
+        for (int core = 0; core < 4; core++) begin
+          void'(traffic.store(core, word_at(cleared[core], block, word), 16'h000F << (4 * source.below(4)),
+                              traffic.themed_word(cleared[core])));
+        end
+      end
+    end
+    wait_idle();
+    rate = board.stop_rate();
+    $display("FIGURE store_rate_streams_after_clear %0.3f", rate);
+    flush_and_check();
   endtask
 
   // The same streams over 24 bursts of 16 stores, measured over whole
