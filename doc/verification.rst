@@ -587,7 +587,7 @@ registers            11,033  passes
 codec                11,661  passes
 core_reset           6,828   passes
 register_reset       10,681  passes
-alternate_streams    2,458   passes, run by ``make stress`` outside
+alternate_streams    3,735   passes, run by ``make stress`` outside
                              sign-off
 ===================  ======  ===========================================
 
