@@ -17,7 +17,7 @@ _ := $(foreach revision,reva revb,$(call inputs_stamp,$(HANDOFF)/stamps/$(revisi
 # top views, one corner a session
 # $(1) revision, $(2) top folder, $(3) slice folder
 define top_views
-$(2)/views/veldt_lsu_%.lib: $(2)/6_final.odb $(3)/views/lsu_slice_%.lib $(HANDOFF)/stamps/$(1).views.inputs
+$(2)/views/veldt_lsu_%.lib: $(2)/6_final.odb $(2)/6_final.spef $(3)/views/lsu_slice_%.lib $(HANDOFF)/stamps/$(1).views.inputs
 	mkdir -p $(2)/logs
 	@$$(call run_laypnr,$(2),flow/write_views.tcl,views_$$*,DESIGN_NAME=veldt_lsu CORNER=$$* LIB_FILES="$$(call corner_libs,$$*) $(3)/views/lsu_slice_$$*.lib" SDC_FILE=$(TOP_SDC))
 	@grep -E '^worst slack' $(2)/logs/views_$$*.log
