@@ -10,8 +10,10 @@ for the comparison of the two revisions.
 
 This document gives what the chip needs and cannot read from the views.
 Figures come from the committed documents and run records, each named where
-it is used, or from the views of revision A's build of commit ``dd068d3``
-(called the revision A build below), which ``make handoff-reva`` writes.
+it is used, or from the views of revision A's build of release 1.0
+(called the revision A build below), which ``make handoff-reva`` writes:
+the layouts of the whole run of the Eleventh pass, which a clean checkout
+of the release rebuilds the same (run record Release 1.0).
 
 Hand-off views
 --------------
@@ -84,7 +86,7 @@ ports                  edge   layer   span
 ``clk``                south  M7      x 465.296
 ``rst_n``              south  M7      x 471.248
 ``l2_wr_*``            south  M7      x 473.616 to 623.312
-``reg_*``              west   M4, M6  y 170.028 to 185.388
+``reg_*``              west   M4, M6  y 169.068 to 185.388
 ``scan_in[7:4]``,      east   M4, M6  y 112.140 to 112.524
 ``scan_out[7:4]``
 ``scan_en``            east   M4      y 174.060
@@ -102,6 +104,10 @@ centre channel, then ``l2_wr_valid``, ``l2_wr_credit``, ``l2_wr_addr``,
 ``l2_wr_mask``, ``l2_wr_id``, ``l2_wr_data``, ``l2_wr_done_valid`` and
 ``l2_wr_done_id``. Bits of a bus rise from west to east. The west and east
 pins were placed by the pin placer and are interleaved within their spans.
+Their places within the spans are not frozen: the placer puts them again at
+each build of the top, and the lower end of the ``reg_*`` span moved from
+y 170.028 in the build of commit ``dd068d3`` to 169.068 um at release 1.0.
+The north and south pins and every pin of the slice are frozen.
 The block has 1,087 input and 957 output signal pins.
 
 The M7 supply straps and the abstract's obstructions reach 9 nm beyond the
@@ -130,14 +136,17 @@ revision A build (rising edge, at a 20 ps transition at the pin).
 =============  ====================  ====================  ====================
 clock          SS                    TT                    FF
 =============  ====================  ====================  ====================
-``clk``        456.5 to 555.3 ps     349.3 to 416.4 ps     280.0 to 341.3 ps
-``reg_clk``    58.8 to 66.3 ps       45.0 to 50.1 ps       36.4 to 41.2 ps
+``clk``        490.7 to 651.2 ps     370.1 to 496.7 ps     291.8 to 405.6 ps
+``reg_clk``    56.2 to 66.0 ps       43.5 to 50.1 ps       35.5 to 41.1 ps
 =============  ====================  ====================  ====================
 
 The top's tree is built to the latency of the slices' clock pins, so that
-its own registers are clocked with the slices' registers. The Eighth pass
-record gives 548 ps of latency and 50.2 ps of skew at the top's own
-registers at SS, and 18.0 ps of skew at its port registers. The ``clk``
+its own registers are clocked with the slices' registers. At release 1.0
+the sign-off command reads a mean ``clk`` arrival of 623.3 ps at the top's
+registers at SS, 80.1 ps of skew, and 29.2 ps of skew at its port
+registers (run record Release 1.0). Revision B's top has the same ``reg_clk``
+latencies and ``clk`` latencies of 479.9 to 651.3 ps at SS, 363.3 to
+496.8 ps at TT and 287.1 to 405.7 ps at FF. The ``clk``
 pin is not a sink, so the chip's clock tree must balance the block with
 these latencies.
 
