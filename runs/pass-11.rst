@@ -200,4 +200,5 @@ Weaknesses and not run
   (6 ps setup, 3 ps hold) are set from the trials above, and the final
   figures are the sign-off command's alone.
 * Revision A's top was not judged again with the emptied pending list, and
-  the release runs of both tops were not made in this pass.
+  the release runs of both tops were not made in this pass; both were
+  made afterwards on the same build (run record Release 1.0).

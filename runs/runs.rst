@@ -438,6 +438,36 @@ Records
      - 0
      - 0 (router)
      - 64,121 cells placed
+   * - ``pass-11``, revision B
+     - top
+     - 27,644 cells, ``90435c39`` and patch
+     - sign-off, PASS
+     - +6.2
+     - 0
+     - +3.2
+     - 0
+     - 0 (router)
+     - 65,594 cells placed
+   * - ``release-1.0``, revision A
+     - top
+     - ``pass-11``'s build
+     - release, PASS
+     - +9.8
+     - 0
+     - +3.3
+     - 0
+     - 0 (router)
+     - 64,121 cells placed
+   * - ``release-1.0``, revision B
+     - top
+     - ``pass-11``'s build
+     - release, PASS
+     - +6.2
+     - 0
+     - +3.2
+     - 0
+     - 0 (router)
+     - 65,594 cells placed
 
 .. toctree::
    :maxdepth: 1
@@ -462,3 +492,4 @@ Records
    pass-9
    pass-10
    pass-11
+   release-1.0
