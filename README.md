@@ -53,7 +53,8 @@ source. The tops rest on the slices' timing views.
 | top port-register skew at SS | 45.45 ps | 29.2 ps | 29.2 ps | sign-off `clocks` |
 | store rate, resident stores, 2 and 4 cores | >= 1.0 a cycle | 1.016 | 1.016 with MIN_BASE set | bench `workload` |
 | store rate, alternate words of successive blocks | 1.0 a cycle | 1.050 | 1.050 | bench `workload` |
-| store rate, four interleaved alternate-word streams | 1.0 a cycle | 1.050 at the ports, 1.000 over whole bursts | not run | `make stress`, whole run |
+| store rate, four interleaved alternate-word streams | 1.0 a cycle | 1.050 at the ports, 1.000 over whole bursts | 1.050 and 1.000 with MIN_BASE set | `make stress`: A in the whole run, B at commit `fcb0be2`, after 1.0 |
+| store rate, the same streams into tiles just cleared | none; at most 0.5 by the banks | 0.264 | 0.264 | `make stress` at commit `c0fed68`, after 1.0 |
 | encode cycles a block | <= 8 | 8 | 8 with MIN_BASE set | bench `workload` |
 | load hit, request to response | <= 8 cycles | 7 | 7 | bench `workload` |
 | slice cells after synthesis | ceiling 100,000 | 51,096 | 53,152 | sign-off `size` |
@@ -104,8 +105,16 @@ Open or weak at 1.0, each written down in its run record:
   on trials (run record Eleventh pass).
 - Figures through the SRAMs rest on their typical-only views and are
   estimates.
-- The stress run was not run on revision B, and the four-state simulator
-  has run only the reset runs (Veldt-LSU verification).
+- The stress run was not run on revision B at 1.0, and the four-state
+  simulator has run only the reset runs (Veldt-LSU verification).
+- Found after 1.0: interleaved partial stores into tiles just cleared run
+  at 0.264 stores a cycle on both revisions, bound by one refill at a time
+  in a slice; the specification sets no limit for them (Veldt-LSU
+  specification, Interleaved partial stores; design review R3-5).
+
+Commits after `v1.0` change the bench's stress run (revision B's stress
+run and the phase into cleared tiles), `make stress` and the documents,
+not the design, its constraints or its layouts.
 
 ## Documents
 
