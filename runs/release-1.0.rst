@@ -150,6 +150,13 @@ slices
 
 The sign-off command itself was not run again on the second build.
 
+CI
+--
+
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed 14 of 14 steps
+at the tagged commit and at ``ea0ab43`` on main, side by side, in about 22
+minutes each.
+
 What stays open
 ---------------
 
