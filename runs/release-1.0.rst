@@ -3,8 +3,8 @@ Release 1.0
 
 ``release-1.0`` ends the whole run of the eleventh pass (run record
 Eleventh pass): the sign-off command with its release bars (``--release``)
-at both levels of both revisions, on that run's build, and the tag
-``v1.0``.
+at both levels of both revisions, on that run's build. Release 1.0 is
+commit ``f5095ad`` on main.
 
 What the runs read
 ------------------
@@ -21,10 +21,10 @@ four runs of the whole run and the four release runs, every listed file
 outside ``build/`` equals its copy at ``96865f9`` (41 files at revision
 A's levels, 12 at revision B's, read with ``git show``). The files under
 ``build/`` are the whole run's, from ``52cf89d``, whose design and flow
-files are the same as at ``96865f9``. The commit tagged ``v1.0`` adds to
+files are the same as at ``96865f9``. Commit ``f5095ad`` adds to
 ``96865f9`` the hand-off target's fix and this release's documents, which
-no sign-off run reads; the same comparison against the tagged commit
-finds every listed file equal too.
+no sign-off run reads; the same comparison against ``f5095ad`` finds every
+listed file equal too.
 
 The release runs
 ----------------
@@ -154,8 +154,51 @@ CI
 --
 
 CI (``.ci/run`` in a fresh clone with an empty HOME) passed 14 of 14 steps
-at the tagged commit and at ``ea0ab43`` on main, side by side, in about 22
+at ``f5095ad`` and at ``ea0ab43`` on main, side by side, in about 22
 minutes each.
+
+Whole run from a clean checkout of ``4cc3a0b``
+----------------------------------------------
+
+A later whole ``make signoff`` from a clean checkout of ``4cc3a0b`` (main
+after the release, with the design, constraints and flow of ``f5095ad``),
+``build/`` a fresh link, on a machine of 15 cores and 47 GB, took about
+4 hours and ended ``21 passed, 2 failed``:
+
+=======================  ====================================================
+step                     result
+=======================  ====================================================
+revision A's slice       SIGNOFF PASS, 28 checks, 2,108 s; setup +0.248 ps,
+                         hold +11.849 ps, 36.41 mW, as at 1.0
+revision A's top         SIGNOFF PASS, 29 checks, 6,517 s; setup +9.766 ps,
+                         hold +3.26 ps, 296.22 mW, as at 1.0
+revision B's slice       ended after 394 s: the out-of-memory killer took
+                         the sign-off command's Python process (7.3 GB)
+                         while revision A's slice run, the top's layout and
+                         three bench compiles of about 3.7 GB each went
+                         side by side
+revision B's top         SIGNOFF FAIL: ``power``, ``ir`` and ``levels`` could
+                         not read revision B's slice report, and ``record``
+                         failed on the unmeasured ``power_mw``; every other
+                         check passed (setup +6.166 ps, hold +3.177 ps)
+layouts and the own      all 19 PASS, the stress run and the abstract
+checks                   comparison included
+=======================  ====================================================
+
+The design therefore rebuilds to release 1.0's figures, and revision A's
+top passes inside the one command. The command as scheduled did not fit
+the machine's memory: the Eleventh pass's whole run had passed by the
+timing of its steps alone: the machine's used memory, logged every
+30 s beside that run (the log is not kept), reached 38.6 GB with both
+slice runs and the top's layout side by side, and 45 GB with revision A's
+top run alone, in its ir and routing checks. ``make signoff``
+now runs the two slices' sign-off runs one after the other, the first
+beside the layouts and the second beside the own checks, and each top
+alone; it writes each step's time and peak memory (the sum of the
+proportional set sizes of the step's processes, ``scripts/peak_memory.py``)
+into its result, and it marks a top whose slice run failed as not run
+instead of spending two hours on a run that must fail. That schedule has
+not yet been run whole.
 
 What stays open
 ---------------
@@ -169,3 +212,5 @@ What stays open
   few ps optimistic, and the routed ECO's margins rest on trials.
 * ``make handoff`` was not run by the whole run and failed at ``96865f9``
   as described above; CI does not run it.
+* The whole ``make signoff`` as scheduled at 1.0 did not fit a machine of
+  47 GB (above); its new schedule is untried whole.

@@ -2,13 +2,14 @@
 # Rebuilds every level of both revisions from the committed files to GDS,
 # revision B's ECOs included, runs the sign-off command on each level and
 # the project's own checks, and ends with the count of passed and failed
-# steps. Steps that do not read each other's results run side by side.
+# steps, each with its time and peak memory. Steps that do not read each
+# other's results run side by side where memory allows.
 set -u
 cd "$(dirname "$0")/.."
 rm -rf build/signoff_all
 mkdir -p build/signoff_all
 SIGNOFF_CORES=${SIGNOFF_CORES:-6}
-# A top is judged with one other job at most beside it, so it takes more cores.
+# A top is judged alone, so it takes more cores.
 SIGNOFF_TOP_CORES=${SIGNOFF_TOP_CORES:-10}
 
 # SIGNOFF_RECORD=1 writes the runs' figures to runs/signoff.csv, for a run
@@ -24,32 +25,38 @@ step() {
   local log=build/signoff_all/$name.log
   local start=$SECONDS
   echo "start $name at $(date -u +%H:%M:%S)" > build/signoff_all/$name.started
-  if "$@" > "$log" 2>&1; then
-    echo "PASS $name ($((SECONDS - start)) s)" > build/signoff_all/$name.result
+  if python3 scripts/peak_memory.py build/signoff_all/$name.peak "$@" > "$log" 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s, peak $(cat build/signoff_all/$name.peak))" > build/signoff_all/$name.result
   else
     {
-      echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+      echo "FAIL $name ($((SECONDS - start)) s, peak $(cat build/signoff_all/$name.peak)), last lines of $log:"
       tail -25 "$log" | sed 's/^/    /'
     } > build/signoff_all/$name.result
   fi
   cat build/signoff_all/$name.result
 }
 
-# the slices' sign-off runs, which the tops' levels checks read
-slice_signoff() {
-  step signoff_slice signoff run signoff/lsu_slice.toml -j "$SIGNOFF_CORES" "${record[@]}"
-}
-revb_slice() {
-  step revb_slice_layout make revb-slice-final
-  step signoff_slice_revb signoff run signoff/lsu_slice_revb.toml -j "$SIGNOFF_CORES" "${record[@]}"
+# A top's power, ir and levels checks read its slice's sign-off report, so a
+# top whose slice failed is not run, since it must fail.
+top_step() {
+  local name=$1 slice=$2
+  shift 2
+  if grep -q '^PASS ' "build/signoff_all/$slice.result" 2>/dev/null; then
+    step "$name" "$@"
+  else
+    echo "FAIL $name (not run): $slice did not pass, and the top's levels check reads its report" \
+      | tee build/signoff_all/$name.result
+  fi
 }
 
 # the top to GDS, the feed points that follow both grids, and revision B's
-# top from revision A's routed top
-top_layout() {
+# slice and top as ECOs on revision A's databases
+layouts() {
   step top_layout make top-final
   step slice_sources bash -c 'make slice-sources && git diff --exit-code signoff/lsu_slice.sources.toml'
   step top_sources bash -c 'make top-sources && git diff --exit-code signoff/veldt_lsu.sources.toml'
+  step revb_slice_layout make revb-slice-final
+  step revb_top_layout make revb-top-final
 }
 
 # the project's own checks on the routed databases and the RTL of both
@@ -72,26 +79,28 @@ own_checks() {
   step compare_abstracts_bad_input make compare-abstracts-bad
 }
 
-# revision A's slice to GDS and its views, which the top places and
-# revision B's ECO starts from
+# The runs are scheduled by memory on a machine of 15 cores and 47 GB. A
+# slice's sign-off run peaks at about 15 GB and a top's at about 45 GB, in
+# its ir and routing checks. Two slice runs beside the top's layout reached
+# 39 GB in the Eleventh pass and were ended by the out-of-memory killer in a
+# later run, so the slices go one after the other, each beside work of a
+# few GB, and each top runs alone.
 step slice_layout make slice-final
 
-slice_signoff &
-revb_slice &
-top_layout &
+step signoff_slice signoff run signoff/lsu_slice.toml -j "$SIGNOFF_CORES" "${record[@]}" &
+layouts &
 wait
 
-# One top's sign-off run takes about 20 GB, so the tops are judged one after
-# the other; two side by side were ended by the out-of-memory killer on a
-# 47 GB machine (run record Tenth pass). Revision B's top is built from
-# revision A's final top while revision A's run goes on.
-step signoff_top signoff run signoff/veldt_lsu.toml -j "$SIGNOFF_TOP_CORES" "${record[@]}" &
-{
-  step revb_top_layout make revb-top-final
-  own_checks
-} &
+if grep -q '^PASS ' build/signoff_all/revb_slice_layout.result; then
+  step signoff_slice_revb signoff run signoff/lsu_slice_revb.toml -j "$SIGNOFF_CORES" "${record[@]}" &
+else
+  echo "FAIL signoff_slice_revb (not run): revb_slice_layout did not pass" | tee build/signoff_all/signoff_slice_revb.result
+fi
+own_checks &
 wait
-step signoff_top_revb signoff run signoff/veldt_lsu_revb.toml -j "$SIGNOFF_TOP_CORES" "${record[@]}"
+
+top_step signoff_top signoff_slice signoff run signoff/veldt_lsu.toml -j "$SIGNOFF_TOP_CORES" "${record[@]}"
+top_step signoff_top_revb signoff_slice_revb signoff run signoff/veldt_lsu_revb.toml -j "$SIGNOFF_TOP_CORES" "${record[@]}"
 
 echo
 passed=$(grep -l '^PASS ' build/signoff_all/*.result | wc -l)
@@ -103,7 +112,7 @@ fi
 echo "$passed passed, $failed failed"
 
 # a step that left no result failed
-expected=$(grep -c -E '^ *step [a-z_]+ ' "$0")
+expected=$(grep -c -E '^ *(top_)?step [a-z_]+ ' "$0")
 if [ $((passed + failed)) -ne "$expected" ]; then
   echo "$((expected - passed - failed)) of $expected steps left no result"
   exit 1

@@ -24,9 +24,13 @@ its clocks check on one item alone: the pending list still held the row
 for the port-register skew, which no longer failed (29.2 ps against
 45.45 ps). With the list emptied, the sign-off command with its release
 bars (`--release`) then gave SIGNOFF PASS at all four levels on that
-run's build (run record Release 1.0). Release 1.0 is the commit tagged
-`v1.0`: every file that those runs read outside `build/` is as committed
+run's build (run record Release 1.0). Release 1.0 is commit `f5095ad` on
+main: every file that those runs read outside `build/` is as committed
 there, and its RTL, constraints, flow and scripts are those of `52cf89d`.
+A later whole run from a clean checkout of `4cc3a0b`, with the same
+design, passed both of revision A's levels inside the one command but
+lost revision B's slice run to the out-of-memory killer (run record
+Release 1.0); `make signoff` is now scheduled by memory.
 
 The RTL is revision A's, frozen again in the ninth pass (checksum
 `90435c39`); revision B, the late change, is built as an ECO on revision
@@ -75,7 +79,7 @@ is an assumption (Veldt-LSU floorplan, Top power).
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`: the layouts of the whole run at
+Release 1.0 is commit `f5095ad`: the layouts of the whole run at
 `52cf89d`, whose RTL, constraints, flow and scripts it holds unchanged,
 with the emptied pending list, the run's record in `runs/signoff.csv`, the
 hand-off target's fix below and the release's documents (run record
@@ -98,8 +102,10 @@ Open or weak at 1.0, each written down in its run record:
 
 - Revision A's top gave SIGNOFF FAIL inside the one whole run, on the stale
   pending row alone; its SIGNOFF PASS is from the release run on the same
-  build. The sign-off runs were not repeated on a build from a clean
-  checkout of the tagged commit itself; their build is that of `52cf89d`.
+  build. In the later whole run from a clean checkout of `4cc3a0b` it
+  passed inside the one command, but revision B's slice run was ended by
+  the out-of-memory killer and revision B's top failed for want of its
+  report (run record Release 1.0).
 - The slices' timing views come from the place-and-route tool's own
   extraction and may be a few ps optimistic; the routed ECO's margins rest
   on trials (run record Eleventh pass).
@@ -112,7 +118,7 @@ Open or weak at 1.0, each written down in its run record:
   in a slice; the specification sets no limit for them (Veldt-LSU
   specification, Interleaved partial stores; design review R3-5).
 
-Commits after `v1.0` change the bench's stress run (revision B's stress
+Commits after `f5095ad` change the bench's stress run (revision B's stress
 run and the phase into cleared tiles), `make stress` and the documents,
 not the design, its constraints or its layouts.
 
@@ -159,5 +165,12 @@ it needs and then runs it. `make signoff` rebuilds every level of both revisions
 from a clean checkout to GDS, revision B's ECOs included, and runs the
 sign-off command and the project's own checks (routed floorplan checks,
 flat timing, scan shift, four-state and stress runs, the pin-for-pin
-comparison of the two slice abstracts), and `SIGNOFF_RECORD=1` records its figures in `runs/signoff.csv`. After it, `make signoff-release` runs the sign-off command with its release bars at every level of both revisions. `make model` runs the protocol models and `make stress` the stress
+comparison of the two slice abstracts), and `SIGNOFF_RECORD=1` records its figures in `runs/signoff.csv`. It needs
+a machine of 15 cores and 47 GB, about 45 GB of free disk, and about six
+hours. The machine's used memory reached 45 GB with one top's run alone,
+in its ir and routing checks, and 38.6 GB with both slices' runs beside
+the top's layout (run record Release 1.0), so the slices' runs go one
+after the other, beside the layouts and then the own checks, and each
+top's run goes alone. Each step's result in `build/signoff_all/` gives
+its time and peak memory. After it, `make signoff-release` runs the sign-off command with its release bars at every level of both revisions. `make model` runs the protocol models and `make stress` the stress
 runs, both outside CI.
