@@ -393,6 +393,9 @@ A slot that opens sets all its blocks ABSENT. A refill moves a block from
 ABSENT through FILL to CLEAN. A drain moves it to DIRTY. The encoder moves
 it from DIRTY to CLEAN at the cycle it reads the first word of the block,
 so a drain that follows makes it DIRTY again.
+In revision B a fast-clear entry moves its block from ABSENT to DIRTY in
+the cycle in which the last of its eight words is written (Stores into
+fast-clear blocks).
 
 Stores
 ~~~~~~
@@ -558,6 +561,77 @@ Streams of whole words into ABSENT blocks go straight into the banks and are
 measured by ``store_rate_new_tiles``, 0.375 stores a cycle (``make bench``),
 which has no limit.
 
+Stores into fast-clear blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1, revision B takes partial stores into fast-clear blocks
+without a refill. Revision A stays as released and refills such a block as
+described above. A tile that a CLEAR has opened or kept is resident, since
+its content is known on chip, so these stores fall under the rate of one
+store a cycle to a resident line.
+
+An entry is a fast-clear entry when, in the cycle in which it opens, its
+block is ABSENT with a fast-clear code in the slot, and neither the
+write-back buffer nor another entry holds the block. The choice is made
+once, at the opening, and the entry keeps it until it leaves. Every other
+entry of an ABSENT block is drained as before: it waits for the buffer, and
+its block is refilled before a partly written word merges into it.
+
+A fast-clear entry holds every byte written to its block since the CLEAR,
+so its words are written whole, each word's unwritten bytes taken from
+CLEAR_COLOR, and no word is read:
+
+* A store to a word of which the entry holds no earlier byte writes that
+  word, merged over CLEAR_COLOR, straight into its bank in the lookup
+  cycle, under the same conditions as a whole-word store. The bank then
+  holds that word of the entry.
+* The open blocks' pick writes the other words of the entry, one a cycle in
+  a free bank: written words that the bank does not yet hold, merged over
+  CLEAR_COLOR, and words that no store touched, as CLEAR_COLOR. Such a pick
+  takes its bank for its write alone.
+* The block becomes DIRTY in the cycle in which the last of its eight words
+  is written, and the entry then goes on as an entry of a DIRTY block. A
+  store to a word after that word's write leaves the word to be drained
+  again.
+* A fast-clear entry that moves to the write-back buffer takes all eight
+  words with it. The buffer writes them whole over CLEAR_COLOR, with no read
+  and no refill, and the block becomes DIRTY once all eight are written.
+
+The encoder takes only DIRTY blocks, so it never reads a fast-clear block
+before its eight words are in. A CLEAR of the tile discards fast-clear
+entries as any other entry (ordering rules).
+
+The four interleaved alternate-word streams into tiles just cleared then
+need, for each block of four stores, eight writes, four in each bank, and
+no read. Sixteen stores need sixteen writes of each bank, so the bound is
+exactly one store a cycle, as for the same streams into CLEAN blocks, and
+nothing is left for the encoder or cleaning. The second write of each
+cycle is the store's own word in the lookup cycle, and the pick writes the
+untouched words in the other bank.
+
+That bound holds while every CLEAR finds a free or clean slot. Once the
+eight slots hold written tiles, each CLEAR that misses waits until a slot
+is cleaned, and each block written must be encoded before its slot is
+reused, eight more bank reads a block at four pixels a cycle. A
+clear-then-draw stream through many tiles is then bound at 0.5 stores a
+cycle by the banks (eight writes and eight reads a block of four stores).
+Under the bank priority above, in which the encoder comes last, each
+CLEAR that misses waits while a tile's eight blocks are encoded (64
+cycles) and its metadata is written back, and such a stream is expected
+at about 0.33 stores a cycle.
+
+==============================================  ===============  =========
+figure (``make stress``)                         bound            checked
+==============================================  ===============  =========
+cleared-tile streams over whole bursts, while   1.0 a cycle      revision
+every CLEAR finds a free or clean slot                           B
+clear-then-draw through 16 tiles a core,        0.5 a cycle      reported
+sustained                                       at most
+==============================================  ===============  =========
+
+Revision A's cleared-tile rate, 0.264 stores a cycle, stays a listed
+weakness of revision A.
+
 Loads
 ~~~~~
 
@@ -711,6 +785,34 @@ rules, which the RTL follows.
 12. A CLEAR and a drain's write of one of the tile's blocks in the same
     cycle leave the block ABSENT. The write itself goes ahead, since the
     banks' copy of an ABSENT block is never read.
+
+In revision B from release 1.1, the rules with a CLEAR hold with the
+fast-clear entries as follows, and one rule is added.
+
+3. A CLEAR discards every open block of its tile, fast-clear entries
+   included, with any of their words that are not yet in the banks. It
+   waits while the write-back buffer holds a block of the tile, since the
+   buffer may be writing a fast-clear block whole, while a block of the
+   tile is in FILL, or while the encoder holds a block of the tile.
+5. A CLEAR of a tile and the encoder's start on a block of that tile never
+   take effect in the same cycle. The encoder never starts on a block that
+   a fast-clear entry is still writing, since that block is ABSENT.
+11. A drain's write and the encoder's first read of one block in the same
+    cycle leave the block DIRTY. The last word of a fast-clear entry makes
+    its block DIRTY in the cycle of its write, so the encoder can start on
+    the block no earlier than the next cycle.
+12. A CLEAR and a drain's write of one of the tile's blocks in the same
+    cycle leave the block ABSENT. This covers a fast-clear entry's store
+    written in the lookup cycle and its picks: the write goes ahead, and
+    a block whose last word is written in the cycle of the CLEAR stays
+    ABSENT.
+13. An entry is a fast-clear entry only if, in the cycle in which it opens,
+    its block is ABSENT with a fast-clear code and neither the write-back
+    buffer nor another entry holds the block. A state tested from a
+    register in each later cycle is not enough, because an entry opened
+    while the buffer holds the block would then write CLEAR_COLOR over the
+    buffer's bytes in the cycle after the buffer's last write (design
+    review FC-2).
 
 Rule 1 first gave the encoder its identifier before the block's first
 read. It was written against counterexample 1 of the protocol models, in
