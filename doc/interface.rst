@@ -138,6 +138,10 @@ STORE or LOAD during a refill of its block    the STORE merges over the
 CLEAR after STOREs to the tile, same core     the tile reads CLEAR_COLOR
 STORE after a CLEAR, same core                the STORE merges over
                                               CLEAR_COLOR
+LOAD after a CLEAR, same core, with or        the LOAD returns CLEAR_COLOR
+without STOREs to the word between them       with the bytes of every STORE
+                                              to the word since the CLEAR
+                                              merged over it
 LOAD of a block whose write to the L2 is      the LOAD waits for the write's
 incomplete                                    completion and returns the
                                               written data
@@ -150,6 +154,13 @@ requests against a flush                      held at the port until the
 A load returns the data of the latest store to that word that reached the
 owning slice before it. Memory that no store, CLEAR or earlier content
 defines reads as what the L2 holds.
+
+The outcomes above are the same in both revisions. From release 1.1,
+revision B writes partial stores into cleared tiles without first
+refilling their blocks, which changes only how many stores a cycle such a
+stream takes, never what a load returns. With MIN_BASE at 0 the L2 image
+after a flush is revision A's bit for bit, although its writes may reach
+the L2 in another order.
 
 Loads that hit return within 8 cycles: from the cycle in which a LOAD is
 accepted to the first cycle in which its response is valid, an uncontended
