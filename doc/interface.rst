@@ -156,11 +156,17 @@ owning slice before it. Memory that no store, CLEAR or earlier content
 defines reads as what the L2 holds.
 
 The outcomes above are the same in both revisions. From release 1.1,
-revision B writes partial stores into cleared tiles without first
-refilling their blocks, which changes only how many stores a cycle such a
-stream takes, never what a load returns. With MIN_BASE at 0 the L2 image
-after a flush is revision A's bit for bit, although its writes may reach
-the L2 in another order.
+revision B writes partial stores into fast-clear blocks, whether cleared by
+a CLEAR or read with a fast-clear code from memory, without first
+refilling them, and answers loads of them without a refill. That changes
+how many stores a cycle such a stream takes and when a load returns, never
+what it returns. With MIN_BASE at 0 the L2 image after a flush is revision
+A's bit for bit over the metadata words and, for every block, the sectors
+that its code names (the first ``n`` for code ``n``, all four for raw),
+although the writes may reach the L2 in another order. Sectors beyond a
+block's code, and the sectors of a fast-clear block, may differ, since
+background cleaning may write a block in one revision that a later CLEAR
+makes fast-clear before the other revision writes it.
 
 Loads that hit return within 8 cycles: from the cycle in which a LOAD is
 accepted to the first cycle in which its response is valid, an uncontended
@@ -233,7 +239,10 @@ clears MIN_BASE, and software that keeps the bit writes 0x3.
 
 CLEAR_COLOR and META_BASE take a write only while BUSY is 0 and FLUSHED is
 1. A write at any other time is ignored and sets STATUS.REJECTED. The next
-write that CLEAR_COLOR or META_BASE takes clears REJECTED.
+write that CLEAR_COLOR or META_BASE takes clears REJECTED. Software
+issues no core request while such a write is in flight: a request
+accepted before the register port acknowledges a CLEAR_COLOR write may
+find either value in its fast-clear blocks, in either revision.
 
 One CLEAR_COLOR applies to every fast-clear block in memory, including
 blocks cleared before the last flush. Before it changes CLEAR_COLOR,

@@ -361,6 +361,7 @@ banks.
 
 Each bank takes one access a cycle, in the order of priority given in
 Stores. The banks have no write mask, so every write carries a whole word.
+A write launched in a cycle is in the bank from the next cycle on.
 
 ========================================  ======================  ==========
 traffic                                   bank accesses           per
@@ -370,6 +371,7 @@ drain of a partly written word            1 read and 1 write      word
 load                                      1 read                  load
 refill                                    8 writes                block
 encoder                                   8 reads                 block
+fast-clear block, revision B              8 writes, no read       block
 ========================================  ======================  ==========
 
 A stream of fully written blocks at one store a cycle takes one access a
@@ -392,7 +394,8 @@ DIRTY   the banks hold data newer than the L2
 A slot that opens sets all its blocks ABSENT. A refill moves a block from
 ABSENT through FILL to CLEAN. A drain moves it to DIRTY. The encoder moves
 it from DIRTY to CLEAN at the cycle it reads the first word of the block,
-so a drain that follows makes it DIRTY again.
+so a drain that follows makes it DIRTY again. A store's straight write into
+a CLEAN block makes it DIRTY, as a drain's write does.
 In revision B a fast-clear entry moves its block from ABSENT to DIRTY in
 the cycle in which the last of its eight words is written (Stores into
 fast-clear blocks).
@@ -414,7 +417,8 @@ the bank in the lookup cycle when the bank is free, the block is neither in
 FILL nor held by the write-back buffer, and no refill starts in that cycle
 on an ABSENT block. The bank then holds that word of the entry, as it does a
 word that the open block's drain has written (see below). A held word counts
-only while the block is CLEAN or DIRTY. A refill that starts on the block
+only while the block is CLEAN or DIRTY, or, in revision B, while a
+fast-clear entry holds it (Stores into fast-clear blocks). A refill that starts on the block
 makes the entry's words unheld again, because the refill writes over them,
 and an entry of an ABSENT block takes every written word with it when it
 moves to the write-back buffer.
@@ -586,16 +590,30 @@ CLEAR_COLOR, and no word is read:
   cycle, under the same conditions as a whole-word store. The bank then
   holds that word of the entry.
 * The open blocks' pick writes the other words of the entry, one a cycle in
-  a free bank: written words that the bank does not yet hold, merged over
-  CLEAR_COLOR, and words that no store touched, as CLEAR_COLOR. Such a pick
-  takes its bank for its write alone.
-* The block becomes DIRTY in the cycle in which the last of its eight words
-  is written, and the entry then goes on as an entry of a DIRTY block. A
-  store to a word after that word's write leaves the word to be drained
-  again.
-* A fast-clear entry that moves to the write-back buffer takes all eight
-  words with it. The buffer writes them whole over CLEAR_COLOR, with no read
-  and no refill, and the block becomes DIRTY once all eight are written.
+  a free bank: first written words that the bank does not yet hold, merged
+  over CLEAR_COLOR, then words that no store has touched, as CLEAR_COLOR,
+  in ascending word order. Such a pick needs no read. A pick never takes
+  the bank that a store in the lookup stage writes straight into in that
+  cycle, because the bound below needs both writes in every cycle.
+* A fast-clear entry's held words count while its block is ABSENT. The
+  block becomes DIRTY in the cycle in which the last of its eight words is
+  written, and the entry then goes on as an entry of a DIRTY block, which
+  is dropped once every written word is held. A store to a word after that
+  word's write leaves the word to be drained again.
+* A fast-clear entry that moves to the write-back buffer takes its written
+  bytes and its held words with it. The buffer writes the words that the
+  bank does not hold, over CLEAR_COLOR, with no read and no refill, and the
+  block becomes DIRTY with the last of them. A fast-clear entry whose
+  eighth word is written in the cycle in which it would move is dropped
+  instead, and the buffer stays free.
+
+No refill starts on a block while a fast-clear entry or the write-back
+buffer holds it as a fast-clear block. Loads of such blocks are answered
+from CLEAR_COLOR (Loads), and every other entry of the block waits for the
+buffer. A drain decides whether its block needs a refill when it starts,
+from the block's state in that cycle, and a block that the buffer writes
+whole counts as DIRTY for a decision taken in the cycle of its last
+write.
 
 The encoder takes only DIRTY blocks, so it never reads a fast-clear block
 before its eight words are in. A CLEAR of the tile discards fast-clear
@@ -638,7 +656,15 @@ Loads
 A load to a CLEAN or DIRTY block reads its word from the bank and takes, in
 the same cycle, every byte that an open block or the write-back buffer
 holds, the open block winning. A load to an ABSENT block starts its refill
-and waits in the lookup stage, as does a load to a block in FILL. A load
+and waits in the lookup stage, as does a load to a block in FILL.
+
+In revision B, from release 1.1, a load of a block that is ABSENT with a
+fast-clear code in its slot starts no refill. It is answered in its
+lookup cycle from CLEAR_COLOR, with every byte that an open block or the
+write-back buffer holds merged over it, the open block winning. Every byte
+written to such a block since its CLEAR is held by an entry or the buffer
+until the block becomes DIRTY, so the load returns what revision A's
+refill would give. Revision A refills the block with CLEAR_COLOR. A load
 that misses waits until its tile is open and then proceeds in the same way.
 The slice pipeline is in order, so a waiting request holds the requests
 behind it.
@@ -802,10 +828,11 @@ fast-clear entries as follows, and one rule is added.
     its block DIRTY in the cycle of its write, so the encoder can start on
     the block no earlier than the next cycle.
 12. A CLEAR and a drain's write of one of the tile's blocks in the same
-    cycle leave the block ABSENT. This covers a fast-clear entry's store
-    written in the lookup cycle and its picks: the write goes ahead, and
-    a block whose last word is written in the cycle of the CLEAR stays
-    ABSENT.
+    cycle leave the block ABSENT. This covers the picks and the buffer's
+    writes of a fast-clear block: the write goes ahead, and a block whose
+    last word is written in the cycle of the CLEAR stays ABSENT. A store's
+    straight write never meets a CLEAR, since both are requests of the
+    lookup stage, which holds one at a time.
 13. An entry is a fast-clear entry only if, in the cycle in which it opens,
     its block is ABSENT with a fast-clear code and neither the write-back
     buffer nor another entry holds the block. A state tested from a
