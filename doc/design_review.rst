@@ -235,3 +235,89 @@ R3-9    The bank priority is given three ways. Tile   low       Tile banks now r
         buffer in the offer cycle makes a merge                 pair is written in the next cycle
         write that comes first.                                 was dropped.
 ======  ============================================  ========  ==================================  ==============================
+
+Stores into fast-clear blocks
+-----------------------------
+
+Release 1.1 changes revision B's store path, so the plan of the change
+(Veldt-LSU specification, Stores into fast-clear blocks) was reviewed in
+the same way before its specification and RTL, by working cases through
+the plan, the specification, the interface and the released RTL (FC-1 to
+FC-3). The specification as then written was read again against the
+requirements alone, with the bound recomputed by a small cycle model of
+the stated rules, which found FC-4 to FC-9. The specification was changed
+as each fix says.
+
+======  ============================================  ========  ==================================  ==============================
+id      failing case                                  severity  fix                                 covered by
+======  ============================================  ========  ==================================  ==============================
+FC-1    Four streams into just-cleared tiles need 32  high      The second write is the store's     make stress, cleared-tile
+        bank writes a burst of 16 stores, two a                 own word, merged over CLEAR_COLOR   phase over whole bursts on
+        cycle. The open blocks' drain makes one pick            and written straight into its bank  revision B, bound 1.0; the
+        a cycle, so the write-back buffer must take             in the lookup cycle; the pick       patch synthesized and placed
+        the rest and stops the picks: about 0.67                writes the untouched words into     in revision B's outline
+        stores a cycle, and no split between picks              the other bank.
+        and buffer beats 0.76.
+FC-2    Cleaning pushes entry E0 of fast-clear block  high      An entry is a fast-clear entry      fast_clear run, the push and a
+        X (pixel 0) to the buffer. A store to word 2            only if, at its opening, its block  store in each cycle of the
+        opens E2 while the buffer holds X, sees X               is ABSENT with a fast-clear code    buffer's drain; pipeline model
+        ABSENT and fast-clear, and after the buffer             and neither the buffer nor another  with the fast-clear drain
+        writes words 0, 1 and 3 to 7 as CLEAR_COLOR,            entry holds it (ordering rule 13).
+        losing pixel 0. A state tested from a
+        register each cycle still lets E2's first
+        write through after the buffer's last.
+FC-3    Once the eight slots hold written tiles,      medium    The 1.0 bound holds while every     make stress: the cleared-tile
+        each CLEAR misses with no clean slot and                CLEAR finds a free or clean slot,   phase sized to that window;
+        waits while a tile is encoded, so a                     and the stress phase is sized to    clear-then-draw through 16
+        clear-then-draw stream runs at about 0.33               it. The sustained bound of 0.5 and  tiles a core, reported against
+        against a bound of 0.5 by the banks.                    the expected 0.33 are stated.       0.5
+FC-4    A fast-clear entry moves to the buffer, which high      A load of a block that is ABSENT    fast_clear run, loads of a
+        writes words 0 to 3; a load of word 5 sees              with a fast-clear code starts no    fast-clear block with open
+        the block ABSENT and starts a refill, which             refill and is answered from         entries, with the buffer
+        writes CLEAR_COLOR over the buffer's word 0.            CLEAR_COLOR with the entries' and   holding it and with neither
+        Later loads and the flush lose the byte.                buffer's bytes merged over it.
+FC-5    With the pick ahead of the lookup in bank     medium    A pick never takes the bank that    make stress, cleared-tile
+        priority, a pick takes the bank that the                the lookup's straight write needs;  phase, 1.000 over whole bursts
+        lookup's straight write needs; a moved entry            picks take written words first,     on revision B
+        has the buffer write all eight words again;             then untouched words in ascending
+        untouched words picked ahead of their                   order; a fast-clear entry's held
+        stores are written twice. The stated rules              words count while ABSENT, the
+        give 0.64 stores a cycle, not 1.0.                      buffer writes only words not held,
+                                                                and an entry whose eighth word is
+                                                                written as it would move is
+                                                                dropped.
+FC-6    A load's refill makes a fast-clear entry's    medium    No refill starts on a block that a  fast_clear run, loads of a
+        block CLEAN; the entry's rewritten words are            fast-clear entry or the buffer      fast-clear block and a flush;
+        all held, so the entry is dropped while the             holds as fast-clear, and a store's  L2 image against the reference
+        block stays CLEAN and its byte never reaches            straight write into a CLEAN block   model
+        the L2.                                                 makes it DIRTY.
+FC-7    The buffer takes a normal entry of block X    medium    A drain decides on a refill when    fast_clear run, a store in
+        in the cycle of its last write of fast-clear            it starts, from the block's state   each cycle of the buffer's
+        X; a refill decided from that cycle's                   in that cycle, and a block the      drain
+        registered ABSENT writes CLEAR_COLOR over               buffer writes whole counts as
+        the buffer's words.                                     DIRTY in the cycle of its last
+                                                                write.
+FC-8    The bit-for-bit image of revision A with      low       The interface states the            registers run, MIN_BASE at 0,
+        MIN_BASE at 0 cannot hold for sectors                   comparison over the metadata words  image compared over the named
+        beyond a block's code: cleaning may write a             and the sectors that each block's   sectors
+        block in one revision before a CLEAR and                code names.
+        not in the other.
+FC-9    The plan leaves open the cycle in which a     low       A write launched in a cycle is in   review of the specification's
+        lookup write reaches the bank, what a                   the bank from the next; a store's   text
+        request sees of a CLEAR_COLOR write in                  straight write never meets a
+        flight, and calls fast-clear blocks cleared             CLEAR; requests accepted before a
+        tiles although a fast-clear code can come               CLEAR_COLOR write is acknowledged
+        from memory.                                            may see either value; the
+                                                                interface names fast-clear blocks
+                                                                from either source.
+======  ============================================  ========  ==================================  ==============================
+
+Checked and found sound in these readings: the bound's arithmetic (four
+writes a bank a block, sixteen a burst, exactly one store a cycle) and the
+0.5 and 0.33 figures; a CLEAR with open entries or a buffered block of its
+tile (rule 3 waits, and every entry opened after the CLEAR writes all
+eight words); a CLEAR and a drain write in one cycle (rule 12); the
+encoder kept off the block until all eight words are in; CLEAR_COLOR
+written only while the unit is flushed; MIN_BASE, ``rst_n`` and
+``reg_rst_n`` alone; refill pairs beside the stream; the code select at
+the lookup beside the existing block-state select.
