@@ -42,6 +42,26 @@ slice-sources: build/veldt_lsu/2_pdn.def build/lsu_slice/views/lsu_slice.lef
 top-sources: build/veldt_lsu/2_pdn.def
 	python3 scripts/top_sources.py $^ signoff/veldt_lsu.sources.toml
 
+# The top's west and east pins are frozen at their places in release 1.0
+# (commit f5095ad). The table is read off that release's top floorplan DEF,
+# given as RELEASE_TOP_DEF, and the generator stops if a side pin is off its
+# edge, another port stands on the west or east edge, or either edge has none.
+.PHONY: top-side-pins top-side-pins-bad
+top-side-pins:
+	$(if $(RELEASE_TOP_DEF),,$(error give RELEASE_TOP_DEF the 1_floorplan.def of release 1.0's top))
+	python3 scripts/top_side_pins.py $(RELEASE_TOP_DEF) flow/top_side_pins.tcl
+
+# The generator must refuse a floorplan with a west pin off its edge, another
+# port on the west edge and no east pins.
+top-side-pins-bad:
+	mkdir -p build
+	rm -f build/top_side_pins_bad.tcl
+	! python3 scripts/top_side_pins.py tests/cases/side_pins_bad/veldt_lsu.def build/top_side_pins_bad.tcl > build/top_side_pins_bad.log 2>&1
+	grep -H 'pin reg_ack is not on the west edge' build/top_side_pins_bad.log
+	grep -H 'pin clk is on the west edge, which holds only reg_\* pins' build/top_side_pins_bad.log
+	grep -H 'no scan_\* pins on the east edge' build/top_side_pins_bad.log
+	test ! -e build/top_side_pins_bad.tcl
+
 # testbench through the sign-off command
 bench:
 	$(SIGNOFF) run signoff/veldt_lsu.toml --only lock,design,bench --out build/signoff/bench_top
