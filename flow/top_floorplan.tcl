@@ -87,7 +87,7 @@ foreach layer $keepout_layers {
 # channels sit on the south edge either side of the clock and reset in the
 # centre channel.
 proc place_edge_pins {names edge start end} {
-  global die_height m7_strap_offset m7_strap_pitch m7_strap_width m7_strap_spacing top_pin_layer pin_strap_clearance
+  global die_height m7_strap_offset m7_strap_pitch m7_strap_width m7_strap_spacing top_pin_layer pin_strap_clearance placed_ports
   set tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $top_pin_layer]]
   lassign [$tracks getGridPatternX 0] track_origin track_count track_step
   set track_pitch [ord::dbu_to_microns $track_step]
@@ -106,6 +106,7 @@ proc place_edge_pins {names edge start end} {
   foreach name $names {
     set x [lindex $slots [expr {int($index * $step + $step / 2)}]]
     place_pin -pin_name $name -layer $top_pin_layer -location "$x $y" -force_to_die_boundary
+    lappend placed_ports $name
     incr index
   }
 }
@@ -118,6 +119,7 @@ proc port_names {patterns} {
   return $names
 }
 
+set placed_ports {}
 set quarter [expr {$die_width / 4}]
 for {set core 0} {$core < 4} {incr core} {
   set names [port_names [lmap signal {req_valid req_ready req_op* req_addr* req_mask* req_data* req_tag* rsp_valid rsp_ready rsp_tag* rsp_data*} { string cat core${core}_ $signal }]]
@@ -130,19 +132,39 @@ place_edge_pins [port_names {l2_rd_req_valid l2_rd_req_credit l2_rd_req_addr* l2
 place_edge_pins [port_names {l2_wr_valid l2_wr_credit l2_wr_addr* l2_wr_mask* l2_wr_id* l2_wr_data* l2_wr_done_valid l2_wr_done_id*}] \
   bottom [expr {$centre + $channel / 2}] [expr {$centre + $channel / 2 + $l2_pin_stretch}]
 
-# The register port stands on the west end of the spine and scan on the east end.
-# The side pins keep clear of the M6 straps that the power grid lays across
-# the spine later.
-set_io_pin_constraint -pin_names [port_names {reg_*}] -region left:$spine_bottom-$spine_top
-set_io_pin_constraint -pin_names [port_names {scan_*}] -region right:$spine_bottom-$spine_top
-set strap_pair [expr {2 * $m6_strap_width + $m6_strap_spacing}]
-set exclusions {}
-for {set y $m6_strap_offset} {$y < $die_height} {set y [expr {$y + $m6_strap_pitch}]} {
-  set low [format %.3f [expr {$y - $m6_strap_width / 2 - $pin_strap_clearance}]]
-  set high [format %.3f [expr {$y - $m6_strap_width / 2 + $strap_pair + $pin_strap_clearance}]]
-  lappend exclusions -exclude left:$low-$high -exclude right:$low-$high
+# side pins
+# The register port stands on the west end of the spine and scan on the east
+# end, where the pin placer put them at release 1.0, clear of the M6 straps
+# across the spine. They are frozen there, so that a new netlist moves no pin.
+# Their shapes are made in the database, because place_pin gives a shape an
+# even number of database units: the 69 nm M6 pins would grow by 1 nm, which
+# moves the placement of the whole top.
+source flow/top_side_pins.tcl
+foreach entry $top_side_pins {
+  lassign $entry name layer x y width height
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "side pin table names $name, which the design lacks" }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] \
+    [ord::microns_to_dbu [expr {$x - $width / 2}]] [ord::microns_to_dbu [expr {$y - $height / 2}]] \
+    [ord::microns_to_dbu [expr {$x + $width / 2}]] [ord::microns_to_dbu [expr {$y + $height / 2}]]
+  $pin setPlacementStatus FIRM
+  lappend placed_ports $name
 }
-place_pins -hor_layers $top_side_pin_layers -ver_layers $top_pin_layer {*}$exclusions
+
+# every port placed once
+foreach name $placed_ports {
+  dict incr placements $name
+}
+set misplaced {}
+foreach port [get_ports *] {
+  set name [get_name $port]
+  set count [expr {[dict exists $placements $name] ? [dict get $placements $name] : 0}]
+  if {$count != 1} { lappend misplaced "$name $count times" }
+}
+if {[llength $misplaced] || [dict size $placements] != [llength [get_ports *]]} {
+  error "[llength $placed_ports] pins placed for [llength [get_ports *]] ports, [llength $misplaced] ports not placed once, such as [lrange $misplaced 0 4]"
+}
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master

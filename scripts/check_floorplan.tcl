@@ -47,6 +47,26 @@ proc signal_bterms {block} {
   lmap bterm [$block getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm} }
 }
 
+# Pins of a frozen table must keep its layer and centre. place_pin gives a shape
+# an even number of database units, so a centre may move by half a unit.
+proc moved_pins {block entries} {
+  set moved {}
+  foreach entry $entries {
+    lassign $entry name layer x y width height
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { lappend moved "$name missing"; continue }
+    set boxes [pin_boxes $bterm]
+    if {[llength $boxes] != 1} { lappend moved "$name has [llength $boxes] shapes"; continue }
+    set box [lindex $boxes 0]
+    set centre_x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+    set centre_y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+    if {[[$box getTechLayer] getName] ne $layer || abs($centre_x - $x) > 0.001 || abs($centre_y - $y) > 0.001} {
+      lappend moved $name
+    }
+  }
+  return $moved
+}
+
 proc insts_of {block pattern} {
   lmap inst [$block getInsts] { expr {[string match $pattern [[$inst getMaster] getName]] ? $inst : [continue]} }
 }
@@ -253,22 +273,8 @@ if {$level eq "slice"} {
 
   # frozen pins
   source flow/slice_pins.tcl
-  set moved {}
-  set frozen_names {}
-  foreach entry $slice_frozen_pins {
-    lassign $entry name layer x y width height
-    lappend frozen_names $name
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} { lappend moved "$name missing"; continue }
-    set boxes [pin_boxes $bterm]
-    if {[llength $boxes] != 1} { lappend moved "$name has [llength $boxes] shapes"; continue }
-    set box [lindex $boxes 0]
-    set centre_x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
-    set centre_y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
-    if {[[$box getTechLayer] getName] ne $layer || abs($centre_x - $x) > 0.001 || abs($centre_y - $y) > 0.001} {
-      lappend moved $name
-    }
-  }
+  set moved [moved_pins $block $slice_frozen_pins]
+  set frozen_names [lmap entry $slice_frozen_pins { lindex $entry 0 }]
   foreach bterm [signal_bterms $block] {
     if {[$bterm getName] ni $frozen_names} { lappend moved "[$bterm getName] not in the table" }
   }
@@ -414,9 +420,9 @@ if {$level eq "slice"} {
       } elseif {$name in {clk rst_n}} {
         set ok [expr {$south && abs($x - $die_centre) <= $channel / 2}]
       } elseif {[string match reg_* $name]} {
-        set ok [expr {[$box xMin] == [$die xMin] && $spine}]
+        set ok [expr {[$box xMin] == [$die xMin] && $spine && $layer in $top_side_pin_layers}]
       } elseif {[string match scan_* $name]} {
-        set ok [expr {[$box xMax] == [$die xMax] && $spine}]
+        set ok [expr {[$box xMax] == [$die xMax] && $spine && $layer in $top_side_pin_layers}]
       } else {
         set ok 0
       }
@@ -424,6 +430,16 @@ if {$level eq "slice"} {
     }
   }
   report pin_sides [expr {![llength $stray]}] "[llength $stray] pins off their edge[expr {[llength $stray] ? ", such as [lrange $stray 0 4]" : ""}]"
+
+  # frozen side pins
+  source flow/top_side_pins.tcl
+  set moved [moved_pins $block $top_side_pins]
+  set side_names [lmap entry $top_side_pins { lindex $entry 0 }]
+  foreach bterm [signal_bterms $block] {
+    if {[regexp {^(reg|scan)_} [$bterm getName]] && [$bterm getName] ni $side_names} { lappend moved "[$bterm getName] not in the table" }
+  }
+  report frozen_pins [expr {[llength $moved] == 0}] \
+    "[llength $moved] of [llength $top_side_pins] west and east pins off their frozen place[expr {[llength $moved] ? ", such as [lrange $moved 0 4]" : ""}]"
 
   # scan
   lassign [trace_chains $block $top_scan_chains $slice_scan_chains] complete flops faults
