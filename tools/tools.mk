@@ -174,7 +174,7 @@ top_layout_env = NETLIST=$(TOP)/synth.v SDC_FILE=$(TOP_SDC) LEVEL=top DESIGN_NAM
   FAST_LIB_FILES="$(call corner_libs,FF) $(SLICE)/views/lsu_slice_FF.lib" BLOCK_LEFS=$(SLICE)/views/lsu_slice.lef
 
 _ := $(call inputs_stamp,$(TOP)/synth.inputs,$(TOP_LIST) $(TOP_SOURCES) tools/synth_top.tcl $(TOP_SDC))
-_ := $(call inputs_stamp,$(TOP)/floorplan.inputs,flow/settings.tcl flow/top_floorplan.tcl flow/scan_swap.tcl $(TOP_SDC))
+_ := $(call inputs_stamp,$(TOP)/floorplan.inputs,flow/settings.tcl flow/top_floorplan.tcl flow/top_side_pins.tcl flow/scan_swap.tcl $(TOP_SDC))
 _ := $(call inputs_stamp,$(TOP)/pdn.inputs,flow/settings.tcl flow/top_pdn.tcl)
 _ := $(call inputs_stamp,$(TOP)/place.inputs,flow/settings.tcl flow/top_place.tcl flow/scan_stitch.tcl flow/vt_mix.tcl $(TOP_SDC))
 _ := $(call inputs_stamp,$(TOP)/cts.inputs,flow/settings.tcl flow/top_cts.tcl flow/gate_clock.tcl flow/scan_stitch.tcl flow/vt_mix.tcl tools/hooks/top_tree.tcl $(TOP_SDC))
