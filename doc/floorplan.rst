@@ -181,8 +181,20 @@ ports                          layer      place
 
 North and south pins stand over the slices, where the pin placer sees no
 free slots, so the floorplan script spaces them out itself on M7 tracks and
-keeps them 0.2 um clear of the M7 straps. The side pins keep 0.2 um clear
-of the M6 strap pairs that cross the spine.
+keeps them 0.2 um clear of the M7 straps.
+
+The west and east pins stand where the pin placer put them at release 1.0,
+at least 0.19 um clear of the M6 strap pairs that cross the spine. Their
+places are frozen in ``flow/top_side_pins.tcl``, which ``make top-side-pins``
+writes with ``scripts/top_side_pins.py`` from that release's floorplan DEF
+(``RELEASE_TOP_DEF``). The generator stops if a side pin is off its edge,
+another port stands on the west or east edge, or either edge has none. The
+floorplan script makes each pin's shape in the database from the table,
+because ``place_pin`` rounds a shape to an even number of database units and
+would make the 69 nm M6 pins 1 nm longer, which moves the whole placement.
+The script stops unless every port of the top is placed exactly once, and
+the floorplan check holds each west and east pin to its layer and centre in
+the table.
 
 Scan chains
 -----------

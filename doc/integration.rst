@@ -103,11 +103,15 @@ The north pins of each core run from west to east in this order:
 centre channel, then ``l2_wr_valid``, ``l2_wr_credit``, ``l2_wr_addr``,
 ``l2_wr_mask``, ``l2_wr_id``, ``l2_wr_data``, ``l2_wr_done_valid`` and
 ``l2_wr_done_id``. Bits of a bus rise from west to east. The west and east
-pins were placed by the pin placer and are interleaved within their spans.
-Their places within the spans are not frozen: the placer puts them again at
-each build of the top, and the lower end of the ``reg_*`` span moved from
-y 170.028 in the build of commit ``dd068d3`` to 169.068 um at release 1.0.
-The north and south pins and every pin of the slice are frozen.
+pins are interleaved within their spans, where the pin placer put them at
+release 1.0.
+
+Every pin of the top is fixed by the floorplan script, and so is every pin
+of the slice. The north and south pins are spaced out on M7 tracks by rule.
+The west and east pins are placed from a table of their places at release
+1.0 (Veldt-LSU floorplan, Top pins), so a new netlist moves none of them.
+Their shapes equal those of release 1.0, whose DEF marked them as placed,
+and the DEF now marks them as fixed like the other pins.
 The block has 1,087 input and 957 output signal pins.
 
 The M7 supply straps and the abstract's obstructions reach 9 nm beyond the

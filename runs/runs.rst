@@ -468,6 +468,26 @@ Records
      - 0
      - 0 (router)
      - 65,594 cells placed
+   * - ``top-side-pins``, ``place_pin``
+     - top
+     - release 1.0's netlist
+     - GDS, another layout
+     - +8.3 (ECO estimate)
+     - 0
+     - +3.4 (ECO estimate)
+     - 0
+     - 0 (router)
+     - 61,392 cells placed
+   * - ``top-side-pins``, shapes in the database
+     - top
+     - release 1.0's netlist
+     - GDS, equal to release 1.0's
+     - +7.0 (ECO estimate)
+     - 0
+     - +4.2 (ECO estimate)
+     - 0
+     - 0 (router)
+     - 64,121 cells placed
 
 .. toctree::
    :maxdepth: 1
@@ -493,3 +513,4 @@ Records
    pass-10
    pass-11
    release-1.0
+   top-side-pins
