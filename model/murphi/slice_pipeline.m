@@ -18,6 +18,22 @@ const
   -- leaves them, which gives the run one request more on that path
   TILE_1_OPEN : false;
 
+  -- true starts after a load of tile 0 and a CLEAR of tile 1, with both slots
+  -- taken, which gives the run two requests more on that path
+  TILE_1_CLEARED : false;
+
+  -- true gives revision B's fast-clear drain of ABSENT blocks whose code is
+  -- fast-clear
+  FAST_CLEAR_DRAIN : false;
+
+  -- false takes an entry's fast-clear drain each cycle from its block's state
+  -- of the cycle before, and tests the buffer only at the pick
+  FAST_CLEAR_AT_OPENING : true;
+
+  -- false opens a fast-clear entry without testing the buffer and the other
+  -- entries for the block
+  FAST_CLEAR_HOLDER_TEST : true;
+
   -- a byte decoded through the wrong metadata code
   JUNK : 2;
 
@@ -48,8 +64,8 @@ type
   fetch_stage : enum {FETCH_WRITEBACK, FETCH_READ, FETCH_WAIT};
   flush_stage : enum {FLUSH_IDLE, FLUSH_DRAIN, FLUSH_CLEAN};
   write_kind : enum {BLOCK_WRITE, TILE_METADATA, WORD_METADATA};
-  lookup_action : enum {STALL, LOAD_READ, LOAD_REFILL, STORE_MERGE, STORE_NEW,
-                        STORE_EVICT, CLEAR_HIT, MISS_CLEAR, MISS_OPEN};
+  lookup_action : enum {STALL, LOAD_READ, LOAD_REFILL, LOAD_CLEAR, STORE_MERGE,
+                        STORE_NEW, STORE_EVICT, CLEAR_HIT, MISS_CLEAR, MISS_OPEN};
   metadata_path : enum {NO_WRITEBACK, INTO_LINE, HELD, TO_L2};
   write_source : enum {NO_WRITE, LINE_WRITE, TILE_WRITE, BLOCK_BEAT};
 
@@ -86,12 +102,14 @@ type
     banked : array [word_number] of boolean;
     present : boolean;
     settled : boolean;
+    fast : boolean;
   end;
 
   pick_entry : record
     entry : entry_index;
     word : word_number;
     base : word_data;
+    fast : boolean;
   end;
 
   buffer_entry : record
@@ -378,15 +396,37 @@ begin
   return slots[slot].state = CLEAN | slots[slot].state = DIRTY;
 end;
 
--- every written word of the open block is in the bank
-function entry_banked(entry : entry_index) : boolean;
+-- a word that the open block drains, where a fast-clear entry also writes
+-- the words that no store touched
+function to_drain(entry : entry_index; word : word_number) : boolean;
 begin
-  return forall word : word_number do
-    !word_written(entries[entry].data, word) | entries[entry].banked[word]
-  end;
+  return !entries[entry].banked[word]
+         & (word_written(entries[entry].data, word) | entries[entry].fast);
 end;
 
-procedure open_entry_at(entry : entry_index; slot : slot_index);
+-- every word that the open block drains is in the bank
+function entry_banked(entry : entry_index) : boolean;
+begin
+  return forall word : word_number do !to_drain(entry, word) end;
+end;
+
+function clear_word() : word_data;
+var
+  result : word_data;
+begin
+  for byte : byte_number do
+    result[byte] := CLEAR_COLOR;
+  end;
+  return result;
+end;
+
+function fast_clear_block(slot : slot_index) : boolean;
+begin
+  return FAST_CLEAR_DRAIN & slots[slot].state = ABSENT
+         & slots[slot].metadata = FAST_CLEAR;
+end;
+
+procedure open_entry_at(entry : entry_index; slot : slot_index; fast : boolean);
 begin
   undefine entries[entry];
   entries[entry].slot := slot;
@@ -395,19 +435,32 @@ begin
   end;
   entries[entry].present := false;
   entries[entry].settled := false;
+  entries[entry].fast := fast;
 end;
 
--- words that the bank holds stay out of the buffer
+-- words that the bank holds stay out of the buffer, but a fast-clear block
+-- goes in whole over CLEAR_COLOR, so that the buffer writes it without a
+-- refill
 procedure move_to_buffer(entry : entry_index);
 begin
   buffer.slot := entries[entry].slot;
   buffer.data := entries[entry].data;
   undefine buffer.merged;
-  for word : word_number do
-    if entries[entry].banked[word] then
-      undefine buffer.data[word];
-    endif;
-  end;
+  if fast_clear_block(buffer.slot) then
+    for word : word_number do
+      for byte : byte_number do
+        if isundefined(buffer.data[word][byte]) then
+          buffer.data[word][byte] := CLEAR_COLOR;
+        endif;
+      end;
+    end;
+  else
+    for word : word_number do
+      if entries[entry].banked[word] then
+        undefine buffer.data[word];
+      endif;
+    end;
+  endif;
 end;
 
 -- a block that the encoder holds keeps its slot from being clean until the
@@ -570,6 +623,7 @@ end;
 startstate
 var
   chosen : slot_index;
+  second : slot_index;
 begin
   clear_state();
   requests_left := REQUEST_LIMIT;
@@ -610,6 +664,39 @@ begin
     end;
     touch(chosen);
     line_word := word_of(1);
+    for tile : 0..1 do
+      line_codes[half_of(tile)] := l2_metadata[tile];
+    end;
+    line_dirty := false;
+  endif;
+
+  -- tile 0 loaded into one slot and then tile 1 cleared into the other, in
+  -- the cycle in which the CLEAR has taken its slot
+  if TILE_1_CLEARED then
+    undefine chosen;
+    undefine second;
+    for slot : slot_index do
+      if isundefined(chosen) then
+        chosen := slot;
+      elsif isundefined(second) then
+        second := slot;
+      endif;
+    end;
+    slots[chosen].tile := 0;
+    slots[chosen].opening := false;
+    slots[chosen].metadata := l2_metadata[0];
+    slots[chosen].metadata_dirty := false;
+    slots[chosen].state := CLEAN;
+    for word : word_number do
+      banks[chosen][word] := expected[0][word];
+    end;
+    slots[second].tile := 1;
+    slots[second].opening := false;
+    slots[second].metadata := FAST_CLEAR;
+    slots[second].metadata_dirty := true;
+    slots[second].state := ABSENT;
+    touch(second);
+    line_word := word_of(0);
     for tile : 0..1 do
       line_codes[half_of(tile)] := l2_metadata[tile];
     end;
@@ -729,6 +816,22 @@ var
   stored_word : word_number;
   present_now : array [entry_index] of boolean;
   settled_now : array [entry_index] of boolean;
+  fast_now : array [entry_index] of boolean;
+  write_absent : boolean;
+  opening_fast : boolean;
+  direct : boolean;
+  buffer_writing : boolean;
+  clear_pick : boolean;
+  fast_store : boolean;
+  fast_move : boolean;
+  fast_handover : boolean;
+  fast_dirty : boolean;
+  store_on_clear_write : boolean;
+  clear_on_clear_write : boolean;
+  open_behind_buffer : boolean;
+  open_after_buffer : boolean;
+  store_on_move : boolean;
+  load_over_entry : boolean;
 begin
   undefine encoder_read;
   undefine encoder_start;
@@ -748,6 +851,21 @@ begin
   undefine stored_entry;
   undefine stored_word;
   handover := false;
+  write_absent := false;
+  opening_fast := false;
+  direct := false;
+  buffer_writing := false;
+  clear_pick := false;
+  fast_store := false;
+  fast_move := false;
+  fast_handover := false;
+  fast_dirty := false;
+  store_on_clear_write := false;
+  clear_on_clear_write := false;
+  open_behind_buffer := false;
+  open_after_buffer := false;
+  store_on_move := false;
+  load_over_entry := false;
   line_image := line_codes;
   drain_refill := false;
   load_use := false;
@@ -763,10 +881,14 @@ begin
   for entry : entry_index do
     undefine present_now[entry];
     undefine settled_now[entry];
+    undefine fast_now[entry];
     pick_open[entry] := false;
     if entry_valid(entry) then
       present_now[entry] := block_present(entries[entry].slot);
       settled_now[entry] := present_now[entry] & entry_banked(entry);
+      if !FAST_CLEAR_AT_OPENING then
+        fast_now[entry] := fast_clear_block(entries[entry].slot);
+      endif;
     endif;
   end;
 
@@ -778,7 +900,8 @@ begin
     assert entry_valid(write_entry) "open block write-back without its entry";
     write_slot := entries[write_entry].slot;
     write_word := picked.word;
-    assert block_present(write_slot)
+    write_absent := !block_present(write_slot);
+    assert !write_absent | (picked.fast & slots[write_slot].state = ABSENT)
       "open block written back into a block that the banks do not hold";
     write_data := picked.base;
     for byte : byte_number do
@@ -834,11 +957,10 @@ begin
   endif;
   if !load_waiting & !(refill_valid() & refill.stage = REFILL_WRITE) then
     for entry : entry_index do
-      if entry_valid(entry) & entries[entry].present
+      if entry_valid(entry) & (entries[entry].present | entries[entry].fast)
          & !buffer_holds(entries[entry].slot) then
         pick_open[entry] := exists word : word_number do
-          word_written(entries[entry].data, word) & !entries[entry].banked[word]
-          & !drain_use[word] & !write_use[word]
+          to_drain(entry, word) & !drain_use[word] & !write_use[word]
         end;
       endif;
     end;
@@ -851,12 +973,18 @@ begin
     if !isundefined(pick) then
       for word : word_number do
         if isundefined(pick_word)
-           & word_written(entries[pick].data, word) & !entries[pick].banked[word]
-           & !drain_use[word] & !write_use[word] then
+           & to_drain(pick, word) & !drain_use[word] & !write_use[word] then
           pick_word := word;
         endif;
       end;
-      pick_base := banks[entries[pick].slot][pick_word];
+      -- a fast-clear entry holds every byte written since the CLEAR, so its
+      -- pick takes CLEAR_COLOR in place of the bank's word
+      if entries[pick].fast then
+        clear_pick := !word_written(entries[pick].data, pick_word);
+        pick_base := clear_word();
+      else
+        pick_base := banks[entries[pick].slot][pick_word];
+      endif;
       write_use[pick_word] := true;
     endif;
   endif;
@@ -877,8 +1005,19 @@ begin
                   action := LOAD_READ;
                   load_use := true;
                 endif;
+              -- a fast-clear block answers from CLEAR_COLOR under the open
+              -- block's and the buffer's bytes, and takes its bank's cycle as
+              -- a read does
               case ABSENT:
-                if !refill_valid() & !drain_refill then action := LOAD_REFILL; endif;
+                if fast_clear_block(hit) then
+                  if !drain_use[lookup.word] & !refill_use[lookup.word]
+                     & !write_use[lookup.word] then
+                    action := LOAD_CLEAR;
+                    load_use := true;
+                  endif;
+                elsif !refill_valid() & !drain_refill then
+                  action := LOAD_REFILL;
+                endif;
               else
             endswitch;
           case STORE:
@@ -911,6 +1050,27 @@ begin
               end;
               action := STORE_EVICT;
             endif;
+
+            -- the fast-clear drain is chosen once, when the entry opens
+            if action = STORE_NEW | action = STORE_EVICT then
+              opening_fast := fast_clear_block(hit)
+                              & (!FAST_CLEAR_AT_OPENING | !FAST_CLEAR_HOLDER_TEST
+                                 | (!buffer_holds(hit) & !has_entry(hit)));
+            endif;
+
+            -- a fast-clear entry writes a word that it holds no earlier byte
+            -- of straight into a free bank, merged over CLEAR_COLOR
+            if action = STORE_MERGE then
+              fast_store := entries[store_entry].fast
+                            & ((lookup.mask[0] & lookup.mask[1])
+                               | !word_written(entries[store_entry].data, lookup.word));
+            elsif action != STALL then
+              fast_store := opening_fast;
+            endif;
+            direct := fast_store & fast_clear_block(hit) & !buffer_holds(hit)
+                      & !drain_use[lookup.word] & !refill_use[lookup.word]
+                      & !write_use[lookup.word];
+
           -- a clear drops the open blocks of its tile, whose bytes it
           -- overwrites, and waits only for the buffer, a refill and the encoder
           case CLEAR_TILE:
@@ -938,12 +1098,15 @@ begin
     endif;
   endif;
 
-  -- cleaning pushes open blocks and writes metadata back
+  -- cleaning pushes open blocks and writes metadata back, but an entry that
+  -- was all in the bank and takes a store in this cycle is not dropped,
+  -- because the store's bytes would go with it
   if !isundefined(target) then
     if action != STORE_EVICT then
       for entry : entry_index do
         if entry_valid(entry) & entries[entry].slot = target
-           & (entries[entry].settled | !buffer_valid()) then
+           & (entries[entry].settled | !buffer_valid())
+           & !(entries[entry].settled & action = STORE_MERGE & store_entry = entry) then
           push := entry;
         endif;
       end;
@@ -1009,7 +1172,7 @@ begin
     end;
     if !isundefined(encoder_read) then
       if drain_use[encoder_read] | refill_use[encoder_read] | write_use[encoder_read]
-         | (load_use & lookup.word = encoder_read) then
+         | ((load_use | direct) & lookup.word = encoder_read) then
         undefine encoder_read;
       endif;
     endif;
@@ -1021,7 +1184,7 @@ begin
                 | (free_ids() = 1 & write_choice != LINE_WRITE & write_choice != TILE_WRITE)))) then
       encoder_start := target;
       if !drain_use[0] & !refill_use[0] & !write_use[0]
-         & !(load_use & lookup.word = 0) then
+         & !((load_use | direct) & lookup.word = 0) then
         encoder_read := 0;
       endif;
     endif;
@@ -1062,6 +1225,14 @@ begin
       answer.expected := expected[lookup.tile][lookup.word];
       touch(hit);
       undefine lookup;
+    case LOAD_CLEAR:
+      load_over_entry := has_entry(hit);
+      answer.slot := hit;
+      answer.word := lookup.word;
+      answer.data := clear_word();
+      answer.expected := expected[lookup.tile][lookup.word];
+      touch(hit);
+      undefine lookup;
     case LOAD_REFILL:
       refill.slot := hit;
       refill.stage := REFILL_WAIT;
@@ -1077,17 +1248,24 @@ begin
       -- back in this cycle stays out of it
       if action = STORE_EVICT & !entries[store_entry].settled then
         move_to_buffer(store_entry);
-        if writing & write_entry = store_entry then
+        if writing & write_entry = store_entry & !fast_clear_block(buffer.slot) then
           undefine buffer.data[write_word];
         endif;
         if !isundefined(pick) & pick = store_entry then
-          buffer.merged[pick_word] := pick_base;
+          if !fast_clear_block(buffer.slot) then
+            buffer.merged[pick_word] := pick_base;
+          endif;
           handover := true;
         endif;
       endif;
       if action != STORE_MERGE then
-        open_entry_at(store_entry, hit);
+        open_behind_buffer := buffer_holds(hit) & fast_clear_block(hit);
+        open_after_buffer := !buffer_holds(hit) & slots[hit].state = DIRTY
+                             & slots[hit].metadata = FAST_CLEAR;
+        open_entry_at(store_entry, hit, opening_fast);
       endif;
+      store_on_clear_write := writing & picked.fast & write_entry = store_entry
+                              & write_word = lookup.word;
       cover writing & write_entry = store_entry & write_word = lookup.word
         "store to the picked word in the cycle of its write";
       cover !isundefined(pick) & pick = store_entry & pick_word = lookup.word
@@ -1101,12 +1279,22 @@ begin
           expected[lookup.tile][lookup.word][byte] := lookup.data;
         endif;
       end;
+      if direct then
+        banks[hit][lookup.word] := clear_word();
+        for byte : byte_number do
+          if lookup.mask[byte] then
+            banks[hit][lookup.word][byte] := lookup.data;
+          endif;
+        end;
+        entries[store_entry].banked[lookup.word] := true;
+      endif;
       newest_entry := store_entry;
       touch(hit);
       undefine lookup;
     case CLEAR_HIT:
       cover !isundefined(pick) & entries[pick].slot = hit "clear in the cycle of a pick";
       cover writing & write_slot = hit "clear in the cycle of an open block's write";
+      clear_on_clear_write := writing & write_slot = hit & picked.fast;
       for entry : entry_index do
         if entry_valid(entry) & entries[entry].slot = hit then
           undefine entries[entry];
@@ -1206,7 +1394,7 @@ begin
     cover refill_valid() & refill.stage = REFILL_WRITE "refill offers words in the cycle of a write";
     cover flush = FLUSH_CLEAN "open block's write during a flush";
     banks[write_slot][write_word] := write_data;
-    if !(action = CLEAR_HIT & hit = write_slot) then
+    if !(action = CLEAR_HIT & hit = write_slot) & !write_absent then
       slots[write_slot].state := DIRTY;
     endif;
     if entry_valid(write_entry)
@@ -1236,6 +1424,7 @@ begin
       endif;
     end;
     if drained then
+      buffer_writing := fast_clear_block(buffer.slot);
       slots[buffer.slot].state := DIRTY;
     endif;
     if buffer_empty_after(buffer.data) then
@@ -1256,10 +1445,15 @@ begin
     if entries[push].settled then
       cover true "open block all in the bank dropped without the buffer";
     else
+      fast_move := entries[push].fast;
+      store_on_move := fast_move & !isundefined(stored_entry) & stored_entry = push;
       move_to_buffer(push);
       if !isundefined(pick) & pick = push then
+        fast_handover := entries[push].fast;
         cover true "pick handed to the write-back buffer";
-        buffer.merged[pick_word] := pick_base;
+        if !fast_clear_block(buffer.slot) then
+          buffer.merged[pick_word] := pick_base;
+        endif;
         handover := true;
       endif;
       cover writing & write_entry = push "open block moves in the cycle of its write";
@@ -1274,6 +1468,9 @@ begin
       entries[entry].present := present_now[entry];
       entries[entry].settled := settled_now[entry]
                                 & !(!isundefined(stored_entry) & stored_entry = entry);
+      if !FAST_CLEAR_AT_OPENING then
+        entries[entry].fast := fast_now[entry];
+      endif;
     endif;
   end;
   if !isundefined(pick) & entry_valid(pick) & !handover then
@@ -1282,7 +1479,18 @@ begin
     picked.entry := pick;
     picked.word := pick_word;
     picked.base := pick_base;
+    picked.fast := entries[pick].fast;
   endif;
+
+  -- a fast-clear block becomes DIRTY once its entry has every word in the bank
+  for entry : entry_index do
+    if entry_valid(entry) & entries[entry].fast
+       & slots[entries[entry].slot].state = ABSENT
+       & forall word : word_number do entries[entry].banked[word] end then
+      fast_dirty := true;
+      slots[entries[entry].slot].state := DIRTY;
+    endif;
+  end;
 
   -- refill sequencer
   if refill_valid() & !drain_refill & action != LOAD_REFILL then
@@ -1433,6 +1641,27 @@ begin
       endif;
     else
   endswitch;
+
+  -- collisions of the fast-clear drain
+  cover !FAST_CLEAR_DRAIN | direct "store writes its word straight into a fast-clear block";
+  cover !FAST_CLEAR_DRAIN | (fast_store & !direct)
+    "store into a fast-clear block finds its bank taken";
+  cover !FAST_CLEAR_DRAIN | clear_pick "pick of a word that no store touched";
+  cover !FAST_CLEAR_DRAIN | store_on_clear_write
+    "store to a word in the cycle of its write over CLEAR_COLOR";
+  cover !FAST_CLEAR_DRAIN | fast_dirty "fast-clear block DIRTY with every word in the bank";
+  cover !FAST_CLEAR_DRAIN | fast_move "fast-clear entry moves to the write-back buffer";
+  cover !FAST_CLEAR_DRAIN | fast_handover "fast-clear pick handed to the write-back buffer";
+  cover !FAST_CLEAR_DRAIN | buffer_writing "buffer writes a fast-clear block without a refill";
+  cover !FAST_CLEAR_DRAIN | store_on_move
+    "store into a fast-clear entry in the cycle of its move to the buffer";
+  cover !FAST_CLEAR_DRAIN | open_behind_buffer
+    "store opens a fast-clear block that the buffer holds";
+  cover !FAST_CLEAR_DRAIN | open_after_buffer
+    "store opens a DIRTY block whose code is still fast-clear";
+  cover !FAST_CLEAR_DRAIN | clear_on_clear_write "clear in the cycle of a write over CLEAR_COLOR";
+  cover !FAST_CLEAR_DRAIN | load_over_entry
+    "load from CLEAR_COLOR under an open block's bytes";
 end;
 
 -- l2 port
