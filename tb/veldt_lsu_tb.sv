@@ -3187,6 +3187,7 @@ module veldt_lsu_tb;
     bit [29:0] resident [4];
     real four_cores;
     real interleaved;
+    real after_clear;
 
     phase = "alternate streams, start";
     start_run(32'h8000_0000, 32'h40C0_2080);
@@ -3219,72 +3220,191 @@ module veldt_lsu_tb;
     if (interleaved < 1.0) begin
       fail($sformatf("interleaved alternate-word stores at %0.3f a cycle, below 1.0", interleaved));
     end
-    streams_after_clear();
+    streams_after_clear(after_clear);
+    clear_then_draw();
+
+    // The cleared-tile figure is judged last, so that a miss in revision B
+    // does not cut the clear-then-draw figure short.
+    phase = "streams after a CLEAR";
+    if (!revision_b) begin
+      $display("streams after a CLEAR: revision A refills every block first, so the figure is not judged");
+    end else if (after_clear < 1.0) begin
+      fail($sformatf("alternate-word stores into cleared tiles at %0.3f a cycle over whole bursts, below 1.0",
+                     after_clear));
+    end
   endtask
 
-  // The same interleaved pattern into four tiles just cleared, whose blocks
-  // are all ABSENT (design review R3-5). Each block then needs a refill of
-  // eight CLEAR_COLOR words before its read-merge-writes, and the
-  // specification (Interleaved partial stores) bounds the rate at 0.5 stores
-  // a cycle. The figure is printed for that bound and has no limit; the run
-  // checks the image that the flush writes.
-  task automatic streams_after_clear();
-    bit [29:0] cleared [4];
+  // The same pattern into seven tiles just cleared after a flush, whose
+  // blocks are all ABSENT with a fast-clear code (design review R3-5, FC-1
+  // and FC-3). Seven tiles leave the eighth slot free, so every CLEAR finds
+  // a free slot and no background cleaning starts. Core k takes block k of
+  // every four, 14 bursts in all. Revision B takes these stores at the rate
+  // of resident blocks and is held to 1.0 over whole bursts at the end of
+  // the run. Revision A refills every block first, one refill at a time,
+  // and its figure is printed only.
+  task automatic streams_after_clear(output real bursts);
+    bit [29:0] cleared [7];
+    bit [32:0] blocks [4][$];
     real rate;
 
     phase = "streams after a CLEAR";
+    for (int index = 0; index < 7; index++) begin
+      cleared[index] = tile_at(0, 'h48 + index);
+      void'(traffic.clear(index % 4, cleared[index]));
+    end
+
+    // Every core stores into tiles that another core cleared, so each
+    // core's load then shows that its CLEARs were served. The loads go to a
+    // word that the pattern leaves alone, in the blocks of the last burst,
+    // which lies outside the window.
     for (int core = 0; core < 4; core++) begin
-      cleared[core] = tile_at(0, 'h48 + core);
-      void'(traffic.clear(core, cleared[core]));
+      void'(traffic.load(core, word_at(cleared[6], 4 + core, 1)));
     end
     wait_idle();
     cycles(100);
-    board.start_rate();
-    for (int block = 0; block < 8; block++) begin
-      for (int word = 0; word < 8; word += 2) begin
-        for (int core = 0; core < 4; core++) begin
-          void'(traffic.store(core, word_at(cleared[core], block, word), 16'h000F << (4 * source.below(4)),
-                              traffic.themed_word(cleared[core])));
-        end
-      end
+    for (int block = 0; block < 56; block++) begin
+      blocks[block % 4].push_back(block_in_tile(cleared[block / 8], block % 8));
     end
-    wait_idle();
+    board.start_rate();
+    burst_window(blocks, -1, '0, "streams after a CLEAR", bursts);
     rate = board.stop_rate();
     $display("FIGURE store_rate_streams_after_clear %0.3f", rate);
+    $display("FIGURE store_rate_streams_after_clear_bursts %0.3f", bursts);
     flush_and_check();
   endtask
 
-  // The same streams over 24 bursts of 16 stores, measured over whole
-  // bursts at the core ports. The window opens at the first burst that
+  // Each core clears a tile, draws the pattern into its eight blocks and
+  // goes on to its next tile, 16 tiles a core in slice 0. Once the eight
+  // slots hold written tiles, every CLEAR waits for a slot to be cleaned,
+  // and every block written must be encoded before its slot is taken again,
+  // so the banks bound the sustained rate at 0.5 stores a cycle (design
+  // review FC-3). The rate is taken over whole rounds of one tile a core,
+  // from the fifth round, when every slot has held a written tile, to the
+  // last round that starts before any core has sent its last store. A
+  // figure above 0.5 can only be a measuring fault.
+  task automatic clear_then_draw();
+    int first_store [4][16];
+    int last_store [4];
+    longint start [16];
+    longint ending;
+    int opening;
+    int closing;
+    int count;
+    real rate;
+
+    phase = "clear then draw";
+    cycles(40);
+    for (int round = 0; round < 16; round++) begin
+      for (int core = 0; core < 4; core++) begin
+        bit [29:0] tile;
+        tile = tile_at(0, 'h100 + 16 * core + round);
+        void'(traffic.clear(core, tile));
+        for (int block = 0; block < 8; block++) begin
+          for (int word = 0; word < 8; word += 2) begin
+            last_store[core] = traffic.store(core, word_at(tile, block, word), 16'h000F << (4 * source.below(4)),
+                                             traffic.themed_word(tile));
+            if (block == 0 && word == 0) begin
+              first_store[core][round] = last_store[core];
+            end
+          end
+        end
+      end
+    end
+    wait_idle(60000);
+    cycles(40);
+
+    ending = -1;
+    for (int core = 0; core < 4; core++) begin
+      if (ending < 0 || board.accepted_at[core][last_store[core]] < ending) begin
+        ending = board.accepted_at[core][last_store[core]];
+      end
+    end
+    for (int round = 0; round < 16; round++) begin
+      start[round] = board.accepted_at[0][first_store[0][round]];
+      for (int core = 1; core < 4; core++) begin
+        if (board.accepted_at[core][first_store[core][round]] < start[round]) begin
+          start[round] = board.accepted_at[core][first_store[core][round]];
+        end
+      end
+    end
+    opening = 4;
+    closing = -1;
+    for (int round = opening + 1; round < 16; round++) begin
+      if (start[round] < ending) begin
+        closing = round;
+      end
+    end
+    if (closing - opening < 4) begin
+      fail($sformatf("clear then draw leaves no window of whole rounds (rounds %0d to %0d)", opening, closing));
+      return;
+    end
+
+    count = 0;
+    for (int core = 0; core < 4; core++) begin
+      foreach (board.accepted_at[core][order]) begin
+        if (order >= first_store[core][0] && order <= last_store[core] &&
+            board.accepted_at[core][order] >= start[opening] && board.accepted_at[core][order] < start[closing]) begin
+          count++;
+        end
+      end
+    end
+
+    // The CLEARs are requests too but not stores, so the count leaves them
+    // out.
+    for (int core = 0; core < 4; core++) begin
+      for (int round = 0; round < 16; round++) begin
+        if (board.accepted_at[core][first_store[core][round] - 1] >= start[opening] &&
+            board.accepted_at[core][first_store[core][round] - 1] < start[closing]) begin
+          count--;
+        end
+      end
+    end
+    rate = real'(count) / real'(start[closing] - start[opening]);
+    $display("clear then draw: rounds %0d to %0d, %0d stores in %0d cycles", opening, closing - 1, count,
+             start[closing] - start[opening]);
+    $display("FIGURE store_rate_clear_then_draw %0.3f", rate);
+    flush_and_check();
+    if (rate > 0.5) begin
+      fail($sformatf("clear then draw at %0.3f stores a cycle, above the banks' bound of 0.5, a measuring fault",
+                     rate));
+    end
+  endtask
+
+  // The streams measured over whole bursts at the core ports, one block of
+  // every core a burst, 16 stores. The window opens at the first burst that
   // starts after every port has been held back, when each port takes a
   // store only as the slice takes one, and closes at the last burst that
   // starts while every core still has stores waiting, so a slice that keeps
-  // one store a cycle reads exactly 1.000. A load in mid-stream costs its
-  // own cycle, and the window then opens at the third burst after it.
-  task automatic alternate_bursts(bit [29:0] resident [4], bit with_load, output real rate);
-    int first_order [4][24];
+  // one store a cycle reads exactly 1.000. A load of core 0 before burst
+  // load_before costs its own cycle, and the window then opens at the third
+  // burst after it.
+  task automatic burst_window(bit [32:0] blocks [4][$], int load_before, bit [35:0] load_address, string name,
+                              output real rate);
+    int first_order [4][32];
     int last_order [4];
-    longint start [24];
+    longint start [32];
     longint held_back [4];
     longint full;
     longint ending;
     longint load_accepted;
     int load_order;
+    int bursts;
     int opening;
     int closing;
     int count;
     string lengths;
 
+    bursts = blocks[0].size();
     load_accepted = -1;
     load_order = -1;
-    for (int burst = 0; burst < 24; burst++) begin
-      if (with_load && burst == 8) begin
-        load_order = traffic.load(0, word_at(resident[0], 3, 1));
+    for (int burst = 0; burst < bursts; burst++) begin
+      if (burst == load_before) begin
+        load_order = traffic.load(0, load_address);
       end
       for (int word = 0; word < 8; word += 2) begin
         for (int core = 0; core < 4; core++) begin
-          last_order[core] = traffic.store(core, word_at(resident[core], burst % 8, word),
-                                           16'h000F << (4 * source.below(4)), traffic.themed_word(resident[core]));
+          last_order[core] = traffic.store(core, {blocks[core][burst], 3'(word)}, 16'h000F << (4 * source.below(4)),
+                                           traffic.themed_word(blocks[core][burst][32:3]));
           if (word == 0) begin
             first_order[core][burst] = last_order[core];
           end
@@ -3321,10 +3441,10 @@ module veldt_lsu_tb;
         ending = board.accepted_at[core][last_order[core]];
       end
     end
-    if (with_load) begin
+    if (load_order >= 0) begin
       load_accepted = board.accepted_at[0][load_order];
     end
-    for (int burst = 0; burst < 24; burst++) begin
+    for (int burst = 0; burst < bursts; burst++) begin
       start[burst] = board.accepted_at[0][first_order[0][burst]];
       for (int core = 1; core < 4; core++) begin
         if (board.accepted_at[core][first_order[core][burst]] < start[burst]) begin
@@ -3334,16 +3454,16 @@ module veldt_lsu_tb;
     end
     opening = -1;
     closing = -1;
-    for (int burst = 0; burst < 24; burst++) begin
+    for (int burst = 0; burst < bursts; burst++) begin
       if (opening < 0 && start[burst] > full && start[burst] > load_accepted) begin
-        opening = with_load ? burst + 2 : burst;
+        opening = load_order >= 0 ? burst + 2 : burst;
       end
       if (start[burst] < ending) begin
         closing = burst;
       end
     end
     if (opening < 0 || closing - opening < 4) begin
-      fail($sformatf("the stream leaves no window of whole bursts (bursts %0d to %0d)", opening, closing));
+      fail($sformatf("%s leaves no window of whole bursts (bursts %0d to %0d)", name, opening, closing));
       rate = 0.0;
       return;
     end
@@ -3362,21 +3482,28 @@ module veldt_lsu_tb;
     for (int burst = opening; burst < closing; burst++) begin
       lengths = {lengths, $sformatf(" %0d", start[burst + 1] - start[burst])};
     end
-    $display("alternate streams%s: bursts %0d to %0d, %0d stores in %0d cycles, burst lengths%s",
-             with_load ? " with a load" : "", opening, closing - 1, count, start[closing] - start[opening], lengths);
+    $display("%s: bursts %0d to %0d, %0d stores in %0d cycles, burst lengths%s", name, opening, closing - 1, count,
+             start[closing] - start[opening], lengths);
   endtask
 
-  // from idle, and again with one load in mid-stream
+  // the resident streams over 24 bursts, from idle and again with one load
+  // in mid-stream
   task automatic alternate_bursts_both(bit [29:0] resident [4]);
+    bit [32:0] blocks [4][$];
     real from_idle;
     real after_load;
 
+    for (int burst = 0; burst < 24; burst++) begin
+      for (int core = 0; core < 4; core++) begin
+        blocks[core].push_back(block_in_tile(resident[core], burst % 8));
+      end
+    end
     phase = "alternate streams, bursts from idle";
     cycles(40);
-    alternate_bursts(resident, 1'b0, from_idle);
+    burst_window(blocks, -1, '0, "alternate streams", from_idle);
     $display("FIGURE store_rate_alternate_streams_bursts %0.3f", from_idle);
     phase = "alternate streams, bursts after a load";
-    alternate_bursts(resident, 1'b1, after_load);
+    burst_window(blocks, 8, word_at(resident[0], 3, 1), "alternate streams with a load", after_load);
     $display("FIGURE store_rate_alternate_streams_after_load %0.3f", after_load);
     phase = "alternate streams, bursts";
     if (from_idle < 1.0) begin
