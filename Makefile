@@ -13,12 +13,13 @@ include eco/eco.mk
 include tools/revb.mk
 include tools/revb_layout.mk
 
-.PHONY: help designs lint unit bench stress ci signoff signoff-release slice-sources top-sources
+.PHONY: help designs lint unit bench stress image-compare image-compare-bad ci signoff signoff-release slice-sources top-sources
 
 help:
 	@echo "make lint       lint both levels"
 	@echo "make bench      top-level testbench through the sign-off command"
 	@echo "make stress     stress runs beyond the specification's figures"
+	@echo "make image-compare       revision B's L2 image against revision A's with MIN_BASE at 0"
 	@echo "make ci         what CI runs on every landing"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make handoff    hand-off views of both revisions in build/handoff"
@@ -70,6 +71,14 @@ bench:
 # stress runs beyond the specification's figures, outside sign-off, on both revisions
 stress: $(REVB)/rtl.done
 	scripts/stress.sh
+
+# revision B's L2 image against revision A's, with MIN_BASE at 0, outside sign-off
+image-compare: $(REVB)/rtl.done
+	scripts/compare_images.sh
+
+# the same comparison must fail against revision B's run of another seed
+image-compare-bad: $(REVB)/rtl.done
+	scripts/compare_images.sh --bad
 
 # every level from a clean checkout to GDS, the sign-off command and the own checks
 signoff:

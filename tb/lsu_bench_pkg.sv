@@ -102,6 +102,10 @@ package lsu_bench_pkg;
     longint stored_at [bit [32:0]];
     bit checked_tiles [bit [29:0]];
 
+    // Blocks that a store or a CLEAR changed since the run began, kept
+    // across flushes for the image that the two revisions must share
+    bit changed_blocks [bit [32:0]];
+
     // Written blocks of the last image check, by the setting of CTRL.MIN_BASE
     // that they were judged against. They are queues and not counters,
     // because the simulator folds counters of that loop to their first value.
@@ -249,6 +253,7 @@ package lsu_bench_pkg;
       if (mask != 16'h0000) begin
         stored_blocks[block_of_word(address)] = 1'b1;
         stored_at[block_of_word(address)] = cycle;
+        changed_blocks[block_of_word(address)] = 1'b1;
       end
     endfunction
 

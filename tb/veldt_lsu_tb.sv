@@ -412,10 +412,13 @@ module veldt_lsu_tb;
     end
   endtask
 
+  // A new base puts other metadata under the changed blocks, so the image
+  // that the two revisions share starts again.
   task automatic set_meta_base(bit [31:0] value);
     write_register(REGISTER_META_BASE, value);
     meta_base = value;
     u_l2.meta_base = value;
+    board.changed_blocks.delete();
   endtask
 
   task automatic set_clear_color(bit [31:0] value);
@@ -431,6 +434,9 @@ module veldt_lsu_tb;
       board.minimum_base_change(started, value);
     end
     minimum_base = value;
+    if (value) begin
+      image_comparable = 1'b0;
+    end
   endtask
 
   // The model takes the L2 image as its new start. Stores that the design
@@ -460,6 +466,51 @@ module veldt_lsu_tb;
     end while ((status & (STATUS_BUSY | STATUS_FLUSHED)) != STATUS_FLUSHED);
   endtask
 
+  // With CTRL.MIN_BASE at 0 revision B must leave revision A's L2 image.
+  // After every flush, until the bit is first set or rst_n first falls in
+  // the run, the bench prints a digest of the image that the requests
+  // define: for every block that a store or CLEAR changed since the run
+  // began, in address order, its metadata code and the sectors that the
+  // code reads. The order of the writes and the sectors past a block's code
+  // can differ between two designs that are both right, so neither is in
+  // the digest. The project's image comparison runs both revisions and
+  // compares the lines.
+  bit image_comparable = 1'b1;
+  int image_lines = 0;
+
+  function automatic bit [63:0] digest_byte(bit [63:0] digest, bit [7:0] value);
+    return (digest ^ 64'(value)) * 64'h0000_0100_0000_01B3;
+  endfunction
+
+  function automatic void print_image();
+    bit [63:0] digest;
+    int blocks;
+    if (!image_comparable) begin
+      return;
+    end
+    digest = 64'hCBF2_9CE4_8422_2325;
+    blocks = 0;
+    foreach (board.changed_blocks[block_address]) begin
+      bit [3:0] code;
+      bit [47:0] label;
+      block_t stored;
+      int sector_count;
+      code = code_in_image(u_l2.image, meta_base, block_address);
+      sector_count = code == CODE_FAST_CLEAR ? 0 : (code <= 4'd4 ? int'(code) : 4);
+      stored = u_l2.image.read_block(block_address);
+      label = {3'b000, block_address, 8'(code)};
+      for (int index = 0; index < 6; index++) begin
+        digest = digest_byte(digest, label[8 * index +: 8]);
+      end
+      for (int index = 0; index < 32 * sector_count; index++) begin
+        digest = digest_byte(digest, stored[8 * index +: 8]);
+      end
+      blocks++;
+    end
+    $display("IMAGE %0d %s: %0d blocks, digest %h", image_lines, phase, blocks, digest);
+    image_lines++;
+  endfunction
+
   // the flush and image check that end every run
   task automatic flush_and_check();
     string saved;
@@ -470,8 +521,9 @@ module veldt_lsu_tb;
     phase = {saved, ", image check"};
     board.check_image(u_l2.image, u_l2.written_sectors, u_l2.written_at, meta_base, revision_b);
     board.stored_blocks.delete();
-    resync();
     phase = saved;
+    print_image();
+    resync();
   endtask
 
   // resets
@@ -2723,6 +2775,7 @@ module veldt_lsu_tb;
   // design's synchronized reset acts, eight cycles later. The model then
   // starts again from what the L2 holds.
   task automatic settle_and_drop();
+    image_comparable = 1'b0;
     cycles(8);
     drop_cores();
     registers_reset();
