@@ -67,7 +67,8 @@
       "+test=registers",
       "+test=codec",
       "+test=core_reset",
-      "+test=register_reset"
+      "+test=register_reset",
+      "+test=fast_clear"
     ],
     "instance": "dut.u_slice0"
   },

@@ -79,7 +79,8 @@
       "+test=registers",
       "+test=codec",
       "+test=core_reset",
-      "+test=register_reset"
+      "+test=register_reset",
+      "+test=fast_clear"
     ],
     "defines": [
       "REVISION_B"

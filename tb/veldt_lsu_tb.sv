@@ -3232,6 +3232,622 @@ module veldt_lsu_tb;
   endtask
 `endif
 
+  // stores into fast-clear blocks
+
+  // Sectors of a block whose code in the L2 is fast-clear are never read.
+  // The set is taken from the image after each flush and grows with every
+  // CLEAR, and a block leaves it when the L2 takes a write of its sectors.
+  bit read_watch = 1'b0;
+  bit watched_blocks [bit [32:0]];
+
+  always @(posedge clk) begin
+    if (read_watch && rst_n === 1'b1) begin
+      if (l2_wr_valid === 1'b1 && l2_wr_mask === 32'hFFFF_FFFF) begin
+        watched_blocks.delete(l2_wr_addr[34:2]);
+      end
+      if (l2_rd_req_valid === 1'b1 && l2_rd_req_id[2:0] <= 3'd3 && watched_blocks.exists(l2_rd_req_addr[34:2])) begin
+        fail($sformatf("sector %h of fast-clear block %h is read", l2_rd_req_addr, l2_rd_req_addr[34:2]));
+      end
+    end
+  end
+
+  function automatic void watch_tile(bit [29:0] tile);
+    for (int block = 0; block < 8; block++) begin
+      watched_blocks[block_in_tile(tile, block)] = 1'b1;
+    end
+  endfunction
+
+  function automatic void watch_from_image();
+    bit [29:0] tiles [$];
+    watched_blocks.delete();
+    foreach (board.view.touched[tile]) begin
+      tiles.push_back(tile);
+    end
+    foreach (board.checked_tiles[tile]) begin
+      tiles.push_back(tile);
+    end
+    foreach (tiles[index]) begin
+      for (int block = 0; block < 8; block++) begin
+        if (code_in_image(u_l2.image, meta_base, block_in_tile(tiles[index], block)) == CODE_FAST_CLEAR) begin
+          watched_blocks[block_in_tile(tiles[index], block)] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  task automatic fast_clear_flush();
+    flush_and_check();
+    watch_from_image();
+  endtask
+
+  // one random pixel into words 0, 2, 4 and 6 of each block from the first
+  // given, each core in its own tile, interleaved core by core
+  function automatic void fast_clear_streams(bit [29:0] tiles [4], int cores, int first, int blocks);
+    for (int block = first; block < first + blocks; block++) begin
+      for (int word = 0; word < 8; word += 2) begin
+        for (int core = 0; core < cores; core++) begin
+          void'(traffic.store(core, word_at(tiles[core], block, word), 16'h000F << (4 * source.below(4)),
+                              traffic.themed_word(tiles[core])));
+        end
+      end
+    end
+  endfunction
+
+  // Half the words of each tile, the stored words of even blocks and the
+  // untouched words of odd blocks, are loaded by the core that wrote them,
+  // and one word of each block by the next core. The flush checks the rest.
+  function automatic void load_tiles(bit [29:0] tiles [4], int cores);
+    for (int word = 0; word < 64; word++) begin
+      for (int core = 0; core < cores; core++) begin
+        if (word % 2 == (word / 8) % 2) begin
+          void'(traffic.load(core, {tiles[core], 6'(word)}));
+        end
+        if (word % 8 == core) begin
+          void'(traffic.load((core + 1) % 4, {tiles[core], 6'(word)}));
+        end
+      end
+    end
+  endfunction
+
+  // A store into a block that is ABSENT with a fast-clear code needs no
+  // refill in revision B, and a load of such a block returns CLEAR_COLOR
+  // merged with the stored bytes in both revisions. The run works in slice
+  // 0, with slice 1 for the requests that set a distance.
+  task automatic run_fast_clear();
+    bit [29:0] earlier [2];
+    bit [29:0] mixed;
+    bit [29:0] spacer;
+    int slice;
+
+    phase = "fast clear, start";
+    slice = 0;
+    start_run(32'h8400_0000, 32'h3C5A_7896);
+    for (int index = 0; index < 2; index++) begin
+      earlier[index] = tile_at(slice, 'h1010 + 2 * index);
+      for (int block = 0; block < 8; block++) begin
+        traffic.preload_block(u_l2.image, meta_base, block_in_tile(earlier[index], block), 0);
+      end
+      board.checked_tiles[earlier[index]] = 1'b1;
+    end
+    mixed = tile_at(slice, 'h1020);
+    for (int block = 0; block < 8; block++) begin
+      traffic.preload_block(u_l2.image, meta_base, block_in_tile(mixed, block), block % 2 == 0 ? 0 : 1);
+    end
+    board.checked_tiles[mixed] = 1'b1;
+    resync();
+    watch_from_image();
+    read_watch = 1'b1;
+
+    spacer = tile_at(slice ^ 1, 'h1000);
+    void'(traffic.clear(0, spacer));
+    wait_idle();
+
+    fast_clear_stores(slice, earlier[0], mixed);
+    write_back_drain(slice, spacer);
+    clear_in_stream(slice);
+    flush_in_stream(slice);
+    eviction_in_stream(slice);
+    register_reset_in_stream(slice);
+    core_reset_in_stream(slice, earlier[1]);
+`ifdef REVISION_B
+    minimum_base_in_stream(slice);
+`endif
+
+    phase = "fast clear, end";
+    fast_clear_flush();
+    read_watch = 1'b0;
+  endtask
+
+  // Whole and partial stores into the blocks of a tile just cleared, of a
+  // fast-clear tile of an earlier frame and of a tile whose odd blocks are
+  // compressed, and loads with and without open entries. Core 0 stores and
+  // loads in order, so each load must see exactly the stores before it.
+  task automatic fast_clear_stores(int slice, bit [29:0] earlier, bit [29:0] mixed);
+    bit [29:0] cleared [2];
+    word_t colour;
+    word_t pixel;
+
+    phase = "fast clear, stores";
+    colour = {4{clear_color}};
+    for (int index = 0; index < 2; index++) begin
+      cleared[index] = tile_at(slice, 'h1000 + 2 * index);
+      void'(traffic.clear(0, cleared[index]));
+    end
+    wait_idle();
+    watch_tile(cleared[0]);
+    watch_tile(cleared[1]);
+
+    // loads with no entry open
+    for (int word = 0; word < 8; word++) begin
+      void'(traffic.load(word % 4, word_at(cleared[1], 0, word)));
+      void'(traffic.load(word % 4, word_at(mixed, 0, word)));
+    end
+    wait_idle();
+
+    // block 0 whole, 1 one pixel of one word, 2 one pixel of every word
+    for (int word = 0; word < 8; word++) begin
+      void'(traffic.store(0, word_at(cleared[0], 0, word), 16'hFFFF, source.word()));
+    end
+    void'(traffic.store(0, word_at(cleared[0], 1, 3), 16'h0F00, source.word()));
+    for (int word = 0; word < 8; word++) begin
+      void'(traffic.store(0, word_at(cleared[0], 2, word), 16'h000F << (4 * (word % 4)), source.word()));
+    end
+
+    // block 3, three stores into one word, the later bytes over the earlier
+    void'(traffic.store(0, word_at(cleared[0], 3, 5), 16'h000F, source.word()));
+    void'(traffic.store(0, word_at(cleared[0], 3, 5), 16'h0F00, source.word()));
+    void'(traffic.store(0, word_at(cleared[0], 3, 5), 16'h003C, source.word()));
+
+    // block 4, a partial store over a whole word and a whole word over a partial store
+    void'(traffic.store(0, word_at(cleared[0], 4, 1), 16'hFFFF, source.word()));
+    void'(traffic.store(0, word_at(cleared[0], 4, 1), 16'h5A5A, source.word()));
+    void'(traffic.store(0, word_at(cleared[0], 4, 6), 16'h00F0, source.word()));
+    void'(traffic.store(0, word_at(cleared[0], 4, 6), 16'hFFFF, source.word()));
+
+    // block 5, bytes equal to CLEAR_COLOR and bytes one off it
+    pixel = colour;
+    pixel[7:0] = pixel[7:0] + 8'd1;
+    void'(traffic.store(0, word_at(cleared[0], 5, 0), 16'h00FF, colour));
+    void'(traffic.store(0, word_at(cleared[0], 5, 2), 16'h000F, pixel));
+    void'(traffic.store(0, word_at(cleared[0], 5, 7), source.next()[15:0] | 16'h0001, colour));
+
+    // block 6, loads of the stored word and of an untouched word while the
+    // entry is open, one to three requests behind the store
+    for (int distance = 1; distance <= 3; distance++) begin
+      void'(traffic.store(0, word_at(cleared[0], 6, 2 * distance), 16'h000F << (4 * distance), source.word()));
+      for (int index = 1; index < distance; index++) begin
+        void'(traffic.store(0, word_at(tile_at(slice ^ 1, 'h1000), 1, index), 16'hFFFF, source.word()));
+      end
+      void'(traffic.load(0, word_at(cleared[0], 6, 2 * distance)));
+      void'(traffic.load(0, word_at(cleared[0], 6, 2 * distance + 1)));
+    end
+    for (int word = 0; word < 64; word++) begin
+      void'(traffic.load(0, {cleared[0], 6'(word)}));
+    end
+    wait_idle();
+    for (int word = 0; word < 64; word++) begin
+      void'(traffic.load(1 + word % 3, {cleared[0], 6'(word)}));
+    end
+
+    // a tile of an earlier frame, opened by a partial store, and a load of
+    // an untouched word of the block straight behind it
+    void'(traffic.store(2, word_at(earlier, 0, 4), 16'hF000, source.word()));
+    void'(traffic.load(2, word_at(earlier, 0, 5)));
+    void'(traffic.load(2, word_at(earlier, 0, 4)));
+    for (int block = 1; block < 4; block++) begin
+      void'(traffic.store(2, word_at(earlier, block, block), traffic.random_mask(), source.word()));
+      void'(traffic.store(2, word_at(earlier, block, 7 - block), 16'h0FF0, source.word()));
+    end
+    traffic.store_block(2, block_in_tile(earlier, 4), traffic.four_sector_block());
+
+    // compressed blocks refilled beside fast-clear ones in one tile
+    for (int block = 0; block < 8; block++) begin
+      void'(traffic.store(3, word_at(mixed, block, block), 16'h0F0F, source.word()));
+      void'(traffic.load(3, word_at(mixed, block, (block + 1) % 8)));
+    end
+    wait_idle();
+    for (int block = 0; block < 8; block++) begin
+      for (int word = 0; word < 8; word++) begin
+        void'(traffic.load(word % 4, word_at(earlier, block, word)));
+        void'(traffic.load((word + 1) % 4, word_at(mixed, block, word)));
+      end
+    end
+    fast_clear_flush();
+  endtask
+
+  // Design review FC-2, FC-4 and FC-7. A least-recently-used move pushes a
+  // partly written fast-clear block X to the write-back buffer: one pixel
+  // in word 0 of X, then one pixel into four other blocks, the fourth of
+  // which needs the entry. A load of another word of X and a store to a
+  // third word then follow 0 to 11 cycles later, past the four cycles that
+  // revision B's buffer needs to write the seven other words over two
+  // banks. The distance is set by whole-word stores of the same core into a
+  // tile of the next slice. In the first 12 trials the other blocks are
+  // fast-clear blocks of X's tile, whose entries stay open. In the last 12
+  // they are present blocks of another tile, whose entries drain and leave,
+  // so the store to X can open its entry while the buffer holds X, and four
+  // more stores to present blocks then push that entry, which the buffer
+  // may take in the cycle of its last write of X. All eight words of X are
+  // loaded after each trial, and the tiles are flushed and checked every
+  // fourth trial.
+  task automatic write_back_drain(int slice, bit [29:0] spacer);
+    bit [29:0] tiles [4];
+    bit [29:0] present;
+
+    phase = "fast clear, write-back buffer drain";
+    for (int index = 0; index < 4; index++) begin
+      tiles[index] = tile_at(slice, 'h1040 + 2 * index);
+    end
+    present = tile_at(slice, 'h1048);
+    for (int block = 0; block < 8; block++) begin
+      traffic.preload_block(u_l2.image, meta_base, block_in_tile(present, block), 1);
+    end
+    board.checked_tiles[present] = 1'b1;
+    resync();
+    watch_from_image();
+
+    for (int trial = 0; trial < 24; trial++) begin
+      bit [29:0] tile;
+      bit pushed_by_present;
+      int distance;
+      int word;
+      int other;
+      tile = tiles[trial % 4];
+      pushed_by_present = trial >= 12;
+      distance = trial % 12;
+      word = 1 + distance % 7;
+      other = (word + 3) % 8;
+      void'(traffic.clear(0, tile));
+      if (pushed_by_present && trial % 4 == 0) begin
+        for (int block = 0; block < 8; block++) begin
+          void'(traffic.load(1, word_at(present, block, 7 - block)));
+        end
+      end
+      wait_idle();
+      watch_tile(tile);
+      cycles(20);
+
+      void'(traffic.store(0, word_at(tile, 0, 0), 16'h000F << (4 * (distance % 4)), source.word()));
+      for (int block = 1; block < 5; block++) begin
+        if (pushed_by_present) begin
+          void'(traffic.store(0, word_at(present, block - 1, trial % 8), 16'h00F0, source.word()));
+        end else begin
+          void'(traffic.store(0, word_at(tile, block, 0), 16'h00F0, source.word()));
+        end
+      end
+      for (int index = 0; index < distance; index++) begin
+        void'(traffic.store(0, word_at(spacer, 2 + index / 8, index % 8), 16'hFFFF, source.word()));
+      end
+      void'(traffic.load(0, word_at(tile, 0, other)));
+      void'(traffic.store(0, word_at(tile, 0, word), 16'h0F00, source.word()));
+      if (pushed_by_present) begin
+        for (int block = 4; block < 8; block++) begin
+          void'(traffic.store(0, word_at(present, block, trial % 8), 16'h0F00, source.word()));
+        end
+      end
+      for (int index = 0; index < 8; index++) begin
+        void'(traffic.load(0, word_at(tile, 0, index)));
+      end
+      wait_idle();
+      for (int index = 0; index < 8; index++) begin
+        void'(traffic.load(1 + index % 3, word_at(tile, 0, index)));
+      end
+      for (int block = 1; block < 5; block++) begin
+        void'(traffic.load(0, pushed_by_present ? word_at(present, block - 1, trial % 8) : word_at(tile, block, 0)));
+      end
+      wait_idle();
+      if (trial % 4 == 3) begin
+        fast_clear_flush();
+      end
+    end
+  endtask
+
+  // A CLEAR in each core's stream while its tile has open entries and a
+  // block in the write-back buffer, at one of three points of the stream,
+  // which rotate over the cores in two rounds. Cores 0 to 2 store into
+  // their own tiles, and core 3 stores into and loads the
+  // compressed blocks of a preloaded tile, which must be refilled beside
+  // the streams.
+  task automatic clear_in_stream(int slice);
+    bit [29:0] tiles [4];
+    bit [29:0] compressed [2];
+    int points [3] = '{9, 18, 26};
+
+    phase = "fast clear, CLEAR in mid-stream";
+    for (int round = 0; round < 2; round++) begin
+      compressed[round] = tile_at(slice, 'h1060 + 2 * round);
+      for (int block = 0; block < 8; block++) begin
+        traffic.preload_block(u_l2.image, meta_base, block_in_tile(compressed[round], block), 1);
+      end
+      board.checked_tiles[compressed[round]] = 1'b1;
+    end
+    resync();
+    watch_from_image();
+
+    for (int round = 0; round < 2; round++) begin
+      for (int core = 0; core < 3; core++) begin
+        tiles[core] = tile_at(slice, 'h1070 + 8 * round + 2 * core);
+        void'(traffic.clear(core, tiles[core]));
+      end
+      tiles[3] = compressed[round];
+      wait_idle();
+      for (int core = 0; core < 3; core++) begin
+        watch_tile(tiles[core]);
+      end
+
+      // The stores of a core are numbered in its own stream, and its CLEAR
+      // goes in after the given store.
+      for (int block = 0; block < 8; block++) begin
+        for (int word = 0; word < 8; word += 2) begin
+          for (int core = 0; core < 4; core++) begin
+            int position;
+            position = 4 * block + word / 2 + 1;
+            if (core < 3) begin
+              void'(traffic.store(core, word_at(tiles[core], block, word), 16'h000F << (4 * source.below(4)),
+                                  traffic.themed_word(tiles[core])));
+              if (position == points[(core + round) % 3]) begin
+                void'(traffic.clear(core, tiles[core]));
+              end
+            end else if (word % 4 == 0) begin
+              void'(traffic.store(core, word_at(tiles[core], block, word + 1), 16'hF0F0, source.word()));
+            end else begin
+              void'(traffic.load(core, word_at(tiles[core], block, word)));
+            end
+          end
+        end
+      end
+      wait_idle();
+      load_tiles(tiles, 4);
+      fast_clear_flush();
+    end
+  endtask
+
+  // A flush written while four streams run into cleared tiles. It holds
+  // the ports, writes every block and the metadata, and the streams then
+  // go on into the same tiles, whose untouched blocks come back fast-clear
+  // from the metadata and whose written blocks must be refilled.
+  task automatic flush_in_stream(int slice);
+    bit [29:0] tiles [4];
+    bit [31:0] status;
+    longint started;
+    bit written;
+
+    phase = "fast clear, flush in mid-stream";
+    for (int core = 0; core < 4; core++) begin
+      tiles[core] = tile_at(slice, 'h10A0 + 2 * core);
+      void'(traffic.clear(core, tiles[core]));
+    end
+    wait_idle();
+    for (int core = 0; core < 4; core++) begin
+      watch_tile(tiles[core]);
+    end
+    fast_clear_streams(tiles, 4, 0, 8);
+    cycles(40);
+    written = 1'b0;
+    fork
+      begin
+        write_register(REGISTER_CTRL, {30'h0, minimum_base, 1'b1});
+        written = 1'b1;
+      end
+    join_none
+    while (!written) begin
+      @(posedge clk);
+    end
+    started = cycle;
+    do begin
+      read_register(REGISTER_STATUS, status);
+    end while ((status & STATUS_BUSY) != 0 && cycle - started < 10000);
+    $display("fast clear: flush in mid-stream done with %0d stores still queued", queued_requests());
+    if ((status & STATUS_BUSY) != 0) begin
+      fail("the flush written in mid-stream is still busy after 10000 cycles");
+    end
+    fast_clear_streams(tiles, 4, 0, 8);
+    wait_idle();
+    load_tiles(tiles, 4);
+    fast_clear_flush();
+  endtask
+
+  // Core 0 stops in the middle of block 3 of its cleared tile while the
+  // other cores open twelve preloaded tiles of the slice one by one. The
+  // cleared tile is then the least recently used and not clean, so it is
+  // cleaned, with its open fast-clear blocks pushed to the write-back
+  // buffer, and its slot taken. Core 0 then goes on with its stream.
+  task automatic eviction_in_stream(int slice);
+    bit [29:0] tiles [4];
+    bit [29:0] others [12];
+    int cleaned;
+
+    phase = "fast clear, eviction in mid-stream";
+    for (int index = 0; index < 12; index++) begin
+      others[index] = tile_at(slice, 'h10C0 + 2 * index);
+      traffic.preload_tile(u_l2.image, meta_base, others[index]);
+    end
+    resync();
+    watch_from_image();
+    tiles[0] = tile_at(slice, 'h10F0);
+    void'(traffic.clear(0, tiles[0]));
+    wait_idle();
+    watch_tile(tiles[0]);
+    fast_clear_streams(tiles, 1, 0, 3);
+    void'(traffic.store(0, word_at(tiles[0], 3, 0), 16'h0F00, source.word()));
+    void'(traffic.store(0, word_at(tiles[0], 3, 2), 16'h00F0, source.word()));
+    for (int index = 0; index < 12; index++) begin
+      void'(traffic.load(1 + index % 3, word_at(others[index], index % 8, index % 8)));
+      wait_idle();
+      cycles(30);
+    end
+    cycles(300);
+    cleaned = 0;
+    for (int block = 0; block < 4; block++) begin
+      cleaned += int'(u_l2.written_sectors.exists(block_in_tile(tiles[0], block)));
+    end
+    $display("fast clear: %0d of the cleared tile's 4 stored blocks written before its stream goes on", cleaned);
+    if (cleaned == 0) begin
+      fail("the cleared tile is not cleaned while twelve other tiles take the slice's slots");
+    end
+    void'(traffic.store(0, word_at(tiles[0], 3, 4), 16'h000F, source.word()));
+    void'(traffic.store(0, word_at(tiles[0], 3, 6), 16'hF000, source.word()));
+    fast_clear_streams(tiles, 1, 4, 4);
+    for (int word = 0; word < 64; word++) begin
+      void'(traffic.load(word % 4, {tiles[0], 6'(word)}));
+    end
+    wait_idle();
+    fast_clear_flush();
+  endtask
+
+  // reg_rst_n alone while four streams run into cleared tiles, over a
+  // register read, and a read of CLEAR_COLOR from the master in the first
+  // reg_clk cycle after it. The streams must not notice.
+  task automatic register_reset_in_stream(int slice);
+    bit [29:0] tiles [4];
+    bit [31:0] seen;
+    bit completed;
+
+    phase = "fast clear, reg_rst_n in mid-stream";
+    for (int core = 0; core < 4; core++) begin
+      tiles[core] = tile_at(slice, 'h1100 + 2 * core);
+      void'(traffic.clear(core, tiles[core]));
+    end
+    wait_idle();
+    for (int core = 0; core < 4; core++) begin
+      watch_tile(tiles[core]);
+    end
+    fast_clear_streams(tiles, 4, 0, 8);
+    cycles(30);
+    register_reset_after = (source.below(4000) + 100) * 1ps;
+    -> register_reset_start;
+    u_register.access(1'b0, REGISTER_STATUS, 32'h0, seen, completed);
+    while (!register_pulse_done) begin
+      @(posedge reg_clk);
+    end
+    u_register.access(1'b0, REGISTER_CLEAR_COLOR, 32'h0, seen, completed);
+    if (!completed || seen !== clear_color) begin
+      fail($sformatf("CLEAR_COLOR reads %h in the first access after reg_rst_n, expected %h", seen, clear_color));
+    end
+    wait_pulses();
+    $display("fast clear: reg_rst_n over the streams with %0d stores still queued", queued_requests());
+    wait_idle();
+    load_tiles(tiles, 4);
+    fast_clear_flush();
+  endtask
+
+  // rst_n alone while four streams run into cleared tiles. Each core holds
+  // a CLEAR, stores into the cleared tile and a load of it at its port from
+  // inside the reset, and core 3 also stores into a fast-clear block of an
+  // earlier frame. Every register is 0 after the reset, so META_BASE points
+  // at metadata that the run never wrote, which reads as fast-clear, and
+  // CLEAR_COLOR is 0.
+  task automatic core_reset_in_stream(int slice, bit [29:0] earlier);
+    bit [29:0] tiles [4];
+    bit [29:0] after [4];
+    bit [31:0] base;
+    bit [31:0] colour;
+
+    phase = "fast clear, rst_n in mid-stream";
+    base = meta_base;
+    colour = clear_color;
+    for (int core = 0; core < 4; core++) begin
+      tiles[core] = tile_at(slice, 'h1110 + 2 * core);
+      after[core] = tile_at(slice, 'h1120 + 2 * core);
+      void'(traffic.clear(core, tiles[core]));
+    end
+    wait_idle();
+    for (int core = 0; core < 4; core++) begin
+      watch_tile(tiles[core]);
+    end
+    fast_clear_streams(tiles, 4, 0, 8);
+    cycles(source.between(30, 90));
+    #(source.below(900) * 1ps);
+    core_reset_after = 0;
+    -> core_reset_start;
+    wait (rst_n === 1'b0);
+    $display("fast clear: rst_n falls at cycle %0d with %0d stores queued", cycle, queued_requests());
+    settle_and_drop();
+    watch_from_image();
+    reset_first_acceptance();
+    for (int core = 0; core < 4; core++) begin
+      present_in_reset[core] = 1'b1;
+      void'(traffic.clear(core, after[core]));
+      void'(traffic.store(core, word_at(after[core], core, 2 * core), 16'h000F << (4 * core), source.word()));
+      void'(traffic.load(core, word_at(after[core], core, 2 * core)));
+      void'(traffic.load(core, word_at(after[core], core, 2 * core + 1)));
+    end
+    void'(traffic.store(3, word_at(earlier, 6, 1), 16'h0FF0, source.word()));
+    void'(traffic.load(3, word_at(earlier, 6, 1)));
+    wait_pulses();
+    wait_idle();
+    check_first_acceptance(core_rise_cycle);
+    for (int core = 0; core < 4; core++) begin
+      present_in_reset[core] = 1'b0;
+    end
+    expect_register(REGISTER_CLEAR_COLOR, 32'h0, "after rst_n in mid-stream");
+    for (int core = 0; core < 4; core++) begin
+      watch_tile(after[core]);
+    end
+    fast_clear_streams(after, 4, 4, 4);
+    wait_idle();
+    load_tiles(after, 4);
+    fast_clear_flush();
+
+    phase = "fast clear, after rst_n";
+    set_meta_base(base);
+    set_clear_color(colour);
+    resync();
+    watch_from_image();
+    for (int core = 0; core < 4; core++) begin
+      void'(traffic.clear(core, tiles[core]));
+    end
+    wait_idle();
+    for (int core = 0; core < 4; core++) begin
+      watch_tile(tiles[core]);
+    end
+    fast_clear_streams(tiles, 4, 0, 4);
+    wait_idle();
+    load_tiles(tiles, 4);
+    fast_clear_flush();
+  endtask
+
+`ifdef REVISION_B
+  // CTRL.MIN_BASE set and cleared while four streams run into cleared
+  // tiles. Blocks dirty at a change may take either format.
+  task automatic minimum_base_in_stream(int slice);
+    bit [29:0] tiles [4];
+
+    phase = "fast clear, MIN_BASE in mid-stream";
+    for (int core = 0; core < 4; core++) begin
+      tiles[core] = tile_at(slice, 'h1130 + 2 * core);
+      void'(traffic.clear(core, tiles[core]));
+    end
+    wait_idle();
+    for (int core = 0; core < 4; core++) begin
+      watch_tile(tiles[core]);
+    end
+    fast_clear_streams(tiles, 4, 0, 8);
+    for (int block = 0; block < 4; block++) begin
+      traffic.store_block(block, block_in_tile(tiles[block], 7), traffic.narrowed_four_sector_block());
+    end
+    minimum_base_changing = 1'b1;
+    fork
+      begin
+        for (int change = 0; change < 3; change++) begin
+          cycles(source.between(40, 120));
+          set_minimum_base(!minimum_base);
+          $display("fast clear: MIN_BASE %0d from cycle %0d, with %0d requests queued", minimum_base, cycle,
+                   queued_requests());
+        end
+        minimum_base_changing = 1'b0;
+      end
+    join_none
+    while (minimum_base_changing) begin
+      @(posedge clk);
+    end
+    wait_idle();
+    load_tiles(tiles, 4);
+    fast_clear_flush();
+    set_minimum_base(1'b0);
+  endtask
+`endif
+
   // Four cores each store one pixel in words 0, 2, 4 and 6 of successive
   // present blocks of their own tiles, interleaved, so that four blocks
   // finish within four cycles of each other. The project's stress script
@@ -3581,6 +4197,7 @@ module veldt_lsu_tb;
       "core_reset": run_core_reset();
       "register_reset": run_register_reset();
       "alternate_streams": run_alternate_streams();
+      "fast_clear": run_fast_clear();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
