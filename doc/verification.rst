@@ -132,6 +132,10 @@ run                         contents
                             every width in every slice
 ``+test=core_reset``        ``rst_n`` alone and the first requests after it
 ``+test=register_reset``    both resets over register transfers and together
+``+test=fast_clear``        stores into and loads of fast-clear blocks, the
+                            write-back buffer's drain of one, a CLEAR, a flush,
+                            an eviction and each reset in mid-stream, and
+                            MIN_BASE in revision B
 ==========================  ======================================================
 
 ==================  =========================================================
@@ -263,12 +267,75 @@ CTRL.MIN_BASE is 1. Without the define the cases below are not compiled,
 except the codec run's pass with MIN_BASE set, which then expects revision
 A's encoding.
 
-With the bit at 0 every written block must carry revision A's encoding bit
-for bit in both builds. Apart from the workload, which sets the bit, the
-revision B build sends the same requests as revision A's until its own
-cases begin at the end of a run. Its preloaded compressed blocks of odd
-block number are encoded with the minimum base, so that loads and refills
-decode revision B's format with the bit at 0.
+Apart from the workload, which sets the bit, the revision B build sends the
+same requests as revision A's until its own cases begin at the end of a
+run. Its preloaded compressed blocks of odd block number are encoded with
+the minimum base, so that loads and refills decode revision B's format with
+the bit at 0.
+
+With CTRL.MIN_BASE at 0 revision B must leave revision A's L2 image after a
+flush, bit for bit over what the codes name (interface, Ordering and
+outcomes). The bench checks this in two ways. First, in each build the
+image check holds every written block to the model's revision A encoding,
+code and sectors, so with the bit at 0 both revisions are held to the same
+blocks. Second, the two revisions' images are compared with each other. In
+every run, after each flush, and until the bit is first set or ``rst_n``
+first falls, the bench prints a line
+
+``IMAGE n phase: blocks blocks, digest d``
+
+where ``d`` is a 64-bit FNV-1a digest, in address order, of every block
+that a store with a non-empty mask or a CLEAR has changed since the run
+began: its address, the code that its tile's metadata word holds for it,
+and the sectors that the code names (none for fast-clear, ``n`` for code
+``n``, four for raw). The final image is compared, address by address, so
+the order of the writes may differ. A new META_BASE starts the set again,
+since it puts other metadata under the same blocks. These are left out, and
+why:
+
+=========================================  ==================================
+left out of the digest                     because
+=========================================  ==================================
+sectors past a block's code and the        never read, and background
+sectors of a fast-clear block              cleaning may write a block in one
+                                           revision that a later CLEAR makes
+                                           fast-clear before the other writes
+                                           it (review FC-8)
+codes of blocks that no request changed    the revision B build preloads its
+                                           odd compressed blocks in revision
+                                           B's format, so their codes differ
+                                           by the bench's own choice
+everything after the bit is set            the formats differ by design
+everything after ``rst_n``                 the reset leaves open tiles
+                                           undefined
+=========================================  ==================================
+
+``make image-compare`` (``scripts/compare_images.sh``) builds both
+revisions and runs random (seed 1), tiles, registers, codec and
+fast_clear, the runs that send the same requests to both builds with the
+bit at 0. Revision B's own cases set the bit at the end of a run, so it
+prints fewer lines, and each of its lines must equal revision A's line of
+the same number. A run in which revision B prints no line, or more lines
+than revision A, fails, as does a run that does not pass. The workload
+sets the bit from its start in revision B, the ordering run settles races
+between cores whose outcome may follow the timing, and the two reset runs
+reset the core before their first flush, so those runs are not compared.
+``make image-compare-bad`` gives revision B's fast_clear run another seed
+and passes only if the comparison then finds a difference.
+
+On the design as it stands, with revision B's patch but not yet its
+fast-clear path, the comparison passes in every run and fails, as it must,
+against the other seed, from the first line:
+
+==============  ======================  ======================
+run             lines equal             lines of revision A
+==============  ======================  ======================
+random, seed 1  2                       2
+tiles           6                       6
+registers       4                       5
+codec           1                       1
+fast_clear      12                      12
+==============  ======================  ======================
 
 A change of the bit follows the interface (Minimum base). The bench keeps,
 for every block, the cycle of its last store and of the sector-0 beat of
@@ -294,6 +361,8 @@ run                 revision B cases
 ``registers``       MIN_BASE in every slice, as below
 ``core_reset``      ``rst_n`` alone with MIN_BASE set
 ``register_reset``  ``reg_rst_n`` alone with MIN_BASE set
+``fast_clear``      MIN_BASE changed three times while four streams run into
+                    cleared tiles, after the run's other cases
 ==================  ========================================================
 
 The registers run ends with these cases. In every slice one tile is stored
@@ -326,9 +395,9 @@ while blocks are stored with the bit set. CTRL must still read 2 after it,
 and every block must take revision B's format.
 
 The revision B build was run in Verilator on revision B's RTL, the frozen
-RTL with the ECO's patch applied to a copy. Every run passes except the
-tiles run, which fails at the same metadata write as revision A's (Results),
-since the patch leaves ordering rule 8 as it was. In the registers run,
+RTL with the ECO's patch applied to a copy. Every run passes, fast_clear
+included, and the tiles run no longer fails at the metadata write that it
+once shared with revision A (Results). In the registers run,
 blocks written across a change of the bit took both formats over three
 seeds, and blocks that background cleaning wrote while the bit was set kept
 revision B's format through the flush with the bit at 0. With the bit set
@@ -343,9 +412,10 @@ figure                 value   limit
 =====================  ======  ========
 
 Through sign-off's bench check at the top level, with the define passed in
-the bench's configuration, the eight runs took 21.2 to 25.8 s of
-simulation together over three runs, and 85,968 cycles against 76,588 for
-revision A.
+the bench's configuration (``make revb-bench``), the nine runs took 25.0
+to 35.6 s of simulation together over two runs, and 113,932 cycles against
+103,087 for revision A. Before fast_clear the eight runs took 21.2 to
+25.8 s and 85,968 cycles.
 
 On revision A's RTL the revision B build fails every run, as it must, at
 the first block of revision B's format that a refill decodes, or in the
@@ -383,11 +453,29 @@ RB-2   workload under revision B with MIN_BASE set, ``encode_cycles``
 RB-3   registers under revision B, MIN_BASE changed in mid-traffic and a
        flush written as 0x1
 RB-4   registers under revision B, headers kept after the bit is cleared
-       and the slices flushed, and every run with the bit at 0 from reset
+       and the slices flushed. With the bit at 0, the model's revision A
+       encoding in every run and ``make image-compare`` against revision
+       A's image in five runs
+FC-1   ``make stress``, cleared-tile phase over whole bursts, 1.0 in
+       revision B. The count of bank writes a cycle is not seen at the
+       ports.
+FC-2   fast_clear, write-back buffer drain: a pushed fast-clear block and a
+       store to another word of it 0 to 11 cycles later
+FC-3   ``make stress``, cleared-tile phase in seven slots after a flush,
+       and clear-then-draw against 0.5
+FC-4   fast_clear, loads of fast-clear blocks with no entry, with open
+       entries and while the buffer holds the block
+FC-5   ``make stress``, cleared-tile phase over whole bursts in revision B
+FC-6   fast_clear, loads and the image after every flush, and no sector
+       read of a fast-clear block
+FC-7   fast_clear, write-back buffer drain, second half: a new entry of
+       the block pushed while the buffer writes it
+FC-8   ``make image-compare``, the image compared over the codes and named
+       sectors of every changed block
 =====  ===============================================================
 
-DR-10 and DR-11 concern the power grid and the outline and have no bench
-case.
+DR-10 and DR-11 concern the power grid and the outline, and FC-9 the text
+of the specification, and have no bench case.
 
 Ordering cases
 --------------
@@ -510,14 +598,157 @@ stores in 258 cycles, the load's own cycle), and with core 0's response
 ready held at 20% for the loads at a distance of 3, a load answers in 19
 cycles.
 
-R3-5 is the stress run's last phase. Four tiles of slice 0 are cleared, one
-a core, and the same interleaved pattern, one pixel into words 0, 2, 4 and
-6 of each of their eight blocks, runs into them while every block is
-ABSENT. The run prints ``store_rate_streams_after_clear`` at the core ports
-and checks the image that the flush writes. The figure has no limit: the
-specification bounds it at 0.5 (Interleaved partial stores), and the run
-reads 0.264, bound by the refills, one at a time in a slice. R3-6, R3-7 and R3-9 concern the RTL freeze, the pipeline model
-and the text of the specification, and have no bench case.
+R3-5 is the stress run's cleared-tile phase, which also covers FC-1 and
+FC-3 (Stress figures into cleared tiles). R3-6, R3-7 and R3-9 concern the
+RTL freeze, the pipeline model and the text of the specification, and have
+no bench case.
+
+Stress figures into cleared tiles
+---------------------------------
+
+The stress run ends with two phases in slice 0 after a flush has freed
+every slot.
+
+In the cleared-tile phase seven tiles are cleared, so that every CLEAR finds
+a free slot and the eighth slot stays free, which keeps background cleaning
+from starting (design review FC-3). Each core then loads a word that the
+pattern leaves alone, in a block of the last burst, so that its response
+shows the CLEARs of the other cores served. The four interleaved streams
+then store one pixel into words 0, 2, 4 and 6 of the 56 blocks, core ``k``
+taking block ``k`` of every four, 14 bursts of 16 stores into blocks that
+are all ABSENT with a fast-clear code. The phase prints
+``store_rate_streams_after_clear`` at the ports, as before, and
+``store_rate_streams_after_clear_bursts`` over whole bursts, with the
+window of R3-3. Revision B must reach 1.0 there, the bound of one store a
+cycle (Veldt-LSU specification, Stores into fast-clear blocks). The
+figure is compared unrounded and with no tolerance, as the bench's other
+1.0 figures are (``store_rate_alternate`` and the two burst figures of
+R3-3), because over whole bursts a slice that keeps one store a cycle
+reads exactly 1.000. The check is made at the end of the run, so that a
+miss does not cut the last phase short. Revision A refills every block of
+the pattern, one refill at a time, and its figure is printed and not
+judged, a listed weakness of revision A.
+
+In the clear-then-draw phase each core clears a tile, draws the same
+pattern into its eight blocks and goes on to its next tile, 16 tiles a
+core, 64 in all. Once the eight slots hold written tiles, every CLEAR waits
+for a slot to be cleaned and every block must be encoded before its slot is
+reused, so the banks bound the sustained rate at 0.5 stores a cycle. The
+rate is taken over whole rounds of one tile a core, from the first store of
+the fifth round, when every slot has held a written tile, to the first
+store of the last round that starts before any core has sent its last
+store, counting the stores and not the CLEARs in between. The phase prints
+``store_rate_clear_then_draw`` on both revisions and fails only above 0.5,
+which can only be a measuring fault.
+
+Both phases end with a flush and the image check.
+
+Fast-clear cases
+----------------
+
+From release 1.1 revision B writes partial stores into fast-clear blocks
+without a refill and answers loads of them from CLEAR_COLOR (Veldt-LSU
+specification, Stores into fast-clear blocks). What a load returns and
+what the flush writes are the same in both revisions, so the run
+``+test=fast_clear`` sends the same requests to both and holds both to the
+same model. It works in slice 0, where the slice's mutants are drawn, and
+uses slice 1 for the stores that set a distance between two requests.
+
+Throughout the run the bench also watches the L2 read channel. A block
+whose code in the L2 is fast-clear holds nothing that is read, so a sector
+read of such a block fails the run in either revision. The set of such
+blocks is taken from the image after every flush, grows with every CLEAR
+and loses a block when the L2 takes a write of its sectors.
+
+==================================  ==========================================
+case                                contents
+==================================  ==========================================
+stores                              In a tile just cleared, a block written
+                                    whole, one pixel of one word, one pixel of
+                                    every word, three stores into one word, a
+                                    partial store over a whole word and the
+                                    reverse, and bytes equal to CLEAR_COLOR.
+                                    Partial stores into a fast-clear tile of
+                                    an earlier frame, which the first store
+                                    opens. Stores into a tile whose even
+                                    blocks are fast-clear and whose odd blocks
+                                    are compressed and refilled.
+loads                               Of a cleared block with no entry open, of
+                                    a stored word and an untouched word one to
+                                    three requests behind the store, and of
+                                    every word of the stored tiles by the
+                                    storing core and by the others. After
+                                    each stream below, half the words of
+                                    every tile (the stored words of even
+                                    blocks and the untouched words of odd
+                                    ones) are loaded by the storing core and
+                                    one word of each block by another.
+write-back buffer drain             24 trials, described below.
+CLEAR in mid-stream                 Cores 0 to 2 in their own cleared tiles,
+                                    each with a CLEAR of its tile after its
+                                    9th, 18th or 26th store, while core 3
+                                    stores into and loads compressed blocks
+                                    of a preloaded tile, which are refilled
+                                    beside the streams, in two rounds.
+flush in mid-stream                 CTRL.FLUSH written 40 cycles into four
+                                    streams, which then go on into the
+                                    closed tiles, whose untouched blocks come
+                                    back fast-clear from the metadata.
+eviction in mid-stream              Core 0 stops in block 3 of its cleared
+                                    tile while the other cores open twelve
+                                    preloaded tiles, so that the tile is
+                                    cleaned with its fast-clear entries open
+                                    and its slot taken. The run fails if none
+                                    of its four stored blocks is written
+                                    before the stream goes on.
+``reg_rst_n`` in mid-stream         Over a STATUS read while four streams
+                                    run, and a read of CLEAR_COLOR in the
+                                    first ``reg_clk`` cycle after it, which
+                                    must return the colour.
+``rst_n`` in mid-stream             While four streams run. Each core holds a
+                                    CLEAR, a store and two loads of the
+                                    cleared tile at its port from inside the
+                                    reset, and core 3 a store into a block of
+                                    an earlier frame, which with META_BASE
+                                    back at 0 reads as fast-clear with a
+                                    CLEAR_COLOR of 0. They must be accepted
+                                    from 64 cycles after the rise. The run
+                                    then restores the registers and clears
+                                    and streams the tiles again.
+MIN_BASE in mid-stream              In revision B only, the bit changes three
+                                    times, 40 to 120 cycles apart, while four
+                                    streams and four whole blocks run.
+==================================  ==========================================
+
+The write-back buffer's drain covers design review cases FC-2, FC-4 and
+FC-7. In each trial a CLEAR opens one of four tiles, core 0 stores one
+pixel into word 0 of its block 0 (X), and then one pixel into four other
+blocks, the fourth of which needs an entry, so that X's entry moves to the
+write-back buffer while X is still ABSENT and partly written. After a
+distance of 0 to 11 cycles, set by whole-word stores of core 0 into slice
+1, core 0 loads another word of X and stores one pixel into a third word.
+The cycles of the drain are not seen at the ports, so the distance is
+swept over them, past the four cycles that revision B's buffer needs to
+write the seven other words over two banks. In the first 12 trials the four other blocks are
+fast-clear blocks of X's tile, whose entries stay open, so the store to X
+must wait until the buffer can take another move. In the last 12 they are
+present blocks of a preloaded tile, whose entries drain and leave, so the
+store to X can find a free entry and open it while the buffer holds X,
+which the ports cannot confirm for any one distance. Four more
+stores into that tile then push the new entry, and where the move is
+already waiting when the buffer finishes X, the buffer takes it in the
+cycle of its last write of X. Each trial ends with loads of all eight words of X, by
+core 0 and by the other cores, and every fourth trial with a flush and the
+image check. A slice that writes CLEAR_COLOR over the pixel in word 0 (the
+review's case) fails the loads and the image.
+
+The run passes on both revisions as they stand, in 21,789 cycles in
+revision A and 23,451 in revision B, which adds the MIN_BASE case. Neither
+has the fast-clear path yet, so the run checks the outcome that revision
+B's change must keep, and the two revisions' images after its first 12
+flushes are equal (Revision B). A copy of the bench that gave the model a
+CLEAR_COLOR one bit off (bit 8) from the start of the write-back cases
+failed the run on revision A at the first load of an untouched word of X.
 
 Reset cases
 -----------
@@ -562,15 +793,17 @@ holds no goal for it. ``store_rate_new_tiles`` has no limit.
 the encode phase's flush, and the bench checks that there are 56 of them.
 ``load_hit_cycles`` is the largest latency of the 36 uncontended loads.
 The stress run's figures over whole bursts are defined under Open-block
-drain cases.
+drain cases, and those into cleared tiles under Stress figures into cleared
+tiles.
 
 Results
 -------
 
 The runs below were taken on the design as it stands, in Verilator, and the
-eight sign-off runs also through sign-off's bench check (``make bench``),
-where they took 20.5 s of simulation together at the top and 21.7 s at
-the slice. The four-state simulator has not been
+nine sign-off runs also through sign-off's bench check (``make bench``),
+where they took 24.0 to 27.5 s of simulation together at the top and 22.5
+to 27.1 s at the slice over two runs, 103,087 cycles in all, against 20.5 s
+and 21.7 s for the eight runs before fast_clear. The four-state simulator has not been
 run on the tiles run and the workload since their background-cleaning and
 stall cases were added. The sign-off command's mutation and gate-level
 checks ran on this bench in the whole run at commit ``52cf89d`` (run
@@ -587,7 +820,8 @@ registers            11,033  passes
 codec                11,661  passes
 core_reset           6,828   passes
 register_reset       10,681  passes
-alternate_streams    3,735   passes, run by ``make stress`` outside
+fast_clear           21,789  passes
+alternate_streams    20,160  passes, run by ``make stress`` outside
                              sign-off
 ===================  ======  ===========================================
 
@@ -609,22 +843,38 @@ stress figure over whole bursts                value   limit
 ``store_rate_alternate_streams_after_load``    1.000   1.0
 =============================================  ======  ========
 
-=====================================  ======  ================================
-stress figure into cleared tiles       value   limit
-=====================================  ======  ================================
-``store_rate_streams_after_clear``     0.264   none; at most 0.5 by the banks
-=====================================  ======  ================================
+==========================================  ==========  ==========  ==================
+stress figure into cleared tiles            revision A  revision B  bound
+==========================================  ==========  ==========  ==================
+``store_rate_streams_after_clear``          0.261       0.261       none, at the ports
+``store_rate_streams_after_clear_bursts``   0.236       0.236       1.0, revision B
+                                                                    fails below
+``store_rate_clear_then_draw``              0.131       0.130       0.5, fails above
+==========================================  ==========  ==========  ==================
 
 ``make stress`` runs the same stress run on revision B's patched copy
 too, compiled with ``REVISION_B`` and with CTRL.MIN_BASE written to 1 at
-its start, as in revision B's workload. There it gives the same four
-figures (1.050 at the ports, 1.000 and 1.000 over whole bursts, 0.264 into
-cleared tiles), and each of its two image checks counts 32 blocks written
-with MIN_BASE set, each matching the model's revision B encoding. The bit changes only the encoder's base
-choice, not the buffer or the banks that the stress run loads.
+its start, as in revision B's workload. There it gives the same figures in
+the resident streams (1.050 at the ports, 1.000 and 1.000 over whole
+bursts), and each of their two image checks counts 32 blocks written with
+MIN_BASE set, each matching the model's revision B encoding. The bit
+changes only the encoder's base choice, not the buffer or the banks that
+the stress run loads.
+
+Neither revision has the fast-clear path yet, so both refill every block
+of the cleared-tile streams, one refill at a time, and take 64 to 68 cycles
+a burst of 16 stores. The run therefore fails in revision B, at 0.236
+against 1.0 over bursts 1 to 12 (192 stores in 812 cycles), as it must
+until the change lands, and passes in revision A, where the figure is only
+reported. The run takes 20,160 cycles in revision A and 20,347 in revision
+B. The four-tile phase that stood here before gave 0.264 at the ports.
+Clear-then-draw runs at 0.131 in revision A (1,408 stores in 10,774
+cycles, rounds 4 to 14) and 0.130 in revision B, well under the bound and
+under the 0.33 that the specification expects of revision B's change,
+because every block waits for its own refill.
 
 Every block that the runs write to the L2 matches the model's encoding bit
-for bit, and every run passes. In both streams over whole bursts each burst
+for bit, and every run passes except revision B's stress run, as above. In both streams over whole bursts each burst
 of 16 stores takes 16 cycles. The earlier misses of the tiles run (a
 metadata word written after blocks stored again kept their codes) and of
 the interleaved streams (0.690 stores a cycle with one write-back buffer)
@@ -801,3 +1051,15 @@ Not covered
 - Cycle-exact timing of STATUS.BUSY and of responses under contention.
 - Which order the design takes between cores. The bench accepts every
   outcome that the interface allows.
+- How revision B writes a fast-clear block: which bank a word goes to in
+  which cycle, and the count of bank writes a cycle that design review FC-1
+  names. The bench sees the outcome at the ports, the absence of sector
+  reads of fast-clear blocks and the rates.
+- A push of a partly written fast-clear block by background cleaning with
+  a store in each cycle of the drain. The sweep uses the least recently
+  used move, and cleaning pushes a cleared tile's entries only once, in
+  the eviction case.
+- The part of the fast_clear run after ``rst_n``, and the workload,
+  ordering, core_reset and register_reset runs, in the comparison of the
+  two revisions' images (Revision B).
+- The fast_clear run in the four-state simulator.
