@@ -1058,7 +1058,9 @@ Not covered
 - A push of a partly written fast-clear block by background cleaning with
   a store in each cycle of the drain. The sweep uses the least recently
   used move, and cleaning pushes a cleared tile's entries only once, in
-  the eviction case.
+  the eviction case. Cases 8 to 12 of Protocol counterexample cases, which
+  sweep a store or a load against cleaning's push and the drain of a
+  fast-clear entry, are not yet directed cases of the bench.
 - The part of the fast_clear run after ``rst_n``, and the workload,
   ordering, core_reset and register_reset runs, in the comparison of the
   two revisions' images (Revision B).
