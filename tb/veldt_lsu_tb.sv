@@ -412,10 +412,13 @@ module veldt_lsu_tb;
     end
   endtask
 
+  // A new base puts other metadata under the changed blocks, so the image
+  // that the two revisions share starts again.
   task automatic set_meta_base(bit [31:0] value);
     write_register(REGISTER_META_BASE, value);
     meta_base = value;
     u_l2.meta_base = value;
+    board.changed_blocks.delete();
   endtask
 
   task automatic set_clear_color(bit [31:0] value);
@@ -431,6 +434,9 @@ module veldt_lsu_tb;
       board.minimum_base_change(started, value);
     end
     minimum_base = value;
+    if (value) begin
+      image_comparable = 1'b0;
+    end
   endtask
 
   // The model takes the L2 image as its new start. Stores that the design
@@ -460,6 +466,51 @@ module veldt_lsu_tb;
     end while ((status & (STATUS_BUSY | STATUS_FLUSHED)) != STATUS_FLUSHED);
   endtask
 
+  // With CTRL.MIN_BASE at 0 revision B must leave revision A's L2 image.
+  // After every flush, until the bit is first set or rst_n first falls in
+  // the run, the bench prints a digest of the image that the requests
+  // define: for every block that a store or CLEAR changed since the run
+  // began, in address order, its metadata code and the sectors that the
+  // code reads. The order of the writes and the sectors past a block's code
+  // can differ between two designs that are both right, so neither is in
+  // the digest. The project's image comparison runs both revisions and
+  // compares the lines.
+  bit image_comparable = 1'b1;
+  int image_lines = 0;
+
+  function automatic bit [63:0] digest_byte(bit [63:0] digest, bit [7:0] value);
+    return (digest ^ 64'(value)) * 64'h0000_0100_0000_01B3;
+  endfunction
+
+  function automatic void print_image();
+    bit [63:0] digest;
+    int blocks;
+    if (!image_comparable) begin
+      return;
+    end
+    digest = 64'hCBF2_9CE4_8422_2325;
+    blocks = 0;
+    foreach (board.changed_blocks[block_address]) begin
+      bit [3:0] code;
+      bit [47:0] label;
+      block_t stored;
+      int sector_count;
+      code = code_in_image(u_l2.image, meta_base, block_address);
+      sector_count = code == CODE_FAST_CLEAR ? 0 : (code <= 4'd4 ? int'(code) : 4);
+      stored = u_l2.image.read_block(block_address);
+      label = {3'b000, block_address, 8'(code)};
+      for (int index = 0; index < 6; index++) begin
+        digest = digest_byte(digest, label[8 * index +: 8]);
+      end
+      for (int index = 0; index < 32 * sector_count; index++) begin
+        digest = digest_byte(digest, stored[8 * index +: 8]);
+      end
+      blocks++;
+    end
+    $display("IMAGE %0d %s: %0d blocks, digest %h", image_lines, phase, blocks, digest);
+    image_lines++;
+  endfunction
+
   // the flush and image check that end every run
   task automatic flush_and_check();
     string saved;
@@ -470,8 +521,9 @@ module veldt_lsu_tb;
     phase = {saved, ", image check"};
     board.check_image(u_l2.image, u_l2.written_sectors, u_l2.written_at, meta_base, revision_b);
     board.stored_blocks.delete();
-    resync();
     phase = saved;
+    print_image();
+    resync();
   endtask
 
   // resets
@@ -2723,6 +2775,7 @@ module veldt_lsu_tb;
   // design's synchronized reset acts, eight cycles later. The model then
   // starts again from what the L2 holds.
   task automatic settle_and_drop();
+    image_comparable = 1'b0;
     cycles(8);
     drop_cores();
     registers_reset();
@@ -3179,6 +3232,622 @@ module veldt_lsu_tb;
   endtask
 `endif
 
+  // stores into fast-clear blocks
+
+  // Sectors of a block whose code in the L2 is fast-clear are never read.
+  // The set is taken from the image after each flush and grows with every
+  // CLEAR, and a block leaves it when the L2 takes a write of its sectors.
+  bit read_watch = 1'b0;
+  bit watched_blocks [bit [32:0]];
+
+  always @(posedge clk) begin
+    if (read_watch && rst_n === 1'b1) begin
+      if (l2_wr_valid === 1'b1 && l2_wr_mask === 32'hFFFF_FFFF) begin
+        watched_blocks.delete(l2_wr_addr[34:2]);
+      end
+      if (l2_rd_req_valid === 1'b1 && l2_rd_req_id[2:0] <= 3'd3 && watched_blocks.exists(l2_rd_req_addr[34:2])) begin
+        fail($sformatf("sector %h of fast-clear block %h is read", l2_rd_req_addr, l2_rd_req_addr[34:2]));
+      end
+    end
+  end
+
+  function automatic void watch_tile(bit [29:0] tile);
+    for (int block = 0; block < 8; block++) begin
+      watched_blocks[block_in_tile(tile, block)] = 1'b1;
+    end
+  endfunction
+
+  function automatic void watch_from_image();
+    bit [29:0] tiles [$];
+    watched_blocks.delete();
+    foreach (board.view.touched[tile]) begin
+      tiles.push_back(tile);
+    end
+    foreach (board.checked_tiles[tile]) begin
+      tiles.push_back(tile);
+    end
+    foreach (tiles[index]) begin
+      for (int block = 0; block < 8; block++) begin
+        if (code_in_image(u_l2.image, meta_base, block_in_tile(tiles[index], block)) == CODE_FAST_CLEAR) begin
+          watched_blocks[block_in_tile(tiles[index], block)] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  task automatic fast_clear_flush();
+    flush_and_check();
+    watch_from_image();
+  endtask
+
+  // one random pixel into words 0, 2, 4 and 6 of each block from the first
+  // given, each core in its own tile, interleaved core by core
+  function automatic void fast_clear_streams(bit [29:0] tiles [4], int cores, int first, int blocks);
+    for (int block = first; block < first + blocks; block++) begin
+      for (int word = 0; word < 8; word += 2) begin
+        for (int core = 0; core < cores; core++) begin
+          void'(traffic.store(core, word_at(tiles[core], block, word), 16'h000F << (4 * source.below(4)),
+                              traffic.themed_word(tiles[core])));
+        end
+      end
+    end
+  endfunction
+
+  // Half the words of each tile, the stored words of even blocks and the
+  // untouched words of odd blocks, are loaded by the core that wrote them,
+  // and one word of each block by the next core. The flush checks the rest.
+  function automatic void load_tiles(bit [29:0] tiles [4], int cores);
+    for (int word = 0; word < 64; word++) begin
+      for (int core = 0; core < cores; core++) begin
+        if (word % 2 == (word / 8) % 2) begin
+          void'(traffic.load(core, {tiles[core], 6'(word)}));
+        end
+        if (word % 8 == core) begin
+          void'(traffic.load((core + 1) % 4, {tiles[core], 6'(word)}));
+        end
+      end
+    end
+  endfunction
+
+  // A store into a block that is ABSENT with a fast-clear code needs no
+  // refill in revision B, and a load of such a block returns CLEAR_COLOR
+  // merged with the stored bytes in both revisions. The run works in slice
+  // 0, with slice 1 for the requests that set a distance.
+  task automatic run_fast_clear();
+    bit [29:0] earlier [2];
+    bit [29:0] mixed;
+    bit [29:0] spacer;
+    int slice;
+
+    phase = "fast clear, start";
+    slice = 0;
+    start_run(32'h8400_0000, 32'h3C5A_7896);
+    for (int index = 0; index < 2; index++) begin
+      earlier[index] = tile_at(slice, 'h1010 + 2 * index);
+      for (int block = 0; block < 8; block++) begin
+        traffic.preload_block(u_l2.image, meta_base, block_in_tile(earlier[index], block), 0);
+      end
+      board.checked_tiles[earlier[index]] = 1'b1;
+    end
+    mixed = tile_at(slice, 'h1020);
+    for (int block = 0; block < 8; block++) begin
+      traffic.preload_block(u_l2.image, meta_base, block_in_tile(mixed, block), block % 2 == 0 ? 0 : 1);
+    end
+    board.checked_tiles[mixed] = 1'b1;
+    resync();
+    watch_from_image();
+    read_watch = 1'b1;
+
+    spacer = tile_at(slice ^ 1, 'h1000);
+    void'(traffic.clear(0, spacer));
+    wait_idle();
+
+    fast_clear_stores(slice, earlier[0], mixed);
+    write_back_drain(slice, spacer);
+    clear_in_stream(slice);
+    flush_in_stream(slice);
+    eviction_in_stream(slice);
+    register_reset_in_stream(slice);
+    core_reset_in_stream(slice, earlier[1]);
+`ifdef REVISION_B
+    minimum_base_in_stream(slice);
+`endif
+
+    phase = "fast clear, end";
+    fast_clear_flush();
+    read_watch = 1'b0;
+  endtask
+
+  // Whole and partial stores into the blocks of a tile just cleared, of a
+  // fast-clear tile of an earlier frame and of a tile whose odd blocks are
+  // compressed, and loads with and without open entries. Core 0 stores and
+  // loads in order, so each load must see exactly the stores before it.
+  task automatic fast_clear_stores(int slice, bit [29:0] earlier, bit [29:0] mixed);
+    bit [29:0] cleared [2];
+    word_t colour;
+    word_t pixel;
+
+    phase = "fast clear, stores";
+    colour = {4{clear_color}};
+    for (int index = 0; index < 2; index++) begin
+      cleared[index] = tile_at(slice, 'h1000 + 2 * index);
+      void'(traffic.clear(0, cleared[index]));
+    end
+    wait_idle();
+    watch_tile(cleared[0]);
+    watch_tile(cleared[1]);
+
+    // loads with no entry open
+    for (int word = 0; word < 8; word++) begin
+      void'(traffic.load(word % 4, word_at(cleared[1], 0, word)));
+      void'(traffic.load(word % 4, word_at(mixed, 0, word)));
+    end
+    wait_idle();
+
+    // block 0 whole, 1 one pixel of one word, 2 one pixel of every word
+    for (int word = 0; word < 8; word++) begin
+      void'(traffic.store(0, word_at(cleared[0], 0, word), 16'hFFFF, source.word()));
+    end
+    void'(traffic.store(0, word_at(cleared[0], 1, 3), 16'h0F00, source.word()));
+    for (int word = 0; word < 8; word++) begin
+      void'(traffic.store(0, word_at(cleared[0], 2, word), 16'h000F << (4 * (word % 4)), source.word()));
+    end
+
+    // block 3, three stores into one word, the later bytes over the earlier
+    void'(traffic.store(0, word_at(cleared[0], 3, 5), 16'h000F, source.word()));
+    void'(traffic.store(0, word_at(cleared[0], 3, 5), 16'h0F00, source.word()));
+    void'(traffic.store(0, word_at(cleared[0], 3, 5), 16'h003C, source.word()));
+
+    // block 4, a partial store over a whole word and a whole word over a partial store
+    void'(traffic.store(0, word_at(cleared[0], 4, 1), 16'hFFFF, source.word()));
+    void'(traffic.store(0, word_at(cleared[0], 4, 1), 16'h5A5A, source.word()));
+    void'(traffic.store(0, word_at(cleared[0], 4, 6), 16'h00F0, source.word()));
+    void'(traffic.store(0, word_at(cleared[0], 4, 6), 16'hFFFF, source.word()));
+
+    // block 5, bytes equal to CLEAR_COLOR and bytes one off it
+    pixel = colour;
+    pixel[7:0] = pixel[7:0] + 8'd1;
+    void'(traffic.store(0, word_at(cleared[0], 5, 0), 16'h00FF, colour));
+    void'(traffic.store(0, word_at(cleared[0], 5, 2), 16'h000F, pixel));
+    void'(traffic.store(0, word_at(cleared[0], 5, 7), source.next()[15:0] | 16'h0001, colour));
+
+    // block 6, loads of the stored word and of an untouched word while the
+    // entry is open, one to three requests behind the store
+    for (int distance = 1; distance <= 3; distance++) begin
+      void'(traffic.store(0, word_at(cleared[0], 6, 2 * distance), 16'h000F << (4 * distance), source.word()));
+      for (int index = 1; index < distance; index++) begin
+        void'(traffic.store(0, word_at(tile_at(slice ^ 1, 'h1000), 1, index), 16'hFFFF, source.word()));
+      end
+      void'(traffic.load(0, word_at(cleared[0], 6, 2 * distance)));
+      void'(traffic.load(0, word_at(cleared[0], 6, 2 * distance + 1)));
+    end
+    for (int word = 0; word < 64; word++) begin
+      void'(traffic.load(0, {cleared[0], 6'(word)}));
+    end
+    wait_idle();
+    for (int word = 0; word < 64; word++) begin
+      void'(traffic.load(1 + word % 3, {cleared[0], 6'(word)}));
+    end
+
+    // a tile of an earlier frame, opened by a partial store, and a load of
+    // an untouched word of the block straight behind it
+    void'(traffic.store(2, word_at(earlier, 0, 4), 16'hF000, source.word()));
+    void'(traffic.load(2, word_at(earlier, 0, 5)));
+    void'(traffic.load(2, word_at(earlier, 0, 4)));
+    for (int block = 1; block < 4; block++) begin
+      void'(traffic.store(2, word_at(earlier, block, block), traffic.random_mask(), source.word()));
+      void'(traffic.store(2, word_at(earlier, block, 7 - block), 16'h0FF0, source.word()));
+    end
+    traffic.store_block(2, block_in_tile(earlier, 4), traffic.four_sector_block());
+
+    // compressed blocks refilled beside fast-clear ones in one tile
+    for (int block = 0; block < 8; block++) begin
+      void'(traffic.store(3, word_at(mixed, block, block), 16'h0F0F, source.word()));
+      void'(traffic.load(3, word_at(mixed, block, (block + 1) % 8)));
+    end
+    wait_idle();
+    for (int block = 0; block < 8; block++) begin
+      for (int word = 0; word < 8; word++) begin
+        void'(traffic.load(word % 4, word_at(earlier, block, word)));
+        void'(traffic.load((word + 1) % 4, word_at(mixed, block, word)));
+      end
+    end
+    fast_clear_flush();
+  endtask
+
+  // Design review FC-2, FC-4 and FC-7. A least-recently-used move pushes a
+  // partly written fast-clear block X to the write-back buffer: one pixel
+  // in word 0 of X, then one pixel into four other blocks, the fourth of
+  // which needs the entry. A load of another word of X and a store to a
+  // third word then follow 0 to 11 cycles later, past the four cycles that
+  // revision B's buffer needs to write the seven other words over two
+  // banks. The distance is set by whole-word stores of the same core into a
+  // tile of the next slice. In the first 12 trials the other blocks are
+  // fast-clear blocks of X's tile, whose entries stay open. In the last 12
+  // they are present blocks of another tile, whose entries drain and leave,
+  // so the store to X can open its entry while the buffer holds X, and four
+  // more stores to present blocks then push that entry, which the buffer
+  // may take in the cycle of its last write of X. All eight words of X are
+  // loaded after each trial, and the tiles are flushed and checked every
+  // fourth trial.
+  task automatic write_back_drain(int slice, bit [29:0] spacer);
+    bit [29:0] tiles [4];
+    bit [29:0] present;
+
+    phase = "fast clear, write-back buffer drain";
+    for (int index = 0; index < 4; index++) begin
+      tiles[index] = tile_at(slice, 'h1040 + 2 * index);
+    end
+    present = tile_at(slice, 'h1048);
+    for (int block = 0; block < 8; block++) begin
+      traffic.preload_block(u_l2.image, meta_base, block_in_tile(present, block), 1);
+    end
+    board.checked_tiles[present] = 1'b1;
+    resync();
+    watch_from_image();
+
+    for (int trial = 0; trial < 24; trial++) begin
+      bit [29:0] tile;
+      bit pushed_by_present;
+      int distance;
+      int word;
+      int other;
+      tile = tiles[trial % 4];
+      pushed_by_present = trial >= 12;
+      distance = trial % 12;
+      word = 1 + distance % 7;
+      other = (word + 3) % 8;
+      void'(traffic.clear(0, tile));
+      if (pushed_by_present && trial % 4 == 0) begin
+        for (int block = 0; block < 8; block++) begin
+          void'(traffic.load(1, word_at(present, block, 7 - block)));
+        end
+      end
+      wait_idle();
+      watch_tile(tile);
+      cycles(20);
+
+      void'(traffic.store(0, word_at(tile, 0, 0), 16'h000F << (4 * (distance % 4)), source.word()));
+      for (int block = 1; block < 5; block++) begin
+        if (pushed_by_present) begin
+          void'(traffic.store(0, word_at(present, block - 1, trial % 8), 16'h00F0, source.word()));
+        end else begin
+          void'(traffic.store(0, word_at(tile, block, 0), 16'h00F0, source.word()));
+        end
+      end
+      for (int index = 0; index < distance; index++) begin
+        void'(traffic.store(0, word_at(spacer, 2 + index / 8, index % 8), 16'hFFFF, source.word()));
+      end
+      void'(traffic.load(0, word_at(tile, 0, other)));
+      void'(traffic.store(0, word_at(tile, 0, word), 16'h0F00, source.word()));
+      if (pushed_by_present) begin
+        for (int block = 4; block < 8; block++) begin
+          void'(traffic.store(0, word_at(present, block, trial % 8), 16'h0F00, source.word()));
+        end
+      end
+      for (int index = 0; index < 8; index++) begin
+        void'(traffic.load(0, word_at(tile, 0, index)));
+      end
+      wait_idle();
+      for (int index = 0; index < 8; index++) begin
+        void'(traffic.load(1 + index % 3, word_at(tile, 0, index)));
+      end
+      for (int block = 1; block < 5; block++) begin
+        void'(traffic.load(0, pushed_by_present ? word_at(present, block - 1, trial % 8) : word_at(tile, block, 0)));
+      end
+      wait_idle();
+      if (trial % 4 == 3) begin
+        fast_clear_flush();
+      end
+    end
+  endtask
+
+  // A CLEAR in each core's stream while its tile has open entries and a
+  // block in the write-back buffer, at one of three points of the stream,
+  // which rotate over the cores in two rounds. Cores 0 to 2 store into
+  // their own tiles, and core 3 stores into and loads the
+  // compressed blocks of a preloaded tile, which must be refilled beside
+  // the streams.
+  task automatic clear_in_stream(int slice);
+    bit [29:0] tiles [4];
+    bit [29:0] compressed [2];
+    int points [3] = '{9, 18, 26};
+
+    phase = "fast clear, CLEAR in mid-stream";
+    for (int round = 0; round < 2; round++) begin
+      compressed[round] = tile_at(slice, 'h1060 + 2 * round);
+      for (int block = 0; block < 8; block++) begin
+        traffic.preload_block(u_l2.image, meta_base, block_in_tile(compressed[round], block), 1);
+      end
+      board.checked_tiles[compressed[round]] = 1'b1;
+    end
+    resync();
+    watch_from_image();
+
+    for (int round = 0; round < 2; round++) begin
+      for (int core = 0; core < 3; core++) begin
+        tiles[core] = tile_at(slice, 'h1070 + 8 * round + 2 * core);
+        void'(traffic.clear(core, tiles[core]));
+      end
+      tiles[3] = compressed[round];
+      wait_idle();
+      for (int core = 0; core < 3; core++) begin
+        watch_tile(tiles[core]);
+      end
+
+      // The stores of a core are numbered in its own stream, and its CLEAR
+      // goes in after the given store.
+      for (int block = 0; block < 8; block++) begin
+        for (int word = 0; word < 8; word += 2) begin
+          for (int core = 0; core < 4; core++) begin
+            int position;
+            position = 4 * block + word / 2 + 1;
+            if (core < 3) begin
+              void'(traffic.store(core, word_at(tiles[core], block, word), 16'h000F << (4 * source.below(4)),
+                                  traffic.themed_word(tiles[core])));
+              if (position == points[(core + round) % 3]) begin
+                void'(traffic.clear(core, tiles[core]));
+              end
+            end else if (word % 4 == 0) begin
+              void'(traffic.store(core, word_at(tiles[core], block, word + 1), 16'hF0F0, source.word()));
+            end else begin
+              void'(traffic.load(core, word_at(tiles[core], block, word)));
+            end
+          end
+        end
+      end
+      wait_idle();
+      load_tiles(tiles, 4);
+      fast_clear_flush();
+    end
+  endtask
+
+  // A flush written while four streams run into cleared tiles. It holds
+  // the ports, writes every block and the metadata, and the streams then
+  // go on into the same tiles, whose untouched blocks come back fast-clear
+  // from the metadata and whose written blocks must be refilled.
+  task automatic flush_in_stream(int slice);
+    bit [29:0] tiles [4];
+    bit [31:0] status;
+    longint started;
+    bit written;
+
+    phase = "fast clear, flush in mid-stream";
+    for (int core = 0; core < 4; core++) begin
+      tiles[core] = tile_at(slice, 'h10A0 + 2 * core);
+      void'(traffic.clear(core, tiles[core]));
+    end
+    wait_idle();
+    for (int core = 0; core < 4; core++) begin
+      watch_tile(tiles[core]);
+    end
+    fast_clear_streams(tiles, 4, 0, 8);
+    cycles(40);
+    written = 1'b0;
+    fork
+      begin
+        write_register(REGISTER_CTRL, {30'h0, minimum_base, 1'b1});
+        written = 1'b1;
+      end
+    join_none
+    while (!written) begin
+      @(posedge clk);
+    end
+    started = cycle;
+    do begin
+      read_register(REGISTER_STATUS, status);
+    end while ((status & STATUS_BUSY) != 0 && cycle - started < 10000);
+    $display("fast clear: flush in mid-stream done with %0d stores still queued", queued_requests());
+    if ((status & STATUS_BUSY) != 0) begin
+      fail("the flush written in mid-stream is still busy after 10000 cycles");
+    end
+    fast_clear_streams(tiles, 4, 0, 8);
+    wait_idle();
+    load_tiles(tiles, 4);
+    fast_clear_flush();
+  endtask
+
+  // Core 0 stops in the middle of block 3 of its cleared tile while the
+  // other cores open twelve preloaded tiles of the slice one by one. The
+  // cleared tile is then the least recently used and not clean, so it is
+  // cleaned, with its open fast-clear blocks pushed to the write-back
+  // buffer, and its slot taken. Core 0 then goes on with its stream.
+  task automatic eviction_in_stream(int slice);
+    bit [29:0] tiles [4];
+    bit [29:0] others [12];
+    int cleaned;
+
+    phase = "fast clear, eviction in mid-stream";
+    for (int index = 0; index < 12; index++) begin
+      others[index] = tile_at(slice, 'h10C0 + 2 * index);
+      traffic.preload_tile(u_l2.image, meta_base, others[index]);
+    end
+    resync();
+    watch_from_image();
+    tiles[0] = tile_at(slice, 'h10F0);
+    void'(traffic.clear(0, tiles[0]));
+    wait_idle();
+    watch_tile(tiles[0]);
+    fast_clear_streams(tiles, 1, 0, 3);
+    void'(traffic.store(0, word_at(tiles[0], 3, 0), 16'h0F00, source.word()));
+    void'(traffic.store(0, word_at(tiles[0], 3, 2), 16'h00F0, source.word()));
+    for (int index = 0; index < 12; index++) begin
+      void'(traffic.load(1 + index % 3, word_at(others[index], index % 8, index % 8)));
+      wait_idle();
+      cycles(30);
+    end
+    cycles(300);
+    cleaned = 0;
+    for (int block = 0; block < 4; block++) begin
+      cleaned += int'(u_l2.written_sectors.exists(block_in_tile(tiles[0], block)));
+    end
+    $display("fast clear: %0d of the cleared tile's 4 stored blocks written before its stream goes on", cleaned);
+    if (cleaned == 0) begin
+      fail("the cleared tile is not cleaned while twelve other tiles take the slice's slots");
+    end
+    void'(traffic.store(0, word_at(tiles[0], 3, 4), 16'h000F, source.word()));
+    void'(traffic.store(0, word_at(tiles[0], 3, 6), 16'hF000, source.word()));
+    fast_clear_streams(tiles, 1, 4, 4);
+    for (int word = 0; word < 64; word++) begin
+      void'(traffic.load(word % 4, {tiles[0], 6'(word)}));
+    end
+    wait_idle();
+    fast_clear_flush();
+  endtask
+
+  // reg_rst_n alone while four streams run into cleared tiles, over a
+  // register read, and a read of CLEAR_COLOR from the master in the first
+  // reg_clk cycle after it. The streams must not notice.
+  task automatic register_reset_in_stream(int slice);
+    bit [29:0] tiles [4];
+    bit [31:0] seen;
+    bit completed;
+
+    phase = "fast clear, reg_rst_n in mid-stream";
+    for (int core = 0; core < 4; core++) begin
+      tiles[core] = tile_at(slice, 'h1100 + 2 * core);
+      void'(traffic.clear(core, tiles[core]));
+    end
+    wait_idle();
+    for (int core = 0; core < 4; core++) begin
+      watch_tile(tiles[core]);
+    end
+    fast_clear_streams(tiles, 4, 0, 8);
+    cycles(30);
+    register_reset_after = (source.below(4000) + 100) * 1ps;
+    -> register_reset_start;
+    u_register.access(1'b0, REGISTER_STATUS, 32'h0, seen, completed);
+    while (!register_pulse_done) begin
+      @(posedge reg_clk);
+    end
+    u_register.access(1'b0, REGISTER_CLEAR_COLOR, 32'h0, seen, completed);
+    if (!completed || seen !== clear_color) begin
+      fail($sformatf("CLEAR_COLOR reads %h in the first access after reg_rst_n, expected %h", seen, clear_color));
+    end
+    wait_pulses();
+    $display("fast clear: reg_rst_n over the streams with %0d stores still queued", queued_requests());
+    wait_idle();
+    load_tiles(tiles, 4);
+    fast_clear_flush();
+  endtask
+
+  // rst_n alone while four streams run into cleared tiles. Each core holds
+  // a CLEAR, stores into the cleared tile and a load of it at its port from
+  // inside the reset, and core 3 also stores into a fast-clear block of an
+  // earlier frame. Every register is 0 after the reset, so META_BASE points
+  // at metadata that the run never wrote, which reads as fast-clear, and
+  // CLEAR_COLOR is 0.
+  task automatic core_reset_in_stream(int slice, bit [29:0] earlier);
+    bit [29:0] tiles [4];
+    bit [29:0] after [4];
+    bit [31:0] base;
+    bit [31:0] colour;
+
+    phase = "fast clear, rst_n in mid-stream";
+    base = meta_base;
+    colour = clear_color;
+    for (int core = 0; core < 4; core++) begin
+      tiles[core] = tile_at(slice, 'h1110 + 2 * core);
+      after[core] = tile_at(slice, 'h1120 + 2 * core);
+      void'(traffic.clear(core, tiles[core]));
+    end
+    wait_idle();
+    for (int core = 0; core < 4; core++) begin
+      watch_tile(tiles[core]);
+    end
+    fast_clear_streams(tiles, 4, 0, 8);
+    cycles(source.between(30, 90));
+    #(source.below(900) * 1ps);
+    core_reset_after = 0;
+    -> core_reset_start;
+    wait (rst_n === 1'b0);
+    $display("fast clear: rst_n falls at cycle %0d with %0d stores queued", cycle, queued_requests());
+    settle_and_drop();
+    watch_from_image();
+    reset_first_acceptance();
+    for (int core = 0; core < 4; core++) begin
+      present_in_reset[core] = 1'b1;
+      void'(traffic.clear(core, after[core]));
+      void'(traffic.store(core, word_at(after[core], core, 2 * core), 16'h000F << (4 * core), source.word()));
+      void'(traffic.load(core, word_at(after[core], core, 2 * core)));
+      void'(traffic.load(core, word_at(after[core], core, 2 * core + 1)));
+    end
+    void'(traffic.store(3, word_at(earlier, 6, 1), 16'h0FF0, source.word()));
+    void'(traffic.load(3, word_at(earlier, 6, 1)));
+    wait_pulses();
+    wait_idle();
+    check_first_acceptance(core_rise_cycle);
+    for (int core = 0; core < 4; core++) begin
+      present_in_reset[core] = 1'b0;
+    end
+    expect_register(REGISTER_CLEAR_COLOR, 32'h0, "after rst_n in mid-stream");
+    for (int core = 0; core < 4; core++) begin
+      watch_tile(after[core]);
+    end
+    fast_clear_streams(after, 4, 4, 4);
+    wait_idle();
+    load_tiles(after, 4);
+    fast_clear_flush();
+
+    phase = "fast clear, after rst_n";
+    set_meta_base(base);
+    set_clear_color(colour);
+    resync();
+    watch_from_image();
+    for (int core = 0; core < 4; core++) begin
+      void'(traffic.clear(core, tiles[core]));
+    end
+    wait_idle();
+    for (int core = 0; core < 4; core++) begin
+      watch_tile(tiles[core]);
+    end
+    fast_clear_streams(tiles, 4, 0, 4);
+    wait_idle();
+    load_tiles(tiles, 4);
+    fast_clear_flush();
+  endtask
+
+`ifdef REVISION_B
+  // CTRL.MIN_BASE set and cleared while four streams run into cleared
+  // tiles. Blocks dirty at a change may take either format.
+  task automatic minimum_base_in_stream(int slice);
+    bit [29:0] tiles [4];
+
+    phase = "fast clear, MIN_BASE in mid-stream";
+    for (int core = 0; core < 4; core++) begin
+      tiles[core] = tile_at(slice, 'h1130 + 2 * core);
+      void'(traffic.clear(core, tiles[core]));
+    end
+    wait_idle();
+    for (int core = 0; core < 4; core++) begin
+      watch_tile(tiles[core]);
+    end
+    fast_clear_streams(tiles, 4, 0, 8);
+    for (int block = 0; block < 4; block++) begin
+      traffic.store_block(block, block_in_tile(tiles[block], 7), traffic.narrowed_four_sector_block());
+    end
+    minimum_base_changing = 1'b1;
+    fork
+      begin
+        for (int change = 0; change < 3; change++) begin
+          cycles(source.between(40, 120));
+          set_minimum_base(!minimum_base);
+          $display("fast clear: MIN_BASE %0d from cycle %0d, with %0d requests queued", minimum_base, cycle,
+                   queued_requests());
+        end
+        minimum_base_changing = 1'b0;
+      end
+    join_none
+    while (minimum_base_changing) begin
+      @(posedge clk);
+    end
+    wait_idle();
+    load_tiles(tiles, 4);
+    fast_clear_flush();
+    set_minimum_base(1'b0);
+  endtask
+`endif
+
   // Four cores each store one pixel in words 0, 2, 4 and 6 of successive
   // present blocks of their own tiles, interleaved, so that four blocks
   // finish within four cycles of each other. The project's stress script
@@ -3187,6 +3856,7 @@ module veldt_lsu_tb;
     bit [29:0] resident [4];
     real four_cores;
     real interleaved;
+    real after_clear;
 
     phase = "alternate streams, start";
     start_run(32'h8000_0000, 32'h40C0_2080);
@@ -3219,72 +3889,191 @@ module veldt_lsu_tb;
     if (interleaved < 1.0) begin
       fail($sformatf("interleaved alternate-word stores at %0.3f a cycle, below 1.0", interleaved));
     end
-    streams_after_clear();
+    streams_after_clear(after_clear);
+    clear_then_draw();
+
+    // The cleared-tile figure is judged last, so that a miss in revision B
+    // does not cut the clear-then-draw figure short.
+    phase = "streams after a CLEAR";
+    if (!revision_b) begin
+      $display("streams after a CLEAR: revision A refills every block first, so the figure is not judged");
+    end else if (after_clear < 1.0) begin
+      fail($sformatf("alternate-word stores into cleared tiles at %0.3f a cycle over whole bursts, below 1.0",
+                     after_clear));
+    end
   endtask
 
-  // The same interleaved pattern into four tiles just cleared, whose blocks
-  // are all ABSENT (design review R3-5). Each block then needs a refill of
-  // eight CLEAR_COLOR words before its read-merge-writes, and the
-  // specification (Interleaved partial stores) bounds the rate at 0.5 stores
-  // a cycle. The figure is printed for that bound and has no limit; the run
-  // checks the image that the flush writes.
-  task automatic streams_after_clear();
-    bit [29:0] cleared [4];
+  // The same pattern into seven tiles just cleared after a flush, whose
+  // blocks are all ABSENT with a fast-clear code (design review R3-5, FC-1
+  // and FC-3). Seven tiles leave the eighth slot free, so every CLEAR finds
+  // a free slot and no background cleaning starts. Core k takes block k of
+  // every four, 14 bursts in all. Revision B takes these stores at the rate
+  // of resident blocks and is held to 1.0 over whole bursts at the end of
+  // the run. Revision A refills every block first, one refill at a time,
+  // and its figure is printed only.
+  task automatic streams_after_clear(output real bursts);
+    bit [29:0] cleared [7];
+    bit [32:0] blocks [4][$];
     real rate;
 
     phase = "streams after a CLEAR";
+    for (int index = 0; index < 7; index++) begin
+      cleared[index] = tile_at(0, 'h48 + index);
+      void'(traffic.clear(index % 4, cleared[index]));
+    end
+
+    // Every core stores into tiles that another core cleared, so each
+    // core's load then shows that its CLEARs were served. The loads go to a
+    // word that the pattern leaves alone, in the blocks of the last burst,
+    // which lies outside the window.
     for (int core = 0; core < 4; core++) begin
-      cleared[core] = tile_at(0, 'h48 + core);
-      void'(traffic.clear(core, cleared[core]));
+      void'(traffic.load(core, word_at(cleared[6], 4 + core, 1)));
     end
     wait_idle();
     cycles(100);
-    board.start_rate();
-    for (int block = 0; block < 8; block++) begin
-      for (int word = 0; word < 8; word += 2) begin
-        for (int core = 0; core < 4; core++) begin
-          void'(traffic.store(core, word_at(cleared[core], block, word), 16'h000F << (4 * source.below(4)),
-                              traffic.themed_word(cleared[core])));
-        end
-      end
+    for (int block = 0; block < 56; block++) begin
+      blocks[block % 4].push_back(block_in_tile(cleared[block / 8], block % 8));
     end
-    wait_idle();
+    board.start_rate();
+    burst_window(blocks, -1, '0, "streams after a CLEAR", bursts);
     rate = board.stop_rate();
     $display("FIGURE store_rate_streams_after_clear %0.3f", rate);
+    $display("FIGURE store_rate_streams_after_clear_bursts %0.3f", bursts);
     flush_and_check();
   endtask
 
-  // The same streams over 24 bursts of 16 stores, measured over whole
-  // bursts at the core ports. The window opens at the first burst that
+  // Each core clears a tile, draws the pattern into its eight blocks and
+  // goes on to its next tile, 16 tiles a core in slice 0. Once the eight
+  // slots hold written tiles, every CLEAR waits for a slot to be cleaned,
+  // and every block written must be encoded before its slot is taken again,
+  // so the banks bound the sustained rate at 0.5 stores a cycle (design
+  // review FC-3). The rate is taken over whole rounds of one tile a core,
+  // from the fifth round, when every slot has held a written tile, to the
+  // last round that starts before any core has sent its last store. A
+  // figure above 0.5 can only be a measuring fault.
+  task automatic clear_then_draw();
+    int first_store [4][16];
+    int last_store [4];
+    longint start [16];
+    longint ending;
+    int opening;
+    int closing;
+    int count;
+    real rate;
+
+    phase = "clear then draw";
+    cycles(40);
+    for (int round = 0; round < 16; round++) begin
+      for (int core = 0; core < 4; core++) begin
+        bit [29:0] tile;
+        tile = tile_at(0, 'h100 + 16 * core + round);
+        void'(traffic.clear(core, tile));
+        for (int block = 0; block < 8; block++) begin
+          for (int word = 0; word < 8; word += 2) begin
+            last_store[core] = traffic.store(core, word_at(tile, block, word), 16'h000F << (4 * source.below(4)),
+                                             traffic.themed_word(tile));
+            if (block == 0 && word == 0) begin
+              first_store[core][round] = last_store[core];
+            end
+          end
+        end
+      end
+    end
+    wait_idle(60000);
+    cycles(40);
+
+    ending = -1;
+    for (int core = 0; core < 4; core++) begin
+      if (ending < 0 || board.accepted_at[core][last_store[core]] < ending) begin
+        ending = board.accepted_at[core][last_store[core]];
+      end
+    end
+    for (int round = 0; round < 16; round++) begin
+      start[round] = board.accepted_at[0][first_store[0][round]];
+      for (int core = 1; core < 4; core++) begin
+        if (board.accepted_at[core][first_store[core][round]] < start[round]) begin
+          start[round] = board.accepted_at[core][first_store[core][round]];
+        end
+      end
+    end
+    opening = 4;
+    closing = -1;
+    for (int round = opening + 1; round < 16; round++) begin
+      if (start[round] < ending) begin
+        closing = round;
+      end
+    end
+    if (closing - opening < 4) begin
+      fail($sformatf("clear then draw leaves no window of whole rounds (rounds %0d to %0d)", opening, closing));
+      return;
+    end
+
+    count = 0;
+    for (int core = 0; core < 4; core++) begin
+      foreach (board.accepted_at[core][order]) begin
+        if (order >= first_store[core][0] && order <= last_store[core] &&
+            board.accepted_at[core][order] >= start[opening] && board.accepted_at[core][order] < start[closing]) begin
+          count++;
+        end
+      end
+    end
+
+    // The CLEARs are requests too but not stores, so the count leaves them
+    // out.
+    for (int core = 0; core < 4; core++) begin
+      for (int round = 0; round < 16; round++) begin
+        if (board.accepted_at[core][first_store[core][round] - 1] >= start[opening] &&
+            board.accepted_at[core][first_store[core][round] - 1] < start[closing]) begin
+          count--;
+        end
+      end
+    end
+    rate = real'(count) / real'(start[closing] - start[opening]);
+    $display("clear then draw: rounds %0d to %0d, %0d stores in %0d cycles", opening, closing - 1, count,
+             start[closing] - start[opening]);
+    $display("FIGURE store_rate_clear_then_draw %0.3f", rate);
+    flush_and_check();
+    if (rate > 0.5) begin
+      fail($sformatf("clear then draw at %0.3f stores a cycle, above the banks' bound of 0.5, a measuring fault",
+                     rate));
+    end
+  endtask
+
+  // The streams measured over whole bursts at the core ports, one block of
+  // every core a burst, 16 stores. The window opens at the first burst that
   // starts after every port has been held back, when each port takes a
   // store only as the slice takes one, and closes at the last burst that
   // starts while every core still has stores waiting, so a slice that keeps
-  // one store a cycle reads exactly 1.000. A load in mid-stream costs its
-  // own cycle, and the window then opens at the third burst after it.
-  task automatic alternate_bursts(bit [29:0] resident [4], bit with_load, output real rate);
-    int first_order [4][24];
+  // one store a cycle reads exactly 1.000. A load of core 0 before burst
+  // load_before costs its own cycle, and the window then opens at the third
+  // burst after it.
+  task automatic burst_window(bit [32:0] blocks [4][$], int load_before, bit [35:0] load_address, string name,
+                              output real rate);
+    int first_order [4][32];
     int last_order [4];
-    longint start [24];
+    longint start [32];
     longint held_back [4];
     longint full;
     longint ending;
     longint load_accepted;
     int load_order;
+    int bursts;
     int opening;
     int closing;
     int count;
     string lengths;
 
+    bursts = blocks[0].size();
     load_accepted = -1;
     load_order = -1;
-    for (int burst = 0; burst < 24; burst++) begin
-      if (with_load && burst == 8) begin
-        load_order = traffic.load(0, word_at(resident[0], 3, 1));
+    for (int burst = 0; burst < bursts; burst++) begin
+      if (burst == load_before) begin
+        load_order = traffic.load(0, load_address);
       end
       for (int word = 0; word < 8; word += 2) begin
         for (int core = 0; core < 4; core++) begin
-          last_order[core] = traffic.store(core, word_at(resident[core], burst % 8, word),
-                                           16'h000F << (4 * source.below(4)), traffic.themed_word(resident[core]));
+          last_order[core] = traffic.store(core, {blocks[core][burst], 3'(word)}, 16'h000F << (4 * source.below(4)),
+                                           traffic.themed_word(blocks[core][burst][32:3]));
           if (word == 0) begin
             first_order[core][burst] = last_order[core];
           end
@@ -3321,10 +4110,10 @@ module veldt_lsu_tb;
         ending = board.accepted_at[core][last_order[core]];
       end
     end
-    if (with_load) begin
+    if (load_order >= 0) begin
       load_accepted = board.accepted_at[0][load_order];
     end
-    for (int burst = 0; burst < 24; burst++) begin
+    for (int burst = 0; burst < bursts; burst++) begin
       start[burst] = board.accepted_at[0][first_order[0][burst]];
       for (int core = 1; core < 4; core++) begin
         if (board.accepted_at[core][first_order[core][burst]] < start[burst]) begin
@@ -3334,16 +4123,16 @@ module veldt_lsu_tb;
     end
     opening = -1;
     closing = -1;
-    for (int burst = 0; burst < 24; burst++) begin
+    for (int burst = 0; burst < bursts; burst++) begin
       if (opening < 0 && start[burst] > full && start[burst] > load_accepted) begin
-        opening = with_load ? burst + 2 : burst;
+        opening = load_order >= 0 ? burst + 2 : burst;
       end
       if (start[burst] < ending) begin
         closing = burst;
       end
     end
     if (opening < 0 || closing - opening < 4) begin
-      fail($sformatf("the stream leaves no window of whole bursts (bursts %0d to %0d)", opening, closing));
+      fail($sformatf("%s leaves no window of whole bursts (bursts %0d to %0d)", name, opening, closing));
       rate = 0.0;
       return;
     end
@@ -3362,21 +4151,28 @@ module veldt_lsu_tb;
     for (int burst = opening; burst < closing; burst++) begin
       lengths = {lengths, $sformatf(" %0d", start[burst + 1] - start[burst])};
     end
-    $display("alternate streams%s: bursts %0d to %0d, %0d stores in %0d cycles, burst lengths%s",
-             with_load ? " with a load" : "", opening, closing - 1, count, start[closing] - start[opening], lengths);
+    $display("%s: bursts %0d to %0d, %0d stores in %0d cycles, burst lengths%s", name, opening, closing - 1, count,
+             start[closing] - start[opening], lengths);
   endtask
 
-  // from idle, and again with one load in mid-stream
+  // the resident streams over 24 bursts, from idle and again with one load
+  // in mid-stream
   task automatic alternate_bursts_both(bit [29:0] resident [4]);
+    bit [32:0] blocks [4][$];
     real from_idle;
     real after_load;
 
+    for (int burst = 0; burst < 24; burst++) begin
+      for (int core = 0; core < 4; core++) begin
+        blocks[core].push_back(block_in_tile(resident[core], burst % 8));
+      end
+    end
     phase = "alternate streams, bursts from idle";
     cycles(40);
-    alternate_bursts(resident, 1'b0, from_idle);
+    burst_window(blocks, -1, '0, "alternate streams", from_idle);
     $display("FIGURE store_rate_alternate_streams_bursts %0.3f", from_idle);
     phase = "alternate streams, bursts after a load";
-    alternate_bursts(resident, 1'b1, after_load);
+    burst_window(blocks, 8, word_at(resident[0], 3, 1), "alternate streams with a load", after_load);
     $display("FIGURE store_rate_alternate_streams_after_load %0.3f", after_load);
     phase = "alternate streams, bursts";
     if (from_idle < 1.0) begin
@@ -3401,6 +4197,7 @@ module veldt_lsu_tb;
       "core_reset": run_core_reset();
       "register_reset": run_register_reset();
       "alternate_streams": run_alternate_streams();
+      "fast_clear": run_fast_clear();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
