@@ -548,15 +548,16 @@ word, so a block that moves with a word in flight never holds up the next
 move. A load inserted in the stream therefore costs its own cycle and no
 more.
 
-The bound holds only while the streams' blocks are CLEAN or DIRTY. After a
-CLEAR, or in a tile that has just opened, every block is ABSENT, and no open
-block drains while it stays open. Each block of the pattern then needs a
+In revision A, and in revision B before release 1.1, the bound holds only
+while the streams' blocks are CLEAN or DIRTY. After a CLEAR, or in a tile
+that has just opened, every block is ABSENT, and no open block drains while
+it stays open. Each block of the pattern then needs a
 refill, four cycles of both banks, before the buffer's two read-merge-writes
 in each bank, which is 8 accesses of each bank for 4 stores. Such a stream
 takes at most 0.5 stores a cycle by the banks' accesses alone. The stress
-run measures 0.264 (``make stress``, streams after a CLEAR), because one
-refill runs at a time in a slice and each block's took about 15 cycles in
-that run, read from slice 0's refill state by a probe that is not kept in
+run's first phase after a CLEAR, into four tiles, measured 0.264 at the
+ports (``make stress`` at commit ``c0fed68``), because one refill runs at a
+time in a slice and each block's took about 15 cycles in that run, read from slice 0's refill state by a probe that is not kept in
 the bench: about 2 in its check, 8 writing its four word pairs, which wait
 while a drain merges, and 5 before the next block's refill was chosen. The
 refills, not the banks, bound such a stream; the idle cycles between
@@ -647,8 +648,10 @@ clear-then-draw through 16 tiles a core,        0.5 a cycle      reported
 sustained                                       at most
 ==============================================  ===============  =========
 
-Revision A's cleared-tile rate, 0.264 stores a cycle, stays a listed
-weakness of revision A.
+Revision A's cleared-tile rate stays a listed weakness of revision A:
+0.236 stores a cycle over whole bursts and 0.261 at the ports in the phase
+above, and 0.131 for clear-then-draw (``make stress``, Veldt-LSU
+verification).
 
 Loads
 ~~~~~

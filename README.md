@@ -58,7 +58,7 @@ source. The tops rest on the slices' timing views.
 | store rate, resident stores, 2 and 4 cores | >= 1.0 a cycle | 1.016 | 1.016 with MIN_BASE set | bench `workload` |
 | store rate, alternate words of successive blocks | 1.0 a cycle | 1.050 | 1.050 | bench `workload` |
 | store rate, four interleaved alternate-word streams | 1.0 a cycle | 1.050 at the ports, 1.000 over whole bursts | 1.050 and 1.000 with MIN_BASE set | `make stress`: A in the whole run, B at commit `fcb0be2`, after 1.0 |
-| store rate, the same streams into tiles just cleared | none; at most 0.5 by the banks | 0.264 | 0.264 | `make stress` at commit `c0fed68`, after 1.0 |
+| store rate, the same streams into tiles just cleared | none at 1.0 | 0.264 at the ports | 0.264 at the ports | `make stress` at commit `c0fed68`, after 1.0 |
 | encode cycles a block | <= 8 | 8 | 8 with MIN_BASE set | bench `workload` |
 | load hit, request to response | <= 8 cycles | 7 | 7 | bench `workload` |
 | slice cells after synthesis | ceiling 100,000 | 51,096 | 53,152 | sign-off `size` |
