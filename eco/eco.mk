@@ -1,16 +1,19 @@
-# revision B, the frozen RTL and the codec unit bench with eco/revision_b.patch applied to a copy
+# revision B, the frozen RTL and the codec unit bench with eco/revision_b.patch
+# and then eco/fast_clear.patch applied to a copy
 REVB := build/revb
-REVB_PATCH := eco/revision_b.patch
+REVB_PATCHES := eco/revision_b.patch eco/fast_clear.patch
 REVB_INPUTS := $(sort $(shell find rtl -type f)) tests/unit/codec_tb.sv
 
-# The patch must apply without fuzz, so that a hunk never lands on changed
-# context in a later RTL.
-$(REVB)/rtl.done: $(REVB_PATCH) $(REVB_INPUTS)
+# The patches must apply in order and without fuzz, so that a hunk never lands
+# on changed context in a later RTL.
+$(REVB)/rtl.done: $(REVB_PATCHES) $(REVB_INPUTS)
 	rm -rf $(REVB)/rtl $(REVB)/tests
 	mkdir -p $(REVB)/tests/unit
 	cp -r rtl $(REVB)/rtl
 	cp tests/unit/codec_tb.sv $(REVB)/tests/unit/
-	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(REVB) -i $(abspath $(REVB_PATCH))
+	for patch_file in $(REVB_PATCHES); do \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(REVB) -i $(abspath .)/$$patch_file || exit 1; \
+	done
 	sed 's:^rtl/:$(REVB)/rtl/:' rtl/lsu_slice.f > $(REVB)/lsu_slice.f
 	sed 's:^rtl/:$(REVB)/rtl/:' rtl/veldt_lsu.f > $(REVB)/veldt_lsu.f
 	touch $@
