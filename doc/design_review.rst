@@ -253,10 +253,11 @@ id      failing case                                  severity  fix             
 ======  ============================================  ========  ==================================  ==============================
 FC-1    Four streams into just-cleared tiles need 32  high      The second write is the store's     make stress, cleared-tile
         bank writes a burst of 16 stores, two a                 own word, merged over CLEAR_COLOR   phase over whole bursts on
-        cycle. The open blocks' drain makes one pick            and written straight into its bank  revision B, bound 1.0; the
-        a cycle, so the write-back buffer must take             in the lookup cycle; the pick       patch synthesized and placed
-        the rest and stops the picks: about 0.67                writes the untouched words into     in revision B's outline
-        stores a cycle, and no split between picks              the other bank.
+        cycle. The open blocks' drain makes one pick            and written into its bank from a    revision B, bound 1.0; the
+        a cycle, so the write-back buffer must take             register in the cycle after the     patch synthesized and placed
+        the rest and stops the picks: about 0.67                lookup; the pick writes the         in revision B's outline
+        stores a cycle, and no split between picks              untouched words into the other
+                                                                bank in the same cycle.
         and buffer beats 0.76.
 FC-2    Cleaning pushes entry E0 of fast-clear block  high      An entry is a fast-clear entry      fast_clear run, the push and a
         X (pixel 0) to the buffer. A store to word 2            only if, at its opening, its block  store in each cycle of the

@@ -396,9 +396,8 @@ ABSENT through FILL to CLEAN. A drain moves it to DIRTY. The encoder moves
 it from DIRTY to CLEAN at the cycle it reads the first word of the block,
 so a drain that follows makes it DIRTY again. A store's straight write into
 a CLEAN block makes it DIRTY, as a drain's write does.
-In revision B a fast-clear entry moves its block from ABSENT to DIRTY in
-the cycle in which the last of its eight words is written (Stores into
-fast-clear blocks).
+In revision B a fast-clear entry's block goes from ABSENT to DIRTY once
+all eight of its words are in the banks (Stores into fast-clear blocks).
 
 Stores
 ~~~~~~
@@ -586,35 +585,55 @@ A fast-clear entry holds every byte written to its block since the CLEAR,
 so its words are written whole, each word's unwritten bytes taken from
 CLEAR_COLOR, and no word is read:
 
-* A store to a word of which the entry holds no earlier byte writes that
-  word, merged over CLEAR_COLOR, straight into its bank in the lookup
-  cycle, under the same conditions as a whole-word store. The bank then
-  holds that word of the entry.
-* The open blocks' pick writes the other words of the entry, one a cycle in
-  a free bank: first written words that the bank does not yet hold, merged
-  over CLEAR_COLOR, then words that no store has touched, as CLEAR_COLOR,
-  in ascending word order. Such a pick needs no read. A pick never takes
-  the bank that a store in the lookup stage writes straight into in that
-  cycle, because the bound below needs both writes in every cycle.
-* A fast-clear entry's held words count while its block is ABSENT. The
-  block becomes DIRTY in the cycle in which the last of its eight words is
-  written, and the entry then goes on as an entry of a DIRTY block, which
-  is dropped once every written word is held. A store to a word after that
-  word's write leaves the word to be drained again.
+* The first store to a word of which the entry holds no byte is merged over
+  CLEAR_COLOR into a word register and written into its bank in the cycle
+  after the lookup. That write gives way to a merge write, of the buffer or
+  of a pick, and refill pairs wait for it. It is not made while the buffer
+  holds the block, when the store's own straight write of a whole word
+  already took the word, or while a refill pair is offered, and a load about
+  to enter the lookup stage cancels it. A word whose write is not made is
+  written later by a pick.
+* The open blocks' pick writes the entry's other words. A fast-clear entry
+  takes part in the picks once it holds a partly written word; an entry
+  written only with whole words leaves its untouched words to the
+  write-back buffer, so that such a stream leaves the encoder half the
+  banks, as Tile banks states. The pick takes the least recently written
+  entry that has an open word in a free bank, its written words before its
+  untouched ones, each in ascending word order. A written word is written
+  merged over CLEAR_COLOR and an untouched word as CLEAR_COLOR. Such a pick
+  reads nothing, so it reserves no read, and its write lands in the cycle
+  after the pick, as a merge write. A pick made in the lookup cycle of a
+  store never takes that store's bank, so that the store's word and the
+  pick's word are written in the same cycle in the two banks.
+* A fast-clear entry's held words count while its block is ABSENT. Once all
+  eight are held, the whole-block mark that revision A uses for an ABSENT
+  block written whole (Stores) makes the block DIRTY, from a register, two
+  cycles after the last write, and the entry is then dropped or goes on as
+  an entry of a DIRTY block. A store to a word after that word's write
+  leaves the word to be drained again.
 * A fast-clear entry that moves to the write-back buffer takes its written
   bytes and its held words with it. The buffer writes the words that the
   bank does not hold, over CLEAR_COLOR, with no read and no refill, and the
-  block becomes DIRTY with the last of them. A fast-clear entry whose
-  eighth word is written in the cycle in which it would move is dropped
-  instead, and the buffer stays free.
+  block becomes DIRTY with the last of them. An entry whose eighth word is
+  written in the cycle in which it moves is moved with nothing left to
+  write, and the buffer frees in the next cycle and marks the block DIRTY.
 
-No refill starts on a block while a fast-clear entry or the write-back
-buffer holds it as a fast-clear block. Loads of such blocks are answered
-from CLEAR_COLOR (Loads), and every other entry of the block waits for the
-buffer. A drain decides whether its block needs a refill when it starts,
-from the block's state in that cycle, and a block that the buffer writes
-whole counts as DIRTY for a decision taken in the cycle of its last
-write.
+No refill starts on a block that a fast-clear entry holds, or that the
+write-back buffer holds as a fast-clear block. Loads of such blocks are
+answered from CLEAR_COLOR (Loads), and every other entry of the block waits
+for the buffer. A drain decides whether its block needs a refill when it
+starts, from the block's state in that cycle, and a block that the buffer
+writes whole counts as DIRTY for a decision taken in the cycle of its last
+write. A deferred word written into a CLEAN block makes it DIRTY a cycle
+later.
+
+In revision B a load about to enter the lookup stage holds off the picks'
+writes only when the lookup stage is empty or its request leaves it in
+that cycle, since only then can the load enter next. A load behind a
+waiting request otherwise cancelled every pick's write for as
+long as the head waited, and in one random run a store that missed with no
+clean slot waited at the head while a pick held the bank that the encoder
+needed to clean a slot, so the slice hung.
 
 The encoder takes only DIRTY blocks, so it never reads a fast-clear block
 before its eight words are in. A CLEAR of the tile discards fast-clear
@@ -625,8 +644,9 @@ need, for each block of four stores, eight writes, four in each bank, and
 no read. Sixteen stores need sixteen writes of each bank, so the bound is
 exactly one store a cycle, as for the same streams into CLEAN blocks, and
 nothing is left for the encoder or cleaning. The second write of each
-cycle is the store's own word in the lookup cycle, and the pick writes the
-untouched words in the other bank.
+cycle is the store's own word, written in the cycle after its lookup, and
+the pick made in the lookup cycle writes an untouched word in the other
+bank in the same cycle.
 
 That bound holds while every CLEAR finds a free or clean slot. Once the
 eight slots hold written tiles, each CLEAR that misses waits until a slot
@@ -662,9 +682,11 @@ holds, the open block winning. A load to an ABSENT block starts its refill
 and waits in the lookup stage, as does a load to a block in FILL.
 
 In revision B, from release 1.1, a load of a block that is ABSENT with a
-fast-clear code in its slot starts no refill. It is answered in its
-lookup cycle from CLEAR_COLOR, with every byte that an open block or the
-write-back buffer holds merged over it, the open block winning. Every byte
+fast-clear code in its slot starts no refill. It needs no bank, so it
+launches from the lookup stage whatever the banks do, and it is answered
+from CLEAR_COLOR with every byte that an open block or the write-back
+buffer holds merged over it, the open block winning, in 7 cycles as a
+hit. Every byte
 written to such a block since its CLEAR is held by an entry or the buffer
 until the block becomes DIRTY, so the load returns what revision A's
 refill would give. Revision A refills the block with CLEAR_COLOR. A load
@@ -827,9 +849,9 @@ fast-clear entries as follows, and one rule is added.
    take effect in the same cycle. The encoder never starts on a block that
    a fast-clear entry is still writing, since that block is ABSENT.
 11. A drain's write and the encoder's first read of one block in the same
-    cycle leave the block DIRTY. The last word of a fast-clear entry makes
-    its block DIRTY in the cycle of its write, so the encoder can start on
-    the block no earlier than the next cycle.
+    cycle leave the block DIRTY. A fast-clear entry's block becomes DIRTY
+    only after all eight words are written, so the encoder never reads it
+    before.
 12. A CLEAR and a drain's write of one of the tile's blocks in the same
     cycle leave the block ABSENT. This covers the picks and the buffer's
     writes of a fast-clear block: the write goes ahead, and a block whose
