@@ -272,11 +272,12 @@ FC-3    Once the eight slots hold written tiles,      medium    The 1.0 bound ho
         waits while a tile is encoded, so a                     and the stress phase is sized to    clear-then-draw through 16
         clear-then-draw stream runs at about 0.33               it. The sustained bound of 0.5 and  tiles a core, reported against
         against a bound of 0.5 by the banks.                    the expected 0.33 are stated.       0.5
-FC-4    A fast-clear entry moves to the buffer, which high      A load of a block that is ABSENT    fast_clear run, loads of a
-        writes words 0 to 3; a load of word 5 sees              with a fast-clear code starts no    fast-clear block with open
-        the block ABSENT and starts a refill, which             refill and is answered from         entries, with the buffer
-        writes CLEAR_COLOR over the buffer's word 0.            CLEAR_COLOR with the entries' and   holding it and with neither
-        Later loads and the flush lose the byte.                buffer's bytes merged over it.
+FC-4    A fast-clear entry moves to the buffer,       high      A load of a block that is ABSENT    fast_clear run, loads of a
+        which writes words 0 to 3; a load of word 5             with a fast-clear code starts no    fast-clear block with open
+        sees the block ABSENT and starts a refill,              refill and is answered from         entries, with the buffer
+        which writes CLEAR_COLOR over the buffer's              CLEAR_COLOR with the entries' and   holding it and with neither
+        word 0. Later loads and the flush lose the              buffer's bytes merged over it.
+        byte.
 FC-5    With the pick ahead of the lookup in bank     medium    A pick never takes the bank that    make stress, cleared-tile
         priority, a pick takes the bank that the                the lookup's straight write needs;  phase, 1.000 over whole bursts
         lookup's straight write needs; a moved entry            picks take written words first,     on revision B

@@ -838,33 +838,37 @@ rules, which the RTL follows.
     banks' copy of an ABSENT block is never read.
 
 In revision B from release 1.1, the rules with a CLEAR hold with the
-fast-clear entries as follows, and one rule is added.
+fast-clear entries as follows, and rules 13 and 14 are added.
 
-3. A CLEAR discards every open block of its tile, fast-clear entries
-   included, with any of their words that are not yet in the banks. It
-   waits while the write-back buffer holds a block of the tile, since the
-   buffer may be writing a fast-clear block whole, while a block of the
-   tile is in FILL, or while the encoder holds a block of the tile.
-5. A CLEAR of a tile and the encoder's start on a block of that tile never
-   take effect in the same cycle. The encoder never starts on a block that
-   a fast-clear entry is still writing, since that block is ABSENT.
-11. A drain's write and the encoder's first read of one block in the same
-    cycle leave the block DIRTY. A fast-clear entry's block becomes DIRTY
-    only after all eight words are written, so the encoder never reads it
-    before.
-12. A CLEAR and a drain's write of one of the tile's blocks in the same
-    cycle leave the block ABSENT. This covers the picks and the buffer's
-    writes of a fast-clear block: the write goes ahead, and a block whose
-    last word is written in the cycle of the CLEAR stays ABSENT. A store's
-    straight write never meets a CLEAR, since both are requests of the
-    lookup stage, which holds one at a time.
-13. An entry is a fast-clear entry only if, in the cycle in which it opens,
-    its block is ABSENT with a fast-clear code and neither the write-back
-    buffer nor another entry holds the block. A state tested from a
-    register in each later cycle is not enough, because an entry opened
-    while the buffer holds the block would then write CLEAR_COLOR over the
-    buffer's bytes in the cycle after the buffer's last write (design
-    review FC-2).
+* Rule 3. A CLEAR discards every open block of its tile, fast-clear entries
+  included, with any of their words that are not yet in the banks. It
+  waits while the write-back buffer holds a block of the tile, since the
+  buffer may be writing a fast-clear block whole, while a block of the
+  tile is in FILL, or while the encoder holds a block of the tile.
+* Rule 5. A CLEAR of a tile and the encoder's start on a block of that tile never
+  take effect in the same cycle. The encoder never starts on a block that
+  a fast-clear entry is still writing, since that block is ABSENT.
+* Rule 11. A drain's write and the encoder's first read of one block in the same
+  cycle leave the block DIRTY. A fast-clear entry's block becomes DIRTY
+  only after all eight words are written, so the encoder never reads it
+  before.
+* Rule 12. A CLEAR and a drain's write of one of the tile's blocks in the same
+  cycle leave the block ABSENT. This covers the picks and the buffer's
+  writes of a fast-clear block: the write goes ahead, and a block whose
+  last word is written in the cycle of the CLEAR stays ABSENT. A store's
+  word written in the cycle after its lookup can meet a CLEAR that follows
+  the store, and is treated as a drain's write.
+* Rule 13. An entry is a fast-clear entry only if, in the cycle in which it opens,
+  its block is ABSENT with a fast-clear code and neither the write-back
+  buffer nor another entry holds the block. A state tested from a
+  register in each later cycle is not enough, because an entry opened
+  while the buffer holds the block would then write CLEAR_COLOR over the
+  buffer's bytes in the cycle after the buffer's last write (design
+  review FC-2).
+* Rule 14, in both revisions. Cleaning neither pushes nor drops an entry
+  while a store is at the head of the lookup stage, so a store never
+  merges into an entry that leaves in that cycle (protocol model,
+  counterexample 8).
 
 Rule 1 first gave the encoder its identifier before the block's first
 read. It was written against counterexample 1 of the protocol models, in
