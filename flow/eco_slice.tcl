@@ -117,5 +117,25 @@ puts "eco_slice: [llength $kept] items of revision A's layout kept (outline, row
 
 read_sdc $::env(SDC_FILE)
 
+# port buffers
+# The ports are buffered here, and the nets between port and buffer are kept
+# as they are. In release 1.1's netlist the request's op reaches the picks'
+# write enable, and the timing repair of the later stages rebuilt that logic
+# straight onto req_op, with no buffer between the port and the logic. The
+# clock, and scan_en under case analysis, are left to the placement stage.
+buffer_ports -inputs -outputs
+set kept_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set master [[[lindex $iterms 0] getInst] getMaster]
+  if {![string match BUF* [$master getName]]} continue
+  $net setDoNotTouch 1
+  incr kept_ports
+}
+puts "eco_slice: $kept_ports of [llength [$block getBTerms]] port nets buffered and kept"
+
 write_db $results/2_pdn.odb
 write_def $results/2_pdn.def
