@@ -261,6 +261,31 @@ memories, on the ECO's own database in the frozen outline of 226.368 x
 112.05 um. The figure is reported as it comes out. Nothing is padded or
 cut to reach the 46% that the statement of work expects.
 
+Release 1.1's fast-clear path (Stores into fast-clear blocks) is a second
+patch on revision B's copy. With the same synthesis it costs 1,626 cells:
+
+==============================  ============  ============  ==============
+figure                          revision B,   revision B,   fast-clear
+                                release 1.0   release 1.1   patch
+==============================  ============  ============  ==============
+cells after synthesis           53,156        54,782        +1,626 (+3.1%)
+registers                       14,012        14,168        +156
+cell area with memories (um2)   11,940.0      12,184.1      +244.1 (+2.0%)
+utilization at placement        44.2%         45.7%         +1.5 points
+==============================  ============  ============  ==============
+
+The cost is that of the path chosen in design review FC-1: the store's
+own word written over CLEAR_COLOR from a 128-bit register, the fast-clear
+flags and held words of the four entries, the CLEAR_COLOR words of the
+picks and the buffer, and the loads' CLEAR_COLOR answer. The alternative,
+a second pick port with its own word select and merge, was estimated at
+about 3,000 cells (run record Interleaved alternate-word stores) and was
+not built. From release 1.1 revision B's slice ECO also buffers the ports
+in its own stage, so the 1,004 port buffers count in its utilization at
+placement, which is 45.7% of the frozen core less memories (9,929 um2 of
+standard cells), against 45.4% with the ports buffered by the placement
+stage as before.
+
 Top units
 ---------
 
