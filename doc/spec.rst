@@ -681,8 +681,13 @@ clear-then-draw stream through many tiles is then bound at 0.5 stores a
 cycle by the banks (eight writes and eight reads a block of four stores).
 Under the bank priority above, in which the encoder comes last, each
 CLEAR that misses waits while a tile's eight blocks are encoded (64
-cycles) and its metadata is written back, and such a stream is expected
-at about 0.33 stores a cycle.
+cycles) and its metadata is written back, and such a stream was expected
+at about 0.33 stores a cycle. The stress run measures 0.213 (``make
+stress``), 128 stores of four tiles in about 600 cycles: each CLEAR that
+misses waits about 118 cycles, the encoding of the slot's eight blocks and
+then its metadata write-back, which waits for the completions of the
+tile's block writes. The wait was read from the figure and not traced
+further.
 
 ==============================================  ===============  =========
 figure (``make stress``)                         bound            checked

@@ -846,10 +846,10 @@ stress figure over whole bursts                value   limit
 ==========================================  ==========  ==========  ==================
 stress figure into cleared tiles            revision A  revision B  bound
 ==========================================  ==========  ==========  ==================
-``store_rate_streams_after_clear``          0.261       0.261       none, at the ports
-``store_rate_streams_after_clear_bursts``   0.236       0.236       1.0, revision B
+``store_rate_streams_after_clear``          0.261       1.028       none, at the ports
+``store_rate_streams_after_clear_bursts``   0.236       1.000       1.0, revision B
                                                                     fails below
-``store_rate_clear_then_draw``              0.131       0.130       0.5, fails above
+``store_rate_clear_then_draw``              0.131       0.213       0.5, fails above
 ==========================================  ==========  ==========  ==================
 
 ``make stress`` runs the same stress run on revision B's patched copy
@@ -861,20 +861,24 @@ MIN_BASE set, each matching the model's revision B encoding. The bit
 changes only the encoder's base choice, not the buffer or the banks that
 the stress run loads.
 
-Neither revision has the fast-clear path yet, so both refill every block
-of the cleared-tile streams, one refill at a time, and take 64 to 68 cycles
-a burst of 16 stores. The run therefore fails in revision B, at 0.236
-against 1.0 over bursts 1 to 12 (192 stores in 812 cycles), as it must
-until the change lands, and passes in revision A, where the figure is only
-reported. The run takes 20,160 cycles in revision A and 20,347 in revision
-B. The four-tile phase that stood here before gave 0.264 at the ports.
-Clear-then-draw runs at 0.131 in revision A (1,408 stores in 10,774
-cycles, rounds 4 to 14) and 0.130 in revision B, well under the bound and
-under the 0.33 that the specification expects of revision B's change,
-because every block waits for its own refill.
+Before release 1.1's change neither revision had the fast-clear path, so
+both refilled every block of the cleared-tile streams, one refill at a
+time, and took 64 to 68 cycles a burst of 16 stores. The run then failed
+in revision B, at 0.236 against 1.0 over bursts 1 to 12 (192 stores in
+812 cycles), as it had to until the change landed, and clear-then-draw ran
+at 0.130. With ``eco/fast_clear.patch`` applied, revision B takes every
+burst of 16 stores in 16 cycles, 1.000 over whole bursts and 1.028 at the
+ports, and clear-then-draw runs at 0.213 (``make stress`` at commit
+``fbddba5`` and later; the figures in the table). Revision A keeps 0.236
+and 0.131, reported only, as a listed weakness of revision A. The
+four-tile phase that stood here before gave 0.264 at the ports.
+Clear-then-draw stays under the bound of 0.5 and under the 0.33 that the
+specification estimates, because each CLEAR that misses also waits for
+the metadata write-back of the slot being cleaned (Stores into fast-clear
+blocks).
 
 Every block that the runs write to the L2 matches the model's encoding bit
-for bit, and every run passes except revision B's stress run, as above. In both streams over whole bursts each burst
+for bit, and every run passes on both revisions. In both streams over whole bursts each burst
 of 16 stores takes 16 cycles. The earlier misses of the tiles run (a
 metadata word written after blocks stored again kept their codes) and of
 the interleaved streams (0.690 stores a cycle with one write-back buffer)
