@@ -68,7 +68,8 @@
       "+test=codec",
       "+test=core_reset",
       "+test=register_reset",
-      "+test=fast_clear"
+      "+test=fast_clear",
+      "+test=counterexamples"
     ],
     "instance": "dut.u_slice0"
   },

@@ -80,7 +80,8 @@
       "+test=codec",
       "+test=core_reset",
       "+test=register_reset",
-      "+test=fast_clear"
+      "+test=fast_clear",
+      "+test=counterexamples"
     ]
   },
   "macros": [

@@ -3848,6 +3848,332 @@ module veldt_lsu_tb;
   endtask
 `endif
 
+  // protocol counterexample cases 8 to 12
+
+  // Tiles of one slice by their letter in the cases. A and B share a
+  // metadata word, the words of C and D fall into its set, and E to L each
+  // have a word of their own.
+  function automatic bit [29:0] lettered(int slice, string letter);
+    int index;
+    index = int'(letter[0]) - 65;
+    case (index)
+      0: return tile_at(slice, 'h3000);
+      1: return tile_at(slice, 'h3001);
+      2: return tile_at(slice, 'h3080);
+      3: return tile_at(slice, 'h3100);
+      default: return tile_at(slice, 'h3002 + 2 * (index - 4));
+    endcase
+  endfunction
+
+  // Each lane is one core in a slice of its own, with the next slice for the
+  // stores that set a distance: core k in slice 2k, spacing in slice 2k + 1.
+  function automatic bit [29:0] lane_tile(int lane, string letter);
+    return lettered(2 * lane, letter);
+  endfunction
+
+  function automatic bit [35:0] lane_word(int lane, string letter, int block, int word);
+    return word_at(lane_tile(lane, letter), block, word);
+  endfunction
+
+  function automatic bit [29:0] spacer_tile(int lane);
+    return tile_at(2 * lane + 1, 'h3000);
+  endfunction
+
+  // the tiles that the trials of one lane clear in turn
+  function automatic bit [29:0] trial_tile(int lane, int trial);
+    return tile_at(2 * lane, 'h3200 + 2 * trial);
+  endfunction
+
+  function automatic bit [15:0] pixel_mask(int pixel);
+    return 16'h000F << (4 * pixel);
+  endfunction
+
+  // whole-word stores of the lane's core into its spacer tile, one a cycle
+  function automatic void spacing(int lane, int distance);
+    for (int index = 0; index < distance; index++) begin
+      void'(traffic.store(lane, word_at(spacer_tile(lane), 2 + index / 8, index % 8), 16'hFFFF, source.word()));
+    end
+  endfunction
+
+  function automatic void load_fillers(int lane, string letters);
+    for (int index = 0; index < letters.len(); index++) begin
+      void'(traffic.load(lane, lane_word(lane, letters.substr(index, index), 0, 0)));
+    end
+  endfunction
+
+  function automatic void load_block(int lane, string letter, int block);
+    for (int word = 0; word < 8; word++) begin
+      void'(traffic.load(lane, lane_word(lane, letter, block, word)));
+    end
+  endfunction
+
+  function automatic bit written_since_flush(int lane, string letter, int block);
+    return u_l2.written_sectors.exists(block_in_tile(lane_tile(lane, letter), block));
+  endfunction
+
+  task automatic settle(int extra);
+    wait_idle();
+    cycles(extra);
+  endtask
+
+  // Cleaning targets a tile only once the slice's eighth slot is taken, so
+  // a slice with fewer tiles open writes nothing to the L2 before the flush.
+  task automatic expect_unwritten(int lane, string letter, int blocks, string what);
+    for (int block = 0; block < blocks; block++) begin
+      if (written_since_flush(lane, letter, block)) begin
+        fail($sformatf("%s: block %0d of tile %s in slice %0d is written before the flush with fewer than eight tiles open",
+                       what, block, letter, 2 * lane));
+      end
+    end
+  endtask
+
+  // The cases need background cleaning to reach their tile. The ports show
+  // it only as the block's write before the flush, so a sweep in which no
+  // trial shows it has not run the case.
+  function automatic void expect_cleaned(int count, int trials, string what);
+    $display("counterexamples: %s, written by cleaning before the flush in %0d of %0d trials", what, count, trials);
+    if (count == 0) begin
+      fail($sformatf("%s: cleaning never reached the block before the flush", what));
+    end
+  endfunction
+
+  task automatic run_counterexamples();
+    string letters;
+
+    phase = "counterexamples, start";
+    start_run(32'h8800_0000, 32'h5A3C_9618);
+    u_l2.read_latency_min = 2;
+    u_l2.read_latency_max = 4;
+    u_l2.credit_delay_min = 1;
+    u_l2.credit_delay_max = 4;
+    u_l2.done_delay_min = 2;
+    u_l2.done_delay_max = 10;
+
+    // Block 0 of C to L, which the cases only load, is fast-clear, so that
+    // opening them reads no sector. A's and B's block 0 are compressed.
+    letters = "ABCDEFGHIJKL";
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int index = 0; index < letters.len(); index++) begin
+        traffic.preload_tile(u_l2.image, meta_base, lane_tile(lane, letters.substr(index, index)));
+        traffic.preload_block(u_l2.image, meta_base, block_in_tile(lane_tile(lane, letters.substr(index, index)), 0),
+                              index < 2 ? 1 : 0);
+      end
+    end
+    resync();
+    watch_from_image();
+    read_watch = 1'b1;
+
+    eighth_slot_sweep();
+    picks_sweep();
+    buffer_sweep();
+
+    phase = "counterexamples, end";
+    fast_clear_flush();
+    read_watch = 1'b0;
+  endtask
+
+  // Case 8 in lanes 0 and 1, case 12 in lane 2 and case 9 with A the only
+  // open tile in lane 3, each with its second request 0 to 12 cycles behind
+  // the first, one trial a distance. Case 8 needs the slice's eighth slot
+  // to be taken in each trial, so every trial starts from a flush. C to H
+  // are opened by a CLEAR, which reads no metadata, and are cleaned after
+  // A in case 8 and before B's store in case 12.
+  task automatic eighth_slot_sweep();
+    int cleaned [3] = '{0, 0, 0};
+    string letters;
+
+    for (int distance = 0; distance <= 13; distance++) begin
+      phase = $sformatf("counterexamples, cases 8 and 12 at a distance of %0d", distance);
+
+      // the loads that follow the last trial's flush
+      if (distance > 0) begin
+        load_block(2, "A", 0);
+        load_block(2, "B", 0);
+        load_block(3, "A", 0);
+      end
+      if (distance == 13) begin
+        break;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        void'(traffic.clear(lane, spacer_tile(lane)));
+      end
+
+      // case 8, A's block 0 present in lane 0 and cleared in lane 1
+      void'(traffic.load(0, lane_word(0, "A", 0, 0)));
+      void'(traffic.clear(1, lane_tile(1, "A")));
+      for (int lane = 0; lane < 2; lane++) begin
+        void'(traffic.store(lane, lane_word(lane, "A", 0, 0), pixel_mask(0), source.word()));
+      end
+      void'(traffic.load(2, lane_word(2, "B", 0, 0)));
+      void'(traffic.clear(3, lane_tile(3, "A")));
+      settle(20);
+
+      // A the least recently used of seven in case 8, B of eight in case 12
+      letters = "CDEFGH";
+      for (int index = 0; index < letters.len(); index++) begin
+        for (int lane = 0; lane < 3; lane++) begin
+          void'(traffic.clear(lane, lane_tile(lane, letters.substr(index, index))));
+        end
+      end
+      void'(traffic.clear(2, lane_tile(2, "A")));
+      settle(40);
+      for (int lane = 0; lane < 4; lane++) begin
+        watch_tile(lane_tile(lane, "A"));
+        for (int index = 0; index < letters.len(); index++) begin
+          watch_tile(lane_tile(lane, letters.substr(index, index)));
+        end
+      end
+
+      // the swept requests
+      for (int lane = 0; lane < 2; lane++) begin
+        void'(traffic.clear(lane, lane_tile(lane, "J")));
+        spacing(lane, distance);
+        void'(traffic.store(lane, lane_word(lane, "A", 0, 0), pixel_mask(1), source.word()));
+      end
+      void'(traffic.store(2, lane_word(2, "B", 0, 0), pixel_mask(0), source.word()));
+      spacing(2, distance);
+      void'(traffic.store(2, lane_word(2, "A", 0, 3), pixel_mask(0), source.word()));
+      for (int block = 0; block < 5; block++) begin
+        void'(traffic.store(3, lane_word(3, "A", block, 0), pixel_mask(0), source.word()));
+      end
+      spacing(3, distance);
+      void'(traffic.store(3, lane_word(3, "A", 0, 2), pixel_mask(0), source.word()));
+
+      for (int lane = 0; lane < 2; lane++) begin
+        void'(traffic.load(lane, lane_word(lane, "A", 0, 0)));
+      end
+      load_block(3, "A", 0);
+      settle(40);
+      cleaned[0] += int'(written_since_flush(0, "A", 0));
+      cleaned[1] += int'(written_since_flush(1, "A", 0));
+      cleaned[2] += int'(written_since_flush(2, "B", 0));
+      expect_unwritten(3, "A", 5, "case 9, A alone");
+      fast_clear_flush();
+    end
+    wait_idle();
+    expect_cleaned(cleaned[0], 13, "case 8, present block");
+    expect_cleaned(cleaned[1], 13, "case 8, cleared block");
+    expect_cleaned(cleaned[2], 13, "case 12, B's block");
+  endtask
+
+  // Case 9 in its three forms in lanes 0 to 2 and case 10 in lane 3. Once
+  // C to I are open, each trial clears a tile of its own, which takes a
+  // slot with all the others clean, so cleaning pushes the tile's entry to
+  // the write-back buffer as soon as a store opens it. The second request
+  // follows 0 to 12 cycles behind the first. The trial's tile must be
+  // written by cleaning before the next trial starts, and one flush at the
+  // end checks every trial.
+  task automatic buffer_sweep();
+    int cleaned [4] = '{0, 0, 0, 0};
+
+    phase = "counterexamples, cases 9 and 10";
+    for (int lane = 0; lane < 4; lane++) begin
+      void'(traffic.clear(lane, spacer_tile(lane)));
+      load_fillers(lane, "CDEFGHI");
+    end
+    wait_idle();
+
+    for (int distance = 0; distance <= 12; distance++) begin
+      phase = $sformatf("counterexamples, cases 9 and 10 at a distance of %0d", distance);
+      for (int lane = 0; lane < 4; lane++) begin
+        void'(traffic.clear(lane, trial_tile(lane, distance)));
+      end
+      settle(20);
+      for (int lane = 0; lane < 4; lane++) begin
+        watch_tile(trial_tile(lane, distance));
+      end
+
+      void'(traffic.store(0, word_at(trial_tile(0, distance), 0, 0), pixel_mask(0), source.word()));
+      void'(traffic.store(1, word_at(trial_tile(1, distance), 0, 0), pixel_mask(0), source.word()));
+      void'(traffic.store(2, word_at(trial_tile(2, distance), 0, 0), 16'hFFFF, source.word()));
+      void'(traffic.store(3, word_at(trial_tile(3, distance), 0, 0), pixel_mask(0), source.word()));
+      for (int lane = 0; lane < 4; lane++) begin
+        spacing(lane, distance);
+      end
+      void'(traffic.store(0, word_at(trial_tile(0, distance), 0, 2), pixel_mask(0), source.word()));
+      void'(traffic.store(1, word_at(trial_tile(1, distance), 0, 0), pixel_mask(1), source.word()));
+      void'(traffic.store(2, word_at(trial_tile(2, distance), 0, 0), pixel_mask(0), source.word()));
+      void'(traffic.load(3, word_at(trial_tile(3, distance), 0, 0)));
+
+      for (int lane = 0; lane < 3; lane++) begin
+        for (int word = 0; word < 8; word++) begin
+          void'(traffic.load(lane, word_at(trial_tile(lane, distance), 0, word)));
+        end
+      end
+      settle(40);
+      for (int lane = 0; lane < 4; lane++) begin
+        cleaned[lane] += int'(u_l2.written_sectors.exists(block_in_tile(trial_tile(lane, distance), 0)));
+      end
+    end
+
+    fast_clear_flush();
+    for (int distance = 0; distance <= 12; distance++) begin
+      for (int lane = 0; lane < 3; lane++) begin
+        for (int word = 0; word < 8; word++) begin
+          void'(traffic.load(lane, word_at(trial_tile(lane, distance), 0, word)));
+        end
+      end
+    end
+    wait_idle();
+    expect_cleaned(cleaned[0], 13, "case 9, pixel 0 of word 2");
+    expect_cleaned(cleaned[1], 13, "case 9, pixel 1 of word 0");
+    expect_cleaned(cleaned[2], 13, "case 9, whole word 0");
+    expect_cleaned(cleaned[3], 13, "case 10");
+  endtask
+
+  // Case 11 in lanes 0 and 1, with fewer than eight tiles open, so nothing
+  // is cleaned. Each trial takes a block of its own, of A and then of E,
+  // and the store to word 2 (lane 0) or the whole word 3 (lane 1) follows
+  // the first store 0 to 12 cycles behind it.
+  task automatic picks_sweep();
+    for (int distance = 0; distance <= 12; distance++) begin
+      string letter;
+      int block;
+      phase = $sformatf("counterexamples, case 11 at a distance of %0d", distance);
+      letter = distance < 8 ? "A" : "E";
+      block = distance % 8;
+      if (block == 0) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          void'(traffic.clear(lane, spacer_tile(lane)));
+          void'(traffic.clear(lane, lane_tile(lane, letter)));
+        end
+        settle(10);
+        watch_tile(lane_tile(0, letter));
+        watch_tile(lane_tile(1, letter));
+      end
+
+      for (int lane = 0; lane < 2; lane++) begin
+        void'(traffic.store(lane, lane_word(lane, letter, block, 0), pixel_mask(0), source.word()));
+        spacing(lane, distance);
+      end
+      void'(traffic.store(0, lane_word(0, letter, block, 2), pixel_mask(0), source.word()));
+      void'(traffic.store(1, lane_word(1, letter, block, 3), 16'hFFFF, source.word()));
+      settle(20);
+
+      // an earlier byte of the word in the entry
+      for (int lane = 0; lane < 2; lane++) begin
+        void'(traffic.store(lane, lane_word(lane, letter, block, 5), 16'hFFFF, source.word()));
+        void'(traffic.store(lane, lane_word(lane, letter, block, 5), pixel_mask(0), source.word()));
+      end
+      settle(20);
+    end
+
+    for (int lane = 0; lane < 2; lane++) begin
+      expect_unwritten(lane, "A", 8, "case 11");
+      expect_unwritten(lane, "E", 5, "case 11");
+    end
+    fast_clear_flush();
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int block = 0; block < 8; block++) begin
+        load_block(lane, "A", block);
+      end
+      for (int block = 0; block < 5; block++) begin
+        load_block(lane, "E", block);
+      end
+    end
+    wait_idle();
+  endtask
+
   // Four cores each store one pixel in words 0, 2, 4 and 6 of successive
   // present blocks of their own tiles, interleaved, so that four blocks
   // finish within four cycles of each other. The project's stress script
@@ -4198,6 +4524,7 @@ module veldt_lsu_tb;
       "register_reset": run_register_reset();
       "alternate_streams": run_alternate_streams();
       "fast_clear": run_fast_clear();
+      "counterexamples": run_counterexamples();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
