@@ -3983,7 +3983,8 @@ module veldt_lsu_tb;
     string letters;
 
     for (int distance = 0; distance <= 13; distance++) begin
-      phase = $sformatf("counterexamples, cases 8 and 12 at a distance of %0d", distance);
+      phase = distance < 13 ? $sformatf("counterexamples, cases 8 and 12 at a distance of %0d", distance) :
+                              "counterexamples, cases 8 and 12, loads after the last flush";
 
       // the loads that follow the last trial's flush
       if (distance > 0) begin
