@@ -258,14 +258,14 @@ FC-1    Four streams into just-cleared tiles need 32  high      The second write
         the rest and stops the picks: about 0.67                writes the untouched words into     in revision B's outline
         stores a cycle, and no split between picks              the other bank.
         and buffer beats 0.76.
-FC-2    Cleaning pushes entry E0 of fast-clear block  high      An entry is a fast-clear entry      fast_clear run, the push and a
-        X (pixel 0) to the buffer. A store to word 2            only if, at its opening, its block  store in each cycle of the
-        opens E2 while the buffer holds X, sees X               is ABSENT with a fast-clear code    buffer's drain; pipeline model
-        ABSENT and fast-clear, and after the buffer             and neither the buffer nor another  with the fast-clear drain
-        writes words 0, 1 and 3 to 7 as CLEAR_COLOR,            entry holds it (ordering rule 13).
-        losing pixel 0. A state tested from a
-        register each cycle still lets E2's first
-        write through after the buffer's last.
+FC-2    Cleaning pushes entry E0 of fast-clear block  high      An entry is a fast-clear entry      fast_clear run, the least
+        X (pixel 0) to the buffer. A store to word 2            only if, at its opening, its block  recently used move and a
+        opens E2 while the buffer holds X, sees X               is ABSENT with a fast-clear code    store in each cycle of the
+        ABSENT and fast-clear, and after the buffer             and neither the buffer nor another  buffer's drain; the
+        writes words 0, 1 and 3 to 7 as CLEAR_COLOR,            entry holds it (ordering rule 13).  counterexamples run, the same
+        losing pixel 0. A state tested from a                                                       after cleaning's push (case
+        register each cycle still lets E2's first                                                   9); pipeline model with the
+        write through after the buffer's last.                                                      fast-clear drain
 FC-3    Once the eight slots hold written tiles,      medium    The 1.0 bound holds while every     make stress: the cleared-tile
         each CLEAR misses with no clean slot and                CLEAR finds a free or clean slot,   phase sized to that window;
         waits while a tile is encoded, so a                     and the stress phase is sized to    clear-then-draw through 16

@@ -136,6 +136,8 @@ run                         contents
                             write-back buffer's drain of one, a CLEAR, a flush,
                             an eviction and each reset in mid-stream, and
                             MIN_BASE in revision B
+``+test=counterexamples``   cases 8 to 12 of Protocol counterexample cases,
+                            each swept over the distance between its requests
 ==========================  ======================================================
 
 ==================  =========================================================
@@ -460,7 +462,8 @@ FC-1   ``make stress``, cleared-tile phase over whole bursts, 1.0 in
        revision B. The count of bank writes a cycle is not seen at the
        ports.
 FC-2   fast_clear, write-back buffer drain: a pushed fast-clear block and a
-       store to another word of it 0 to 11 cycles later
+       store to another word of it 0 to 11 cycles later. counterexamples,
+       case 9: the same after cleaning's push, 0 to 12 cycles later
 FC-3   ``make stress``, cleared-tile phase in seven slots after a flush,
        and clear-then-draw against 0.5
 FC-4   fast_clear, loads of fast-clear blocks with no entry, with open
@@ -750,6 +753,108 @@ flushes are equal (Revision B). A copy of the bench that gave the model a
 CLEAR_COLOR one bit off (bit 8) from the start of the write-back cases
 failed the run on revision A at the first load of an untouched word of X.
 
+Protocol counterexample cases
+-----------------------------
+
+The run ``+test=counterexamples`` replays cases 8 to 12 of Protocol
+counterexample cases, which hold the slice to the rules that closed
+counterexamples 8 to 12 of the protocol models (Veldt-LSU protocol models,
+Counterexamples). The cycle in which cleaning drops or pushes an entry, or
+in which a pick or the write-back buffer writes a word, is not seen at the
+ports. Each case therefore sends its second request 0 to 12 cycles behind
+the first, one trial a distance, and the distance is set by whole-word
+stores of the same core into another slice. Both revisions take the same
+requests and are held to the same model.
+
+To keep the run short, four cases run side by side in lanes. Lane ``k`` is
+core ``k`` in slice ``2k``, with slice ``2k + 1`` for its spacing stores,
+so the lanes share only the L2, which returns reads within 2 to 4 cycles,
+credits within 1 to 4 and completions within 2 to 10. The run has three
+sweeps of 13 trials:
+
+====  ==============================  ============================  ==============================
+lane  eighth slot, a flush a trial    picks, one flush              buffer, one flush
+====  ==============================  ============================  ==============================
+0     case 8, block present           case 11, pixel 0 of word 2    case 9, pixel 0 of word 2
+1     case 8, block cleared           case 11, whole word 3         case 9, pixel 1 of word 0
+2     case 12                                                       case 9, whole word 0 first
+3     case 9, A the only open tile                                  case 10
+====  ==============================  ============================  ==============================
+
+The sweeps keep the write-ups' requests and depart from them only in how
+a trial reaches its start:
+
+* Case 8 needs the slice's eighth slot to be taken by the CLEAR of J in
+  every trial, and only a flush frees slots, so every trial of the first
+  sweep starts from a flush. C to H are opened there by a CLEAR instead of
+  a LOAD, because a CLEAR reads no metadata. In case 8 they are cleaned
+  after A, which is the least recently used, and in case 12 before B's
+  store, which is all that case needs of them.
+* In the buffer sweep C to I are loaded once. Each trial then clears a tile
+  of its own instead of A, which takes a slot while the other seven are
+  clean, so cleaning pushes the tile's entry as soon as the first store
+  opens it, as in the write-up. One flush ends the sweep, and the blocks of
+  all 13 trials are then loaded again. Lane 0 is the background-cleaning
+  form of design review FC-2 that fast_clear reaches only once.
+* In the picks sweep each trial takes a block of its own, blocks 0 to 7 of
+  A and then 0 to 4 of E, with fewer than eight tiles open. Word 5 is
+  stored whole and then in pixel 0 in every trial, 20 cycles after the
+  swept store, and one flush ends the sweep. The entries of earlier trials
+  stay open, so from the fifth trial on the trial's first store makes the
+  least recently written entry leave. With the fast-clear path that entry
+  is all in the bank and is dropped. In the RTL as it stands it moves to
+  the write-back buffer, which refills its block first.
+
+Every load is checked against the model, and every flush is followed by
+the image check and the loads of the write-up. The read watch of the
+fast_clear run fails a sector read of a fast-clear block. Two checks show
+that a trial ran as written. In cases 8, 9 (first three forms), 10 and 12
+the run counts the trials in which the case's block reaches the L2 before
+the flush, which only cleaning can do, and fails a case in which no trial
+shows it. Where fewer than eight tiles are open (case 9 with A alone, and
+case 11), nothing is cleaned, so a write of the case's blocks before the
+flush fails the run.
+
+Neither revision has the fast-clear path yet (Not covered), so both refill
+the cleared blocks, and the run checks the outcome that revision B's change
+must keep. It passes on both, in 14,832 cycles in revision A and 14,898 in
+revision B. The trials in which cleaning wrote the block before the flush
+were:
+
+=====================================  ==========  ==========
+case                                   revision A  revision B
+=====================================  ==========  ==========
+8, block present                       13 of 13    11 of 13
+8, block cleared                       9 of 13     4 of 13
+12                                     13 of 13    13 of 13
+9, each of its first three forms, 10   13 of 13    13 of 13
+=====================================  ==========  ==========
+
+Each check was seen to fail on a copy of the bench built for revision A.
+The first six faults flip one bit of the first stored byte at the port of
+one core in one sweep, so that the design stores another value than the
+model. The seventh leaves out the CLEAR of J, so that the slice never
+takes its eighth slot, and the last runs the picks sweep after the buffer
+sweep, which leaves eight clean tiles open in slices 0 and 2.
+
+=====================================  ==============================================
+fault                                  first error
+=====================================  ==============================================
+core 0, eighth slot (case 8, present)  cycle 509, core 0's load of A's word 0 at a
+                                       distance of 0
+core 1, eighth slot (case 8, cleared)  cycle 522, core 1's load of A's word 0
+core 2, eighth slot (case 12)          cycle 971, image check, word 3 of A's block 0
+core 3, eighth slot (case 9, A alone)  cycle 524, core 3's load of A's word 0
+core 0 or 1, picks (case 11)           cycle 11,298, image check after the sweep
+core 0 to 3, buffer (cases 9 and 10)   cycles 12,056 to 12,058, the loads at a
+                                       distance of 0
+no CLEAR of J                          case 8, block present: cleaning never
+                                       reached the block before the flush
+picks sweep after the buffer sweep     case 11: block 0 of tile A in slice 0 is
+                                       written before the flush with fewer than
+                                       eight tiles open
+=====================================  ==============================================
+
 Reset cases
 -----------
 
@@ -809,6 +914,30 @@ stall cases were added. The sign-off command's mutation and gate-level
 checks ran on this bench in the whole run at commit ``52cf89d`` (run
 record Eleventh pass).
 
+With the counterexamples run the ten runs pass through sign-off's bench
+check on both revisions. Its simulation time, and the time of each run in
+the Verilator build of ``scripts/stress.sh``, timed run by run, were:
+
+====================================  ==========  ==========
+simulation of the runs                revision A  revision B
+====================================  ==========  ==========
+sign-off, top, ten runs               37.1 s      42.1 s
+sign-off, slice, ten runs             28.4 s      35.0 s
+stress build, nine runs before        67.0 s      75.6 s
+stress build, counterexamples         10.3 s      11.0 s
+stress build, ten runs                79.2 s      88.5 s
+====================================  ==========  ==========
+
+Revision B's ten runs at the top exceed the 40 s that sign-off allows the
+whole bench, although the check passes, so the bench misses its budget
+there. The counterexamples run costs about an eighth of the bench, most of
+it in the 13 flushes of the eighth-slot sweep. Split by the stress build's
+shares, the nine runs before it took about 37 s of the 42.1 s, an estimate,
+against 25.0 to 35.6 s when they were first measured, on a machine that
+was less loaded. Running case 8's distances over all four lanes would need
+7 flushes instead of 13, at the cost of moving cases 12 and 9 out of that
+sweep. The stress build takes the nine runs alone well past 40 s.
+
 ===================  ======  ===========================================
 run                  cycles  result
 ===================  ======  ===========================================
@@ -821,6 +950,7 @@ codec                11,661  passes
 core_reset           6,828   passes
 register_reset       10,681  passes
 fast_clear           21,789  passes
+counterexamples      14,832  passes, 14,898 in revision B
 alternate_streams    20,160  passes, run by ``make stress`` outside
                              sign-off
 ===================  ======  ===========================================
@@ -1055,12 +1185,13 @@ Not covered
   which cycle, and the count of bank writes a cycle that design review FC-1
   names. The bench sees the outcome at the ports, the absence of sector
   reads of fast-clear blocks and the rates.
-- A push of a partly written fast-clear block by background cleaning with
-  a store in each cycle of the drain. The sweep uses the least recently
-  used move, and cleaning pushes a cleared tile's entries only once, in
-  the eviction case. Cases 8 to 12 of Protocol counterexample cases, which
-  sweep a store or a load against cleaning's push and the drain of a
-  fast-clear entry, are not yet directed cases of the bench.
+- Which trial of a counterexample sweep meets the drop, push, pick or
+  buffer write that its case names. The ports show only that cleaning
+  reached the block (Protocol counterexample cases).
+- The fast-clear path itself. Neither revision has it yet, so the fast_clear
+  and counterexamples runs check the outcome that revision B's change must
+  keep, and the picks over CLEAR_COLOR that cases 11 and 12 aim at do not
+  occur in the RTL as it stands.
 - The part of the fast_clear run after ``rst_n``, and the workload,
   ordering, core_reset and register_reset runs, in the comparison of the
   two revisions' images (Revision B).
