@@ -488,6 +488,36 @@ Records
      - 0
      - 0 (router)
      - 64,121 cells placed
+   * - ``fast-clear-eco``, first layout
+     - slice
+     - 54,782 cells, ``90435c39`` and both patches
+     - sign-off ``slack,electrical``, FAIL (port buffers)
+     - +35.8
+     - 0
+     - +9.0
+     - 0
+     - n/a
+     - 45.4% before repair
+   * - ``fast-clear-eco``, revision B
+     - slice
+     - 54,782 cells, ``90435c39`` and both patches
+     - sign-off, FAIL (frozen without its start file, record against 1.0)
+     - +42.5
+     - 0
+     - +7.3
+     - 0
+     - 0 (router)
+     - 45.7% before repair
+   * - ``fast-clear-eco``, revision B
+     - top
+     - 27,644 cells, ``90435c39`` and both patches
+     - routed ECO
+     - +13.4 (ECO estimate)
+     - 0
+     - +3.2 (ECO estimate)
+     - 0
+     - 0 (router)
+     - 67,355 cells placed
 
 .. toctree::
    :maxdepth: 1
@@ -514,3 +544,4 @@ Records
    pass-11
    release-1.0
    top-side-pins
+   fast-clear-eco

@@ -1,0 +1,115 @@
+Fast-clear ECO
+==============
+
+``fast-clear-eco`` laid out revision B again with release 1.1's second
+patch, ``eco/fast_clear.patch`` (Veldt-LSU specification, Stores into
+fast-clear blocks), as the ECO on revision A's frozen slice database and
+then on revision A's routed top, and judged the slice with the sign-off
+command. Revision A's RTL, scripts and layouts were not changed. The
+build's revision A layouts were release 1.0's, with the top rebuilt for
+its frozen side pins (run record Top side pins).
+
+The patch in synthesis
+----------------------
+
+=============================  ============  ============  ==============
+figure                         revision B,   revision B,   fast-clear
+                               release 1.0   release 1.1   patch
+=============================  ============  ============  ==============
+cells after synthesis          53,156        54,782        +1,626 (+3.1%)
+registers                      14,012        14,168        +156
+cell area with memories (um2)  11,940.0      12,184.1      +244.1
+=============================  ============  ============  ==============
+
+First layout: an input port without a buffer
+--------------------------------------------
+
+The first ECO of the patched netlist (commit ``fbddba5``) closed timing,
+but the sign-off command's electrical check failed on two input ports:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 501 s
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: req_op[0], req_op[1]
+   PASS  slack        36 of 36 items passed, 502 s
+
+The placement stage had buffered every port, and ``req_op`` still ended at
+its buffers in ``3_place.v``. In ``6_final.v`` each bit drove a new buffer
+and an ``OR3x1`` (``remap24764``) straight from the port. The patch takes
+the request's op into the picks' write enable (a load about to enter the
+lookup stage holds off the picks' writes only when the lookup stage can
+take it), so the path from ``req_op`` became one of the slice's tighter
+ones, and the timing repair of the clock tree or routing stage rebuilt its
+logic onto the port net. Revision A's stages cannot change, so revision
+B's own ECO stage (``flow/eco_slice.tcl``) now buffers the ports after it
+reads the constraints and keeps the nets between port and buffer as they
+are: 1,004 of 1,012 port nets, the clock and ``scan_en`` (under case
+analysis) being left to the placement stage as before. The port buffers
+then count in the utilization at placement, 45.7% against 45.4% in the
+first layout.
+
+The slice
+---------
+
+================================  ==============  ==============
+figure                            release 1.0     release 1.1
+================================  ==============  ==============
+utilization at placement          44.2%           45.7%
+setup at SS, func                 +22.7 ps        +42.5 ps
+hold, worst corner and mode       +11.2 ps        +7.3 ps (FF)
+port-register skew at SS          8.9 ps          36.6 ps
+IR drop                           0.74%           0.74%
+power on the workload             36.4 mW         36.7 mW
+cells placed                      n/a             67,475
+router violations, DRC            0, 0            0, 0
+mutants, general and control      29/30, 20/20    28/30, 19/20
+lines and branches covered        n/a             99.7%, 99.3%
+================================  ==============  ==============
+
+The release 1.1 column is the sign-off command's run of
+``signoff/lsu_slice_revb.toml`` on this build at commit ``9bed05c``, the
+layout's own commit, which peaked at 24.7 GB on six
+cores (``scripts/peak_memory.py``). It passed 28 checks and failed two:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 0 s
+           error run: frozen.start: there is no file build/lsu_slice/final.def
+   FAIL  record       16 of 20 items passed, 0 s
+           fail synth_cells: 54778, recorded as 53152 (within 1.06e+03)
+   SIGNOFF FAIL lsu_slice_revb (not signed off): 28 passed; failed: frozen, record
+
+The build held revision A's routed slice without its ``final.def`` copy,
+which ``make slice-final`` writes, so the frozen check had no start; the
+copy was made after the run. The record check compares with release
+1.0's figures in ``runs/signoff.csv``, which the patch changes on purpose
+(cells, cell area, utilization, setup slack); the whole run of release 1.1
+records its own. Neither is a fault of the layout, and neither was judged
+again in this run.
+
+Three mutants survived, two of them in the patch's lines: one that never
+marks a new entry as a fast-clear entry, and one that makes the write-back
+buffer write again the words of a moved entry that the banks already
+hold. Both keep every outcome and lose only rate, which no bench run
+enforced. The third lets a whole-word store write its bank while its block
+is in FILL. Revision B no longer refills fast-clear blocks for loads, so
+the bench's cases of a store during a refill, all on fast-clear blocks,
+stopped reaching it. The bench gains a rate check on the fast-clear path
+and a store during the refill of a compressed block (Veldt-LSU
+verification).
+
+The top
+-------
+
+Revision B's top was made from revision A's rebuilt top with the new slice
+views, by the top's routed ECO:
+
+.. code-block:: text
+
+   eco_top: with revision B's slices, worst setup 19.0, worst hold -37.5
+   eco_routed: at the start at the slow corner, worst setup 13.4, worst hold 22.8
+   eco_routed: at the start at the fast corner, worst setup 208.9, worst hold -0.5
+   eco_routed: after repair, on the changed nets' estimates at the fast corner, worst setup 208.9, worst hold 3.2
+
+It places 67,355 cells against release 1.0's 65,594, with the same SLVT
+share (4.4%).
