@@ -98,6 +98,24 @@ stopped reaching it. The bench gains a rate check on the fast-clear path
 and a store during the refill of a compressed block (Veldt-LSU
 verification).
 
+Own checks on the same build
+----------------------------
+
+``make compare-abstracts`` found no pin difference between the two
+revisions' slice abstracts (1,012 pins each, the same LEF size and the
+same 2,017 timing arcs in each corner's Liberty). The pins' timing moved
+with the new layout: at SS the inputs' setup times fell by up to about
+100 ps and their hold times rose by up to about 70 ps (``cfg_valid``
+155.3 ps against 87.6 ps), and the outputs' clock-to-output times fell by
+up to about 160 ps. The top's routed ECO took up the hold.
+
+``make stress`` passed on both revisions (peak 2.6 GB): revision B's
+cleared-tile streams at 1.000 over whole bursts and 1.028 at the ports,
+clear-then-draw at 0.213, and the resident streams unchanged (1.050,
+1.000, 1.000); revision A at 0.236 and 0.131, reported only.
+``make image-compare`` found revision B's L2 image with MIN_BASE at 0
+equal to revision A's in all five runs it compares.
+
 The top
 -------
 
