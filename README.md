@@ -147,6 +147,28 @@ Main after `f5095ad` works towards release 1.1, which is not yet signed off:
   the two revisions with MIN_BASE at 0; the protocol model gained the
   fast-clear drain.
 
+Revision B on main, from the sign-off command's runs of revision B's slice
+at commit `9bed05c` and of its top at `601cbdc` on the same build (run
+record Fast-clear ECO); these are not a whole run, and neither run is a
+sign-off:
+
+| figure | limit | release 1.0 | main |
+|---|---|---|---|
+| cleared-tile streams over whole bursts | 1.0 a cycle (B) | 0.236 (phase as resized) | 1.000 |
+| clear-then-draw, 16 tiles a core | 0.5 at most | 0.130 | 0.213 |
+| slice cells after synthesis | ceiling 100,000 | 53,156 | 54,782 |
+| slice utilization at placement | reported | 44.2% | 45.7% |
+| slice setup at SS, both modes | slack >= 0 | +22.7 ps | +42.5 ps |
+| slice hold, every corner, both modes | slack >= 0 | +11.2 ps | +7.3 ps |
+| slice power on the workload | reported | 36.4 mW | 36.7 mW |
+| slice mutants, general and control | 85% and 70% | 29/30, 20/20 | 28/30, 19/20 |
+| top cells placed | reported | 65,594 | 67,355 |
+
+The slice's run passed every check of the design and layout and failed
+two: `frozen`, whose start file the build lacked, and `record`, which
+compares with release 1.0's recorded figures. Three mutants survived; the
+bench has since gained tests aimed at them (Veldt-LSU verification).
+
 ## Documents
 
 The documents are in `doc/`, in reStructuredText: Veldt-LSU specification
