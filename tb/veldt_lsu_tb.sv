@@ -1403,6 +1403,102 @@ module veldt_lsu_tb;
     phase = "ordering, end";
     flush_and_check();
     clear_over_drain(3);
+    store_during_refill();
+  endtask
+
+  // A whole-word store into a block whose refill reads sectors, in each
+  // cycle of that refill. A load starts the refill, and the store follows
+  // it 0 to N cycles later at the port, where N is the latency of such a
+  // load, set by whole-word stores into a tile of the next slice. In slice
+  // 0 core 0 sends the load and the store, and in slice 2 core 1 sends the
+  // load and core 2 the store. The refill must not write over the stored
+  // word. Revision B refills no fast-clear block for a load, so the blocks
+  // are compressed or raw. Seven tiles in each slice leave the eighth slot
+  // free, so nothing is cleaned. Every 55 distances a flush closes the
+  // tiles, which then open again with every block ABSENT.
+  task automatic store_during_refill();
+    bit [29:0] tiles [2][7];
+    bit [29:0] spacers [2];
+    int loaders [2] = '{0, 1};
+    int storers [2] = '{0, 2};
+    logic [127:0] data;
+    int order;
+    int span;
+
+    phase = "ordering, store during a refill";
+    for (int lane = 0; lane < 2; lane++) begin
+      spacers[lane] = tile_at(2 * lane + 1, 'h2E8);
+      for (int index = 0; index < 7; index++) begin
+        tiles[lane][index] = tile_at(2 * lane, 'h2E0 + index);
+        for (int block = 0; block < 8; block++) begin
+          bit [32:0] block_address;
+          encoding_t encoding;
+          block_address = block_in_tile(tiles[lane][index], block);
+          if (block % 2 == 0) begin
+            traffic.preload_block(u_l2.image, meta_base, block_address, 2);
+          end else begin
+            encoding = codec::encode_block(traffic.four_sector_block(), revision_b);
+            u_l2.image.place_block(meta_base, block_address, encoding.code, encoding.stream);
+          end
+        end
+        board.checked_tiles[tiles[lane][index]] = 1'b1;
+      end
+    end
+    resync();
+    u_l2.read_latency_min = 2;
+    u_l2.read_latency_max = 2;
+
+    for (int first = 0; first == 0 || first <= span; first += 55) begin
+      if (first > 0) begin
+        flush_and_check();
+      end
+
+      // A store with an empty mask opens each tile and leaves every block
+      // ABSENT.
+      for (int lane = 0; lane < 2; lane++) begin
+        void'(traffic.clear(storers[lane], spacers[lane]));
+        for (int index = 0; index < 7; index++) begin
+          void'(traffic.store(storers[lane], word_at(tiles[lane][index], 0, 0), 16'h0000, source.word()));
+        end
+      end
+      wait_idle();
+      cycles(100);
+
+      // the sweep's span, from a raw block's refill in slice 0
+      if (first == 0) begin
+        order = traffic.load(0, word_at(tiles[0][6], 7, 1));
+        wait_result(0, order, data);
+        span = int'(cycle - board.accepted_at[0][order]);
+        $display("ordering: a load that refills a raw block answers %0d cycles after its acceptance", span);
+        wait_idle();
+      end
+
+      for (int distance = first; distance <= span && distance < first + 55; distance++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          bit [35:0] stored;
+          stored = word_at(tiles[lane][(distance - first) / 8], (distance - first) % 8, (distance + 5 * lane) % 8);
+          void'(traffic.load(loaders[lane], {stored[35:3], 3'(stored[2:0] + 3'd4)}));
+          for (int index = 0; index < distance; index++) begin
+            void'(traffic.store(storers[lane], word_at(spacers[lane], index / 8 % 8, index % 8), 16'hFFFF,
+                                source.word()));
+          end
+          void'(traffic.store(storers[lane], stored, 16'hFFFF, source.word()));
+          void'(traffic.load(storers[lane], stored));
+          void'(traffic.load(3, stored));
+        end
+        wait_idle();
+      end
+      for (int distance = first; distance <= span && distance < first + 55; distance++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          void'(traffic.load(distance % 4, word_at(tiles[lane][(distance - first) / 8], (distance - first) % 8,
+                                                   (distance + 5 * lane) % 8)));
+        end
+      end
+      wait_idle();
+    end
+    u_l2.read_latency_min = 4;
+    u_l2.read_latency_max = 30;
+    flush_and_check();
   endtask
 
   // A one-pixel store into a present block is drained while its block stays
@@ -3351,6 +3447,7 @@ module veldt_lsu_tb;
     core_reset_in_stream(slice, earlier[1]);
 `ifdef REVISION_B
     minimum_base_in_stream(slice);
+    cleared_tile_rate(slice);
 `endif
 
     phase = "fast clear, end";
@@ -3676,10 +3773,17 @@ module veldt_lsu_tb;
       wait_idle();
       cycles(30);
     end
-    cycles(300);
-    cleaned = 0;
-    for (int block = 0; block < 4; block++) begin
-      cleaned += int'(u_l2.written_sectors.exists(block_in_tile(tiles[0], block)));
+
+    // the cleaning of the cleared tile, for up to 300 cycles
+    for (int waited = 0; waited < 300; waited++) begin
+      cleaned = 0;
+      for (int block = 0; block < 4; block++) begin
+        cleaned += int'(u_l2.written_sectors.exists(block_in_tile(tiles[0], block)));
+      end
+      if (cleaned == 4) begin
+        break;
+      end
+      @(posedge clk);
     end
     $display("fast clear: %0d of the cleared tile's 4 stored blocks written before its stream goes on", cleaned);
     if (cleaned == 0) begin
@@ -3808,6 +3912,44 @@ module veldt_lsu_tb;
   endtask
 
 `ifdef REVISION_B
+  // The four interleaved streams into four tiles just cleared after a
+  // flush, so that every CLEAR finds a free slot, over eight bursts of 16
+  // stores. Revision B takes them at one store a cycle, measured over whole
+  // bursts as the stress run does, and the run fails below 1.0. A slice that
+  // refills these blocks, or whose write-back buffer writes again the words
+  // already in the banks, loses cycles in every burst.
+  task automatic cleared_tile_rate(int slice);
+    bit [29:0] tiles [4];
+    bit [32:0] blocks [4][$];
+    real rate;
+
+    phase = "fast clear, rate into cleared tiles";
+    for (int index = 0; index < 4; index++) begin
+      tiles[index] = tile_at(slice, 'h1140 + 2 * index);
+      void'(traffic.clear(index, tiles[index]));
+    end
+
+    // Each core then loads a word that the pattern leaves alone, in a tile
+    // that another core cleared, so that its response shows the CLEARs
+    // served.
+    for (int core = 0; core < 4; core++) begin
+      void'(traffic.load(core, word_at(tiles[(core + 1) % 4], 7, 1)));
+    end
+    wait_idle();
+    for (int index = 0; index < 4; index++) begin
+      watch_tile(tiles[index]);
+    end
+    cycles(40);
+    for (int block = 0; block < 32; block++) begin
+      blocks[block % 4].push_back(block_in_tile(tiles[block / 8], block % 8));
+    end
+    burst_window(blocks, -1, '0, "fast clear, streams into cleared tiles", rate);
+    $display("fast clear: cleared-tile streams at %0.3f stores a cycle over whole bursts", rate);
+    if (rate < 1.0) begin
+      fail($sformatf("alternate-word stores into cleared tiles at %0.3f a cycle over whole bursts, below 1.0", rate));
+    end
+  endtask
+
   // CTRL.MIN_BASE set and cleared while four streams run into cleared
   // tiles. Blocks dirty at a change may take either format.
   task automatic minimum_base_in_stream(int slice);
@@ -3972,51 +4114,54 @@ module veldt_lsu_tb;
     read_watch = 1'b0;
   endtask
 
-  // Case 8 in lanes 0 and 1, case 12 in lane 2 and case 9 with A the only
-  // open tile in lane 3, each with its second request 0 to 12 cycles behind
-  // the first, one trial a distance. Case 8 needs the slice's eighth slot
-  // to be taken in each trial, so every trial starts from a flush. C to H
-  // are opened by a CLEAR, which reads no metadata, and are cleaned after
-  // A in case 8 and before B's store in case 12.
+  // Case 8 in all four lanes, its 13 distances with the block present and
+  // with the block cleared spread over seven trials, one form and distance
+  // a lane. The case needs the slice's eighth slot to be taken in each
+  // trial, so every trial starts from a flush. C to H are opened by a
+  // CLEAR, which reads no metadata, and are cleaned after A.
   task automatic eighth_slot_sweep();
-    int cleaned [3] = '{0, 0, 0};
+    int cleaned [2] = '{0, 0};
+    int form [4];
+    int distance [4];
+    bit active [4];
     string letters;
 
-    for (int distance = 0; distance <= 13; distance++) begin
-      phase = distance < 13 ? $sformatf("counterexamples, cases 8 and 12 at a distance of %0d", distance) :
-                              "counterexamples, cases 8 and 12, loads after the last flush";
-
-      // the loads that follow the last trial's flush
-      if (distance > 0) begin
-        load_block(2, "A", 0);
-        load_block(2, "B", 0);
-        load_block(3, "A", 0);
-      end
-      if (distance == 13) begin
-        break;
+    for (int trial = 0; trial < 7; trial++) begin
+      phase = $sformatf("counterexamples, case 8, trial %0d", trial);
+      for (int lane = 0; lane < 4; lane++) begin
+        active[lane] = 4 * trial + lane < 26;
+        form[lane] = (4 * trial + lane) % 2;
+        distance[lane] = (4 * trial + lane) / 2;
       end
       for (int lane = 0; lane < 4; lane++) begin
-        void'(traffic.clear(lane, spacer_tile(lane)));
-      end
-
-      // case 8, A's block 0 present in lane 0 and cleared in lane 1
-      void'(traffic.load(0, lane_word(0, "A", 0, 0)));
-      void'(traffic.clear(1, lane_tile(1, "A")));
-      for (int lane = 0; lane < 2; lane++) begin
-        void'(traffic.store(lane, lane_word(lane, "A", 0, 0), pixel_mask(0), source.word()));
-      end
-      void'(traffic.load(2, lane_word(2, "B", 0, 0)));
-      void'(traffic.clear(3, lane_tile(3, "A")));
-      settle(20);
-
-      // A the least recently used of seven in case 8, B of eight in case 12
-      letters = "CDEFGH";
-      for (int index = 0; index < letters.len(); index++) begin
-        for (int lane = 0; lane < 3; lane++) begin
-          void'(traffic.clear(lane, lane_tile(lane, letters.substr(index, index))));
+        if (active[lane]) begin
+          void'(traffic.clear(lane, spacer_tile(lane)));
         end
       end
-      void'(traffic.clear(2, lane_tile(2, "A")));
+
+      // A's block 0 present in form 0 and cleared in form 1
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!active[lane]) begin
+          continue;
+        end
+        if (form[lane] == 0) begin
+          void'(traffic.load(lane, lane_word(lane, "A", 0, 0)));
+        end else begin
+          void'(traffic.clear(lane, lane_tile(lane, "A")));
+        end
+        void'(traffic.store(lane, lane_word(lane, "A", 0, 0), pixel_mask(0), source.word()));
+      end
+      settle(20);
+
+      // A the least recently used of seven
+      letters = "CDEFGH";
+      for (int index = 0; index < letters.len(); index++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (active[lane]) begin
+            void'(traffic.clear(lane, lane_tile(lane, letters.substr(index, index))));
+          end
+        end
+      end
       settle(40);
       for (int lane = 0; lane < 4; lane++) begin
         watch_tile(lane_tile(lane, "A"));
@@ -4026,35 +4171,27 @@ module veldt_lsu_tb;
       end
 
       // the swept requests
-      for (int lane = 0; lane < 2; lane++) begin
-        void'(traffic.clear(lane, lane_tile(lane, "J")));
-        spacing(lane, distance);
-        void'(traffic.store(lane, lane_word(lane, "A", 0, 0), pixel_mask(1), source.word()));
+      for (int lane = 0; lane < 4; lane++) begin
+        if (active[lane]) begin
+          void'(traffic.clear(lane, lane_tile(lane, "J")));
+          spacing(lane, distance[lane]);
+          void'(traffic.store(lane, lane_word(lane, "A", 0, 0), pixel_mask(1), source.word()));
+          void'(traffic.load(lane, lane_word(lane, "A", 0, 0)));
+        end
       end
-      void'(traffic.store(2, lane_word(2, "B", 0, 0), pixel_mask(0), source.word()));
-      spacing(2, distance);
-      void'(traffic.store(2, lane_word(2, "A", 0, 3), pixel_mask(0), source.word()));
-      for (int block = 0; block < 5; block++) begin
-        void'(traffic.store(3, lane_word(3, "A", block, 0), pixel_mask(0), source.word()));
-      end
-      spacing(3, distance);
-      void'(traffic.store(3, lane_word(3, "A", 0, 2), pixel_mask(0), source.word()));
 
-      for (int lane = 0; lane < 2; lane++) begin
-        void'(traffic.load(lane, lane_word(lane, "A", 0, 0)));
+      // Four slices clean at once and share the L2 write channel, so the
+      // block's write takes longer to reach the L2 than in one slice alone.
+      settle(100);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (active[lane]) begin
+          cleaned[form[lane]] += int'(written_since_flush(lane, "A", 0));
+        end
       end
-      load_block(3, "A", 0);
-      settle(40);
-      cleaned[0] += int'(written_since_flush(0, "A", 0));
-      cleaned[1] += int'(written_since_flush(1, "A", 0));
-      cleaned[2] += int'(written_since_flush(2, "B", 0));
-      expect_unwritten(3, "A", 5, "case 9, A alone");
       fast_clear_flush();
     end
-    wait_idle();
     expect_cleaned(cleaned[0], 13, "case 8, present block");
     expect_cleaned(cleaned[1], 13, "case 8, cleared block");
-    expect_cleaned(cleaned[2], 13, "case 12, B's block");
   endtask
 
   // Case 9 in its three forms in lanes 0 to 2 and case 10 in lane 3. Once
@@ -4122,15 +4259,48 @@ module veldt_lsu_tb;
     expect_cleaned(cleaned[3], 13, "case 10");
   endtask
 
-  // Case 11 in lanes 0 and 1, with fewer than eight tiles open, so nothing
-  // is cleaned. Each trial takes a block of its own, of A and then of E,
-  // and the store to word 2 (lane 0) or the whole word 3 (lane 1) follows
-  // the first store 0 to 12 cycles behind it.
+  // Case 11 in lanes 0 and 1 and case 9 in lane 3, with fewer than eight
+  // tiles open, so nothing is cleaned, and case 12 in lane 2. Each trial
+  // takes a block of its own, of A and then of E. In case 11 the store to
+  // word 2 (lane 0) or the whole word 3 (lane 1) follows the first store 0
+  // to 12 cycles behind it. In case 9 one pixel of word 0 goes into the
+  // trial's block and then into block trial mod 8 of F to I, which moves
+  // the trial's entry to the write-back buffer, and the store to word 2
+  // follows. In case 12, B and seven cleared tiles fill the slots, and each
+  // trial stores one pixel into B's CLEAN block 0, which cleaning pushes to
+  // the buffer, and then one pixel into word 3 of a block of A, or of C
+  // from the ninth trial, so that its fast-clear entry picks its word 0.
   task automatic picks_sweep();
+    int cleaned = 0;
+    string letters;
+
+    phase = "counterexamples, picks";
+    void'(traffic.clear(2, spacer_tile(2)));
+    void'(traffic.clear(3, spacer_tile(3)));
+    void'(traffic.load(2, lane_word(2, "B", 0, 0)));
+    letters = "CDEFGHA";
+    for (int index = 0; index < letters.len(); index++) begin
+      void'(traffic.clear(2, lane_tile(2, letters.substr(index, index))));
+    end
+    letters = "AEFGHI";
+    for (int index = 0; index < letters.len(); index++) begin
+      void'(traffic.clear(3, lane_tile(3, letters.substr(index, index))));
+    end
+    settle(60);
+    letters = "CDEFGHA";
+    for (int index = 0; index < letters.len(); index++) begin
+      watch_tile(lane_tile(2, letters.substr(index, index)));
+    end
+    letters = "AEFGHI";
+    for (int index = 0; index < letters.len(); index++) begin
+      watch_tile(lane_tile(3, letters.substr(index, index)));
+    end
+
     for (int distance = 0; distance <= 12; distance++) begin
       string letter;
       int block;
-      phase = $sformatf("counterexamples, case 11 at a distance of %0d", distance);
+      longint started;
+      phase = $sformatf("counterexamples, cases 9, 11 and 12 at a distance of %0d", distance);
       letter = distance < 8 ? "A" : "E";
       block = distance % 8;
       if (block == 0) begin
@@ -4142,6 +4312,7 @@ module veldt_lsu_tb;
         watch_tile(lane_tile(0, letter));
         watch_tile(lane_tile(1, letter));
       end
+      started = cycle;
 
       for (int lane = 0; lane < 2; lane++) begin
         void'(traffic.store(lane, lane_word(lane, letter, block, 0), pixel_mask(0), source.word()));
@@ -4149,6 +4320,19 @@ module veldt_lsu_tb;
       end
       void'(traffic.store(0, lane_word(0, letter, block, 2), pixel_mask(0), source.word()));
       void'(traffic.store(1, lane_word(1, letter, block, 3), 16'hFFFF, source.word()));
+
+      void'(traffic.store(2, lane_word(2, "B", 0, 0), pixel_mask(0), source.word()));
+      spacing(2, distance);
+      void'(traffic.store(2, lane_word(2, distance < 8 ? "A" : "C", block, 3), pixel_mask(0), source.word()));
+
+      void'(traffic.store(3, lane_word(3, letter, block, 0), pixel_mask(0), source.word()));
+      letters = "FGHI";
+      for (int index = 0; index < letters.len(); index++) begin
+        void'(traffic.store(3, lane_word(3, letters.substr(index, index), block, 0), pixel_mask(0), source.word()));
+      end
+      spacing(3, distance);
+      void'(traffic.store(3, lane_word(3, letter, block, 2), pixel_mask(0), source.word()));
+      load_block(3, letter, block);
       settle(20);
 
       // an earlier byte of the word in the entry
@@ -4156,15 +4340,35 @@ module veldt_lsu_tb;
         void'(traffic.store(lane, lane_word(lane, letter, block, 5), 16'hFFFF, source.word()));
         void'(traffic.store(lane, lane_word(lane, letter, block, 5), pixel_mask(0), source.word()));
       end
+      load_block(2, "B", 0);
+      load_block(2, distance < 8 ? "A" : "C", block);
       settle(20);
+      cleaned += int'(u_l2.written_at.exists(block_in_tile(lane_tile(2, "B"), 0)) &&
+                      u_l2.written_at[block_in_tile(lane_tile(2, "B"), 0)] > started);
     end
 
     for (int lane = 0; lane < 2; lane++) begin
       expect_unwritten(lane, "A", 8, "case 11");
       expect_unwritten(lane, "E", 5, "case 11");
     end
+    expect_unwritten(3, "A", 8, "case 9, fewer than eight tiles");
+    expect_unwritten(3, "E", 5, "case 9, fewer than eight tiles");
+    letters = "FGHI";
+    for (int index = 0; index < letters.len(); index++) begin
+      expect_unwritten(3, letters.substr(index, index), 8, "case 9, fewer than eight tiles");
+    end
     fast_clear_flush();
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane == 2) begin
+        load_block(2, "B", 0);
+        for (int block = 0; block < 8; block++) begin
+          load_block(2, "A", block);
+        end
+        for (int block = 0; block < 5; block++) begin
+          load_block(2, "C", block);
+        end
+        continue;
+      end
       for (int block = 0; block < 8; block++) begin
         load_block(lane, "A", block);
       end
@@ -4173,6 +4377,7 @@ module veldt_lsu_tb;
       end
     end
     wait_idle();
+    expect_cleaned(cleaned, 13, "case 12, B's block");
   endtask
 
   // Four cores each store one pixel in words 0, 2, 4 and 6 of successive
