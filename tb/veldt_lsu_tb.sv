@@ -4181,7 +4181,8 @@ module veldt_lsu_tb;
       end
 
       // Four slices clean at once and share the L2 write channel, so the
-      // block's write takes longer to reach the L2 than in one slice alone.
+      // count waits 100 cycles for A's block. At 40, revision A showed the
+      // cleared form in none of the 13 trials.
       settle(100);
       for (int lane = 0; lane < 4; lane++) begin
         if (active[lane]) begin
