@@ -121,7 +121,8 @@ run                         contents
 ``+test=workload``          the throughput figures, the activity for power and
                             the encode rate after a stall
 ``+test=random +seed=1``    four cores over 26 tiles in three slices, two epochs
-``+test=ordering``          the ordering cases of the interface
+``+test=ordering``          the ordering cases of the interface, and a
+                            whole-word store in each cycle of a refill
 ``+test=tiles``             tile slots and metadata lines, eight tiles a slice,
                             loads and a CLEAR beside background cleaning, no
                             metadata write for unchanged codes
@@ -135,7 +136,7 @@ run                         contents
 ``+test=fast_clear``        stores into and loads of fast-clear blocks, the
                             write-back buffer's drain of one, a CLEAR, a flush,
                             an eviction and each reset in mid-stream, and
-                            MIN_BASE in revision B
+                            MIN_BASE and the cleared-tile rate in revision B
 ``+test=counterexamples``   cases 8 to 12 of Protocol counterexample cases,
                             each swept over the distance between its requests
 ==========================  ======================================================
@@ -413,11 +414,9 @@ figure                 value   limit
 ``load_hit_cycles``    7       8
 =====================  ======  ========
 
-Through sign-off's bench check at the top level, with the define passed in
-the bench's configuration (``make revb-bench``), the nine runs took 25.0
-to 35.6 s of simulation together over two runs, and 113,932 cycles against
-103,087 for revision A. Before fast_clear the eight runs took 21.2 to
-25.8 s and 85,968 cycles.
+Through sign-off's bench check, with the define passed in the bench's
+configuration (``make revb-bench``), the ten runs pass at both levels, and
+their simulation time is given under Results.
 
 On revision A's RTL the revision B build fails every run, as it must, at
 the first block of revision B's format that a refill decodes, or in the
@@ -468,7 +467,8 @@ FC-3   ``make stress``, cleared-tile phase in seven slots after a flush,
        and clear-then-draw against 0.5
 FC-4   fast_clear, loads of fast-clear blocks with no entry, with open
        entries and while the buffer holds the block
-FC-5   ``make stress``, cleared-tile phase over whole bursts in revision B
+FC-5   ``make stress``, cleared-tile phase over whole bursts in revision B,
+       and fast_clear, the cleared-tile rate in sign-off
 FC-6   fast_clear, loads and the image after every flush, and no sector
        read of a fast-clear block
 FC-7   fast_clear, write-back buffer drain, second half: a new entry of
@@ -492,7 +492,9 @@ LOAD and STORE of one word from two cores       ordering (load against store)
                                                 and random
 two STOREs of one word from two cores           ordering, store against store
 two STOREs of one word from one core            ordering, one core
-STORE or LOAD during a refill of its block      ordering, refill
+STORE or LOAD during a refill of its block      ordering, refill, and a
+                                                store in each cycle of a
+                                                refill
 CLEAR after STOREs, STORE after CLEAR           ordering, clear
 LOAD of a block whose write is incomplete       tiles (metadata behind its
                                                 write) and ordering (held
@@ -507,6 +509,26 @@ slot is released only once its tile's writes are complete. The bench
 therefore reaches this case through a metadata word that is fetched again
 while its write is held, and through evictions while every completion is
 held.
+
+A whole-word store to a block in FILL must not go straight into its bank,
+because the refill would write over it later (Veldt-LSU specification,
+Stores). The ordering run ends with this case, after a flush, in two lanes
+side by side: slice 0, where core 0 sends both the load and the store, and
+slice 2, where core 1 sends the load and core 2 the store. Each lane opens
+seven tiles with a store of an empty mask, so that every block is ABSENT
+and the eighth slot stays free. Even blocks are raw and odd blocks of four
+sectors, never fast-clear, because revision B answers a load of a
+fast-clear block without a refill. The L2 returns every read after 2
+cycles. A first load of a raw block in slice 0 gives the span of a refill
+at the ports, from the load's acceptance to its response. Each trial then
+takes a block of its own in each lane. A load of one word starts the
+refill, and a whole-word store to another word of the block follows it 0
+to span cycles later, set by whole-word stores into a tile of the next
+slice. The storing core and core 3 load the stored word at once, each
+trial's stored word is loaded again after the sweep, and a flush and the
+image check end the run. A span over 54 cycles would take a flush after
+every 55 trials, which opens the tiles again with every block ABSENT. The
+span is 50 cycles in both revisions.
 
 Open-block drain cases
 ----------------------
@@ -701,9 +723,10 @@ eviction in mid-stream              Core 0 stops in block 3 of its cleared
                                     tile while the other cores open twelve
                                     preloaded tiles, so that the tile is
                                     cleaned with its fast-clear entries open
-                                    and its slot taken. The run fails if none
-                                    of its four stored blocks is written
-                                    before the stream goes on.
+                                    and its slot taken. The stream goes on
+                                    once its four stored blocks are written,
+                                    or after 300 cycles, and the run fails
+                                    if none of them is written by then.
 ``reg_rst_n`` in mid-stream         Over a STATUS read while four streams
                                     run, and a read of CLEAR_COLOR in the
                                     first ``reg_clk`` cycle after it, which
@@ -721,6 +744,10 @@ eviction in mid-stream              Core 0 stops in block 3 of its cleared
 MIN_BASE in mid-stream              In revision B only, the bit changes three
                                     times, 40 to 120 cycles apart, while four
                                     streams and four whole blocks run.
+rate into cleared tiles             In revision B only, after a flush, the four
+                                    interleaved streams into four tiles just
+                                    cleared, eight bursts of 16 stores, held
+                                    to 1.0 over whole bursts.
 ==================================  ==========================================
 
 The write-back buffer's drain covers design review cases FC-2, FC-4 and
@@ -745,13 +772,27 @@ core 0 and by the other cores, and every fourth trial with a flush and the
 image check. A slice that writes CLEAR_COLOR over the pixel in word 0 (the
 review's case) fails the loads and the image.
 
-The run passes on both revisions as they stand, in 21,789 cycles in
-revision A and 23,451 in revision B, which adds the MIN_BASE case. Neither
-has the fast-clear path yet, so the run checks the outcome that revision
-B's change must keep, and the two revisions' images after its first 12
-flushes are equal (Revision B). A copy of the bench that gave the model a
+The run passes on both revisions, in 21,481 cycles in revision A and
+20,919 in revision B, which adds the MIN_BASE case and the cleared-tile
+rate. Revision B takes the stores through its fast-clear path and
+revision A refills the blocks, and both are held to the same model. A
+copy of the bench that gave the model a
 CLEAR_COLOR one bit off (bit 8) from the start of the write-back cases
 failed the run on revision A at the first load of an untouched word of X.
+
+The cleared-tile rate is the stress run's phase (Stress figures into
+cleared tiles) cut to four tiles and eight bursts, so that sign-off's
+bench check holds revision B to it and its mutants meet it in slice 0. It
+follows the MIN_BASE case, whose flush leaves every slot free, so every
+CLEAR finds a free slot. Each core loads an untouched word of a tile that
+another core cleared, and the four cores then store one pixel into words
+0, 2, 4 and 6 of the 32 blocks, core ``k`` taking block ``k`` of every
+four. The rate is taken over whole bursts with the window of R3-3 and
+must reach 1.0, unrounded and with no tolerance. A slice that takes every
+entry of these blocks as an ordinary one refills them and falls to about
+0.24, as revision A does, and a write-back buffer that writes again the
+words already in the banks takes bank cycles from every burst in which a
+block moves to it.
 
 Protocol counterexample cases
 -----------------------------
@@ -766,95 +807,120 @@ the first, one trial a distance, and the distance is set by whole-word
 stores of the same core into another slice. Both revisions take the same
 requests and are held to the same model.
 
-To keep the run short, four cases run side by side in lanes. Lane ``k`` is
+To keep the run short, the cases run side by side in lanes. Lane ``k`` is
 core ``k`` in slice ``2k``, with slice ``2k + 1`` for its spacing stores,
 so the lanes share only the L2, which returns reads within 2 to 4 cycles,
 credits within 1 to 4 and completions within 2 to 10. The run has three
-sweeps of 13 trials:
+sweeps:
 
-====  ==============================  ============================  ==============================
-lane  eighth slot, a flush a trial    picks, one flush              buffer, one flush
-====  ==============================  ============================  ==============================
-0     case 8, block present           case 11, pixel 0 of word 2    case 9, pixel 0 of word 2
-1     case 8, block cleared           case 11, whole word 3         case 9, pixel 1 of word 0
-2     case 12                                                       case 9, whole word 0 first
-3     case 9, A the only open tile                                  case 10
-====  ==============================  ============================  ==============================
+====  ==============================  ==============================  ==============================
+lane  eighth slot, a flush a trial    picks, one flush                buffer, one flush
+====  ==============================  ==============================  ==============================
+0     case 8, 7 trials                case 11, pixel 0 of word 2      case 9, pixel 0 of word 2
+1     case 8, 7 trials                case 11, whole word 3           case 9, pixel 1 of word 0
+2     case 8, 6 trials                case 12                         case 9, whole word 0 first
+3     case 8, 6 trials                case 9, fewer than eight tiles  case 10
+====  ==============================  ==============================  ==============================
 
-The sweeps keep the write-ups' requests and depart from them only in how
-a trial reaches its start:
+The picks and buffer sweeps have 13 trials, one for each distance from 0
+to 12. The eighth-slot sweep has 7, and its 26 cases (13 distances with
+the block present and 13 with it cleared) are dealt out over the lanes in
+turn, two distances to a trial, the present form in lanes 0 and 2 and the
+cleared form in lanes 1 and 3. The sweeps keep the write-ups' requests and
+depart from them only in how a trial reaches its start:
 
 * Case 8 needs the slice's eighth slot to be taken by the CLEAR of J in
   every trial, and only a flush frees slots, so every trial of the first
   sweep starts from a flush. C to H are opened there by a CLEAR instead of
-  a LOAD, because a CLEAR reads no metadata. In case 8 they are cleaned
-  after A, which is the least recently used, and in case 12 before B's
-  store, which is all that case needs of them.
+  a LOAD, because a CLEAR reads no metadata, and are cleaned after A,
+  which is the least recently used. The trial waits 100 cycles after its
+  last request before the count below, because the four slices clean at
+  once and share the L2 write channel.
+* In the picks sweep case 12 takes B's block 0, loaded once, and seven
+  cleared tiles (C to H and A), so that the eight slots are full and C to
+  H and A are cleaned before the first trial. Each trial stores one pixel
+  into B's CLEAN block 0, which cleaning then pushes to the write-back
+  buffer, and, 0 to 12 cycles later, one pixel into word 3 of a block of
+  its own, blocks 0 to 7 of A and then 0 to 4 of C, whose fast-clear entry
+  picks its word 0. B stays open throughout, and cleaning writes its block
+  again in each trial.
+* In the picks sweep case 9 takes six cleared tiles (A, E and F to I), so
+  that nothing is cleaned. Each trial stores one pixel into word 0 of a
+  block of its own, blocks 0 to 7 of A and then 0 to 4 of E, and then
+  into word 0 of block ``trial mod 8`` of F to I, so that the fourth of
+  these moves the trial's entry, the least recently written, to the
+  write-back buffer. The store to word 2 follows 0 to 12 cycles later.
 * In the buffer sweep C to I are loaded once. Each trial then clears a tile
   of its own instead of A, which takes a slot while the other seven are
   clean, so cleaning pushes the tile's entry as soon as the first store
   opens it, as in the write-up. One flush ends the sweep, and the blocks of
   all 13 trials are then loaded again. Lane 0 is the background-cleaning
   form of design review FC-2 that fast_clear reaches only once.
-* In the picks sweep each trial takes a block of its own, blocks 0 to 7 of
-  A and then 0 to 4 of E, with fewer than eight tiles open. Word 5 is
-  stored whole and then in pixel 0 in every trial, 20 cycles after the
-  swept store, and one flush ends the sweep. The entries of earlier trials
-  stay open, so from the fifth trial on the trial's first store makes the
-  least recently written entry leave. With the fast-clear path that entry
-  is all in the bank and is dropped. In the RTL as it stands it moves to
-  the write-back buffer, which refills its block first.
+* Case 11 takes in each trial a block of its own, blocks 0 to 7 of A and
+  then 0 to 4 of E, with fewer than eight tiles open. Word 5 is stored
+  whole and then in pixel 0 in every trial, 20 cycles after the swept
+  store. The entries of earlier trials stay open, so from the fifth trial
+  on the trial's first store makes the least recently written entry leave.
+  With the fast-clear path that entry is all in the bank and is dropped.
 
 Every load is checked against the model, and every flush is followed by
 the image check and the loads of the write-up. The read watch of the
 fast_clear run fails a sector read of a fast-clear block. Two checks show
-that a trial ran as written. In cases 8, 9 (first three forms), 10 and 12
-the run counts the trials in which the case's block reaches the L2 before
-the flush, which only cleaning can do, and fails a case in which no trial
-shows it. Where fewer than eight tiles are open (case 9 with A alone, and
-case 11), nothing is cleaned, so a write of the case's blocks before the
-flush fails the run.
+that a trial ran as written. In cases 8, 9 (the buffer sweep's three
+forms), 10 and 12 the run counts the trials in which the case's block
+reaches the L2 before the flush, or in case 12 before the next trial,
+which only cleaning can do, and fails a case in which no trial shows it.
+Where fewer than eight tiles are open (case 9 in the picks sweep, and case
+11), nothing is cleaned, so a write of the case's blocks before the flush
+fails the run.
 
-Neither revision has the fast-clear path yet (Not covered), so both refill
-the cleared blocks, and the run checks the outcome that revision B's change
-must keep. It passes on both, in 14,832 cycles in revision A and 14,898 in
-revision B. The trials in which cleaning wrote the block before the flush
-were:
+The run passes on both revisions, in 11,067 cycles in revision A and
+10,549 in revision B, against 14,832 and 13,830 with 13 flushed trials.
+Revision B takes the fast-clear path, and revision A refills the cleared
+blocks. The trials in which cleaning wrote the block before the flush
+(case 12, before the next trial) were:
 
 =====================================  ==========  ==========
 case                                   revision A  revision B
 =====================================  ==========  ==========
-8, block present                       13 of 13    11 of 13
-8, block cleared                       9 of 13     4 of 13
+8, block present                       13 of 13    13 of 13
+8, block cleared                       13 of 13    13 of 13
 12                                     13 of 13    13 of 13
-9, each of its first three forms, 10   13 of 13    13 of 13
+9, each of its buffer-sweep forms, 10  13 of 13    13 of 13
 =====================================  ==========  ==========
 
-Each check was seen to fail on a copy of the bench built for revision A.
-The first six faults flip one bit of the first stored byte at the port of
-one core in one sweep, so that the design stores another value than the
-model. The seventh leaves out the CLEAR of J, so that the slice never
-takes its eighth slot, and the last runs the picks sweep after the buffer
-sweep, which leaves eight clean tiles open in slices 0 and 2.
+With 40 cycles between the last request and the count, as when case 8
+ran in two lanes, revision A showed the cleared form of case 8 in none of
+its 13 trials and the present form in 9, and revision B each form in 9, so
+each trial now waits 100.
+
+The checks were first seen to fail on a copy of the bench built for
+revision A, with the sweeps as they stood before: a bit of the first
+stored byte flipped at the port of one core in each sweep, the CLEAR of J
+left out, and the picks sweep run after the buffer sweep. Each copy failed
+at the first load or image check of the lane, or at the check named. The
+checks of the two cases moved to the picks sweep were seen to fail on a
+copy built for revision B:
 
 =====================================  ==============================================
-fault                                  first error
+fault                                  error
 =====================================  ==============================================
-core 0, eighth slot (case 8, present)  cycle 509, core 0's load of A's word 0 at a
-                                       distance of 0
-core 1, eighth slot (case 8, cleared)  cycle 522, core 1's load of A's word 0
-core 2, eighth slot (case 12)          cycle 971, image check, word 3 of A's block 0
-core 3, eighth slot (case 9, A alone)  cycle 524, core 3's load of A's word 0
-core 0 or 1, picks (case 11)           cycle 11,298, image check after the sweep
-core 0 to 3, buffer (cases 9 and 10)   cycles 12,056 to 12,058, the loads at a
-                                       distance of 0
-no CLEAR of J                          case 8, block present: cleaning never
-                                       reached the block before the flush
-picks sweep after the buffer sweep     case 11: block 0 of tile A in slice 0 is
+case 12 without B's store              case 12: cleaning never reached the block,
+                                       0 of 13 trials
+two more tiles opened in lane 3        case 9: block 0 of tile A in slice 6 is
                                        written before the flush with fewer than
                                        eight tiles open
 =====================================  ==============================================
 
+The same copy also holds the two other new checks to a fault. With the
+four tiles of the cleared-tile rate preloaded with compressed blocks and
+opened by the loads instead of cleared, revision B refills every block
+and the rate reads 0.100 (96 stores in 962 cycles, bursts of 143 to 193
+cycles). With the swept store of slice 0 sent to the port with an empty
+mask while the model takes the whole word, which leaves the refilled word
+in place as a slice that let the refill write over the store would, the
+ordering run fails at the first trial, where core 0's load of the stored
+word returns the refilled data.
 Reset cases
 -----------
 
@@ -905,55 +971,74 @@ Results
 -------
 
 The runs below were taken on the design as it stands, in Verilator, and the
-nine sign-off runs also through sign-off's bench check (``make bench``),
-where they took 24.0 to 27.5 s of simulation together at the top and 22.5
-to 27.1 s at the slice over two runs, 103,087 cycles in all, against 20.5 s
-and 21.7 s for the eight runs before fast_clear. The four-state simulator has not been
+ten sign-off runs also through sign-off's bench check (``make bench`` and
+``make revb-bench``), where every run passes on both revisions at both
+levels. The four-state simulator has not been
 run on the tiles run and the workload since their background-cleaning and
 stall cases were added. The sign-off command's mutation and gate-level
 checks ran on this bench in the whole run at commit ``52cf89d`` (run
 record Eleventh pass).
 
-With the counterexamples run the ten runs pass through sign-off's bench
-check on both revisions. Its simulation time, and the time of each run in
-the Verilator build of ``scripts/stress.sh``, timed run by run, were:
+Sign-off's bench check gives the whole bench 40 s of simulation, because
+its gate-level and mutation checks repeat every run many times. The check
+itself passes whatever the runs take, so the budget is kept only by
+timing the runs. With the counterexamples run the ten runs took 42.1 s at
+revision B's top and 37.1 s at revision A's, over the budget in revision
+B. The counterexamples run now spreads case 8 over the four lanes, seven
+flushed trials instead of 13, and the ordering and fast_clear runs have
+taken the store during a refill and the cleared-tile rate. Each run was
+timed in the Verilator build of ``scripts/stress.sh``, one run at a time,
+the bench at commit ``8bb8273`` (before) and after these changes, the two
+builds alternating run by run on the same machine:
 
-====================================  ==========  ==========
-simulation of the runs                revision A  revision B
-====================================  ==========  ==========
-sign-off, top, ten runs               37.1 s      42.1 s
-sign-off, slice, ten runs             28.4 s      35.0 s
-stress build, nine runs before        67.0 s      75.6 s
-stress build, counterexamples         10.3 s      11.0 s
-stress build, ten runs                79.2 s      88.5 s
-====================================  ==========  ==========
+===================  ===============  ===============  ==========  ==========
+run                  cycles, A        cycles, B        time, A     time, B
+                     before, after    before, after    after       before, after
+===================  ===============  ===============  ==========  ==========
+workload             7,896            7,720            5.7 s       4.9, 4.7 s
+random, seed 1       5,331            4,637            3.5 s       2.8, 2.7 s
+ordering             13,081, 16,483   12,410, 15,921   10.5 s      8.0, 8.9 s
+tiles                14,787           13,466           8.8 s       8.0, 9.1 s
+registers            11,033           17,066           6.4 s       11.8, 12.4 s
+codec                11,661           11,584           6.4 s       6.7, 6.9 s
+core_reset           6,839            8,050            3.8 s       5.8, 5.8 s
+register_reset       10,681           11,716           6.9 s       6.7, 6.8 s
+fast_clear           21,789, 21,481   20,688, 20,919   13.1 s      12.6, 13.9 s
+counterexamples      14,832, 11,067   13,830, 10,549   7.7 s       7.7, 6.3 s
+all ten runs         117,930,         121,167,         72.6 s      74.9, 77.5 s
+                     117,259          121,628
+alternate_streams    20,160           13,510           12.1 s      7.8 s
+===================  ===============  ===============  ==========  ==========
 
-Revision B's ten runs at the top exceed the 40 s that sign-off allows the
-whole bench, although the check passes, so the bench misses its budget
-there. The counterexamples run costs about an eighth of the bench, most of
-it in the 13 flushes of the eighth-slot sweep. Split by the stress build's
-shares, the nine runs before it took about 37 s of the 42.1 s, an estimate,
-against 25.0 to 35.6 s when they were first measured, on a machine that
-was less loaded. Running case 8's distances over all four lanes would need
-7 flushes instead of 13, at the cost of moving cases 12 and 9 out of that
-sweep. The stress build takes the nine runs alone well past 40 s.
+One figure in a column holds before and after. Every run passes on both
+revisions before and after. Revision A's runs were not timed before the
+change one by one, and its ordering and counterexamples cycles before are
+those of the earlier record. The alternate_streams run is the stress run,
+outside sign-off, and it gives the figures below on both revisions, as
+before.
 
-===================  ======  ===========================================
-run                  cycles  result
-===================  ======  ===========================================
-workload             7,896   passes
-random, seed 1       5,320   passes
-ordering             13,081  passes
-tiles                14,622  passes
-registers            11,033  passes
-codec                11,661  passes
-core_reset           6,828   passes
-register_reset       10,681  passes
-fast_clear           21,789  passes
-counterexamples      14,832  passes, 14,898 in revision B
-alternate_streams    20,160  passes, run by ``make stress`` outside
-                             sign-off
-===================  ======  ===========================================
+The counterexamples run is 24% shorter in revision B and 25% in revision
+A, but the store during a refill costs about as much, because each of its
+trials waits for a whole refill and the sweep has as many trials as the
+refill has cycles (50 in both revisions). The ten runs therefore take
+about as many cycles as before. The timings on this machine vary by up to
+10% from run to run under the other jobs, as the tiles run shows with the
+same cycles in both builds. Sign-off's bench check gave:
+
+================================  ==========  ==========  ==========  ==========
+simulation of the ten runs        A, before   A, after    B, before   B, after
+================================  ==========  ==========  ==========  ==========
+sign-off, top                     37.1 s      34.4 s      42.1 s      44.3 s
+sign-off, slice                   28.4 s      28.9 s      35.0 s      45.1 s
+================================  ==========  ==========  ==========  ==========
+
+Revision B's ten runs still exceed the 40 s budget at both levels,
+while the check passes. Its slice figure rose by more than its cycles,
+since the same runs took 44.3 s at the top, and the machine was loaded
+by other jobs while revision B's checks ran. The other runs were
+not trimmed. Their sweeps cover each cycle of the relation that they
+name, and the cases that they repeat in every slice catch the top's
+mutants, which the top's draw places in any slice.
 
 =================================  ======  ========
 figure                             value   limit
@@ -1031,12 +1116,21 @@ an allocation past the last free entry, the single held completion catches
 a write-table entry whose region follows every new allocation, and the
 whole-block case catches a dropped block that is never marked dirty.
 
-One general survivor of the slice's draw changes nothing that a port can
-show. It lets a whole word go straight to the bank while its block is in
-FILL, or is absent in the cycle in which a refill starts. A block is in FILL
-only while a load waits for it in the lookup stage, which holds every
-request behind it, or while the write-back buffer holds it, which already
-stops the store from going through.
+Revision B's slice sign-off, with release 1.1's patch, left three
+survivors that keep every outcome of the runs as they stood. One never
+makes a new entry a fast-clear entry, so stores into fast-clear blocks
+fall back to revision A's refills. One lets the write-back buffer write
+again every word of a moved entry, the words already in the banks
+included. Both keep the outcome and lose rate, which only the stress run
+measured. The rate into cleared tiles at the end of the fast_clear run
+(Fast-clear cases) now holds revision B to it in sign-off. The third lets
+a whole word go straight into its bank while its block is in FILL, so
+that the refill can write over it later. The cases that once reached it
+stored into cleared blocks, which revision B no longer refills for a
+load. The store during a refill at the end of the ordering run (Ordering
+cases) now sweeps a whole-word store over every cycle of a refill of a
+raw or compressed block, on both revisions. The mutation check has not
+been run again on these cases.
 
 The slice's control mutant in which the slice takes a store with an empty
 mask as a store is caught by the empty-mask case of the registers run, on
@@ -1192,10 +1286,10 @@ Not covered
 - Which trial of a counterexample sweep meets the drop, push, pick or
   buffer write that its case names. The ports show only that cleaning
   reached the block (Protocol counterexample cases).
-- The fast-clear path itself. Neither revision has it yet, so the fast_clear
-  and counterexamples runs check the outcome that revision B's change must
-  keep, and the picks over CLEAR_COLOR that cases 11 and 12 aim at do not
-  occur in the RTL as it stands.
+- The fast-clear path in revision A, which refills fast-clear blocks as
+  released. There the fast_clear and counterexamples runs check the same
+  outcome as in revision B, and the picks over CLEAR_COLOR that cases 11
+  and 12 aim at do not occur.
 - The part of the fast_clear run after ``rst_n``, and the workload,
   ordering, core_reset and register_reset runs, in the comparison of the
   two revisions' images (Revision B).
