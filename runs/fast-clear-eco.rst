@@ -131,3 +131,56 @@ views, by the top's routed ECO:
 
 It places 67,355 cells against release 1.0's 65,594, with the same SLVT
 share (4.4%).
+
+The sign-off command's run of ``signoff/veldt_lsu_revb.toml`` on this build
+(commit ``601cbdc``, ten cores, peak 27.0 GB, 7,536 s) passed 30 checks
+and failed one:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 3739 s
+   PASS  clocks       16 of 16 items passed, 6120 s
+   PASS  ir           2 of 2 items passed, 7096 s
+   PASS  routing      6 of 6 items passed, 7536 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail lsu_slice: build/signoff/lsu_slice_revb/report.json says FAIL
+   SIGNOFF FAIL veldt_lsu_revb (not signed off): 30 passed; failed: levels
+
+The levels check reads the slice's verdict, which failed on its frozen
+and record checks alone (above).
+
+================================  ==============  ==============
+figure, revision B's top          release 1.0     release 1.1
+================================  ==============  ==============
+setup at SS, func                 +6.2 ps         +18.5 ps
+hold at SS, TT, FF                +19.8, +12.0,   +22.8, +12.2,
+                                  +3.2 ps         +3.2 ps
+port-register skew at SS          29.2 ps         29.2 ps
+IR drop                           0.86%           0.87%
+power on the workload             296.3 mW        298.4 mW
+cells placed                      65,594          67,355
+router violations, DRC            0, 0            0, 0
+================================  ==============  ==============
+
+Memory
+------
+
+``scripts/peak_memory.py`` measured the sign-off command's own processes
+at 24.7 GB for the slice on six cores and 27.0 GB for the top on ten. The
+machine's used memory, logged every 30 s (not kept), reached 38.8 GB with
+the top's run beside a CI run. The whole run's schedule (a slice beside
+the layouts or the own checks, each top alone) keeps within 47 GB by these
+figures.
+
+What stays open
+---------------
+
+* Neither run is a sign-off: release 1.1 needs the whole ``make signoff``
+  run from a clean checkout.
+* The three surviving mutants have tests aimed at them (a cleared-tile rate
+  check in the fast_clear run and a whole-word store in each cycle of a
+  compressed block's refill), but no mutation check has run since.
+* With the new runs the bench's simulation in sign-off takes 44.3 s at
+  revision B's top and 45.1 s at its slice, over the 40 s that the
+  sign-off command's guidance gives for all runs together; the check does
+  not enforce it (Veldt-LSU verification).

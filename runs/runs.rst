@@ -511,10 +511,10 @@ Records
    * - ``fast-clear-eco``, revision B
      - top
      - 27,644 cells, ``90435c39`` and both patches
-     - routed ECO
-     - +13.4 (ECO estimate)
+     - sign-off, FAIL (levels, on the slice's verdict)
+     - +18.5
      - 0
-     - +3.2 (ECO estimate)
+     - +3.2
      - 0
      - 0 (router)
      - 67,355 cells placed

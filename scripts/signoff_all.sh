@@ -80,11 +80,10 @@ own_checks() {
 }
 
 # The runs are scheduled by memory on a machine of 15 cores and 47 GB. A
-# slice's sign-off run peaks at about 15 GB and a top's at about 45 GB, in
-# its ir and routing checks. Two slice runs beside the top's layout reached
-# 39 GB in the Eleventh pass and were ended by the out-of-memory killer in a
-# later run, so the slices go one after the other, each beside work of a
-# few GB, and each top runs alone.
+# slice's sign-off run peaked at 24.7 GB on six cores and a top's at 27.0 GB
+# on ten. Two slice runs beside the top's layout were ended by the
+# out-of-memory killer in one run, so the slices go one after the other,
+# each beside work of a few GB, and each top runs alone.
 step slice_layout make slice-final
 
 step signoff_slice signoff run signoff/lsu_slice.toml -j "$SIGNOFF_CORES" "${record[@]}" &

@@ -162,12 +162,19 @@ sign-off:
 | slice hold, every corner, both modes | slack >= 0 | +11.2 ps | +7.3 ps |
 | slice power on the workload | reported | 36.4 mW | 36.7 mW |
 | slice mutants, general and control | 85% and 70% | 29/30, 20/20 | 28/30, 19/20 |
+| top setup at SS, func | slack >= 0 | +6.2 ps | +18.5 ps |
+| top hold, every corner, both modes | slack >= 0 | +3.2 ps (FF) | +3.2 ps (FF) |
+| top power on the workload | reported | 296.3 mW | 298.4 mW |
 | top cells placed | reported | 65,594 | 67,355 |
 
 The slice's run passed every check of the design and layout and failed
 two: `frozen`, whose start file the build lacked, and `record`, which
-compares with release 1.0's recorded figures. Three mutants survived; the
-bench has since gained tests aimed at them (Veldt-LSU verification).
+compares with release 1.0's recorded figures. The top's run passed 30
+checks and failed `levels` on the slice's verdict alone. Three slice
+mutants survived; the bench has since gained tests aimed at them, not yet
+judged by a mutation check, and its runs now take 44 to 45 s of
+simulation at revision B's levels, over the 40 s guidance (Veldt-LSU
+verification).
 
 ## Documents
 
@@ -214,10 +221,11 @@ sign-off command and the project's own checks (routed floorplan checks,
 flat timing, scan shift, four-state and stress runs, the pin-for-pin
 comparison of the two slice abstracts), and `SIGNOFF_RECORD=1` records its figures in `runs/signoff.csv`. It needs
 a machine of 15 cores and 47 GB, about 45 GB of free disk, and about six
-hours. The machine's used memory reached 45 GB with one top's run alone,
-in its ir and routing checks, and 38.6 GB with both slices' runs beside
-the top's layout (run record Release 1.0), so the slices' runs go one
-after the other, beside the layouts and then the own checks, and each
-top's run goes alone. Each step's result in `build/signoff_all/` gives
+hours. The sign-off command's own processes peaked at 24.7 GB for a slice
+on six cores and 27.0 GB for a top on ten (run record Fast-clear ECO),
+and the machine's used memory reached 38.6 GB with both slices' runs
+beside the top's layout (run record Release 1.0), so the slices' runs go
+one after the other, beside the layouts and then the own checks, and
+each top's run goes alone. Each step's result in `build/signoff_all/` gives
 its time and peak memory. After it, `make signoff-release` runs the sign-off command with its release bars at every level of both revisions. `make model` runs the protocol models and `make stress` the stress
 runs, both outside CI.
