@@ -1,5 +1,5 @@
 #!/bin/bash
-# Runs the CI steps in two groups side by side, keeps going after a failure,
+# Runs the CI steps in three groups side by side, keeps going after a failure,
 # and ends with the plain count of passed and failed steps.
 set -u
 cd "$(dirname "$0")/.."
@@ -31,8 +31,13 @@ step() {
 
 # sign-off functional checks and the four-state reset runs
 # The bad-input targets pass only when their check fails.
-function_steps() {
+top_function_steps() {
   step signoff_top_function signoff run signoff/veldt_lsu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
+}
+
+# The slice's and revision B's function steps form a group of their own, so
+# that the top's mutation check is not waited for.
+slice_function_steps() {
   step signoff_slice_function signoff run signoff/lsu_slice.toml --only lock,design,bench,coverage --out build/signoff/ci_slice_function
   step fourstate make fourstate
   step fourstate_bad_input make fourstate-bad
@@ -59,7 +64,8 @@ layout_steps() {
   step signoff_top_early signoff run signoff/veldt_lsu.toml --early build/veldt_lsu/3_place.def
 }
 
-function_steps &
+top_function_steps &
+slice_function_steps &
 layout_steps &
 wait
 
