@@ -518,6 +518,46 @@ Records
      - 0
      - 0 (router)
      - 67,355 cells placed
+   * - ``release-1.1``, revision A
+     - slice
+     - 51,096 cells, ``90435c39``
+     - sign-off, SIGNOFF PASS
+     - +0.2
+     - 0
+     - +11.8
+     - 0
+     - 0 (router)
+     - 43.4% before repair
+   * - ``release-1.1``, revision B
+     - slice
+     - 54,778 cells, ``90435c39`` and both patches
+     - sign-off, SIGNOFF PASS
+     - +42.5
+     - 0
+     - +7.3
+     - 0
+     - 0 (router)
+     - 45.7% before repair
+   * - ``release-1.1``, revision A
+     - top
+     - 27,644 cells, ``90435c39``
+     - sign-off, SIGNOFF PASS
+     - +9.8
+     - 0
+     - +4.2
+     - 0
+     - 0 (router)
+     - 64,121 cells placed
+   * - ``release-1.1``, revision B
+     - top
+     - 27,644 cells, ``90435c39`` and both patches
+     - sign-off, SIGNOFF PASS
+     - +18.5
+     - 0
+     - +3.2
+     - 0
+     - 0 (router)
+     - 67,355 cells placed
 
 .. toctree::
    :maxdepth: 1
@@ -545,3 +585,4 @@ Records
    release-1.0
    top-side-pins
    fast-clear-eco
+   release-1.1

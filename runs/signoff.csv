@@ -20,20 +20,20 @@ lsu_slice_revb,bench_encode_cycles,8
 lsu_slice_revb,bench_load_hit_cycles,7
 lsu_slice_revb,bench_store_rate,1.016
 lsu_slice_revb,bench_store_rate_alternate,1.05
-lsu_slice_revb,bench_store_rate_new_tiles,0.366
-lsu_slice_revb,cell_area_um2,10652.5
+lsu_slice_revb,bench_store_rate_new_tiles,0.363
+lsu_slice_revb,cell_area_um2,10970
 lsu_slice_revb,core_area_um2,25242.3
 lsu_slice_revb,die_area_um2,25364.5
 lsu_slice_revb,excepted_endpoints,0
 lsu_slice_revb,exceptions,2
-lsu_slice_revb,hold_slack_ns,0.011154
+lsu_slice_revb,hold_slack_ns,0.007325
 lsu_slice_revb,period_ns,0.909
-lsu_slice_revb,power_mw,36.4236
-lsu_slice_revb,routed_utilization_pct,49.0647
-lsu_slice_revb,setup_slack_ns,0.022679
-lsu_slice_revb,synth_cells,53152
-lsu_slice_revb,timed_endpoints,59162
-lsu_slice_revb,wire_length_um,648948
+lsu_slice_revb,power_mw,36.6827
+lsu_slice_revb,routed_utilization_pct,50.5273
+lsu_slice_revb,setup_slack_ns,0.042496
+lsu_slice_revb,synth_cells,54778
+lsu_slice_revb,timed_endpoints,59788
+lsu_slice_revb,wire_length_um,660537
 veldt_lsu,bench_encode_cycles,8
 veldt_lsu,bench_load_hit_cycles,7
 veldt_lsu,bench_store_rate,1.016
@@ -56,17 +56,17 @@ veldt_lsu_revb,bench_encode_cycles,8
 veldt_lsu_revb,bench_load_hit_cycles,7
 veldt_lsu_revb,bench_store_rate,1.016
 veldt_lsu_revb,bench_store_rate_alternate,1.05
-veldt_lsu_revb,bench_store_rate_new_tiles,0.366
-veldt_lsu_revb,cell_area_um2,9916.02
+veldt_lsu_revb,bench_store_rate_new_tiles,0.363
+veldt_lsu_revb,cell_area_um2,10063
 veldt_lsu_revb,core_area_um2,84207.5
 veldt_lsu_revb,die_area_um2,294094
 veldt_lsu_revb,excepted_endpoints,530
 veldt_lsu_revb,exceptions,16
-veldt_lsu_revb,hold_slack_ns,0.003177
+veldt_lsu_revb,hold_slack_ns,0.003157
 veldt_lsu_revb,max_delays_ns,10.909
 veldt_lsu_revb,period_ns,0.909
-veldt_lsu_revb,power_mw,296.257
-veldt_lsu_revb,setup_slack_ns,0.006166
+veldt_lsu_revb,power_mw,298.44
+veldt_lsu_revb,setup_slack_ns,0.018456
 veldt_lsu_revb,synth_cells,27644
 veldt_lsu_revb,timed_endpoints,45392
-veldt_lsu_revb,wire_length_um,2.39658e+06
+veldt_lsu_revb,wire_length_um,2.39961e+06
