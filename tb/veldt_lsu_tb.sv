@@ -3084,13 +3084,17 @@ module veldt_lsu_tb;
 `ifdef REVISION_B
   // rst_n alone with MIN_BASE set, while blocks of other tiles are stored.
   // The bit is 0 after it, the blocks written with it set decode by their
-  // headers, and blocks stored after the reset take revision A's format.
+  // headers, and blocks stored after the reset take revision A's format. A
+  // block in every slice is cleaned in the background, so that it is
+  // encoded before the next CTRL write, which would set each slice's bit
+  // again.
   task automatic core_reset_minimum_base();
     bit [29:0] written [2];
     bit [29:0] dirty [2];
     block_t data [2][3];
     bit [31:0] base;
     bit [31:0] colour;
+    int cleaned;
 
     phase = "core reset, MIN_BASE set";
     base = meta_base;
@@ -3107,6 +3111,8 @@ module veldt_lsu_tb;
     flush_and_check();
 
     phase = "core reset, rst_n with MIN_BASE set";
+    // the reset follows a CTRL write with the bit set
+    set_minimum_base(1'b1);
     for (int index = 0; index < 2; index++) begin
       for (int block = 0; block < 3; block++) begin
         void'(traffic.load(index, word_at(written[index], block, block)));
@@ -3128,12 +3134,37 @@ module veldt_lsu_tb;
     resync();
 
     phase = "core reset, after rst_n with MIN_BASE set";
+    for (int slice = 0; slice < 8; slice++) begin
+      traffic.store_block(slice % 4, block_in_tile(tile_at(slice, 'hAC0), 6), traffic.narrowed_four_sector_block());
+    end
     for (int index = 0; index < 2; index++) begin
       for (int block = 0; block < 3; block++) begin
         void'(traffic.load((index + block) % 4, word_at(written[index], block, 7 - block)));
         copy_pixel(index, block_in_tile(written[index], block), data[index][block], 1, 4 + block);
       end
       traffic.store_block(index, block_in_tile(dirty[index], 5), traffic.narrowed_four_sector_block());
+    end
+    // seven more tiles a slice, so that the eighth slot starts cleaning
+    for (int index = 1; index < 8; index++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        void'(traffic.clear((slice + index) % 4, tile_at(slice, 'hAC0 + 2 * index)));
+      end
+    end
+
+    // cleaning of the first tile, for up to 1,000 cycles
+    for (int waited = 0; waited < 1000; waited++) begin
+      cleaned = 0;
+      for (int slice = 0; slice < 8; slice++) begin
+        cleaned += int'(u_l2.written_sectors.exists(block_in_tile(tile_at(slice, 'hAC0), 6)));
+      end
+      if (cleaned == 8) begin
+        break;
+      end
+      @(posedge clk);
+    end
+    $display("core reset: the block stored after rst_n written before the flush in %0d of 8 slices", cleaned);
+    if (cleaned < 8) begin
+      fail($sformatf("the block stored after rst_n is cleaned before the flush in only %0d of 8 slices", cleaned));
     end
     flush_and_check();
   endtask
@@ -3448,6 +3479,9 @@ module veldt_lsu_tb;
 `ifdef REVISION_B
     minimum_base_in_stream(slice);
     cleared_tile_rate(slice);
+    // the same streams in slices 2 and 5
+    cleared_tile_rate(2);
+    cleared_tile_rate(5);
 `endif
 
     phase = "fast clear, end";
@@ -3923,7 +3957,7 @@ module veldt_lsu_tb;
     bit [32:0] blocks [4][$];
     real rate;
 
-    phase = "fast clear, rate into cleared tiles";
+    phase = $sformatf("fast clear, rate into cleared tiles in slice %0d", slice);
     for (int index = 0; index < 4; index++) begin
       tiles[index] = tile_at(slice, 'h1140 + 2 * index);
       void'(traffic.clear(index, tiles[index]));
@@ -3944,7 +3978,7 @@ module veldt_lsu_tb;
       blocks[block % 4].push_back(block_in_tile(tiles[block / 8], block % 8));
     end
     burst_window(blocks, -1, '0, "fast clear, streams into cleared tiles", rate);
-    $display("fast clear: cleared-tile streams at %0.3f stores a cycle over whole bursts", rate);
+    $display("fast clear: cleared-tile streams in slice %0d at %0.3f stores a cycle over whole bursts", slice, rate);
     if (rate < 1.0) begin
       fail($sformatf("alternate-word stores into cleared tiles at %0.3f a cycle over whole bursts, below 1.0", rate));
     end
