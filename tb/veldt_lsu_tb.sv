@@ -2937,6 +2937,7 @@ module veldt_lsu_tb;
     bit [31:0] colour;
     longint risen;
     int waited;
+    int cleaned;
 
     phase = "core reset, start";
     base = 32'h8800_0000;
@@ -3067,6 +3068,36 @@ module veldt_lsu_tb;
         void'(traffic.load((slice + 1) % 4, word_at(fetched[slice], slice, slice)));
       end
       wait_idle();
+
+      // A pixel left in an open present block must not hold off the
+      // encoder, which then cleans a whole block of the cleared tile once
+      // six more tiles take the slots. One core sends both, so that the
+      // cleared tile is the least recently used.
+      phase = "core reset, cleaning beside an open pixel";
+      for (int slice = 0; slice < 8; slice++) begin
+        traffic.store_block(slice % 4, block_in_tile(cleared[slice], (slice + 4) % 8), traffic.four_sector_block());
+        void'(traffic.store(slice % 4, word_at(fetched[slice], slice, 2), 16'h00F0, source.word()));
+      end
+      for (int index = 0; index < 6; index++) begin
+        for (int slice = 0; slice < 8; slice++) begin
+          void'(traffic.clear((slice + index) % 4, tile_at(slice, 'hAE0 + 2 * index)));
+        end
+      end
+      for (int waited = 0; waited < 1000; waited++) begin
+        cleaned = 0;
+        for (int slice = 0; slice < 8; slice++) begin
+          cleaned += int'(u_l2.written_sectors.exists(block_in_tile(cleared[slice], (slice + 4) % 8)));
+        end
+        if (cleaned == 8) begin
+          break;
+        end
+        @(posedge clk);
+      end
+      $display("core reset: the cleared tile's block written before the flush in %0d of 8 slices", cleaned);
+      if (cleaned < 8) begin
+        fail($sformatf("the cleared tile's block is cleaned before the flush in only %0d of 8 slices", cleaned));
+      end
+      wait_idle();
       flush_and_check();
     end
 
@@ -3086,7 +3117,7 @@ module veldt_lsu_tb;
   // The bit is 0 after it, the blocks written with it set decode by their
   // headers, and blocks stored after the reset take revision A's format. A
   // block in every slice is cleaned in the background, so that it is
-  // encoded before the next CTRL write, which would set each slice's bit
+  // encoded before the next CTRL write, which writes every slice's bit
   // again.
   task automatic core_reset_minimum_base();
     bit [29:0] written [2];
@@ -3439,7 +3470,8 @@ module veldt_lsu_tb;
   // A store into a block that is ABSENT with a fast-clear code needs no
   // refill in revision B, and a load of such a block returns CLEAR_COLOR
   // merged with the stored bytes in both revisions. The run works in slice
-  // 0, with slice 1 for the requests that set a distance.
+  // 0, with slice 1 for the requests that set a distance, and takes the
+  // cleared-tile rate in slices 2 and 5 as well.
   task automatic run_fast_clear();
     bit [29:0] earlier [2];
     bit [29:0] mixed;
