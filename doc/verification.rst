@@ -390,10 +390,16 @@ times, 80 to 280 cycles apart. Every pixel is checked, through the loads
 and the image.
 
 In the core reset run, tiles in slices 3 and 5 are written with the bit
-set and flushed, and ``rst_n`` then falls while other tiles are stored.
-CTRL must read 0 after it, the blocks written with the bit set must load
-correctly, and blocks partly written after it must take revision A's
-format. In the register reset run, ``reg_rst_n`` falls over a STATUS read
+set and flushed. CTRL is written once more with the bit set, and ``rst_n``
+then falls while other tiles are stored. CTRL must read 0 after it, the
+blocks written with the bit set must load correctly, and blocks partly
+written after it must take revision A's format. After the reset a block
+that the minimum base narrows is also stored whole into a tile of every
+slice, and seven CLEARs a slice then take the other slots, so that
+background cleaning writes the block before the flush writes CTRL again.
+The run fails unless that block reaches the L2 before the flush in all
+eight slices, and the image check holds each to revision A's format. In
+the register reset run, ``reg_rst_n`` falls over a STATUS read
 while blocks are stored with the bit set. CTRL must still read 2 after it,
 and every block must take revision B's format.
 
@@ -678,6 +684,7 @@ what the flush writes are the same in both revisions, so the run
 ``+test=fast_clear`` sends the same requests to both and holds both to the
 same model. It works in slice 0, where the slice's mutants are drawn, and
 uses slice 1 for the stores that set a distance between two requests.
+Only its cleared-tile rate runs again in slices 2 and 5.
 
 Throughout the run the bench also watches the L2 read channel. A block
 whose code in the L2 is fast-clear holds nothing that is read, so a sector
@@ -747,7 +754,8 @@ MIN_BASE in mid-stream              In revision B only, the bit changes three
 rate into cleared tiles             In revision B only, after a flush, the four
                                     interleaved streams into four tiles just
                                     cleared, eight bursts of 16 stores, held
-                                    to 1.0 over whole bursts.
+                                    to 1.0 over whole bursts, in slice 0 and
+                                    then in slices 2 and 5.
 ==================================  ==========================================
 
 The write-back buffer's drain covers design review cases FC-2, FC-4 and
@@ -773,12 +781,12 @@ image check. A slice that writes CLEAR_COLOR over the pixel in word 0 (the
 review's case) fails the loads and the image.
 
 The run passes on both revisions, in 21,481 cycles in revision A and
-20,919 in revision B, which adds the MIN_BASE case and the cleared-tile
-rate. Revision B takes the stores through its fast-clear path and
-revision A refills the blocks, and both are held to the same model. A
-copy of the bench that gave the model a
-CLEAR_COLOR one bit off (bit 8) from the start of the write-back cases
-failed the run on revision A at the first load of an untouched word of X.
+21,481 in revision B, which adds the MIN_BASE case and the cleared-tile
+rate in three slices. Revision B takes the stores through its fast-clear
+path and revision A refills the blocks, and both are held to the same
+model. A copy of the bench that gave the model a CLEAR_COLOR one bit off
+(bit 8) from the start of the write-back cases failed the run on
+revision A at the first load of an untouched word of X.
 
 The cleared-tile rate is the stress run's phase (Stress figures into
 cleared tiles) cut to four tiles and eight bursts, so that sign-off's
@@ -793,6 +801,12 @@ entry of these blocks as an ordinary one refills them and falls to about
 0.24, as revision A does, and a write-back buffer that writes again the
 words already in the banks takes bank cycles from every burst in which a
 block moves to it.
+
+The same case then runs in slice 2 and in slice 5, which the run has not
+used since its core reset, so that their slots are all free. Each adds
+about 230 cycles before the run's last flush. The top's mutants each sit
+in one slice, and two of revision B's top survivors lost rate in these
+slices alone (Results).
 
 Protocol counterexample cases
 -----------------------------
@@ -952,6 +966,15 @@ rise and must be lost otherwise. A read must return the value before the
 reset, or 0 when it is performed again. An access whose request falls
 within one cycle before or eight after the rise may take either outcome.
 
+The core reset run's case of the first configuration goes on in every
+slice, on both revisions. A whole block is stored into the cleared tile
+and one pixel into the refilled block of the other tile, and six CLEARs
+then take the remaining slots, so that background cleaning starts on the
+cleared tile while the pixel's entry is still open. The block must reach
+the L2 within 1,000 cycles in all eight slices, or the run fails. A slice
+whose picks hold a bank without writing their word keeps the encoder,
+which comes last at the banks, from that bank, so its cleaning stalls.
+
 Figures
 -------
 
@@ -977,7 +1000,8 @@ levels. The four-state simulator has not been
 run on the tiles run and the workload since their background-cleaning and
 stall cases were added. The sign-off command's mutation and gate-level
 checks ran on this bench in the whole run at commit ``52cf89d`` (run
-record Eleventh pass).
+record Eleventh pass), and the mutation check of both revisions' tops
+again at commit ``6f92942``.
 
 Sign-off's bench check gives the whole bench 40 s of simulation, because
 its gate-level and mutation checks repeat every run many times. The check
@@ -1032,13 +1056,42 @@ sign-off, top                     37.1 s      34.4 s      42.1 s      44.3 s
 sign-off, slice                   28.4 s      28.9 s      35.0 s      45.1 s
 ================================  ==========  ==========  ==========  ==========
 
-Revision B's ten runs still exceed the 40 s budget at both levels,
-while the check passes. Its slice figure rose by more than its cycles,
+Revision B's ten runs then exceeded the 40 s budget at both levels,
+while the check passed. Its slice figure rose by more than its cycles,
 since the same runs took 44.3 s at the top, and the machine was loaded
 by other jobs while revision B's checks ran. The other runs were
 not trimmed. Their sweeps cover each cycle of the relation that they
 name, and the cases that they repeat in every slice catch the top's
 mutants, which the top's draw places in any slice.
+
+The cases for the tops' survivors (the mutation check below) add cycles
+to core_reset and fast_clear in revision B and to core_reset in revision
+A. The runs were timed in Verilator on copies of the RTL that hold the
+hand-made mutants, with no mutant switched on. The bench at commit
+``294ba95`` (before) and at ``6f92942``, which added the revision B cases
+alone, alternated run by run, twice. The cleaning case beside an open
+pixel (commit ``b462956``) then added 375 cycles to revision B's
+core_reset and 396 to revision A's, and its runs were timed once:
+
+=============  ===============  =======================  ===============================
+run            cycles, A        cycles, B                time, B
+               before, after    before, after            before, ``6f92942``, after
+=============  ===============  =======================  ===============================
+core_reset     6,839, 7,235     8,050, 8,656             5.0 and 4.3 s, 5.2 and 4.4 s,
+                                                         4.7 s
+fast_clear     21,481           20,919, 21,481           11.8 and 11.7 s, 11.5 and
+                                                         11.3 s, 12.7 s
+all ten runs   117,259,         121,628, 122,796
+               117,655
+=============  ===============  =======================  ===============================
+
+Revision A's core_reset took 4.0 and 4.5 s after the change. The added
+cycles are 1.0% of revision B's ten runs and 0.3% of revision A's, less
+than the spread of the timings. Sign-off's bench check at commit
+``6f92942`` gave 31.7 s of simulation for revision B's ten runs at the
+top and 28.2 s for revision A's, against 44.3 s and 34.4 s before. The
+cycles rose, so the fall comes from the machine's load, which was lighter
+in these runs. The bench check has not been run on the cleaning case.
 
 =================================  ======  ========
 figure                             value   limit
@@ -1099,16 +1152,22 @@ metadata word written after blocks stored again kept their codes) and of
 the interleaved streams (0.690 stores a cycle with one write-back buffer)
 no longer occur on the design as it stands.
 
-The mutation check passes at both levels with the runs as they stand. The
-figures below are those of sign-off's mutation check on this bench, at its
-default seed.
+The mutation check passes at both levels of both revisions. The figures
+below are those of sign-off's mutation check at its default seed, with the
+commit of the bench that it ran. The bar is 26 of 30 and 14 of 20 at both
+levels.
 
-=====  ==================  ==================  ===========================
-level  general, caught     control, caught     bar
-=====  ==================  ==================  ===========================
-slice  29 of 30            20 of 20            26 of 30 and 14 of 20
-top    28 of 30            17 of 20            26 of 30 and 14 of 20
-=====  ==================  ==================  ===========================
+=================  ===============  ===============  ============
+level              general, caught  control, caught  bench at
+=================  ===============  ===============  ============
+slice, revision A  29 of 30         20 of 20         ``52cf89d``
+top, revision A    28 of 30         16 of 20         ``6f92942``
+slice, revision B  28 of 30         19 of 20         ``9bed05c``
+top, revision B    28 of 30         18 of 20         ``6f92942``
+=================  ===============  ===============  ============
+
+Revision B's slice figure predates its survivors' cases (below), on which
+the slice's mutation check has not been run again.
 
 The slice's draw lands in slice 0 alone. The ordering run's held responses
 catch the response queue's two count mutants, the full write table catches
@@ -1191,7 +1250,117 @@ The other five change nothing that a port can show under any legal input.
   at the CTRL address through its own reset. The top's reset starts and
   ends two cycles ahead of the slice's, and the top takes no register
   access until every slice has cleared its tag array. CTRL matches neither
-  of the slice's decodes, so the extra cycle loads nothing.
+  of the slice's decodes in revision A, so the extra cycle loads nothing.
+
+At commit ``6f92942`` revision A's top left a sixth survivor, mutant 104,
+which cancels the write of every pick in slice 5, as revision B's mutant
+104 does (below). Its picks then hold the bank without writing, and the
+encoder gets no cycle of that bank while an entry of another tile holds a
+partly written word, so background cleaning stalls. The top had caught 17
+of its 20 control mutants at commit ``52cf89d`` and catches 16 now. The
+run that caught mutant 104 then was not traced. The cleaning case beside
+an open pixel in the core reset run (Reset cases) now runs in every slice
+of both revisions for it (commit ``b462956``). Made by hand in a copy of
+revision A's RTL, in slice 5, the mutant fails core_reset there, the
+block being cleaned in only 7 of 8 slices, and the ten runs pass on the
+copy with the mutant off. Sign-off's mutation check has not been run on
+this case.
+
+Revision B's top, with release 1.1's patch, left seven survivors on the
+bench as it stood before the cases for them. The draw follows each
+expression's own text, so five of them are revision A's survivors under
+new numbers, each the same expression in the same slice. For four of
+them the argument above still holds in revision B. The patch leaves the
+refill sequencer as it was. The store merge's new readers of an entry
+(the bypass of a fast-clear block over CLEAR_COLOR, and the picks and the
+write-back buffer's writes of a fast-clear entry) take a byte only where
+the entry's or the buffer's mask bit is set. The slice's new MIN_BASE bit
+is loaded only together with the registered valid bit, in the cycle after
+``cfg_valid``.
+
+======  ==========  ===================================  ===============================
+mutant  revision A  change                               caught by
+======  ==========  ===================================  ===============================
+9       8           as revision A's                      none, not seen at the ports
+18, 91  18, 91      as revision A's, bytes 18 and 54 of  none, not seen at the ports
+                    entry 1
+97      98          as revision A's                      none, not seen at the ports
+100     101         as revision A's                      core_reset, MIN_BASE after
+                                                         ``rst_n``: slice 7 writes its
+                                                         block in revision B's format
+103     none        slice 2 writes the deferred word of  fast_clear, cleared-tile rate
+                    a fast-clear entry only in a cycle   in slice 2
+                    in which a pick writes its bank
+104     none        slice 5's picks never write          core_reset: slice 5 does not
+                                                         clean a block after
+                                                         ``rst_n``, and fast_clear,
+                                                         cleared-tile rate in slice 5
+======  ==========  ===================================  ===============================
+
+Mutant 100 can be seen in revision B, whose slice decodes CTRL for
+MIN_BASE. Through the top's reset the configuration bus holds a CTRL write
+whose MIN_BASE bit is bit 1 of ``reg_wdata`` as the register port's last
+request carried it.
+The mutant's slice 7 takes that write in its first cycle out of reset, so
+after an ``rst_n`` that follows a CTRL write of 0x2 the slice encodes with
+the minimum base while CTRL reads 0, until the next CTRL write. Every
+flush writes CTRL, and the core reset run used to encode its blocks only
+in flushes. The block that background cleaning now encodes in every slice
+after the reset (Revision B) fails the image check in slice 7.
+
+Mutants 103 and 104 lie in the fast-clear path and cost rate. Mutant 103
+leaves the deferred word of a fast-clear entry (Stores into fast-clear
+blocks) to the picks, which write one word a cycle, so slice 2 takes the
+cleared-tile streams in bursts of 21 and 22 cycles instead of 16. In the
+rare cycle in which the mutant does write the word, a pick's write holds
+the bank, and the word is marked written without being written. That
+needs a pick of an ordinary entry that takes the store's bank in the
+store's lookup cycle, and the rate catches the mutant first. Mutant 104 cancels the
+write of every pick in slice 5. A pick that writes nothing leaves its
+word open, so the slice picks and reads the same word again in every
+cycle that the bank allows, and every open word waits for the write-back
+buffer. The outcome stays the same, but the cleared-tile streams take 22
+cycles a burst, and while an entry holds a partly written word the
+encoder, which comes last at the banks, gets no cycle of the picked bank,
+so that background cleaning stalls. A copy of the bench that also ran the
+resident alternate-word streams in slice 5 measured 0.640 there. The
+cleared-tile rate used to run in slice 0 alone, and the runs sent no
+partial stores at rate into slices 2 and 5.
+
+Mutants 100, 103 and 104 were also made by hand in a copy of revision
+B's patched RTL, each in its own slice and behind a switch of its own,
+and the bench at commit ``6f92942`` was run on that copy in Verilator.
+With no switch on, the core_reset and fast_clear runs pass. With one
+switch on they fail as follows:
+
+======  ==============  ======================================================
+mutant  run             first error
+======  ==============  ======================================================
+100     core_reset      image check after the reset, sectors 0 to 3 of block
+                        6 of the tile stored in slice 7, one error each
+103     fast_clear      cleared-tile streams in slice 2 at 0.733 a cycle over
+                        whole bursts (96 stores in 131 cycles)
+104     fast_clear      cleared-tile streams in slice 5 at 0.727 a cycle over
+                        whole bursts (96 stores in 132 cycles)
+======  ==============  ======================================================
+
+At commit ``b462956`` the ten runs pass on that copy with no switch on,
+mutant 104 fails core_reset first, at the cleaning case beside an open
+pixel in slice 5, and mutant 100 still fails the image check in slice 7.
+
+Sign-off's mutation check on revision B's top at commit ``6f92942``, at its
+default seed, catches all three and leaves the four that no port can
+show. It starts the simulator's registers from random values and names
+the run that failed:
+
+======  ==============  ======================================================
+mutant  run             first error
+======  ==============  ======================================================
+100     core_reset      the same image check in slice 7
+103     fast_clear      cleared-tile streams in slice 2 at 0.774
+104     core_reset      the block stored after ``rst_n`` is cleaned before the
+                        flush in only 7 of 8 slices
+======  ==============  ======================================================
 
 Scan shift
 ----------
