@@ -1091,7 +1091,9 @@ than the spread of the timings. Sign-off's bench check at commit
 ``6f92942`` gave 31.7 s of simulation for revision B's ten runs at the
 top and 28.2 s for revision A's, against 44.3 s and 34.4 s before. The
 cycles rose, so the fall comes from the machine's load, which was lighter
-in these runs. The bench check has not been run on the cleaning case.
+in these runs. At commit ``b462956`` the check passed every run again, in
+35.3 s at revision B's top and 35.7 s at revision A's, under other jobs
+of the same machine, so its figures vary by a fifth from run to run.
 
 =================================  ======  ========
 figure                             value   limit
@@ -1300,10 +1302,10 @@ mutant  revision A  change                               caught by
 Mutant 100 can be seen in revision B, whose slice decodes CTRL for
 MIN_BASE. Through the top's reset the configuration bus holds a CTRL write
 whose MIN_BASE bit is bit 1 of ``reg_wdata`` as the register port's last
-request carried it.
-The mutant's slice 7 takes that write in its first cycle out of reset, so
-after an ``rst_n`` that follows a CTRL write of 0x2 the slice encodes with
-the minimum base while CTRL reads 0, until the next CTRL write. Every
+request carried it. The mutant's slice 7 takes that write in its first
+cycle out of reset, so after an ``rst_n`` that follows a CTRL write of
+0x2 the slice encodes with the minimum base while CTRL reads 0, until the
+next CTRL write. Every
 flush writes CTRL, and the core reset run used to encode its blocks only
 in flushes. The block that background cleaning now encodes in every slice
 after the reset (Revision B) fails the image check in slice 7.
@@ -1315,11 +1317,12 @@ cleared-tile streams in bursts of 21 and 22 cycles instead of 16. In the
 rare cycle in which the mutant does write the word, a pick's write holds
 the bank, and the word is marked written without being written. That
 needs a pick of an ordinary entry that takes the store's bank in the
-store's lookup cycle, and the rate catches the mutant first. Mutant 104 cancels the
-write of every pick in slice 5. A pick that writes nothing leaves its
-word open, so the slice picks and reads the same word again in every
-cycle that the bank allows, and every open word waits for the write-back
-buffer. The outcome stays the same, but the cleared-tile streams take 22
+store's lookup cycle, and the rate catches the mutant first.
+
+Mutant 104 cancels the write of every pick in slice 5. A pick that writes
+nothing leaves its word open, so the slice picks and reads the same word
+again in every cycle that the bank allows, and every open word waits for
+the write-back buffer. The outcome stays the same, but the cleared-tile streams take 22
 cycles a burst, and while an entry holds a partly written word the
 encoder, which comes last at the banks, gets no cycle of the picked bank,
 so that background cleaning stalls. A copy of the bench that also ran the
