@@ -3471,7 +3471,7 @@ module veldt_lsu_tb;
   // refill in revision B, and a load of such a block returns CLEAR_COLOR
   // merged with the stored bytes in both revisions. The run works in slice
   // 0, with slice 1 for the requests that set a distance, and takes the
-  // cleared-tile rate in slices 2 and 5 as well.
+  // cleared-tile rate in every slice.
   task automatic run_fast_clear();
     bit [29:0] earlier [2];
     bit [29:0] mixed;
@@ -3511,9 +3511,10 @@ module veldt_lsu_tb;
 `ifdef REVISION_B
     minimum_base_in_stream(slice);
     cleared_tile_rate(slice);
-    // the same streams in slices 2 and 5
-    cleared_tile_rate(2);
-    cleared_tile_rate(5);
+    // the same streams in every other slice
+    for (int other = 1; other < 8; other++) begin
+      cleared_tile_rate(other);
+    end
 `endif
 
     phase = "fast clear, end";
