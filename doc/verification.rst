@@ -684,7 +684,7 @@ what the flush writes are the same in both revisions, so the run
 ``+test=fast_clear`` sends the same requests to both and holds both to the
 same model. It works in slice 0, where the slice's mutants are drawn, and
 uses slice 1 for the stores that set a distance between two requests.
-Only its cleared-tile rate runs again in slices 2 and 5.
+Only its cleared-tile rate runs again in each of the other seven slices.
 
 Throughout the run the bench also watches the L2 read channel. A block
 whose code in the L2 is fast-clear holds nothing that is read, so a sector
@@ -755,7 +755,7 @@ rate into cleared tiles             In revision B only, after a flush, the four
                                     interleaved streams into four tiles just
                                     cleared, eight bursts of 16 stores, held
                                     to 1.0 over whole bursts, in slice 0 and
-                                    then in slices 2 and 5.
+                                    then in each other slice.
 ==================================  ==========================================
 
 The write-back buffer's drain covers design review cases FC-2, FC-4 and
@@ -1328,7 +1328,11 @@ encoder, which comes last at the banks, gets no cycle of the picked bank,
 so that background cleaning stalls. A copy of the bench that also ran the
 resident alternate-word streams in slice 5 measured 0.640 there. The
 cleared-tile rate used to run in slice 0 alone, and the runs sent no
-partial stores at rate into slices 2 and 5.
+partial stores at rate into slices 2 and 5. The rate now runs in every
+slice (commit ``5cd978c``), so that a mutant of this kind is caught in
+whichever slice a draw puts it, at 1,849 more cycles of the fast_clear
+run (23,330 against 21,481, 13.1 s in the Verilator build of the stress
+run).
 
 Mutants 100, 103 and 104 were also made by hand in a copy of revision
 B's patched RTL, each in its own slice and behind a switch of its own,
