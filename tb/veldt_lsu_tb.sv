@@ -3918,35 +3918,56 @@ module veldt_lsu_tb;
   // bursts as the stress run does, and the run fails below 1.0. A slice that
   // refills these blocks, or whose write-back buffer writes again the words
   // already in the banks, loses cycles in every burst.
+  //
+  // The tiles are then cleared again, which keeps their slots, and the
+  // streams run in the odd words, so that words 1, 3, 5 and 7 are written in
+  // the cycle after their stores and the picks take the even words. A
+  // write-back buffer that writes again a word of a moved block that the
+  // bank already holds then loses cycles there too.
   task automatic cleared_tile_rate(int slice);
     bit [29:0] tiles [4];
     bit [32:0] blocks [4][$];
+    string name;
     real rate;
 
     phase = "fast clear, rate into cleared tiles";
     for (int index = 0; index < 4; index++) begin
       tiles[index] = tile_at(slice, 'h1140 + 2 * index);
-      void'(traffic.clear(index, tiles[index]));
     end
-
-    // Each core then loads a word that the pattern leaves alone, in a tile
-    // that another core cleared, so that its response shows the CLEARs
-    // served.
-    for (int core = 0; core < 4; core++) begin
-      void'(traffic.load(core, word_at(tiles[(core + 1) % 4], 7, 1)));
-    end
-    wait_idle();
-    for (int index = 0; index < 4; index++) begin
-      watch_tile(tiles[index]);
-    end
-    cycles(40);
     for (int block = 0; block < 32; block++) begin
       blocks[block % 4].push_back(block_in_tile(tiles[block / 8], block % 8));
     end
-    burst_window(blocks, -1, '0, "fast clear, streams into cleared tiles", rate);
-    $display("fast clear: cleared-tile streams at %0.3f stores a cycle over whole bursts", rate);
-    if (rate < 1.0) begin
-      fail($sformatf("alternate-word stores into cleared tiles at %0.3f a cycle over whole bursts, below 1.0", rate));
+
+    for (int first_word = 0; first_word < 2; first_word++) begin
+      for (int index = 0; index < 4; index++) begin
+        void'(traffic.clear(index, tiles[index]));
+      end
+
+      // Each core then loads a word that the pattern leaves alone, in a
+      // tile that another core cleared, so that its response shows the
+      // CLEARs served.
+      for (int core = 0; core < 4; core++) begin
+        void'(traffic.load(core, word_at(tiles[(core + 1) % 4], 7, 1 - first_word)));
+      end
+      wait_idle();
+      for (int index = 0; index < 4; index++) begin
+        watch_tile(tiles[index]);
+      end
+      cycles(40);
+      name = first_word == 0 ? "even words" : "odd words";
+      burst_window(blocks, -1, '0, {"fast clear, streams into cleared tiles, ", name}, rate, first_word);
+      $display("fast clear: cleared-tile streams in the %s at %0.3f stores a cycle over whole bursts", name, rate);
+      if (rate < 1.0) begin
+        fail($sformatf("alternate-word stores into the %s of cleared tiles at %0.3f a cycle over whole bursts, below 1.0",
+                       name, rate));
+      end
+
+      // Each core loads its last stored word, so that its stores are known
+      // served before another core clears their tile.
+      for (int core = 0; core < 4; core++) begin
+        void'(traffic.load(core, {blocks[core][7], 3'(first_word + 6)}));
+      end
+      wait_idle();
     end
   endtask
 
@@ -4579,9 +4600,10 @@ module veldt_lsu_tb;
   // starts while every core still has stores waiting, so a slice that keeps
   // one store a cycle reads exactly 1.000. A load of core 0 before burst
   // load_before costs its own cycle, and the window then opens at the third
-  // burst after it.
+  // burst after it. The stores go to words 0, 2, 4 and 6, or to the odd
+  // words with first_word at 1.
   task automatic burst_window(bit [32:0] blocks [4][$], int load_before, bit [35:0] load_address, string name,
-                              output real rate);
+                              output real rate, input int first_word = 0);
     int first_order [4][32];
     int last_order [4];
     longint start [32];
@@ -4605,8 +4627,8 @@ module veldt_lsu_tb;
       end
       for (int word = 0; word < 8; word += 2) begin
         for (int core = 0; core < 4; core++) begin
-          last_order[core] = traffic.store(core, {blocks[core][burst], 3'(word)}, 16'h000F << (4 * source.below(4)),
-                                           traffic.themed_word(blocks[core][burst][32:3]));
+          last_order[core] = traffic.store(core, {blocks[core][burst], 3'(first_word + word)},
+                                           16'h000F << (4 * source.below(4)), traffic.themed_word(blocks[core][burst][32:3]));
           if (word == 0) begin
             first_order[core][burst] = last_order[core];
           end
