@@ -136,7 +136,8 @@ run                         contents
 ``+test=fast_clear``        stores into and loads of fast-clear blocks, the
                             write-back buffer's drain of one, a CLEAR, a flush,
                             an eviction and each reset in mid-stream, and
-                            MIN_BASE and the cleared-tile rate in revision B
+                            MIN_BASE and the cleared-tile rate in the even
+                            and the odd words in revision B
 ``+test=counterexamples``   cases 8 to 12 of Protocol counterexample cases,
                             each swept over the distance between its requests
 ==========================  ======================================================
@@ -530,6 +531,16 @@ image check end the run. A span over 54 cycles would take a flush after
 every 55 trials, which opens the tiles again with every block ABSENT. The
 span is 50 cycles in both revisions.
 
+At the ports the store is sent during the refill, but the slice never
+meets it during the refill. The load waits in the lookup stage until its
+block is CLEAN, and the slice pipeline is in order, so a store that
+reaches the slice behind the load finds the block CLEAN, and one of
+another core that overtakes the load finds it ABSENT with no refill
+started. The case therefore checks the outcome that the interface gives
+for a store during a refill, across the top's queues, and not the slice's
+rule for a whole word into a block in FILL, which no request reaches
+(Results, mutant 20).
+
 Open-block drain cases
 ----------------------
 
@@ -747,7 +758,9 @@ MIN_BASE in mid-stream              In revision B only, the bit changes three
 rate into cleared tiles             In revision B only, after a flush, the four
                                     interleaved streams into four tiles just
                                     cleared, eight bursts of 16 stores, held
-                                    to 1.0 over whole bursts.
+                                    to 1.0 over whole bursts. The tiles are
+                                    then cleared again and the streams run
+                                    in the odd words, held to the same.
 ==================================  ==========================================
 
 The write-back buffer's drain covers design review cases FC-2, FC-4 and
@@ -773,7 +786,7 @@ image check. A slice that writes CLEAR_COLOR over the pixel in word 0 (the
 review's case) fails the loads and the image.
 
 The run passes on both revisions, in 21,481 cycles in revision A and
-20,919 in revision B, which adds the MIN_BASE case and the cleared-tile
+21,162 in revision B, which adds the MIN_BASE case and the cleared-tile
 rate. Revision B takes the stores through its fast-clear path and
 revision A refills the blocks, and both are held to the same model. A
 copy of the bench that gave the model a
@@ -793,6 +806,20 @@ entry of these blocks as an ordinary one refills them and falls to about
 0.24, as revision A does, and a write-back buffer that writes again the
 words already in the banks takes bank cycles from every burst in which a
 block moves to it.
+
+Each core then loads its last stored word, so that its stores are known to
+have reached the slice, and the four tiles are cleared again. The CLEARs
+hit their own slots, so the run needs no flush and no slot is taken. The
+streams then store one pixel into words 1, 3, 5 and 7 of the same 32
+blocks, held to 1.0 in the same way. The two passes differ in what a block
+leaves to the write-back buffer. A stored word is written over CLEAR_COLOR
+in the cycle after its store, and the picks write the untouched words in
+ascending order. In the even words word 5 is untouched, and it is mostly
+still to be written when its block moves to the buffer. In the odd words
+every block of the window moves to the buffer with words 1, 3, 5 and 7
+already in the bank and at most one untouched word left, so a buffer that
+writes again one of the stored words takes a bank cycle in each move, four
+in each burst. The pass adds 243 cycles to the run.
 
 Protocol counterexample cases
 -----------------------------
@@ -1040,6 +1067,14 @@ not trimmed. Their sweeps cover each cycle of the relation that they
 name, and the cases that they repeat in every slice catch the top's
 mutants, which the top's draw places in any slice.
 
+The odd-word pass of the cleared-tile rate adds 243 cycles to revision B's
+fast_clear run, from 20,919 to 21,162, and nothing to revision A, which
+does not compile it. In sign-off's bench check of revision B's slice the
+run took 6.2 s in the whole run at commit ``294ba95`` and 5.4 s at commit
+``ba2d121``, and the ten runs 35.5 s and 33.2 s. Another sign-off run
+shared the machine both times, so the two figures differ by the load more
+than by the pass, which is about 1% of the run's cycles.
+
 =================================  ======  ========
 figure                             value   limit
 =================================  ======  ========
@@ -1101,14 +1136,17 @@ no longer occur on the design as it stands.
 
 The mutation check passes at both levels with the runs as they stand. The
 figures below are those of sign-off's mutation check on this bench, at its
-default seed.
+default seed. Revision A's slice is that of the whole run at commit
+``294ba95``, and revision B's slice that of its own check at commit
+``ba2d121``.
 
-=====  ==================  ==================  ===========================
-level  general, caught     control, caught     bar
-=====  ==================  ==================  ===========================
-slice  29 of 30            20 of 20            26 of 30 and 14 of 20
-top    28 of 30            17 of 20            26 of 30 and 14 of 20
-=====  ==================  ==================  ===========================
+===================  ==================  ==================  ===========================
+level                general, caught     control, caught     bar
+===================  ==================  ==================  ===========================
+slice                29 of 30            20 of 20            26 of 30 and 14 of 20
+top                  28 of 30            17 of 20            26 of 30 and 14 of 20
+slice, revision B    29 of 30            20 of 20            26 of 30 and 14 of 20
+===================  ==================  ==================  ===========================
 
 The slice's draw lands in slice 0 alone. The ordering run's held responses
 catch the response queue's two count mutants, the full write table catches
@@ -1116,21 +1154,61 @@ an allocation past the last free entry, the single held completion catches
 a write-table entry whose region follows every new allocation, and the
 whole-block case catches a dropped block that is never marked dirty.
 
-Revision B's slice sign-off, with release 1.1's patch, left three
-survivors that keep every outcome of the runs as they stood. One never
-makes a new entry a fast-clear entry, so stores into fast-clear blocks
-fall back to revision A's refills. One lets the write-back buffer write
-again every word of a moved entry, the words already in the banks
-included. Both keep the outcome and lose rate, which only the stress run
-measured. The rate into cleared tiles at the end of the fast_clear run
-(Fast-clear cases) now holds revision B to it in sign-off. The third lets
-a whole word go straight into its bank while its block is in FILL, so
-that the refill can write over it later. The cases that once reached it
-stored into cleared blocks, which revision B no longer refills for a
-load. The store during a refill at the end of the ordering run (Ordering
-cases) now sweeps a whole-word store over every cycle of a refill of a
-raw or compressed block, on both revisions. The mutation check has not
-been run again on these cases.
+Sign-off's mutation check of revision B's slice, at its default seed and
+on commit ``294ba95``, caught 28 of 30 general and 20 of 20 control
+mutants. The mutant that never makes a new entry a fast-clear entry, which
+survived the first check of release 1.1's patch, is caught by the
+cleared-tile rate of the fast_clear run. Two survived, the ones that the
+cleared-tile rate and the store during a refill had been added for. Each
+was made again by hand in a copy of the patched RTL, in slice 0 alone, and
+run in Verilator with counters on the slice's store merge. With the
+odd-word pass of the cleared-tile rate the check, on commit ``ba2d121``,
+caught 29 of 30 general and 20 of 20 control mutants. Mutant 17 fails the
+fast_clear run, and mutant 20 is the one survivor.
+
+Mutant 17 adds word 5 to the words that the write-back buffer has still to
+write, in every move while entry 1 is a fast-clear entry. The added write
+carries the bytes that the bank already holds, since the buffer merges the
+same bytes over the bank's word, or over CLEAR_COLOR for a fast-clear
+block, and no store or pick writes a block while the buffer holds it. The
+mutant therefore changes the rate alone. The cleared-tile streams in the
+even words did not show it. Their word 5 is untouched and left to the
+picks, and the blocks that move to the buffer still have it to write, so
+the counters found one move in that pass to which the mutant added a
+write, and every burst kept 16 cycles. In the odd words each of the 27
+moves of the pass had words 1, 3, 5 and 7 in the bank and at most one
+untouched word left. The mutant wrote word 5 again in each, the bursts
+took 18 to 20 cycles, and the pass failed at 0.814 (96 stores in 118
+cycles), against 1.000 on the design.
+
+Mutant 20 lets a whole word go straight into its bank also while its block
+is in FILL, and in a cycle in which a refill starts. A straight write into
+a block that a refill then writes over is reached by no legal input. A
+refill starts only for a load that waits in the lookup stage or for the
+block that the write-back buffer holds. The load stays in the lookup stage
+until its block is CLEAN or DIRTY, and no request passes it there. The
+buffer holds its block until its last word is written, after the refill,
+and a store to a block that the buffer holds never goes straight into the
+bank. The counters found no whole-word store into a block in FILL or into
+a block whose refill was starting, in any of the ten runs. What the mutant
+can reach is a whole word into an ABSENT block in a cycle in which a
+refill of another block starts for the buffer. The straight write is then
+as correct as in any other cycle and takes a bank cycle that would
+otherwise stay idle, because the encoder leaves the bank of the request in
+the lookup stage alone. The word reaches the bank earlier than the
+design's deferred write or the buffer's write, and an ABSENT block written
+whole may become DIRTY without a refill. A copy of the bench that stored
+one pixel into eight ABSENT compressed blocks of one tile, so that their
+entries moved to the buffer and were refilled, beside whole blocks stored
+into a cleared tile and into another compressed tile, met this in three
+cycles, each a refill for the buffer starting beside a whole word into an
+ABSENT block of the other compressed tile. With the mutant the run passed
+with the same eight image digests and ended 66 cycles sooner. Every
+difference is one that the interface allows, and none takes a bank cycle
+from another source, so no check at the ports can fail on the mutant.
+Revision A's slice has the same line, and its mutation check on commit
+``294ba95`` left this mutant as its one survivor (29 of 30) for the same
+reason.
 
 The slice's control mutant in which the slice takes a store with an empty
 mask as a store is caught by the empty-mask case of the registers run, on
