@@ -177,9 +177,13 @@ What stays open
 
 * Neither run is a sign-off: release 1.1 needs the whole ``make signoff``
   run from a clean checkout.
-* The three surviving mutants have tests aimed at them (a cleared-tile rate
-  check in the fast_clear run and a whole-word store in each cycle of a
-  compressed block's refill), but no mutation check has run since.
+* Of the three surviving mutants, the first is caught by the cleared-tile
+  rate of the fast_clear run, and a narrower form of the second by its
+  pass in the odd words (29 of 30 and 20 of 20 at commit ``ba2d121``). The
+  third is reached by no legal input. A refill runs only for a load, which
+  holds the lookup stage until the refill ends, or for the write-back
+  buffer's block, into which no store goes straight, so the store during a
+  refill does not reach it either (Veldt-LSU verification, Results).
 * With the new runs the bench's simulation in sign-off takes 44.3 s at
   revision B's top and 45.1 s at its slice, over the 40 s that the
   sign-off command's guidance gives for all runs together; the check does
