@@ -1073,7 +1073,10 @@ does not compile it. In sign-off's bench check of revision B's slice the
 run took 6.2 s in the whole run at commit ``294ba95`` and 5.4 s at commit
 ``ba2d121``, and the ten runs 35.5 s and 33.2 s. Another sign-off run
 shared the machine both times, so the two figures differ by the load more
-than by the pass, which is about 1% of the run's cycles.
+than by the pass, which is about 1% of the run's cycles. At commit
+``ba2d121`` the ten runs took 28.2 s at revision B's top, and 30.6 s at
+revision A's slice and 25.8 s at its top, so all four checks were within
+the budget on that day's load.
 
 =================================  ======  ========
 figure                             value   limit
@@ -1136,9 +1139,9 @@ no longer occur on the design as it stands.
 
 The mutation check passes at both levels with the runs as they stand. The
 figures below are those of sign-off's mutation check on this bench, at its
-default seed. Revision A's slice is that of the whole run at commit
-``294ba95``, and revision B's slice that of its own check at commit
-``ba2d121``.
+default seed. The slices of both revisions gave them in their own checks
+at commit ``ba2d121``, revision A's the same as in the whole run at commit
+``294ba95``.
 
 ===================  ==================  ==================  ===========================
 level                general, caught     control, caught     bar
@@ -1206,9 +1209,9 @@ ABSENT block of the other compressed tile. With the mutant the run passed
 with the same eight image digests and ended 66 cycles sooner. Every
 difference is one that the interface allows, and none takes a bank cycle
 from another source, so no check at the ports can fail on the mutant.
-Revision A's slice has the same line, and its mutation check on commit
-``294ba95`` left this mutant as its one survivor (29 of 30) for the same
-reason.
+Revision A's slice has the same line, and its mutation checks on commits
+``294ba95`` and ``ba2d121`` left this mutant as their one survivor (29 of
+30) for the same reason.
 
 The slice's control mutant in which the slice takes a store with an empty
 mask as a store is caught by the empty-mask case of the registers run, on
