@@ -794,7 +794,7 @@ image check. A slice that writes CLEAR_COLOR over the pixel in word 0 (the
 review's case) fails the loads and the image.
 
 The run passes on both revisions, in 21,481 cycles in revision A and
-FASTCLEAR_B in revision B, which adds the MIN_BASE case and the cleared-tile
+25,268 in revision B, which adds the MIN_BASE case and the cleared-tile
 rate in every slice. Revision B takes the stores through its fast-clear
 path and revision A refills the blocks, and both are held to the same
 model. A copy of the bench that gave the model a CLEAR_COLOR one bit off
@@ -834,7 +834,7 @@ run has not used since its core reset, so that their slots are all free.
 The top's mutants each sit in one slice, and two of revision B's top
 survivors lost rate in slices 2 and 5 alone (Results), so the rate is
 held in every slice, wherever a draw puts such a mutant. The seven
-slices add about FASTCLEAR_OTHERS cycles before the run's last flush.
+slices add 4,106 cycles before the run's last flush.
 
 Protocol counterexample cases
 -----------------------------
@@ -1134,7 +1134,12 @@ than by the pass, which is about 1% of the run's cycles. At commit
 revision A's slice and 25.8 s at its top, so all four checks were within
 the budget on that day's load.
 
-MERGED_TIMING
+With every case above in one bench (commit ``48f29ee``), the ten runs take
+126,583 cycles in revision B and 117,655 in revision A, and sign-off's
+bench check passed every run at both tops, in 28.8 s of simulation at
+revision B's top and 27.5 s at revision A's, beside a sign-off run of
+revision B's top on the same machine. Revision B's fast_clear run is the
+longest, at 25,268 cycles.
 
 =================================  ======  ========
 figure                             value   limit
@@ -1211,7 +1216,7 @@ top, revision B    28 of 30         18 of 20         ``6f92942``
 =================  ===============  ===============  ============
 
 Each level's figure comes from the bench with the cases for that level's
-survivors. The bench that holds all of them (commit ``MERGE_COMMIT``) has
+survivors. The bench that holds all of them (commit ``48f29ee``) has
 not been through the mutation check at any level.
 
 The slice's draw lands in slice 0 alone. The ordering run's held responses
