@@ -4513,9 +4513,11 @@ module veldt_lsu_tb;
     end
     streams_after_clear(after_clear);
     clear_then_draw();
+    whole_words_after_clear();
+    mixed_streams();
 
     // The cleared-tile figure is judged last, so that a miss in revision B
-    // does not cut the clear-then-draw figure short.
+    // does not cut the later figures short.
     phase = "streams after a CLEAR";
     if (!revision_b) begin
       $display("streams after a CLEAR: revision A refills every block first, so the figure is not judged");
@@ -4661,6 +4663,100 @@ module veldt_lsu_tb;
     end
   endtask
 
+  // Whole-word stores into words 1, 3, 5 and 7 of the blocks of seven tiles
+  // just cleared, in the streams and window of streams_after_clear. The
+  // banks allow one store a cycle, but revision B leaves the untouched words
+  // of an entry written only with whole words to the write-back buffer, so
+  // the figure is printed and not judged.
+  task automatic whole_words_after_clear();
+    bit [29:0] cleared [7];
+    bit [32:0] blocks [4][$];
+    real bursts;
+
+    phase = "whole odd words after a CLEAR";
+    for (int index = 0; index < 7; index++) begin
+      cleared[index] = tile_at(0, 'h150 + index);
+      void'(traffic.clear(index % 4, cleared[index]));
+    end
+    for (int core = 0; core < 4; core++) begin
+      void'(traffic.load(core, word_at(cleared[6], 4 + core, 0)));
+    end
+    wait_idle();
+    cycles(100);
+
+    for (int block = 0; block < 56; block++) begin
+      blocks[block % 4].push_back(block_in_tile(cleared[block / 8], block % 8));
+    end
+    burst_window(blocks, -1, '0, "whole odd words after a CLEAR", bursts, 1, 1'b1);
+    $display("FIGURE store_rate_whole_odd_words_after_clear_bursts %0.3f", bursts);
+    flush_and_check();
+  endtask
+
+  // The alternate-word streams with the first one, two or three cores
+  // storing into two tiles each just cleared and the other cores into a tile
+  // of their own whose blocks are DIRTY. Every block takes four accesses of
+  // each bank in both kinds of tile, so the banks allow one store a cycle in
+  // every mix. The figure is the lowest of the three mixes and is printed
+  // only.
+  task automatic mixed_streams();
+    real lowest;
+
+    lowest = -1.0;
+    for (int cleared_cores = 1; cleared_cores < 4; cleared_cores++) begin
+      bit [29:0] tiles [4][2];
+      bit [32:0] blocks [4][$];
+      string name;
+      real rate;
+
+      name = $sformatf("mixed streams, %0d into cleared tiles", cleared_cores);
+      phase = name;
+
+      // resident tiles written whole
+      for (int core = cleared_cores; core < 4; core++) begin
+        tiles[core][0] = tile_at(0, 'h160 + 8 * cleared_cores + core);
+        void'(traffic.clear(core, tiles[core][0]));
+      end
+      for (int block = 0; block < 8; block++) begin
+        for (int word = 0; word < 8; word++) begin
+          for (int core = cleared_cores; core < 4; core++) begin
+            void'(traffic.store(core, word_at(tiles[core][0], block, word), 16'hFFFF,
+                                traffic.themed_word(tiles[core][0])));
+          end
+        end
+      end
+      wait_idle();
+
+      // Each storing core clears its own tiles and loads a word of a block
+      // that the pattern leaves alone, so that its response shows them
+      // cleared.
+      for (int core = 0; core < cleared_cores; core++) begin
+        for (int index = 0; index < 2; index++) begin
+          tiles[core][index] = tile_at(0, 'h180 + 8 * cleared_cores + 2 * core + index);
+          void'(traffic.clear(core, tiles[core][index]));
+        end
+        void'(traffic.load(core, word_at(tiles[core][1], 7, 1)));
+      end
+      wait_idle();
+      cycles(100);
+
+      for (int burst = 0; burst < 14; burst++) begin
+        for (int core = 0; core < 4; core++) begin
+          if (core < cleared_cores) begin
+            blocks[core].push_back(block_in_tile(tiles[core][burst / 8], burst % 8));
+          end else begin
+            blocks[core].push_back(block_in_tile(tiles[core][0], burst % 8));
+          end
+        end
+      end
+      burst_window(blocks, -1, '0, name, rate);
+      if (lowest < 0.0 || rate < lowest) begin
+        lowest = rate;
+      end
+      flush_and_check();
+    end
+    $display("FIGURE store_rate_mixed_streams_bursts %0.3f", lowest);
+  endtask
+
   // The streams measured over whole bursts at the core ports, one block of
   // every core a burst, 16 stores. The window opens at the first burst that
   // starts after every port has been held back, when each port takes a
@@ -4669,9 +4765,10 @@ module veldt_lsu_tb;
   // one store a cycle reads exactly 1.000. A load of core 0 before burst
   // load_before costs its own cycle, and the window then opens at the third
   // burst after it. The stores go to words 0, 2, 4 and 6, or to the odd
-  // words with first_word at 1.
+  // words with first_word at 1, one pixel each, or whole with whole_words
+  // set.
   task automatic burst_window(bit [32:0] blocks [4][$], int load_before, bit [35:0] load_address, string name,
-                              output real rate, input int first_word = 0);
+                              output real rate, input int first_word = 0, input bit whole_words = 1'b0);
     int first_order [4][32];
     int last_order [4];
     longint start [32];
@@ -4695,8 +4792,14 @@ module veldt_lsu_tb;
       end
       for (int word = 0; word < 8; word += 2) begin
         for (int core = 0; core < 4; core++) begin
-          last_order[core] = traffic.store(core, {blocks[core][burst], 3'(first_word + word)},
-                                           16'h000F << (4 * source.below(4)), traffic.themed_word(blocks[core][burst][32:3]));
+          bit [15:0] mask;
+          if (whole_words) begin
+            mask = 16'hFFFF;
+          end else begin
+            mask = 16'h000F << (4 * source.below(4));
+          end
+          last_order[core] = traffic.store(core, {blocks[core][burst], 3'(first_word + word)}, mask,
+                                           traffic.themed_word(blocks[core][burst][32:3]));
           if (word == 0) begin
             first_order[core][burst] = last_order[core];
           end
