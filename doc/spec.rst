@@ -698,6 +698,63 @@ clear-then-draw through 16 tiles a core,        0.5 a cycle      reported
 sustained                                       at most
 ==============================================  ===============  =========
 
+Two other patterns into cleared tiles are open items. The banks allow one
+store a cycle for both, revision B falls short of it, and no limit is set
+for them. The stress run reports both over
+whole bursts (``make stress`` at commit ``559b347``, Veldt-LSU
+verification, Stress figures into cleared tiles):
+
+=========================================  ==========  ==========  ==========
+four interleaved streams                   bank bound  revision A  revision B
+=========================================  ==========  ==========  ==========
+whole words into words 1, 3, 5 and 7 of    1.0         0.267       0.762
+blocks just cleared
+alternate words, one, two or three         1.0         0.716,      0.759,
+streams into cleared tiles and the others              0.464,      0.800,
+into CLEAN or DIRTY blocks                             0.310       0.722
+=========================================  ==========  ==========  ==========
+
+In the first pattern each block needs its four stored words and its four
+untouched words written, two of each in each bank, and no read. Sixteen
+stores need sixteen writes of each bank, so the bound is exactly one
+store a cycle, with nothing left for the encoder. Revision B takes 21
+cycles for each burst of 16 stores. An entry written only with whole
+words takes no part in the picks, so while the stores run, each store's
+word takes one bank and the picks leave the other bank idle. The four
+untouched words of every block are left to the write-back buffer, which
+writes them over CLEAR_COLOR at one word a bank a cycle, one block at a
+time. The four
+blocks of a burst move in consecutive cycles, and the stores that open the
+next blocks wait for the buffer. For a fast-clear block this rule saves no
+bank access, because the untouched words must be written before the block
+becomes DIRTY.
+
+In the second pattern a block takes four accesses of each bank in either
+kind of tile, two reads and two writes in a CLEAN or DIRTY block and four
+writes in a cleared one, so every mix is bound at exactly one store a
+cycle. Revision B loses its cycles to stores that wait for the write-back
+buffer as well. The entries of CLEAN and DIRTY blocks move with partly
+written words still to drain (65 read-merge-writes with one cleared
+stream), because the banks also take more writes for the fast-clear
+entries than their blocks need. With one cleared stream the fast-clear
+entries' picks made 146 writes (54 of stored words and 92 of untouched
+ones) where their blocks left about 55 words to the picks, and 12 stores
+went to words that a pick had already written as CLEAR_COLOR. A word
+counts as held only from the cycle after its write, and a fast-clear
+entry's pick keeps off the bank of the store at the head but not a bank
+that is being written. Such a pick can therefore take the word that the
+previous pick or the store's own deferred write is writing in that cycle,
+and write it again. This cause is inferred from the counts and the RTL
+and was not traced cycle by cycle.
+
+These figures were read from slice 0 by a probe that is not kept in the
+bench. In the first pattern every cycle in which a store waited in the
+lookup stage (65 of the stream's 284 cycles) had the write-back buffer
+busy, the buffer wrote 206 untouched words for 52 blocks, and each bank
+was idle in about 60 cycles. In the second, the same held for 66, 52 and
+78 waiting cycles with one, two and three cleared streams.
+Revision A refills every block of a cleared tile, as below.
+
 Revision A's cleared-tile rate stays a listed weakness of revision A:
 0.236 stores a cycle over whole bursts and 0.261 at the ports in the phase
 above, and 0.131 for clear-then-draw (``make stress``, Veldt-LSU

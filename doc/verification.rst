@@ -648,8 +648,8 @@ no bench case.
 Stress figures into cleared tiles
 ---------------------------------
 
-The stress run ends with two phases in slice 0 after a flush has freed
-every slot.
+The stress run ends with four phases in slice 0, each started after a
+flush has freed every slot.
 
 In the cleared-tile phase seven tiles are cleared, so that every CLEAR finds
 a free slot and the eighth slot stays free, which keeps background cleaning
@@ -683,7 +683,26 @@ store, counting the stores and not the CLEARs in between. The phase prints
 ``store_rate_clear_then_draw`` on both revisions and fails only above 0.5,
 which can only be a measuring fault.
 
-Both phases end with a flush and the image check.
+The last two phases measure patterns into cleared tiles that the
+specification leaves open (Stores into fast-clear blocks). The banks allow
+one store a cycle in both, but the figures are printed on both revisions
+and judged on neither. Both are taken over whole bursts with the window of
+R3-3.
+
+In the odd-word phase seven more tiles are cleared as in the cleared-tile
+phase, and the four streams store whole words into words 1, 3, 5 and 7 of
+their 56 blocks. Each core loads word 0 of a block of the last burst
+first. The phase prints ``store_rate_whole_odd_words_after_clear_bursts``.
+
+In the mixed phase the first one, two or three cores store the
+alternate-word pattern into two tiles each that they have just cleared,
+and the other cores into a tile of their own whose eight blocks they have
+first written whole, so that those blocks are DIRTY. Each mix takes 14
+bursts in at most seven slots and ends with a flush. The phase prints the
+window of each mix and ``store_rate_mixed_streams_bursts``, the lowest of
+the three.
+
+Every phase ends with a flush and the image check.
 
 Fast-clear cases
 ----------------
@@ -1154,14 +1173,16 @@ stress figure over whole bursts                value   limit
 ``store_rate_alternate_streams_after_load``    1.000   1.0
 =============================================  ======  ========
 
-==========================================  ==========  ==========  ==================
-stress figure into cleared tiles            revision A  revision B  bound
-==========================================  ==========  ==========  ==================
-``store_rate_streams_after_clear``          0.261       1.028       none, at the ports
-``store_rate_streams_after_clear_bursts``   0.236       1.000       1.0, revision B
-                                                                    fails below
-``store_rate_clear_then_draw``              0.131       0.213       0.5, fails above
-==========================================  ==========  ==========  ==================
+==================================================  ==========  ==========  ==================
+stress figure into cleared tiles                    revision A  revision B  bound
+==================================================  ==========  ==========  ==================
+``store_rate_streams_after_clear``                  0.261       1.028       none, at the ports
+``store_rate_streams_after_clear_bursts``           0.236       1.000       1.0, revision B
+                                                                            fails below
+``store_rate_clear_then_draw``                      0.131       0.213       0.5, fails above
+``store_rate_whole_odd_words_after_clear_bursts``   0.267       0.762       1.0, not judged
+``store_rate_mixed_streams_bursts``                 0.310       0.722       1.0, not judged
+==================================================  ==========  ==========  ==================
 
 ``make stress`` runs the same stress run on revision B's patched copy
 too, compiled with ``REVISION_B`` and with CTRL.MIN_BASE written to 1 at
@@ -1187,6 +1208,35 @@ Clear-then-draw stays under the bound of 0.5 and under the 0.33 that the
 specification estimates, because each CLEAR that misses also waits for
 the metadata write-back of the slot being cleaned (Stores into fast-clear
 blocks).
+
+The odd-word and mixed phases were added at commit ``559b347``, and
+``make stress`` there passed on both revisions in 11 min 45 s, both
+builds included. Their windows, 192 stores each over bursts 1 to 12:
+
+=======================================  ==============  ==============
+window                                   revision A      revision B
+=======================================  ==============  ==============
+whole odd words after a CLEAR            718 cycles,     252 cycles,
+                                         0.267           0.762
+mixed, one stream into cleared tiles     268 cycles,     253 cycles,
+                                         0.716           0.759
+mixed, two streams into cleared tiles    414 cycles,     240 cycles,
+                                         0.464           0.800
+mixed, three streams into cleared tiles  619 cycles,     266 cycles,
+                                         0.310           0.722
+=======================================  ==============  ==============
+
+Revision B takes 21 cycles for every burst of whole odd words, and 20 to
+22 cycles a burst with one or two cleared streams. With three, its bursts
+alternate between 18 to 21 cycles and 23 to 28. Revision A refills every
+block of a cleared tile and takes 58 to 60 cycles a burst of whole odd
+words. The phases add 6,550 cycles to the run in revision A (26,710 in
+all) and 5,395 in revision B (18,905), where the run took 12.2 s in its
+Verilator build. The specification gives the bank bound of both patterns
+and what revision B loses its cycles to (Stores into fast-clear blocks).
+In revision B each phase's image check matched every written block bit
+for bit, 56 blocks of whole odd words and 38, 44 and 50 blocks in the
+three mixes, and both revisions passed every image check.
 
 Every block that the runs write to the L2 matches the model's encoding bit
 for bit, and every run passes on both revisions. In both streams over whole bursts each burst
