@@ -136,7 +136,8 @@ run                         contents
 ``+test=fast_clear``        stores into and loads of fast-clear blocks, the
                             write-back buffer's drain of one, a CLEAR, a flush,
                             an eviction and each reset in mid-stream, and
-                            MIN_BASE and the cleared-tile rate in revision B
+                            MIN_BASE and the cleared-tile rate in the even
+                            and the odd words in revision B
 ``+test=counterexamples``   cases 8 to 12 of Protocol counterexample cases,
                             each swept over the distance between its requests
 ==========================  ======================================================
@@ -390,10 +391,16 @@ times, 80 to 280 cycles apart. Every pixel is checked, through the loads
 and the image.
 
 In the core reset run, tiles in slices 3 and 5 are written with the bit
-set and flushed, and ``rst_n`` then falls while other tiles are stored.
-CTRL must read 0 after it, the blocks written with the bit set must load
-correctly, and blocks partly written after it must take revision A's
-format. In the register reset run, ``reg_rst_n`` falls over a STATUS read
+set and flushed. CTRL is written once more with the bit set, and ``rst_n``
+then falls while other tiles are stored. CTRL must read 0 after it, the
+blocks written with the bit set must load correctly, and blocks partly
+written after it must take revision A's format. After the reset a block
+that the minimum base narrows is also stored whole into a tile of every
+slice, and seven CLEARs a slice then take the other slots, so that
+background cleaning writes the block before the flush writes CTRL again.
+The run fails unless that block reaches the L2 before the flush in all
+eight slices, and the image check holds each to revision A's format. In
+the register reset run, ``reg_rst_n`` falls over a STATUS read
 while blocks are stored with the bit set. CTRL must still read 2 after it,
 and every block must take revision B's format.
 
@@ -530,6 +537,16 @@ image check end the run. A span over 54 cycles would take a flush after
 every 55 trials, which opens the tiles again with every block ABSENT. The
 span is 50 cycles in both revisions.
 
+At the ports the store is sent during the refill, but the slice never
+meets it during the refill. The load waits in the lookup stage until its
+block is CLEAN, and the slice pipeline is in order, so a store that
+reaches the slice behind the load finds the block CLEAN, and one of
+another core that overtakes the load finds it ABSENT with no refill
+started. The case therefore checks the outcome that the interface gives
+for a store during a refill, across the top's queues, and not the slice's
+rule for a whole word into a block in FILL, which no request reaches
+(Results, mutant 20).
+
 Open-block drain cases
 ----------------------
 
@@ -631,8 +648,8 @@ no bench case.
 Stress figures into cleared tiles
 ---------------------------------
 
-The stress run ends with two phases in slice 0 after a flush has freed
-every slot.
+The stress run ends with four phases in slice 0, each started after a
+flush has freed every slot.
 
 In the cleared-tile phase seven tiles are cleared, so that every CLEAR finds
 a free slot and the eighth slot stays free, which keeps background cleaning
@@ -666,7 +683,26 @@ store, counting the stores and not the CLEARs in between. The phase prints
 ``store_rate_clear_then_draw`` on both revisions and fails only above 0.5,
 which can only be a measuring fault.
 
-Both phases end with a flush and the image check.
+The last two phases measure patterns into cleared tiles that the
+specification leaves open (Stores into fast-clear blocks). The banks allow
+one store a cycle in both, but the figures are printed on both revisions
+and judged on neither. Both are taken over whole bursts with the window of
+R3-3.
+
+In the odd-word phase seven more tiles are cleared as in the cleared-tile
+phase, and the four streams store whole words into words 1, 3, 5 and 7 of
+their 56 blocks. Each core loads word 0 of a block of the last burst
+first. The phase prints ``store_rate_whole_odd_words_after_clear_bursts``.
+
+In the mixed phase the first one, two or three cores store the
+alternate-word pattern into two tiles each that they have just cleared,
+and the other cores into a tile of their own whose eight blocks they have
+first written whole, so that those blocks are DIRTY. Each mix takes 14
+bursts in at most seven slots and ends with a flush. The phase prints the
+window of each mix and ``store_rate_mixed_streams_bursts``, the lowest of
+the three.
+
+Every phase ends with a flush and the image check.
 
 Fast-clear cases
 ----------------
@@ -678,6 +714,7 @@ what the flush writes are the same in both revisions, so the run
 ``+test=fast_clear`` sends the same requests to both and holds both to the
 same model. It works in slice 0, where the slice's mutants are drawn, and
 uses slice 1 for the stores that set a distance between two requests.
+Only its cleared-tile rate runs again in each of the other seven slices.
 
 Throughout the run the bench also watches the L2 read channel. A block
 whose code in the L2 is fast-clear holds nothing that is read, so a sector
@@ -747,7 +784,10 @@ MIN_BASE in mid-stream              In revision B only, the bit changes three
 rate into cleared tiles             In revision B only, after a flush, the four
                                     interleaved streams into four tiles just
                                     cleared, eight bursts of 16 stores, held
-                                    to 1.0 over whole bursts.
+                                    to 1.0 over whole bursts. The tiles are
+                                    then cleared again and the streams run
+                                    in the odd words, held to the same. Both
+                                    passes run in every slice.
 ==================================  ==========================================
 
 The write-back buffer's drain covers design review cases FC-2, FC-4 and
@@ -773,12 +813,12 @@ image check. A slice that writes CLEAR_COLOR over the pixel in word 0 (the
 review's case) fails the loads and the image.
 
 The run passes on both revisions, in 21,481 cycles in revision A and
-20,919 in revision B, which adds the MIN_BASE case and the cleared-tile
-rate. Revision B takes the stores through its fast-clear path and
-revision A refills the blocks, and both are held to the same model. A
-copy of the bench that gave the model a
-CLEAR_COLOR one bit off (bit 8) from the start of the write-back cases
-failed the run on revision A at the first load of an untouched word of X.
+25,268 in revision B, which adds the MIN_BASE case and the cleared-tile
+rate in every slice. Revision B takes the stores through its fast-clear
+path and revision A refills the blocks, and both are held to the same
+model. A copy of the bench that gave the model a CLEAR_COLOR one bit off
+(bit 8) from the start of the write-back cases failed the run on
+revision A at the first load of an untouched word of X.
 
 The cleared-tile rate is the stress run's phase (Stress figures into
 cleared tiles) cut to four tiles and eight bursts, so that sign-off's
@@ -793,6 +833,27 @@ entry of these blocks as an ordinary one refills them and falls to about
 0.24, as revision A does, and a write-back buffer that writes again the
 words already in the banks takes bank cycles from every burst in which a
 block moves to it.
+
+Each core then loads its last stored word, so that its stores are known to
+have reached the slice, and the four tiles are cleared again. The CLEARs
+hit their own slots, so the run needs no flush and no slot is taken. The
+streams then store one pixel into words 1, 3, 5 and 7 of the same 32
+blocks, held to 1.0 in the same way. The two passes differ in what a block
+leaves to the write-back buffer. A stored word is written over CLEAR_COLOR
+in the cycle after its store, and the picks write the untouched words in
+ascending order. In the even words word 5 is untouched, and it is mostly
+still to be written when its block moves to the buffer. In the odd words
+every block of the window moves to the buffer with words 1, 3, 5 and 7
+already in the bank and at most one untouched word left, so a buffer that
+writes again one of the stored words takes a bank cycle in each move, four
+in each burst. The odd-word pass adds 243 cycles in slice 0.
+
+The same two passes then run in each of the other seven slices, which the
+run has not used since its core reset, so that their slots are all free.
+The top's mutants each sit in one slice, and two of revision B's top
+survivors lost rate in slices 2 and 5 alone (Results), so the rate is
+held in every slice, wherever a draw puts such a mutant. The seven
+slices add 4,106 cycles before the run's last flush.
 
 Protocol counterexample cases
 -----------------------------
@@ -952,6 +1013,15 @@ rise and must be lost otherwise. A read must return the value before the
 reset, or 0 when it is performed again. An access whose request falls
 within one cycle before or eight after the rise may take either outcome.
 
+The core reset run's case of the first configuration goes on in every
+slice, on both revisions. A whole block is stored into the cleared tile
+and one pixel into the refilled block of the other tile, and six CLEARs
+then take the remaining slots, so that background cleaning starts on the
+cleared tile while the pixel's entry is still open. The block must reach
+the L2 within 1,000 cycles in all eight slices, or the run fails. A slice
+whose picks hold a bank without writing their word keeps the encoder,
+which comes last at the banks, from that bank, so its cleaning stalls.
+
 Figures
 -------
 
@@ -977,7 +1047,8 @@ levels. The four-state simulator has not been
 run on the tiles run and the workload since their background-cleaning and
 stall cases were added. The sign-off command's mutation and gate-level
 checks ran on this bench in the whole run at commit ``52cf89d`` (run
-record Eleventh pass).
+record Eleventh pass), and the mutation check of both revisions' tops
+again at commit ``6f92942``.
 
 Sign-off's bench check gives the whole bench 40 s of simulation, because
 its gate-level and mutation checks repeat every run many times. The check
@@ -1032,13 +1103,62 @@ sign-off, top                     37.1 s      34.4 s      42.1 s      44.3 s
 sign-off, slice                   28.4 s      28.9 s      35.0 s      45.1 s
 ================================  ==========  ==========  ==========  ==========
 
-Revision B's ten runs still exceed the 40 s budget at both levels,
-while the check passes. Its slice figure rose by more than its cycles,
+Revision B's ten runs then exceeded the 40 s budget at both levels,
+while the check passed. Its slice figure rose by more than its cycles,
 since the same runs took 44.3 s at the top, and the machine was loaded
 by other jobs while revision B's checks ran. The other runs were
 not trimmed. Their sweeps cover each cycle of the relation that they
 name, and the cases that they repeat in every slice catch the top's
 mutants, which the top's draw places in any slice.
+
+The cases for the tops' survivors (the mutation check below) add cycles
+to core_reset and fast_clear in revision B and to core_reset in revision
+A. The runs were timed in Verilator on copies of the RTL that hold the
+hand-made mutants, with no mutant switched on. The bench at commit
+``294ba95`` (before) and at ``6f92942``, which added the revision B cases
+alone, alternated run by run, twice. The cleaning case beside an open
+pixel (commit ``b462956``) then added 375 cycles to revision B's
+core_reset and 396 to revision A's, and its runs were timed once:
+
+=============  ===============  =======================  ===============================
+run            cycles, A        cycles, B                time, B
+               before, after    before, after            before, ``6f92942``, after
+=============  ===============  =======================  ===============================
+core_reset     6,839, 7,235     8,050, 8,656             5.0 and 4.3 s, 5.2 and 4.4 s,
+                                                         4.7 s
+fast_clear     21,481           20,919, 21,481           11.8 and 11.7 s, 11.5 and
+                                                         11.3 s, 12.7 s
+all ten runs   117,259,         121,628, 122,796
+               117,655
+=============  ===============  =======================  ===============================
+
+Revision A's core_reset took 4.0 and 4.5 s after the change. The added
+cycles are 1.0% of revision B's ten runs and 0.3% of revision A's, less
+than the spread of the timings. Sign-off's bench check at commit
+``6f92942`` gave 31.7 s of simulation for revision B's ten runs at the
+top and 28.2 s for revision A's, against 44.3 s and 34.4 s before. The
+cycles rose, so the fall comes from the machine's load, which was lighter
+in these runs. At commit ``b462956`` the check passed every run again, in
+35.3 s at revision B's top and 35.7 s at revision A's, under other jobs
+of the same machine, so its figures vary by a fifth from run to run.
+
+The odd-word pass of the cleared-tile rate adds 243 cycles to revision B's
+fast_clear run, from 20,919 to 21,162, and nothing to revision A, which
+does not compile it. In sign-off's bench check of revision B's slice the
+run took 6.2 s in the whole run at commit ``294ba95`` and 5.4 s at commit
+``ba2d121``, and the ten runs 35.5 s and 33.2 s. Another sign-off run
+shared the machine both times, so the two figures differ by the load more
+than by the pass, which is about 1% of the run's cycles. At commit
+``ba2d121`` the ten runs took 28.2 s at revision B's top, and 30.6 s at
+revision A's slice and 25.8 s at its top, so all four checks were within
+the budget on that day's load.
+
+With every case above in one bench (commit ``48f29ee``), the ten runs take
+126,583 cycles in revision B and 117,655 in revision A, and sign-off's
+bench check passed every run at both tops, in 28.8 s of simulation at
+revision B's top and 27.5 s at revision A's, beside a sign-off run of
+revision B's top on the same machine. Revision B's fast_clear run is the
+longest, at 25,268 cycles.
 
 =================================  ======  ========
 figure                             value   limit
@@ -1058,14 +1178,16 @@ stress figure over whole bursts                value   limit
 ``store_rate_alternate_streams_after_load``    1.000   1.0
 =============================================  ======  ========
 
-==========================================  ==========  ==========  ==================
-stress figure into cleared tiles            revision A  revision B  bound
-==========================================  ==========  ==========  ==================
-``store_rate_streams_after_clear``          0.261       1.028       none, at the ports
-``store_rate_streams_after_clear_bursts``   0.236       1.000       1.0, revision B
-                                                                    fails below
-``store_rate_clear_then_draw``              0.131       0.213       0.5, fails above
-==========================================  ==========  ==========  ==================
+==================================================  ==========  ==========  ==================
+stress figure into cleared tiles                    revision A  revision B  bound
+==================================================  ==========  ==========  ==================
+``store_rate_streams_after_clear``                  0.261       1.028       none, at the ports
+``store_rate_streams_after_clear_bursts``           0.236       1.000       1.0, revision B
+                                                                            fails below
+``store_rate_clear_then_draw``                      0.131       0.213       0.5, fails above
+``store_rate_whole_odd_words_after_clear_bursts``   0.267       0.762       1.0, not judged
+``store_rate_mixed_streams_bursts``                 0.310       0.722       1.0, not judged
+==================================================  ==========  ==========  ==================
 
 ``make stress`` runs the same stress run on revision B's patched copy
 too, compiled with ``REVISION_B`` and with CTRL.MIN_BASE written to 1 at
@@ -1092,6 +1214,35 @@ specification estimates, because each CLEAR that misses also waits for
 the metadata write-back of the slot being cleaned (Stores into fast-clear
 blocks).
 
+The odd-word and mixed phases were added at commit ``559b347``, and
+``make stress`` there passed on both revisions in 11 min 45 s, both
+builds included. Their windows, 192 stores each over bursts 1 to 12:
+
+=======================================  ==============  ==============
+window                                   revision A      revision B
+=======================================  ==============  ==============
+whole odd words after a CLEAR            718 cycles,     252 cycles,
+                                         0.267           0.762
+mixed, one stream into cleared tiles     268 cycles,     253 cycles,
+                                         0.716           0.759
+mixed, two streams into cleared tiles    414 cycles,     240 cycles,
+                                         0.464           0.800
+mixed, three streams into cleared tiles  619 cycles,     266 cycles,
+                                         0.310           0.722
+=======================================  ==============  ==============
+
+Revision B takes 21 cycles for every burst of whole odd words, and 20 to
+22 cycles a burst with one or two cleared streams. With three, its bursts
+alternate between 18 to 21 cycles and 23 to 28. Revision A refills every
+block of a cleared tile and takes 58 to 60 cycles a burst of whole odd
+words. The phases add 6,550 cycles to the run in revision A (26,710 in
+all) and 5,395 in revision B (18,905), where the run took 12.2 s in its
+Verilator build. The specification gives the bank bound of both patterns
+and what revision B loses its cycles to (Stores into fast-clear blocks).
+In revision B each phase's image check matched every written block bit
+for bit, 56 blocks of whole odd words and 38, 44 and 50 blocks in the
+three mixes, and both revisions passed every image check.
+
 Every block that the runs write to the L2 matches the model's encoding bit
 for bit, and every run passes on both revisions. In both streams over whole bursts each burst
 of 16 stores takes 16 cycles. The earlier misses of the tiles run (a
@@ -1099,16 +1250,24 @@ metadata word written after blocks stored again kept their codes) and of
 the interleaved streams (0.690 stores a cycle with one write-back buffer)
 no longer occur on the design as it stands.
 
-The mutation check passes at both levels with the runs as they stand. The
-figures below are those of sign-off's mutation check on this bench, at its
-default seed.
+The mutation check passes at both levels of both revisions. The figures
+below are those of sign-off's mutation check at its default seed, with the
+commit of the bench that it ran. The bar is 26 of 30 and 14 of 20 at both
+levels. The whole run at commit ``294ba95`` gave the same figures for
+revision A at both levels.
 
-=====  ==================  ==================  ===========================
-level  general, caught     control, caught     bar
-=====  ==================  ==================  ===========================
-slice  29 of 30            20 of 20            26 of 30 and 14 of 20
-top    28 of 30            17 of 20            26 of 30 and 14 of 20
-=====  ==================  ==================  ===========================
+=================  ===============  ===============  ============
+level              general, caught  control, caught  bench at
+=================  ===============  ===============  ============
+slice, revision A  29 of 30         20 of 20         ``ba2d121``
+top, revision A    28 of 30         16 of 20         ``6f92942``
+slice, revision B  29 of 30         20 of 20         ``ba2d121``
+top, revision B    28 of 30         18 of 20         ``6f92942``
+=================  ===============  ===============  ============
+
+Each level's figure comes from the bench with the cases for that level's
+survivors. The bench that holds all of them (commit ``48f29ee``) has
+not been through the mutation check at any level.
 
 The slice's draw lands in slice 0 alone. The ordering run's held responses
 catch the response queue's two count mutants, the full write table catches
@@ -1116,21 +1275,61 @@ an allocation past the last free entry, the single held completion catches
 a write-table entry whose region follows every new allocation, and the
 whole-block case catches a dropped block that is never marked dirty.
 
-Revision B's slice sign-off, with release 1.1's patch, left three
-survivors that keep every outcome of the runs as they stood. One never
-makes a new entry a fast-clear entry, so stores into fast-clear blocks
-fall back to revision A's refills. One lets the write-back buffer write
-again every word of a moved entry, the words already in the banks
-included. Both keep the outcome and lose rate, which only the stress run
-measured. The rate into cleared tiles at the end of the fast_clear run
-(Fast-clear cases) now holds revision B to it in sign-off. The third lets
-a whole word go straight into its bank while its block is in FILL, so
-that the refill can write over it later. The cases that once reached it
-stored into cleared blocks, which revision B no longer refills for a
-load. The store during a refill at the end of the ordering run (Ordering
-cases) now sweeps a whole-word store over every cycle of a refill of a
-raw or compressed block, on both revisions. The mutation check has not
-been run again on these cases.
+Sign-off's mutation check of revision B's slice, at its default seed and
+on commit ``294ba95``, caught 28 of 30 general and 20 of 20 control
+mutants. The mutant that never makes a new entry a fast-clear entry, which
+survived the first check of release 1.1's patch, is caught by the
+cleared-tile rate of the fast_clear run. Two survived, the ones that the
+cleared-tile rate and the store during a refill had been added for. Each
+was made again by hand in a copy of the patched RTL, in slice 0 alone, and
+run in Verilator with counters on the slice's store merge. With the
+odd-word pass of the cleared-tile rate the check, on commit ``ba2d121``,
+caught 29 of 30 general and 20 of 20 control mutants. Mutant 17 fails the
+fast_clear run, and mutant 20 is the one survivor.
+
+Mutant 17 adds word 5 to the words that the write-back buffer has still to
+write, in every move while entry 1 is a fast-clear entry. The added write
+carries the bytes that the bank already holds, since the buffer merges the
+same bytes over the bank's word, or over CLEAR_COLOR for a fast-clear
+block, and no store or pick writes a block while the buffer holds it. The
+mutant therefore changes the rate alone. The cleared-tile streams in the
+even words did not show it. Their word 5 is untouched and left to the
+picks, and the blocks that move to the buffer still have it to write, so
+the counters found one move in that pass to which the mutant added a
+write, and every burst kept 16 cycles. In the odd words each of the 27
+moves of the pass had words 1, 3, 5 and 7 in the bank and at most one
+untouched word left. The mutant wrote word 5 again in each, the bursts
+took 18 to 20 cycles, and the pass failed at 0.814 (96 stores in 118
+cycles), against 1.000 on the design.
+
+Mutant 20 lets a whole word go straight into its bank also while its block
+is in FILL, and in a cycle in which a refill starts. A straight write into
+a block that a refill then writes over is reached by no legal input. A
+refill starts only for a load that waits in the lookup stage or for the
+block that the write-back buffer holds. The load stays in the lookup stage
+until its block is CLEAN or DIRTY, and no request passes it there. The
+buffer holds its block until its last word is written, after the refill,
+and a store to a block that the buffer holds never goes straight into the
+bank. The counters found no whole-word store into a block in FILL or into
+a block whose refill was starting, in any of the ten runs. What the mutant
+can reach is a whole word into an ABSENT block in a cycle in which a
+refill of another block starts for the buffer. The straight write is then
+as correct as in any other cycle and takes a bank cycle that would
+otherwise stay idle, because the encoder leaves the bank of the request in
+the lookup stage alone. The word reaches the bank earlier than the
+design's deferred write or the buffer's write, and an ABSENT block written
+whole may become DIRTY without a refill. A copy of the bench that stored
+one pixel into eight ABSENT compressed blocks of one tile, so that their
+entries moved to the buffer and were refilled, beside whole blocks stored
+into a cleared tile and into another compressed tile, met this in three
+cycles, each a refill for the buffer starting beside a whole word into an
+ABSENT block of the other compressed tile. With the mutant the run passed
+with the same eight image digests and ended 66 cycles sooner. Every
+difference is one that the interface allows, and none takes a bank cycle
+from another source, so no check at the ports can fail on the mutant.
+Revision A's slice has the same line, and its mutation checks on commits
+``294ba95`` and ``ba2d121`` left this mutant as their one survivor (29 of
+30) for the same reason.
 
 The slice's control mutant in which the slice takes a store with an empty
 mask as a store is caught by the empty-mask case of the registers run, on
@@ -1191,7 +1390,122 @@ The other five change nothing that a port can show under any legal input.
   at the CTRL address through its own reset. The top's reset starts and
   ends two cycles ahead of the slice's, and the top takes no register
   access until every slice has cleared its tag array. CTRL matches neither
-  of the slice's decodes, so the extra cycle loads nothing.
+  of the slice's decodes in revision A, so the extra cycle loads nothing.
+
+At commit ``6f92942`` revision A's top left a sixth survivor, mutant 104,
+which cancels the write of every pick in slice 5, as revision B's mutant
+104 does (below). Its picks then hold the bank without writing, and the
+encoder gets no cycle of that bank while an entry of another tile holds a
+partly written word, so background cleaning stalls. The top had caught 17
+of its 20 control mutants at commit ``52cf89d`` and catches 16 now. The
+run that caught mutant 104 then was not traced. The cleaning case beside
+an open pixel in the core reset run (Reset cases) now runs in every slice
+of both revisions for it (commit ``b462956``). Made by hand in a copy of
+revision A's RTL, in slice 5, the mutant fails core_reset there, the
+block being cleaned in only 7 of 8 slices, and the ten runs pass on the
+copy with the mutant off. Sign-off's mutation check has not been run on
+this case.
+
+Revision B's top, with release 1.1's patch, left seven survivors on the
+bench as it stood before the cases for them. The draw follows each
+expression's own text, so five of them are revision A's survivors under
+new numbers, each the same expression in the same slice. For four of
+them the argument above still holds in revision B. The patch leaves the
+refill sequencer as it was. The store merge's new readers of an entry
+(the bypass of a fast-clear block over CLEAR_COLOR, and the picks and the
+write-back buffer's writes of a fast-clear entry) take a byte only where
+the entry's or the buffer's mask bit is set. The slice's new MIN_BASE bit
+is loaded only together with the registered valid bit, in the cycle after
+``cfg_valid``.
+
+======  ==========  ===================================  ===============================
+mutant  revision A  change                               caught by
+======  ==========  ===================================  ===============================
+9       8           as revision A's                      none, not seen at the ports
+18, 91  18, 91      as revision A's, bytes 18 and 54 of  none, not seen at the ports
+                    entry 1
+97      98          as revision A's                      none, not seen at the ports
+100     101         as revision A's                      core_reset, MIN_BASE after
+                                                         ``rst_n``: slice 7 writes its
+                                                         block in revision B's format
+103     none        slice 2 writes the deferred word of  fast_clear, cleared-tile rate
+                    a fast-clear entry only in a cycle   in slice 2
+                    in which a pick writes its bank
+104     none        slice 5's picks never write          core_reset: slice 5 does not
+                                                         clean a block after
+                                                         ``rst_n``, and fast_clear,
+                                                         cleared-tile rate in slice 5
+======  ==========  ===================================  ===============================
+
+Mutant 100 can be seen in revision B, whose slice decodes CTRL for
+MIN_BASE. Through the top's reset the configuration bus holds a CTRL write
+whose MIN_BASE bit is bit 1 of ``reg_wdata`` as the register port's last
+request carried it. The mutant's slice 7 takes that write in its first
+cycle out of reset, so after an ``rst_n`` that follows a CTRL write of
+0x2 the slice encodes with the minimum base while CTRL reads 0, until the
+next CTRL write. Every
+flush writes CTRL, and the core reset run used to encode its blocks only
+in flushes. The block that background cleaning now encodes in every slice
+after the reset (Revision B) fails the image check in slice 7.
+
+Mutants 103 and 104 lie in the fast-clear path and cost rate. Mutant 103
+leaves the deferred word of a fast-clear entry (Stores into fast-clear
+blocks) to the picks, which write one word a cycle, so slice 2 takes the
+cleared-tile streams in bursts of 21 and 22 cycles instead of 16. In the
+rare cycle in which the mutant does write the word, a pick's write holds
+the bank, and the word is marked written without being written. That
+needs a pick of an ordinary entry that takes the store's bank in the
+store's lookup cycle, and the rate catches the mutant first.
+
+Mutant 104 cancels the write of every pick in slice 5. A pick that writes
+nothing leaves its word open, so the slice picks and reads the same word
+again in every cycle that the bank allows, and every open word waits for
+the write-back buffer. The outcome stays the same, but the cleared-tile streams take 22
+cycles a burst, and while an entry holds a partly written word the
+encoder, which comes last at the banks, gets no cycle of the picked bank,
+so that background cleaning stalls. A copy of the bench that also ran the
+resident alternate-word streams in slice 5 measured 0.640 there. The
+cleared-tile rate used to run in slice 0 alone, and the runs sent no
+partial stores at rate into slices 2 and 5. The rate now runs in every
+slice (commit ``5cd978c``), so that a mutant of this kind is caught in
+whichever slice a draw puts it, at 1,849 more cycles of the fast_clear
+run (23,330 against 21,481, 13.1 s in the Verilator build of the stress
+run).
+
+Mutants 100, 103 and 104 were also made by hand in a copy of revision
+B's patched RTL, each in its own slice and behind a switch of its own,
+and the bench at commit ``6f92942`` was run on that copy in Verilator.
+With no switch on, the core_reset and fast_clear runs pass. With one
+switch on they fail as follows:
+
+======  ==============  ======================================================
+mutant  run             first error
+======  ==============  ======================================================
+100     core_reset      image check after the reset, sectors 0 to 3 of block
+                        6 of the tile stored in slice 7, one error each
+103     fast_clear      cleared-tile streams in slice 2 at 0.733 a cycle over
+                        whole bursts (96 stores in 131 cycles)
+104     fast_clear      cleared-tile streams in slice 5 at 0.727 a cycle over
+                        whole bursts (96 stores in 132 cycles)
+======  ==============  ======================================================
+
+At commit ``b462956`` the ten runs pass on that copy with no switch on,
+mutant 104 fails core_reset first, at the cleaning case beside an open
+pixel in slice 5, and mutant 100 still fails the image check in slice 7.
+
+Sign-off's mutation check on revision B's top at commit ``6f92942``, at its
+default seed, catches all three and leaves the four that no port can
+show. It starts the simulator's registers from random values and names
+the run that failed:
+
+======  ==============  ======================================================
+mutant  run             first error
+======  ==============  ======================================================
+100     core_reset      the same image check in slice 7
+103     fast_clear      cleared-tile streams in slice 2 at 0.774
+104     core_reset      the block stored after ``rst_n`` is cleaned before the
+                        flush in only 7 of 8 slices
+======  ==============  ======================================================
 
 Scan shift
 ----------

@@ -2937,6 +2937,7 @@ module veldt_lsu_tb;
     bit [31:0] colour;
     longint risen;
     int waited;
+    int cleaned;
 
     phase = "core reset, start";
     base = 32'h8800_0000;
@@ -3067,6 +3068,36 @@ module veldt_lsu_tb;
         void'(traffic.load((slice + 1) % 4, word_at(fetched[slice], slice, slice)));
       end
       wait_idle();
+
+      // A pixel left in an open present block must not hold off the
+      // encoder, which then cleans a whole block of the cleared tile once
+      // six more tiles take the slots. One core sends both, so that the
+      // cleared tile is the least recently used.
+      phase = "core reset, cleaning beside an open pixel";
+      for (int slice = 0; slice < 8; slice++) begin
+        traffic.store_block(slice % 4, block_in_tile(cleared[slice], (slice + 4) % 8), traffic.four_sector_block());
+        void'(traffic.store(slice % 4, word_at(fetched[slice], slice, 2), 16'h00F0, source.word()));
+      end
+      for (int index = 0; index < 6; index++) begin
+        for (int slice = 0; slice < 8; slice++) begin
+          void'(traffic.clear((slice + index) % 4, tile_at(slice, 'hAE0 + 2 * index)));
+        end
+      end
+      for (int waited = 0; waited < 1000; waited++) begin
+        cleaned = 0;
+        for (int slice = 0; slice < 8; slice++) begin
+          cleaned += int'(u_l2.written_sectors.exists(block_in_tile(cleared[slice], (slice + 4) % 8)));
+        end
+        if (cleaned == 8) begin
+          break;
+        end
+        @(posedge clk);
+      end
+      $display("core reset: the cleared tile's block written before the flush in %0d of 8 slices", cleaned);
+      if (cleaned < 8) begin
+        fail($sformatf("the cleared tile's block is cleaned before the flush in only %0d of 8 slices", cleaned));
+      end
+      wait_idle();
       flush_and_check();
     end
 
@@ -3084,13 +3115,17 @@ module veldt_lsu_tb;
 `ifdef REVISION_B
   // rst_n alone with MIN_BASE set, while blocks of other tiles are stored.
   // The bit is 0 after it, the blocks written with it set decode by their
-  // headers, and blocks stored after the reset take revision A's format.
+  // headers, and blocks stored after the reset take revision A's format. A
+  // block in every slice is cleaned in the background, so that it is
+  // encoded before the next CTRL write, which writes every slice's bit
+  // again.
   task automatic core_reset_minimum_base();
     bit [29:0] written [2];
     bit [29:0] dirty [2];
     block_t data [2][3];
     bit [31:0] base;
     bit [31:0] colour;
+    int cleaned;
 
     phase = "core reset, MIN_BASE set";
     base = meta_base;
@@ -3107,6 +3142,8 @@ module veldt_lsu_tb;
     flush_and_check();
 
     phase = "core reset, rst_n with MIN_BASE set";
+    // the reset follows a CTRL write with the bit set
+    set_minimum_base(1'b1);
     for (int index = 0; index < 2; index++) begin
       for (int block = 0; block < 3; block++) begin
         void'(traffic.load(index, word_at(written[index], block, block)));
@@ -3128,12 +3165,37 @@ module veldt_lsu_tb;
     resync();
 
     phase = "core reset, after rst_n with MIN_BASE set";
+    for (int slice = 0; slice < 8; slice++) begin
+      traffic.store_block(slice % 4, block_in_tile(tile_at(slice, 'hAC0), 6), traffic.narrowed_four_sector_block());
+    end
     for (int index = 0; index < 2; index++) begin
       for (int block = 0; block < 3; block++) begin
         void'(traffic.load((index + block) % 4, word_at(written[index], block, 7 - block)));
         copy_pixel(index, block_in_tile(written[index], block), data[index][block], 1, 4 + block);
       end
       traffic.store_block(index, block_in_tile(dirty[index], 5), traffic.narrowed_four_sector_block());
+    end
+    // seven more tiles a slice, so that the eighth slot starts cleaning
+    for (int index = 1; index < 8; index++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        void'(traffic.clear((slice + index) % 4, tile_at(slice, 'hAC0 + 2 * index)));
+      end
+    end
+
+    // cleaning of the first tile, for up to 1,000 cycles
+    for (int waited = 0; waited < 1000; waited++) begin
+      cleaned = 0;
+      for (int slice = 0; slice < 8; slice++) begin
+        cleaned += int'(u_l2.written_sectors.exists(block_in_tile(tile_at(slice, 'hAC0), 6)));
+      end
+      if (cleaned == 8) begin
+        break;
+      end
+      @(posedge clk);
+    end
+    $display("core reset: the block stored after rst_n written before the flush in %0d of 8 slices", cleaned);
+    if (cleaned < 8) begin
+      fail($sformatf("the block stored after rst_n is cleaned before the flush in only %0d of 8 slices", cleaned));
     end
     flush_and_check();
   endtask
@@ -3408,7 +3470,8 @@ module veldt_lsu_tb;
   // A store into a block that is ABSENT with a fast-clear code needs no
   // refill in revision B, and a load of such a block returns CLEAR_COLOR
   // merged with the stored bytes in both revisions. The run works in slice
-  // 0, with slice 1 for the requests that set a distance.
+  // 0, with slice 1 for the requests that set a distance, and takes the
+  // cleared-tile rate in every slice.
   task automatic run_fast_clear();
     bit [29:0] earlier [2];
     bit [29:0] mixed;
@@ -3448,6 +3511,10 @@ module veldt_lsu_tb;
 `ifdef REVISION_B
     minimum_base_in_stream(slice);
     cleared_tile_rate(slice);
+    // the same streams in every other slice
+    for (int other = 1; other < 8; other++) begin
+      cleared_tile_rate(other);
+    end
 `endif
 
     phase = "fast clear, end";
@@ -3918,35 +3985,57 @@ module veldt_lsu_tb;
   // bursts as the stress run does, and the run fails below 1.0. A slice that
   // refills these blocks, or whose write-back buffer writes again the words
   // already in the banks, loses cycles in every burst.
+  //
+  // The tiles are then cleared again, which keeps their slots, and the
+  // streams run in the odd words, so that words 1, 3, 5 and 7 are written in
+  // the cycle after their stores and the picks take the even words. A
+  // write-back buffer that writes again a word of a moved block that the
+  // bank already holds then loses cycles there too.
   task automatic cleared_tile_rate(int slice);
     bit [29:0] tiles [4];
     bit [32:0] blocks [4][$];
+    string name;
     real rate;
 
-    phase = "fast clear, rate into cleared tiles";
+    phase = $sformatf("fast clear, rate into cleared tiles in slice %0d", slice);
     for (int index = 0; index < 4; index++) begin
       tiles[index] = tile_at(slice, 'h1140 + 2 * index);
-      void'(traffic.clear(index, tiles[index]));
     end
-
-    // Each core then loads a word that the pattern leaves alone, in a tile
-    // that another core cleared, so that its response shows the CLEARs
-    // served.
-    for (int core = 0; core < 4; core++) begin
-      void'(traffic.load(core, word_at(tiles[(core + 1) % 4], 7, 1)));
-    end
-    wait_idle();
-    for (int index = 0; index < 4; index++) begin
-      watch_tile(tiles[index]);
-    end
-    cycles(40);
     for (int block = 0; block < 32; block++) begin
       blocks[block % 4].push_back(block_in_tile(tiles[block / 8], block % 8));
     end
-    burst_window(blocks, -1, '0, "fast clear, streams into cleared tiles", rate);
-    $display("fast clear: cleared-tile streams at %0.3f stores a cycle over whole bursts", rate);
-    if (rate < 1.0) begin
-      fail($sformatf("alternate-word stores into cleared tiles at %0.3f a cycle over whole bursts, below 1.0", rate));
+
+    for (int first_word = 0; first_word < 2; first_word++) begin
+      for (int index = 0; index < 4; index++) begin
+        void'(traffic.clear(index, tiles[index]));
+      end
+
+      // Each core then loads a word that the pattern leaves alone, in a
+      // tile that another core cleared, so that its response shows the
+      // CLEARs served.
+      for (int core = 0; core < 4; core++) begin
+        void'(traffic.load(core, word_at(tiles[(core + 1) % 4], 7, 1 - first_word)));
+      end
+      wait_idle();
+      for (int index = 0; index < 4; index++) begin
+        watch_tile(tiles[index]);
+      end
+      cycles(40);
+      name = first_word == 0 ? "even words" : "odd words";
+      burst_window(blocks, -1, '0, {"fast clear, streams into cleared tiles, ", name}, rate, first_word);
+      $display("fast clear: cleared-tile streams in slice %0d, %s, at %0.3f stores a cycle over whole bursts", slice, name,
+               rate);
+      if (rate < 1.0) begin
+        fail($sformatf("alternate-word stores into the %s of cleared tiles in slice %0d at %0.3f a cycle over whole bursts, below 1.0",
+                       name, slice, rate));
+      end
+
+      // Each core loads its last stored word, so that its stores are known
+      // served before another core clears their tile.
+      for (int core = 0; core < 4; core++) begin
+        void'(traffic.load(core, {blocks[core][7], 3'(first_word + 6)}));
+      end
+      wait_idle();
     end
   endtask
 
@@ -4424,9 +4513,11 @@ module veldt_lsu_tb;
     end
     streams_after_clear(after_clear);
     clear_then_draw();
+    whole_words_after_clear();
+    mixed_streams();
 
     // The cleared-tile figure is judged last, so that a miss in revision B
-    // does not cut the clear-then-draw figure short.
+    // does not cut the later figures short.
     phase = "streams after a CLEAR";
     if (!revision_b) begin
       $display("streams after a CLEAR: revision A refills every block first, so the figure is not judged");
@@ -4572,6 +4663,100 @@ module veldt_lsu_tb;
     end
   endtask
 
+  // Whole-word stores into words 1, 3, 5 and 7 of the blocks of seven tiles
+  // just cleared, in the streams and window of streams_after_clear. The
+  // banks allow one store a cycle, but revision B leaves the untouched words
+  // of an entry written only with whole words to the write-back buffer, so
+  // the figure is printed and not judged.
+  task automatic whole_words_after_clear();
+    bit [29:0] cleared [7];
+    bit [32:0] blocks [4][$];
+    real bursts;
+
+    phase = "whole odd words after a CLEAR";
+    for (int index = 0; index < 7; index++) begin
+      cleared[index] = tile_at(0, 'h150 + index);
+      void'(traffic.clear(index % 4, cleared[index]));
+    end
+    for (int core = 0; core < 4; core++) begin
+      void'(traffic.load(core, word_at(cleared[6], 4 + core, 0)));
+    end
+    wait_idle();
+    cycles(100);
+
+    for (int block = 0; block < 56; block++) begin
+      blocks[block % 4].push_back(block_in_tile(cleared[block / 8], block % 8));
+    end
+    burst_window(blocks, -1, '0, "whole odd words after a CLEAR", bursts, 1, 1'b1);
+    $display("FIGURE store_rate_whole_odd_words_after_clear_bursts %0.3f", bursts);
+    flush_and_check();
+  endtask
+
+  // The alternate-word streams with the first one, two or three cores
+  // storing into two tiles each just cleared and the other cores into a tile
+  // of their own whose blocks are DIRTY. Every block takes four accesses of
+  // each bank in both kinds of tile, so the banks allow one store a cycle in
+  // every mix. The figure is the lowest of the three mixes and is printed
+  // only.
+  task automatic mixed_streams();
+    real lowest;
+
+    lowest = -1.0;
+    for (int cleared_cores = 1; cleared_cores < 4; cleared_cores++) begin
+      bit [29:0] tiles [4][2];
+      bit [32:0] blocks [4][$];
+      string name;
+      real rate;
+
+      name = $sformatf("mixed streams, %0d into cleared tiles", cleared_cores);
+      phase = name;
+
+      // resident tiles written whole
+      for (int core = cleared_cores; core < 4; core++) begin
+        tiles[core][0] = tile_at(0, 'h160 + 8 * cleared_cores + core);
+        void'(traffic.clear(core, tiles[core][0]));
+      end
+      for (int block = 0; block < 8; block++) begin
+        for (int word = 0; word < 8; word++) begin
+          for (int core = cleared_cores; core < 4; core++) begin
+            void'(traffic.store(core, word_at(tiles[core][0], block, word), 16'hFFFF,
+                                traffic.themed_word(tiles[core][0])));
+          end
+        end
+      end
+      wait_idle();
+
+      // Each storing core clears its own tiles and loads a word of a block
+      // that the pattern leaves alone, so that its response shows them
+      // cleared.
+      for (int core = 0; core < cleared_cores; core++) begin
+        for (int index = 0; index < 2; index++) begin
+          tiles[core][index] = tile_at(0, 'h180 + 8 * cleared_cores + 2 * core + index);
+          void'(traffic.clear(core, tiles[core][index]));
+        end
+        void'(traffic.load(core, word_at(tiles[core][1], 7, 1)));
+      end
+      wait_idle();
+      cycles(100);
+
+      for (int burst = 0; burst < 14; burst++) begin
+        for (int core = 0; core < 4; core++) begin
+          if (core < cleared_cores) begin
+            blocks[core].push_back(block_in_tile(tiles[core][burst / 8], burst % 8));
+          end else begin
+            blocks[core].push_back(block_in_tile(tiles[core][0], burst % 8));
+          end
+        end
+      end
+      burst_window(blocks, -1, '0, name, rate);
+      if (lowest < 0.0 || rate < lowest) begin
+        lowest = rate;
+      end
+      flush_and_check();
+    end
+    $display("FIGURE store_rate_mixed_streams_bursts %0.3f", lowest);
+  endtask
+
   // The streams measured over whole bursts at the core ports, one block of
   // every core a burst, 16 stores. The window opens at the first burst that
   // starts after every port has been held back, when each port takes a
@@ -4579,9 +4764,11 @@ module veldt_lsu_tb;
   // starts while every core still has stores waiting, so a slice that keeps
   // one store a cycle reads exactly 1.000. A load of core 0 before burst
   // load_before costs its own cycle, and the window then opens at the third
-  // burst after it.
+  // burst after it. The stores go to words 0, 2, 4 and 6, or to the odd
+  // words with first_word at 1, one pixel each, or whole with whole_words
+  // set.
   task automatic burst_window(bit [32:0] blocks [4][$], int load_before, bit [35:0] load_address, string name,
-                              output real rate);
+                              output real rate, input int first_word = 0, input bit whole_words = 1'b0);
     int first_order [4][32];
     int last_order [4];
     longint start [32];
@@ -4605,7 +4792,13 @@ module veldt_lsu_tb;
       end
       for (int word = 0; word < 8; word += 2) begin
         for (int core = 0; core < 4; core++) begin
-          last_order[core] = traffic.store(core, {blocks[core][burst], 3'(word)}, 16'h000F << (4 * source.below(4)),
+          bit [15:0] mask;
+          if (whole_words) begin
+            mask = 16'hFFFF;
+          end else begin
+            mask = 16'h000F << (4 * source.below(4));
+          end
+          last_order[core] = traffic.store(core, {blocks[core][burst], 3'(first_word + word)}, mask,
                                            traffic.themed_word(blocks[core][burst][32:3]));
           if (word == 0) begin
             first_order[core][burst] = last_order[core];
