@@ -134,6 +134,33 @@ Open or weak at 1.1, each written down in its run record:
   on trials; figures through the SRAMs are estimates.
 - The stress and image-compare runs and `make model` run outside CI.
 
+## After release 1.1
+
+Main after `294ba95` holds the release's record and documents and changes
+only the testbench, CI and the documents; the design, constraints, flow
+and layouts are release 1.1's:
+
+- CI runs in three groups side by side: the top's function checks, the
+  slice's and revision B's function checks, and the layout steps.
+- The bench gained cases for the mutants that survived: revision B's
+  cleared-tile rate runs in the even and then the odd words of its blocks,
+  in every slice, and after `rst_n` every slice cleans a block in the
+  background, with MIN_BASE set in revision B and beside an open pixel in
+  both. Sign-off's mutation check then caught 29 of 30 and 20 of 20 at
+  both slices (bench at `ba2d121`) and 28 of 30 and 18 of 20 at revision
+  B's top (bench at `6f92942`); revision A's top stayed at 28 of 30 and
+  16 of 20. Slice mutant 20 is reached by no legal input (Veldt-LSU
+  verification). The bench with every case (`48f29ee`) has not been
+  through a mutation check; its ten runs passed sign-off's bench check at
+  both tops in 28.8 s (revision B) and 27.5 s (revision A) of simulation.
+- The stress run reports two more patterns into cleared tiles, which fall
+  short of the one store a cycle that the banks allow on revision B:
+  whole-word stores into the odd words at 0.762 and streams that mix
+  cleared and resident tiles at 0.722 to 0.800 (`make stress` at
+  `559b347`). The specification sets them no limit and lists them as
+  open items with their causes (Stores into fast-clear blocks); a fix
+  would be a further change to revision B.
+
 ## Release 1.0
 
 Release 1.0 (commit `f5095ad`) signed off revision A and revision B as
