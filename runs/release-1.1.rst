@@ -141,6 +141,15 @@ netlists have the same bytes, the tops' SPEF differs only in its date, and
 from dates. The hand-off views therefore belong to the signed-off
 layouts.
 
+CI
+--
+
+CI (``.ci/run`` in a fresh clone with an empty HOME, nothing else on the
+machine) passed 14 of 14 steps in 1,047 s at commit ``e8465a4``, main
+after the release with the bench's later cases, in the three groups of
+commit ``c832a95``. The last group, the slice's and revision B's function
+checks, took 1,047 s, revision B's bench 741 s of it.
+
 What stays open
 ---------------
 

@@ -141,7 +141,9 @@ only the testbench, CI and the documents; the design, constraints, flow
 and layouts are release 1.1's:
 
 - CI runs in three groups side by side: the top's function checks, the
-  slice's and revision B's function checks, and the layout steps.
+  slice's and revision B's function checks, and the layout steps. It
+  passed 14 of 14 in 1,047 s at `e8465a4` in a fresh clone with an empty
+  HOME (run record Release 1.1).
 - The bench gained cases for the mutants that survived: revision B's
   cleared-tile rate runs in the even and then the odd words of its blocks,
   in every slice, and after `rst_n` every slice cleans a block in the
