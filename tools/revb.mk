@@ -1,14 +1,21 @@
-# revision B's synthesis and timing reports, on the patched copy that eco/eco.mk writes
+# synthesis of the patched copies' slices, which eco/eco.mk writes
 REVB_SLICE := $(REVB)/lsu_slice
 
-$(REVB_SLICE)/synth.done: $(REVB)/rtl.done tools/synth_slice.tcl $(SLICE_SDC)
-	mkdir -p $(REVB_SLICE)/logs $(REVB_SLICE)/synth
-	@$(call run_gatesyn,$(REVB_SLICE),tools/synth_slice.tcl,$(REVB)/lsu_slice.f)
-	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(REVB_SLICE)/logs/synth.log | tee $(REVB_SLICE)/synth/results.txt
-	touch $@
+# $(1) copy folder
+define copy_slice_synth
+$(1)/lsu_slice/synth.done: $(1)/rtl.done tools/synth_slice.tcl $(SLICE_SDC)
+	mkdir -p $(1)/lsu_slice/logs $(1)/lsu_slice/synth
+	@$$(call run_gatesyn,$(1)/lsu_slice,tools/synth_slice.tcl,$(1)/lsu_slice.f)
+	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(1)/lsu_slice/logs/synth.log | tee $(1)/lsu_slice/synth/results.txt
+	touch $$@
+endef
 
-.PHONY: revb-slice-synth revb-encoder-paths revb-synth-paths
+$(eval $(call copy_slice_synth,$(REVB)))
+$(eval $(call copy_slice_synth,$(A1)))
+
+.PHONY: revb-slice-synth a1-slice-synth revb-encoder-paths revb-synth-paths
 revb-slice-synth: $(REVB_SLICE)/synth.done
+a1-slice-synth: $(A1)/lsu_slice/synth.done
 
 # setup paths of the encoder and packer in revision A's routed slice
 REVB_BASE ?= $(SLICE)

@@ -5,18 +5,21 @@ POPPY ?= poppy
 # unknown once a reset has acted.
 FOURSTATE_RUNS := core_reset register_reset
 
+FOURSTATE_LIST ?= rtl/veldt_lsu.f
+FOURSTATE_OUT ?= build/fourstate
+
 .PHONY: fourstate
 fourstate:
-	mkdir -p build/fourstate
+	mkdir -p $(FOURSTATE_OUT)
 	@failed=0; \
 	for run in $(FOURSTATE_RUNS); do \
-	  timeout 600 $(POPPY) sim -f rtl/veldt_lsu.f -f tb/veldt_lsu.f --top veldt_lsu_tb --seed 1 \
-	    +test=$$run +period_ns=0.909 > build/fourstate/$$run.log 2>&1; \
+	  timeout 600 $(POPPY) sim -f $(FOURSTATE_LIST) -f tb/veldt_lsu.f --top veldt_lsu_tb --seed 1 \
+	    +test=$$run +period_ns=0.909 > $(FOURSTATE_OUT)/$$run.log 2>&1; \
 	  status=$$?; \
-	  if [ $$status -eq 0 ] && tail -1 build/fourstate/$$run.log | grep -qx 'BENCH PASS'; then \
+	  if [ $$status -eq 0 ] && tail -1 $(FOURSTATE_OUT)/$$run.log | grep -qx 'BENCH PASS'; then \
 	    echo "PASS four-state $$run"; \
 	  else \
-	    echo "FAIL four-state $$run (exit $$status), see build/fourstate/$$run.log"; failed=1; \
+	    echo "FAIL four-state $$run (exit $$status), see $(FOURSTATE_OUT)/$$run.log"; failed=1; \
 	  fi; \
 	done; \
 	exit $$failed

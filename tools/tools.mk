@@ -165,93 +165,101 @@ TOP_LIST := rtl/veldt_lsu.f
 TOP := build/veldt_lsu
 TOP_SDC := constraints/veldt_lsu.func.sdc
 TOP_SOURCES := $(call list_sources,$(TOP_LIST))
-SLICE_VIEWS := $(SLICE)/views/lsu_slice.lef $(SLICE)/views/lsu_slice_SS.lib
-top_env = LIB_FILES="$(call corner_libs,SS)" NETLIST=$(TOP)/synth.v SDC_FILE=$(TOP_SDC) \
-  SLICE_LEF=$(SLICE)/views/lsu_slice.lef SLICE_LIB=$(SLICE)/views/lsu_slice_SS.lib
-top_layout_env = NETLIST=$(TOP)/synth.v SDC_FILE=$(TOP_SDC) LEVEL=top DESIGN_NAME=veldt_lsu HOOKS=tools/hooks \
-  LIB_FILES="$(call corner_libs,SS) $(SLICE)/views/lsu_slice_SS.lib" \
-  SLOW_LIB_FILES="$(call corner_libs,SS) $(SLICE)/views/lsu_slice_SS.lib" \
-  FAST_LIB_FILES="$(call corner_libs,FF) $(SLICE)/views/lsu_slice_FF.lib" BLOCK_LEFS=$(SLICE)/views/lsu_slice.lef
-
-_ := $(call inputs_stamp,$(TOP)/synth.inputs,$(TOP_LIST) $(TOP_SOURCES) tools/synth_top.tcl $(TOP_SDC))
-_ := $(call inputs_stamp,$(TOP)/floorplan.inputs,flow/settings.tcl flow/top_floorplan.tcl flow/top_side_pins.tcl flow/scan_swap.tcl $(TOP_SDC))
-_ := $(call inputs_stamp,$(TOP)/pdn.inputs,flow/settings.tcl flow/top_pdn.tcl)
-_ := $(call inputs_stamp,$(TOP)/place.inputs,flow/settings.tcl flow/top_place.tcl flow/scan_stitch.tcl flow/vt_mix.tcl $(TOP_SDC))
-_ := $(call inputs_stamp,$(TOP)/cts.inputs,flow/settings.tcl flow/top_cts.tcl flow/gate_clock.tcl flow/scan_stitch.tcl flow/vt_mix.tcl tools/hooks/top_tree.tcl $(TOP_SDC))
-_ := $(call inputs_stamp,$(TOP)/route.inputs,flow/settings.tcl flow/route.tcl flow/vt_mix.tcl tools/hooks/routed_repair.tcl $(TOP_SDC))
-_ := $(call inputs_stamp,$(TOP)/finish.inputs,flow/settings.tcl flow/finish.tcl flow/vt_mix.tcl $(TOP_SDC))
-_ := $(call inputs_stamp,$(TOP)/eco.inputs,flow/settings.tcl flow/extract.tcl flow/eco_routed.tcl flow/vt_mix.tcl $(TOP_SDC))
-
-$(TOP)/synth.done: $(TOP)/synth.inputs
-	mkdir -p $(TOP)/logs $(TOP)/synth
-	@$(call run_gatesyn,$(TOP),tools/synth_top.tcl,$(TOP_LIST))
-	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(TOP)/logs/synth.log | tee $(TOP)/synth/results.txt
-	$(call keep_if_changed,$(TOP)/synth/synth.v,$(TOP)/synth.v)
-	touch $@
-$(TOP)/synth.v: $(TOP)/synth.done ;
-
-$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(SLICE_VIEWS) $(TOP)/floorplan.inputs
-	mkdir -p $(TOP)/logs $(TOP)/reports
-	@$(call run_laypnr,$(TOP),flow/top_floorplan.tcl,1_floorplan,$(top_env))
-	@$(call check_matches,$(TOP)/logs/1_floorplan.log)
-	@grep -E '^floorplan' $(TOP)/logs/1_floorplan.log
-
-$(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb $(TOP)/pdn.inputs
-	@$(call run_laypnr,$(TOP),flow/top_pdn.tcl,2_pdn,$(top_env))
-
-$(TOP)/3_place.odb: $(TOP)/2_pdn.odb $(TOP)/place.inputs
-	@$(call run_laypnr,$(TOP),flow/top_place.tcl,3_place,$(top_env))
-	@$(call check_matches,$(TOP)/logs/3_place.log)
-	@grep -E '^(worst slack|tns|scan_stitch|vt_mix)' $(TOP)/logs/3_place.log
-
-$(TOP)/3_place.def $(TOP)/3_place.v: $(TOP)/3_place.odb ;
-
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(SLICE)/views/lsu_slice_FF.lib $(TOP)/cts.inputs
-	@$(call run_laypnr,$(TOP),flow/top_cts.tcl,4_cts,$(top_layout_env))
-	@grep -E '^(gate_clock|scan_stitch|vt_mix|worst slack|tns)' $(TOP)/logs/4_cts.log
-
-$(TOP)/5_2_route.odb: $(TOP)/4_cts.odb $(TOP)/route.inputs
-	@$(call run_laypnr,$(TOP),flow/route.tcl,5_route,$(top_layout_env))
-	@grep -E '^(vt_mix|worst slack|tns)|GRT-9010|DRT-9910' $(TOP)/logs/5_route.log
-
-$(TOP)/6_1_fill.odb: $(TOP)/5_2_route.odb $(TOP)/finish.inputs
-	@$(call run_laypnr,$(TOP),flow/finish.tcl,6_1_fill,$(top_layout_env) FINISH_OUT=6_1_fill)
-	@grep -E '^(vt_mix|worst slack|tns)' $(TOP)/logs/6_1_fill.log
+top_env = LIB_FILES="$(call corner_libs,SS)" NETLIST=$(1)/synth.v SDC_FILE=$(TOP_SDC) \
+  SLICE_LEF=$(2)/views/lsu_slice.lef SLICE_LIB=$(2)/views/lsu_slice_SS.lib
+top_layout_env = NETLIST=$(1)/synth.v SDC_FILE=$(TOP_SDC) LEVEL=top DESIGN_NAME=veldt_lsu HOOKS=tools/hooks \
+  LIB_FILES="$(call corner_libs,SS) $(2)/views/lsu_slice_SS.lib" \
+  SLOW_LIB_FILES="$(call corner_libs,SS) $(2)/views/lsu_slice_SS.lib" \
+  FAST_LIB_FILES="$(call corner_libs,FF) $(2)/views/lsu_slice_FF.lib" BLOCK_LEFS=$(2)/views/lsu_slice.lef
 
 # routed ECO: a round at the slow corner that also gives back clock gate
 # buffers, a hold round at the fast corner and a last round at the slow
 # corner, each on OpenROAD's extraction of the round before
 eco_round = $(call run_laypnr,$(1),flow/eco_routed.tcl,$(4),$(5) START_DB=$(2) SPEF_FILE=$(3) ECO_OUT=$(4) $(6)) \
   && grep -E '^(eco_routed: [^u]|vt_mix)' $(1)/logs/$(4).log
-$(TOP)/6_1_fill.rcx.spef: $(TOP)/6_1_fill.odb $(TOP)/eco.inputs
-	@$(call run_extract,$(TOP),$(TOP)/6_1_fill.def,$@,$(SLICE)/views/lsu_slice.lef,extract_6_1)
-$(TOP)/6_2_setup.odb: $(TOP)/6_1_fill.rcx.spef
-	@$(call eco_round,$(TOP),$(TOP)/6_1_fill.odb,$<,6_2_setup,$(top_layout_env),ECO_CORNER=slow ECO_GATES=1)
-$(TOP)/6_2_setup.rcx.spef: $(TOP)/6_2_setup.odb
-	@$(call run_extract,$(TOP),$(TOP)/6_2_setup.def,$@,$(SLICE)/views/lsu_slice.lef,extract_6_2)
-$(TOP)/6_3_hold.odb: $(TOP)/6_2_setup.rcx.spef
-	@$(call eco_round,$(TOP),$(TOP)/6_2_setup.odb,$<,6_3_hold,$(top_layout_env),ECO_CORNER=fast ECO_GATES=0)
-$(TOP)/6_3_hold.rcx.spef: $(TOP)/6_3_hold.odb
-	@$(call run_extract,$(TOP),$(TOP)/6_3_hold.def,$@,$(SLICE)/views/lsu_slice.lef,extract_6_3)
-$(TOP)/6_final.odb: $(TOP)/6_3_hold.rcx.spef
-	@$(call eco_round,$(TOP),$(TOP)/6_3_hold.odb,$<,6_final,$(top_layout_env),ECO_CORNER=slow ECO_GATES=0)
-$(TOP)/6_final.spef: $(TOP)/6_final.odb
-	@$(call run_extract,$(TOP),$(TOP)/6_final.def,$@,$(SLICE)/views/lsu_slice.lef,extract_6_final)
 
-$(TOP)/4_cts.def: $(TOP)/4_cts.odb ;
-$(TOP)/5_2_route.def: $(TOP)/5_2_route.odb ;
-$(TOP)/6_1_fill.def: $(TOP)/6_1_fill.odb ;
-$(TOP)/6_2_setup.def: $(TOP)/6_2_setup.odb ;
-$(TOP)/6_3_hold.def: $(TOP)/6_3_hold.odb ;
-$(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb ;
+# one top, from its netlist to GDS
+# $(1) top folder, $(2) slice folder, $(3) file list, $(4) what the file list
+# is made by
+define top_layout
+_ := $(call inputs_stamp,$(1)/synth.inputs,$(3) $(call list_sources,$(3)) tools/synth_top.tcl $(TOP_SDC))
+_ := $(call inputs_stamp,$(1)/floorplan.inputs,flow/settings.tcl flow/top_floorplan.tcl flow/top_side_pins.tcl flow/scan_swap.tcl $(TOP_SDC))
+_ := $(call inputs_stamp,$(1)/pdn.inputs,flow/settings.tcl flow/top_pdn.tcl)
+_ := $(call inputs_stamp,$(1)/place.inputs,flow/settings.tcl flow/top_place.tcl flow/scan_stitch.tcl flow/vt_mix.tcl $(TOP_SDC))
+_ := $(call inputs_stamp,$(1)/cts.inputs,flow/settings.tcl flow/top_cts.tcl flow/gate_clock.tcl flow/scan_stitch.tcl flow/vt_mix.tcl tools/hooks/top_tree.tcl $(TOP_SDC))
+_ := $(call inputs_stamp,$(1)/route.inputs,flow/settings.tcl flow/route.tcl flow/vt_mix.tcl tools/hooks/routed_repair.tcl $(TOP_SDC))
+_ := $(call inputs_stamp,$(1)/finish.inputs,flow/settings.tcl flow/finish.tcl flow/vt_mix.tcl $(TOP_SDC))
+_ := $(call inputs_stamp,$(1)/eco.inputs,flow/settings.tcl flow/extract.tcl flow/eco_routed.tcl flow/vt_mix.tcl $(TOP_SDC))
 
-$(TOP)/final.def: $(TOP)/6_final.def
-	cp $< $@
-$(TOP)/final.gds: $(TOP)/6_final.def $(SLICE)/final.gds flow/gds_merge.py
-	@$(call run_gds_merge,$<,$@,$(CELL_LEFS) $(SLICE)/views/lsu_slice.lef,$(CELL_GDS) $(SLICE)/final.gds)
+$(1)/synth.done: $(1)/synth.inputs $(4)
+	mkdir -p $(1)/logs $(1)/synth
+	@$$(call run_gatesyn,$(1),tools/synth_top.tcl,$(3))
+	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(1)/logs/synth.log | tee $(1)/synth/results.txt
+	$$(call keep_if_changed,$(1)/synth/synth.v,$(1)/synth.v)
+	touch $$@
+$(1)/synth.v: $(1)/synth.done ;
 
-$(TOP)/3_place.png: $(TOP)/3_place.def $(SLICE)/views/lsu_slice.lef flow/picture.tcl
-	@$(call run_picture,$(TOP)/3_place.def,$@,$(SLICE)/views/lsu_slice.lef)
+$(1)/1_floorplan.odb: $(1)/synth.v $(2)/views/lsu_slice.lef $(2)/views/lsu_slice_SS.lib $(1)/floorplan.inputs
+	mkdir -p $(1)/logs $(1)/reports
+	@$$(call run_laypnr,$(1),flow/top_floorplan.tcl,1_floorplan,$$(call top_env,$(1),$(2)))
+	@$$(call check_matches,$(1)/logs/1_floorplan.log)
+	@grep -E '^floorplan' $(1)/logs/1_floorplan.log
+
+$(1)/2_pdn.odb: $(1)/1_floorplan.odb $(1)/pdn.inputs
+	@$$(call run_laypnr,$(1),flow/top_pdn.tcl,2_pdn,$$(call top_env,$(1),$(2)))
+
+$(1)/3_place.odb: $(1)/2_pdn.odb $(1)/place.inputs
+	@$$(call run_laypnr,$(1),flow/top_place.tcl,3_place,$$(call top_env,$(1),$(2)))
+	@$$(call check_matches,$(1)/logs/3_place.log)
+	@grep -E '^(worst slack|tns|scan_stitch|vt_mix)' $(1)/logs/3_place.log
+
+$(1)/3_place.def $(1)/3_place.v: $(1)/3_place.odb ;
+
+$(1)/4_cts.odb: $(1)/3_place.odb $(2)/views/lsu_slice_FF.lib $(1)/cts.inputs
+	@$$(call run_laypnr,$(1),flow/top_cts.tcl,4_cts,$$(call top_layout_env,$(1),$(2)))
+	@grep -E '^(gate_clock|scan_stitch|vt_mix|worst slack|tns)' $(1)/logs/4_cts.log
+
+$(1)/5_2_route.odb: $(1)/4_cts.odb $(1)/route.inputs
+	@$$(call run_laypnr,$(1),flow/route.tcl,5_route,$$(call top_layout_env,$(1),$(2)))
+	@grep -E '^(vt_mix|worst slack|tns)|GRT-9010|DRT-9910' $(1)/logs/5_route.log
+
+$(1)/6_1_fill.odb: $(1)/5_2_route.odb $(1)/finish.inputs
+	@$$(call run_laypnr,$(1),flow/finish.tcl,6_1_fill,$$(call top_layout_env,$(1),$(2)) FINISH_OUT=6_1_fill)
+	@grep -E '^(vt_mix|worst slack|tns)' $(1)/logs/6_1_fill.log
+
+$(1)/6_1_fill.rcx.spef: $(1)/6_1_fill.odb $(1)/eco.inputs
+	@$$(call run_extract,$(1),$(1)/6_1_fill.def,$$@,$(2)/views/lsu_slice.lef,extract_6_1)
+$(1)/6_2_setup.odb: $(1)/6_1_fill.rcx.spef
+	@$$(call eco_round,$(1),$(1)/6_1_fill.odb,$$<,6_2_setup,$$(call top_layout_env,$(1),$(2)),ECO_CORNER=slow ECO_GATES=1)
+$(1)/6_2_setup.rcx.spef: $(1)/6_2_setup.odb
+	@$$(call run_extract,$(1),$(1)/6_2_setup.def,$$@,$(2)/views/lsu_slice.lef,extract_6_2)
+$(1)/6_3_hold.odb: $(1)/6_2_setup.rcx.spef
+	@$$(call eco_round,$(1),$(1)/6_2_setup.odb,$$<,6_3_hold,$$(call top_layout_env,$(1),$(2)),ECO_CORNER=fast ECO_GATES=0)
+$(1)/6_3_hold.rcx.spef: $(1)/6_3_hold.odb
+	@$$(call run_extract,$(1),$(1)/6_3_hold.def,$$@,$(2)/views/lsu_slice.lef,extract_6_3)
+$(1)/6_final.odb: $(1)/6_3_hold.rcx.spef
+	@$$(call eco_round,$(1),$(1)/6_3_hold.odb,$$<,6_final,$$(call top_layout_env,$(1),$(2)),ECO_CORNER=slow ECO_GATES=0)
+$(1)/6_final.spef: $(1)/6_final.odb
+	@$$(call run_extract,$(1),$(1)/6_final.def,$$@,$(2)/views/lsu_slice.lef,extract_6_final)
+
+$(1)/4_cts.def: $(1)/4_cts.odb ;
+$(1)/5_2_route.def: $(1)/5_2_route.odb ;
+$(1)/6_1_fill.def: $(1)/6_1_fill.odb ;
+$(1)/6_2_setup.def: $(1)/6_2_setup.odb ;
+$(1)/6_3_hold.def: $(1)/6_3_hold.odb ;
+$(1)/6_final.def $(1)/6_final.v: $(1)/6_final.odb ;
+
+$(1)/final.def: $(1)/6_final.def
+	cp $$< $$@
+$(1)/final.gds: $(1)/6_final.def $(2)/final.gds flow/gds_merge.py
+	@$$(call run_gds_merge,$$<,$$@,$$(CELL_LEFS) $(2)/views/lsu_slice.lef,$$(CELL_GDS) $(2)/final.gds)
+
+$(1)/3_place.png: $(1)/3_place.def $(2)/views/lsu_slice.lef flow/picture.tcl
+	@$$(call run_picture,$(1)/3_place.def,$$@,$(2)/views/lsu_slice.lef)
+endef
+
+$(eval $(call top_layout,$(TOP),$(SLICE),$(TOP_LIST),))
+
 
 # floorplan and scan targets
 check_floorplan = env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) DEF_FILE=$(2) UNPLACED_DEF_FILE=$(4) ADDITIONAL_LEFS="$(3)" \
