@@ -1,24 +1,43 @@
-# revision B, the frozen RTL and the codec unit bench with eco/revision_b.patch
-# and then eco/fast_clear.patch applied to a copy
+# Patched copies of the frozen RTL and the codec unit bench. Revision A1 is
+# revision A with eco/revision_a1.patch and the top's eco/port_resets.patch.
+# Revision B is revision A with eco/revision_b.patch and eco/fast_clear.patch,
+# then the same top patch.
 REVB := build/revb
-REVB_PATCHES := eco/revision_b.patch eco/fast_clear.patch
-REVB_INPUTS := $(sort $(shell find rtl -type f)) tests/unit/codec_tb.sv
+REVB_PATCHES := eco/revision_b.patch eco/fast_clear.patch eco/port_resets.patch
+A1 := build/a1
+A1_PATCHES := eco/revision_a1.patch eco/port_resets.patch
+COPY_INPUTS := $(sort $(shell find rtl -type f)) tests/unit/codec_tb.sv
 
 # The patches must apply in order and without fuzz, so that a hunk never lands
 # on changed context in a later RTL.
-$(REVB)/rtl.done: $(REVB_PATCHES) $(REVB_INPUTS)
-	rm -rf $(REVB)/rtl $(REVB)/tests
-	mkdir -p $(REVB)/tests/unit
-	cp -r rtl $(REVB)/rtl
-	cp tests/unit/codec_tb.sv $(REVB)/tests/unit/
-	for patch_file in $(REVB_PATCHES); do \
-	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(REVB) -i $(abspath .)/$$patch_file || exit 1; \
+# $(1) copy folder, $(2) patches in order
+define patched_copy
+$(1)/rtl.done: $(2) $(COPY_INPUTS)
+	rm -rf $(1)/rtl $(1)/tests
+	mkdir -p $(1)/tests/unit
+	cp -r rtl $(1)/rtl
+	cp tests/unit/codec_tb.sv $(1)/tests/unit/
+	for patch_file in $(2); do \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1) -i $$(abspath .)/$$$$patch_file || exit 1; \
 	done
-	sed 's:^rtl/:$(REVB)/rtl/:' rtl/lsu_slice.f > $(REVB)/lsu_slice.f
-	sed 's:^rtl/:$(REVB)/rtl/:' rtl/veldt_lsu.f > $(REVB)/veldt_lsu.f
-	touch $@
+	sed 's:^rtl/:$(1)/rtl/:' rtl/lsu_slice.f > $(1)/lsu_slice.f
+	sed 's:^rtl/:$(1)/rtl/:' rtl/veldt_lsu.f > $(1)/veldt_lsu.f
+	touch $$@
+endef
 
-.PHONY: revb-rtl revb-lint revb-codec revb-codec-bad revb-bench revb-designs
+$(eval $(call patched_copy,$(REVB),$(REVB_PATCHES)))
+$(eval $(call patched_copy,$(A1),$(A1_PATCHES)))
+
+.PHONY: a1-rtl a1-lint a1-fourstate
+a1-rtl: $(A1)/rtl.done
+
+# revision A's lint and four-state reset runs on revision A1's copy
+a1-lint: $(A1)/rtl.done
+	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -f $(A1)/veldt_lsu.f tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv tb/models/icg_model.sv --top-module veldt_lsu
+a1-fourstate: $(A1)/rtl.done
+	$(MAKE) fourstate FOURSTATE_LIST=$(A1)/veldt_lsu.f FOURSTATE_OUT=$(A1)/fourstate
+
+.PHONY: revb-rtl revb-lint revb-codec revb-codec-bad revb-bench revb-designs a1-bench copy-designs
 revb-rtl: $(REVB)/rtl.done
 
 # the same lint as revision A's, on the patched copy
@@ -56,11 +75,17 @@ revb-codec-bad: $(REVB)/rtl.done
 	@grep -m2 '^codec_tb: cycle' $(REVB_BAD)/codec/seed1.log
 
 # the bench of both revision B configurations
-revb-bench: $(REVB)/rtl.done
-	python3 scripts/design_json_revb.py
+revb-bench: $(REVB)/rtl.done $(A1)/rtl.done
+	python3 scripts/design_json_copies.py
 	$(SIGNOFF) run signoff/veldt_lsu_revb.toml --only lock,design,bench --out build/signoff/revb_bench_top
 	$(SIGNOFF) run signoff/lsu_slice_revb.toml --only lock,design,bench --out build/signoff/revb_bench_slice
 
-# design descriptions for the sign-off command, pointing at the patched copy
-revb-designs: $(REVB)/rtl.done
-	python3 scripts/design_json_revb.py
+# the bench of both revision A1 configurations
+a1-bench: $(REVB)/rtl.done $(A1)/rtl.done
+	python3 scripts/design_json_copies.py
+	$(SIGNOFF) run signoff/veldt_lsu_a1.toml --only lock,design,bench --out build/signoff/a1_bench_top
+	$(SIGNOFF) run signoff/lsu_slice_a1.toml --only lock,design,bench --out build/signoff/a1_bench_slice
+
+# design descriptions for the sign-off command, pointing at the patched copies
+copy-designs revb-designs: $(REVB)/rtl.done $(A1)/rtl.done
+	python3 scripts/design_json_copies.py

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Rebuilds every level of both revisions from the committed files to GDS,
-# revision B's ECOs included, runs the sign-off command on each level and
+# with revision A1's and revision B's ECOs on revision A's databases, runs
+# the sign-off command on each level of revisions A1 and B and
 # the project's own checks, and ends with the count of passed and failed
 # steps, each with its time and peak memory. Steps that do not read each
 # other's results run side by side where memory allows.
@@ -49,12 +50,13 @@ top_step() {
   fi
 }
 
-# the top to GDS, the feed points that follow both grids, and revision B's
-# slice and top as ECOs on revision A's databases
+# revision A's top to GDS, which revision A1's top keeps to, the feed points
+# that follow both grids, revision A1's top and revision B's slice and top
 layouts() {
   step top_layout make top-final
   step slice_sources bash -c 'make slice-sources && git diff --exit-code signoff/lsu_slice.sources.toml'
   step top_sources bash -c 'make top-sources && git diff --exit-code signoff/veldt_lsu.sources.toml'
+  step a1_top_layout make a1-top-final
   step revb_slice_layout make revb-slice-final
   step revb_top_layout make revb-top-final
 }
@@ -62,12 +64,11 @@ layouts() {
 # the project's own checks on the routed databases and the RTL of both
 # revisions, and the pin-for-pin comparison of the two slice abstracts
 own_checks() {
-  step floorplan_slice make ci-check-floorplan
-  step floorplan_top make check-floorplan-top
-  step floorplan_routed make check-floorplan-routed
-  step flat_timing make flat-timing
-  step scan_shift make scan-shift
-  step fourstate make fourstate
+  step floorplan_a1 make a1-check-floorplan
+  step flat_timing make flat-timing FLAT_TOP=build/a1/veldt_lsu FLAT_BLOCK=build/a1/lsu_slice FLAT_TIMING=build/a1/flat_timing
+  step scan_shift make scan-shift SCAN_SLICE_NETLIST=build/a1/lsu_slice/6_final.v \
+    SCAN_TOP_NETLIST=build/a1/veldt_lsu/6_final.v SCAN_BUILD=build/a1/hscan
+  step fourstate make a1-fourstate
   step stress make stress
   step revb_floorplan make revb-check-floorplan
   step revb_flat_timing make flat-timing FLAT_TOP=build/revb/veldt_lsu FLAT_BLOCK=build/revb/lsu_slice \
@@ -75,18 +76,24 @@ own_checks() {
   step revb_scan_shift make scan-shift SCAN_SLICE_NETLIST=build/revb/lsu_slice/6_final.v \
     SCAN_TOP_NETLIST=build/revb/veldt_lsu/6_final.v SCAN_BUILD=build/revb/hscan
   step revb_fourstate make revb-fourstate
-  step compare_abstracts make compare-abstracts
+  step compare_abstracts make compare-abstracts ABSTRACT_BASE=build/a1/lsu_slice/views
   step compare_abstracts_bad_input make compare-abstracts-bad
 }
 
 # The runs are scheduled by memory on a machine of 15 cores and 47 GB. A
-# slice's sign-off run peaked at 24.7 GB on six cores and a top's at 27.0 GB
+# slice's sign-off run peaked at 24.9 GB on six cores and a top's at 29.8 GB
 # on ten. Two slice runs beside the top's layout were ended by the
 # out-of-memory killer in one run, so the slices go one after the other,
 # each beside work of a few GB, and each top runs alone.
 step slice_layout make slice-final
+step a1_slice_layout make a1-slice-final
+step copy_designs make copy-designs
 
-step signoff_slice signoff run signoff/lsu_slice.toml -j "$SIGNOFF_CORES" "${record[@]}" &
+if grep -q '^PASS ' build/signoff_all/a1_slice_layout.result; then
+  step signoff_slice_a1 signoff run signoff/lsu_slice_a1.toml -j "$SIGNOFF_CORES" "${record[@]}" &
+else
+  echo "FAIL signoff_slice_a1 (not run): a1_slice_layout did not pass" | tee build/signoff_all/signoff_slice_a1.result
+fi
 layouts &
 wait
 
@@ -98,7 +105,7 @@ fi
 own_checks &
 wait
 
-top_step signoff_top signoff_slice signoff run signoff/veldt_lsu.toml -j "$SIGNOFF_TOP_CORES" "${record[@]}"
+top_step signoff_top_a1 signoff_slice_a1 signoff run signoff/veldt_lsu_a1.toml -j "$SIGNOFF_TOP_CORES" "${record[@]}"
 top_step signoff_top_revb signoff_slice_revb signoff run signoff/veldt_lsu_revb.toml -j "$SIGNOFF_TOP_CORES" "${record[@]}"
 
 echo
@@ -111,7 +118,7 @@ fi
 echo "$passed passed, $failed failed"
 
 # a step that left no result failed
-expected=$(grep -c -E '^ *(top_)?step [a-z_]+ ' "$0")
+expected=$(grep -c -E '^ *(top_)?step [a-z0-9_]+ ' "$0")
 if [ $((passed + failed)) -ne "$expected" ]; then
   echo "$((expected - passed - failed)) of $expected steps left no result"
   exit 1

@@ -1,10 +1,10 @@
 include = ["signoff/veldt_lsu.limits.toml", "signoff/veldt_lsu.sources.toml"]
 design = "designs/veldt_lsu_revb.json"
 
-# The top's netlist is revision A's, since revision B changes nothing in the
+# The top's netlist is revision A1's, since revision B changes nothing in the
 # top's RTL.
 [files]
-synth = "build/veldt_lsu/synth.v"
+synth = "build/a1/veldt_lsu/synth.v"
 def = "build/revb/veldt_lsu/final.def"
 gds = "build/revb/veldt_lsu/final.gds"
 
@@ -50,7 +50,7 @@ reason = "the register port's four-phase handshake: each level crosses through a
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.request_addr", "u_reg_port.request_write", "u_reg_port.request_wdata"]
-reason = "request fields held from the request level's rise until its acknowledge, read in clk once the synchronized request level rises"
+reason = "request fields loaded only where reg_req rises, also in reset, and held until the acknowledge, read in clk once the synchronized request level rises"
 
 [[crossing]]
 scheme = "qualified"
@@ -65,6 +65,6 @@ modes = ["func"]
 reason = "scan_en is held at 0 in func, so a scan input reaches no register's data there; in shift it is timed against clk"
 
 [frozen]
-start = "build/veldt_lsu/final.def"
+start = "build/a1/veldt_lsu/final.def"
 keep = ["ports", "clock_tree", "logic", "pins", "pin_order", "outline"]
-reason = "revision B's slices keep revision A's outline and pins, and the top keeps its logic and clock tree. The routed repair for the slices' new timing resizes cells, adds buffers and moves a few neighbours while it legalizes them, and the rows are filled again, so netlist, placement and base_layers are not kept"
+reason = "revision B's slices keep revision A's outline and pins, and the top keeps revision A1's logic and clock tree. The routed repair for the slices' new timing resizes cells, adds buffers and moves a few neighbours while it legalizes them, and the rows are filled again, so netlist, placement and base_layers are not kept"
