@@ -85,6 +85,9 @@ signal            dir    bits   meaning
 ``scan_out``      out    8      chain outputs
 ================  =====  =====  ===========================================
 
+Figures in cycles hold at the rated clocks. The register handshake works at
+any ratio of ``clk`` to ``reg_clk``.
+
 Core requests and responses
 ---------------------------
 
@@ -175,11 +178,13 @@ load to a present block takes 7 cycles.
 L2 channels
 -----------
 
-Every read and write moves one 32-byte sector. The LSU holds two credit
-counters, reads and writes, each 16 after every ``rst_n``. A read or a
-write beat is sent only when its counter is above 0 and costs one credit.
-Each cycle in which ``l2_rd_req_credit`` or ``l2_wr_credit`` is 1 returns
-one credit. The L2 returns no more credits than were spent.
+Every read and write moves one 32-byte sector. Byte ``j`` of a sector is on
+bits ``8j+7`` to ``8j`` of ``l2_rd_rsp_data`` and ``l2_wr_data`` and on bit
+``j`` of ``l2_wr_mask``. The LSU holds two credit counters, reads and
+writes, each 16 after every ``rst_n``. A read or a write beat is sent only
+when its counter is above 0 and costs one credit. Each cycle in which
+``l2_rd_req_credit`` or ``l2_wr_credit`` is 1 returns one credit. The L2
+returns no more credits than were spent.
 
 ``l2_rd_rsp`` is always accepted, because every outstanding read owns a
 landing buffer. Read responses may return in any order.
@@ -207,8 +212,13 @@ An access is a 4-phase handshake in the ``reg_clk`` domain. The master
 raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and
 holds them until ``reg_ack`` is 1. It then lowers ``reg_req``, and waits
 for ``reg_ack`` to fall before it starts the next access. ``reg_rdata`` is
-valid in every cycle in which ``reg_ack`` is 1. An access takes about four
-``reg_clk`` cycles and a few ``clk`` cycles.
+valid in every cycle in which ``reg_ack`` is 1.
+
+In steady traffic ``reg_ack`` is 1 in the fourth ``reg_clk`` cycle after
+``reg_req`` rises. It is 1 by the fifth in every access except these: one
+during which ``rst_n`` is low, one raised after ``rst_n`` rises and before
+the core ports are ready, which waits for the tag clear (see Resets), and
+one raised in the first two ``reg_clk`` cycles after ``reg_rst_n`` rises.
 
 Registers
 ~~~~~~~~~
@@ -221,7 +231,9 @@ address  register         access  contents
 0x08     CLEAR_COLOR      RW      the fast-clear pixel, channel ``c`` in
                                   bits ``8c+7`` to ``8c``
 0x0C     META_BASE        RW      metadata base, address bits 39:8
-other                     RO      read 0, writes ignored
+other                     RO      read 0, writes ignored. This includes
+                                  the addresses that are not multiples
+                                  of 4
 =======  ===============  ======  =========================================
 
 Every register is 0 after ``rst_n``, except STATUS.FLUSHED, which is 1.
@@ -283,9 +295,10 @@ A block with metadata code 1 to 4 holds the compressed format of the
 specification (Compressed block format) in its first sectors, a raw block
 holds its 128 bytes in address order, and a fast-clear block holds nothing
 that is read. The metadata word of tiles ``T`` and ``T ^ 1`` of slice
-``s`` is at byte address ``{META_BASE, 8'h00} + 8 * {T[26:1], s}``. After a
-flush that follows the last request, decoding every block through its
-metadata code gives the image that the requests wrote.
+``s`` is at byte address ``{META_BASE, 8'h00} + 8 * {T[26:1], s}`` modulo
+2^40. The metadata word is little-endian, so bits 31:0 are its bytes 0 to
+3. After a flush that follows the last request, decoding every block
+through its metadata code gives the image that the requests wrote.
 
 A metadata word is written to the L2 only after one of its blocks took a
 code other than the one it held, or after a CLEAR of one of its tiles. A
@@ -320,12 +333,14 @@ can therefore be lost, so software that keeps render targets across a core
 reset flushes first. A LOAD accepted before the reset takes hold and not yet
 answered gets no response.
 
-Both resets are synchronized before they act, so a reset takes hold two
-cycles of its clock after the pin falls. From the fourth ``clk`` cycle
-after ``rst_n`` falls until it rises, every ``core<i>_req_ready`` and
-``core<i>_rsp_valid`` is 0 and no L2 request is sent. After ``rst_n``
-rises, each slice clears its metadata tag array in 64 cycles and the core
-ports stay not ready until every slice is done, about 70 cycles after the
+The ``n``-th cycle after a pin changes ends at the ``n``-th rising edge of
+its clock after the change. Both resets are synchronized before they act,
+so a reset takes hold two cycles of its clock after the pin falls. From the
+third ``clk`` cycle after ``rst_n`` falls until it rises, every
+``core<i>_req_ready`` is 0. From the fourth, every ``core<i>_rsp_valid`` is
+0 and no L2 request is sent. After ``rst_n`` rises, each slice clears its
+metadata tag array in 64 cycles and the core ports stay not ready until
+every slice is done. They are ready in the 75th ``clk`` cycle after the
 rise.
 
 From the fourth ``reg_clk`` cycle after ``reg_rst_n`` falls until it rises,
@@ -335,5 +350,7 @@ handshake ``rst_n`` interrupts and that has not been acknowledged is
 performed again after ``rst_n`` rises, with the values the master holds
 then. After ``rst_n`` no access is taken until every slice has cleared its
 tag array, so that every slice takes a configuration write. An access that
-``reg_rst_n`` interrupts is dropped, and the master, which shares that
-reset, starts again.
+``reg_rst_n`` interrupts before ``reg_ack`` rises is either performed, with
+the values that the master raised, or dropped. The master, which shares
+that reset, starts again. A register never takes a value that no access
+requested.

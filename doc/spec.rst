@@ -106,9 +106,10 @@ other   reserved. A slice reads such a block as raw.
 A tile's 32 metadata bits hold block ``b`` at bits ``4b+3`` to ``4b``. A
 64-bit metadata word holds the two tiles of one slice whose tags differ
 only in bit 0. The tile with tag bit 0 clear is in bits 31:0. The word lies
-at byte address ``{META_BASE, 8'h00} + 8 * {tag[26:1], slice}``, so no
-metadata word is shared by two slices. A tile's metadata is written as a
-4-byte masked write, and a whole word as an 8-byte masked write.
+at byte address ``{META_BASE, 8'h00} + 8 * {tag[26:1], slice}`` modulo
+2^40, so no metadata word is shared by two slices. A tile's metadata is
+written as a 4-byte masked write, and a whole word as an 8-byte masked
+write.
 
 Compressed block format
 -----------------------
@@ -146,6 +147,10 @@ A block of width sum ``S`` needs ``ceil((64 + 32 * S) / 256)`` sectors,
 which is one sector for ``S`` up to 6, two up to 14, three up to 22 and four
 up to 30. A block with ``S`` of 31 or more is stored raw in four sectors,
 bytes in address order, with code 8.
+
+A block whose header the encoder never writes reads as undefined pixels.
+Requests to it are still answered, and a block stored over is written back
+in this format.
 
 Revision B
 ----------
@@ -569,8 +574,9 @@ The interleaved streams then run at 1.050 stores a cycle at the core ports
 loses no cycle to the write-back buffer, whatever the phase of the picks,
 because the buffer takes a move in the cycle in which it writes its last
 word, so a block that moves with a word in flight never holds up the next
-move. A load inserted in the stream therefore costs its own cycle and no
-more.
+move. A load inserted in the stream costs the stream up to two cycles,
+because the load costs the picks two cycles (Stores) and the stream needs
+every bank cycle.
 
 In revision A, and in revision B before release 1.1, the bound holds only
 while the streams' blocks are CLEAN or DIRTY. After a CLEAR, or in a tile
