@@ -211,10 +211,12 @@ the views is in Veldt-LSU integration, in `doc/`.
     make ci
 
 runs what CI runs on every landing: the sign-off command's lock, design,
-bench, coverage and mutation checks at both levels, its lock, design and
-bench checks on revision B's patched copy, the slice and top flows
-through global placement with their equivalence proof, floorplan checks
-and early sign-off, and the four-state reset runs. `.ci/run` installs what
+bench and coverage checks at both levels and its mutation check at the
+top alone, its lock, design and bench checks on revision B's patched
+copy, the slice and top flows through global placement with their
+equivalence proof, floorplan checks and early sign-off, and the
+four-state reset runs. The slice's mutation bars, and revision B's at
+both levels, are judged only in `make signoff`. `.ci/run` installs what
 it needs and then runs it. `make signoff` rebuilds every level of both revisions
 from a clean checkout to GDS, revision B's ECOs included, and runs the
 sign-off command and the project's own checks (routed floorplan checks,
