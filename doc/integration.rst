@@ -193,8 +193,8 @@ reset          minimum low time        clears
 
 Both clocks must run during a reset, because the synchronizers and the
 synchronous resets behind them need their edges. After ``rst_n`` rises the
-core ports stay not ready for about 70 cycles, while every slice clears its
-tag array.
+core ports stay not ready while every slice clears its tag array (Veldt-LSU
+interface, Resets).
 
 ``rst_n`` must also reset this cluster's port in the L2. While it is low
 the L2 accepts nothing from the block, returns nothing to it and drops the

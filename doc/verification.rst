@@ -622,7 +622,7 @@ as the slice takes one, and closes at the last burst that starts before
 any core has sent its last store. Over such a window the queues of the top
 hold as many stores at the end as at the start, so a slice that keeps one
 store a cycle reads exactly 1.000. After the load the window opens at the
-third burst after it, since the load costs a bank cycle of its own. The run
+third burst after it, since the load costs the picks two cycles. The run
 prints the length of every burst in the window, and fails below 1.0.
 
 R3-8 runs in slice 0 at the end of the workload, before its last flush. A
