@@ -69,6 +69,7 @@ endef
 
 $(eval $(call slice_eco,$(REVB_SLICE)))
 $(eval $(call slice_eco,$(A1_SLICE)))
+$(eval $(call slice_equivalence,$(A1_SLICE),$(A1)/lsu_slice.f))
 
 # revision A1's top, revision A's top stages on its own netlist and slice
 $(eval $(call top_layout,$(A1_TOP),$(A1_SLICE),$(A1)/veldt_lsu.f,$(A1)/rtl.done))
@@ -129,15 +130,21 @@ revb-check-floorplan: $(REVB_SLICE)/3_place.def $(REVB_SLICE)/final.def $(REVB_S
 	UTILIZATION=report $(call check_floorplan,slice,$(REVB_SLICE)/3_place.def,,$(REVB_SLICE)/2_pdn.def)
 	UTILIZATION=report $(call check_floorplan,slice,$(REVB_SLICE)/final.def,,$(REVB_SLICE)/2_pdn.def)
 
-.PHONY: a1-slice-final a1-slice-views a1-top-final a1-check-floorplan
+.PHONY: a1-slice-place a1-slice-equivalence a1-slice-final a1-slice-views a1-top-place a1-top-final a1-check-floorplan
+a1-slice-place: $(A1_SLICE)/3_place.odb
+a1-slice-equivalence: $(A1_SLICE)/eqcheck/report.json
+a1-top-place: $(A1_TOP)/3_place.odb
 a1-slice-final: $(A1_SLICE)/final.def $(A1_SLICE)/final.gds a1-slice-views
 a1-slice-views: $(A1_SLICE)/views/lsu_slice_SS.lib $(A1_SLICE)/views/lsu_slice_TT.lib $(A1_SLICE)/views/lsu_slice_FF.lib
 a1-top-final: $(A1_TOP)/final.def $(A1_TOP)/final.gds $(A1_TOP)/6_final.spef
 
-# revision A1 held to the floorplan and scan targets, placed and routed, at
-# both levels
-a1-check-floorplan: $(A1_SLICE)/3_place.def $(A1_SLICE)/final.def $(A1_SLICE)/2_pdn.def $(A1_TOP)/3_place.def $(A1_TOP)/final.def
+# revision A1 held to the floorplan and scan targets, placed (CI) and also
+# routed (make signoff), at both levels
+.PHONY: a1-check-floorplan-slice a1-check-floorplan-top
+a1-check-floorplan-slice: $(A1_SLICE)/3_place.def $(A1_SLICE)/2_pdn.def
 	$(call check_floorplan,slice,$(A1_SLICE)/3_place.def,,$(A1_SLICE)/2_pdn.def)
-	$(call check_floorplan,slice,$(A1_SLICE)/final.def,,$(A1_SLICE)/2_pdn.def)
+a1-check-floorplan-top: $(A1_TOP)/3_place.def $(A1_SLICE)/views/lsu_slice.lef
 	$(call check_floorplan,top,$(A1_TOP)/3_place.def,$(A1_SLICE)/views/lsu_slice.lef)
+a1-check-floorplan: a1-check-floorplan-slice a1-check-floorplan-top $(A1_SLICE)/final.def $(A1_TOP)/final.def
+	$(call check_floorplan,slice,$(A1_SLICE)/final.def,,$(A1_SLICE)/2_pdn.def)
 	$(call check_floorplan,top,$(A1_TOP)/final.def,$(A1_SLICE)/views/lsu_slice.lef)

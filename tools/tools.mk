@@ -144,21 +144,27 @@ $(SLICE)/3_place.png: $(SLICE)/3_place.def flow/picture.tcl
 # a link and inputs in its working folder, so it runs in the real folder with
 # its inputs one folder below.
 SLICE_EQ := $(SLICE)/eqcheck
-$(SLICE_EQ)/report.json: $(SLICE)/3_place.v $(SLICE)/synth.done tools/remove_ports.tcl
-	rm -rf $(SLICE_EQ) && mkdir -p $(SLICE_EQ)/in
-	timeout $(STAGE_TIME_LIMIT) $(GATESYN) ref --top lsu_slice $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
-	  --findings $(SLICE_EQ)/in/findings.txt -o $(SLICE_EQ)/in/ref.v $(SLICE_SOURCES) > $(SLICE_EQ)/ref.log 2>&1 \
-	  || { tail -20 $(SLICE_EQ)/ref.log; exit 1; }
-	tclsh tools/remove_ports.tcl $(SLICE)/3_place.v $(SLICE_EQ)/in/net.v scan_out
-	cp -r $(SLICE)/synth/stages $(SLICE_EQ)/in/stages
+
+# $(1) slice folder, with 3_place.v and synth/stages, $(2) its file list
+define slice_equivalence
+$(1)/eqcheck/report.json: $(1)/3_place.v $(1)/synth.done tools/remove_ports.tcl
+	rm -rf $(1)/eqcheck && mkdir -p $(1)/eqcheck/in
+	timeout $$(STAGE_TIME_LIMIT) $$(GATESYN) ref --top lsu_slice $$(addprefix --lib ,$$(SS_LIBS)) --remove-port scan_out \
+	  --findings $(1)/eqcheck/in/findings.txt -o $(1)/eqcheck/in/ref.v $$(call list_sources,$(2)) > $(1)/eqcheck/ref.log 2>&1 \
+	  || { tail -20 $(1)/eqcheck/ref.log; exit 1; }
+	tclsh tools/remove_ports.tcl $(1)/3_place.v $(1)/eqcheck/in/net.v scan_out
+	cp -r $(1)/synth/stages $(1)/eqcheck/in/stages
 	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: 'lsu_slice'" "verilog_design2_top: 'lsu_slice'" \
-	  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SS_LIBS)))]" \
+	  "liberty_files: [$$(subst $$(space),$$(comma)$$(space),$$(strip $$(SS_LIBS)))]" \
 	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: ['clk']" "constants: {scan_en: 0}" \
-	  "hints: ['in/stages']" "threads: $(THREADS)" "budget_wall_s: 1500" "report_json: report.json" "log_file: eqcheck.log" > $(SLICE_EQ)/job.yaml
-	cd $$(realpath $(SLICE_EQ)) && timeout 1800 $(EQCHECK) --config job.yaml > run.log 2>&1 \
+	  "hints: ['in/stages']" "threads: $$(THREADS)" "budget_wall_s: 1500" "report_json: report.json" "log_file: eqcheck.log" > $(1)/eqcheck/job.yaml
+	cd $$$$(realpath $(1)/eqcheck) && timeout 1800 $$(EQCHECK) --config job.yaml > run.log 2>&1 \
 	  || { tail -20 run.log; echo "equivalence check failed"; rm -f report.json; exit 1; }
-	grep -h 'Verdict' $(SLICE_EQ)/run.log
+	grep -h 'Verdict' $(1)/eqcheck/run.log
+endef
+
+$(eval $(call slice_equivalence,$(SLICE),$(SLICE_LIST)))
 
 # top
 TOP_LIST := rtl/veldt_lsu.f
