@@ -17,7 +17,7 @@ include tools/revb_layout.mk
 
 help:
 	@echo "make lint       lint both levels"
-	@echo "make bench      top-level testbench through the sign-off command"
+	@echo "make bench      testbench through the sign-off command, revision A1"
 	@echo "make stress     stress runs beyond the specification's figures"
 	@echo "make image-compare       revision B's L2 image against revision A's with MIN_BASE at 0"
 	@echo "make ci         what CI runs on every landing"
@@ -63,10 +63,8 @@ top-side-pins-bad:
 	grep -H 'no scan_\* pins on the east edge' build/top_side_pins_bad.log
 	test ! -e build/top_side_pins_bad.tcl
 
-# testbench through the sign-off command
-bench:
-	$(SIGNOFF) run signoff/veldt_lsu.toml --only lock,design,bench --out build/signoff/bench_top
-	$(SIGNOFF) run signoff/lsu_slice.toml --only lock,design,bench --out build/signoff/bench_slice
+# testbench through the sign-off command, on revision A1
+bench: a1-bench
 
 # stress runs beyond the specification's figures, outside sign-off, on both revisions
 stress: $(REVB)/rtl.done
@@ -93,7 +91,7 @@ ci:
 	scripts/ci_steps.sh
 
 # pin-for-pin comparison of the two revisions' slice abstracts
-ABSTRACT_BASE ?= $(SLICE)/views
+ABSTRACT_BASE ?= build/a1/lsu_slice/views
 ABSTRACT_NEW ?= build/revb/lsu_slice/views
 ABSTRACT_FILES := lsu_slice.lef lsu_slice_SS.lib lsu_slice_TT.lib lsu_slice_FF.lib
 COMPARE := build/compare_abstracts

@@ -29,41 +29,48 @@ step() {
   cat build/ci/$name.result
 }
 
-# sign-off functional checks and the four-state reset runs
+# Revision A1's and revision B's patched copies and their design
+# descriptions are made once, before the groups that read them start.
+copy_steps() {
+  step copies make a1-rtl revb-rtl copy-designs
+}
+
+# sign-off functional checks and the four-state reset runs, on revision A1
 # The bad-input targets pass only when their check fails.
 top_function_steps() {
-  step signoff_top_function signoff run signoff/veldt_lsu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
+  step signoff_top_function signoff run signoff/veldt_lsu_a1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 }
 
 # The slice's and revision B's function steps form a group of their own, so
 # that the top's mutation check is not waited for.
 slice_function_steps() {
-  step signoff_slice_function signoff run signoff/lsu_slice.toml --only lock,design,bench,coverage --out build/signoff/ci_slice_function
-  step fourstate make fourstate
+  step signoff_slice_function signoff run signoff/lsu_slice_a1.toml --only lock,design,bench,coverage --out build/signoff/ci_slice_function
+  step fourstate make a1-fourstate
   step fourstate_bad_input make fourstate-bad
 
   # revision B's patched copy, with MIN_BASE set by the bench
   step revb_function make revb-bench
 }
 
-# layout steps
+# layout steps, revision A1's ECO on revision A's placed slice
 layout_steps() {
   # slice flow through global placement, its proof and its floorplan
-  step slice_flow make ci-flow
-  step slice_equivalence make ci-equivalence
-  step slice_floorplan make ci-check-floorplan
+  step slice_flow make a1-slice-place
+  step slice_equivalence make a1-slice-equivalence
+  step slice_floorplan make a1-check-floorplan-slice
   step floorplan_bad_input make check-floorplan-bad
 
   # top flow through global placement and its floorplan
-  step slice_views make slice-views
-  step top_flow make top-place
-  step top_floorplan make check-floorplan-top
+  step slice_views make a1-slice-views
+  step top_flow make a1-top-place
+  step top_floorplan make a1-check-floorplan-top
 
   # constraints and taps before routing
-  step signoff_slice_early signoff run signoff/lsu_slice.toml --early build/lsu_slice/3_place.def
-  step signoff_top_early signoff run signoff/veldt_lsu.toml --early build/veldt_lsu/3_place.def
+  step signoff_slice_early signoff run signoff/lsu_slice_a1.toml --early build/a1/lsu_slice/3_place.def
+  step signoff_top_early signoff run signoff/veldt_lsu_a1.toml --early build/a1/veldt_lsu/3_place.def
 }
 
+copy_steps
 top_function_steps &
 slice_function_steps &
 layout_steps &
@@ -79,7 +86,7 @@ fi
 echo "$passed passed, $failed failed"
 
 # a step that left no result failed
-expected=$(grep -c '^ *step [a-z_]* ' "$0")
+expected=$(grep -c '^ *step [a-z0-9_]* ' "$0")
 if [ $((passed + failed)) -ne "$expected" ]; then
   echo "$((expected - passed - failed)) of $expected steps left no result"
   exit 1
