@@ -1,23 +1,47 @@
-Revision B
-==========
+Revisions A1 and B
+==================
 
-Revision B adds the per-channel minimum base (Veldt-LSU specification,
-Revision B) as an ECO on the frozen design, and from release 1.1 takes
-stores into fast-clear blocks without a refill (Veldt-LSU specification,
-Stores into fast-clear blocks). Its changes are two patches, which make
-applies in order to one copy, so that ``rtl/`` stays frozen and revision
-A's layout can still be rebuilt. Nothing changes at the top, and the slice
-keeps its pins and memories.
+Revision A's RTL and scripts are frozen, so that make rebuilds its
+databases. Revision A1 and revision B are ECOs on those databases. Their
+RTL changes are patches, which make applies in order to a copy of ``rtl/``
+(Veldt-LSU specification, Revision A1 and Revision B).
 
-====================  =========================================================
-patch                 contents
-====================  =========================================================
-``revision_b.patch``  the minimum base: encoder, packer, unpacker, decoder,
-                      the slice's copy of CTRL.MIN_BASE, and the codec unit
-                      bench
-``fast_clear.patch``  stores into fast-clear blocks, on the copy that
-                      ``revision_b.patch`` leaves
-====================  =========================================================
+====================  ==========  =============================================
+patch                 revisions   contents
+====================  ==========  =============================================
+``revision_a1.patch`` A1          a load behind a head that waits no longer
+                                  counted as arriving, in revision A's slice
+``revision_b.patch``  B           the minimum base: encoder, packer,
+                                  unpacker, decoder, the slice's copy of
+                                  CTRL.MIN_BASE, and the codec unit bench
+``fast_clear.patch``  B           stores into fast-clear blocks, on the copy
+                                  that ``revision_b.patch`` leaves
+``port_resets.patch`` A1, B       the top: the register port's request
+                                  fields are not loaded in reset, and every
+                                  core port closes in the first cycle of the
+                                  synchronized reset
+====================  ==========  =============================================
+
+Revision A1 is ``rtl/`` with ``revision_a1.patch`` and then
+``port_resets.patch``, in ``build/a1``. Revision B is ``rtl/`` with
+``revision_b.patch``, ``fast_clear.patch`` and then ``port_resets.patch``,
+in ``build/revb``. Revision B's top is therefore revision A1's.
+
+``revision_a1.patch`` changes ``lsu_slice.sv``: the term that tells the
+picks a load is about to enter the lookup stage counts a load held in the
+input's spare register only while the head goes ahead, as
+``fast_clear.patch`` does in revision B.
+
+``port_resets.patch`` changes these files:
+
+============================  =====================================================
+file                          change
+============================  =====================================================
+``reg_port.sv``               the request fields' clock gate is no longer held
+                              open by the register reset
+``core_ingress.sv``           the port's ready and the skid buffer's input valid
+                              gated by the synchronized reset
+============================  =====================================================
 
 ``revision_b.patch`` changes these files:
 
@@ -72,36 +96,41 @@ file                          change
 Applying the patches
 --------------------
 
-``make revb-rtl`` copies ``rtl/`` and ``tests/unit/codec_tb.sv`` to
-``build/revb``, applies ``revision_b.patch`` and then ``fast_clear.patch``
-there with ``patch -p1 --fuzz=0``, and writes the file lists
-``build/revb/lsu_slice.f`` and ``build/revb/veldt_lsu.f``. The copy is
-made again when either patch or any file of ``rtl/`` changes. A hunk whose
-context has changed fails the target instead of landing elsewhere.
+``make a1-rtl`` and ``make revb-rtl`` copy ``rtl/`` and
+``tests/unit/codec_tb.sv`` to ``build/a1`` and ``build/revb``, apply the
+revision's patches there in order with ``patch -p1 --fuzz=0``, and write
+the file lists ``lsu_slice.f`` and ``veldt_lsu.f`` beside them. A copy is
+made again when one of its patches or any file of ``rtl/`` changes. A hunk
+whose context has changed fails the target instead of landing elsewhere.
 
-====================  =========================================================
-target                what it does
-====================  =========================================================
-``revb-rtl``          the patched copy and its file lists
-``revb-lint``         revision A's lint on the patched copy
-``revb-codec``        the patched codec unit bench at 4 pixels a cycle, on
-                      eight seeds
-``revb-codec-bad``    the same bench on a copy whose tie takes the minimum
-                      base (``tests/cases/revb_codec_bad.patch``), which must
-                      fail
-``revb-bench``        the sign-off bench check of both revision B
-                      configurations
-``revb-designs``      ``designs/lsu_slice_revb.json`` and
-                      ``designs/veldt_lsu_revb.json``, by
-                      ``scripts/design_json_revb.py`` from revision A's
-                      descriptions, with the files of the patched copy and the
-                      bench compiled with ``REVISION_B``
-====================  =========================================================
+======================  =======================================================
+target                  what it does
+======================  =======================================================
+``a1-rtl``              revision A1's copy and its file lists
+``a1-lint``             revision A's lint on revision A1's copy
+``a1-fourstate``        the four-state reset runs on revision A1's copy
+``a1-bench``            the sign-off bench check of both revision A1
+                        configurations
+``revb-rtl``            revision B's copy and its file lists
+``revb-lint``           revision A's lint on revision B's copy
+``revb-codec``          the patched codec unit bench at 4 pixels a cycle, on
+                        eight seeds
+``revb-codec-bad``      the same bench on a copy whose tie takes the minimum
+                        base (``tests/cases/revb_codec_bad.patch``), which
+                        must fail
+``revb-bench``          the sign-off bench check of both revision B
+                        configurations
+``copy-designs``        ``designs/*_a1.json`` and ``designs/*_revb.json``, by
+                        ``scripts/design_json_copies.py`` from revision A's
+                        descriptions, with the files of the copies and
+                        revision B's bench compiled with ``REVISION_B``
+======================  =======================================================
 
-The synthesis of the patched slice and the timing reports of the encoder
-paths are make targets of the tools' own include (``tools/``).
-``signoff/lsu_slice_revb.toml`` and ``signoff/veldt_lsu_revb.toml`` judge
-the patched copy, so ``make revb-rtl`` must run before them.
+The synthesis of the patched slices, their layouts and the timing reports
+of the encoder paths are make targets of the tools' own include
+(``tools/``). ``signoff/*_a1.toml`` and ``signoff/*_revb.toml`` judge the
+patched copies, so ``make a1-rtl revb-rtl copy-designs`` must run before
+them.
 
 Making the patches
 ------------------
@@ -140,4 +169,7 @@ and then ``eco/fast_clear.patch`` for the second), settle any rejected
 hunk by hand, and generate the patch again. A change to
 ``revision_b.patch`` means that ``fast_clear.patch`` is made again on the
 new tree ``a``. Then run ``make revb-lint revb-codec revb-designs`` and the
-bench of both revision B configurations.
+bench of both revision B configurations. ``revision_a1.patch`` and
+``port_resets.patch`` are made in the same way, tree ``a`` being ``rtl/``
+for the first and the copy that ``make a1-rtl`` leaves without the second
+for the second.
