@@ -315,28 +315,29 @@ and the top's timing views do not pass through a memory.
 Revisions
 ---------
 
-==========  ==============================  ===========  ===================
-revision    encoder                         stepping     state
-==========  ==============================  ===========  ===================
-A           base of every channel is pixel  first        laid out, slice
-            0's value                                    port skew open
-                                                         (Ninth pass)
-B           also tries the block minimum    later        laid out as an ECO,
-            as a channel's base, enabled                 slice slack passes
-            by CTRL bit 1 (``MIN_BASE``)                 (Ninth pass)
-==========  ==============================  ===========  ===================
+==========  ==============================  ===========  =====================
+revision    encoder                         stepping     layout
+==========  ==============================  ===========  =====================
+A           base of every channel is pixel  none         frozen, the start of
+            0's value                                    both ECOs
+A1          as revision A, with the mends   first        ECO on revision A
+            of the specification (Revision
+            A1)
+B           also tries the block minimum    later        ECO on revision A's
+            as a channel's base, enabled                 slice and revision
+            by CTRL bit 1 (``MIN_BASE``),                A1's top
+            with the same mends
+==========  ==============================  ===========  =====================
 
-Revision B changes the slices alone, in the same outline and pins.
-``make compare-abstracts`` compares the two revisions' slice abstracts pin
-for pin. It passes only if the macro's size and class, every pin's
+Revisions A1 and B have the same top and differ in the slices alone, in
+the same outline and pins. ``make compare-abstracts`` compares the two
+revisions' slice abstracts pin for pin. It passes only if the macro's size and class, every pin's
 direction, use, layers and shapes in the LEF, and the pin lists of the three
 Liberty views match. It also tabulates, for each bus, how far the setup,
 hold and clock-to-output times moved (read at 20 ps transitions and 5 fF),
-and a timing change alone does not fail it. On the ninth pass's views it
-found no pin difference between the two revisions (run record Ninth
-pass).
+and a timing change alone does not fail it.
 
-In revision A, CTRL bit 1 is stored and read back and has no effect, and
+In revision A1, CTRL bit 1 is stored and read back and has no effect, and
 every compressed block's header has its base select bits (51:48) at 0. In
 revision B a block written with the bit set can carry base select bits of
 1, which only a decoder of revision B reads correctly. The display engine,

@@ -152,6 +152,20 @@ A block whose header the encoder never writes reads as undefined pixels.
 Requests to it are still answered, and a block stored over is written back
 in this format.
 
+Revision A1
+-----------
+
+Revision A1 is revision A with three mends, made as an ECO on revision A's
+databases in the same outline and pins, and ships on the first stepping.
+In the slice a load behind a request that waits at the head no longer holds
+off the picks (Stores). At the top the register port's request fields are
+loaded only by a raised request, also during ``reg_rst_n``, and every core
+port's ready falls in the first cycle of the synchronized core reset
+(Veldt-LSU interface, Resets). Revision B takes the same two mends at the
+top and has the slice's from its own patch. Elsewhere in this document
+revision A stands for revisions A and A1 alike, except where a mend is
+named.
+
 Revision B
 ----------
 
@@ -487,8 +501,12 @@ which case the block becomes DIRTY. These rules keep the order of bytes:
   its own bypass merge. While a load is about to enter that stage, on the
   slice's request input or in the input's spare register, a pick still
   reserves its bank but gives up its write, so that an open block's write
-  never takes the bank in a load's lookup cycle. A load therefore costs
-  the picks two cycles.
+  never takes the bank in a load's lookup cycle. A load is about to enter
+  only while the lookup stage is empty or its request leaves it in that
+  cycle. A load behind a request that waits at the head therefore holds
+  off no pick, and the encoder, which may need a pick's bank to clean the
+  slot that the head waits for, goes ahead. A load costs the picks two
+  cycles.
 * A pick waits while the refill sequencer offers a pair, so that the open
   blocks cannot hold the pair back. The write-back buffer still starts new
   work in a cycle in which a pair is offered, and each of its merge writes
@@ -657,14 +675,6 @@ starts, from the block's state in that cycle, and a block that the buffer
 writes whole counts as DIRTY for a decision taken in the cycle of its last
 write. A deferred word written into a CLEAN block makes it DIRTY a cycle
 later.
-
-In revision B a load about to enter the lookup stage holds off the picks'
-writes only when the lookup stage is empty or its request leaves it in
-that cycle, since only then can the load enter next. A load behind a
-waiting request otherwise cancelled every pick's write for as
-long as the head waited, and in one random run a store that missed with no
-clean slot waited at the head while a pick held the bank that the encoder
-needed to clean a slot, so the slice hung.
 
 The encoder takes only DIRTY blocks, so it never reads a fast-clear block
 before its eight words are in. A CLEAR of the tile discards fast-clear
