@@ -12,8 +12,9 @@ set_dont_use $dont_use_cells
 
 # Revision A's power grid stage is the start. Its outline, rows, tracks, pins,
 # memories, taps and power grid are kept as they are. Its standard cells are
-# still unplaced there, so revision B's netlist replaces them and is placed,
-# stitched, clocked and routed by revision A's own stages after this one.
+# still unplaced there, so the new revision's netlist replaces them and is
+# placed, stitched, clocked and routed by revision A's own stages after this
+# one.
 read_db $::env(START_DB)
 set block [ord::get_db_block]
 
@@ -71,7 +72,7 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} { odb::dbNet_destroy $net }
 }
 
-# revision B netlist in
+# new netlist in
 set db [ord::get_db]
 set source [open $::env(ECO_NETLIST)]
 set cells 0
@@ -83,7 +84,7 @@ while {[gets $source line] >= 0} {
       if {$inst eq "NULL"} {
         set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
       } elseif {[[$inst getMaster] getName] ne $master_name} {
-        error "$name is a [[$inst getMaster] getName] in revision A and a $master_name in revision B"
+        error "$name is a [[$inst getMaster] getName] in revision A and a $master_name in the new netlist"
       }
       incr cells
     }
@@ -100,7 +101,7 @@ while {[gets $source line] >= 0} {
   }
 }
 close $source
-puts "eco_slice: $cells cells of revision B's netlist, [llength [$block getInsts]] with the taps"
+puts "eco_slice: $cells cells of the new netlist, [llength [$block getInsts]] with the taps"
 
 # scan flops
 source flow/scan_swap.tcl

@@ -21,10 +21,10 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 set_dont_use $dont_use_cells
 
-# Revision A's final top is the start, and its netlist, places, clock tree,
+# Revision A1's final top is the start, and its netlist, places, clock tree,
 # wires and fill are kept. Revision B changes nothing in the top's RTL and
 # keeps the slice's outline and pins, so only the slices' timing is new. The
-# abstract in the database is revision A's, which has the same pins. This is
+# abstract in the database is revision A1's, which has the same pins. This is
 # the first of revision B's ECO rounds: the routed repair of the routing
 # stage, on both corners, mends the bulk of what the new views cost, mostly
 # hold at the response columns' registers that capture the slices'
@@ -65,7 +65,7 @@ if {$setup < 0 || $hold < 0} {
   check_placement
   puts "eco_top: repair round run"
 } else {
-  puts "eco_top: no repair needed, revision A's layout kept whole"
+  puts "eco_top: no repair needed, revision A1's layout kept whole"
 }
 source flow/vt_mix.tcl
 
