@@ -9,6 +9,11 @@ cd "$(dirname "$0")/.."
 out=build/stress
 mkdir -p "$out"
 
+runs=("+test=alternate_streams +seed=1")
+for seed in 1 2 3 4 5 6 7 8; do
+  runs+=("+test=random_masks +seed=$seed")
+done
+
 passed=0
 failed=0
 for revision in a b; do
@@ -31,7 +36,7 @@ for revision in a b; do
     failed=$((failed + 1))
     continue
   fi
-  for run in "+test=alternate_streams +seed=1"; do
+  for run in "${runs[@]}"; do
     name=$revision,$(echo "$run" | tr -d '+' | tr ' ' ',')
     # shellcheck disable=SC2086
     timeout 300 "$obj/bench" $run +period_ns=0.909 > "$out/$name.log" 2>&1

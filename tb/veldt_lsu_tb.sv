@@ -4912,6 +4912,47 @@ module veldt_lsu_tb;
     phase = "alternate streams";
   endtask
 
+  // Four cores store into their own resident tiles of slice 0, eight stores
+  // to each block and 20 blocks a core, each store to a random word of its
+  // block with a random non-zero mask. The stress script runs it on several
+  // seeds. The figure is printed and not judged, because the slice falls
+  // short of one store a cycle here, a listed miss.
+  task automatic run_random_masks();
+    bit [29:0] resident [4];
+    real whole_words;
+    real rate;
+
+    phase = "random masks, start";
+    start_run(32'h8000_0000, 32'h40C0_2080);
+`ifdef REVISION_B
+    set_minimum_base(1'b1);
+`endif
+
+    // tiles opened and written whole, so that every block is DIRTY
+    for (int core = 0; core < 4; core++) begin
+      resident[core] = tile_at(0, 'h40 + core);
+      void'(traffic.clear(core, resident[core]));
+    end
+    wait_idle();
+    cycles(100);
+    resident_stores(resident, 4, whole_words);
+
+    phase = "random masks";
+    board.start_rate();
+    for (int block = 0; block < 20; block++) begin
+      for (int store = 0; store < 8; store++) begin
+        for (int core = 0; core < 4; core++) begin
+          void'(traffic.store(core, word_at(resident[core], block % 8, source.below(8)),
+                              16'(source.between(1, 16'hFFFF)), traffic.themed_word(resident[core])));
+        end
+      end
+    end
+    wait_idle();
+    rate = board.stop_rate();
+    $display("FIGURE store_rate_random_masks %0.3f", rate);
+    flush_and_check();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
@@ -4923,6 +4964,7 @@ module veldt_lsu_tb;
       "core_reset": run_core_reset();
       "register_reset": run_register_reset();
       "alternate_streams": run_alternate_streams();
+      "random_masks": run_random_masks();
       "fast_clear": run_fast_clear();
       "counterexamples": run_counterexamples();
       default: fail($sformatf("unknown test %s", test_name));
