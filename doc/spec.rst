@@ -432,8 +432,9 @@ slot and block, or into a free open-block entry, and sets its bytes in the
 written mask. When all four entries are taken, the least recently written
 entry moves to the write-back buffer in one cycle, provided the buffer is
 free, and the store takes its place. Four interleaved streams therefore
-each keep one store a cycle, and back-to-back stores to one block never
-stall. A store to a block that is also in the write-back buffer opens a new
+each keep an open block, and back-to-back stores to one block never stall.
+A store that opens a block waits while the buffer is busy, which partial
+stores to random words show (Partial stores to random words). A store to a block that is also in the write-back buffer opens a new
 entry, and the newer bytes win in every bypass.
 
 A store whose mask covers all 16 bytes also writes its word straight into
@@ -589,6 +590,59 @@ refills were not traced further.
 Streams of whole words into ABSENT blocks go straight into the banks and are
 measured by ``store_rate_new_tiles``, 0.375 stores a cycle (``make bench``),
 which has no limit.
+
+Partial stores to random words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four cores that each store into their own resident tile of one slice,
+eight stores to each block, each store to a random word of its block with
+a random non-zero mask, do not keep one store a cycle in either revision.
+The stress run measures 0.968 to 0.985 stores a cycle over eight seeds
+(``store_rate_random_masks``, Throughput figures). Two cores with the same
+pattern reached 1.006 on seeds 1 to 4 in revision A's probe build below. This is a
+miss of the rate of one store a cycle to a resident line, and it is listed
+as open.
+
+Almost every such store leaves a partly written word to drain, because a
+word that repeats is drained again after each store to it. In the four
+seeds probed, about 0.92 words were drained for each store, each with a
+read and a write of its bank, so the drain held about 90% of the cycles of
+both banks. The picks make at most one read-merge-write a cycle, and only
+while they alternate between the banks. They made none in 88 to 108 cycles
+in which an entry had a word to drain. In about half of them every such
+word lay in the bank that the previous pick was writing, and in the rest
+the write-back buffer held a bank.
+
+With four streams in the four entries, the entry that a core's next block
+replaces is the core's previous block, last written one store of each core
+earlier. The entry leaves at no cost if the picks have reached each of its
+words by the cycle of the move, three cycles after its last store.
+Otherwise it moves to the write-back buffer with the words left, the
+buffer drains them, almost all with a read-merge-write, and a store of another core
+that opens its next block meanwhile finds no free entry and waits for the
+buffer. In every cycle in which a store waited, no entry was free or could
+be dropped and the buffer was in a read-merge-write. The buffer's drains
+also take bank cycles from the picks, which leaves more words in the
+entries that move next. With two streams the entry that a new block
+replaces was last written about 16 stores earlier and has been drained, so
+no store waits.
+
+=====  ==========  =============  ========  ===============  ==============
+seed   cycles a    entries        words     no pick, words   no pick,
+       store       moved, with    moved     only in the      buffer in
+       waited      words                    bank written     a bank
+=====  ==========  =============  ========  ===============  ==============
+1      27          65, 33         39        49               59
+2      16          63, 29         34        46               50
+3      18          59, 27         29        47               41
+4      21          66, 28         36        54               51
+=====  ==========  =============  ========  ===============  ==============
+
+Each seed opened 81 to 84 entries, and the entries that did not move were
+dropped with every word in the bank. The counts were read from slice 0 of
+both revisions by a probe that is not kept in the bench, and they are the
+same in both. No store waited for any other cause, and no refill or load
+took part.
 
 Stores into fast-clear blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -977,8 +1031,9 @@ write-back of the architecture therefore never arises.
 Throughput figures
 ------------------
 
-The top-level testbench's workload prints these figures. Each is measured
-at the top's ports.
+The top-level testbench prints these figures, each measured at the top's
+ports. The workload prints the first three and the stress run
+(``make stress``) the last.
 
 ``FIGURE store_rate``
    In the resident-store phase two and then four cores store back-to-back
@@ -1000,6 +1055,32 @@ at the top's ports.
    cycle in which its request is accepted to the first cycle in which its
    response is valid. The figure is the largest over the phase. Its limit
    is 8.
+
+``FIGURE store_rate_random_masks``
+   Four cores each store into their own resident tile, all four tiles in
+   one slice with every block DIRTY, block after block, eight stores to
+   each block and 160 stores a core, offered back to back. Each store goes
+   to a random word of its block, so that words repeat, with a random
+   non-zero byte mask. The rate is taken as for ``store_rate`` over all 640
+   acceptances. Its limit is 1.0, the rate of stores to a resident line.
+   The stress run prints the figure for seeds 1 to 8 of each revision and
+   does not fail on it, because the design misses the limit (Partial stores
+   to random words).
+
+The figure from ``make stress`` at commit ``e1402cd``:
+
+=====  ==========  ==========
+seed   revision A  revision B
+=====  ==========  ==========
+1      0.968       0.968
+2      0.985       0.985
+3      0.982       0.982
+4      0.977       0.977
+5      0.980       0.980
+6      0.974       0.974
+7      0.977       0.977
+8      0.985       0.985
+=====  ==========  ==========
 
 Sizes and margins
 -----------------

@@ -1,9 +1,8 @@
 #!/bin/bash
-# Runs the testbench's stress runs, which lie beyond the specification's
-# figures and outside sign-off, on revision A's RTL and on revision B's
-# patched copy with CTRL.MIN_BASE set, and ends with the count of passed and
-# failed runs. Revision B's copy is written by make revb-rtl, which make
-# stress runs first.
+# Runs the testbench's stress runs, which lie outside sign-off, on revision
+# A's RTL and on revision B's patched copy with CTRL.MIN_BASE set, and ends
+# with the count of passed and failed runs. Revision B's copy is written by
+# make revb-rtl, which make stress runs first.
 set -u
 cd "$(dirname "$0")/.."
 out=build/stress
