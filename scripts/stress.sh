@@ -1,13 +1,17 @@
 #!/bin/bash
-# Runs the testbench's stress runs, which lie beyond the specification's
-# figures and outside sign-off, on revision A's RTL and on revision B's
-# patched copy with CTRL.MIN_BASE set, and ends with the count of passed and
-# failed runs. Revision B's copy is written by make revb-rtl, which make
-# stress runs first.
+# Runs the testbench's stress runs, which lie outside sign-off, on revision
+# A's RTL and on revision B's patched copy with CTRL.MIN_BASE set, and ends
+# with the count of passed and failed runs. Revision B's copy is written by
+# make revb-rtl, which make stress runs first.
 set -u
 cd "$(dirname "$0")/.."
 out=build/stress
 mkdir -p "$out"
+
+runs=("+test=alternate_streams +seed=1")
+for seed in 1 2 3 4 5 6 7 8; do
+  runs+=("+test=random_masks +seed=$seed")
+done
 
 passed=0
 failed=0
@@ -31,7 +35,7 @@ for revision in a b; do
     failed=$((failed + 1))
     continue
   fi
-  for run in "+test=alternate_streams +seed=1"; do
+  for run in "${runs[@]}"; do
     name=$revision,$(echo "$run" | tr -d '+' | tr ' ' ',')
     # shellcheck disable=SC2086
     timeout 300 "$obj/bench" $run +period_ns=0.909 > "$out/$name.log" 2>&1
