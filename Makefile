@@ -13,12 +13,13 @@ include eco/eco.mk
 include tools/revb.mk
 include tools/revb_layout.mk
 
-.PHONY: help designs lint unit bench stress image-compare image-compare-bad ci signoff signoff-release slice-sources top-sources
+.PHONY: help designs lint unit bench stress stress-random-masks image-compare image-compare-bad ci signoff signoff-release slice-sources top-sources
 
 help:
 	@echo "make lint       lint both levels"
 	@echo "make bench      testbench through the sign-off command, revision A1"
-	@echo "make stress     stress runs beyond the specification's figures"
+	@echo "make stress     stress runs outside sign-off"
+	@echo "make stress-random-masks   streams to random words with random masks, held to one store a cycle"
 	@echo "make image-compare       revision B's L2 image against revision A's with MIN_BASE at 0"
 	@echo "make ci         what CI runs on every landing"
 	@echo "make model      protocol models (outside CI)"
@@ -66,16 +67,20 @@ top-side-pins-bad:
 # testbench through the sign-off command, on revision A1
 bench: a1-bench
 
-# stress runs beyond the specification's figures, outside sign-off, on both revisions
-stress: $(REVB)/rtl.done
+# stress runs outside sign-off, on revisions A1 and B
+stress: $(REVB)/rtl.done $(A1)/rtl.done
 	scripts/stress.sh
 
+# streams to random words with random masks, held to one store a cycle
+stress-random-masks: $(REVB)/rtl.done $(A1)/rtl.done
+	scripts/stress.sh random_masks
+
 # revision B's L2 image against revision A's, with MIN_BASE at 0, outside sign-off
-image-compare: $(REVB)/rtl.done
+image-compare: $(REVB)/rtl.done $(A1)/rtl.done
 	scripts/compare_images.sh
 
 # the same comparison must fail against revision B's run of another seed
-image-compare-bad: $(REVB)/rtl.done
+image-compare-bad: $(REVB)/rtl.done $(A1)/rtl.done
 	scripts/compare_images.sh --bad
 
 # every level from a clean checkout to GDS, the sign-off command and the own checks

@@ -453,8 +453,9 @@ entry moves to the write-back buffer in one cycle, provided the buffer is
 free, and the store takes its place. Four interleaved streams therefore
 each keep an open block, and back-to-back stores to one block never stall.
 A store that opens a block waits while the buffer is busy, which partial
-stores to random words show (Partial stores to random words). A store to a block that is also in the write-back buffer opens a new
-entry, and the newer bytes win in every bypass.
+stores to random words show (Partial stores to random words). A store to a
+block that is also in the write-back buffer opens a new entry, and the
+newer bytes win in every bypass.
 
 A store whose mask covers all 16 bytes also writes its word straight into
 the bank in the lookup cycle when the bank is free, the block is neither in
@@ -623,9 +624,9 @@ eight stores to each block, each store to a random word of its block with
 a random non-zero mask, do not keep one store a cycle in either revision.
 The stress run measures 0.968 to 0.985 stores a cycle over eight seeds
 (``store_rate_random_masks``, Throughput figures). Two cores with the same
-pattern reached 1.006 on seeds 1 to 4 in revision A's probe build below. This is a
-miss of the rate of one store a cycle to a resident line, and it is listed
-as open.
+pattern reached 1.006 on seeds 1 to 4 in a probe build of revision A. This
+is a miss of the rate of one store a cycle to a resident line, and it is
+listed as open.
 
 Almost every such store leaves a partly written word to drain, because a
 word that repeats is drained again after each store to it. In the four
@@ -642,9 +643,9 @@ replaces is the core's previous block, last written one store of each core
 earlier. The entry leaves at no cost if the picks have reached each of its
 words by the cycle of the move, three cycles after its last store.
 Otherwise it moves to the write-back buffer with the words left, the
-buffer drains them, almost all with a read-merge-write, and a store of another core
-that opens its next block meanwhile finds no free entry and waits for the
-buffer. In every cycle in which a store waited, no entry was free or could
+buffer drains them, almost all with a read-merge-write, and a store of
+another core that opens its next block meanwhile finds no free entry and
+waits for the buffer. In every cycle in which a store waited, no entry was free or could
 be dropped and the buffer was in a read-merge-write. The buffer's drains
 also take bank cycles from the picks, which leaves more words in the
 entries that move next. With two streams the entry that a new block
@@ -1079,11 +1080,12 @@ ports. The workload prints the first three and the stress run
    to a random word of its block, so that words repeat, with a random
    non-zero byte mask. The rate is taken as for ``store_rate`` over all 640
    acceptances. Its limit is 1.0, the rate of stores to a resident line.
-   The stress run prints the figure for seeds 1 to 8 of each revision and
-   does not fail on it, because the design misses the limit (Partial stores
-   to random words).
+   ``make stress-random-masks`` runs seeds 1 to 8 of each revision and
+   fails on a seed below the limit. The design misses it, which stands open
+   in the pending list (Partial stores to random words).
 
-The figure from ``make stress`` at commit ``e1402cd``:
+The figure from ``make stress`` at commit ``e1402cd``, on revision A's RTL
+and revision B's copy before revision A1:
 
 =====  ==========  ==========
 seed   revision A  revision B

@@ -18,15 +18,17 @@ else
   runs=("+test=random +seed=1" "+test=tiles" "+test=registers" "+test=codec" "+test=fast_clear")
 fi
 
-if [ ! -f build/revb/veldt_lsu.f ]; then
-  echo "FAIL build/revb/veldt_lsu.f is missing (run make revb-rtl)"
-  exit 1
-fi
+for list in build/a1/veldt_lsu.f build/revb/veldt_lsu.f; do
+  if [ ! -f "$list" ]; then
+    echo "FAIL $list is missing (run make a1-rtl revb-rtl)"
+    exit 1
+  fi
+done
 # A build is kept while no source is newer than it.
 for revision in a b; do
   if [ "$revision" = a ]; then
-    sources=(-f rtl/veldt_lsu.f)
-    design=rtl
+    sources=(-f build/a1/veldt_lsu.f)
+    design=build/a1/rtl
   else
     sources=(-f build/revb/veldt_lsu.f -DREVISION_B)
     design=build/revb/rtl

@@ -2,8 +2,9 @@
 # Rebuilds every level of both revisions from the committed files to GDS,
 # with revision A1's and revision B's ECOs on revision A's databases, runs
 # the sign-off command on each level of revisions A1 and B and
-# the project's own checks, and ends with the count of passed and failed
-# steps, each with its time and peak memory. Steps that do not read each
+# the project's own checks, and ends with the count of passed, open and
+# failed steps, each with its time and peak memory. A step that fails and
+# stands in signoff/pending is open. Steps that do not read each
 # other's results run side by side where memory allows.
 set -u
 cd "$(dirname "$0")/.."
@@ -28,6 +29,12 @@ step() {
   echo "start $name at $(date -u +%H:%M:%S)" > build/signoff_all/$name.started
   if python3 scripts/peak_memory.py build/signoff_all/$name.peak "$@" > "$log" 2>&1; then
     echo "PASS $name ($((SECONDS - start)) s, peak $(cat build/signoff_all/$name.peak))" > build/signoff_all/$name.result
+  elif grep -q "^$name " signoff/pending 2>/dev/null; then
+    {
+      echo "OPEN $name ($((SECONDS - start)) s, peak $(cat build/signoff_all/$name.peak)), listed in signoff/pending:"
+      grep "^$name " signoff/pending | sed 's/^/    /'
+      tail -12 "$log" | sed 's/^/    /'
+    } > build/signoff_all/$name.result
   else
     {
       echo "FAIL $name ($((SECONDS - start)) s, peak $(cat build/signoff_all/$name.peak)), last lines of $log:"
@@ -70,6 +77,7 @@ own_checks() {
     SCAN_TOP_NETLIST=build/a1/veldt_lsu/6_final.v SCAN_BUILD=build/a1/hscan
   step fourstate make a1-fourstate
   step stress make stress
+  step stress_random_masks make stress-random-masks
   step revb_floorplan make revb-check-floorplan
   step revb_flat_timing make flat-timing FLAT_TOP=build/revb/veldt_lsu FLAT_BLOCK=build/revb/lsu_slice \
     FLAT_TIMING=build/revb/flat_timing
@@ -110,17 +118,22 @@ top_step signoff_top_revb signoff_slice_revb signoff run signoff/veldt_lsu_revb.
 
 echo
 passed=$(grep -l '^PASS ' build/signoff_all/*.result | wc -l)
+open=$(grep -l '^OPEN ' build/signoff_all/*.result | wc -l)
 failures=$(grep -l '^FAIL ' build/signoff_all/*.result | xargs -r -n1 basename | sed 's/\.result$//')
 failed=$(echo -n "$failures" | grep -c . || true)
 if [ "$failed" -gt 0 ]; then
   echo "failed steps:" $failures
 fi
-echo "$passed passed, $failed failed"
+if [ "$open" -gt 0 ]; then
+  echo "open steps, listed in signoff/pending:" $(grep -l '^OPEN ' build/signoff_all/*.result | xargs -n1 basename | sed 's/\.result$//')
+fi
+echo "$passed passed, $open open, $failed failed"
 
-# a step that left no result failed
+# a step that left no result failed, and an open step leaves the design
+# not signed off
 expected=$(grep -c -E '^ *(top_)?step [a-z0-9_]+ ' "$0")
-if [ $((passed + failed)) -ne "$expected" ]; then
-  echo "$((expected - passed - failed)) of $expected steps left no result"
+if [ $((passed + open + failed)) -ne "$expected" ]; then
+  echo "$((expected - passed - open - failed)) of $expected steps left no result"
   exit 1
 fi
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$open" -eq 0 ]

@@ -1,30 +1,40 @@
 #!/bin/bash
 # Runs the testbench's stress runs, which lie outside sign-off, on revision
-# A's RTL and on revision B's patched copy with CTRL.MIN_BASE set, and ends
-# with the count of passed and failed runs. Revision B's copy is written by
-# make revb-rtl, which make stress runs first.
+# A1's and revision B's patched copies, revision B's with CTRL.MIN_BASE set,
+# and ends with the count of passed and failed runs. make stress runs the
+# interleaved streams, whose bounds the bench holds. make
+# stress-random-masks runs the streams to random words with random masks on
+# eight seeds and holds each to one store a cycle here. The copies are
+# written by make a1-rtl and make revb-rtl, which both targets run first.
 set -u
 cd "$(dirname "$0")/.."
-out=build/stress
+mode=${1:-streams}
+if [ "$mode" = random_masks ]; then
+  out=build/stress_random_masks
+  runs=()
+  for seed in 1 2 3 4 5 6 7 8; do
+    runs+=("+test=random_masks +seed=$seed")
+  done
+else
+  out=build/stress
+  runs=("+test=alternate_streams +seed=1")
+fi
 mkdir -p "$out"
-
-runs=("+test=alternate_streams +seed=1")
-for seed in 1 2 3 4 5 6 7 8; do
-  runs+=("+test=random_masks +seed=$seed")
-done
 
 passed=0
 failed=0
 for revision in a b; do
   if [ "$revision" = a ]; then
-    sources=(-f rtl/veldt_lsu.f)
+    list=build/a1/veldt_lsu.f
+    sources=(-f "$list")
   else
-    sources=(-f build/revb/veldt_lsu.f -DREVISION_B)
-    if [ ! -f build/revb/veldt_lsu.f ]; then
-      echo "FAIL revision B: build/revb/veldt_lsu.f is missing (run make revb-rtl)"
-      failed=$((failed + 1))
-      continue
-    fi
+    list=build/revb/veldt_lsu.f
+    sources=(-f "$list" -DREVISION_B)
+  fi
+  if [ ! -f "$list" ]; then
+    echo "FAIL revision $revision: $list is missing (run make a1-rtl revb-rtl)"
+    failed=$((failed + 1))
+    continue
   fi
   obj="$out/obj_$revision"
   if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -40,13 +50,26 @@ for revision in a b; do
     # shellcheck disable=SC2086
     timeout 300 "$obj/bench" $run +period_ns=0.909 > "$out/$name.log" 2>&1
     grep '^FIGURE' "$out/$name.log" | sed "s/^/revision $revision: /"
-    if [ "$(grep -c '^BENCH PASS' "$out/$name.log")" -eq 1 ] && ! grep -q 'BENCH FAIL' "$out/$name.log"; then
-      passed=$((passed + 1))
-      echo "PASS $name"
-    else
+    if [ "$(grep -c '^BENCH PASS' "$out/$name.log")" -ne 1 ] || grep -q 'BENCH FAIL' "$out/$name.log"; then
       failed=$((failed + 1))
       echo "FAIL $name: $(grep -m1 'BENCH FAIL' "$out/$name.log")"
+      continue
     fi
+    if [ "$mode" = random_masks ]; then
+      rate=$(awk '$1 == "FIGURE" && $2 == "store_rate_random_masks" { print $3 }' "$out/$name.log")
+      if [ -z "$rate" ]; then
+        failed=$((failed + 1))
+        echo "FAIL $name: no store_rate_random_masks figure"
+        continue
+      fi
+      if awk -v rate="$rate" 'BEGIN { exit !(rate < 1.0) }'; then
+        failed=$((failed + 1))
+        echo "FAIL $name: $rate stores a cycle, below one store a cycle"
+        continue
+      fi
+    fi
+    passed=$((passed + 1))
+    echo "PASS $name"
   done
 done
 echo "$passed passed, $failed failed"

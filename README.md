@@ -52,7 +52,7 @@ another source. The tops rest on the slices' timing views.
 | top hold, every corner, both modes | slack >= 0 | +3.3 ps (SS), +6.5 (TT), +4.2 (FF) | +22.8 ps (SS), +12.2 (TT), +3.2 (FF) | sign-off `slack` |
 | top port-register skew at SS | 45.45 ps | 29.2 ps | 29.2 ps | sign-off `clocks` |
 | store rate, resident stores, 2 and 4 cores | >= 1.0 a cycle | 1.016 | 1.016 with MIN_BASE set | bench `workload` |
-| store rate, 4 resident streams to random words with random non-zero masks | 1.0 a cycle | 0.968 to 0.985, a miss: words still to drain when a core opens its next block go to the write-back buffer, and the next core's new block waits for it | the same with MIN_BASE set, a miss of the same cause | `make stress` at `e1402cd`, seeds 1 to 8 |
+| store rate, 4 resident streams to random words with random non-zero masks | 1.0 a cycle | 0.968 to 0.985, a miss, open in `signoff/pending`: words still to drain when a core opens its next block go to the write-back buffer, and the next core's new block waits for it | the same with MIN_BASE set, a miss of the same cause | `make stress` at `e1402cd`, seeds 1 to 8 |
 | store rate, alternate words of successive blocks | 1.0 a cycle | 1.050 | 1.050 | bench `workload` |
 | store rate, four interleaved alternate-word streams | 1.0 a cycle | 1.050 at the ports, 1.000 over whole bursts | 1.050 and 1.000 with MIN_BASE set | `make stress`, whole run |
 | store rate, the same streams into tiles just cleared | 1.0 a cycle over whole bursts (B) | 0.236 over whole bursts, 0.261 at the ports (listed weakness) | 1.000 over whole bursts, 1.028 at the ports | `make stress`, whole run |
