@@ -4,7 +4,6 @@ REVB_SLICE ?= $(REVB)/lsu_slice
 REVB_TOP ?= $(REVB)/veldt_lsu
 A1_SLICE := $(A1)/lsu_slice
 A1_TOP := $(A1)/veldt_lsu
-REVB_SLICE_VIEWS := $(REVB_SLICE)/views/lsu_slice.lef $(REVB_SLICE)/views/lsu_slice_SS.lib $(REVB_SLICE)/views/lsu_slice_FF.lib
 
 # slice
 # The ECO takes the place of revision A's floorplan and power grid stages.
@@ -71,47 +70,57 @@ $(eval $(call slice_eco,$(REVB_SLICE)))
 $(eval $(call slice_eco,$(A1_SLICE)))
 $(eval $(call slice_equivalence,$(A1_SLICE),$(A1)/lsu_slice.f))
 
-# revision A1's top, revision A's top stages on its own netlist and slice
-$(eval $(call top_layout,$(A1_TOP),$(A1_SLICE),$(A1)/veldt_lsu.f,$(A1)/rtl.done))
+# revision A1's top netlist, for the sign-off command's proofs
+$(eval $(call top_synth,$(A1_TOP),$(A1)/veldt_lsu.f,$(A1)/rtl.done))
 
-# top
-# Revision A1's final top with revision B's slice views: first the routed
-# repair of the routing stage on both corners (flow/eco_top.tcl, with the
-# hook), then the three rounds of the routed ECO (flow/eco_routed.tcl), each
-# on OpenROAD's extraction of the round before.
-revb_top_env = SDC_FILE=$(TOP_SDC) LEVEL=top DESIGN_NAME=veldt_lsu HOOKS=tools/hooks \
-  SLOW_LIB_FILES="$(call corner_libs,SS) $(REVB_SLICE)/views/lsu_slice_SS.lib" \
-  FAST_LIB_FILES="$(call corner_libs,FF) $(REVB_SLICE)/views/lsu_slice_FF.lib" BLOCK_LEFS=$(REVB_SLICE)/views/lsu_slice.lef
+# tops
+# A top ECO on a routed top: a first stage on the start database, then the
+# three rounds of the routed ECO (flow/eco_routed.tcl), each on OpenROAD's
+# extraction of the stage before. Revision A1's first stage makes the port
+# mends in cells on revision A's final top (flow/eco_ports.tcl). Revision B's
+# is the routed repair of the routing stage on both corners, on revision
+# A1's final top with revision B's slice views (flow/eco_top.tcl, with the
+# hook).
+eco_top_env = SDC_FILE=$(TOP_SDC) LEVEL=top DESIGN_NAME=veldt_lsu HOOKS=tools/hooks \
+  SLOW_LIB_FILES="$(call corner_libs,SS) $(1)/views/lsu_slice_SS.lib" \
+  FAST_LIB_FILES="$(call corner_libs,FF) $(1)/views/lsu_slice_FF.lib" BLOCK_LEFS=$(1)/views/lsu_slice.lef
 
-_ := $(call inputs_stamp,$(REVB_TOP)/eco.inputs,flow/settings.tcl flow/eco_top.tcl tools/hooks/routed_repair.tcl flow/extract.tcl flow/eco_routed.tcl flow/vt_mix.tcl $(TOP_SDC))
+# $(1) top folder, $(2) slice folder, $(3) start database, $(4) first stage's
+# script, $(5) first stage's name
+define top_eco
+_ := $(call inputs_stamp,$(1)/eco.inputs,flow/settings.tcl $(4) tools/hooks/routed_repair.tcl flow/extract.tcl flow/eco_routed.tcl flow/vt_mix.tcl $(TOP_SDC))
 
-$(REVB_TOP)/6_0_repair.odb: $(A1_TOP)/6_final.odb $(REVB_SLICE_VIEWS) $(REVB_TOP)/eco.inputs
-	mkdir -p $(REVB_TOP)/logs $(REVB_TOP)/reports
-	@$(call run_laypnr,$(REVB_TOP),flow/eco_top.tcl,6_0_repair,$(revb_top_env) START_DB=$(A1_TOP)/6_final.odb ECO_OUT=6_0_repair)
-	@grep -E '^(eco_top|vt_mix|worst slack)' $(REVB_TOP)/logs/6_0_repair.log
-$(REVB_TOP)/6_0_repair.def: $(REVB_TOP)/6_0_repair.odb ;
-$(REVB_TOP)/6_0_repair.rcx.spef: $(REVB_TOP)/6_0_repair.odb
-	@$(call run_extract,$(REVB_TOP),$(REVB_TOP)/6_0_repair.def,$@,$(REVB_SLICE)/views/lsu_slice.lef,extract_6_0)
-$(REVB_TOP)/6_1_setup.odb: $(REVB_TOP)/6_0_repair.rcx.spef
-	@$(call eco_round,$(REVB_TOP),$(REVB_TOP)/6_0_repair.odb,$<,6_1_setup,$(revb_top_env),ECO_CORNER=slow ECO_GATES=0)
-$(REVB_TOP)/6_1_setup.def: $(REVB_TOP)/6_1_setup.odb ;
-$(REVB_TOP)/6_1_setup.rcx.spef: $(REVB_TOP)/6_1_setup.odb
-	@$(call run_extract,$(REVB_TOP),$(REVB_TOP)/6_1_setup.def,$@,$(REVB_SLICE)/views/lsu_slice.lef,extract_6_1)
-$(REVB_TOP)/6_2_hold.odb: $(REVB_TOP)/6_1_setup.rcx.spef
-	@$(call eco_round,$(REVB_TOP),$(REVB_TOP)/6_1_setup.odb,$<,6_2_hold,$(revb_top_env),ECO_CORNER=fast ECO_GATES=0)
-$(REVB_TOP)/6_2_hold.def: $(REVB_TOP)/6_2_hold.odb ;
-$(REVB_TOP)/6_2_hold.rcx.spef: $(REVB_TOP)/6_2_hold.odb
-	@$(call run_extract,$(REVB_TOP),$(REVB_TOP)/6_2_hold.def,$@,$(REVB_SLICE)/views/lsu_slice.lef,extract_6_2)
-$(REVB_TOP)/6_final.odb: $(REVB_TOP)/6_2_hold.rcx.spef
-	@$(call eco_round,$(REVB_TOP),$(REVB_TOP)/6_2_hold.odb,$<,6_final,$(revb_top_env),ECO_CORNER=slow ECO_GATES=0)
-$(REVB_TOP)/6_final.def $(REVB_TOP)/6_final.v: $(REVB_TOP)/6_final.odb ;
-$(REVB_TOP)/6_final.spef: $(REVB_TOP)/6_final.odb
-	@$(call run_extract,$(REVB_TOP),$(REVB_TOP)/6_final.def,$@,$(REVB_SLICE)/views/lsu_slice.lef,extract_6_final)
+$(1)/$(5).odb: $(3) $(2)/views/lsu_slice.lef $(2)/views/lsu_slice_SS.lib $(2)/views/lsu_slice_FF.lib $(1)/eco.inputs
+	mkdir -p $(1)/logs $(1)/reports
+	@$$(call run_laypnr,$(1),$(4),$(5),$$(call eco_top_env,$(2)) START_DB=$(3) ECO_OUT=$(5))
+	@grep -E '^(eco_top|eco_ports|vt_mix|worst slack)' $(1)/logs/$(5).log
+$(1)/$(5).def: $(1)/$(5).odb ;
+$(1)/$(5).rcx.spef: $(1)/$(5).odb
+	@$$(call run_extract,$(1),$(1)/$(5).def,$$@,$(2)/views/lsu_slice.lef,extract_6_0)
+$(1)/6_1_setup.odb: $(1)/$(5).rcx.spef
+	@$$(call eco_round,$(1),$(1)/$(5).odb,$$<,6_1_setup,$$(call eco_top_env,$(2)),ECO_CORNER=slow ECO_GATES=0)
+$(1)/6_1_setup.def: $(1)/6_1_setup.odb ;
+$(1)/6_1_setup.rcx.spef: $(1)/6_1_setup.odb
+	@$$(call run_extract,$(1),$(1)/6_1_setup.def,$$@,$(2)/views/lsu_slice.lef,extract_6_1)
+$(1)/6_2_hold.odb: $(1)/6_1_setup.rcx.spef
+	@$$(call eco_round,$(1),$(1)/6_1_setup.odb,$$<,6_2_hold,$$(call eco_top_env,$(2)),ECO_CORNER=fast ECO_GATES=0)
+$(1)/6_2_hold.def: $(1)/6_2_hold.odb ;
+$(1)/6_2_hold.rcx.spef: $(1)/6_2_hold.odb
+	@$$(call run_extract,$(1),$(1)/6_2_hold.def,$$@,$(2)/views/lsu_slice.lef,extract_6_2)
+$(1)/6_final.odb: $(1)/6_2_hold.rcx.spef
+	@$$(call eco_round,$(1),$(1)/6_2_hold.odb,$$<,6_final,$$(call eco_top_env,$(2)),ECO_CORNER=slow ECO_GATES=0)
+$(1)/6_final.def $(1)/6_final.v: $(1)/6_final.odb ;
+$(1)/6_final.spef: $(1)/6_final.odb
+	@$$(call run_extract,$(1),$(1)/6_final.def,$$@,$(2)/views/lsu_slice.lef,extract_6_final)
 
-$(REVB_TOP)/final.def: $(REVB_TOP)/6_final.def
-	cp $< $@
-$(REVB_TOP)/final.gds: $(REVB_TOP)/6_final.def $(REVB_SLICE)/final.gds flow/gds_merge.py
-	@$(call run_gds_merge,$<,$@,$(CELL_LEFS) $(REVB_SLICE)/views/lsu_slice.lef,$(CELL_GDS) $(REVB_SLICE)/final.gds)
+$(1)/final.def: $(1)/6_final.def
+	cp $$< $$@
+$(1)/final.gds: $(1)/6_final.def $(2)/final.gds flow/gds_merge.py
+	@$$(call run_gds_merge,$$<,$$@,$$(CELL_LEFS) $(2)/views/lsu_slice.lef,$$(CELL_GDS) $(2)/final.gds)
+endef
+
+$(eval $(call top_eco,$(A1_TOP),$(A1_SLICE),$(TOP)/6_final.odb,flow/eco_ports.tcl,6_0_ports))
+$(eval $(call top_eco,$(REVB_TOP),$(REVB_SLICE),$(A1_TOP)/6_final.odb,flow/eco_top.tcl,6_0_repair))
 
 .PHONY: revb-slice-eco revb-slice-place revb-slice-cts revb-slice-route revb-slice-final revb-slice-views
 .PHONY: revb-top-final
@@ -130,21 +139,18 @@ revb-check-floorplan: $(REVB_SLICE)/3_place.def $(REVB_SLICE)/final.def $(REVB_S
 	UTILIZATION=report $(call check_floorplan,slice,$(REVB_SLICE)/3_place.def,,$(REVB_SLICE)/2_pdn.def)
 	UTILIZATION=report $(call check_floorplan,slice,$(REVB_SLICE)/final.def,,$(REVB_SLICE)/2_pdn.def)
 
-.PHONY: a1-slice-place a1-slice-equivalence a1-slice-final a1-slice-views a1-top-place a1-top-final a1-check-floorplan
+.PHONY: a1-slice-place a1-slice-equivalence a1-slice-final a1-slice-views a1-top-final a1-check-floorplan
 a1-slice-place: $(A1_SLICE)/3_place.odb
 a1-slice-equivalence: $(A1_SLICE)/eqcheck/report.json
-a1-top-place: $(A1_TOP)/3_place.odb
 a1-slice-final: $(A1_SLICE)/final.def $(A1_SLICE)/final.gds a1-slice-views
 a1-slice-views: $(A1_SLICE)/views/lsu_slice_SS.lib $(A1_SLICE)/views/lsu_slice_TT.lib $(A1_SLICE)/views/lsu_slice_FF.lib
 a1-top-final: $(A1_TOP)/final.def $(A1_TOP)/final.gds $(A1_TOP)/6_final.spef
 
-# revision A1 held to the floorplan and scan targets, placed (CI) and also
-# routed (make signoff), at both levels
-.PHONY: a1-check-floorplan-slice a1-check-floorplan-top
+# revision A1 held to the floorplan and scan targets, the slice placed (CI)
+# and both levels routed (make signoff)
+.PHONY: a1-check-floorplan-slice
 a1-check-floorplan-slice: $(A1_SLICE)/3_place.def $(A1_SLICE)/2_pdn.def
 	$(call check_floorplan,slice,$(A1_SLICE)/3_place.def,,$(A1_SLICE)/2_pdn.def)
-a1-check-floorplan-top: $(A1_TOP)/3_place.def $(A1_SLICE)/views/lsu_slice.lef
-	$(call check_floorplan,top,$(A1_TOP)/3_place.def,$(A1_SLICE)/views/lsu_slice.lef)
-a1-check-floorplan: a1-check-floorplan-slice a1-check-floorplan-top $(A1_SLICE)/final.def $(A1_TOP)/final.def
+a1-check-floorplan: a1-check-floorplan-slice $(A1_SLICE)/final.def $(A1_TOP)/final.def
 	$(call check_floorplan,slice,$(A1_SLICE)/final.def,,$(A1_SLICE)/2_pdn.def)
 	$(call check_floorplan,top,$(A1_TOP)/final.def,$(A1_SLICE)/views/lsu_slice.lef)

@@ -184,11 +184,23 @@ top_layout_env = NETLIST=$(1)/synth.v SDC_FILE=$(TOP_SDC) LEVEL=top DESIGN_NAME=
 eco_round = $(call run_laypnr,$(1),flow/eco_routed.tcl,$(4),$(5) START_DB=$(2) SPEF_FILE=$(3) ECO_OUT=$(4) $(6)) \
   && grep -E '^(eco_routed: [^u]|vt_mix)' $(1)/logs/$(4).log
 
+# a top's synthesis
+# $(1) top folder, $(2) file list, $(3) what the file list is made by
+define top_synth
+_ := $(call inputs_stamp,$(1)/synth.inputs,$(2) $(call list_sources,$(2)) tools/synth_top.tcl $(TOP_SDC))
+
+$(1)/synth.done: $(1)/synth.inputs $(3)
+	mkdir -p $(1)/logs $(1)/synth
+	@$$(call run_gatesyn,$(1),tools/synth_top.tcl,$(2))
+	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(1)/logs/synth.log | tee $(1)/synth/results.txt
+	$$(call keep_if_changed,$(1)/synth/synth.v,$(1)/synth.v)
+	touch $$@
+$(1)/synth.v: $(1)/synth.done ;
+endef
+
 # one top, from its netlist to GDS
-# $(1) top folder, $(2) slice folder, $(3) file list, $(4) what the file list
-# is made by
+# $(1) top folder, $(2) slice folder
 define top_layout
-_ := $(call inputs_stamp,$(1)/synth.inputs,$(3) $(call list_sources,$(3)) tools/synth_top.tcl $(TOP_SDC))
 _ := $(call inputs_stamp,$(1)/floorplan.inputs,flow/settings.tcl flow/top_floorplan.tcl flow/top_side_pins.tcl flow/scan_swap.tcl $(TOP_SDC))
 _ := $(call inputs_stamp,$(1)/pdn.inputs,flow/settings.tcl flow/top_pdn.tcl)
 _ := $(call inputs_stamp,$(1)/place.inputs,flow/settings.tcl flow/top_place.tcl flow/scan_stitch.tcl flow/vt_mix.tcl $(TOP_SDC))
@@ -196,14 +208,6 @@ _ := $(call inputs_stamp,$(1)/cts.inputs,flow/settings.tcl flow/top_cts.tcl flow
 _ := $(call inputs_stamp,$(1)/route.inputs,flow/settings.tcl flow/route.tcl flow/vt_mix.tcl tools/hooks/routed_repair.tcl $(TOP_SDC))
 _ := $(call inputs_stamp,$(1)/finish.inputs,flow/settings.tcl flow/finish.tcl flow/vt_mix.tcl $(TOP_SDC))
 _ := $(call inputs_stamp,$(1)/eco.inputs,flow/settings.tcl flow/extract.tcl flow/eco_routed.tcl flow/vt_mix.tcl $(TOP_SDC))
-
-$(1)/synth.done: $(1)/synth.inputs $(4)
-	mkdir -p $(1)/logs $(1)/synth
-	@$$(call run_gatesyn,$(1),tools/synth_top.tcl,$(3))
-	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(1)/logs/synth.log | tee $(1)/synth/results.txt
-	$$(call keep_if_changed,$(1)/synth/synth.v,$(1)/synth.v)
-	touch $$@
-$(1)/synth.v: $(1)/synth.done ;
 
 $(1)/1_floorplan.odb: $(1)/synth.v $(2)/views/lsu_slice.lef $(2)/views/lsu_slice_SS.lib $(1)/floorplan.inputs
 	mkdir -p $(1)/logs $(1)/reports
@@ -264,7 +268,8 @@ $(1)/3_place.png: $(1)/3_place.def $(2)/views/lsu_slice.lef flow/picture.tcl
 	@$$(call run_picture,$(1)/3_place.def,$$@,$(2)/views/lsu_slice.lef)
 endef
 
-$(eval $(call top_layout,$(TOP),$(SLICE),$(TOP_LIST),))
+$(eval $(call top_synth,$(TOP),$(TOP_LIST),))
+$(eval $(call top_layout,$(TOP),$(SLICE)))
 
 
 # floorplan and scan targets
