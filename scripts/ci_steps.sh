@@ -52,7 +52,7 @@ slice_function_steps() {
   step revb_function make revb-bench
 }
 
-# layout steps, revision A1's ECO on revision A's placed slice
+# layout steps, revision A1's slice ECO on revision A's slice
 layout_steps() {
   # slice flow through global placement, its proof and its floorplan
   step slice_flow make a1-slice-place
@@ -60,14 +60,15 @@ layout_steps() {
   step slice_floorplan make a1-check-floorplan-slice
   step floorplan_bad_input make check-floorplan-bad
 
-  # top flow through global placement and its floorplan
-  step slice_views make a1-slice-views
-  step top_flow make a1-top-place
-  step top_floorplan make a1-check-floorplan-top
+  # revision A's top, the start of revision A1's top ECO, through global
+  # placement and its floorplan
+  step slice_views make slice-views
+  step top_flow make top-place
+  step top_floorplan make check-floorplan-top
 
   # constraints and taps before routing
   step signoff_slice_early signoff run signoff/lsu_slice_a1.toml --early build/a1/lsu_slice/3_place.def
-  step signoff_top_early signoff run signoff/veldt_lsu_a1.toml --early build/a1/veldt_lsu/3_place.def
+  step signoff_top_early signoff run signoff/veldt_lsu.toml --early build/veldt_lsu/3_place.def
 }
 
 copy_steps

@@ -64,5 +64,5 @@ reason = "scan_en is held at 0 in func, so a scan input reaches no register's da
 
 [frozen]
 start = "build/veldt_lsu/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "revision A1's top is placed, clocked and routed again from its own netlist by revision A's stages, in revision A's outline and pins and with the slices at their places"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+reason = "revision A1's top is a cell ECO on revision A's final top: eleven cells make the port mends and the routed repair resizes and adds cells around them, so netlist, placement and base_layers are not kept, while ports, pins, outline and clock tree are"
