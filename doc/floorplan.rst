@@ -531,6 +531,55 @@ as inside when its centre is. The placement stages legalize once at their
 end, because repair buffers of the timing-driven placer can otherwise land
 in a blockage.
 
+Revision A1
+-----------
+
+Revision A1 is laid out as ECOs on revision A's databases, which make
+rebuilds from the frozen RTL and scripts, in ``build/a1/``.
+
+The slice is revision B's slice ECO on revision A1's netlist: revision A's
+power grid stage keeps outline, rows, pins, memories, taps and grid, the
+ECO builds the new netlist's cells and nets, and revision A's placement,
+clock tree, routing, fill and view stages run in ``build/a1/lsu_slice``.
+The netlist differs from revision A's by the slice's mend, and places at
+43.7% of the core less memories against revision A's 43.4%.
+
+The top is a cell ECO on revision A's final top (``flow/eco_ports.tcl``),
+because a new run of revision A's top stages on revision A1's netlist
+missed the port-register skew: its egress 0 clock gates kept both their
+buffers and their registers lay 50.2 ps after the mean clock arrival
+(limit 45.45 ps). The ECO keeps revision A's places, clock tree and wires,
+and adds the mends in cells:
+
+=====================================  ======================================
+mend                                   cells
+=====================================  ======================================
+core port ready in the first cycle     an AND of the port's ready and the
+of the synchronized reset              synchronized reset before the ready's
+                                       port buffer, each core
+core port valid likewise               an AND after the valid's port buffer,
+                                       so every load sees the gated valid,
+                                       each core
+the synchronized reset at the ports    a line of BUFx12f from the
+                                       synchronizer's last flop, one every
+                                       120 um, and an INVx8 beside the port,
+                                       each core
+register port request gate             an AND of the raised request and the
+                                       inverted request level in place of
+                                       the AO21 that also took the reset
+=====================================  ======================================
+
+The reset takes a line of its own, because the synchronizer's last flop
+stands beside ``rst_n`` at the middle of the south edge, has only a weak
+inverted output, and drives the reset tree of the top's registers, whose
+leaves arrive too late for a port path. Taken from the tree beside each
+port, the reset missed setup by 148 ps, and through one inverter on the
+flop for each port by 27 ps, the flop's output then having a slew of
+244 ps. Only the new nets and the nets of moved cells are routed. The three
+rounds of section Routed ECO follow on the ECO's extraction, without the
+clock gate give-back. Revision B's top is revision B's top ECO started from
+revision A1's final top.
+
 Revision B
 ----------
 
@@ -614,10 +663,10 @@ estimates. ``make revb-check-floorplan`` holds the placed and routed slice
 to the floorplan and scan targets, with its utilization counted from the
 ECO's power grid stage DEF.
 
-Revision B's top starts from revision A's final top
-(``build/veldt_lsu/6_final.odb``) with revision B's slice views: the slice's
-abstract is the same as revision A's, byte for byte, so only the slices'
-Liberty is new. The routed repair of the routing stage runs first on both
+Revision B's top starts from revision A1's final top
+(``build/a1/veldt_lsu/6_final.odb``) with revision B's slice views: the
+slice's abstract is the same as revision A's, byte for byte, so only the
+slices' Liberty is new. The routed repair of the routing stage runs first on both
 corners (``flow/eco_top.tcl``, with the hook), since the new views cost
 most at hold: the response columns' registers that capture the slices'
 ``rsp_data`` missed by up to 75.3 ps at SS and 61.2 ps at FF. The three

@@ -62,6 +62,7 @@ proc new_cell {master_name name beside} {
   return $inst
 }
 
+# A net is never named as a cell, which a Verilog reader refuses.
 proc new_net {name} {
   return [odb::dbNet_create $::block $name]
 }
@@ -99,12 +100,12 @@ proc reset_for {core beside} {
     set buffer [new_cell_at $::repeater_master eco_reset${core}_$index \
       [expr {$x0 + ($x1 - $x0) * $index / double($stages)}] [expr {$y0 + ($y1 - $y0) * $index / double($stages)}]]
     [$buffer findITerm A] connect $net
-    set net [new_net eco_reset${core}_$index]
+    set net [new_net eco_reset${core}_${index}_out]
     [$buffer findITerm Y] connect $net
   }
   set inverter [new_cell $::reset_master eco_reset$core $beside]
   [$inverter findITerm A] connect $net
-  set reset_net [new_net eco_reset$core]
+  set reset_net [new_net eco_reset${core}_out]
   [$inverter findITerm Y] connect $reset_net
   puts [format "eco_ports: core %d takes the reset through %d buffers over %.0f um" $core $stages \
     [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]]
@@ -122,7 +123,7 @@ for {set core 0} {$core < 4} {incr core} {
   set reset_net [reset_for $core $ready_buffer]
 
   set ready_and [new_cell $and_master eco_ready$core $ready_buffer]
-  set ready_gated [new_net eco_ready$core]
+  set ready_gated [new_net eco_ready${core}_out]
   [$ready_buffer findITerm A] disconnect
   [$ready_and findITerm A] connect $ready_in
   [$ready_and findITerm B] connect $reset_net
@@ -135,7 +136,7 @@ for {set core 0} {$core < 4} {incr core} {
   set valid_buffer [[lindex $valid_loads 0] getInst]
   set valid_net [output_net $valid_buffer]
   set valid_and [new_cell $and_master eco_valid$core $valid_buffer]
-  set valid_gated [new_net eco_valid$core]
+  set valid_gated [new_net eco_valid${core}_out]
   foreach iterm [$valid_net getITerms] {
     if {[$iterm getInst] eq $valid_buffer} continue
     $iterm disconnect
