@@ -6,31 +6,43 @@ databases. Revision A1 and revision B are ECOs on those databases. Their
 RTL changes are patches, which make applies in order to a copy of ``rtl/``
 (Veldt-LSU specification, Revision A1 and Revision B).
 
-====================  ==========  =============================================
-patch                 revisions   contents
-====================  ==========  =============================================
-``revision_a1.patch`` A1          a load behind a head that waits no longer
-                                  counted as arriving, in revision A's slice
-``revision_b.patch``  B           the minimum base: encoder, packer,
-                                  unpacker, decoder, the slice's copy of
-                                  CTRL.MIN_BASE, and the codec unit bench
-``fast_clear.patch``  B           stores into fast-clear blocks, on the copy
-                                  that ``revision_b.patch`` leaves
-``port_resets.patch`` A1, B       the top: the register port's request
-                                  fields are not loaded in reset, and every
-                                  core port closes in the first cycle of the
-                                  synchronized reset
-====================  ==========  =============================================
+=========================  ==========  ========================================
+patch                      revisions   contents
+=========================  ==========  ========================================
+``revision_a1.patch``      A1          a load behind a head that waits no
+                                       longer counted as arriving, in revision
+                                       A's slice, and the slice's protocol
+                                       checks
+``revision_b.patch``       B           the minimum base: encoder, packer,
+                                       unpacker, decoder, the slice's copy of
+                                       CTRL.MIN_BASE, and the codec unit bench
+``fast_clear.patch``       B           stores into fast-clear blocks, on the
+                                       copy that ``revision_b.patch`` leaves
+``revb_assertions.patch``  B           the slice's protocol checks, on the
+                                       copy that ``fast_clear.patch`` leaves
+``port_resets.patch``      A1, B       the top: the register port's request
+                                       fields are not loaded in reset, and
+                                       every core port closes in the first
+                                       cycle of the synchronized reset
+=========================  ==========  ========================================
 
 Revision A1 is ``rtl/`` with ``revision_a1.patch`` and then
 ``port_resets.patch``, in ``build/a1``. Revision B is ``rtl/`` with
-``revision_b.patch``, ``fast_clear.patch`` and then ``port_resets.patch``,
-in ``build/revb``. Revision B's top is therefore revision A1's.
+``revision_b.patch``, ``fast_clear.patch``, ``revb_assertions.patch`` and
+then ``port_resets.patch``, in ``build/revb``. Revision B's top is
+therefore revision A1's.
 
 ``revision_a1.patch`` changes ``lsu_slice.sv``: the term that tells the
 picks a load is about to enter the lookup stage counts a load held in the
 input's spare register only while the head goes ahead, as
-``fast_clear.patch`` does in revision B.
+``fast_clear.patch`` does in revision B. It and ``revb_assertions.patch``
+also put back the protocol checks of ``block_packer.sv`` (capture starts
+only when ready, capture beats come only while expected),
+``block_unpacker.sv`` (sectors arrive only while expected) and
+``response_queue.sv`` (no fourth entry is offered). Each check is armed
+once its ``rst_n`` has been seen low and then high at a clock edge, by an
+``initial`` block that synthesis leaves out, so the netlists do not
+change.
 
 ``port_resets.patch`` changes these files:
 

@@ -1,9 +1,9 @@
 # Patched copies of the frozen RTL and the codec unit bench. Revision A1 is
 # revision A with eco/revision_a1.patch and the top's eco/port_resets.patch.
-# Revision B is revision A with eco/revision_b.patch and eco/fast_clear.patch,
-# then the same top patch.
+# Revision B is revision A with eco/revision_b.patch, eco/fast_clear.patch
+# and eco/revb_assertions.patch, then the same top patch.
 REVB := build/revb
-REVB_PATCHES := eco/revision_b.patch eco/fast_clear.patch eco/port_resets.patch
+REVB_PATCHES := eco/revision_b.patch eco/fast_clear.patch eco/revb_assertions.patch eco/port_resets.patch
 A1 := build/a1
 A1_PATCHES := eco/revision_a1.patch eco/port_resets.patch
 COPY_INPUTS := $(sort $(shell find rtl -type f)) tests/unit/codec_tb.sv
