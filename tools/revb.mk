@@ -7,7 +7,9 @@ $(1)/lsu_slice/synth.done: $(1)/rtl.done tools/synth_slice.tcl $(SLICE_SDC)
 	mkdir -p $(1)/lsu_slice/logs $(1)/lsu_slice/synth
 	@$$(call run_gatesyn,$(1)/lsu_slice,tools/synth_slice.tcl,$(1)/lsu_slice.f)
 	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(1)/lsu_slice/logs/synth.log | tee $(1)/lsu_slice/synth/results.txt
+	$$(call keep_if_changed,$(1)/lsu_slice/synth/synth.v,$(1)/lsu_slice/synth.v)
 	touch $$@
+$(1)/lsu_slice/synth.v: $(1)/lsu_slice/synth.done ;
 endef
 
 $(eval $(call copy_slice_synth,$(REVB)))

@@ -10,7 +10,7 @@ A1_TOP := $(A1)/veldt_lsu
 # Placement, the clock tree, routing, fill and the views are revision A's own
 # stages, run in the revision's own folder, and the clock tree stage adds
 # buffers ahead of the clock gates whose enables arrive late.
-# $(1) slice folder, with its synthesis in $(1)/synth
+# $(1) slice folder, with its synthesized netlist $(1)/synth.v
 define slice_eco
 _ := $(call inputs_stamp,$(1)/netlist.inputs,flow/settings.tcl flow/eco_netlist.tcl $(SLICE_SDC))
 _ := $(call inputs_stamp,$(1)/eco.inputs,flow/settings.tcl flow/eco_slice.tcl flow/scan_swap.tcl $(SLICE_SDC))
@@ -20,9 +20,9 @@ _ := $(call inputs_stamp,$(1)/route.inputs,flow/settings.tcl flow/route.tcl flow
 _ := $(call inputs_stamp,$(1)/finish.inputs,flow/settings.tcl flow/finish.tcl flow/vt_mix.tcl $(SLICE_SDC))
 _ := $(call inputs_stamp,$(1)/views.inputs,flow/settings.tcl flow/write_views.tcl $(SLICE_SDC))
 
-$(1)/eco_netlist.txt: $(1)/synth.done $(1)/netlist.inputs
+$(1)/eco_netlist.txt: $(1)/synth.v $(1)/netlist.inputs
 	mkdir -p $(1)/logs $(1)/reports
-	@$$(call run_laypnr,$(1),flow/eco_netlist.tcl,2_eco_netlist,$$(slice_env) NETLIST=$(1)/synth/synth.v)
+	@$$(call run_laypnr,$(1),flow/eco_netlist.tcl,2_eco_netlist,$$(slice_env) NETLIST=$(1)/synth.v)
 	@$$(call check_matches,$(1)/logs/2_eco_netlist.log)
 	@grep -E '^eco_netlist' $(1)/logs/2_eco_netlist.log
 
