@@ -4953,6 +4953,71 @@ module veldt_lsu_tb;
     flush_and_check();
   endtask
 
+  // Four cores store one pixel into words 0, 2, 4 and 6 of successive blocks
+  // of their own resident tiles, 256 stores a core, first alone and then
+  // with 64 loads of a fifth resident tile, one in every 16 stores of each
+  // core. Core k loads in every fourth round of 16 stores, starting at round
+  // k, so that one load falls in each round. Each load goes between two
+  // stores of its core, so both windows open and close on stores. The
+  // stress script holds the figure to the bound.
+  task automatic run_load_cost();
+    bit [29:0] resident [4];
+    bit [29:0] loaded;
+    longint span [2];
+    real whole_words;
+    real cost;
+
+    phase = "load cost, start";
+    start_run(32'h8000_0000, 32'h40C0_2080);
+`ifdef REVISION_B
+    set_minimum_base(1'b1);
+`endif
+
+    // five resident tiles, every block DIRTY
+    for (int core = 0; core < 4; core++) begin
+      resident[core] = tile_at(0, 'h40 + core);
+      void'(traffic.clear(core, resident[core]));
+    end
+    wait_idle();
+
+    // Core 0 alone writes the fifth tile, and its own load then shows the
+    // writes served, so that every core's later loads of the tile are
+    // checked.
+    loaded = tile_at(0, 'h44);
+    void'(traffic.clear(0, loaded));
+    for (int word = 0; word < 64; word++) begin
+      void'(traffic.store(0, word_at(loaded, word / 8, word % 8), 16'hFFFF, traffic.themed_word(loaded)));
+    end
+    void'(traffic.load(0, word_at(loaded, 7, 7)));
+    wait_idle();
+    cycles(100);
+    resident_stores(resident, 4, whole_words);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      phase = pass == 0 ? "load cost, streams alone" : "load cost, streams with loads";
+      board.start_rate();
+      for (int round = 0; round < 64; round++) begin
+        for (int word = 0; word < 8; word += 2) begin
+          for (int core = 0; core < 4; core++) begin
+            if (pass == 1 && word == 4 && round % 4 == core) begin
+              void'(traffic.load(core, word_at(loaded, source.below(8), source.below(8))));
+            end
+            void'(traffic.store(core, word_at(resident[core], round % 8, word), 16'h000F << (4 * source.below(4)),
+                                traffic.themed_word(resident[core])));
+          end
+        end
+      end
+      wait_idle();
+      void'(board.stop_rate());
+      span[pass] = board.rate_last - board.rate_first;
+      $display("%s: %0d stores, first to last in %0d cycles", phase, board.rate_count, span[pass]);
+      cycles(100);
+    end
+    cost = real'(span[1] - span[0]) / 64.0;
+    $display("FIGURE load_cost_in_streams %0.3f", cost);
+    flush_and_check();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
@@ -4965,6 +5030,7 @@ module veldt_lsu_tb;
       "register_reset": run_register_reset();
       "alternate_streams": run_alternate_streams();
       "random_masks": run_random_masks();
+      "load_cost": run_load_cost();
       "fast_clear": run_fast_clear();
       "counterexamples": run_counterexamples();
       default: fail($sformatf("unknown test %s", test_name));
