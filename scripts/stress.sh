@@ -2,7 +2,8 @@
 # Runs the testbench's stress runs, which lie outside sign-off, on revision
 # A1's and revision B's patched copies, revision B's with CTRL.MIN_BASE set,
 # and ends with the count of passed and failed runs. make stress runs the
-# interleaved streams, whose bounds the bench holds. make
+# interleaved streams, whose bounds the bench holds, and the loads inserted
+# in them on eight seeds, each held here to two cycles a load. make
 # stress-random-masks runs the streams to random words with random masks on
 # eight seeds and holds each to one store a cycle here. The copies are
 # written by make a1-rtl and make revb-rtl, which both targets run first.
@@ -18,6 +19,9 @@ if [ "$mode" = random_masks ]; then
 else
   out=build/stress
   runs=("+test=alternate_streams +seed=1")
+  for seed in 1 2 3 4 5 6 7 8; do
+    runs+=("+test=load_cost +seed=$seed")
+  done
 fi
 mkdir -p "$out"
 
@@ -65,6 +69,19 @@ for revision in a b; do
       if awk -v rate="$rate" 'BEGIN { exit !(rate < 1.0) }'; then
         failed=$((failed + 1))
         echo "FAIL $name: $rate stores a cycle, below one store a cycle"
+        continue
+      fi
+    fi
+    if [[ $run == *load_cost* ]]; then
+      cost=$(awk '$1 == "FIGURE" && $2 == "load_cost_in_streams" { print $3 }' "$out/$name.log")
+      if [ -z "$cost" ]; then
+        failed=$((failed + 1))
+        echo "FAIL $name: no load_cost_in_streams figure"
+        continue
+      fi
+      if awk -v cost="$cost" 'BEGIN { exit !(cost > 2.0) }'; then
+        failed=$((failed + 1))
+        echo "FAIL $name: $cost cycles a load, above two cycles a load"
         continue
       fi
     fi
