@@ -594,9 +594,19 @@ The interleaved streams then run at 1.050 stores a cycle at the core ports
 loses no cycle to the write-back buffer, whatever the phase of the picks,
 because the buffer takes a move in the cycle in which it writes its last
 word, so a block that moves with a word in flight never holds up the next
-move. A load inserted in the stream costs the stream up to two cycles,
-because the load costs the picks two cycles (Stores) and the stream needs
-every bank cycle.
+move. By the picks' rules a load inserted in the stream costs the stream
+up to two cycles, because the load costs the picks two cycles (Stores) and
+the stream needs every bank cycle. The stress run measures 1.906 to 2.031
+cycles a load on seeds 1 to 8 of revisions A1 and B
+(``load_cost_in_streams``, ``make stress`` at commit ``37d6911``). Seed 4,
+at 2.031 in both revisions, misses the two cycles, and the miss is listed
+as open. The two lost picks leave words in the entries that move next, so
+the write-back buffer has read-merge-writes to make. Stores that open a
+block then wait for the buffer, and a load waits in the lookup stage while
+the buffer holds its bank. On seeds 1, 4 and 8 of revision A1, slice 0's
+stores waited 46 cycles in every seed and its 64 loads spent 80, 84 and 76
+cycles in the lookup stage, which together are exactly the added cycles.
+These counts were read by a probe that is not kept in the bench.
 
 In revision A, and in revision B before release 1.1, the bound holds only
 while the streams' blocks are CLEAN or DIRTY. After a CLEAR, or in a tile
@@ -1049,8 +1059,8 @@ Throughput figures
 ------------------
 
 The top-level testbench prints these figures, each measured at the top's
-ports. The workload prints the first three and the stress run
-(``make stress``) the last.
+ports. The workload prints the first three, and the stress runs print
+the last two.
 
 ``FIGURE store_rate``
    In the resident-store phase two and then four cores store back-to-back
@@ -1072,6 +1082,18 @@ ports. The workload prints the first three and the stress run
    cycle in which its request is accepted to the first cycle in which its
    response is valid. The figure is the largest over the phase. Its limit
    is 8.
+
+``FIGURE load_cost_in_streams``
+   Four cores each store one pixel into words 0, 2, 4 and 6 of successive
+   blocks of their own resident tile, all four tiles in one slice with
+   every block DIRTY, 256 stores a core. The streams run once alone and
+   once with 64 loads of a fifth resident tile of the slice, one in every
+   16 stores of each core. Each run's length is ``t_last - t_first`` over
+   its store acceptances, taken as for ``store_rate``, and the figure is
+   the difference of the two lengths divided by 64. Its limit is 2.0
+   cycles a load, which the picks' rules give (Interleaved partial
+   stores). ``make stress`` runs seeds 1 to 8 of each revision and fails
+   on a seed above the limit.
 
 ``FIGURE store_rate_random_masks``
    Four cores each store into their own resident tile, all four tiles in
