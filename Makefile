@@ -13,13 +13,14 @@ include eco/eco.mk
 include tools/revb.mk
 include tools/revb_layout.mk
 
-.PHONY: help designs lint unit bench stress stress-random-masks image-compare image-compare-bad ci signoff signoff-release slice-sources top-sources
+.PHONY: help designs lint unit bench stress stress-random-masks stress-load-cost image-compare image-compare-bad ci signoff signoff-release slice-sources top-sources
 
 help:
 	@echo "make lint       lint both levels"
 	@echo "make bench      testbench through the sign-off command, revision A1"
 	@echo "make stress     stress runs outside sign-off"
 	@echo "make stress-random-masks   streams to random words with random masks, held to one store a cycle"
+	@echo "make stress-load-cost      loads inserted in the interleaved streams, held to two cycles a load"
 	@echo "make image-compare       revision B's L2 image against revision A's with MIN_BASE at 0"
 	@echo "make ci         what CI runs on every landing"
 	@echo "make model      protocol models (outside CI)"
@@ -74,6 +75,10 @@ stress: $(REVB)/rtl.done $(A1)/rtl.done
 # streams to random words with random masks, held to one store a cycle
 stress-random-masks: $(REVB)/rtl.done $(A1)/rtl.done
 	scripts/stress.sh random_masks
+
+# loads inserted in the interleaved streams, held to two cycles a load
+stress-load-cost: $(REVB)/rtl.done $(A1)/rtl.done
+	scripts/stress.sh load_cost
 
 # revision B's L2 image against revision A's, with MIN_BASE at 0, outside sign-off
 image-compare: $(REVB)/rtl.done $(A1)/rtl.done

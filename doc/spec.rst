@@ -598,9 +598,9 @@ move. By the picks' rules a load inserted in the stream costs the stream
 up to two cycles, because the load costs the picks two cycles (Stores) and
 the stream needs every bank cycle. The stress run measures 1.906 to 2.031
 cycles a load on seeds 1 to 8 of revisions A1 and B
-(``load_cost_in_streams``, ``make stress`` at commit ``37d6911``). Seed 4,
-at 2.031 in both revisions, misses the two cycles, and the miss is listed
-as open. The two lost picks leave words in the entries that move next, so
+(``load_cost_in_streams``, ``make stress`` at commit ``37d6911``, now
+``make stress-load-cost``). Seed 4, at 2.031 in both revisions, misses the
+two cycles, and the miss is listed as open. The two lost picks leave words in the entries that move next, so
 the write-back buffer has read-merge-writes to make. Stores that open a
 block then wait for the buffer, and a load waits in the lookup stage while
 the buffer holds its bank. On seeds 1, 4 and 8 of revision A1, slice 0's
@@ -1092,8 +1092,8 @@ the last two.
    its store acceptances, taken as for ``store_rate``, and the figure is
    the difference of the two lengths divided by 64. Its limit is 2.0
    cycles a load, which the picks' rules give (Interleaved partial
-   stores). ``make stress`` runs seeds 1 to 8 of each revision and fails
-   on a seed above the limit.
+   stores). ``make stress-load-cost`` runs seeds 1 to 8 of each revision
+   and fails on a seed above the limit.
 
 ``FIGURE store_rate_random_masks``
    Four cores each store into their own resident tile, all four tiles in

@@ -78,6 +78,7 @@ own_checks() {
   step fourstate make a1-fourstate
   step stress make stress
   step stress_random_masks make stress-random-masks
+  step stress_load_cost make stress-load-cost
   step revb_floorplan make revb-check-floorplan
   step revb_flat_timing make flat-timing FLAT_TOP=build/revb/veldt_lsu FLAT_BLOCK=build/revb/lsu_slice \
     FLAT_TIMING=build/revb/flat_timing

@@ -2,11 +2,12 @@
 # Runs the testbench's stress runs, which lie outside sign-off, on revision
 # A1's and revision B's patched copies, revision B's with CTRL.MIN_BASE set,
 # and ends with the count of passed and failed runs. make stress runs the
-# interleaved streams, whose bounds the bench holds, and the loads inserted
-# in them on eight seeds, each held here to two cycles a load. make
-# stress-random-masks runs the streams to random words with random masks on
-# eight seeds and holds each to one store a cycle here. The copies are
-# written by make a1-rtl and make revb-rtl, which both targets run first.
+# interleaved streams, whose bounds the bench holds. make stress-load-cost
+# runs the loads inserted in them on eight seeds, each held here to two
+# cycles a load, and make stress-random-masks the streams to random words
+# with random masks on eight seeds, each held here to one store a cycle. The
+# copies are written by make a1-rtl and make revb-rtl, which the targets run
+# first.
 set -u
 cd "$(dirname "$0")/.."
 mode=${1:-streams}
@@ -16,12 +17,15 @@ if [ "$mode" = random_masks ]; then
   for seed in 1 2 3 4 5 6 7 8; do
     runs+=("+test=random_masks +seed=$seed")
   done
-else
-  out=build/stress
-  runs=("+test=alternate_streams +seed=1")
+elif [ "$mode" = load_cost ]; then
+  out=build/stress_load_cost
+  runs=()
   for seed in 1 2 3 4 5 6 7 8; do
     runs+=("+test=load_cost +seed=$seed")
   done
+else
+  out=build/stress
+  runs=("+test=alternate_streams +seed=1")
 fi
 mkdir -p "$out"
 
