@@ -1,18 +1,21 @@
 HANDOFF := build/handoff
-HANDOFF_REVISIONS ?= reva revb
+HANDOFF_REVISIONS ?= a1 revb
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
-# Revision A comes from the normal build. Revision B's flow fills its own
-# folders with the same file names.
+# Revision A comes from the normal build, the start of the ECOs. Revision
+# A1's and revision B's flows fill their own folders with the same file
+# names.
 REVA_SLICE ?= $(SLICE)
 REVA_TOP ?= $(TOP)
+A1_SLICE ?= build/a1/lsu_slice
+A1_TOP ?= build/a1/veldt_lsu
 REVB_SLICE ?= build/revb/lsu_slice
 REVB_TOP ?= build/revb/veldt_lsu
 
 HANDOFF_SDC := $(foreach level,lsu_slice veldt_lsu,$(HANDOFF_MODES:%=constraints/$(level).%.sdc))
-_ := $(foreach revision,reva revb,$(call inputs_stamp,$(HANDOFF)/stamps/$(revision).views.inputs,flow/write_views.tcl $(TOP_SDC)))
-_ := $(foreach revision,reva revb,$(call inputs_stamp,$(HANDOFF)/stamps/$(revision).handoff.inputs,flow/write_handoff.tcl $(HANDOFF_SDC)))
+_ := $(foreach revision,reva a1 revb,$(call inputs_stamp,$(HANDOFF)/stamps/$(revision).views.inputs,flow/write_views.tcl $(TOP_SDC)))
+_ := $(foreach revision,reva a1 revb,$(call inputs_stamp,$(HANDOFF)/stamps/$(revision).handoff.inputs,flow/write_handoff.tcl $(HANDOFF_SDC)))
 
 # top views, one corner a session
 # $(1) revision, $(2) top folder, $(3) slice folder
@@ -61,14 +64,21 @@ $(eval $(call handoff_sessions,reva,$(REVA_TOP),veldt_lsu,$(REVA_SLICE)/views/ls
 $(eval $(call handoff_level,reva,$(REVA_SLICE),lsu_slice))
 $(eval $(call handoff_level,reva,$(REVA_TOP),veldt_lsu))
 
+$(eval $(call top_views,a1,$(A1_TOP),$(A1_SLICE)))
+$(eval $(call handoff_sessions,a1,$(A1_SLICE),lsu_slice,))
+$(eval $(call handoff_sessions,a1,$(A1_TOP),veldt_lsu,$(A1_SLICE)/views/lsu_slice_SS.lib))
+$(eval $(call handoff_level,a1,$(A1_SLICE),lsu_slice))
+$(eval $(call handoff_level,a1,$(A1_TOP),veldt_lsu))
+
 $(eval $(call top_views,revb,$(REVB_TOP),$(REVB_SLICE)))
 $(eval $(call handoff_sessions,revb,$(REVB_SLICE),lsu_slice,))
 $(eval $(call handoff_sessions,revb,$(REVB_TOP),veldt_lsu,$(REVB_SLICE)/views/lsu_slice_SS.lib))
 $(eval $(call handoff_level,revb,$(REVB_SLICE),lsu_slice))
 $(eval $(call handoff_level,revb,$(REVB_TOP),veldt_lsu))
 
-.PHONY: handoff handoff-reva handoff-revb top-views
+.PHONY: handoff handoff-reva handoff-a1 handoff-revb top-views
 top-views: $(HANDOFF_CORNERS:%=$(TOP)/views/veldt_lsu_%.lib)
 handoff-reva: $(HANDOFF)/reva/lsu_slice/files.md5 $(HANDOFF)/reva/veldt_lsu/files.md5
+handoff-a1: $(HANDOFF)/a1/lsu_slice/files.md5 $(HANDOFF)/a1/veldt_lsu/files.md5
 handoff-revb: $(HANDOFF)/revb/lsu_slice/files.md5 $(HANDOFF)/revb/veldt_lsu/files.md5
 handoff: $(HANDOFF_REVISIONS:%=handoff-%)
