@@ -329,8 +329,11 @@ B           also tries the block minimum    later        ECO on revision A's
             with the same mends
 ==========  ==============================  ===========  =====================
 
-Revisions A1 and B have the same top and differ in the slices alone, in
-the same outline and pins. ``make compare-abstracts`` compares the two
+Revision A is not handed off. Its frozen RTL stops a slice for good when a
+load waits behind a request that waits at the head for cleaning, and its
+core ports can take and lose a request as ``rst_n`` takes hold. Revisions
+A1 and B have the mends. Revisions A1 and B have the same top and differ in
+the slices alone, in the same outline and pins. ``make compare-abstracts`` compares the two
 revisions' slice abstracts pin for pin. It passes only if the macro's size and class, every pin's
 direction, use, layers and shapes in the LEF, and the pin lists of the three
 Liberty views match. It also tabulates, for each bus, how far the setup,

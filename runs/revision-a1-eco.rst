@@ -1,0 +1,120 @@
+Revision A1 ECO
+===============
+
+``revision-a1-eco`` lays out revision A1, revision A with three mends, and
+revision B with the same two mends at the top, as ECOs on revision A's
+databases, and judges the new layouts with the sign-off command's timing,
+logic and clock checks one level at a time. It is the preview before a
+whole ``make signoff`` run and decided how revision A1's top is made.
+
+The mends
+---------
+
+==============================  ==========================  =================
+fault                           mend                        levels
+==============================  ==========================  =================
+revision A's slice stops for    a load held behind a head   revision A1's
+good when a load waits behind   that waits no longer counts slice
+a head that waits for           as arriving, so the picks
+cleaning                        write and the encoder can
+                                clean
+a register write that           the request fields' clock   top of both
+``reg_rst_n`` interrupts can    gate is no longer held      revisions
+write the master's reset        open by the register reset
+values
+a core port takes a request in  the port's ready and the    top of both
+the first cycle of the          skid buffer's input valid   revisions
+synchronized reset and loses it gated by the synchronized
+                                reset
+==============================  ==========================  =================
+
+The slice's deleted protocol checks are put back, armed once their reset
+has been seen low and then high, in revision A1's slice patch and in
+revision B's ``eco/revb_assertions.patch``. The slice netlists of both
+revisions are the same bytes with and without them.
+
+Revision A1's slice
+-------------------
+
+Revision B's slice ECO on revision A1's netlist (50,668 cells, 13,806
+registers after synthesis, against revision A's 51,100 and 13,806) places
+at 43.7% of the core less memories, against revision A's 43.4%. The
+sign-off command's slack and electrical checks on it passed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 428 s
+   PASS  slack        36 of 36 items passed, 429 s
+   figures: period_ns=0.909 setup_slack_ns=0.030695 hold_slack_ns=0.006846
+
+Revision A1's top, a new run
+----------------------------
+
+Revision A's top stages, run again on revision A1's top netlist and slice,
+closed timing but missed the port-register skew at SS:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1446 s
+   FAIL  clocks       15 of 16 items passed, 2863 s
+           fail port_skew/func/SS/clk: 0.050168 ns (at most 0.04545), u_egress0.u_buffer.main_data[129]$_DFF_P_/CLK at 0.6224, mean 0.5722; 27 of 2765 port registers over
+   figures: period_ns=0.909 setup_slack_ns=0.009234 hold_slack_ns=0.004523
+
+The clock gate step had put two buffers ahead of each of egress 0's clock
+gates, and the routed ECO's give-back kept both, because their enables
+had 14.7 and 5.2 ps of slack against buffer delays of 28.4 and 34.1 ps,
+beyond the 10 ps that the setup repair is allowed to win back. In revision
+A's own top the same gates had 37.4 and 31.6 ps and gave one buffer back
+each. The place of egress 0's enable logic is what differs between the
+runs.
+
+Revision A1's top, a cell ECO
+-----------------------------
+
+The top is therefore made on revision A's final top, whose port-register
+skew was 29.2 ps, by ``flow/eco_ports.tcl``, which adds the mends in
+cells and routes only the new nets, and the three rounds of the routed ECO.
+The synchronized reset had to reach the four core ports in time for port
+paths. Three ways of taking it were tried, each judged by the first ECO
+round on the extraction:
+
+=====================================  ===============  ================
+reset taken from                       setup at start   after the repair
+=====================================  ===============  ================
+the reset tree's net beside each port  -148.1 ps        -29.1 ps
+one INVx8 on the synchronizer for      -27.3 ps         -27.3 ps
+each port
+a line of BUFx12f every 120 um from    -27.2 ps         +6.5 ps
+the synchronizer, INVx8 beside the
+port
+=====================================  ===============  ================
+
+The tree's leaves arrive late, and the synchronizer's weak output, loaded
+by four inverters, had a slew of 244 ps and drove wires of up to 450 um at
+a slew of 449 ps. With the buffer line the rounds end at +6.1 ps of setup
+and +3.4 ps of hold in the flow, and the router leaves no violation.
+Revision B's top ECO then starts from this top.
+
+The sign-off command's checks on the two tops:
+
+.. code-block:: text
+
+   revision A1
+   PASS  structure    6 of 6 items passed, 91 s
+   PASS  equiv        6 of 6 items passed, 112 s
+   PASS  rtl          6 of 6 items passed, 117 s
+   PASS  crossings    7 of 7 items passed, 387 s
+   PASS  frozen       5 of 5 items passed, 466 s
+   PASS  electrical   13 of 13 items passed, 2591 s
+   PASS  slack        36 of 36 items passed, 2593 s
+
+   revision B
+   PASS  structure    6 of 6 items passed, 84 s
+   PASS  equiv        6 of 6 items passed, 102 s
+   PASS  rtl          6 of 6 items passed, 110 s
+   PASS  crossings    7 of 7 items passed, 334 s
+   PASS  frozen       6 of 6 items passed, 443 s
+
+The ``rtl`` check proves the ECO's netlist equal to revision A1's RTL, and
+``frozen`` finds revision A's ports, pins, outline and clock tree
+unchanged.

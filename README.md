@@ -27,13 +27,23 @@ without a refill (Veldt-LSU specification, Stores into fast-clear
 blocks). Revision A is release 1.0's, unchanged, and its layouts rebuild
 to release 1.0's figures. Release 1.0 is commit `f5095ad`.
 
+Main after release 1.1 holds revision A1, which takes revision A's place
+on the first stepping, and revision B with the same mends at the top. Both
+are laid out as ECOs, and they are not yet signed off: `make signoff` has
+not run whole on them (section After release 1.1).
+
 The RTL is revision A's, frozen again in the ninth pass (checksum
-`90435c39`). Revision B, the late change, is revision A's RTL with two
-patches, `eco/revision_b.patch` and `eco/fast_clear.patch`, built as an
-ECO on revision A's slice and top databases. The slice outline is
-226.368 x 112.05 um and the die 936.576 x 314.01 um, both fixed at the
-first freeze. Revision A places at 43.4% of the slice's core less
-memories, revision B at 45.7%.
+`90435c39`), and make rebuilds revision A's databases from it, the start
+of every ECO. Revision A1 is revision A's RTL with `eco/revision_a1.patch`
+(the slice's livelock mend and protocol checks) and `eco/port_resets.patch`
+(the top's port mends). Revision B, the late change, is revision A's RTL
+with `eco/revision_b.patch`, `eco/fast_clear.patch`,
+`eco/revb_assertions.patch` and the same top patch. The slices of both are
+ECOs on revision A's slice database, revision A1's top is a cell ECO on
+revision A's routed top, and revision B's top an ECO on revision A1's.
+The slice outline is 226.368 x 112.05 um and the die 936.576 x 314.01 um,
+both fixed at the first freeze. Revision A places at 43.4% of the slice's
+core less memories, revision A1 at 43.7% and revision B at 45.7%.
 
 ## Targets
 
@@ -127,9 +137,11 @@ Open or weak at 1.1, each written down in its run record:
   revision B's top 7, two of them (103 and 104) in the patch's fast-clear
   path, and at revision A's top 6 (run record Release 1.1, Veldt-LSU
   verification).
-- A livelock that revision B's patch removes (a load behind a waiting head
-  cancelling the picks' writes) may exist in revision A's frozen RTL; 79
-  random seeds on revision A did not reproduce it.
+- Revision A's frozen RTL has a livelock: a load held behind a request
+  that waits at the head for cleaning keeps every pick's write cancelled,
+  the encoder that must clean never gets the bank, and the slice stops for
+  good. A short sequence of ordinary requests reproduces it every time.
+  Revision B's patch and revision A1's patch remove it.
 - The slices' timing views come from the place-and-route tool's own
   extraction and may be a few ps optimistic; the routed ECO's margins rest
   on trials; figures through the SRAMs are estimates.
