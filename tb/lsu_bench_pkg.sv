@@ -123,6 +123,7 @@ package lsu_bench_pkg;
     // responses by request order, for directed checks
     logic [127:0] results [4][int];
     longint accepted_at [4][int];
+    longint answered_at [4][int];
 
     // counts
     int loads_checked;
@@ -321,6 +322,7 @@ package lsu_bench_pkg;
       pending_valid[core][tag] = 1'b0;
       outstanding[core]--;
       results[core][load.order] = data;
+      answered_at[core][load.order] = cycle;
       slice = int'(slice_of_word(load.address));
       if (load.order > served[core][slice]) begin
         served[core][slice] = load.order;

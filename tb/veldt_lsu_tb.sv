@@ -1918,6 +1918,133 @@ module veldt_lsu_tb;
     flush_and_check();
   endtask
 
+  // a load behind a waiting head
+
+  // T0's cleaning sends at most 16 beats with every credit at home, and each
+  // completion returns within 40 cycles. The metadata fetch of the ninth
+  // tile and the refill of T7's block each wait at most 30 cycles for their
+  // reads, and four slices share the write channel. Every load is therefore
+  // answered within about 250 cycles of its acceptance, and the limit is 400.
+  localparam int WAITING_HEAD_LIMIT = 400;
+  longint answer_cycles [4];
+
+  // one load a core, -1 for none
+  task automatic answer_within(int orders [4], string what);
+    bit waiting;
+    int waited;
+    for (int core = 0; core < 4; core++) begin
+      answer_cycles[core] = -1;
+    end
+    waited = 0;
+    do begin
+      waiting = 1'b0;
+      for (int core = 0; core < 4; core++) begin
+        if (orders[core] < 0 || answer_cycles[core] >= 0) begin
+          continue;
+        end
+        if (board.answered_at[core].exists(orders[core])) begin
+          answer_cycles[core] = board.answered_at[core][orders[core]] - board.accepted_at[core][orders[core]];
+        end else if (board.accepted_at[core].exists(orders[core]) &&
+                     cycle - board.accepted_at[core][orders[core]] > WAITING_HEAD_LIMIT) begin
+          fail($sformatf("%s: core %0d gets no answer %0d cycles after its load is accepted", what, core,
+                         WAITING_HEAD_LIMIT));
+          answer_cycles[core] = cycle - board.accepted_at[core][orders[core]];
+        end else if (waited > 2 * WAITING_HEAD_LIMIT) begin
+          fail($sformatf("%s: the load of core %0d is not accepted in %0d cycles", what, core, waited));
+          answer_cycles[core] = waited;
+        end else begin
+          waiting = 1'b1;
+        end
+      end
+      if (waiting) begin
+        @(posedge clk);
+        waited++;
+      end
+    end while (waiting);
+  endtask
+
+  // Core k works in a slice of its own. T0 to T6 are open and dirty, T0 the
+  // least recently used, when four requests follow in consecutive cycles: a
+  // whole word into T7, which takes the eighth slot and starts the cleaning
+  // of T0, a pixel into word 2 of a present block, which leaves a pick on a
+  // partly written word, a request that waits at the head for T0's cleaning
+  // and a load of a present block. The waiting request is a CLEAR of T0 for
+  // cores 0 and 2 and a store into a ninth tile for cores 1 and 3.
+  task automatic run_waiting_head();
+    int slices [4] = '{0, 3, 5, 6};
+    bit [29:0] tiles [4][9];
+    bit [35:0] probes [4][3];
+    int first [4];
+    int orders [4];
+    int spread;
+    string waiting;
+
+    phase = "waiting head, start";
+    start_run(32'h9000_0000, 32'h1122_3344);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int index = 0; index < 9; index++) begin
+        tiles[lane][index] = tile_at(slices[lane], 'h700 + 2 * index);
+        traffic.preload_tile(u_l2.image, meta_base, tiles[lane][index]);
+        for (int block = 0; block < 4; block++) begin
+          traffic.preload_block(u_l2.image, meta_base, block_in_tile(tiles[lane][index], block),
+                                1 + (block + index) % 2);
+        end
+      end
+    end
+    resync();
+
+    phase = "waiting head, seven dirty tiles";
+    for (int index = 0; index < 7; index++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int block = 0; block < 4; block++) begin
+          void'(traffic.load(lane, word_at(tiles[lane][index], block, 0)));
+        end
+        for (int block = 0; block < 4; block++) begin
+          void'(traffic.store(lane, word_at(tiles[lane][index], block, 1), 16'h00F0, source.word()));
+        end
+      end
+    end
+    wait_idle();
+    cycles(100);
+
+    phase = "waiting head, four requests";
+    for (int lane = 0; lane < 4; lane++) begin
+      probes[lane][0] = word_at(tiles[lane][7], 0, 0);
+      probes[lane][1] = word_at(tiles[lane][1 + lane], lane, 2);
+      first[lane] = traffic.store(lane, probes[lane][0], 16'hFFFF, source.word());
+      void'(traffic.store(lane, probes[lane][1], 16'h0F00, source.word()));
+      if (lane % 2 == 0) begin
+        probes[lane][2] = word_at(tiles[lane][0], 5, 6);
+        void'(traffic.clear(lane, tiles[lane][0]));
+      end else begin
+        probes[lane][2] = word_at(tiles[lane][8], 2, 4);
+        void'(traffic.store(lane, probes[lane][2], 16'h000F, source.word()));
+      end
+      orders[lane] = traffic.load(lane, word_at(tiles[lane][6 - lane], (lane + 1) % 4, 3 + lane));
+    end
+    answer_within(orders, "the load behind the waiting head");
+    for (int lane = 0; lane < 4; lane++) begin
+      spread = int'(board.accepted_at[lane][orders[lane]] - board.accepted_at[lane][first[lane]]);
+      waiting = lane % 2 == 0 ? "a CLEAR of T0" : "a store into a ninth tile";
+      $display("waiting head: core %0d in slice %0d with %s, four requests accepted over %0d cycles, the load answered in %0d",
+               lane, slices[lane], waiting, spread + 1, answer_cycles[lane]);
+      if (spread != 3) begin
+        fail($sformatf("core %0d: the four requests take %0d cycles at the port, not four in a row", lane,
+                       spread + 1));
+      end
+    end
+
+    // every request's word, read back by its core
+    phase = "waiting head, read back";
+    for (int probe = 0; probe < 3; probe++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        orders[lane] = traffic.load(lane, probes[lane][probe]);
+      end
+      answer_within(orders, "a load of a word that the four requests wrote");
+    end
+    flush_and_check();
+  endtask
+
   // register port
 
   task automatic run_registers();
@@ -4925,6 +5052,7 @@ module veldt_lsu_tb;
       "alternate_streams": run_alternate_streams();
       "fast_clear": run_fast_clear();
       "counterexamples": run_counterexamples();
+      "waiting_head": run_waiting_head();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
