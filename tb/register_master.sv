@@ -42,6 +42,16 @@ module register_master (
   int accesses;
   int dropped;
 
+  // With synchronized_reset set, the master sees reg_rst_n through two flops,
+  // as the design does. It holds an access through the two reg_clk edges
+  // after the pin falls, then lowers reg_req and drives its reset values on
+  // the fields.
+  bit synchronized_reset;
+  bit reset_write;
+  bit [7:0] reset_address;
+  bit [31:0] reset_data;
+  bit [1:0] reset_sync;
+
   initial begin
     reg_req = 1'b0;
     reg_write = 1'b0;
@@ -58,6 +68,11 @@ module register_master (
     previous_rdata = '0;
     accesses = 0;
     dropped = 0;
+    synchronized_reset = 1'b0;
+    reset_write = 1'b0;
+    reset_address = '0;
+    reset_data = '0;
+    reset_sync = 2'b00;
   end
 
   // handshake checks
@@ -91,9 +106,12 @@ module register_master (
   // The 4-phase master. An access that reg_rst_n interrupts is dropped, and
   // the master lowers its request.
   always @(posedge reg_clk) begin
+    bit in_reset;
+    reset_sync = {reset_sync[0], reg_rst_n === 1'b1};
+    in_reset = synchronized_reset ? !reset_sync[1] : reg_rst_n !== 1'b1;
     case (state)
       IDLE: begin
-        if (pending && (reg_rst_n !== 1'b1 || reg_ack !== 1'b0)) begin
+        if (pending && (in_reset || reg_ack !== 1'b0)) begin
           waited++;
           if (waited > TIMEOUT) begin
             fail($sformatf("register port not idle for the access at %h", pending_address));
@@ -113,8 +131,13 @@ module register_master (
       end
       REQUEST: begin
         waited++;
-        if (reg_rst_n !== 1'b1) begin
+        if (in_reset) begin
           reg_req <= 1'b0;
+          if (synchronized_reset) begin
+            reg_write <= reset_write;
+            reg_addr <= reset_address;
+            reg_wdata <= reset_data;
+          end
           dropped++;
           completed = 1'b0;
           finished = 1'b1;
@@ -134,7 +157,7 @@ module register_master (
       end
       RELEASE: begin
         waited++;
-        if (reg_rst_n !== 1'b1) begin
+        if (in_reset) begin
           dropped++;
           completed = 1'b0;
           finished = 1'b1;

@@ -3480,6 +3480,7 @@ module veldt_lsu_tb;
 `ifdef REVISION_B
     register_reset_minimum_base();
 `endif
+    register_reset_sweep();
   endtask
 
 `ifdef REVISION_B
@@ -3516,6 +3517,139 @@ module veldt_lsu_tb;
     set_minimum_base(1'b0);
   endtask
 `endif
+
+  // reg_rst_n over a held META_BASE write
+
+  // A write of META_BASE is raised inside rst_n and waits until the ports
+  // open. reg_rst_n falls 1 ns after a reg_clk edge and at the given time
+  // after rst_n rises, and the master, which sees it through two flops,
+  // drops the write and drives the reset value on the fields. Returns
+  // META_BASE as the master reads it after both resets.
+  localparam bit [31:0] HELD_BASE = 32'h8A5C_3E17;
+  localparam bit [31:0] MASTER_RESET_BASE = ~HELD_BASE;
+  realtime ports_open_time;
+  realtime register_fall_time;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      ports_open_time = 0;
+    end else if (ports_open_time == 0 && req_ready[0] === 1'b1) begin
+      ports_open_time = $realtime;
+    end
+  end
+
+  always @(negedge reg_rst_n) begin
+    register_fall_time = $realtime;
+  end
+
+  task automatic held_meta_base_write(bit register_reset, realtime after_rise, output bit [31:0] value);
+    realtime register_period;
+    realtime ahead;
+    int edges;
+    bit finished;
+    bit completed;
+    bit [31:0] ignored;
+
+    // a reg_clk edge far enough ahead for the whole rst_n pulse before it
+    register_period = register_high + register_low;
+    @(posedge reg_clk);
+    edges = int'((core_reset_length + after_rise) / register_period) + 2;
+    ahead = register_period * edges + 1ns;
+    core_reset_after = ahead - after_rise - core_reset_length;
+    register_reset_after = ahead;
+    -> core_reset_start;
+    if (register_reset) begin
+      -> register_reset_start;
+    end
+    wait (rst_n === 1'b0);
+    finished = 1'b0;
+    fork
+      begin
+        u_register.access(1'b1, REGISTER_META_BASE, HELD_BASE, ignored, completed);
+        finished = 1'b1;
+      end
+    join_none
+    wait_pulses();
+    wait_ready_after_reset();
+    while (!finished) begin
+      @(posedge clk);
+    end
+    registers_reset();
+    read_register(REGISTER_META_BASE, value);
+  endtask
+
+  // The write is taken where the ports open well before the register reset
+  // acts and dropped where they open well after it. A take from fields that
+  // the master has already changed shows between the two. The positions
+  // step by half a clk cycle over 13 cycles around the crossing, so every
+  // clk cycle in which the ports can open relative to the reset's first
+  // reg_clk edge is met twice. A sweep with only one outcome has missed the
+  // crossing.
+  task automatic register_reset_sweep();
+    realtime clock_period;
+    realtime register_period;
+    realtime opening;
+    realtime centre;
+    realtime position;
+    bit [31:0] base;
+    bit [31:0] value;
+    string outcomes;
+    int performed;
+    int dropped;
+
+    base = meta_base;
+    clock_period = clock_high + clock_low;
+    register_period = register_high + register_low;
+    u_register.synchronized_reset = 1'b1;
+    u_register.reset_write = 1'b1;
+    u_register.reset_address = REGISTER_META_BASE;
+    u_register.reset_data = MASTER_RESET_BASE;
+
+    phase = "register reset, sweep without reg_rst_n";
+    held_meta_base_write(1'b0, 0, value);
+    opening = ports_open_time - core_rise_time;
+    $display("register reset: the ports open %0.2f ns after rst_n rises, META_BASE reads %h", opening, value);
+    if (value !== HELD_BASE) begin
+      fail($sformatf("the META_BASE write held from inside rst_n reads back as %h, expected %h", value, HELD_BASE));
+    end
+
+    // The register reset first acts at the third reg_clk edge after the pin
+    // falls, and the clk side sees the request fall two flops later, one
+    // cycle before the ports show that they are open. The crossing therefore
+    // lies near that edge three clk cycles before the opening.
+    centre = opening - 3 * register_period + 1ns - 3 * clock_period;
+    outcomes = "";
+    performed = 0;
+    dropped = 0;
+    for (int step = -13; step <= 13; step++) begin
+      position = centre + step * clock_period / 2;
+      phase = $sformatf("register reset, sweep with reg_rst_n %0.2f ns after rst_n rises", position / 1ns);
+      held_meta_base_write(1'b1, position, value);
+      if (value === HELD_BASE) begin
+        performed++;
+        outcomes = {outcomes, "1"};
+      end else if (value === 32'h0) begin
+        dropped++;
+        outcomes = {outcomes, "0"};
+      end else begin
+        outcomes = {outcomes, "x"};
+        fail($sformatf("META_BASE reads %h with reg_rst_n %0.2f ns before the ports open, which no access requested",
+                       value, (ports_open_time - register_fall_time) / 1ns));
+      end
+    end
+    $display("register reset: 27 positions from %0.2f to %0.2f ns after rst_n rises: %s, %0d dropped, %0d performed",
+             (centre - 6.5 * clock_period) / 1ns, (centre + 6.5 * clock_period) / 1ns, outcomes, dropped, performed);
+    if (performed == 0 || dropped == 0) begin
+      fail("the sweep never crosses from a dropped write to a performed one");
+    end
+
+    // rst_n leaves META_BASE at the outcome of the last trial
+    phase = "register reset, after the sweep";
+    u_register.synchronized_reset = 1'b0;
+    set_meta_base(base);
+    resync();
+    flush_and_check();
+  endtask
 
   // stores into fast-clear blocks
 
