@@ -32,8 +32,10 @@ module core_port (
   longint first_accept_after_reset;
 
   // The design synchronizes rst_n, so the port is judged in reset from the
-  // eighth edge after rst_n falls.
+  // eighth edge after rst_n falls. The reset takes hold two cycles after the
+  // fall, so a request taken from the third edge on is taken in reset.
   localparam int RESET_SETTLE = 8;
+  localparam int TRANSFER_SETTLE = 3;
   int reset_edges;
 
   initial begin
@@ -92,8 +94,9 @@ module core_port (
 
     // request transfer
     if (holding && req_valid === 1'b1 && req_ready === 1'b1) begin
-      if (in_reset && reset_edges >= RESET_SETTLE) begin
-        fail($sformatf("core %0d request accepted while rst_n is low", core));
+      if (in_reset && reset_edges >= TRANSFER_SETTLE) begin
+        fail($sformatf("core %0d request accepted in clk cycle %0d after rst_n fell, once the reset has taken hold",
+                       core, reset_edges));
       end
       if (first_accept_after_reset < 0) begin
         first_accept_after_reset = cycle;

@@ -3237,6 +3237,7 @@ module veldt_lsu_tb;
 `ifdef REVISION_B
     core_reset_minimum_base();
 `endif
+    core_reset_phases();
   endtask
 
 `ifdef REVISION_B
@@ -3648,6 +3649,97 @@ module veldt_lsu_tb;
     u_register.synchronized_reset = 1'b0;
     set_meta_base(base);
     resync();
+    flush_and_check();
+  endtask
+
+  // rst_n at random phases of clk
+
+  // Every port holds a request through each reset. The reset takes hold two
+  // cycles after the fall, so req_ready must be 0 from the third cycle on,
+  // and a request taken then is lost. The bench counts the ports that hold
+  // a request in the third cycle and were ready in the second.
+  bit phase_watch = 1'b0;
+  int fall_edges = 0;
+  bit ready_before [4];
+  int held_into_reset;
+  int taken_late;
+
+  always @(posedge clk) begin
+    fall_edges = rst_n === 1'b1 ? 0 : fall_edges + 1;
+    if (phase_watch && rst_n === 1'b0) begin
+      for (int core = 0; core < 4; core++) begin
+        if (fall_edges == 3 && req_valid[core] === 1'b1 && ready_before[core]) begin
+          held_into_reset++;
+        end
+        if (fall_edges >= 3 && req_ready[core] !== 1'b0) begin
+          fail($sformatf("core%0d_req_ready is %b in clk cycle %0d after rst_n fell", core, req_ready[core],
+                         fall_edges));
+        end
+        if (fall_edges >= 3 && req_valid[core] === 1'b1 && req_ready[core] === 1'b1) begin
+          taken_late++;
+        end
+        ready_before[core] = req_ready[core] === 1'b1;
+      end
+    end
+  end
+
+  // Each core stores whole words into a tile that it has cleared and loads
+  // them back until rst_n falls. The first requests after each reset are
+  // held at the ports from inside it.
+  localparam int PHASE_RESETS = 40;
+
+  task automatic core_reset_phases();
+    int period_ps;
+
+    period_ps = int'((clock_high + clock_low) / 1ps);
+    held_into_reset = 0;
+    taken_late = 0;
+    phase_watch = 1'b1;
+    for (int trial = 0; trial < PHASE_RESETS; trial++) begin
+      int late;
+      int offset_ps;
+      phase = $sformatf("core reset, random phase %0d", trial);
+      late = taken_late;
+      for (int core = 0; core < 4; core++) begin
+        bit [29:0] tile;
+        present_in_reset[core] = 1'b1;
+        tile = tile_at(2 * core + trial, 'hD00 + core);
+        void'(traffic.clear(core, tile));
+        for (int index = 0; index < 24; index++) begin
+          bit [35:0] address;
+          address = word_at(tile, index / 8, index % 8);
+          void'(traffic.store(core, address, 16'hFFFF, source.word()));
+          void'(traffic.load(core, address));
+        end
+      end
+      cycles(source.between(12, 40));
+      offset_ps = source.between(20, period_ps - 20);
+      core_reset_after = offset_ps * 1ps;
+      -> core_reset_start;
+      wait (rst_n === 1'b0);
+      settle_and_drop();
+      if (taken_late > late) begin
+        $display("core reset: rst_n falls %0d ps after an edge, %0d requests taken in the third cycle or later",
+                 offset_ps, taken_late - late);
+      end
+      reset_first_acceptance();
+      first_requests(trial);
+      wait_pulses();
+      wait_idle();
+      check_first_acceptance(core_rise_cycle);
+    end
+    phase_watch = 1'b0;
+    for (int core = 0; core < 4; core++) begin
+      present_in_reset[core] = 1'b0;
+    end
+    $display("core reset: %0d resets, %0d of %0d ports held a request into the third cycle after ready in the second, %0d taken in the third cycle or later",
+             PHASE_RESETS, held_into_reset, 4 * PHASE_RESETS, taken_late);
+    if (held_into_reset < PHASE_RESETS) begin
+      fail($sformatf("only %0d of %0d ports held a request into the third cycle with the port ready before it",
+                     held_into_reset, 4 * PHASE_RESETS));
+    end
+
+    phase = "core reset, after the random phases";
     flush_and_check();
   endtask
 
