@@ -97,13 +97,20 @@ The core ports check that a response is held until the core takes it and
 that no response carries a tag that no load holds. The register master
 checks that ``reg_ack`` rises only for a request, that ``reg_rdata`` is
 stable while ``reg_ack`` is 1, and that ``reg_ack`` is 0 within three
-``reg_clk`` cycles of ``rst_n`` falling.
+``reg_clk`` cycles of ``rst_n`` falling. In the register_reset run's
+sweep the master sees ``reg_rst_n`` through two flops, as the design does.
+It holds an access through the two ``reg_clk`` edges after the pin falls,
+and then lowers ``reg_req`` and drives its reset values on the fields.
 
 The interface says that the core ports and the L2 requests are idle while
-``rst_n`` is low and that ``reg_ack`` is 0 while ``reg_rst_n`` is low, but
-it gives no time for the synchronized reset to act. The bench judges them
-from the eighth ``clk`` edge and the third ``reg_clk`` edge after the reset
-falls, and drops the requests under way at that point.
+``rst_n`` is low and that ``reg_ack`` is 0 while ``reg_rst_n`` is low. The
+bench judges the levels from the eighth ``clk`` edge and the third
+``reg_clk`` edge after the reset falls, and drops the requests under way
+at that point. A reset takes hold two cycles after its pin falls
+(interface, Resets), so a request that a core port takes at the third
+``clk`` edge after ``rst_n`` falls or later fails every run. The
+core_reset run's random phases also hold every ``req_ready`` to 0 from
+that edge.
 
 After the flush that ends every run, the bench decodes each block of every
 tile that was preloaded or touched through the metadata words at META_BASE
@@ -131,8 +138,12 @@ run                         contents
                             revision B
 ``+test=codec``             every metadata code, the chosen blocks, MIN_BASE,
                             every width in every slice
-``+test=core_reset``        ``rst_n`` alone and the first requests after it
-``+test=register_reset``    both resets over register transfers and together
+``+test=core_reset``        ``rst_n`` alone and the first requests after it,
+                            and at random phases of ``clk`` while every core
+                            holds a request
+``+test=register_reset``    both resets over register transfers and together,
+                            and ``reg_rst_n`` over a META_BASE write held from
+                            inside ``rst_n``, around the opening of the ports
 ``+test=fast_clear``        stores into and loads of fast-clear blocks, the
                             write-back buffer's drain of one, a CLEAR, a flush,
                             an eviction and each reset in mid-stream, and
@@ -140,6 +151,8 @@ run                         contents
                             and the odd words in revision B
 ``+test=counterexamples``   cases 8 to 12 of Protocol counterexample cases,
                             each swept over the distance between its requests
+``+test=waiting_head``      a load behind a request that waits at the head of
+                            the slice for background cleaning, in four slices
 ==========================  ======================================================
 
 ==================  =========================================================
@@ -982,6 +995,37 @@ mask while the model takes the whole word, which leaves the refilled word
 in place as a slice that let the refill write over the store would, the
 ordering run fails at the first trial, where core 0's load of the stored
 word returns the refilled data.
+
+Load behind a waiting head
+--------------------------
+
+The waiting_head run starts background cleaning in a slice while a request
+waits at the head of its pipeline. Each core works in a slice of its own
+(slices 0, 3, 5 and 6) over nine preloaded tiles, T0 to T8, whose blocks 0
+to 3 are compressed or raw, so that both revisions refill them. For T0 to
+T6 in turn the core loads word 0 of blocks 0 to 3 and then stores into
+word 1 of each with mask 0x00F0. After 100 idle cycles seven slots are
+open and dirty, and T0 is the least recently used. Four requests then
+reach the port in consecutive cycles, which the bench checks:
+
+1. a whole-word store into block 0 of T7, which takes the eighth slot and
+   starts the cleaning of T0
+2. a store with mask 0x0F00 into word 2 of a present block of T1 to T4,
+   which leaves a pick on a partly written word
+3. a CLEAR of T0 (cores 0 and 2) or a store with mask 0x000F into T8
+   (cores 1 and 3), which waits at the head for T0's cleaning or for a
+   clean slot
+4. a load of a present block of T3 to T6
+
+The load, and then one load of each word that the first three requests
+wrote, must each be answered within 400 cycles of its acceptance, and
+the loads are judged as in every run. The limit follows from the L2
+model's default timing. T0's cleaning sends at most 16 beats with every
+credit at home, each completion returns within 40 cycles, the metadata
+fetch of T8 and the refill of T7's block each wait at most 30 cycles for
+their reads, and the four slices share the write channel, which comes to
+about 250 cycles. The run ends with the flush and the image check.
+
 Reset cases
 -----------
 
@@ -1003,6 +1047,11 @@ both resets together in both orders, with requests     register_reset
 held at the core ports
 a CLEAR_COLOR write held from inside ``rst_n`` and     core_reset, a CLEAR and
 taken in the first cycle allowed, then META_BASE       two loads in every slice
+``reg_rst_n`` over a META_BASE write held from inside  register_reset, 27
+``rst_n``, in each ``clk`` cycle around the opening    positions
+of the ports
+``rst_n`` at random phases of ``clk``, every core      core_reset, 40 resets
+holding a request at its port
 =====================================================  ========================
 
 After ``rst_n`` the bench reads every register at its reset value, checks
@@ -1021,6 +1070,35 @@ cleared tile while the pixel's entry is still open. The block must reach
 the L2 within 1,000 cycles in all eight slices, or the run fails. A slice
 whose picks hold a bank without writing their word keeps the encoder,
 which comes last at the banks, from that bank, so its cleaning stalls.
+
+The register reset run ends with a sweep. It holds a write of META_BASE
+(0x8A5C3E17) from inside ``rst_n``, so that it waits until the ports open.
+The first trial has no register reset, and there the write must be taken.
+In each of 27 more trials ``reg_rst_n`` falls 1 ns after a ``reg_clk``
+edge, so that the register reset first acts at the third edge after the
+fall, and the master drops the write and drives 0x75A3C1E8 on the fields.
+The trials move the fall against the rise of ``rst_n`` in steps of half a
+``clk`` cycle, over 6.5 cycles to either side of the position at which
+that third edge comes three ``clk`` cycles before the ports open. The
+outcome depends on the ``clk`` cycle in which the ports open relative to
+the register reset's edges, so each such cycle in that range is met twice.
+After both resets the master reads META_BASE, which must be 0 (the write
+dropped) or 0x8A5C3E17 (performed). A take from fields that the master has
+already changed shows where the outcome turns from one to the other, so
+the run also fails when the sweep gives only one of them.
+
+The core reset run ends with ``rst_n`` falling 40 times at a random point
+between two ``clk`` edges, while each core, in a slice of its own, stores
+whole words into a tile that it has cleared and loads them back, and
+holds its request at its port through the reset. Every ``req_ready`` must
+be 0 from the third ``clk`` edge after the fall until the rise, and a
+request taken at that edge or later is taken after the reset has taken
+hold, and is lost. A LOAD taken before it may go unanswered (interface,
+Resets), and the bench drops it with the other requests under way eight
+cycles after the fall. The first requests after each reset are held at
+the ports from inside it and must not be taken within 64 cycles of the
+rise. The bench counts the ports that hold a request at the third edge
+after being ready at the second, and fails the run below 40 of the 160.
 
 Figures
 -------
@@ -1507,6 +1585,53 @@ mutant  run             first error
                         flush in only 7 of 8 slices
 ======  ==============  ======================================================
 
+The waiting_head run and the cases that end the core_reset and
+register_reset runs fail on the RTL of release 1.1, and sign-off's bench
+check fails each run that holds a failing case and passes the others on
+both revisions. The failures are the same in Verilator and in the
+four-state simulator:
+
+=================  ===================================  =======================
+case               revision A                           revision B
+=================  ===================================  =======================
+waiting_head       no answer to the load in any of the  answered in 111, 181,
+                   four slices, 401 cycles after its    105 and 182 cycles
+                   acceptance
+core_reset,        ``req_ready`` 1 and a request taken  the same, from the
+random phases      at the third edge, from the first    first reset
+                   or second reset
+register_reset,    META_BASE reads 0x75A3C1E8 at four   the same, from 34.9 ns
+sweep              positions from 35.2 ns after the
+                   rise of ``rst_n``
+=================  ===================================  =======================
+
+A run ends 2,000 cycles after its first error. In a copy of the bench
+that goes on to the end, the random phases take 84 requests at the third
+edge in 26 of the 40 resets in revision A and 144 in all 40 in revision
+B, and the sweep gives 000000000000xxxx11111111111 in revision A and
+00000000000xxxx111111111111 in B, where 0 is a dropped write, 1 a
+performed one and x the master's reset value. The waiting_head run there
+reaches the watchdog at 30,000 cycles with the loads still unanswered.
+
+Each case's check of its own reach was seen to fail on a copy of the
+bench. The sweep moved 20 ``clk`` cycles later gives only performed
+writes and fails as never crossing. Cores that withdraw their requests
+when ``rst_n`` falls leave 0 of the 160 ports holding one. A gap of 60% at
+the ports spreads the four requests of waiting_head over 8 cycles in
+revision A and 7 in revision B.
+
+On a copy of the RTL on which they pass, the cases add 8,290 cycles to
+revision A's core_reset (15,525) and 8,026 to its register_reset
+(18,707), and 8,113 and 8,025 to revision B's (16,769 and 19,741). The
+waiting_head run takes 3,151 and 3,085 cycles. The eleven runs take
+136,825 cycles in revision A and 145,806 in revision B, against 117,655
+and 126,583 for the ten before. There the sweep gives
+000000000000111111111111111 in revision A and 000000000001111111111111111
+in B, and the random phases hold a request into the third cycle at 76
+and 147 of the 160 ports. Sign-off's bench check passes all eleven runs
+on both revisions there, in 46.8 s of simulation in revision A and
+49.1 s in revision B, over the 40 s budget.
+
 Scan shift
 ----------
 
@@ -1588,6 +1713,9 @@ Not covered
   coverage and mutants, which its own sign-off configuration runs.
 - The cycle at which a write of CTRL.MIN_BASE reaches a slice, and
   ``reg_rst_n`` over a CTRL write.
+- A take of register fields that change within the ``clk`` cycle of the
+  take, which zero-delay simulation cannot show. The register reset sweep
+  covers the ``clk`` cycle in which the take falls.
 - An L2 that returns more credits than were spent, or identifiers it was
   not given. The interface rules both out.
 - Cycle-exact timing of STATUS.BUSY and of responses under contention.
