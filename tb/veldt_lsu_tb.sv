@@ -1918,6 +1918,133 @@ module veldt_lsu_tb;
     flush_and_check();
   endtask
 
+  // a load behind a waiting head
+
+  // T0's cleaning sends at most 16 beats with every credit at home, and each
+  // completion returns within 40 cycles. The metadata fetch of the ninth
+  // tile and the refill of T7's block each wait at most 30 cycles for their
+  // reads, and four slices share the write channel. Every load is therefore
+  // answered within about 250 cycles of its acceptance, and the limit is 400.
+  localparam int WAITING_HEAD_LIMIT = 400;
+  longint answer_cycles [4];
+
+  // one load a core, -1 for none
+  task automatic answer_within(int orders [4], string what);
+    bit waiting;
+    int waited;
+    for (int core = 0; core < 4; core++) begin
+      answer_cycles[core] = -1;
+    end
+    waited = 0;
+    do begin
+      waiting = 1'b0;
+      for (int core = 0; core < 4; core++) begin
+        if (orders[core] < 0 || answer_cycles[core] >= 0) begin
+          continue;
+        end
+        if (board.answered_at[core].exists(orders[core])) begin
+          answer_cycles[core] = board.answered_at[core][orders[core]] - board.accepted_at[core][orders[core]];
+        end else if (board.accepted_at[core].exists(orders[core]) &&
+                     cycle - board.accepted_at[core][orders[core]] > WAITING_HEAD_LIMIT) begin
+          fail($sformatf("%s: core %0d gets no answer %0d cycles after its load is accepted", what, core,
+                         WAITING_HEAD_LIMIT));
+          answer_cycles[core] = cycle - board.accepted_at[core][orders[core]];
+        end else if (waited > 2 * WAITING_HEAD_LIMIT) begin
+          fail($sformatf("%s: the load of core %0d is not accepted in %0d cycles", what, core, waited));
+          answer_cycles[core] = waited;
+        end else begin
+          waiting = 1'b1;
+        end
+      end
+      if (waiting) begin
+        @(posedge clk);
+        waited++;
+      end
+    end while (waiting);
+  endtask
+
+  // Core k works in a slice of its own. T0 to T6 are open and dirty, T0 the
+  // least recently used, when four requests follow in consecutive cycles: a
+  // whole word into T7, which takes the eighth slot and starts the cleaning
+  // of T0, a pixel into word 2 of a present block, which leaves a pick on a
+  // partly written word, a request that waits at the head for T0's cleaning
+  // and a load of a present block. The waiting request is a CLEAR of T0 for
+  // cores 0 and 2 and a store into a ninth tile for cores 1 and 3.
+  task automatic run_waiting_head();
+    int slices [4] = '{0, 3, 5, 6};
+    bit [29:0] tiles [4][9];
+    bit [35:0] probes [4][3];
+    int first [4];
+    int orders [4];
+    int spread;
+    string waiting;
+
+    phase = "waiting head, start";
+    start_run(32'h9000_0000, 32'h1122_3344);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int index = 0; index < 9; index++) begin
+        tiles[lane][index] = tile_at(slices[lane], 'h700 + 2 * index);
+        traffic.preload_tile(u_l2.image, meta_base, tiles[lane][index]);
+        for (int block = 0; block < 4; block++) begin
+          traffic.preload_block(u_l2.image, meta_base, block_in_tile(tiles[lane][index], block),
+                                1 + (block + index) % 2);
+        end
+      end
+    end
+    resync();
+
+    phase = "waiting head, seven dirty tiles";
+    for (int index = 0; index < 7; index++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int block = 0; block < 4; block++) begin
+          void'(traffic.load(lane, word_at(tiles[lane][index], block, 0)));
+        end
+        for (int block = 0; block < 4; block++) begin
+          void'(traffic.store(lane, word_at(tiles[lane][index], block, 1), 16'h00F0, source.word()));
+        end
+      end
+    end
+    wait_idle();
+    cycles(100);
+
+    phase = "waiting head, four requests";
+    for (int lane = 0; lane < 4; lane++) begin
+      probes[lane][0] = word_at(tiles[lane][7], 0, 0);
+      probes[lane][1] = word_at(tiles[lane][1 + lane], lane, 2);
+      first[lane] = traffic.store(lane, probes[lane][0], 16'hFFFF, source.word());
+      void'(traffic.store(lane, probes[lane][1], 16'h0F00, source.word()));
+      if (lane % 2 == 0) begin
+        probes[lane][2] = word_at(tiles[lane][0], 5, 6);
+        void'(traffic.clear(lane, tiles[lane][0]));
+      end else begin
+        probes[lane][2] = word_at(tiles[lane][8], 2, 4);
+        void'(traffic.store(lane, probes[lane][2], 16'h000F, source.word()));
+      end
+      orders[lane] = traffic.load(lane, word_at(tiles[lane][6 - lane], (lane + 1) % 4, 3 + lane));
+    end
+    answer_within(orders, "the load behind the waiting head");
+    for (int lane = 0; lane < 4; lane++) begin
+      spread = int'(board.accepted_at[lane][orders[lane]] - board.accepted_at[lane][first[lane]]);
+      waiting = lane % 2 == 0 ? "a CLEAR of T0" : "a store into a ninth tile";
+      $display("waiting head: core %0d in slice %0d with %s, four requests accepted over %0d cycles, the load answered in %0d",
+               lane, slices[lane], waiting, spread + 1, answer_cycles[lane]);
+      if (spread != 3) begin
+        fail($sformatf("core %0d: the four requests take %0d cycles at the port, not four in a row", lane,
+                       spread + 1));
+      end
+    end
+
+    // every request's word, read back by its core
+    phase = "waiting head, read back";
+    for (int probe = 0; probe < 3; probe++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        orders[lane] = traffic.load(lane, probes[lane][probe]);
+      end
+      answer_within(orders, "a load of a word that the four requests wrote");
+    end
+    flush_and_check();
+  endtask
+
   // register port
 
   task automatic run_registers();
@@ -3110,6 +3237,7 @@ module veldt_lsu_tb;
 `ifdef REVISION_B
     core_reset_minimum_base();
 `endif
+    core_reset_phases();
   endtask
 
 `ifdef REVISION_B
@@ -3353,6 +3481,7 @@ module veldt_lsu_tb;
 `ifdef REVISION_B
     register_reset_minimum_base();
 `endif
+    register_reset_sweep();
   endtask
 
 `ifdef REVISION_B
@@ -3389,6 +3518,230 @@ module veldt_lsu_tb;
     set_minimum_base(1'b0);
   endtask
 `endif
+
+  // reg_rst_n over a held META_BASE write
+
+  // A write of META_BASE is raised inside rst_n and waits until the ports
+  // open. reg_rst_n falls 1 ns after a reg_clk edge and at the given time
+  // after rst_n rises, and the master, which sees it through two flops,
+  // drops the write and drives the reset value on the fields. Returns
+  // META_BASE as the master reads it after both resets.
+  localparam bit [31:0] HELD_BASE = 32'h8A5C_3E17;
+  localparam bit [31:0] MASTER_RESET_BASE = ~HELD_BASE;
+  realtime ports_open_time;
+  realtime register_fall_time;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      ports_open_time = 0;
+    end else if (ports_open_time == 0 && req_ready[0] === 1'b1) begin
+      ports_open_time = $realtime;
+    end
+  end
+
+  always @(negedge reg_rst_n) begin
+    register_fall_time = $realtime;
+  end
+
+  task automatic held_meta_base_write(bit register_reset, realtime after_rise, output bit [31:0] value);
+    realtime register_period;
+    realtime ahead;
+    int edges;
+    bit finished;
+    bit completed;
+    bit [31:0] ignored;
+
+    // a reg_clk edge far enough ahead for the whole rst_n pulse before it
+    register_period = register_high + register_low;
+    @(posedge reg_clk);
+    edges = int'((core_reset_length + after_rise) / register_period) + 2;
+    ahead = register_period * edges + 1ns;
+    core_reset_after = ahead - after_rise - core_reset_length;
+    register_reset_after = ahead;
+    -> core_reset_start;
+    if (register_reset) begin
+      -> register_reset_start;
+    end
+    wait (rst_n === 1'b0);
+    finished = 1'b0;
+    fork
+      begin
+        u_register.access(1'b1, REGISTER_META_BASE, HELD_BASE, ignored, completed);
+        finished = 1'b1;
+      end
+    join_none
+    wait_pulses();
+    wait_ready_after_reset();
+    while (!finished) begin
+      @(posedge clk);
+    end
+    registers_reset();
+    read_register(REGISTER_META_BASE, value);
+  endtask
+
+  // The write is taken where the ports open well before the register reset
+  // acts and dropped where they open well after it. A take from fields that
+  // the master has already changed shows between the two. The positions
+  // step by half a clk cycle over 13 cycles around the crossing, so every
+  // clk cycle in which the ports can open relative to the reset's first
+  // reg_clk edge is met twice. A sweep with only one outcome has missed the
+  // crossing.
+  task automatic register_reset_sweep();
+    realtime clock_period;
+    realtime register_period;
+    realtime opening;
+    realtime centre;
+    realtime position;
+    bit [31:0] base;
+    bit [31:0] value;
+    string outcomes;
+    int performed;
+    int dropped;
+
+    base = meta_base;
+    clock_period = clock_high + clock_low;
+    register_period = register_high + register_low;
+    u_register.synchronized_reset = 1'b1;
+    u_register.reset_write = 1'b1;
+    u_register.reset_address = REGISTER_META_BASE;
+    u_register.reset_data = MASTER_RESET_BASE;
+
+    phase = "register reset, sweep without reg_rst_n";
+    held_meta_base_write(1'b0, 0, value);
+    opening = ports_open_time - core_rise_time;
+    $display("register reset: the ports open %0.2f ns after rst_n rises, META_BASE reads %h", opening, value);
+    if (value !== HELD_BASE) begin
+      fail($sformatf("the META_BASE write held from inside rst_n reads back as %h, expected %h", value, HELD_BASE));
+    end
+
+    // The register reset first acts at the third reg_clk edge after the pin
+    // falls, and the clk side sees the request fall two flops later, one
+    // cycle before the ports show that they are open. The crossing therefore
+    // lies near that edge three clk cycles before the opening.
+    centre = opening - 3 * register_period + 1ns - 3 * clock_period;
+    outcomes = "";
+    performed = 0;
+    dropped = 0;
+    for (int step = -13; step <= 13; step++) begin
+      position = centre + step * clock_period / 2;
+      phase = $sformatf("register reset, sweep with reg_rst_n %0.2f ns after rst_n rises", position / 1ns);
+      held_meta_base_write(1'b1, position, value);
+      if (value === HELD_BASE) begin
+        performed++;
+        outcomes = {outcomes, "1"};
+      end else if (value === 32'h0) begin
+        dropped++;
+        outcomes = {outcomes, "0"};
+      end else begin
+        outcomes = {outcomes, "x"};
+        fail($sformatf("META_BASE reads %h with reg_rst_n %0.2f ns before the ports open, which no access requested",
+                       value, (ports_open_time - register_fall_time) / 1ns));
+      end
+    end
+    $display("register reset: 27 positions from %0.2f to %0.2f ns after rst_n rises: %s, %0d dropped, %0d performed",
+             (centre - 6.5 * clock_period) / 1ns, (centre + 6.5 * clock_period) / 1ns, outcomes, dropped, performed);
+    if (performed == 0 || dropped == 0) begin
+      fail("the sweep never crosses from a dropped write to a performed one");
+    end
+
+    // rst_n leaves META_BASE at the outcome of the last trial
+    phase = "register reset, after the sweep";
+    u_register.synchronized_reset = 1'b0;
+    set_meta_base(base);
+    resync();
+    flush_and_check();
+  endtask
+
+  // rst_n at random phases of clk
+
+  // Every port holds a request through each reset. The reset takes hold two
+  // cycles after the fall, so req_ready must be 0 from the third cycle on,
+  // and a request taken then is lost. The bench counts the ports that hold
+  // a request in the third cycle and were ready in the second.
+  bit phase_watch = 1'b0;
+  int fall_edges = 0;
+  bit ready_before [4];
+  int held_into_reset;
+  int taken_late;
+
+  always @(posedge clk) begin
+    fall_edges = rst_n === 1'b1 ? 0 : fall_edges + 1;
+    if (phase_watch && rst_n === 1'b0) begin
+      for (int core = 0; core < 4; core++) begin
+        if (fall_edges == 3 && req_valid[core] === 1'b1 && ready_before[core]) begin
+          held_into_reset++;
+        end
+        if (fall_edges >= 3 && req_ready[core] !== 1'b0) begin
+          fail($sformatf("core%0d_req_ready is %b in clk cycle %0d after rst_n fell", core, req_ready[core],
+                         fall_edges));
+        end
+        if (fall_edges >= 3 && req_valid[core] === 1'b1 && req_ready[core] === 1'b1) begin
+          taken_late++;
+        end
+        ready_before[core] = req_ready[core] === 1'b1;
+      end
+    end
+  end
+
+  // Each core stores whole words into a tile that it has cleared and loads
+  // them back until rst_n falls. The first requests after each reset are
+  // held at the ports from inside it.
+  localparam int PHASE_RESETS = 40;
+
+  task automatic core_reset_phases();
+    int period_ps;
+
+    period_ps = int'((clock_high + clock_low) / 1ps);
+    held_into_reset = 0;
+    taken_late = 0;
+    phase_watch = 1'b1;
+    for (int trial = 0; trial < PHASE_RESETS; trial++) begin
+      int late;
+      int offset_ps;
+      phase = $sformatf("core reset, random phase %0d", trial);
+      late = taken_late;
+      for (int core = 0; core < 4; core++) begin
+        bit [29:0] tile;
+        present_in_reset[core] = 1'b1;
+        tile = tile_at(2 * core + trial, 'hD00 + core);
+        void'(traffic.clear(core, tile));
+        for (int index = 0; index < 24; index++) begin
+          bit [35:0] address;
+          address = word_at(tile, index / 8, index % 8);
+          void'(traffic.store(core, address, 16'hFFFF, source.word()));
+          void'(traffic.load(core, address));
+        end
+      end
+      cycles(source.between(12, 40));
+      offset_ps = source.between(20, period_ps - 20);
+      core_reset_after = offset_ps * 1ps;
+      -> core_reset_start;
+      wait (rst_n === 1'b0);
+      settle_and_drop();
+      if (taken_late > late) begin
+        $display("core reset: rst_n falls %0d ps after an edge, %0d requests taken in the third cycle or later",
+                 offset_ps, taken_late - late);
+      end
+      reset_first_acceptance();
+      first_requests(trial);
+      wait_pulses();
+      wait_idle();
+      check_first_acceptance(core_rise_cycle);
+    end
+    phase_watch = 1'b0;
+    for (int core = 0; core < 4; core++) begin
+      present_in_reset[core] = 1'b0;
+    end
+    $display("core reset: %0d resets, %0d of %0d ports held a request into the third cycle after ready in the second, %0d taken in the third cycle or later",
+             PHASE_RESETS, held_into_reset, 4 * PHASE_RESETS, taken_late);
+    if (held_into_reset < PHASE_RESETS) begin
+      fail($sformatf("only %0d of %0d ports held a request into the third cycle with the port ready before it",
+                     held_into_reset, 4 * PHASE_RESETS));
+    end
+
+    phase = "core reset, after the random phases";
+    flush_and_check();
+  endtask
 
   // stores into fast-clear blocks
 
@@ -5033,6 +5386,7 @@ module veldt_lsu_tb;
       "load_cost": run_load_cost();
       "fast_clear": run_fast_clear();
       "counterexamples": run_counterexamples();
+      "waiting_head": run_waiting_head();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
