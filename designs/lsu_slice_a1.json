@@ -69,7 +69,8 @@
       "+test=core_reset",
       "+test=register_reset",
       "+test=fast_clear",
-      "+test=counterexamples"
+      "+test=counterexamples",
+      "+test=waiting_head"
     ],
     "instance": "dut.u_slice0"
   },

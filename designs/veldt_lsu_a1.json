@@ -81,7 +81,8 @@
       "+test=core_reset",
       "+test=register_reset",
       "+test=fast_clear",
-      "+test=counterexamples"
+      "+test=counterexamples",
+      "+test=waiting_head"
     ]
   },
   "macros": [
