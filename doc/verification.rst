@@ -112,6 +112,19 @@ at that point. A reset takes hold two cycles after its pin falls
 core_reset run's random phases also hold every ``req_ready`` to 0 from
 that edge.
 
+The slice's RTL holds protocol checks of its own in revisions A1 and B:
+the packer's capture starts only when it is ready and takes beats only
+while a block is expected, the unpacker takes sectors only while they are
+expected, and the response queue is never offered a fourth entry. Each is
+armed once the slice's reset has been seen low and then high at a clock
+edge, by an ``initial`` block that synthesis leaves out, so that a run from
+a random start state does not fire one before the reset has reached the
+registers. A check that fires fails the run. Each was seen to fire on a bad
+input (a capture started while not ready, a capture beat past the last
+group, a sector that no refill expects, a fourth entry offered), run once
+on the codec unit bench and the slice's smoke bench with the inputs made
+bad by hand.
+
 After the flush that ends every run, the bench decodes each block of every
 tile that was preloaded or touched through the metadata words at META_BASE
 and compares it with the model. A block that was written since the last
