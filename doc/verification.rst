@@ -1749,3 +1749,8 @@ Not covered
   ordering, core_reset and register_reset runs, in the comparison of the
   two revisions' images (Revision B).
 - The fast_clear run in the four-state simulator.
+- The unit bench ``top_smoke_tb`` (``tests/unit``), which fails on
+  revisions A and A1 at its check that read data and identifiers are
+  passed on. With the slice's protocol checks the unpacker's check then
+  fires in slice 2. The cause, in the unit bench's L2 model or in the
+  design, is not traced, and the bench runs outside CI and sign-off.

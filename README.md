@@ -149,32 +149,67 @@ Open or weak at 1.1, each written down in its run record:
 
 ## After release 1.1
 
-Main after `294ba95` holds the release's record and documents and changes
-only the testbench, CI and the documents; the design, constraints, flow
-and layouts are release 1.1's:
+Main after `294ba95` changes the design. Revision A's frozen RTL had three
+faults seen at the ports, which the bench now shows and which revisions A1
+and B mend (Veldt-LSU specification, Revision A1; run record Revision A1
+ECO):
 
-- CI runs in three groups side by side: the top's function checks, the
-  slice's and revision B's function checks, and the layout steps. It
-  passed 14 of 14 in 1,047 s at `e8465a4` in a fresh clone with an empty
-  HOME (run record Release 1.1).
-- The bench gained cases for the mutants that survived: revision B's
-  cleared-tile rate runs in the even and then the odd words of its blocks,
-  in every slice, and after `rst_n` every slice cleans a block in the
-  background, with MIN_BASE set in revision B and beside an open pixel in
-  both. Sign-off's mutation check then caught 29 of 30 and 20 of 20 at
-  both slices (bench at `ba2d121`) and 28 of 30 and 18 of 20 at revision
-  B's top (bench at `6f92942`); revision A's top stayed at 28 of 30 and
-  16 of 20. Slice mutant 20 is reached by no legal input (Veldt-LSU
-  verification). The bench with every case (`48f29ee`) has not been
-  through a mutation check; its ten runs passed sign-off's bench check at
-  both tops in 28.8 s (revision B) and 27.5 s (revision A) of simulation.
-- The stress run reports two more patterns into cleared tiles, which fall
-  short of the one store a cycle that the banks allow on revision B:
-  whole-word stores into the odd words at 0.762 and streams that mix
-  cleared and resident tiles at 0.722 to 0.800 (`make stress` at
-  `559b347`). The specification sets them no limit and lists them as
-  open items with their causes (Stores into fast-clear blocks); a fix
-  would be a further change to revision B.
+- a load behind a request that waits at the head for cleaning stopped
+  revision A's slice for good (the bench's `waiting_head` run);
+- a register write that `reg_rst_n` interrupts could write the master's
+  reset values (`register_reset`, `reg_rst_n` swept over a META_BASE write
+  held from inside `rst_n`);
+- a core port took a request in the first cycle of the synchronized reset
+  and lost it (`core_reset`, `rst_n` at 40 random phases).
+
+Each case fails on revision A's RTL and passes on revisions A1 and B. The
+slice's deleted protocol checks are back in both revisions, armed once the
+reset has been seen low and then high, and leave the netlists unchanged.
+Revision A1's slice is revision B's slice ECO on its own netlist, its top a
+cell ECO on revision A's routed top, and revision B's top an ECO on
+revision A1's. `make signoff` now builds revision A's layouts as the ECOs'
+start and signs off revisions A1 and B. It has not yet run whole on them,
+so main is not signed off. The sign-off command's checks run level by
+level on main's layouts (commit `0de27d8` builds the same layouts) gave:
+
+| check | revision A1 slice | revision A1 top | revision B top |
+|---|---|---|---|
+| setup at SS, both modes | +30.7 ps | +6.2 ps | see run record |
+| hold, worst corner | +6.8 ps | +3.0 ps (FF) | see run record |
+| port-register skew at SS | not run | 29.3 ps (limit 45.45) | see run record |
+| electrical, crossings, frozen | electrical pass | pass | pass |
+| equiv, rtl, structure, routing | not run | pass | equiv, rtl, structure pass |
+
+Revision B's slice netlist is the same bytes as at release 1.1. Checks not
+run level by level (DRC, LVS, IR, power, the function checks with mutants
+and gates) wait for the whole run.
+
+The stress runs hold two more patterns, which the design misses and which
+stand open in `signoff/pending`:
+
+- four resident streams of eight stores a block to random words with
+  random non-zero masks run at 0.968 to 0.985 stores a cycle on both
+  revisions, against one store a cycle (Veldt-LSU specification, Partial
+  stores to random words);
+- 64 loads inserted in four interleaved one-pixel streams cost 1.906 to
+  2.031 cycles a load, against the two cycles of the picks' rules, 2.031
+  on seed 4 of both revisions (Interleaved partial stores).
+
+Open or weak on main:
+
+- The whole `make signoff` run on revisions A1 and B, and the release bars
+  after it, have not run.
+- The bench's added cases raised its simulation at sign-off to 46.8 s
+  (revision A1) and 49.1 s (revision B), measured on a loaded machine,
+  against the 40 s that the sign-off command asks for.
+- The unit bench `top_smoke_tb` fails on revision A1 and on revision A, at
+  its check that read data and identifiers are passed on, and with the
+  protocol checks the unpacker's check then fires in slice 2. The cause is
+  not traced. The bench runs outside CI and sign-off (Veldt-LSU
+  verification, Not covered).
+- `make revb-fourstate` passes `+revision_b` to the simulator where the
+  bench reads the define `REVISION_B`, so its revision B runs judge
+  revision B's RTL with revision A's expectations.
 
 ## Release 1.0
 
@@ -211,7 +246,8 @@ Only SIGNOFF PASS counts as signed off.
 ## Hand-off
 
 `make handoff` writes the hand-off views of each revision and level into
-`build/handoff/reva/` and `build/handoff/revb/`: GDS, abstract LEF, Liberty
+`build/handoff/a1/` and `build/handoff/revb/` (`make handoff-reva` those of
+revision A, which is not handed off): GDS, abstract LEF, Liberty
 at SS, TT and FF, the netlist without and with supply pins, SPEF for each
 corner and the SDC of each mode. `make compare-abstracts` compares the two
 revisions' slice abstracts pin for pin and writes its table to
@@ -223,18 +259,22 @@ the views is in Veldt-LSU integration, in `doc/`.
 
     make ci
 
-runs what CI runs on every landing: the sign-off command's lock, design,
-bench and coverage checks at both levels and its mutation check at the
-top alone, its lock, design and bench checks on revision B's patched
-copy, the slice and top flows through global placement with their
-equivalence proof, floorplan checks and early sign-off, and the
-four-state reset runs. The slice's mutation bars, and revision B's at
-both levels, are judged only in `make signoff`. `.ci/run` installs what
-it needs and then runs it. `make signoff` rebuilds every level of both revisions
-from a clean checkout to GDS, revision B's ECOs included, and runs the
-sign-off command and the project's own checks (routed floorplan checks,
-flat timing, scan shift, four-state and stress runs, the pin-for-pin
-comparison of the two slice abstracts), and `SIGNOFF_RECORD=1` records its figures in `runs/signoff.csv`. It needs
+runs what CI runs on every landing, on revision A1: the sign-off
+command's lock, design, bench and coverage checks at both levels and its
+mutation check at the top alone, its lock, design and bench checks on
+revision B's patched copy, revision A1's slice ECO through global placement
+with its equivalence proof, revision A's top through global placement (the
+start of revision A1's top ECO), floorplan checks and early sign-off, and
+the four-state reset runs. The slice's mutation bars, and revision B's at
+both levels, are judged only in `make signoff`. `.ci/run` installs what it
+needs and then runs it. `make signoff` rebuilds revision A's levels and
+revision A1's and revision B's ECOs from a clean checkout to GDS, runs the
+sign-off command on revisions A1 and B and the project's own checks
+(routed floorplan checks, flat timing, scan shift, four-state and stress
+runs, the pin-for-pin comparison of the two slice abstracts), counts a
+failing step that stands in `signoff/pending` as open, and passes only with
+none failed or open. `SIGNOFF_RECORD=1` records its figures in
+`runs/signoff.csv`. It needs
 a machine of 15 cores and 47 GB and about 45 GB of free disk, and took
 5 hours 9 minutes at release 1.1 (run record Release 1.1). The sign-off command's own
 processes peaked at 24.9 GB for each slice on six cores and at 28.1 and
