@@ -559,6 +559,37 @@ Records
      - 0 (router)
      - 67,355 cells placed
 
+   * - ``revision-a1-eco``, revision A1
+     - slice
+     - 50,668 cells, ``90435c39`` and revision A1's patches
+     - routed, sign-off slack and electrical pass
+     - +30.7
+     - 0
+     - +6.8
+     - 0
+     - 0 (router)
+     - 43.7% before repair
+   * - ``revision-a1-eco``, revision A1, new run
+     - top
+     - ``90435c39`` and revision A1's patches
+     - routed, sign-off clocks FAIL, port skew 50.2 ps
+     - +9.2
+     - 0
+     - +4.5
+     - 0
+     - 0 (router)
+     - not kept
+   * - ``revision-a1-eco``, revision A1, cell ECO
+     - top
+     - ``90435c39`` and revision A1's patches
+     - routed, sign-off timing, clocks, logic and routing checks pass
+     - +6.2
+     - 0
+     - +3.0
+     - 0
+     - 0 (router)
+     - 842 cells added by the ECO and its repair
+
 .. toctree::
    :maxdepth: 1
 
@@ -586,3 +617,4 @@ Records
    top-side-pins
    fast-clear-eco
    release-1.1
+   revision-a1-eco
