@@ -168,8 +168,11 @@ reset has been seen low and then high, and leave the netlists unchanged.
 Revision A1's slice is revision B's slice ECO on its own netlist, its top a
 cell ECO on revision A's routed top, and revision B's top an ECO on
 revision A1's. `make signoff` now builds revision A's layouts as the ECOs'
-start and signs off revisions A1 and B. It has not yet run whole on them,
-so main is not signed off. The sign-off command's checks run level by
+start and signs off revisions A1 and B. Revision A's own sign-off
+configurations, `signoff/lsu_slice.toml` and `signoff/veldt_lsu.toml`, stay
+in the tree outside `make signoff` and CI, and last ran whole at `294ba95`.
+`make signoff` has not yet run whole on revisions A1 and B, so main is not
+signed off. The sign-off command's checks run level by
 level on main's layouts (commit `0de27d8` builds the same layouts) gave:
 
 | check | revision A1 slice | revision A1 top | revision B top |
