@@ -108,13 +108,55 @@ The sign-off command's checks on the two tops:
    PASS  electrical   13 of 13 items passed, 2591 s
    PASS  slack        36 of 36 items passed, 2593 s
 
+   PASS  clocks       16 of 16 items passed, 4526 s
+   figures: wire_length_um=2.397e+06 period_ns=0.909 setup_slack_ns=0.006167 hold_slack_ns=0.003005
+   SIGNOFF PARTIAL veldt_lsu_a1 (not signed off): 9 passed
+
    revision B
    PASS  structure    6 of 6 items passed, 84 s
    PASS  equiv        6 of 6 items passed, 102 s
    PASS  rtl          6 of 6 items passed, 110 s
    PASS  crossings    7 of 7 items passed, 334 s
    PASS  frozen       6 of 6 items passed, 443 s
+   PASS  electrical   13 of 13 items passed, 2634 s
+   PASS  slack        36 of 36 items passed, 2635 s
+   figures: wire_length_um=2.4011e+06 period_ns=0.909 setup_slack_ns=0.013345 hold_slack_ns=0.003135
+   SIGNOFF PARTIAL veldt_lsu_revb (not signed off): 9 passed
 
-The ``rtl`` check proves the ECO's netlist equal to revision A1's RTL, and
-``frozen`` finds revision A's ports, pins, outline and clock tree
-unchanged.
+Both runs also passed ``clocks`` and ``routing``. The worst setup path of
+revision A1's top runs from ``core0_req_valid`` to the enable of ingress
+0's spare clock gate, through the ECO's AND. The port-register skew at SS
+is 29.3 ps at revision A1's top and 29.4 ps at revision B's, against 45.45
+ps. The ``rtl`` check proves the ECO's netlist equal to revision A1's RTL,
+and ``frozen`` finds revision A's ports, pins, outline and clock tree
+unchanged. These are checks of the command one level at a time, run while
+other runs shared the machine; DRC, LVS, IR drop, power and the function
+checks with mutants and gates were not part of them.
+
+Before and after
+----------------
+
+=====================================  =============  =============  =============
+figure                                 revision A     revision A1    revision B
+                                       (release 1.1)                 (after)
+=====================================  =============  =============  =============
+slice cells after synthesis            51,096         50,668         54,778
+slice setup at SS                      +0.2 ps        +30.7 ps       +42.5 ps (1.1)
+slice hold                             +11.8 ps       +6.8 ps        +7.3 ps (1.1)
+top setup at SS                        +9.8 ps        +6.2 ps        +13.3 ps
+top hold (FF)                          +4.2 ps        +3.0 ps        +3.1 ps
+top port-register skew at SS           29.2 ps        29.3 ps        29.4 ps
+=====================================  =============  =============  =============
+
+Revision B's slice figures are release 1.1's, since its netlist and layout
+inputs are the same. Revision B's top before the change had +18.5 ps of
+setup and +3.2 ps of hold at FF.
+
+Not run
+-------
+
+The whole ``make signoff`` run on revisions A1 and B, and so the
+``levels`` check at the tops, which reads each slice's whole run on this
+RTL, have not run. The bench's three new cases, the slice's protocol
+checks and the two new stress figures are recorded in Veldt-LSU
+verification and the specification.

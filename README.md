@@ -177,11 +177,11 @@ level on main's layouts (commit `0de27d8` builds the same layouts) gave:
 
 | check | revision A1 slice | revision A1 top | revision B top |
 |---|---|---|---|
-| setup at SS, both modes | +30.7 ps | +6.2 ps | see run record |
-| hold, worst corner | +6.8 ps | +3.0 ps (FF) | see run record |
-| port-register skew at SS | not run | 29.3 ps (limit 45.45) | see run record |
+| setup at SS, both modes | +30.7 ps | +6.2 ps | +13.3 ps |
+| hold, worst corner | +6.8 ps | +3.0 ps (FF) | +3.1 ps (FF) |
+| port-register skew at SS | not run | 29.3 ps (limit 45.45) | 29.4 ps |
 | electrical, crossings, frozen | electrical pass | pass | pass |
-| equiv, rtl, structure, routing | not run | pass | equiv, rtl, structure pass |
+| equiv, rtl, structure, routing | not run | pass | pass |
 
 Revision B's slice netlist is the same bytes as at release 1.1. Checks not
 run level by level (DRC, LVS, IR, power, the function checks with mutants
