@@ -37,7 +37,7 @@ a1-lint: $(A1)/rtl.done
 a1-fourstate: $(A1)/rtl.done
 	$(MAKE) fourstate FOURSTATE_LIST=$(A1)/veldt_lsu.f FOURSTATE_OUT=$(A1)/fourstate
 
-.PHONY: revb-rtl revb-lint revb-codec revb-codec-bad revb-bench revb-designs a1-bench copy-designs
+.PHONY: revb-rtl revb-lint revb-codec revb-codec-bad revb-bench revb-bench-top revb-bench-slice revb-designs a1-bench copy-designs
 revb-rtl: $(REVB)/rtl.done
 
 # the same lint as revision A's, on the patched copy
@@ -74,10 +74,14 @@ revb-codec-bad: $(REVB)/rtl.done
 	@echo "the codec bench fails on a tie that takes the minimum base, as it must:"
 	@grep -m2 '^codec_tb: cycle' $(REVB_BAD)/codec/seed1.log
 
-# the bench of both revision B configurations
-revb-bench: $(REVB)/rtl.done $(A1)/rtl.done
+# the bench of both revision B configurations, each also a target of its
+# own, so that CI can run them in two groups
+revb-bench: revb-bench-top revb-bench-slice
+revb-bench-top: $(REVB)/rtl.done $(A1)/rtl.done
 	python3 scripts/design_json_copies.py
 	$(SIGNOFF) run signoff/veldt_lsu_revb.toml --only lock,design,bench --out build/signoff/revb_bench_top
+revb-bench-slice: $(REVB)/rtl.done $(A1)/rtl.done
+	python3 scripts/design_json_copies.py
 	$(SIGNOFF) run signoff/lsu_slice_revb.toml --only lock,design,bench --out build/signoff/revb_bench_slice
 
 # the bench of both revision A1 configurations

@@ -41,15 +41,16 @@ top_function_steps() {
   step signoff_top_function signoff run signoff/veldt_lsu_a1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 }
 
-# The slice's and revision B's function steps form a group of their own, so
-# that the top's mutation check is not waited for.
+# The slice's function steps form a group of their own, so that the top's
+# mutation check is not waited for. Revision B's bench runs at the end of
+# this group at the slice and at the end of the layout group at the top.
 slice_function_steps() {
   step signoff_slice_function signoff run signoff/lsu_slice_a1.toml --only lock,design,bench,coverage --out build/signoff/ci_slice_function
   step fourstate make a1-fourstate
   step fourstate_bad_input make fourstate-bad
 
-  # revision B's patched copy, with MIN_BASE set by the bench
-  step revb_function make revb-bench
+  # revision B's slice, with MIN_BASE set by the bench
+  step revb_slice_function make revb-bench-slice
 }
 
 # layout steps, revision A1's slice ECO on revision A's slice
@@ -69,6 +70,9 @@ layout_steps() {
   # constraints and taps before routing
   step signoff_slice_early signoff run signoff/lsu_slice_a1.toml --early build/a1/lsu_slice/3_place.def
   step signoff_top_early signoff run signoff/veldt_lsu.toml --early build/veldt_lsu/3_place.def
+
+  # revision B's top, with MIN_BASE set by the bench
+  step revb_top_function make revb-bench-top
 }
 
 copy_steps

@@ -6,6 +6,7 @@ build/revb, which make a1-rtl and make revb-rtl patch. Revision B's bench is
 compiled with REVISION_B.
 """
 import json
+import os
 import pathlib
 import sys
 
@@ -26,6 +27,9 @@ for suffix, copy, defines in revisions:
         missing = [name for name in design["files"] + design["bench"]["files"] if not (root / name).exists()]
         if missing:
             sys.exit(f"missing files (run make {suffix}-rtl): " + " ".join(missing))
+        # written beside and renamed, since CI may read it from another step
         path = root / "designs" / f"{level}_{suffix}.json"
-        path.write_text(json.dumps(design, indent=2) + "\n")
+        temporary = path.with_name(path.name + f".{os.getpid()}")
+        temporary.write_text(json.dumps(design, indent=2) + "\n")
+        os.replace(temporary, path)
         print(f"wrote {path.relative_to(root)}")
