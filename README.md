@@ -182,10 +182,15 @@ level on main's layouts (commit `0de27d8` builds the same layouts) gave:
 | port-register skew at SS | not run | 29.3 ps (limit 45.45) | 29.4 ps |
 | electrical, crossings, frozen | electrical pass | pass | pass |
 | equiv, rtl, structure, routing | not run | pass | pass |
+| mutants, general and control | 29 of 30, 20 of 20 | 28 of 30, 17 of 20 (CI) | not run |
+| gate-level bench from random starts | pass, 22 of 22 | not run | not run |
+| placement, grid, macros, LVS | not run | pass | not run |
 
 Revision B's slice netlist is the same bytes as at release 1.1. Checks not
-run level by level (DRC, LVS, IR, power, the function checks with mutants
-and gates) wait for the whole run.
+run level by level (DRC at the top, IR drop, power, the other checks of
+revision B's levels) wait for the whole run. CI passed 15 of 15 at
+`0de27d8` in a fresh clone with an empty HOME, in about 40 minutes on a
+machine busy with the runs above (run record Revision A1 ECO).
 
 The stress runs hold two more patterns, which the design misses and which
 stand open in `signoff/pending`:
