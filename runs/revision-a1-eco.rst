@@ -150,6 +150,18 @@ ran on revision A1 with the bench's three new cases:
    PASS  lvs          7 of 7 items passed, 1258 s
    PASS  macros       7 of 7 items passed, 1290 s
 
+The project's own checks that ``make signoff`` runs on revision A1 passed
+on the same layouts: the placed and routed floorplan checks at both levels
+(``make a1-check-floorplan``, 0 failed in each), the four-state reset runs
+(``make a1-fourstate``), the pin-for-pin comparison of revision A1's and
+revision B's slice abstracts, and flat timing across the hierarchy:
+
+.. code-block:: text
+
+   flat_timing func SS: judged between registers: setup +13.0 ps, hold +3.4 ps
+   flat_timing func FF: judged between registers: setup +252.6 ps, hold +1.4 ps
+   compare_abstracts: PASS
+
 CI passed 15 of 15 steps at commit ``0de27d8`` in a fresh clone with an
 empty HOME. Its top step caught 28 of 30 mutants and 17 of 20 control
 mutants at revision A1's top, with 99.868% of lines and 99.657% of branches

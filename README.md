@@ -185,6 +185,8 @@ level on main's layouts (commit `0de27d8` builds the same layouts) gave:
 | mutants, general and control | 29 of 30, 20 of 20 | 28 of 30, 17 of 20 (CI) | not run |
 | gate-level bench from random starts | pass, 22 of 22 | not run | not run |
 | placement, grid, macros, LVS | not run | pass | not run |
+| own checks: floorplan, flat timing, four-state | pass | pass | not run |
+| pin-for-pin comparison of the slice abstracts | no pin difference from revision B | | |
 
 Revision B's slice netlist is the same bytes as at release 1.1. Checks not
 run level by level (DRC at the top, IR drop, power, the other checks of
