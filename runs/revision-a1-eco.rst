@@ -167,8 +167,10 @@ empty HOME. Its top step caught 28 of 30 mutants and 17 of 20 control
 mutants at revision A1's top, with 99.868% of lines and 99.657% of branches
 covered. It took about 40 minutes, against CI's aim of 20, on a machine
 that ran the checks above at the same time; revision B's bench, which ran
-after the slice's function checks in one group, then took 1,459 s, and is
-now split between two groups.
+after the slice's function checks in one group, then took 1,459 s. With it
+split between two groups, CI passed 16 of 16 at ``97946c3`` in the same
+way in 28 minutes, beside the top's DRC run. The top's DRC and antenna
+checks had not ended when this record was written.
 
 Before and after
 ----------------

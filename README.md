@@ -190,9 +190,10 @@ level on main's layouts (commit `0de27d8` builds the same layouts) gave:
 
 Revision B's slice netlist is the same bytes as at release 1.1. Checks not
 run level by level (DRC at the top, IR drop, power, the other checks of
-revision B's levels) wait for the whole run. CI passed 15 of 15 at
-`0de27d8` in a fresh clone with an empty HOME, in about 40 minutes on a
-machine busy with the runs above (run record Revision A1 ECO).
+revision B's levels) wait for the whole run. CI passed 16 of 16 at
+`97946c3` in a fresh clone with an empty HOME, in 28 minutes on a machine
+busy with the top's DRC run, against its aim of 20 (run record Revision A1
+ECO).
 
 The stress runs hold two more patterns, which the design misses and which
 stand open in `signoff/pending`:
