@@ -172,8 +172,8 @@ start and signs off revisions A1 and B. Revision A's own sign-off
 configurations, `signoff/lsu_slice.toml` and `signoff/veldt_lsu.toml`, stay
 in the tree outside `make signoff` and CI, and last ran whole at `294ba95`.
 `make signoff` has not yet run whole on revisions A1 and B, so main is not
-signed off. The sign-off command's checks run level by
-level on main's layouts (commit `0de27d8` builds the same layouts) gave:
+signed off. The sign-off command's checks, run level by level on main's
+layouts (every commit from `0de27d8` on builds the same layouts), gave:
 
 | check | revision A1 slice | revision A1 top | revision B top |
 |---|---|---|---|
@@ -210,9 +210,11 @@ Open or weak on main:
 
 - The whole `make signoff` run on revisions A1 and B, and the release bars
   after it, have not run.
-- The bench's added cases raised its simulation at sign-off to 46.8 s
-  (revision A1) and 49.1 s (revision B), measured on a loaded machine,
-  against the 40 s that the sign-off command asks for.
+- The bench's added cases raised its simulation at sign-off to 46.8 s and
+  49.1 s on copies of revisions A and B with the mends, measured on a
+  loaded machine, against the 40 s that the sign-off command asks for.
+- The register access time of Veldt-LSU interface (Register port) is
+  derived from the RTL; the bench does not hold it.
 - The unit bench `top_smoke_tb` fails on revision A1 and on revision A, at
   its check that read data and identifiers are passed on, and with the
   protocol checks the unpacker's check then fires in slice 2. The cause is
