@@ -41,7 +41,7 @@ revb-fourstate: $(REVB)/rtl.done
 	@failed=0; \
 	for run in $(FOURSTATE_RUNS); do \
 	  timeout 600 $(POPPY) sim -f $(REVB)/veldt_lsu.f -f tb/veldt_lsu.f --top veldt_lsu_tb --seed 1 \
-	    +test=$$run +revision_b +period_ns=0.909 > $(REVB)/fourstate/$$run.log 2>&1; \
+	    -DREVISION_B +test=$$run +period_ns=0.909 > $(REVB)/fourstate/$$run.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && tail -1 $(REVB)/fourstate/$$run.log | grep -qx 'BENCH PASS'; then \
 	    echo "PASS four-state $$run"; \
