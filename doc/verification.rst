@@ -1749,8 +1749,8 @@ Not covered
   ordering, core_reset and register_reset runs, in the comparison of the
   two revisions' images (Revision B).
 - The fast_clear run in the four-state simulator.
-- The unit bench ``top_smoke_tb`` (``tests/unit``), which fails on
-  revisions A and A1 at its check that read data and identifiers are
-  passed on. With the slice's protocol checks the unpacker's check then
-  fires in slice 2. The cause, in the unit bench's L2 model or in the
-  design, is not traced, and the bench runs outside CI and sign-off.
+- The unit bench ``top_smoke_tb`` (``tests/unit``), which runs outside CI
+  and sign-off. It passes on revisions A1 and B (seeds 1 to 5 on A1, seed 1
+  on B) and fails on revision A's frozen RTL in the third ``clk`` cycle
+  after ``rst_n`` falls, where revision A's core ports are still ready
+  (Veldt-LSU specification, Revision A1).

@@ -66,6 +66,21 @@ module top_smoke_tb;
     end
   end
 
+  // The bench drives and samples 1 ps after each rising edge, in the same
+  // clock cycle as at the falling edge. The clock-gate model takes its enable
+  // at the falling edge, so an enable that changed at that edge would open
+  // the gate a cycle late.
+  logic drive_clk = 1'b0;
+  logic reg_drive_clk = 1'b0;
+  always @(posedge clk) begin
+    #1 drive_clk = 1'b1;
+    #100 drive_clk = 1'b0;
+  end
+  always @(posedge reg_clk) begin
+    #1 reg_drive_clk = 1'b1;
+    #100 reg_drive_clk = 1'b0;
+  end
+
   veldt_lsu u_dut (
     .core0_req_valid(req_valid[0]),
     .core0_req_ready(req_ready[0]),
@@ -186,7 +201,7 @@ module top_smoke_tb;
   logic [5:0] sent_done_id;
   bit sent_done = 0;
 
-  always @(negedge clk) begin
+  always @(posedge drive_clk) begin
     cycle++;
     l2_rd_rsp_valid <= 1'b0;
     l2_wr_done_valid <= 1'b0;
@@ -299,14 +314,26 @@ module top_smoke_tb;
   logic [5:0] held_rsp_tag [4];
   logic [127:0] held_rsp_data [4];
 
-  // Monitors sample 100 ps after the falling edge, once every driver has moved.
-  always @(negedge clk) begin
+  // rising edges of clk since rst_n fell, so that a sample between two
+  // edges lies in cycle reset_edges + 1 after the fall
+  int unsigned reset_edges = 0;
+  always @(posedge clk) begin
+    reset_edges <= rst_n ? 0 : reset_edges + 1;
+  end
+
+  // Monitors sample 100 ps after the drive point, once every driver has moved.
+  always @(posedge drive_clk) begin
     #100;
     for (int core = 0; core < 4; core++) begin
       rsp_ready[core] = random_ready ? ($urandom_range(0, 3) != 0) : 1'b1;
     end
-    if (!rst_n) begin
-      check(req_ready == 4'd0 && rsp_valid == 4'd0, "core ports idle in reset");
+    // From the third cycle after rst_n falls req_ready is 0, and from the
+    // fourth rsp_valid and the L2 requests are (Veldt-LSU interface, Resets).
+    if (!rst_n && reset_edges >= 2) begin
+      check(req_ready == 4'd0, "core requests not ready in reset");
+    end
+    if (!rst_n && reset_edges >= 3) begin
+      check(rsp_valid == 4'd0, "no core response in reset");
       check(!l2_rd_req_valid && !l2_wr_valid, "no L2 request in reset");
     end
     if (u_dut.core_reset_n === 1'b1) begin
@@ -362,10 +389,10 @@ module top_smoke_tb;
     end
   end
 
-  // core requests, driven at a falling edge of clk
+  // core requests, driven 1 ps after a rising edge of clk
   task automatic send(int core, logic [1:0] op, logic [35:0] address, logic [15:0] mask, logic [127:0] data, logic [5:0] tag);
-    if ($time % 909 != 0) begin
-      @(negedge clk);
+    if ($time % 909 != 455) begin
+      @(posedge drive_clk);
     end
     touched_block[address[35:3]] = 1;
     req_valid[core] = 1'b1;
@@ -375,9 +402,9 @@ module top_smoke_tb;
     req_data[core] = data;
     req_tag[core] = tag;
     while (!req_ready[core]) begin
-      @(negedge clk);
+      @(posedge drive_clk);
     end
-    @(negedge clk);
+    @(posedge drive_clk);
     req_valid[core] = 1'b0;
   endtask
 
@@ -396,7 +423,7 @@ module top_smoke_tb;
     int count;
     count = 0;
     while ((expected[0].size() + expected[1].size() + expected[2].size() + expected[3].size()) != 0 && count < limit) begin
-      @(negedge clk);
+      @(posedge drive_clk);
       count++;
     end
     check(count < limit, "every load answered");
@@ -405,14 +432,14 @@ module top_smoke_tb;
   // register port, reg_clk domain
   task automatic register_access(logic write, logic [7:0] address, logic [31:0] data, output logic [31:0] value);
     int count;
-    @(negedge reg_clk);
+    @(posedge reg_drive_clk);
     reg_req = 1'b1;
     reg_write = write;
     reg_addr = address;
     reg_wdata = data;
     count = 0;
     do begin
-      @(negedge reg_clk);
+      @(posedge reg_drive_clk);
       count++;
     end while (!reg_ack && count < 200);
     check(reg_ack, "register access acknowledged");
@@ -420,7 +447,7 @@ module top_smoke_tb;
     reg_req = 1'b0;
     count = 0;
     do begin
-      @(negedge reg_clk);
+      @(posedge reg_drive_clk);
       count++;
     end while (reg_ack && count < 200);
   endtask
@@ -443,7 +470,7 @@ module top_smoke_tb;
   logic [31:0] previous_rdata;
   bit previous_ack = 0;
 
-  always @(negedge reg_clk) begin
+  always @(posedge reg_drive_clk) begin
     #100;
     if (!reg_rst_n) begin
       check(!reg_ack, "reg_ack low in reset");
@@ -470,7 +497,7 @@ module top_smoke_tb;
     int count;
     count = 0;
     while (req_ready != 4'hf && count < 400) begin
-      @(negedge clk);
+      @(posedge drive_clk);
       count++;
     end
     check(count >= 64 && count < 400, $sformatf("ports open %0d cycles after reset", count));
@@ -492,7 +519,7 @@ module top_smoke_tb;
     end
 
     // resets
-    repeat (60) @(negedge clk);
+    repeat (60) @(posedge drive_clk);
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
     wait_ports_open();
@@ -512,7 +539,7 @@ module top_smoke_tb;
     expect_register(REG_STATUS, 32'h2, "STATUS before traffic");
 
     // store then load, each core to its own slice
-    @(negedge clk);
+    @(posedge drive_clk);
     for (int core = 0; core < 4; core++) begin
       automatic int id = core;
       fork
@@ -545,7 +572,7 @@ module top_smoke_tb;
     for (int core = 0; core < 4; core++) begin
       store(core, word_address(40, 5, 2 * core, 0), '0);
     end
-    repeat (100) @(negedge clk);
+    repeat (100) @(posedge drive_clk);
     total_accepts = 0;
     for (int core = 0; core < 4; core++) begin
       accepts[core] = 0;
@@ -604,7 +631,7 @@ module top_smoke_tb;
     fork
       load(0, word_address(40, 5, 2, 6), 6'd5, 1);
     join_none
-    repeat (200) @(negedge clk);
+    repeat (200) @(posedge drive_clk);
     check(req_valid[0], "request held while the flush waits");
     hold_completions = 0;
     wait_idle(50);
@@ -638,7 +665,7 @@ module top_smoke_tb;
         end
       join_none
     end
-    repeat (20) @(negedge clk);
+    repeat (20) @(posedge drive_clk);
     register_write(REG_CTRL, 32'h1);
     wait fork;
     wait_idle(50);
@@ -654,7 +681,7 @@ module top_smoke_tb;
     wait_idle(50);
     hold_read_credits = 1;
     start = read_requests;
-    @(negedge clk);
+    @(posedge drive_clk);
     for (int core = 0; core < 4; core++) begin
       automatic int id = core;
       fork
@@ -663,7 +690,7 @@ module top_smoke_tb;
         end
       join_none
     end
-    repeat (400) @(negedge clk);
+    repeat (400) @(posedge drive_clk);
     check(read_requests - start == 16, $sformatf("%0d reads sent on 16 credits", read_requests - start));
     hold_read_credits = 0;
     wait fork;
@@ -676,7 +703,7 @@ module top_smoke_tb;
     hold_write_credits = 1;
     start = write_beats;
     register_write(REG_CTRL, 32'h1);
-    repeat (600) @(negedge clk);
+    repeat (600) @(posedge drive_clk);
     check(write_beats - start == 16, $sformatf("%0d write beats sent on 16 credits", write_beats - start));
     hold_write_credits = 0;
     wait_idle(100);
@@ -686,18 +713,18 @@ module top_smoke_tb;
     wait_responses(4000);
 
     // core reset alone clears the registers, reg_rst_n alone keeps them
-    @(negedge reg_clk);
+    @(posedge reg_drive_clk);
     reg_rst_n = 1'b0;
-    repeat (5) @(negedge reg_clk);
+    repeat (5) @(posedge reg_drive_clk);
     reg_rst_n = 1'b1;
     expect_register(REG_CLEAR_COLOR, COLOR, "CLEAR_COLOR kept through reg_rst_n");
-    @(negedge clk);
+    @(posedge drive_clk);
     rst_n = 1'b0;
-    repeat (20) @(negedge clk);
+    repeat (20) @(posedge drive_clk);
     fork
       register_write(REG_META_BASE, 32'h0123_4500);
     join_none
-    repeat (60) @(negedge clk);
+    repeat (60) @(posedge drive_clk);
     check(!reg_ack, "no register access taken in rst_n");
     rst_n = 1'b1;
     wait_ports_open();

@@ -215,14 +215,14 @@ Open or weak on main:
   loaded machine, against the 40 s that the sign-off command asks for.
 - The register access time of Veldt-LSU interface (Register port) is
   derived from the RTL; the bench does not hold it.
-- The unit bench `top_smoke_tb` fails on revision A1 and on revision A, at
-  its check that read data and identifiers are passed on, and with the
-  protocol checks the unpacker's check then fires in slice 2. The cause is
-  not traced. The bench runs outside CI and sign-off (Veldt-LSU
-  verification, Not covered).
-- `make revb-fourstate` passes `+revision_b` to the simulator where the
-  bench reads the define `REVISION_B`, so its revision B runs judge
-  revision B's RTL with revision A's expectations.
+- The unit bench `top_smoke_tb` runs outside CI and sign-off (Veldt-LSU
+  verification, Not covered). It passes on revisions A1 and B and fails on
+  revision A's frozen RTL in the third `clk` cycle after `rst_n` falls,
+  where revision A's core ports are still ready.
+- Up to `351b52d`, `make revb-fourstate` passed `+revision_b` to the
+  simulator where the bench reads the define `REVISION_B`, so its runs
+  judged revision B's RTL with revision A's expectations. It now compiles
+  the bench with `REVISION_B`, and both runs pass.
 
 ## Release 1.0
 
