@@ -26,21 +26,21 @@ release() {
   cat build/signoff_release/$name.result
 }
 
-for name in lsu_slice lsu_slice_revb veldt_lsu veldt_lsu_revb; do
+for name in lsu_slice_a1 lsu_slice_revb veldt_lsu_a1 veldt_lsu_revb; do
   if [ ! -f build/signoff/$name/report.json ]; then
     echo "FAIL $name: no recorded run in build/signoff/$name; run make signoff first" \
       | tee build/signoff_release/$name.result
   fi
 done
 
-# A top's run takes about 20 GB and a slice's about 12, so each top runs
-# beside one slice, and the two tops one after the other.
-release veldt_lsu &
-release lsu_slice &
-wait
-release veldt_lsu_revb &
-release lsu_slice_revb &
-wait
+# In make signoff a slice's run peaked at 24.9 GB on six cores and a top's
+# at 29.8 GB on ten, so on a machine of 47 GB every run goes alone, the
+# slices first, since the tops' levels checks read their reports.
+SIGNOFF_TOP_CORES=${SIGNOFF_TOP_CORES:-10}
+release lsu_slice_a1
+release lsu_slice_revb
+SIGNOFF_CORES=$SIGNOFF_TOP_CORES release veldt_lsu_a1
+SIGNOFF_CORES=$SIGNOFF_TOP_CORES release veldt_lsu_revb
 
 passed=$(grep -l '^PASS ' build/signoff_release/*.result | wc -l)
 echo "$passed of 4 release runs passed"
