@@ -1754,3 +1754,10 @@ Not covered
   on B) and fails on revision A's frozen RTL in the third ``clk`` cycle
   after ``rst_n`` falls, where revision A's core ports are still ready
   (Veldt-LSU specification, Revision A1).
+- The register access time of Veldt-LSU interface (Register port) in the
+  project's bench. Only the unit bench ``top_smoke_tb`` holds it, at one
+  phase of ``reg_clk`` against ``clk``: each access outside the
+  interface's exceptions is acknowledged in the fourth or fifth ``reg_clk``
+  cycle after ``reg_req`` rises, and most in the fourth. All 50 that it
+  times on revisions A1 and B are in the fourth, and a copy of revision
+  A1 whose ``reg_ack`` is a cycle late fails it.

@@ -430,19 +430,45 @@ module top_smoke_tb;
   endtask
 
   // register port, reg_clk domain
+
+  // Access time (Veldt-LSU interface, Register port): reg_ack is 1 in the
+  // fourth reg_clk cycle after reg_req rises, or by the fifth, except in an
+  // access during which rst_n is low, one raised after rst_n rises and
+  // before the core ports are ready, and one raised in the first two
+  // reg_clk cycles after reg_rst_n rises. A sample between two edges lies in
+  // cycle reg_reset_edges + 1 after reg_rst_n rose.
+  int unsigned reg_reset_edges = 0;
+  always @(posedge reg_clk) begin
+    reg_reset_edges <= reg_rst_n ? reg_reset_edges + 1 : 0;
+  end
+  bit ports_opened = 0;
+  always @(posedge clk) begin
+    ports_opened <= rst_n && (ports_opened || req_ready == 4'hf);
+  end
+  int unsigned access_cycles [int unsigned];
+  int unsigned timed_accesses;
+
   task automatic register_access(logic write, logic [7:0] address, logic [31:0] data, output logic [31:0] value);
     int count;
+    bit timed;
     @(posedge reg_drive_clk);
     reg_req = 1'b1;
     reg_write = write;
     reg_addr = address;
     reg_wdata = data;
+    timed = rst_n && ports_opened && reg_reset_edges >= 2;
     count = 0;
     do begin
       @(posedge reg_drive_clk);
       count++;
+      timed &= rst_n;
     end while (!reg_ack && count < 200);
     check(reg_ack, "register access acknowledged");
+    if (timed) begin
+      // reg_ack seen after the count-th edge is 1 in cycle count + 1
+      check(count == 3 || count == 4, $sformatf("reg_ack in the %0dth reg_clk cycle after reg_req", count + 1));
+      access_cycles[count + 1]++;
+    end
     value = reg_rdata;
     reg_req = 1'b0;
     count = 0;
@@ -733,6 +759,14 @@ module top_smoke_tb;
     expect_register(REG_META_BASE, 32'h0123_4500, "access held over rst_n performed after it");
     expect_register(REG_STATUS, 32'h2, "STATUS after rst_n");
 
+    timed_accesses = 0;
+    foreach (access_cycles[cycles]) begin
+      $display("register accesses acknowledged in reg_clk cycle %0d: %0d", cycles, access_cycles[cycles]);
+      timed_accesses += access_cycles[cycles];
+    end
+    // The bench's accesses are steady traffic at one phase of the clocks.
+    check(timed_accesses > 0 && access_cycles.exists(4) && 2 * access_cycles[4] > timed_accesses,
+          "most register accesses acknowledged in the fourth reg_clk cycle");
     $display("top_smoke_tb: %0d checks, %0d failed", passes + failures, failures);
     if (failures != 0) begin
       $fatal(1, "top_smoke_tb: %0d checks failed", failures);

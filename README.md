@@ -214,7 +214,9 @@ Open or weak on main:
   49.1 s on copies of revisions A and B with the mends, measured on a
   loaded machine, against the 40 s that the sign-off command asks for.
 - The register access time of Veldt-LSU interface (Register port) is
-  derived from the RTL; the bench does not hold it.
+  derived from the RTL. The project's bench does not hold it; the unit
+  bench `top_smoke_tb`, outside CI and sign-off, holds it at one phase of
+  the two clocks (Veldt-LSU verification, Not covered).
 - The unit bench `top_smoke_tb` runs outside CI and sign-off (Veldt-LSU
   verification, Not covered). It passes on revisions A1 and B and fails on
   revision A's frozen RTL in the third `clk` cycle after `rst_n` falls,
