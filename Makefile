@@ -35,7 +35,7 @@ designs:
 
 # lint
 lint:
-	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -f rtl/veldt_lsu.f tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv tb/models/icg_model.sv --top-module veldt_lsu
+	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM scripts/lint_waivers.vlt -f rtl/veldt_lsu.f tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv tb/models/icg_model.sv --top-module veldt_lsu
 
 # the slice's supply feed points at the top's M7 crossings
 slice-sources: build/veldt_lsu/2_pdn.def build/lsu_slice/views/lsu_slice.lef

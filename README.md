@@ -298,4 +298,6 @@ processes peaked at 24.9 GB for each slice on six cores and at 28.1 and
 so the slices' runs go one after the other, beside the layouts and then
 the own checks, and each top's run goes alone. Each step's result in
 `build/signoff_all/` gives its time and peak memory. After it, `make signoff-release` runs the sign-off command with its release bars at every level of both revisions. `make model` runs the protocol models and `make stress` the stress
-runs, both outside CI.
+runs, both outside CI. `make lint` runs Verilator's lint, all warnings on, on revision A's RTL
+(the same two waivers serve revisions A1 and B), outside CI; its two
+waivers, each with its reason, are in `scripts/lint_waivers.vlt`.
