@@ -130,7 +130,7 @@ revb-slice-cts: $(REVB_SLICE)/4_cts.odb
 revb-slice-route: $(REVB_SLICE)/5_2_route.odb
 revb-slice-final: $(REVB_SLICE)/final.def $(REVB_SLICE)/final.gds revb-slice-views
 revb-slice-views: $(REVB_SLICE)/views/lsu_slice_SS.lib $(REVB_SLICE)/views/lsu_slice_TT.lib $(REVB_SLICE)/views/lsu_slice_FF.lib
-revb-top-final: $(REVB_TOP)/final.def $(REVB_TOP)/final.gds $(REVB_TOP)/6_final.spef
+revb-top-final: $(REVB_TOP)/final.def $(REVB_TOP)/final.gds $(REVB_TOP)/6_final.spef $(A1_TOP)/synth.v
 
 # revision B's slice held to the floorplan and scan targets, placed and routed;
 # its utilization is reported, not held to revision A's (design review RB-5)
@@ -144,7 +144,9 @@ a1-slice-place: $(A1_SLICE)/3_place.odb
 a1-slice-equivalence: $(A1_SLICE)/eqcheck/report.json
 a1-slice-final: $(A1_SLICE)/final.def $(A1_SLICE)/final.gds a1-slice-views
 a1-slice-views: $(A1_SLICE)/views/lsu_slice_SS.lib $(A1_SLICE)/views/lsu_slice_TT.lib $(A1_SLICE)/views/lsu_slice_FF.lib
-a1-top-final: $(A1_TOP)/final.def $(A1_TOP)/final.gds $(A1_TOP)/6_final.spef
+# The tops' sign-off configurations read revision A1's top netlist for their
+# proofs, though no ECO is built from it.
+a1-top-final: $(A1_TOP)/final.def $(A1_TOP)/final.gds $(A1_TOP)/6_final.spef $(A1_TOP)/synth.v
 
 # revision A1 held to the floorplan and scan targets, the slice placed (CI)
 # and both levels routed (make signoff)
