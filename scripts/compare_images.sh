@@ -1,9 +1,9 @@
 #!/bin/bash
 # With CTRL.MIN_BASE at 0 revision B must leave revision A's L2 image. Runs
-# the bench's runs that keep the bit at 0 on revision A's RTL and on
-# revision B's patched copy, and compares the IMAGE lines that each prints
+# the bench's runs that keep the bit at 0 on revision A1's patched copy,
+# which writes revision A's image, and on revision B's patched copy, and compares the IMAGE lines that each prints
 # after its flushes. Revision B stops printing where its own cases set the
-# bit, so its lines must equal the same number of revision A's first lines.
+# bit, so its lines must equal the same number of revision A1's first lines.
 # With --bad, revision B's fast_clear run takes another seed, and the
 # comparison must fail.
 set -u
@@ -26,6 +26,7 @@ for list in build/a1/veldt_lsu.f build/revb/veldt_lsu.f; do
 done
 # A build is kept while no source is newer than it.
 for revision in a b; do
+  # a is revision A1's copy
   if [ "$revision" = a ]; then
     sources=(-f build/a1/veldt_lsu.f)
     design=build/a1/rtl
@@ -71,14 +72,14 @@ for run in "${runs[@]}"; do
   if [ -z "$problem" ] && [ "$lines_b" -eq 0 ]; then
     problem="revision B prints no image line"
   elif [ -z "$problem" ] && [ "$lines_b" -gt "$lines_a" ]; then
-    problem="revision B prints $lines_b image lines, revision A $lines_a"
+    problem="revision B prints $lines_b image lines, revision A1 $lines_a"
   elif [ -z "$problem" ] && ! diff <(head -n "$lines_b" "$out/a,$name.image") "$out/b,$name.image" > "$out/$name.diff"; then
     problem="the images differ from line $(grep -m1 '^>' "$out/$name.diff" | cut -d' ' -f3)"
     differ=$((differ + 1))
   fi
   if [ -z "$problem" ]; then
     passed=$((passed + 1))
-    echo "PASS $name: $lines_b image lines equal ($lines_a in revision A)"
+    echo "PASS $name: $lines_b image lines equal ($lines_a in revision A1)"
   else
     failed=$((failed + 1))
     echo "FAIL $name: $problem"

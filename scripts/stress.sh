@@ -31,8 +31,8 @@ mkdir -p "$out"
 
 passed=0
 failed=0
-for revision in a b; do
-  if [ "$revision" = a ]; then
+for revision in a1 b; do
+  if [ "$revision" = a1 ]; then
     list=build/a1/veldt_lsu.f
     sources=(-f "$list")
   else
