@@ -156,3 +156,11 @@ a1-check-floorplan-slice: $(A1_SLICE)/3_place.def $(A1_SLICE)/2_pdn.def
 a1-check-floorplan: a1-check-floorplan-slice $(A1_SLICE)/final.def $(A1_TOP)/final.def
 	$(call check_floorplan,slice,$(A1_SLICE)/final.def,,$(A1_SLICE)/2_pdn.def)
 	$(call check_floorplan,top,$(A1_TOP)/final.def,$(A1_SLICE)/views/lsu_slice.lef)
+
+# routed pictures of revision A1's levels for runs/
+.PHONY: a1-final-pictures
+a1-final-pictures: $(A1_SLICE)/final.def $(A1_TOP)/final.def $(A1_SLICE)/views/lsu_slice.lef flow/picture.tcl
+	mkdir -p build/pictures
+	IMAGE_RESOLUTION=0.25 $(call run_picture,$(A1_SLICE)/final.def,build/pictures/lsu_slice_a1_final.png,)
+	IMAGE_RESOLUTION=1.0 $(call run_picture,$(A1_TOP)/final.def,build/pictures/veldt_lsu_a1_final.png,$(A1_SLICE)/views/lsu_slice.lef)
+	cp build/pictures/lsu_slice_a1_final.png build/pictures/veldt_lsu_a1_final.png runs/
