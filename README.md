@@ -28,9 +28,15 @@ blocks). Revision A is release 1.0's, unchanged, and its layouts rebuild
 to release 1.0's figures. Release 1.0 is commit `f5095ad`.
 
 Main after release 1.1 holds revision A1, which takes revision A's place
-on the first stepping, and revision B with the same mends at the top. Both
-are laid out as ECOs, and they are not yet signed off: `make signoff` has
-not run whole on them (section After release 1.1).
+on the first stepping, and revision B with the same mends at the top, both
+laid out as ECOs. The whole `make signoff` run of commit `351b52d` (run
+record Revision A1 sign-off) gave SIGNOFF PASS at revision A1's slice and
+top and at revision B's slice; revision B's top run had not ended when
+this landed. That run's two top steps ran after the top netlist, which
+`make signoff` at `351b52d` did not build, was built by its committed
+rule. Two of the project's own checks stay open as misses of the
+specification's rates, so `make signoff` does not pass and main is not
+released (section After release 1.1).
 
 The RTL is revision A's, frozen again in the ninth pass (checksum
 `90435c39`), and make rebuilds revision A's databases from it, the start
@@ -47,41 +53,47 @@ core less memories, revision A1 at 43.7% and revision B at 45.7%.
 
 ## Targets
 
-Figures are from the whole `make signoff` run at commit `294ba95`
-(`runs/signoff.csv`, run record Release 1.1), unless the row names
-another source. The tops rest on the slices' timing views.
+Figures are from the whole `make signoff` run of commit `351b52d`
+(`runs/signoff.csv`, run record Revision A1 sign-off), unless the row
+names another source. Revision B's top had not ended when this landed, so
+its figures are those of release 1.1's whole run at `294ba95`, marked
+(1.1), from an ECO on revision A's top without the port mends, or of the
+level-by-level runs at `0de27d8` on the layout of main, marked (level).
+The tops rest on the slices' timing views.
 
-| target | limit | revision A | revision B | source |
+| target | limit | revision A1 | revision B | source |
 |---|---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | PASS (27 passed) | PASS (28 passed) | sign-off, whole run |
-| sign-off, top | SIGNOFF PASS | PASS (28 passed) | PASS (29 passed) | sign-off, whole run |
-| slice setup at SS with 5% OCV, both modes | slack >= 0 | +0.2 ps | +42.5 ps | sign-off `slack` |
-| slice hold, every corner, both modes | slack >= 0 | +11.8 ps (FF) | +7.3 ps (FF) | sign-off `slack` |
-| slice port-register skew at SS | 45.45 ps | 29.7 ps | 36.6 ps | sign-off `clocks` |
-| top setup at SS, func | slack >= 0 | +9.8 ps | +18.5 ps | sign-off `slack` |
-| top hold, every corner, both modes | slack >= 0 | +3.3 ps (SS), +6.5 (TT), +4.2 (FF) | +22.8 ps (SS), +12.2 (TT), +3.2 (FF) | sign-off `slack` |
-| top port-register skew at SS | 45.45 ps | 29.2 ps | 29.2 ps | sign-off `clocks` |
+| sign-off, slice | SIGNOFF PASS | PASS (28 passed) | PASS (28 passed) | sign-off, whole run |
+| sign-off, top | SIGNOFF PASS | PASS (29 passed) | running at landing | sign-off, whole run |
+| slice setup at SS with 5% OCV, both modes | slack >= 0 | +30.7 ps | +42.5 ps | sign-off `slack` |
+| slice hold, every corner, both modes | slack >= 0 | +6.8 ps (FF) | +7.3 ps (FF) | sign-off `slack` |
+| slice port-register skew at SS | 45.45 ps | 25.9 ps | 36.6 ps | sign-off `clocks` |
+| top setup at SS, func | slack >= 0 | +6.2 ps | +13.3 ps (level) | sign-off `slack` |
+| top hold, every corner, both modes | slack >= 0 | +3.3 ps (SS), +6.5 (TT), +3.0 (FF) | +3.1 ps (FF, level) | sign-off `slack` |
+| top port-register skew at SS | 45.45 ps | 29.3 ps | 29.4 ps (level) | sign-off `clocks` |
 | store rate, resident stores, 2 and 4 cores | >= 1.0 a cycle | 1.016 | 1.016 with MIN_BASE set | bench `workload` |
-| store rate, 4 resident streams to random words with random non-zero masks | 1.0 a cycle | 0.968 to 0.985, a miss, open in `signoff/pending`: words still to drain when a core opens its next block go to the write-back buffer, and the next core's new block waits for it | the same with MIN_BASE set, a miss of the same cause | `make stress` at `e1402cd`, seeds 1 to 8 |
+| store rate, 4 resident streams to random words with random non-zero masks | 1.0 a cycle | 0.968 to 0.985, a miss, open in `signoff/pending`: words still to drain when a core opens its next block go to the write-back buffer, and the next core's new block waits for it | the same with MIN_BASE set, a miss of the same cause | `make stress-random-masks`, whole run, seeds 1 to 8 |
+| load cost, 64 loads in four interleaved one-pixel streams | 2 cycles a load | 1.906 to 2.031, a miss on seed 4, open in `signoff/pending` | the same | `make stress-load-cost`, whole run, seeds 1 to 8 |
 | store rate, alternate words of successive blocks | 1.0 a cycle | 1.050 | 1.050 | bench `workload` |
 | store rate, four interleaved alternate-word streams | 1.0 a cycle | 1.050 at the ports, 1.000 over whole bursts | 1.050 and 1.000 with MIN_BASE set | `make stress`, whole run |
 | store rate, the same streams into tiles just cleared | 1.0 a cycle over whole bursts (B) | 0.236 over whole bursts, 0.261 at the ports (listed weakness) | 1.000 over whole bursts, 1.028 at the ports | `make stress`, whole run |
 | clear-then-draw, 16 tiles a core | 0.5 a cycle at most | 0.131 | 0.213 | `make stress`, whole run |
 | encode cycles a block | <= 8 | 8 | 8 with MIN_BASE set | bench `workload` |
 | load hit, request to response | <= 8 cycles | 7 | 7 | bench `workload` |
-| slice cells after synthesis | ceiling 100,000 | 51,096 | 54,778 | sign-off `size` |
-| slice utilization at placement, before repair | 43% (A), reported (B) | 43.4% | 45.7% | floorplan check |
-| slice pins | frozen | 0 of 1,010 off their place | no change against A | floorplan check, sign-off `frozen` |
-| protocol models | no error | 6 runs pass | the same 6 and the fast-clear drain's 2 pass; its 2 weakened choices fail, as they must | `make model` (Veldt-LSU protocol model, Results) |
-| IR drop | 1.0% slice, 2.0% top | slice 0.74%, top 0.86% | slice 0.74%, top 0.87% | sign-off `ir` |
-| power on the workload | reported | slice 36.4 mW, top 296.2 mW | slice 36.7 mW, top 298.4 mW | sign-off `power` |
-| mutants, general and control | 85% and 70% | slice 29 of 30, 20 of 20; top 28 of 30, 16 of 20 | slice 28 of 30, 20 of 20; top 28 of 30, 15 of 20 | sign-off `mutants` |
+| slice cells after synthesis | ceiling 100,000 | 50,664 | 54,778 | sign-off `size` |
+| slice utilization at placement, before repair | 43% (A, A1), reported (B) | 43.7% | 45.7% | floorplan check |
+| slice pins | frozen | no change against A | no change against A | floorplan check, sign-off `frozen` |
+| protocol models | no error | 6 runs pass | the same 6 and the fast-clear drain's 2 pass; its 2 weakened choices fail, as they must | `make model` at `294ba95`, unchanged since (Veldt-LSU protocol model, Results) |
+| IR drop | 1.0% slice, 2.0% top | slice 0.74%, top 0.86% | slice 0.74%, top 0.87% (1.1) | sign-off `ir` |
+| power on the workload | reported | slice 36.5 mW, top 297.2 mW | slice 36.7 mW, top 298.4 mW (1.1) | sign-off `power` |
+| mutants, general and control | 85% and 70% | slice 29 of 30, 20 of 20; top 28 of 30, 17 of 20 | slice 29 of 30, 20 of 20; top 28 of 30, 15 of 20 (1.1) | sign-off `mutants` |
 | pin-for-pin comparison of the slice abstracts | no pin difference | no pin difference | | `make compare-abstracts`, whole run |
-| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass at both levels | the same | sign-off |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass at both levels | slice the same; top running at landing | sign-off |
 | own checks: floorplan (placed, routed), flat timing, scan shift, four-state | pass | pass | pass | whole run |
 
 Figures through the SRAMs rest on their typical-only timing views and
-their stated power, so they are estimates. The top's IR drop is fed where
+their stated power, so they are estimates. Release 1.1's figures of
+revisions A and B are in run record Release 1.1. The top's IR drop is fed where
 the chip's M8 straps, 20 um apart, would cross its M7 straps; their place
 is an assumption (Veldt-LSU floorplan, Top power).
 
@@ -171,9 +183,28 @@ revision A1's. `make signoff` now builds revision A's layouts as the ECOs'
 start and signs off revisions A1 and B. Revision A's own sign-off
 configurations, `signoff/lsu_slice.toml` and `signoff/veldt_lsu.toml`, stay
 in the tree outside `make signoff` and CI, and last ran whole at `294ba95`.
-`make signoff` has not yet run whole on revisions A1 and B, so main is not
-signed off. The sign-off command's checks, run level by level on main's
-layouts (every commit from `0de27d8` on builds the same layouts), gave:
+
+The whole `make signoff` run of `351b52d`, from a clean clone (run record
+Revision A1 sign-off, pictures `runs/lsu_slice_a1_final.png` and
+`runs/veldt_lsu_a1_final.png`), rebuilt every layout and ran every check
+below the tops in the one command. It did not build revision A1's top
+netlist, which both tops' sign-off configurations read; revision A1's top
+run stopped on the missing file, the netlist was built in the same clone
+by its committed rule (the same bytes as in the level-by-level runs), and
+the two tops' steps ran after it with the script's own commands. Commit
+`f2b3b5c` makes `make signoff` build that netlist; a whole run of it has
+not been made. The sign-off command gave:
+
+    SIGNOFF PASS lsu_slice_a1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lsu_slice_revb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS veldt_lsu_a1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+Revision B's top run started at 12:17:54 and had not ended when this
+landed. Of the own checks, 11 passed and the two stress misses below are
+open. The `lock` check had no locked limits beside the clone; it passes
+at all four levels on main. Before the whole run, the sign-off command's
+checks run level by level on main's layouts (every commit from `0de27d8`
+on builds the same layouts) gave:
 
 | check | revision A1 slice | revision A1 top | revision B top |
 |---|---|---|---|
@@ -188,9 +219,7 @@ layouts (every commit from `0de27d8` on builds the same layouts), gave:
 | own checks: floorplan, flat timing, four-state | pass | pass | not run |
 | pin-for-pin comparison of the slice abstracts | no pin difference from revision B | | |
 
-Revision B's slice netlist is the same bytes as at release 1.1. Checks not
-run level by level (DRC at the top, IR drop, power, the other checks of
-revision B's levels) wait for the whole run. CI passed 16 of 16 at
+Revision B's slice netlist is the same bytes as at release 1.1. CI passed 16 of 16 at
 `97946c3` in a fresh clone with an empty HOME, in 28 minutes on a machine
 busy with the top's DRC run, against its aim of 20 (run record Revision A1
 ECO).
@@ -208,11 +237,17 @@ stand open in `signoff/pending`:
 
 Open or weak on main:
 
-- The whole `make signoff` run on revisions A1 and B, and the release bars
-  after it, have not run.
-- The bench's added cases raised its simulation at sign-off to 46.8 s and
-  49.1 s on copies of revisions A and B with the mends, measured on a
-  loaded machine, against the 40 s that the sign-off command asks for.
+- Revision B's top sign-off run of the whole run had not ended at
+  landing. `make signoff` at `351b52d` did not build revision A1's top
+  netlist (above); the mended rule has not run whole. The release bars
+  (`make signoff-release`) have not run on revisions A1 and B.
+- The two stress misses above are open, so `make signoff` cannot pass.
+- Mutants that survived the whole run: mutant 20 at both slices, and 8,
+  18, 91, 98 and 101 at revision A1's top, each argued in Veldt-LSU
+  verification (Results) to be beyond any check at the ports.
+- The bench's runs took 46 s at each slice in the whole run, over the 40 s
+  above which the sign-off command notes that its gate-level and mutation
+  checks grow slow.
 - The register access time of Veldt-LSU interface (Register port) is
   derived from the RTL. The project's bench does not hold it; the unit
   bench `top_smoke_tb`, outside CI and sign-off, holds it at one phase of
@@ -291,11 +326,14 @@ failing step that stands in `signoff/pending` as open, and passes only with
 none failed or open. `SIGNOFF_RECORD=1` records its figures in
 `runs/signoff.csv`. It needs
 a machine of 15 cores and 47 GB and about 45 GB of free disk, and took
-5 hours 9 minutes at release 1.1 (run record Release 1.1). The sign-off command's own
-processes peaked at 24.9 GB for each slice on six cores and at 28.1 and
-29.8 GB for the tops on ten, and the machine's used memory, logged from the second slice's run on, at
-33.9 GB,
-so the slices' runs go one after the other, beside the layouts and then
+5 hours 9 minutes at release 1.1 (run record Release 1.1). There the
+sign-off command's own processes peaked at 24.9 GB for each slice on six
+cores and at 28.1 and 29.8 GB for the tops on ten, and the machine's used
+memory, logged from the second slice's run on, at 33.9 GB. At `351b52d`
+everything below the tops took 2 hours 17 minutes, the slices' runs
+peaked at 22.4 and 23.0 GB, and revision A1's top run alone took 8,422 s
+at a peak of 29.0 GB (run record Revision A1 sign-off). So the slices'
+runs go one after the other, beside the layouts and then
 the own checks, and each top's run goes alone. Each step's result in
 `build/signoff_all/` gives its time and peak memory. After it, `make signoff-release` runs the sign-off command with its release bars at every level of both revisions. `make model` runs the protocol models and `make stress` the stress
 runs, both outside CI. `make lint` runs Verilator's lint, all warnings on, on revision A's RTL
