@@ -19,9 +19,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes each revision and level into
-``build/handoff/<revision>/<level>/``, where the revision is ``reva`` or
-``revb`` and the level is ``lsu_slice`` or ``veldt_lsu``. Nothing in it is
-committed.
+``build/handoff/<revision>/<level>/``, where the revision is ``a1`` or
+``revb`` (``reva`` with ``make handoff-reva``, which is not handed off) and
+the level is ``lsu_slice`` or ``veldt_lsu``. Nothing in it is committed.
 
 =============================  ===============================================
 file                           contents
