@@ -51,27 +51,26 @@ revision B's slice, sign-off       08:38:32    4,252 s   23.0 GB      SIGNOFF PA
 own checks, 13 steps, to 09:52:17  08:38:32    4,425 s   3.5 GB       11 PASS,
                                                          (stress)     2 OPEN
 revision A1's top, sign-off        09:57:32    8,422 s   29.0 GB      SIGNOFF PASS
-revision B's top, sign-off         12:17:54    running   n/a          not in at
-                                                                      landing
+revision B's top, sign-off         12:17:54    8,221 s   30.9 GB      SIGNOFF PASS
 =================================  ==========  ========  ===========  ============
 
 The peaks are the sums of the proportional set sizes of each step's
-processes. Revision A1's top took 8,422 s against revision A's 6,621 s at
-release 1.1, and revision B's top run had not ended when this record
-landed. Of the 25 steps with a result, 23 passed and the two open steps
-stand in ``signoff/pending``, so ``make signoff`` cannot pass: the design
-is not signed off as a whole while those two misses stand.
+processes. The tops took 8,422 s and 8,221 s, against 6,621 s and 5,899 s
+at release 1.1, and the run ended at 14:34:55. Of the 26 steps, 24 passed
+and the two open steps stand in ``signoff/pending``, so the count is ``24
+passed, 2 open, 0 failed`` and ``make signoff`` cannot pass: the design is
+not signed off as a whole while those two misses stand.
 
 .. code-block:: text
 
    SIGNOFF PASS lsu_slice_a1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS lsu_slice_revb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS veldt_lsu_a1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS veldt_lsu_revb: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 
 Each run wrote its figures to the clone's ``runs/signoff.csv``, which is
 committed with this record, so its ``record`` check compared nothing.
-Revision B's slice wrote the same figures as at release 1.1, and
-``veldt_lsu_revb``'s rows are release 1.1's until its top run records.
+Revision B's slice wrote the same figures as at release 1.1.
 The routed pictures ``lsu_slice_a1_final.png`` and
 ``veldt_lsu_a1_final.png`` in ``runs/`` are drawn from this run's
 layouts. The
@@ -153,14 +152,14 @@ slice port-register skew at SS            29.7 ps         25.9 ps         36.6 p
 slice power on the workload               36.4 mW         36.5 mW         36.7 mW         36.7 mW
 slice IR drop                             0.74%           0.74%           0.74%           0.74%
 slice mutants (general, control)          29/30, 20/20    29/30, 20/20    28/30, 20/20    29/30, 20/20
-top cells after synthesis                 27,644          27,635          27,644          (running)
-top setup at SS, func                     +9.8 ps         +6.2 ps         +18.5 ps        (running)
-top hold, SS, TT, FF                      +3.3, +6.5,     +3.3, +6.5,     +22.8, +12.2,   (running)
-                                          +4.2 ps         +3.0 ps         +3.2 ps
-top port-register skew at SS              29.2 ps         29.3 ps         29.2 ps         (running)
-top power on the workload                 296.2 mW        297.2 mW        298.4 mW        (running)
-top IR drop                               0.86%           0.86%           0.87%           (running)
-top mutants (general, control)            28/30, 16/20    28/30, 17/20    28/30, 15/20    (running)
+top cells after synthesis                 27,644          27,635          27,644          27,635
+top setup at SS, func                     +9.8 ps         +6.2 ps         +18.5 ps        +13.3 ps
+top hold, SS, TT, FF                      +3.3, +6.5,     +3.3, +6.5,     +22.8, +12.2,   +22.9, +14.5,
+                                          +4.2 ps         +3.0 ps         +3.2 ps         +3.1 ps
+top port-register skew at SS              29.2 ps         29.3 ps         29.2 ps         29.4 ps
+top power on the workload                 296.2 mW        297.2 mW        298.4 mW        298.4 mW
+top IR drop                               0.86%           0.86%           0.87%           0.87%
+top mutants (general, control)            28/30, 16/20    28/30, 17/20    28/30, 15/20    28/30, 18/20
 ========================================  ==============  ==============  ==============  ==============
 
 Revision A1's top survivors are mutants 8, 18, 91, 98 and 101, revision
@@ -169,7 +168,9 @@ slice. Veldt-LSU verification (Results) gives for each why no check at the
 ports can fail on it. The mends change none of the lines that those
 arguments rest on; for mutant 101, read again on revision A1's register
 port, the configuration bus still holds the CTRL address through
-``rst_n``, since no access is taken while it is low. Revision B's slice is the same layout as at release 1.1, and its
+``rst_n``, since no access is taken while it is low. Revision B's top survivors are
+9, 18, 91 and 97, the same four of revision A's under revision B's
+numbers (Veldt-LSU verification, Results); its mutant 100 is caught. Revision B's slice is the same layout as at release 1.1, and its
 figures are the same but for the mutants: mutant 17 is caught now, and mutant 20
 survives at both slices. Mutant 20 lets a whole word go straight into its
 bank also while its block is in FILL and in a cycle in which a refill

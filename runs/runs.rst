@@ -619,6 +619,16 @@ Records
      - 0
      - 0 (router)
      - cell ECO on revision A's top
+   * - ``revision-a1-signoff``, revision B
+     - top
+     - 27,635 cells, ``90435c39`` and revision B's patches
+     - sign-off, SIGNOFF PASS
+     - +13.3
+     - 0
+     - +3.1
+     - 0
+     - 0 (router)
+     - ECO on revision A1's top
 
 .. toctree::
    :maxdepth: 1

@@ -93,16 +93,16 @@ veldt_lsu_revb,bench_load_hit_cycles,7
 veldt_lsu_revb,bench_store_rate,1.016
 veldt_lsu_revb,bench_store_rate_alternate,1.05
 veldt_lsu_revb,bench_store_rate_new_tiles,0.363
-veldt_lsu_revb,cell_area_um2,10063
+veldt_lsu_revb,cell_area_um2,10096.8
 veldt_lsu_revb,core_area_um2,84207.5
 veldt_lsu_revb,die_area_um2,294094
 veldt_lsu_revb,excepted_endpoints,530
 veldt_lsu_revb,exceptions,16
-veldt_lsu_revb,hold_slack_ns,0.003157
+veldt_lsu_revb,hold_slack_ns,0.003135
 veldt_lsu_revb,max_delays_ns,10.909
 veldt_lsu_revb,period_ns,0.909
-veldt_lsu_revb,power_mw,298.44
-veldt_lsu_revb,setup_slack_ns,0.018456
-veldt_lsu_revb,synth_cells,27644
+veldt_lsu_revb,power_mw,298.442
+veldt_lsu_revb,setup_slack_ns,0.013345
+veldt_lsu_revb,synth_cells,27635
 veldt_lsu_revb,timed_endpoints,45392
-veldt_lsu_revb,wire_length_um,2.39961e+06
+veldt_lsu_revb,wire_length_um,2.40114e+06
