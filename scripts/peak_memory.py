@@ -7,7 +7,9 @@ usage: peak_memory.py PEAK_FILE COMMAND [ARGUMENT ...]
 
 The command's exit status is returned. PEAK_FILE gets one line, the peak in
 GB with one decimal, or 'unmeasured' with the reason when no sample could
-be read, so that a missing figure is never written as zero.
+be read, so that a missing figure is never written as zero. PEAK_FILE.tsv
+gets every sample as it is taken, the seconds since the start and the GB,
+so that runs can be scheduled side by side by their memory over time.
 """
 import os
 import signal
@@ -57,6 +59,9 @@ def main():
     peak_kb = 0
     samples = 0
     wait_s = 1
+    start = time.monotonic()
+    series = open(peak_file + ".tsv", "w")
+    series.write("seconds\tGB\n")
     while True:
         try:
             status = child.wait(timeout=wait_s)
@@ -67,7 +72,10 @@ def main():
         if seen:
             samples += 1
             peak_kb = max(peak_kb, total)
+            series.write(f"{time.monotonic() - start:.0f}\t{total / 1024 / 1024:.1f}\n")
+            series.flush()
 
+    series.close()
     with open(peak_file, "w") as out:
         if samples:
             out.write(f"{peak_kb / 1024 / 1024:.1f} GB\n")

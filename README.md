@@ -314,9 +314,13 @@ memory, logged from the second slice's run on, at 33.9 GB. At `351b52d`
 everything below the tops took 2 hours 17 minutes, the slices' runs
 peaked at 22.4 and 23.0 GB, and the tops' runs took 8,422 s and 8,221 s
 at peaks of 29.0 and 30.9 GB (run record Revision A1 sign-off). So the slices'
-runs go one after the other, beside the layouts and then
-the own checks, and each top's run goes alone. Each step's result in
-`build/signoff_all/` gives its time and peak memory. After it, `make signoff-release` runs the sign-off command with its release bars at every level of both revisions. `make model` runs the protocol models and `make stress` the stress
+runs go one after the other, revision A1's beside the layouts and
+revision B's alone on 12 cores. A top's run checks its layout in windows
+side by side for about its first hour and then runs one tool at a time, so
+the own checks run beside revision A1's top, and revision B's top starts
+once revision A1's has run 65 minutes and 34 GB are free. This schedule has
+not yet run whole. Each step's result in `build/signoff_all/` gives its
+time and peak memory, and `NAME.peak.tsv` beside it the memory over time. After it, `make signoff-release` runs the sign-off command with its release bars at every level of both revisions. `make model` runs the protocol models and `make stress` the stress
 runs, both outside CI. `make lint` runs Verilator's lint, all warnings on, on revision A's RTL
 (the same two waivers serve revisions A1 and B), outside CI; its two
 waivers, each with its reason, are in `scripts/lint_waivers.vlt`.
