@@ -630,6 +630,37 @@ Records
      - 0 (router)
      - ECO on revision A1's top
 
+   * - ``revision-a1-rerun``, revision A1
+     - slice
+     - 50,664 cells, ``90435c39`` and revision A1's patches
+     - sign-off, SIGNOFF PASS
+     - +30.7
+     - 0
+     - +6.8
+     - 0
+     - 0 (router)
+     - 43.7% before repair
+   * - ``revision-a1-rerun``, revision B
+     - slice
+     - 54,778 cells, ``90435c39`` and revision B's patches
+     - sign-off, SIGNOFF PASS
+     - +42.5
+     - 0
+     - +7.3
+     - 0
+     - 0 (router)
+     - 45.7% before repair
+   * - ``revision-a1-rerun``, revision A1
+     - top
+     - 27,635 cells, ``90435c39`` and revision A1's patches
+     - sign-off, SIGNOFF PASS, inside the one command
+     - +6.2
+     - 0
+     - +3.0
+     - 0
+     - 0 (router)
+     - cell ECO on revision A's top; revision B's top not run
+
 .. toctree::
    :maxdepth: 1
 
@@ -659,3 +690,4 @@ Records
    release-1.1
    revision-a1-eco
    revision-a1-signoff
+   revision-a1-rerun

@@ -92,36 +92,13 @@ own_checks() {
 # The runs are scheduled by memory on a machine of 15 cores and 47 GB. A
 # slice's sign-off run peaked at 22.4 to 24.9 GB on six cores and a top's at
 # 29.0 to 30.9 GB on ten. Two slice runs beside the top's layout were ended
-# by the out-of-memory killer in one run, so the slices go one after the
-# other: revision A1's beside the layouts, revision B's alone with more
-# cores. A top's run checks its layout in windows side by side for about its
-# first hour and then runs one tool at a time, so revision B's top starts
-# once revision A1's has run TOP_STAGGER_S and the free memory is at least
-# TOP_ROOM_GB, and the own checks, a few GB at one core or two, run beside
-# revision A1's top. Each step's memory over time is in
+# by the out-of-memory killer in one run, so the slices' runs go one after
+# the other, beside the layouts and then beside the own checks. A top's run
+# checks its layout in windows side by side for about its first hour and
+# then runs one tool at a time, but its own process holds about 20 GB to
+# the end, so a second top's run does not fit beside it, and each top's run
+# goes alone. Each step's memory over time is in
 # build/signoff_all/NAME.peak.tsv.
-SIGNOFF_ALONE_CORES=${SIGNOFF_ALONE_CORES:-12}
-TOP_STAGGER_S=${TOP_STAGGER_S:-3900}
-TOP_ROOM_GB=${TOP_ROOM_GB:-34}
-
-available_gb() {
-  awk '$1 == "MemAvailable:" { printf "%d", $2 / 1024 / 1024 }' /proc/meminfo
-}
-
-# waits until the job $1, started at second $2, has run TOP_STAGGER_S and
-# TOP_ROOM_GB are free, or until it has ended
-wait_for_room() {
-  local pid=$1 started=$2
-  while kill -0 "$pid" 2>/dev/null; do
-    if [ $((SECONDS - started)) -ge "$TOP_STAGGER_S" ] && [ "$(available_gb)" -ge "$TOP_ROOM_GB" ]; then
-      break
-    fi
-    sleep 30
-  done
-  echo "next top at $(date -u +%H:%M:%S), $((SECONDS - started)) s after the first, $(available_gb) GB free" \
-    | tee build/signoff_all/top_stagger.txt
-}
-
 step slice_layout make slice-final
 step a1_slice_layout make a1-slice-final
 step copy_designs make copy-designs
@@ -135,18 +112,15 @@ layouts &
 wait
 
 if grep -q '^PASS ' build/signoff_all/revb_slice_layout.result; then
-  step signoff_slice_revb signoff run signoff/lsu_slice_revb.toml -j "$SIGNOFF_ALONE_CORES" "${record[@]}"
+  step signoff_slice_revb signoff run signoff/lsu_slice_revb.toml -j "$SIGNOFF_CORES" "${record[@]}" &
 else
   echo "FAIL signoff_slice_revb (not run): revb_slice_layout did not pass" | tee build/signoff_all/signoff_slice_revb.result
 fi
-
-top_step signoff_top_a1 signoff_slice_a1 signoff run signoff/veldt_lsu_a1.toml -j "$SIGNOFF_TOP_CORES" "${record[@]}" &
-first_top=$!
-first_top_start=$SECONDS
-own_checks
-wait_for_room "$first_top" "$first_top_start"
-top_step signoff_top_revb signoff_slice_revb signoff run signoff/veldt_lsu_revb.toml -j "$SIGNOFF_TOP_CORES" "${record[@]}" &
+own_checks &
 wait
+
+top_step signoff_top_a1 signoff_slice_a1 signoff run signoff/veldt_lsu_a1.toml -j "$SIGNOFF_TOP_CORES" "${record[@]}"
+top_step signoff_top_revb signoff_slice_revb signoff run signoff/veldt_lsu_revb.toml -j "$SIGNOFF_TOP_CORES" "${record[@]}"
 
 echo
 passed=$(grep -l '^PASS ' build/signoff_all/*.result | wc -l)

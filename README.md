@@ -33,9 +33,12 @@ laid out as ECOs. The whole `make signoff` run of commit `351b52d` (run
 record Revision A1 sign-off) gave SIGNOFF PASS at all four levels of
 revisions A1 and B. That run's two top steps ran after the top netlist, which
 `make signoff` at `351b52d` did not build, was built by its committed
-rule. Two of the project's own checks stay open as misses of the
-specification's rates, so `make signoff` does not pass and main is not
-released (section After release 1.1).
+rule. The rerun of `95d008b`, whose make rules build that netlist (run
+record Revision A1 rerun), gave SIGNOFF PASS inside the one command at
+both slices and at revision A1's top, with the same figures; it was
+stopped before revision B's top. Two of the project's own checks stay open
+as misses of the specification's rates, so `make signoff` does not pass
+and main is not released (section After release 1.1).
 
 The RTL is revision A's, frozen again in the ninth pass (checksum
 `90435c39`), and make rebuilds revision A's databases from it, the start
@@ -54,7 +57,9 @@ core less memories, revision A1 at 43.7% and revision B at 45.7%.
 
 Figures are from the whole `make signoff` run of commit `351b52d`
 (`runs/signoff.csv`, run record Revision A1 sign-off), unless the row
-names another source. The tops rest on the slices' timing views.
+names another source. The rerun of `95d008b` (run record Revision A1
+rerun) gave the same figures at both slices, at revision A1's top and in
+every own check; it did not run revision B's top. The tops rest on the slices' timing views.
 
 | target | limit | revision A1 | revision B | source |
 |---|---|---|---|---|
@@ -187,8 +192,8 @@ netlist, which both tops' sign-off configurations read; revision A1's top
 run stopped on the missing file, the netlist was built in the same clone
 by its committed rule (the same bytes as in the level-by-level runs), and
 the two tops' steps ran after it with the script's own commands. Commit
-`f2b3b5c` makes `make signoff` build that netlist; a whole run of it has
-not been made. The sign-off command gave:
+`f2b3b5c` makes `make signoff` build that netlist. The sign-off command
+gave:
 
     SIGNOFF PASS lsu_slice_a1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS lsu_slice_revb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
@@ -198,6 +203,16 @@ not been made. The sign-off command gave:
 The run ended with 24 steps passed, 2 open and none failed. Of the own checks, 11 passed and the two stress misses below are
 open. The `lock` check had no locked limits beside the clone; it passes
 at all four levels on main.
+
+The rerun of `95d008b` from a clean clone (run record Revision A1 rerun)
+built revision A1's top netlist inside the command, the same bytes as
+before, and gave SIGNOFF PASS at both slices and at revision A1's top
+(29 passed) in that one command, with every figure and every surviving
+mutant as in the first run. It ended with 25 steps passed and 2 open: it
+was stopped when revision A1's top step ended, before revision B's top
+step, which takes about 2 hours 20 minutes alone. Its schedule, which
+tried to run the second top beside the first, could not: a top's run holds
+20 GB or more to its end. The schedule is back to that of `351b52d`.
 
 Revision B's slice netlist is the same bytes as at release 1.1. CI passed 16 of 16 at
 `97946c3` in a fresh clone with an empty HOME, in 28 minutes on a machine
@@ -217,18 +232,20 @@ stand open in `signoff/pending`:
 
 Open or weak on main:
 
-- `make signoff` at `351b52d` did not build revision A1's top netlist
-  (above), so the tops' verdicts come from steps run after it; the mended
-  rule has not run whole. The release bars
+- No single whole `make signoff` run has judged all four levels inside
+  the one command with the mended make rules: the rerun of `95d008b`
+  judged three and was stopped before revision B's top, whose verdict
+  stands from the run of `351b52d`, where it ran after the command. A
+  whole run takes about 7 hours. The release bars
   (`make signoff-release`) have not run on revisions A1 and B.
 - The two stress misses above are open, so `make signoff` cannot pass.
 - Mutants that survived the whole run: mutant 20 at both slices, 8, 18,
   91, 98 and 101 at revision A1's top and 9, 18, 91 and 97 at revision
   B's, each argued in Veldt-LSU
   verification (Results) to be beyond any check at the ports.
-- The bench's runs took 46 s at each slice in the whole run, over the 40 s
-  above which the sign-off command notes that its gate-level and mutation
-  checks grow slow.
+- The bench's runs took 46 s at each slice in the run of `351b52d`, and
+  47.0 s and 50.5 s in the rerun, over the 40 s above which the sign-off
+  command notes that its gate-level and mutation checks grow slow.
 - The register access time of Veldt-LSU interface (Register port) is
   derived from the RTL. The project's bench does not hold it; the unit
   bench `top_smoke_tb`, outside CI and sign-off, holds it at one phase of
@@ -314,13 +331,13 @@ memory, logged from the second slice's run on, at 33.9 GB. At `351b52d`
 everything below the tops took 2 hours 17 minutes, the slices' runs
 peaked at 22.4 and 23.0 GB, and the tops' runs took 8,422 s and 8,221 s
 at peaks of 29.0 and 30.9 GB (run record Revision A1 sign-off). So the slices'
-runs go one after the other, revision A1's beside the layouts and
-revision B's alone on 12 cores. A top's run checks its layout in windows
-side by side for about its first hour and then runs one tool at a time, so
-the own checks run beside revision A1's top, and revision B's top starts
-once revision A1's has run 65 minutes and 34 GB are free. This schedule has
-not yet run whole. Each step's result in `build/signoff_all/` gives its
-time and peak memory, and `NAME.peak.tsv` beside it the memory over time. After it, `make signoff-release` runs the sign-off command with its release bars at every level of both revisions. `make model` runs the protocol models and `make stress` the stress
+runs go one after the other, beside the layouts and then the own checks,
+and each top's run goes alone. A top's run held 20 GB or more from its
+tenth minute to its end in the rerun of `95d008b` (run record Revision A1
+rerun), so two tops' runs do not fit side by side, and a whole run takes
+about 7 hours.
+Each step's result in `build/signoff_all/` gives its time and peak memory,
+and `NAME.peak.tsv` beside it the memory every 5 s. After it, `make signoff-release` runs the sign-off command with its release bars at every level of both revisions. `make model` runs the protocol models and `make stress` the stress
 runs, both outside CI. `make lint` runs Verilator's lint, all warnings on, on revision A's RTL
 (the same two waivers serve revisions A1 and B), outside CI; its two
 waivers, each with its reason, are in `scripts/lint_waivers.vlt`.
