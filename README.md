@@ -215,9 +215,9 @@ tried to run the second top beside the first, could not: a top's run holds
 20 GB or more to its end. The schedule is back to that of `351b52d`.
 
 Revision B's slice netlist is the same bytes as at release 1.1. CI passed 16 of 16 at
-`97946c3` in a fresh clone with an empty HOME, in 28 minutes on a machine
-busy with the top's DRC run, against its aim of 20 (run record Revision A1
-ECO).
+`515db26` in a fresh clone with an empty HOME, in 29.5 minutes on a
+machine that ran nothing else, against its aim of 20: a miss, listed
+below. Its four function groups took 776 to 987 s each.
 
 The stress runs hold two more patterns, which the design misses and which
 stand open in `signoff/pending`:
@@ -239,6 +239,9 @@ Open or weak on main:
   whole run takes about 7 hours. The release bars
   (`make signoff-release`) have not run on revisions A1 and B.
 - The two stress misses above are open, so `make signoff` cannot pass.
+- CI takes 29.5 minutes on an otherwise idle machine, against its aim of
+  20. Most of it is the four function groups of the sign-off command,
+  776 to 987 s each, which run the bench at each level.
 - Mutants that survived the whole run: mutant 20 at both slices, 8, 18,
   91, 98 and 101 at revision A1's top and 9, 18, 91 and 97 at revision
   B's, each argued in Veldt-LSU
