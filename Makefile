@@ -13,7 +13,7 @@ include eco/eco.mk
 include tools/revb.mk
 include tools/revb_layout.mk
 
-.PHONY: help designs lint unit bench stress stress-random-masks stress-load-cost image-compare image-compare-bad ci signoff signoff-release slice-sources top-sources
+.PHONY: help designs lint unit bench stress stress-random-masks stress-load-cost image-compare image-compare-bad ci signoff signoff-release signoff-reuse-cases slice-sources top-sources
 
 help:
 	@echo "make lint       lint both levels"
@@ -28,6 +28,7 @@ help:
 	@echo "make compare-abstracts   the two revisions' slice abstracts, pin for pin"
 	@echo "make floorplan-picture   the README picture from the placed top"
 	@echo "make signoff    every level from a clean checkout to GDS and sign-off"
+	@echo "               SIGNOFF_REUSE=COMMIT goes on from a stopped run of COMMIT in the same clone"
 
 # design descriptions for the sign-off command, generated from the file lists
 designs:
@@ -88,9 +89,17 @@ image-compare: $(REVB)/rtl.done $(A1)/rtl.done
 image-compare-bad: $(REVB)/rtl.done $(A1)/rtl.done
 	scripts/compare_images.sh --bad
 
-# every level from a clean checkout to GDS, the sign-off command and the own checks
+# every level from a clean checkout to GDS, the sign-off command and the own
+# checks; SIGNOFF_REUSE=COMMIT goes on from a run of COMMIT in the same clone
+# that stopped between its sign-off runs (scripts/signoff_all.sh)
 signoff:
 	scripts/signoff_all.sh
+
+# the decision to let an earlier sign-off run stand, on made-up reports: it
+# must refuse a changed read file, a failed or partial run and a changed
+# configuration
+signoff-reuse-cases:
+	scripts/signoff_reuse_cases.sh
 
 # the release bars at every level of both revisions, after make signoff
 signoff-release:

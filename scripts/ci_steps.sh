@@ -48,6 +48,7 @@ slice_function_steps() {
   step signoff_slice_function signoff run signoff/lsu_slice_a1.toml --only lock,design,bench,coverage --out build/signoff/ci_slice_function
   step fourstate make a1-fourstate
   step fourstate_bad_input make fourstate-bad
+  step signoff_reuse_cases make signoff-reuse-cases
 
   # revision B's slice, with MIN_BASE set by the bench
   step revb_slice_function make revb-bench-slice

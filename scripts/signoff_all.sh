@@ -6,10 +6,24 @@
 # failed steps, each with its time and peak memory. A step that fails and
 # stands in signoff/pending is open. Steps that do not read each
 # other's results run side by side where memory allows.
+#
+# SIGNOFF_REUSE=COMMIT goes on from a run of COMMIT in the same clone that
+# stopped between its sign-off runs: every step runs again, as make and its
+# content stamps decide, except a level's sign-off run that passed there
+# and that scripts/signoff_reuse.py lets stand, since the command's version,
+# every file that its report lists as read and the configuration are
+# unchanged. The earlier run's results are kept in build/signoff_all.before.
 set -u
 cd "$(dirname "$0")/.."
+reuse=${SIGNOFF_REUSE:-}
+rm -rf build/signoff_all.before
+if [ -n "$reuse" ]; then
+  git rev-parse --verify -q "$reuse^{commit}" > /dev/null || { echo "SIGNOFF_REUSE=$reuse names no commit"; exit 1; }
+  [ -d build/signoff_all ] && mv build/signoff_all build/signoff_all.before
+fi
 rm -rf build/signoff_all
 mkdir -p build/signoff_all
+git rev-parse HEAD > build/signoff_all/commit
 SIGNOFF_CORES=${SIGNOFF_CORES:-6}
 # A top is judged alone, so it takes more cores.
 SIGNOFF_TOP_CORES=${SIGNOFF_TOP_CORES:-10}
@@ -44,13 +58,33 @@ step() {
   cat build/signoff_all/$name.result
 }
 
+# A level's sign-off run, NAME CONFIG CORES. With SIGNOFF_REUSE, a run that
+# passed in the earlier run and that scripts/signoff_reuse.py lets stand is
+# not made again, and its result says so.
+signoff_step() {
+  local name=$1 config=$2 cores=$3
+  local before=build/signoff_all.before/$name.result
+  local why=build/signoff_all/$name.reuse
+  if [ -n "$reuse" ]; then
+    if ! grep -q '^PASS ' "$before" 2>/dev/null; then
+      echo "run again: $name did not pass in the run of $reuse" > "$why"
+    elif python3 scripts/signoff_reuse.py "$config" "$reuse" > "$why" 2>&1; then
+      echo "PASS $name, the run of $reuse stands: $(head -1 "$before" | cut -d' ' -f3-); $(cat "$why")" \
+        > "build/signoff_all/$name.result"
+      cat "build/signoff_all/$name.result"
+      return
+    fi
+  fi
+  step "$name" signoff run "$config" -j "$cores" "${record[@]}"
+}
+
 # A top's power, ir and levels checks read its slice's sign-off report, so a
-# top whose slice failed is not run, since it must fail.
+# top whose slice failed is not run, since it must fail. NAME SLICE CONFIG CORES
 top_step() {
   local name=$1 slice=$2
   shift 2
   if grep -q '^PASS ' "build/signoff_all/$slice.result" 2>/dev/null; then
-    step "$name" "$@"
+    signoff_step "$name" "$@"
   else
     echo "FAIL $name (not run): $slice did not pass, and the top's levels check reads its report" \
       | tee build/signoff_all/$name.result
@@ -104,7 +138,7 @@ step a1_slice_layout make a1-slice-final
 step copy_designs make copy-designs
 
 if grep -q '^PASS ' build/signoff_all/a1_slice_layout.result; then
-  step signoff_slice_a1 signoff run signoff/lsu_slice_a1.toml -j "$SIGNOFF_CORES" "${record[@]}" &
+  signoff_step signoff_slice_a1 signoff/lsu_slice_a1.toml "$SIGNOFF_CORES" &
 else
   echo "FAIL signoff_slice_a1 (not run): a1_slice_layout did not pass" | tee build/signoff_all/signoff_slice_a1.result
 fi
@@ -112,15 +146,15 @@ layouts &
 wait
 
 if grep -q '^PASS ' build/signoff_all/revb_slice_layout.result; then
-  step signoff_slice_revb signoff run signoff/lsu_slice_revb.toml -j "$SIGNOFF_CORES" "${record[@]}" &
+  signoff_step signoff_slice_revb signoff/lsu_slice_revb.toml "$SIGNOFF_CORES" &
 else
   echo "FAIL signoff_slice_revb (not run): revb_slice_layout did not pass" | tee build/signoff_all/signoff_slice_revb.result
 fi
 own_checks &
 wait
 
-top_step signoff_top_a1 signoff_slice_a1 signoff run signoff/veldt_lsu_a1.toml -j "$SIGNOFF_TOP_CORES" "${record[@]}"
-top_step signoff_top_revb signoff_slice_revb signoff run signoff/veldt_lsu_revb.toml -j "$SIGNOFF_TOP_CORES" "${record[@]}"
+top_step signoff_top_a1 signoff_slice_a1 signoff/veldt_lsu_a1.toml "$SIGNOFF_TOP_CORES"
+top_step signoff_top_revb signoff_slice_revb signoff/veldt_lsu_revb.toml "$SIGNOFF_TOP_CORES"
 
 echo
 passed=$(grep -l '^PASS ' build/signoff_all/*.result | wc -l)
@@ -137,7 +171,7 @@ echo "$passed passed, $open open, $failed failed"
 
 # a step that left no result failed, and an open step leaves the design
 # not signed off
-expected=$(grep -c -E '^ *(top_)?step [a-z0-9_]+ ' "$0")
+expected=$(grep -c -E '^ *(top_|signoff_)?step [a-z0-9_]+ ' "$0")
 if [ $((passed + open + failed)) -ne "$expected" ]; then
   echo "$((expected - passed - open - failed)) of $expected steps left no result"
   exit 1
