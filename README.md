@@ -315,8 +315,9 @@ command's lock, design, bench and coverage checks at both levels and its
 mutation check at the top alone, its lock, design and bench checks on
 revision B's patched copy, revision A1's slice ECO through global placement
 with its equivalence proof, revision A's top through global placement (the
-start of revision A1's top ECO), floorplan checks and early sign-off, and
-the four-state reset runs. The slice's mutation bars, and revision B's at
+start of revision A1's top ECO), floorplan checks and early sign-off,
+the four-state reset runs and the cases of the decision that lets an
+earlier sign-off run stand. The slice's mutation bars, and revision B's at
 both levels, are judged only in `make signoff`. `.ci/run` installs what it
 needs and then runs it. `make signoff` rebuilds revision A's levels and
 revision A1's and revision B's ECOs from a clean checkout to GDS, runs the
@@ -340,7 +341,16 @@ tenth minute to its end in the rerun of `95d008b` (run record Revision A1
 rerun), so two tops' runs do not fit side by side, and a whole run takes
 about 7 hours.
 Each step's result in `build/signoff_all/` gives its time and peak memory,
-and `NAME.peak.tsv` beside it the memory every 5 s. After it, `make signoff-release` runs the sign-off command with its release bars at every level of both revisions. `make model` runs the protocol models and `make stress` the stress
+and `NAME.peak.tsv` beside it the memory every 5 s. A run that stopped
+between its sign-off steps goes on in the same clone with
+`SIGNOFF_REUSE=COMMIT make signoff`, COMMIT being the stopped run's: every
+step runs again as make's content stamps decide, and a level's sign-off
+run that passed stands, and is not made again, only where
+`scripts/signoff_reuse.py` finds the command's version, every file that
+its report lists as read (with its SHA-256) and its configuration
+unchanged; the step's result then says so. `make signoff-reuse-cases`,
+in CI, shows that decision refuse a changed read file, a failed or partial
+run, a changed configuration and a missing report. After it, `make signoff-release` runs the sign-off command with its release bars at every level of both revisions. `make model` runs the protocol models and `make stress` the stress
 runs, both outside CI. `make lint` runs Verilator's lint, all warnings on, on revision A's RTL
 (the same two waivers serve revisions A1 and B), outside CI; its two
 waivers, each with its reason, are in `scripts/lint_waivers.vlt`.
