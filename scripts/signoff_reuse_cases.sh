@@ -49,9 +49,10 @@ expect verdict_fail 1 "has the verdict 'FAIL'" HEAD "$dir/failed.json"
 report "$dir/partial.json" PASS '["drc"]' "$digest"
 expect check_left_out 1 "left checks out" HEAD "$dir/partial.json"
 
-# the first commit of the project has no such configuration
-first=$(git rev-list --max-parents=0 HEAD | tail -1)
-expect configuration_changed 1 "reuse_case.toml differs from its copy at $first" "$first" "$dir/good.json"
+# the empty tree holds no configuration, so against it the configuration
+# has changed, also in a shallow clone
+empty=$(git hash-object -t tree /dev/null)
+expect configuration_changed 1 "reuse_case.toml differs from its copy at $empty" "$empty" "$dir/good.json"
 
 expect no_report 1 "no readable report" HEAD "$dir/missing.json"
 
