@@ -67,7 +67,7 @@ signoff_step() {
   local why=build/signoff_all/$name.reuse
   if [ -n "$reuse" ]; then
     if ! grep -q '^PASS ' "$before" 2>/dev/null; then
-      echo "run again: $name did not pass in the run of $reuse" > "$why"
+      echo "run again: $name has no PASS result in the run of $reuse" > "$why"
     elif python3 scripts/signoff_reuse.py "$config" "$reuse" > "$why" 2>&1; then
       echo "PASS $name, the run of $reuse stands: $(head -1 "$before" | cut -d' ' -f3-); $(cat "$why")" \
         > "build/signoff_all/$name.result"
