@@ -661,6 +661,38 @@ Records
      - 0 (router)
      - cell ECO on revision A's top; revision B's top not run
 
+   * - ``revision-a1-two-part``, first part, revision A1
+     - slice
+     - 50,664 cells, ``90435c39`` and revision A1's patches
+     - sign-off, SIGNOFF PASS
+     - +30.7
+     - 0
+     - +6.8
+     - 0
+     - 0 (router)
+     - 43.7% before repair
+   * - ``revision-a1-two-part``, first part, revision B
+     - slice
+     - 54,778 cells, ``90435c39`` and revision B's patches
+     - sign-off, SIGNOFF PASS
+     - +42.5
+     - 0
+     - +7.3
+     - 0
+     - 0 (router)
+     - 45.7% before repair
+   * - ``revision-a1-two-part``, first part, revision A1
+     - top
+     - 27,635 cells, ``90435c39`` and revision A1's patches
+     - sign-off, SIGNOFF PASS, inside the one command
+     - +6.2
+     - 0
+     - +3.0
+     - 0
+     - 0 (router)
+     - cell ECO on revision A's top; revision B's top in the second part,
+       not yet run
+
 .. toctree::
    :maxdepth: 1
 
@@ -691,3 +723,4 @@ Records
    revision-a1-eco
    revision-a1-signoff
    revision-a1-rerun
+   revision-a1-two-part

@@ -36,7 +36,12 @@ revisions A1 and B. That run's two top steps ran after the top netlist, which
 rule. The rerun of `95d008b`, whose make rules build that netlist (run
 record Revision A1 rerun), gave SIGNOFF PASS inside the one command at
 both slices and at revision A1's top, with the same figures; it was
-stopped before revision B's top. Two of the project's own checks stay open
+stopped before revision B's top. A third run, in two parts (run record
+Revisions A1 and B, one run in two parts), gave the same three verdicts
+and figures in its first part, from a clean clone of `4b97059`; its second
+part, `SIGNOFF_REUSE=4b97059 make signoff` in the same clone, which is to
+run revision B's top and the own checks and let the first part's passed
+sign-off runs stand, has not run. Two of the project's own checks stay open
 as misses of the specification's rates, so `make signoff` does not pass
 and main is not released (section After release 1.1).
 
@@ -214,6 +219,14 @@ step, which takes about 2 hours 20 minutes alone. Its schedule, which
 tried to run the second top beside the first, could not: a top's run holds
 20 GB or more to its end. The schedule is back to that of `351b52d`.
 
+The first part of the run in two parts, from a clean clone of `4b97059`
+(run record Revisions A1 and B, one run in two parts), gave SIGNOFF PASS
+at both slices and at revision A1's top (9,837 s) with the same figures
+and survivors. Its own checks were stopped after five had passed, and the
+run after revision A1's top step, so that it ended before the time set
+for committing its record. Every sign-off run of it stands by the reuse decision on the
+clone. Its second part has not run.
+
 Revision B's slice netlist is the same bytes as at release 1.1. CI passed 16 of 16 at
 `515db26` in a fresh clone with an empty HOME, in 29.5 minutes on a
 machine that ran nothing else, against its aim of 20: a miss, listed
@@ -233,10 +246,15 @@ stand open in `signoff/pending`:
 Open or weak on main:
 
 - No single whole `make signoff` run has judged all four levels inside
-  the one command with the mended make rules: the rerun of `95d008b`
-  judged three and was stopped before revision B's top, whose verdict
-  stands from the run of `351b52d`, where it ran after the command. A
-  whole run takes about 7 hours. The release bars
+  the one command with the mended make rules: the rerun of `95d008b` and
+  the first part of the run in two parts each judged three and were
+  stopped before revision B's top, whose verdict stands from the run of
+  `351b52d`, where it ran after the command. A whole run takes about 7
+  hours, longer than a session may run before its work lands, so the run
+  in two parts is to end with `SIGNOFF_REUSE` in a later session, which
+  lets the first part's sign-off runs stand by comparing the files that
+  their reports list as read, not the kit's or the command's own files,
+  which only the command's version covers. The release bars
   (`make signoff-release`) have not run on revisions A1 and B.
 - The two stress misses above are open, so `make signoff` cannot pass.
 - CI takes 29.5 minutes on an otherwise idle machine, against its aim of
