@@ -38,7 +38,7 @@ revision B's top ECO               22:16:07    599 s     4.1 GB       PASS
 revision B's slice, sign-off       22:49:03    5,226 s   22.7 GB      SIGNOFF PASS
 own checks, 6 of 13 steps          22:49:03    to        3.9 GB       5 PASS,
                                                23:51:03               1 stopped
-revision A1's top, sign-off        00:16:09    9,837 s    28.2 GB      SIGNOFF PASS
+revision A1's top, sign-off        00:16:09    9,837 s   28.2 GB      SIGNOFF PASS
 revision B's top, sign-off         not run                            stopped
 =================================  ==========  ========  ===========  ============
 
@@ -46,14 +46,19 @@ The own checks beside revision B's slice run were stopped at 23:51:03,
 during their sixth step, the random-mask stress run: floorplan, flat
 timing, scan shift and four-state of revision A1 and the stress run had
 passed. At the pace of that step (the stress run took 2,036 s, against
-1,184 s at ``351b52d``) the own checks would have held revision A1's top
-run back until about 00:45, and it would then have ended too close to the
+1,184 s at ``351b52d``) the own checks would, by estimate, have held
+revision A1's top run back until about 00:45, and it would then have ended too close to the
 time set for committing this record. Since the second part makes every own
 check again, and no own check's result is carried over, stopping them lost
 nothing that counts. Revision A1's top run then began when revision B's
 slice run ended, and ran alone.
 
-SSIGNOFF PASS veldt_lsu_a1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+The run was then stopped at 03:00:06, when revision A1's top step had
+written its result and revision B's top step had just begun, because that
+step, about 2 hours 20 minutes alone, would have ended after the time set
+for committing this record. Revision A1's top run took 9,837 s, against
+8,422 s alone at ``351b52d``: its timing checks ended at 5,987 s, against
+4,026 s.
 
 .. code-block:: text
 
@@ -66,7 +71,10 @@ the clone's ``runs/signoff.csv`` is the same bytes as the committed file.
 The only figure that differs is the bench's simulation time, which is not
 recorded: 43.0 s and 46.6 s at revision A1's and revision B's slices and
 48.7 s at revision A1's top. The surviving mutants are the same: mutant 20
-at both slices and 8, 18, 91, 98 and 101 at revision A1's top (Veldt-LSU verification, Results), with 29 of 30 and 20 of 20 caught at each slice and 28 of 30 and 17 of 20 at the top. The files that the reports list as read differ
+at both slices and 8, 18, 91, 98 and 101 at revision A1's top (Veldt-LSU
+verification, Results), with 29 of 30 and 20 of 20 caught at each slice
+and 28 of 30 and 17 of 20 at the top. The files that the reports list as
+read differ
 from those of the rerun of ``95d008b`` only in the GDS files, which carry
 the date they were written.
 
@@ -74,7 +82,9 @@ The second part
 ---------------
 
 ``scripts/signoff_reuse.py``, run in the clone on the first part's
-reports, lets all three runs stand: both slices (45 files read unchanged each) and revision A1's top (51), each by version 1.6d with its configuration as at ``4b97059`` stand. In the second part, revision A's slice and
+reports, lets all three runs stand: both slices (45 files read unchanged
+each) and revision A1's top (51), each by version 1.6d with its
+configuration as at ``4b97059``. In the second part, revision A's slice and
 top, the ECOs and the feed points are expected to be no-ops of make's
 content stamps, so that the files that those reports read keep their
 SHA-256. ``make -n`` cannot show that, since it takes a netlist target
@@ -84,8 +94,8 @@ change, as remade, and lists every later stage. In the first part itself,
 the slice's views and the top's grid, ran in 2 s each after the layouts,
 so the real chains were up to date. The second part's step times will
 show it; a layout rebuilt there changes its GDS, whose date is in it, and
-the sign-off runs that read it are then made again. The own checks run again in full beside revision B's slice
-step, which then ends at once, and revision B's top runs alone: about 1
+the sign-off runs that read it are then made again. The own checks run
+again in full beside revision B's slice step, which then ends at once, and revision B's top runs alone: about 1
 hour 15 minutes and 2 hours 20 minutes.
 
 What stays open
